@@ -1,0 +1,550 @@
+Interface
+=========
+
+The bunch-by-bunch feedback core ``bbfb_core`` takes four ADC samples of
+consecutive buckets on every CLK_S cycle and returns one 14-bit kick for each
+of them, in bucket order, a programmed number of cycles later. This page
+specifies what you see at the ports and in the registers. The testbench and
+the reference model are written from it.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TAPS``
+     - 8
+     - FIR taps per bunch (6 to 8 allowed); reported in ``ID[7:0]``
+   * - ``SWEEP_GUARD``
+     - 520
+     - groups after a datapath reset whose buckets are never processed
+   * - ``LAT_MIN``, ``LAT_MAX``
+     - 14, 20
+     - range of the programmed latency, in CLK_S cycles
+
+Ports of bbfb_core
+------------------
+
+Every input is sampled and every output is launched on the rising edge of
+CLK_S, except the host port, which is timed by ``cfg_clk``, and the scan
+port, which is timed by ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_s``
+     - in
+     - 1
+     -
+     - CLK_S, 120 MHz, RF/4 from the capture block
+   * - ``rst_s_n``
+     - in
+     - 1
+     - async
+     - datapath reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - configuration reset, active low
+   * - ``smp_data``
+     - in
+     - 48
+     - CLK_S
+     - four signed 12-bit samples; sample k in bits [12k+11:12k], sample 0
+       is the first bucket of the group
+   * - ``smp_valid``
+     - in
+     - 1
+     - CLK_S
+     - the group is valid
+   * - ``smp_rev``
+     - in
+     - 1
+     - CLK_S
+     - revolution marker: sample 0 of this group is bucket 0
+   * - ``kick_data``
+     - out
+     - 56
+     - CLK_S
+     - four signed 14-bit kicks; kick k in bits [14k+13:14k]
+   * - ``kick_valid``
+     - out
+     - 1
+     - CLK_S
+     - the kicks belong to a valid group
+   * - ``cfg_clk``
+     - out
+     - 1
+     -
+     - CLK_CFG (CLK_S divided by two) forwarded to the host
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``cfg_clk``
+     - AXI4-Lite slave: 16-bit byte address, 32-bit data, no AxPROT
+   * - ``tck``
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``tck`` as the clock of every register
+   * - ``scan_en``
+     - in
+     - 1
+     - ``tck``
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``tck``
+     - scan chains (stitched after synthesis; ``scan_out`` is low in the RTL)
+
+The AXI4-Lite signals are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``.
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0.
+
+Clocks and resets
+-----------------
+
+CLK_S must run whenever either reset is asserted. CLK_CFG is made on the
+block by a clock gate that passes every other CLK_S pulse, so every
+``cfg_clk`` rising edge is a CLK_S rising edge. Its phase is set only while
+both resets are asserted together; after that, neither reset alone moves it.
+While both resets are asserted, ``cfg_clk`` is held low.
+
+Each reset input is synchronized to CLK_S by two registers, for assertion and
+for release alike. Let R be the first CLK_S rising edge after the reset input
+rises. The logic behind the reset leaves reset after edge R+1 and acts first
+at edge R+2. Assertion takes effect likewise two edges after the input falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_s_n``
+     - 8 CLK_S cycles
+     - slot counter and lock, scheduler and skid buffer, lane pipelines,
+       reorder buffer, kick outputs, status flags and counters
+     - configuration, coefficients, gains, fill table, ``cfg_clk`` phase
+   * - ``rst_cfg_n``
+     - 8 CLK_S cycles
+     - AXI slave, registers ``HARMONIC`` and ``LATENCY``, every lane's
+       coefficients, gains and shift
+     - datapath state, fill table, histories, ``cfg_clk`` phase
+
+After a datapath reset every lane clears all 512 history words through its
+write port. The histories are therefore zero when processing resumes.
+
+A datapath reset alone:
+
+* Groups sampled at edges up to R+1 are ignored, and ``kick_valid`` is 0 for
+  them. The first group taken is the one sampled at edge R+2, and it gets row 0.
+* The counter is unlocked.
+* Groups sampled before edge R+2+``SWEEP_GUARD`` are never processed. Their
+  kicks are zero (``kick_valid`` still follows ``smp_valid``), and they write
+  no history. Markers in those groups act on the counter as usual.
+* A host transfer to a CLK_S target (see the register map) waits while the
+  datapath reset is in effect and then completes normally.
+
+A configuration reset alone:
+
+* The AXI slave accepts no transfer while the reset is in effect. A transfer
+  in progress when the reset is asserted gets no response. A fill-table write
+  that has reached its SRAM completes whole, so a row is written whole or not
+  at all.
+* ``HARMONIC`` returns to 2048 and is marked not programmed, which unlocks the
+  counter. Coefficients, gains and shifts return to zero, so every kick is
+  zero until they are written again.
+* The first transfer offered after the reset ends is accepted at a
+  ``cfg_clk`` edge no later than edge R+4, and completes normally.
+
+Groups, rows and the slot counter
+---------------------------------
+
+The samples arrive as one group of four consecutive buckets per CLK_S cycle.
+A ring of h buckets takes h groups to cover four turns, so the slot counter
+counts rows r = 0 to h-1 and row r holds buckets (4r+k) mod h, k = 0 to 3.
+The counter advances by one row on every CLK_S cycle, whether or not
+``smp_valid`` is high, and wraps from h-1 to 0.
+
+The capture block asserts ``smp_rev`` with the group whose sample 0 is bucket
+0 of a turn. It does so every turn when h is a multiple of four, and every
+4/gcd(h, 4) turns otherwise, and on no other group. A marker counts only when
+``smp_valid`` is high.
+
+The counter has a locked state. For a group at row r that carries a marker:
+
+* If ``HARMONIC`` is programmed and 4r mod h = 0, the marker is consistent,
+  and the counter is locked from the next group on.
+* Otherwise the marker relocks: this group becomes row 0, the next group has
+  row 1, the counter is unlocked, ``STATUS.relock`` is set and ``RELOCKS``
+  counts one.
+
+A group is eligible when the counter was locked before it, it is not itself a
+relocking marker, ``smp_valid`` is high, and it was sampled at or after edge
+R+2+``SWEEP_GUARD`` of the last datapath reset. Only buckets of eligible
+groups are scheduled. Every other group is released as four zero kicks and
+writes no history. A datapath reset, a configuration reset and every accepted
+write to ``HARMONIC`` unlock the counter. A write to ``HARMONIC`` leaves the
+row count alone unless the row is then h or more, in which case the next row
+is 0.
+
+Fill table
+----------
+
+The table holds one 16-bit entry for each bucket position of each row, four
+entries per row, for rows 0 to 2047. Rows at or above h are kept but not
+read. The table is not cleared by any reset and its power-up contents are
+undefined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [8:0]
+     - ``index``
+     - state index of the bunch in its lane (0 to 511)
+   * - [10:9]
+     - ``bank``
+     - lane that holds the bunch
+   * - [12:11]
+     - ``coef_set``
+     - coefficient set (0 to 3) and gain
+   * - [13]
+     - ``drive``
+     - drive enable: 0 releases a zero kick but still updates the history
+   * - [14]
+     - reserved
+     - stored and read back, otherwise unused
+   * - [15]
+     - ``filled``
+     - the bucket holds a bunch
+
+A bunch is one (bank, index) pair. The same bunch appears in four rows, one for
+each turn, and you must program the same entry in all four. Two different
+buckets that name the same bunch share one history word; the history and the
+kicks of that bunch are then undefined, and no other bunch is affected.
+
+Fill rule: each bank may hold at most floor(h/4) filled bunches. In one pass of
+rows 0 to h-1 the table then names each bank at most 4·floor(h/4) times. The
+block counts the filled entries of each bank over every complete pass (from row
+0 to row h-1 with no relock, ``HARMONIC`` write or reset between), and sets
+``STATUS.fill_overload[b]`` at the end of a pass in which bank b was named more
+often. The count covers every entry read, eligible or not.
+
+Scheduling
+----------
+
+Each cycle the scheduler looks at the candidates in age order: the skid buffer
+entries, oldest first, then the filled buckets of the eligible group just
+sampled, sample 0 first. Each bank (lane) takes the first candidate that names
+it. The candidates left over, in the same order, form the new skid buffer,
+which keeps at most four. The rest, which are the newest, are dropped:
+``SKID_DROPS`` counts each one, ``STATUS.skid_overflow`` is set, and the
+bucket writes no history and gives a zero kick.
+
+A bucket that waits d cycles in the skid buffer reaches its lane d cycles
+later than one granted at once. With the latency L programmed in ``LATENCY``
+its kick is on time when d <= L-14. A late kick is dropped: ``LATE_KICKS``
+counts it, ``STATUS.late_kick`` is set, its history is still written, and the
+group's kick for that bucket is zero.
+
+While the counter is unlocked the skid buffer is emptied, and its entries are
+dropped without being counted. A relocking marker empties it too.
+
+When the four buckets of every group name four different banks, the block
+processes four filled bunches per cycle (480 Msample/s at 120 MHz).
+
+Lanes and arithmetic
+--------------------
+
+Each lane keeps a history word of the eight most recent samples of each of its
+512 bunches, h[0] being the newest. A granted bucket with sample x, index i,
+coefficient set s and drive enable e:
+
+#. reads h = history[i] and forms h' with h'[0] = x and h'[k] = h[k-1] for
+   k = 1 to 7, then writes h' back to history[i];
+#. computes acc = sum of c[s][k]·h'[k] for k = 0 to TAPS-1, exactly (signed);
+#. computes p = acc·g[s], exactly (signed, 47 bits);
+#. rounds: q = p for ``shift`` = 0, else q = (p + 2^(shift-1)) >> shift,
+   an arithmetic shift;
+#. saturates q to 14 bits (-8192 to 8191);
+#. gives that value as the kick when e = 1, and zero when e = 0.
+
+Coefficients c[s][k], gains g[s] and the shift belong to each lane, are set by
+the host, and reset to zero. A bucket uses the coefficients as they stand when
+it is processed. When you write a coefficient, gain or shift of a set while
+buckets of that set are in flight, each of the buckets that reach their lane
+within 8 cycles of the write's completion may use the old or the new value.
+
+Latency and release
+-------------------
+
+``LATENCY`` holds L, 14 to 20 cycles, reset value 16. The kicks of the group
+sampled at edge E appear on ``kick_data`` after edge E+L, with ``kick_valid``
+equal to that group's ``smp_valid``. Groups ignored during a datapath reset give
+``kick_valid`` = 0 and zero kicks. After a datapath reset, ``kick_data`` and
+``kick_valid`` are 0 until the first group taken comes out.
+
+The kick for sample k of a group is zero when the group is not eligible, the
+entry is not filled, the bucket was dropped from the skid buffer, its kick was
+late, or its drive enable is 0. Otherwise it is the lane's result.
+
+When you change ``LATENCY`` while groups are in flight, the outputs of the next
+20 cycles are undefined (a group may be released twice or not at all).
+Change it only while ``smp_valid`` is low or during a datapath reset if that
+matters.
+
+Register map
+------------
+
+Byte addresses on the AXI4-Lite port. Every register is 32 bits wide and
+word-aligned. ``WSTRB`` is honoured only in the fill table; elsewhere the
+whole register is written. Targets marked CLK_S live in the datapath's clock
+domain and wait while the datapath reset is in effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Domain
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0xBBFB0008
+     - CLK_CFG
+     - [31:16] 0xBBFB, [15:8] 0x00, [7:0] TAPS
+   * - 0x0004
+     - ``HARMONIC``
+     - RW
+     - 2048
+     - CLK_CFG
+     - [11:0] h, 64 to 2048; other values are refused with SLVERR and
+       change nothing. An accepted write marks h as programmed and unlocks the
+       counter.
+   * - 0x0008
+     - ``LATENCY``
+     - RW
+     - 16
+     - CLK_CFG
+     - [4:0] L, 14 to 20; other values are refused with SLVERR
+   * - 0x000C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - CLK_S
+     - [0] ``locked`` (RO), [1] ``h_programmed`` (RO), [2] ``sweep_busy``
+       (RO), [8] ``skid_overflow``, [9] ``late_kick``, [10] ``relock``,
+       [15:12] ``fill_overload`` by bank; bits 8 to 15 are sticky and cleared
+       by writing 1
+   * - 0x0010
+     - ``RELOCKS``
+     - RO, write clears
+     - 0
+     - CLK_S
+     - [15:0] relocking markers, saturating
+   * - 0x0014
+     - ``SKID_DROPS``
+     - RO, write clears
+     - 0
+     - CLK_S
+     - [15:0] buckets dropped from the skid buffer, saturating
+   * - 0x0018
+     - ``LATE_KICKS``
+     - RO, write clears
+     - 0
+     - CLK_S
+     - [15:0] late kicks dropped, saturating
+   * - 0x4000 + 0x100·n + 4·a
+     - lane n configuration
+     - RW
+     - 0
+     - CLK_S
+     - a = 8s+k (0 to 31): c[s][k], [15:0] signed; a = 32+s: g[s], [15:0]
+       signed; a = 36: ``shift``, [4:0]. Taps k >= TAPS read 0 and ignore
+       writes. Other a give SLVERR.
+   * - 0x8000 + 8·r + 4·j
+     - fill table
+     - RW
+     - none
+     - CLK_S
+     - row r (0 to 2047): entry 2j in bits [15:0], entry 2j+1 in bits [31:16]
+
+Any other address gives SLVERR, and a read of it returns 0. ``HARMONIC``,
+``LATENCY`` and ``ID`` respond within a few ``cfg_clk`` cycles. The status
+flags and the ``locked``, ``h_programmed`` and ``sweep_busy`` bits reach the
+host as levels. ``STATUS.h_programmed`` follows ``HARMONIC``; it is shown in
+the CLK_S register because the counter uses it.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave handles one transfer at a time. A write needs both its address and
+its data; the slave then raises ``s_axi_awready`` and ``s_axi_wready``
+together for one cycle. The response follows once the write is done:
+OKAY, or SLVERR as the register map says. When a read and a write are
+offered together the order is free, and each completes as if alone. Every
+write acts exactly once, and a write-1-to-clear or counter clear clears only
+what was set before it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two buckets of one group in one bank
+     - the lower sample index is granted, the other waits in the skid buffer
+   * - a skid entry and a new bucket in one bank
+     - the skid entry is granted
+   * - more than four buckets left over
+     - the four oldest stay, the newest are dropped and counted
+   * - host table write against the datapath read
+     - the write waits for its SRAM to be idle (at most three cycles) and the
+       reads are never disturbed; a group whose row is written within 8 cycles
+       of its sampling may use the old or the new entry
+   * - one bunch named by two buckets
+     - that bunch's history and kicks are undefined
+   * - coefficient write while its set is in use
+     - buckets reaching the lane within 8 cycles use the old or the new value
+   * - read and write offered together on AXI
+     - order free, both complete
+   * - host access during a datapath reset
+     - CLK_CFG registers respond at once; CLK_S targets wait for the reset to
+       end
+   * - host access during a configuration reset
+     - not accepted; a transfer in progress gets no response
+   * - table write cut by either reset
+     - the row is written whole or not at all
+   * - event in a CLK_S cycle that is not a ``cfg_clk`` edge
+     - counted and flagged exactly once
+
+Scan
+----
+
+With ``scan_mode`` high, ``tck`` clocks every register, the memories are
+disabled, the reset synchronizers are held inactive, and ``scan_en`` shifts
+``scan_in[c]`` to ``scan_out[c]`` through chain c. The chain lengths and
+order come from the layout and are listed in the scan report of each build.
+
+Lane partition ports
+--------------------
+
+``bbfb_lane`` is hardened once and placed four times (``u_lane0`` to
+``u_lane3``, lane n holding bank n). Every input goes straight to a register
+and every output comes straight from one, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - CLK_S (``tck`` in scan mode)
+   * - ``rst_n``
+     - in
+     - 1
+     - datapath reset, synchronous to ``clk``, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - configuration reset, synchronous to ``clk``, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - a granted bucket
+   * - ``in_sample``
+     - in
+     - 12
+     - its sample
+   * - ``in_index``
+     - in
+     - 9
+     - its state index
+   * - ``in_coef_set``
+     - in
+     - 2
+     - its coefficient set
+   * - ``in_drive``
+     - in
+     - 1
+     - its drive enable
+   * - ``in_tag``
+     - in
+     - 6
+     - returned unchanged on ``out_tag``
+   * - ``out_valid``
+     - out
+     - 1
+     - a result, exactly 9 cycles after the bucket was sampled at the input
+   * - ``out_kick``
+     - out
+     - 14
+     - the kick (zero when the drive enable was 0)
+   * - ``out_tag``
+     - out
+     - 6
+     - the bucket's tag
+   * - ``cfg_we``
+     - in
+     - 1
+     - write strobe, one cycle
+   * - ``cfg_addr``
+     - in
+     - 6
+     - register a (see the lane configuration in the register map)
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - register ``cfg_addr`` as it stood one cycle earlier, registered
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - two chains (``scan_out`` is low in the RTL)
+
+After ``rst_n`` is released the lane writes zero to history words 0 to 511,
+one per cycle, and discards every bucket that reaches its input until that
+sweep has ended. A discarded bucket gives no ``out_valid``. The top never
+sends a bucket during the sweep, because of ``SWEEP_GUARD``.

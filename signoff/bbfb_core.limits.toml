@@ -1,0 +1,74 @@
+# bbfb_core: the specification's limits for the top level
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size of the top's own logic: twice its estimate of 11,000 cells, because synthesis settings alone move the count by half
+cells = 22000
+
+# Datapath clock, 120 MHz
+[[timing.clock]]
+name = ["CLK_S"]
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# Configuration clock, CLK_S divided by two on the block, and its copy forwarded to the host on cfg_clk
+[[timing.clock]]
+name = ["CLK_CFG", "cfg_clk"]
+modes = ["func"]
+period_ns = 16.666
+uncertainty_ns = [0.05, 0.25]
+
+# Scan shift clock, 25 MHz from the chip test controller
+[[timing.clock]]
+name = ["TCK"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# Samples from the capture neighbour
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.1, 3.3]
+
+# Kicks to the DAC driver neighbour
+[[timing.port]]
+name = ["kick_*"]
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+# Host interface on the forwarded CLK_CFG, half the period each way because the host is across the die
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.1, 8.3]
+output_ns = [0.0, 8.3]
+
+# Scan data, half the TCK period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# The 3% static drop per rail is shared between the lane and the top
+[limits]
+ir_drop_pct = 1.5
+
+# Signals up to TopMetal1; TopMetal2 belongs to the chip grid
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# Sustained throughput of the workload run, four filled bunches per cycle at 120 MHz
+[[goal]]
+figure = "bench_throughput_msps"
+min = 480.0
