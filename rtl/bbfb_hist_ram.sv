@@ -1,0 +1,60 @@
+// History SRAM wrapper
+
+module bbfb_hist_ram (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data
+);
+
+  logic        read_select;
+  logic        write_select;
+  logic [31:0] unused_write_port_data;
+
+  // Hold memory enables off in scan mode
+  assign read_select = read_enable & ~scan_mode;
+  assign write_select = write_enable & ~scan_mode;
+
+  // Read on port A, write on port B
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(read_select),
+    .A_WEN(1'b0),
+    .A_REN(read_select),
+    .A_ADDR(read_address),
+    .A_DIN(32'd0),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM(32'd0),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(write_select),
+    .B_WEN(write_select),
+    .B_REN(1'b0),
+    .B_ADDR(write_address),
+    .B_DIN(write_data),
+    .B_DLY(1'b1),
+    .B_DOUT(unused_write_port_data),
+    .B_BM(32'hFFFF_FFFF),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(9'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+endmodule

@@ -1,0 +1,141 @@
+// Lane configuration registers
+
+module bbfb_lane_config #(
+  parameter int TAPS = 8
+) (
+  input  logic                          clk,
+  input  logic                          cfg_rst_n,
+  input  logic                          scan_mode,
+  input  logic                          cfg_we,
+  input  logic [5:0]                    cfg_addr,
+  input  logic [15:0]                   cfg_wdata,
+  output logic [15:0]                   cfg_rdata,
+  output logic [3:0][TAPS-1:0][15:0]    coefficient,
+  output logic [3:0][15:0]              gain,
+  output logic [4:0]                    shift
+);
+
+  localparam logic [5:0] SHIFT_ADDRESS = 6'd36;
+
+  logic             write_strobe;
+  logic [5:0]       address;
+  logic [15:0]      write_data;
+  logic [31:0][15:0] coefficient_table;
+  logic [15:0]      read_value;
+
+  // Register the access
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      write_strobe <= 1'b0;
+    end else begin
+      write_strobe <= cfg_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address <= cfg_addr;
+    write_data <= cfg_wdata;
+  end
+
+  // Coefficients, one gated register each
+  for (genvar set = 0; set < 4; set++) begin : g_set
+    for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+      if (tap < TAPS) begin : g_kept
+        logic        write_enable;
+        logic        gated_clock;
+        logic [15:0] value;
+
+        assign write_enable = write_strobe & (address == 6'(8 * set + tap));
+
+        bbfb_clock_gate u_gate (
+          .clk(clk),
+          .enable(write_enable),
+          .test_enable(scan_mode),
+          .gclk(gated_clock)
+        );
+
+        always_ff @(posedge gated_clock or negedge cfg_rst_n) begin
+          if (!cfg_rst_n) begin
+            value <= '0;
+          end else begin
+            value <= write_data;
+          end
+        end
+
+        assign coefficient[set][tap] = value;
+        assign coefficient_table[8 * set + tap] = value;
+      end else begin : g_absent
+        assign coefficient_table[8 * set + tap] = '0;
+      end
+    end
+  end
+
+  // Gains, one gated register each
+  for (genvar set = 0; set < 4; set++) begin : g_gain
+    logic        write_enable;
+    logic        gated_clock;
+    logic [15:0] value;
+
+    assign write_enable = write_strobe & (address == 6'(32 + set));
+
+    bbfb_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_enable),
+      .test_enable(scan_mode),
+      .gclk(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) begin
+        value <= '0;
+      end else begin
+        value <= write_data;
+      end
+    end
+
+    assign gain[set] = value;
+  end
+
+  // Shift register
+  logic shift_write_enable;
+  logic shift_gated_clock;
+
+  assign shift_write_enable = write_strobe & (address == SHIFT_ADDRESS);
+
+  bbfb_clock_gate u_shift_gate (
+    .clk(clk),
+    .enable(shift_write_enable),
+    .test_enable(scan_mode),
+    .gclk(shift_gated_clock)
+  );
+
+  always_ff @(posedge shift_gated_clock or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      shift <= '0;
+    end else begin
+      shift <= write_data[4:0];
+    end
+  end
+
+  // Select the read value
+  always_comb begin
+    read_value = '0;
+    if (address[5] == 1'b0) begin
+      read_value = coefficient_table[address[4:0]];
+    end else if (address[4:2] == 3'd0) begin
+      read_value = gain[address[1:0]];
+    end else if (address == SHIFT_ADDRESS) begin
+      read_value = {11'd0, shift};
+    end
+  end
+
+  // Register the read data
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= read_value;
+    end
+  end
+
+endmodule
