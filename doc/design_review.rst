@@ -1,0 +1,153 @@
+Design review
+=============
+
+Each row is a case in which an earlier version of the plan failed when it was
+worked through step by step. Rows R1 to R8 were found before design work
+started. Rows S1 to S4 were found in the later changes to port timing, resets,
+locking and the history sweep. The "Design plan" page carries every fix.
+
+The last column says what exists today. A test named ``+test=NAME`` is a run
+of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 15 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - After a datapath reset at h = 1001 the marker comes only every fourth
+       turn. For up to about 1,500 cycles the counter assigned samples to the
+       wrong bunches, used the wrong coefficients and corrupted eight turns of
+       history. After a relock the marked group and the skid entries still
+       wrote history under the wrong index.
+     - high
+     - The slot counter has a locked state. While it is unlocked nothing is
+       granted, no history is written and every kick is zero. The marker
+       contract is stated in the integration notes.
+     - ``+test=lock``
+     - planned
+   * - R2
+     - The divider phase was offered to the host as a status bit, which a host
+       on CLK_S or on its own 60 MHz clock cannot use. In the wrong alignment
+       the AXI inputs had 0.03 ns. A configuration reset could also restart
+       the divider on the other phase.
+     - high
+     - CLK_CFG is forwarded on ``cfg_clk`` and the AXI budgets count from that
+       pin. The phase is set only while both resets are asserted.
+     - ``+test=resets`` and sign-off timing of ``s_axi_*`` against
+       ``cfg_clk`` in mode func
+     - planned
+   * - R3
+     - A one-cycle CLK_S event such as a skid overflow was missed by the
+       CLK_CFG register file half the time. A CLK_CFG strobe acted in two
+       CLK_S cycles, which wrote a table row twice or cleared a counter twice.
+     - medium
+     - CLK_CFG strobes are qualified by the divider phase. Counters and sticky
+       flags live on CLK_S and are read as levels. CLK_S completions are held
+       until CLK_CFG has taken them.
+     - ``+test=crossings``
+     - planned
+   * - R4
+     - The lane had one reset port for state of both domains. A datapath reset
+       alone either wiped every coefficient and gain or failed to flush the
+       lane and start the history sweep.
+     - high
+     - The lane has ``rst_n`` and ``cfg_rst_n``, both synchronized at the top.
+       Its configuration leaves reset no later than the AXI slave.
+     - ``+test=resets``
+     - planned
+   * - R5
+     - A configuration reset asserted 0.3 ns before a CLK_S edge cut a
+       fill-table write inside the SRAM's setup and hold window, and the
+       corrupted row was used every fourth turn. A datapath reset cleared a
+       request while the CLK_CFG side waited for it, so the host got no
+       response or OKAY for a lost write.
+     - high
+     - SRAM controls and handshake registers are cleared from the synchronized
+       resets. The "Interface" page says how a transfer in flight at a reset
+       ends.
+     - ``+test=crossings`` and ``+test=resets``
+     - planned
+   * - R6
+     - At h = 65 with every bucket filled one bank holds 17 bunches and
+       receives 68 buckets per 65 grants. The skid buffer stays full and a
+       quarter of the kicks are late or dropped. When h mod 4 is 1 SRAM 0 is
+       read in two consecutive cycles, so a host write waits three cycles,
+       not two.
+     - medium
+     - A bank may hold at most floor(h/4) filled bunches. The reference model
+       checks the rule and ``STATUS.fill_overload`` flags a table that breaks
+       it. Host table requests are held until done.
+     - ``+test=harmonics``, ``+test=conflicts`` and the reference model's
+       own tests
+     - planned
+   * - R7
+     - The 228 um band leaves a strip of 37 um under each fill-table SRAM. The
+       first bus plan put 330 to 370 east-west nets across it against about
+       400 usable tracks on Metal3 and Metal5.
+     - medium
+     - AXI is registered at the west edge and continues as one host bus. The
+       fill-table SRAMs share one write bus and one read bus, and Metal5
+       straps over them are sparse. About 225 nets remain (estimate).
+     - band global-route trial
+     - planned
+   * - R8
+     - The plan quoted best-case SRAM access (6.42 and 6.56 ns) and only the
+       address hold. Write data and masks need 1.05 ns of hold at the slow
+       corner, 0.13 ns more than the early clock covers.
+     - medium
+     - The plan uses the datasheet access times (6.48 and 6.62 ns) and the
+       data hold. The hold delay on write data is counted in the hold-buffer
+       budget.
+     - routed timing at both corners and the hold-buffer area report of each
+       level
+     - planned
+   * - S1
+     - The kick budget of 3.8 ns counts from the clock's arrival at the kick
+       registers, which can lie up to 5.1 ns after the ``clk_s`` edge. A DAC
+       driver whose clock is balanced to the ``clk_s`` pin sees the kicks up
+       to that much later than its budget assumes and fails setup.
+     - high
+     - The budget is specified against the mean arrival at the kick registers
+       and the timing model carries the insertion delay. A skew schedule entry
+       caps the insertion delay of the kick and sample registers. The
+       integration notes say how to balance the DAC driver's clock.
+     - skew schedule entry and timing of the kicks against their pins after
+       the clock tree
+     - open until the clock tree is built and its figure measured
+   * - S2
+     - With resets asserted asynchronously, a configuration reset that fell
+       just before a CLK_S edge cleared a fill-table write enable inside the
+       SRAM's setup window and cleared handshake registers that the running
+       CLK_S side was sampling.
+     - high
+     - Both synchronizers take assertion as well as release through two flops
+       without an asynchronous clear. Every register uses only the
+       synchronized resets. CLK_S must run during a reset.
+     - ``+test=resets`` and ``+test=crossings``
+     - planned
+   * - S3
+     - Locked at h = 1001, the counter stayed locked through a configuration
+       reset that set h to 2048, or through a write of a new h. It kept
+       wrapping at the old row count and sent samples to the wrong bunches
+       until a marker relocked it.
+     - high
+     - A configuration reset and every accepted write to ``HARMONIC`` unlock
+       the counter. It stays unlocked until ``HARMONIC`` has been programmed.
+     - ``+test=lock``
+     - planned
+   * - S4
+     - A bucket whose history was read just before the sweep wrote its word
+       wrote the old history back after the sweep. That bunch's kicks then
+       used samples from before the reset for eight turns.
+     - medium
+     - The top schedules nothing from groups sampled before ``SWEEP_GUARD``
+       (520) cycles after the datapath reset. The lane discards every bucket
+       that reaches it before its sweep has ended.
+     - ``+test=sweep``
+     - planned

@@ -1,0 +1,672 @@
+Design plan
+===========
+
+The bunch-by-bunch feedback core ``bbfb_core`` sits in a storage-ring
+feedback processor between the ADC capture block and the kick DAC driver. On
+every CLK_S cycle it takes four samples of consecutive buckets, looks up each
+bucket in a fill-pattern table, sends every filled bucket to one of four filter
+lanes and returns one 14-bit kick per bucket, in bucket order, a programmed
+number of cycles later. A lane keeps the last eight samples of each of its 512
+bunches and applies an 8-tap FIR with one of four coefficient sets, then gain
+and saturation. Four lanes of 512 bunches cover rings with harmonic numbers h
+from 64 to 2,048.
+
+The block is built on IHP SG13G2 at 120 MHz (8.333 ns) in two levels. The
+lane partition ``bbfb_lane`` is hardened once and placed four times, and the
+top level ``bbfb_core`` holds everything else. What you see at the ports and
+in the registers is specified on the "Interface" page. This page gives the
+structure behind it, the floorplan, the clocking and the budgets that size
+them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - sample input
+     - top
+     - registers ``smp_*``, one group of four buckets with sample 0 first
+   * - slot counter
+     - top
+     - counts rows modulo h, runs ahead of the samples by the table's read
+       latency, and locks on ``smp_rev``
+   * - fill table
+     - top
+     - four single-port 512x64 SRAMs, row r in SRAM r mod 4 at address r div 4
+   * - scheduler
+     - top
+     - grants at most one bucket per bank each cycle, oldest first, with a
+       four-entry skid buffer
+   * - crossbar
+     - top
+     - routes each granted bucket with its sample, index, coefficient set,
+       drive enable and tag to its lane
+   * - lane
+     - partition
+     - history read, 8-tap FIR, gain, rounding, saturation and history
+       write-back
+   * - reorder buffer
+     - top
+     - collects tagged kicks and releases each group's four kicks in bucket
+       order at the programmed latency
+   * - kick output
+     - top
+     - registers ``kick_*``
+   * - host interface
+     - top
+     - AXI4-Lite slave and register file on CLK_CFG, with access to the fill
+       table and the lane coefficients
+   * - clocks and resets
+     - top
+     - scan clock mux, CLK_CFG clock gate and the two reset synchronizers,
+       each behind a wrapper
+
+The table row of a group depends only on the slot counter, so the table is
+read ahead of the samples. Its read and the registers at its outputs cost no
+sample-to-kick latency. One of the four SRAMs is read each cycle, and a host
+write to the table waits until its SRAM is idle. That wait is at most three
+cycles, because rows h-1 and 0 share SRAM 0 when h mod 4 is 1. The request is
+held until it is done and never disturbs a datapath read.
+
+Pipeline
+--------
+
+The latency from the ``smp_*`` register to the ``kick_*`` register is 14
+cycles at the shortest programmed latency. The edges are counted from the
+edge that registers the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - ``smp_*`` registered, table row for the group ready
+   * - 1
+     - grants and skid occupancy registered
+   * - 2
+     - granted bucket registered at the lane input
+   * - 3
+     - history address taken by the SRAM (port A)
+   * - 4
+     - history registered at the SRAM outputs
+   * - 5, 6
+     - eight 12 x 16 products
+   * - 7, 8
+     - adder tree
+   * - 9, 10
+     - gain product and rounding
+   * - 11
+     - saturation to 14 bits, drive enable, lane output register
+   * - 12
+     - reorder buffer written
+   * - 13
+     - group released (at the shortest latency)
+   * - 14
+     - ``kick_*`` registered (at the shortest latency)
+
+The new history word is written through port B at edge 5. The register
+``LATENCY`` holds L from 14 to 20 with a reset value of 16. A group is
+released at edge L-1 and its kicks are registered at edge L. A bucket that
+waits d cycles in the skid buffer writes the reorder buffer at edge 12+d, so
+its kick is on time when d <= L-14. The tag and the reorder buffer are sized
+for L up to 20.
+
+The skid buffer bounds the wait. Every cycle the oldest candidate is granted,
+and a bucket never has more than three older entries ahead of it, so d is at
+most 4. At L = 18 or more every kick that is not dropped is on time. At the
+reset value of 16 a bucket may wait two cycles.
+
+Throughput is four filled bunches per cycle (480 Msample/s) when the four
+buckets of each group name four different banks. Each conflict delays the
+later bucket by one cycle. Over a pass of h rows each bank receives four
+buckets for each of its filled bunches in h cycles, which is why the fill rule
+on the "Interface" page ("Fill table") limits a bank to floor(h/4) filled
+bunches.
+
+A bunch is read again one turn later, which is at least 16 cycles at h = 64.
+Its write-back lands at edge 5+d with d at most 4, and its next read comes at
+edge 19 or later, so a read never meets its own pending write.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - fill table
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4 at the top
+     - 784.48 x 191.34
+     - ``bbfb_table_ram``
+   * - history
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 3 per lane, 12 in all
+     - 685.49 x 219.77
+     - ``bbfb_hist_ram``
+
+The history word is 8 x 12 = 96 bits, so three 512x32 SRAMs hold every bunch
+at any TAPS from 6 to 8. Port A reads and port B writes, with the bit masks of
+port B held at all ones because a history word is always written whole. The
+fill-table SRAMs are written 32 bits at a time with their byte strobes expanded
+to bit masks at each SRAM.
+
+The datasheets give the following figures. The Liberty tables reach 6.56 ns
+(512x64) and 6.70 ns (512x32) at their largest load and slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 512x64
+     - 512x32
+   * - read access, slow corner
+     - 6.48 ns
+     - 6.62 ns
+   * - address hold, slow corner
+     - 0.85 ns
+     - 0.85 ns
+   * - write data and bit mask hold, slow corner
+     - 1.05 ns
+     - 1.03 ns
+   * - write data and bit mask hold, fast corner
+     - 0.41 ns
+     - 0.40 ns
+
+Every read is registered next to the SRAM's pins with no logic in between,
+and so are the address, data and enables that drive it. All pins of each SRAM
+lie on its bottom edge. The BIST inputs are tied inactive and A_DLY and B_DLY
+are tied to 1. In scan mode the memory enables are held off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - CLK_S
+     - port ``clk_s``
+     - 8.333 ns
+     - datapath, SRAMs, lanes
+   * - CLK_CFG
+     - clock gate on CLK_S, enabled every other cycle
+     - 16.666 ns
+     - AXI slave and register file
+   * - TCK
+     - port ``tck``
+     - 40 ns
+     - scan shift only, asynchronous to the others
+
+CLK_CFG comes from an integrated clock gate (sg13g2_slgcp_1) on CLK_S. A phase
+register toggles its enable every cycle, so CLK_CFG keeps the rising edges of
+CLK_S and shares its tree. The gate's test enable is ``scan_mode``, so in
+scan mode CLK_CFG passes TCK. CLK_CFG is forwarded to the host on the output
+``cfg_clk`` and the AXI port budgets count from that pin. Every lane port is
+launched and captured by CLK_S registers.
+
+The phase register is cleared only while both synchronized resets are
+asserted together. CLK_CFG is then held low, and its phase is set when the
+later of the two resets ends. Neither reset alone stops CLK_CFG or moves its
+phase. Because CLK_CFG does not run during a reset of both domains, every
+register on CLK_CFG takes the synchronized configuration reset on its clear
+pin rather than as a synchronous clear.
+
+Crossings between CLK_CFG and CLK_S are timed both ways and need no
+synchronizer. An event must still act exactly once. A CLK_CFG strobe into
+CLK_S is qualified by the divider phase so that it acts in one CLK_S cycle.
+Event counters and sticky flags live on CLK_S and reach the host as levels. A
+CLK_S completion is held until the next CLK_CFG edge has taken it.
+
+A clock mux (sg13g2_mux2_1) at the root selects ``tck`` when ``scan_mode`` is
+high. The two modes are timed separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - CLK_S, CLK_CFG and ``cfg_clk``
+   * - shift
+     - 1
+     - 1
+     - TCK
+
+Resets
+------
+
+``rst_s_n`` resets the datapath and ``rst_cfg_n`` resets the configuration.
+The "Interface" page ("Clocks and resets") lists what each one clears and
+keeps. The fill table and the histories are never cleared by a reset, but the
+lanes sweep their histories to zero after a datapath reset.
+
+Each reset input is synchronized to CLK_S by two flops without an
+asynchronous clear, so assertion and release are both synchronous. Every other
+register of the block uses only these synchronized resets, either on its clear
+pin or as a synchronous clear. Both are timed paths from a CLK_S register. An
+asynchronous assertion therefore never reaches an SRAM control or a register
+of the other domain inside its setup and hold window. In scan mode the
+synchronized resets are forced inactive.
+
+Because the synchronizers have no asynchronous path, CLK_S must run while
+either reset is asserted. Each reset must stay low for at least 8 CLK_S
+cycles. The block needs the synchronized reset for one CLK_S edge to clear its
+synchronously cleared registers and for one CLK_CFG period (two CLK_S cycles)
+to let a crossing in flight settle on both sides. A reset input that falls just
+after an edge loses up to one more cycle in the synchronizer. These add up to
+four cycles, and the minimum of eight is twice that.
+
+The lane has two reset ports, ``rst_n`` for its datapath and ``cfg_rst_n`` for
+its coefficients, gains and shift. Both are driven from the synchronized
+resets at the top, so the lane's configuration leaves reset no later than the
+AXI slave does. No port accepts a transfer while the logic behind it is in
+reset. The AXI slave accepts nothing during a configuration reset, and a
+transfer to a CLK_S target waits while the datapath reset is in effect.
+
+Lock and sweep
+--------------
+
+The capture block marks a group with ``smp_rev`` when its sample 0 is bucket 0
+of a turn. That happens every turn when h is a multiple of four, and every
+4/gcd(h, 4) turns otherwise. The slot counter has a locked state. A marker on
+a row where the counter places bucket 0 at sample 0 sets it, and a marker on
+any other row relocks the counter and leaves it unlocked. The exact rule is on
+the "Interface" page ("Groups, rows and the slot counter").
+
+The counter is also unlocked by a datapath reset, by a configuration reset and
+by every accepted write to ``HARMONIC``. It stays unlocked until ``HARMONIC``
+has been programmed (``STATUS.h_programmed``). A counter that stayed locked
+across a change of h would keep assigning samples to bunches by the old row
+count. While the counter is unlocked the scheduler grants nothing, no history
+is written, and each group is released as zero kicks.
+
+After a datapath reset each lane writes zero to all 512 history words through
+port B, one word a cycle. No bucket is processed during this sweep, and two
+rules make sure of it.
+
+* The top schedules nothing from groups sampled before ``SWEEP_GUARD`` (520)
+  cycles after the datapath logic leaves reset.
+* The lane itself discards every bucket that reaches its input before its
+  sweep has ended.
+
+The first bucket that the top may send reaches its lane 522 cycles after the
+datapath logic leaves reset. The sweep takes 512 cycles, plus a few for the
+reset's path to the lane and for the write pipeline. The lane's own rule
+covers the case where a bucket read just before the sweep ends would write
+back the old history of its bunch.
+
+Floorplan
+---------
+
+The block is a strip of about 4:1 between the capture block on its south side
+and the DAC driver on its north side. The lanes sit in two rows of two, and
+the top's logic and fill-table SRAMs fill a band between the rows.
+
+.. code-block:: text
+
+                     north edge: kicks (centre channel)
+    +-------------------------------+ +-------------------------------+
+    | lane 2 (R0)               [P] | | [P]               lane 3 (MY) |
+    +-------------------------------+-+-------------------------------+
+    |AXI  | fill 0 | fill 1 | scheduler, crossbar | fill 2 | fill 3 |sc|
+    |     |        |        | reorder, clock root |        |        |an|
+    +-------------------------------+-+-------------------------------+
+    | lane 0 (MX)               [P] | | [P]             lane 1 (R180) |
+    +-------------------------------+ +-------------------------------+
+                     south edge: samples, clk_s (centre channel)
+
+The lane outline is 2200 x 440 um. Its three history SRAMs stand in a row
+along its north edge in R0, with their pins facing south toward the logic.
+Each tap's multiplier lies below its SRAM and the adder tree runs toward the
+lane's pins, which sit on the lane's south edge at its east end. Inside a lane
+the data crosses about 2 mm, which the lane's pipeline absorbs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - SRAMs along
+     - Pins
+   * - ``u_lane2``
+     - north-west
+     - R0
+     - north edge of the block
+     - south edge, east end
+   * - ``u_lane3``
+     - north-east
+     - MY
+     - north edge of the block
+     - south edge, west end
+   * - ``u_lane0``
+     - south-west
+     - MX
+     - south edge of the block
+     - north edge, east end
+   * - ``u_lane1``
+     - south-east
+     - R180
+     - south edge of the block
+     - north edge, west end
+
+Every lane's pins therefore face the band at the strip's centre, where the
+scheduler, crossbar and reorder buffer sit. Those paths span a few hundred
+microns rather than the length of the strip.
+
+The band holds the four fill-table SRAMs with their pins facing a strip of
+logic that holds the registers at their outputs. The AXI slave sits at the
+west end and is registered at the edge. It continues as one internal host bus.
+The four fill-table SRAMs share one write bus (address, 32-bit data and byte
+strobes) and one read bus. Metal5 straps over the fill-table SRAMs are kept
+sparse because Metal5 carries most of the band's east-west nets.
+
+The channels between lanes 0 and 1 and between lanes 2 and 3 are plain
+channels of 50 um. They carry the sample and kick buses and ``clk_s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+     - Pins
+   * - south
+     - ``smp_data``, ``smp_valid``, ``smp_rev``, ``clk_s``, ``rst_s_n``
+     - centre channel
+     - 52
+   * - north
+     - ``kick_data``, ``kick_valid``
+     - centre channel
+     - 57
+   * - west
+     - ``s_axi_*``, ``cfg_clk``, ``rst_cfg_n``
+     - band
+     - 116
+   * - east
+     - ``tck``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - band
+     - 19
+
+The lane has 100 pins in one cluster. The outline is fixed at RTL freeze.
+
+Sizes and margins
+-----------------
+
+The figures in this section are derived from the datasheets, the kit's
+Liberty and the cell estimates of the plan. No synthesis or layout result
+enters them yet. Every figure marked as an estimate is replaced by the
+measured value at the first synthesis and again after routing.
+
+SRAM read slack
+~~~~~~~~~~~~~~~
+
+Each SRAM's clock is scheduled 0.60 ns early at the slow corner, as the
+"Skew schedule" lists. The read then has this slack into the register next to
+the SRAM's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ns)
+     - History (512x32)
+     - Fill table (512x64)
+   * - period
+     - 8.333
+     - 8.333
+   * - SRAM clock early
+     - +0.60
+     - +0.60
+   * - read access (datasheet)
+     - -6.62
+     - -6.48
+   * - 5% late derate on the access
+     - -0.33
+     - -0.32
+   * - SRAM pin to register wire (estimate)
+     - -0.05
+     - -0.05
+   * - register setup (estimate)
+     - -0.20
+     - -0.20
+   * - setup uncertainty
+     - -0.25
+     - -0.25
+   * - slack
+     - 1.48
+     - 1.63
+
+Without the early clock the slack would be 0.88 and 1.03 ns. The Liberty's
+worst access leaves 1.40 and 1.55 ns. The paths into the SRAMs give up the
+0.60 ns. They start at registers next to the pins and meet negative setup
+requirements, so several nanoseconds remain.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The early clock also covers most of the SRAMs' input hold. A register's
+clock-to-output is about 0.37 ns at the slow corner with the 5% early derate
+(sg13g2_dfrbp_1 at a light load, estimate) and about 0.16 ns at the fast
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group, corner
+     - Hold
+     - Offset
+     - Needed after the edge
+     - Missing
+   * - address, slow
+     - 0.85
+     - -0.60
+     - 0.30
+     - none
+   * - write data and masks, slow
+     - 1.05
+     - -0.60
+     - 0.50
+     - 0.13
+   * - address, fast
+     - 0.34
+     - -0.25
+     - 0.14
+     - none
+   * - write data and masks, fast
+     - 0.41
+     - -0.25
+     - 0.21
+     - 0.05
+
+The needed time includes the 0.05 ns hold uncertainty. The missing delay is
+one small buffer or delay cell on each write data and mask pin. A lane has 96
+such pins (port B data of three SRAMs) and the top has 512 (data and masks of
+four SRAMs). At one sg13g2_dlygate4sd1_1 (14.5 um2) each, that is about
+1,400 um2 in the lane and 7,400 um2 at the top, which is 0.5% and 3.1% of the
+estimated standard-cell area. The rest of the 10% hold-buffer budget is left
+for the other paths, scan shift among them.
+
+Sample-to-kick budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The feedback loop allows 16 cycles from sample to kick without contention.
+The pipeline spends 14 and the reset value of ``LATENCY`` spends 16, which
+leaves two cycles for skid delay. Values of 17 to 20 are for fill patterns
+that need more room and exceed the loop's 16 cycles, so use them only where
+the ring's loop tolerates the longer delay.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area of the scan-inserted netlist before
+placement over the core area less the footprints of macros and partitions.
+The cell counts and areas are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - cells (estimate)
+     - 18,000
+     - 11,000
+   * - standard-cell area (estimate)
+     - 0.280 mm2
+     - 0.240 mm2
+   * - own core area
+     - 0.968 mm2 (2200 x 440 um)
+     - 1.059 mm2 (band and channels)
+   * - SRAM footprint
+     - 0.452 mm2 (3 x 150,650 um2)
+     - 0.600 mm2 (4 x 150,102 um2)
+   * - area left for cells
+     - 0.516 mm2
+     - 0.458 mm2
+   * - starting utilization
+     - 54.3%
+     - 52.4%
+
+The top's own area is the band (4450 x 228 um) and the two channels
+(2 x 50 x 440 um). Both figures meet the targets of 54% and 52% within the
+accuracy of the estimates.
+
+The core is 2200 + 50 + 2200 = 4450 um wide and 440 + 228 + 440 = 1108 um
+tall, which is 4.93 mm2 at an aspect ratio of 4.02. Three history SRAMs take
+2056 um of a lane's 2200, which leaves 144 um for the gaps between them. Under
+them the lane has 220 um (58 rows) of logic. The four fill-table SRAMs take
+3138 um of the band's 4450, which leaves 1312 um for the AXI slave, the centre
+logic and the scan ports.
+
+Band
+~~~~
+
+The band is 228 um tall and each fill-table SRAM is 191.34 um tall. On the
+SRAM's pin side a strip of 36.66 um remains, which holds nine rows of 3.78 um
+(34.02 um) and a halo of 2.6 um. The SRAMs block Metal1 to Metal4 only, so
+Metal5 runs over them. The east-west nets of the top use Metal3 in the strip
+and Metal5 across the whole band, both horizontal at a pitch of 0.42 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Span
+     - Tracks
+     - Usable (estimate)
+   * - Metal3
+     - 36.66 um strip
+     - 87
+     - 43 (half, after cell pins and vias)
+   * - Metal5
+     - 228 um band
+     - 542
+     - 370 (after about 20% for straps and 15% routing allowance)
+   * - total
+     -
+     - 629
+     - about 410
+
+The nets that cross the band's busiest section, between fill 1 and the centre
+logic, are estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets (estimate)
+   * - host bus (address, write data, strobes, read data, control)
+     - 88
+   * - table write bus (address, data, strobes, select)
+     - 50
+   * - table read bus and read control
+     - 77
+   * - clocks, resets and scan control
+     - 10
+   * - total
+     - 225
+
+That is about 55% of the usable tracks. The first bus plan put 330 to 370 nets
+across the same section. The band global-route trial checks this figure before
+the outline is frozen.
+
+Channels and pins
+~~~~~~~~~~~~~~~~~
+
+A 50 um channel holds 104 vertical tracks on each of Metal2 and Metal4 at a
+pitch of 0.48 um. The south channel carries 52 nets and the north channel 57,
+about a quarter of the 208 tracks. The west edge has 116 pins within the
+band's 228 um, one every 1.97 um on one layer.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% per rail is shared, because a lane's drop adds to
+the top's on the way from the block's supply pins. Each level is allowed
+1.5%, which is 18 mV of the nominal 1.2 V.
+
+Clock tree and skew schedule
+----------------------------
+
+Insertion delay is at most 3.0 ns from a lane's ``clk`` port to its registers
+and at most 5.1 ns from ``clk_s`` to every register of the block, at the slow
+corner. The top's tree therefore has 2.1 ns to reach the lanes' ``clk`` ports.
+The top balances its own registers to the lanes' registers as the lanes'
+timing views give their latency. Skew is at most 0.7 ns across the block,
+outside the scheduled offsets.
+
+Every intentional offset is listed in the "Skew schedule" with its endpoints,
+the path that needs it and its planned and achieved values at both corners.
+No offset may exceed 1.5 ns, and each must land within 150 ps of plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Endpoints
+     - Reason
+   * - history SRAM early
+     - A_CLK and B_CLK of the three SRAMs in each lane
+     - read access into the history register and input hold
+   * - table SRAM early
+     - A_CLK of the four fill-table SRAMs
+     - read access into the table register and input hold
+   * - port registers
+     - clock pins of the ``kick_*`` output and ``smp_*`` input registers
+     - caps their insertion delay, which the port budgets count from
+
+The port budgets of ``smp_*`` and ``kick_*`` count from the mean clock arrival
+at their registers, and the block's timing model carries that insertion delay
+to the chip integrator. The cap keeps the neighbours' clock balancing within
+reach. Whether the kick budget of 3.8 ns holds at the pins of the DAC driver is
+open until the tree is built and the arrival is measured. A late offset on the
+scheduler's registers is the fallback for the grant decision, and its hold cost
+counts against the hold-buffer budget.
+
+Power grid
+----------
+
+Each lane's grid uses Metal5 and TopMetal1, with Metal5 straps across the
+SRAMs' Metal4 supply pins. The lane's TopMetal1 straps are symmetric about its
+vertical centre line, so every orientation lands them on the top's pitch. The
+top's grid also uses Metal5 and TopMetal1 and exposes its TopMetal1 straps as
+the block's supply pins. TopMetal2 belongs to the chip grid and the block does
+not use it. Signals route on Metal1 to Metal5 in the lane and up to TopMetal1
+at the top.
