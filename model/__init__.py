@@ -1,0 +1,3 @@
+"""Feedback core reference model"""
+
+from .bbfb_model import *  # noqa: F401,F403
