@@ -254,7 +254,8 @@ rows 0 to h-1 the table then names each bank at most 4·floor(h/4) times. The
 block counts the filled entries of each bank over every complete pass (from row
 0 to row h-1 with no relock, ``HARMONIC`` write or reset between), and sets
 ``STATUS.fill_overload[b]`` at the end of a pass in which bank b was named more
-often. The count covers every entry read, eligible or not.
+often. The count covers every entry read, eligible or not. A relocking marker
+starts a new pass with its own group as row 0.
 
 Scheduling
 ----------
@@ -398,7 +399,13 @@ domain and wait while the datapath reset is in effect.
      - CLK_S
      - row r (0 to 2047): entry 2j in bits [15:0], entry 2j+1 in bits [31:16]
 
-Any other address gives SLVERR, and a read of it returns 0. ``HARMONIC``,
+Any other address, and any address that is not word-aligned, gives SLVERR,
+and a read of it returns 0. Bits outside a register's fields are ignored on
+writes and read as 0. A write to ``ID`` or to the read-only bits of
+``STATUS`` returns OKAY and changes nothing. A write to ``HARMONIC`` acts on
+the groups sampled after its response has been given, and perhaps on up to four
+groups before. Flags and counters show an event within 20 cycles of the group
+that caused it. ``HARMONIC``,
 ``LATENCY`` and ``ID`` respond within a few ``cfg_clk`` cycles. The status
 flags and the ``locked``, ``h_programmed`` and ``sweep_busy`` bits reach the
 host as levels. ``STATUS.h_programmed`` follows ``HARMONIC``; it is shown in
