@@ -6,7 +6,7 @@ worked through step by step. Rows R1 to R8 were found before design work
 started. Rows S1 to S4 were found in the later changes to port timing, resets,
 locking and the history sweep. The "Design plan" page carries every fix.
 
-The last column says what exists today. A test named ``+test=NAME`` is a run
+The last column says which of these tests and runs exist and pass. A test named ``+test=NAME`` is a run
 of the top-level testbench.
 
 .. list-table::
@@ -30,7 +30,8 @@ of the top-level testbench.
        granted, no history is written and every kick is zero. The marker
        contract is stated in the integration notes.
      - ``+test=lock``
-     - planned
+     - Testbench run planned. The reference model's lock
+       tests exist and pass.
    * - R2
      - The divider phase was offered to the host as a status bit, which a host
        on CLK_S or on its own 60 MHz clock cannot use. In the wrong alignment
@@ -41,7 +42,7 @@ of the top-level testbench.
        pin. The phase is set only while both resets are asserted.
      - ``+test=resets`` and sign-off timing of ``s_axi_*`` against
        ``cfg_clk`` in mode func
-     - planned
+     - Planned.
    * - R3
      - A one-cycle CLK_S event such as a skid overflow was missed by the
        CLK_CFG register file half the time. A CLK_CFG strobe acted in two
@@ -51,7 +52,7 @@ of the top-level testbench.
        flags live on CLK_S and are read as levels. CLK_S completions are held
        until CLK_CFG has taken them.
      - ``+test=crossings``
-     - planned
+     - Planned.
    * - R4
      - The lane had one reset port for state of both domains. A datapath reset
        alone either wiped every coefficient and gain or failed to flush the
@@ -60,7 +61,7 @@ of the top-level testbench.
      - The lane has ``rst_n`` and ``cfg_rst_n``, both synchronized at the top.
        Its configuration leaves reset no later than the AXI slave.
      - ``+test=resets``
-     - planned
+     - Planned.
    * - R5
      - A configuration reset asserted 0.3 ns before a CLK_S edge cut a
        fill-table write inside the SRAM's setup and hold window, and the
@@ -72,7 +73,7 @@ of the top-level testbench.
        resets. The "Interface" page says how a transfer in flight at a reset
        ends.
      - ``+test=crossings`` and ``+test=resets``
-     - planned
+     - Planned.
    * - R6
      - At h = 65 with every bucket filled one bank holds 17 bunches and
        receives 68 buckets per 65 grants. The skid buffer stays full and a
@@ -85,7 +86,8 @@ of the top-level testbench.
        it. Host table requests are held until done.
      - ``+test=harmonics``, ``+test=conflicts`` and the reference model's
        own tests
-     - planned
+     - The reference model's tests exist and pass.
+       Testbench runs planned.
    * - R7
      - The 228 um band leaves a strip of 37 um under each fill-table SRAM. The
        first bus plan put 330 to 370 east-west nets across it against about
@@ -95,7 +97,7 @@ of the top-level testbench.
        fill-table SRAMs share one write bus and one read bus, and Metal5
        straps over them are sparse. About 225 nets remain (estimate).
      - band global-route trial
-     - planned
+     - Planned.
    * - R8
      - The plan quoted best-case SRAM access (6.42 and 6.56 ns) and only the
        address hold. Write data and masks need 1.05 ns of hold at the slow
@@ -106,7 +108,7 @@ of the top-level testbench.
        budget.
      - routed timing at both corners and the hold-buffer area report of each
        level
-     - planned
+     - Planned.
    * - S1
      - The kick budget of 3.8 ns counts from the clock's arrival at the kick
        registers, which can lie up to 5.1 ns after the ``clk_s`` edge. A DAC
@@ -119,7 +121,8 @@ of the top-level testbench.
        integration notes say how to balance the DAC driver's clock.
      - skew schedule entry and timing of the kicks against their pins after
        the clock tree
-     - open until the clock tree is built and its figure measured
+     - Open until the clock tree is built and its figure
+       measured. The skew schedule entry is planned.
    * - S2
      - With resets asserted asynchronously, a configuration reset that fell
        just before a CLK_S edge cleared a fill-table write enable inside the
@@ -130,7 +133,7 @@ of the top-level testbench.
        without an asynchronous clear. Every register uses only the
        synchronized resets. CLK_S must run during a reset.
      - ``+test=resets`` and ``+test=crossings``
-     - planned
+     - Planned.
    * - S3
      - Locked at h = 1001, the counter stayed locked through a configuration
        reset that set h to 2048, or through a write of a new h. It kept
@@ -140,7 +143,9 @@ of the top-level testbench.
      - A configuration reset and every accepted write to ``HARMONIC`` unlock
        the counter. It stays unlocked until ``HARMONIC`` has been programmed.
      - ``+test=lock``
-     - planned
+     - Testbench run planned. The reference model's tests
+       of a ``HARMONIC`` write and a configuration reset
+       that unlock the counter exist and pass.
    * - S4
      - A bucket whose history was read just before the sweep wrote its word
        wrote the old history back after the sweep. That bunch's kicks then
@@ -150,4 +155,6 @@ of the top-level testbench.
        (520) cycles after the datapath reset. The lane discards every bucket
        that reaches it before its sweep has ended.
      - ``+test=sweep``
-     - planned
+     - Testbench run planned. The reference model's test
+       of ``SWEEP_GUARD`` exists and passes. The lane's own
+       discard rule has no test yet.

@@ -218,8 +218,8 @@ scan mode CLK_CFG passes TCK. CLK_CFG is forwarded to the host on the output
 launched and captured by CLK_S registers.
 
 The phase register is cleared only while both synchronized resets are
-asserted together. CLK_CFG is then held low, and its phase is set when the
-later of the two resets ends. Neither reset alone stops CLK_CFG or moves its
+asserted together. CLK_CFG is then held low, and it starts with a fixed phase
+when the first of the two resets ends. Neither reset alone stops CLK_CFG or moves its
 phase. Because CLK_CFG does not run during a reset of both domains, every
 register on CLK_CFG takes the synchronized configuration reset on its clear
 pin rather than as a synchronous clear.
@@ -508,9 +508,10 @@ Sample-to-kick budget
 
 The feedback loop allows 16 cycles from sample to kick without contention.
 The pipeline spends 14 and the reset value of ``LATENCY`` spends 16, which
-leaves two cycles for skid delay. Values of 17 to 20 are for fill patterns
-that need more room and exceed the loop's 16 cycles, so use them only where
-the ring's loop tolerates the longer delay.
+leaves two cycles for skid delay. A longer latency gives room for the longest
+skid wait of four cycles, which L = 18 covers. Every value above 16 exceeds the
+loop's 16 cycles, so use one only where the ring's loop tolerates the longer
+delay.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
