@@ -72,8 +72,9 @@ CLK_CFG is CLK_S divided by two on the block, and every ``cfg_clk`` rising
 edge is a CLK_S rising edge. Clock your AXI master from ``cfg_clk``. The AXI
 port budgets count from the ``cfg_clk`` pin, because it is a generated clock
 on that port. ``cfg_clk`` is held low while both resets are asserted and starts
-a few CLK_S cycles after the first of them ends. Its phase is set only then,
-and a reset of one domain alone never stops it or moves it.
+a few CLK_S cycles after the first of them ends. Its phase is set only while
+both are asserted, so a reset of one domain alone never stops ``cfg_clk`` or
+moves its phase.
 
 TCK is asynchronous to the other clocks. In functional mode ``tck`` is unused.
 
@@ -109,7 +110,8 @@ Bring the block up in this order.
 #. Write ``HARMONIC``, then ``LATENCY``, the fill table and the coefficients,
    gains and shift of each lane.
 
-Until ``HARMONIC`` has been written the slot counter stays unlocked. After the
+Until ``HARMONIC`` has been written the slot counter stays unlocked, even for a
+ring of 2048 buckets, which is the reset value. After the
 write it locks on the second marker at the latest, because the first may
 relock it. That takes at most twice the marker interval, which is 4094 cycles
 (34 us) at h = 2047. A relock at start-up is therefore normal and shows in
@@ -158,15 +160,16 @@ The sample and kick budgets count from the clock as it arrives at the block's
 port registers, not from the ``clk_s`` pin. That arrival lies up to 5.1 ns
 after the ``clk_s`` edge. The block's timing model carries it, so the
 clock-to-output arcs of ``kick_*`` and the setup and hold arcs of ``smp_*``
-include the insertion delay. The
-"Skew schedule" caps the insertion delay of the port registers.
+include the insertion delay. The "Skew schedule" caps the insertion delay of
+the port registers.
 
 Balance the neighbours' clocks to that arrival.
 
-* The DAC driver's capture registers must see CLK_S at the same time as the
-  block's kick registers, within the skew that its own input path leaves of the
-  3.8 ns. A DAC clock balanced to the ``clk_s`` pin instead sees the kicks up
-  to the full insertion delay later than it expects.
+* The DAC driver's capture registers must see CLK_S when the block's kick
+  registers do. The 3.8 ns cover the wires to the DAC driver, its setup and
+  whatever skew remains between the two clocks. A DAC clock balanced to the
+  ``clk_s`` pin instead sees the kicks up to the full insertion delay later
+  than it expects.
 * The capture block must deliver each group between 0.1 ns and 3.3 ns after the
   clock reaches the block's sample registers. Because the capture block is also
   the source of CLK_S, its launch clock usually needs the same delay that the
@@ -257,3 +260,7 @@ view also has a target of its own.
 LEVEL is ``bbfb_core`` or ``bbfb_lane``, CORNER is ``slow`` or ``fast`` and
 MODE is ``func`` or ``shift``. You need the lane's views only to time the block
 flat. The block's own views already contain the four lanes.
+
+No routed build of the block exists yet. Until one does, the outline, the
+insertion delays and every other figure here that depends on the layout are
+estimates.
