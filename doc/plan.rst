@@ -218,10 +218,10 @@ scan mode CLK_CFG passes TCK. CLK_CFG is forwarded to the host on the output
 launched and captured by CLK_S registers.
 
 The phase register is cleared only while both synchronized resets are
-asserted together. CLK_CFG is then held low, and it starts with a fixed phase
-when the first of the two resets ends. Neither reset alone stops CLK_CFG or moves its
-phase. Because CLK_CFG does not run during a reset of both domains, every
-register on CLK_CFG takes the synchronized configuration reset on its clear
+asserted together. CLK_CFG is then held low, and it starts with a fixed
+phase when the first of the two resets ends. Neither reset alone stops CLK_CFG
+or moves its phase. Because CLK_CFG does not run during a reset of both
+domains, every register on CLK_CFG takes its synchronized reset on its clear
 pin rather than as a synchronous clear.
 
 Crossings between CLK_CFG and CLK_S are timed both ways and need no
@@ -254,8 +254,8 @@ Resets
 
 ``rst_s_n`` resets the datapath and ``rst_cfg_n`` resets the configuration.
 The "Interface" page ("Clocks and resets") lists what each one clears and
-keeps. The fill table and the histories are never cleared by a reset, but the
-lanes sweep their histories to zero after a datapath reset.
+keeps. No reset clears the fill table. The histories are cleared by the
+lanes' sweep after a datapath reset, not by the reset itself.
 
 Each reset input is synchronized to CLK_S by two flops without an
 asynchronous clear, so assertion and release are both synchronous. Every other
@@ -302,12 +302,12 @@ port B, one word a cycle. No bucket is processed during this sweep, and two
 rules make sure of it.
 
 * The top schedules nothing from groups sampled before ``SWEEP_GUARD`` (520)
-  cycles after the datapath logic leaves reset.
+  cycles after the first edge at which the datapath logic acts.
 * The lane itself discards every bucket that reaches its input before its
   sweep has ended.
 
 The first bucket that the top may send reaches its lane 522 cycles after the
-datapath logic leaves reset. The sweep takes 512 cycles, plus a few for the
+first edge at which the datapath logic acts. The sweep takes 512 cycles, plus a few for the
 reset's path to the lane and for the write pipeline. The lane's own rule
 covers the case where a bucket read just before the sweep ends would write
 back the old history of its bunch.
@@ -411,7 +411,7 @@ Sizes and margins
 -----------------
 
 The figures in this section are derived from the datasheets, the kit's
-Liberty and the cell estimates of the plan. No synthesis or layout result
+Liberty and the cell estimates below. No synthesis or layout result
 enters them yet. Every figure marked as an estimate is replaced by the
 measured value at the first synthesis and again after routing.
 
