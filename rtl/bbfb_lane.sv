@@ -68,6 +68,7 @@ module bbfb_lane #(
   logic [29:0]                sum_high;
   logic [30:0]                accumulator;
   logic [15:0]                tap_gain;
+  logic [46:0]                rounded;
   logic [46:0]                scaled;
 
   logic                       too_high;
@@ -225,16 +226,17 @@ module bbfb_lane #(
     tap_gain <= gain[set_stage[5]];
   end
 
-  // Apply gain and rounding shift
+  // Apply gain and rounding
   bbfb_lane_gain u_gain (
     .clk(clk),
     .accumulator(accumulator),
     .gain(tap_gain),
     .shift(shift),
-    .result(scaled)
+    .rounded(rounded)
   );
 
-  // Saturate to 14 bits
+  // Shift right with sign and saturate to 14 bits
+  assign scaled = $unsigned($signed(rounded) >>> shift);
   assign too_high = ~scaled[46] & (|scaled[45:13]);
   assign too_low = scaled[46] & ~(&scaled[45:13]);
   assign kick_enable = valid_stage[8] & drive_stage[8];

@@ -1,43 +1,39 @@
-// Gain and rounding shift
+// Gain product and rounding
 
 module bbfb_lane_gain (
   input  logic        clk,
   input  logic [30:0] accumulator,
   input  logic [15:0] gain,
   input  logic [4:0]  shift,
-  output logic [46:0] result
+  output logic [46:0] rounded
 );
 
-  logic signed [39:0] accumulator_low;
-  logic signed [39:0] gain_low;
-  logic signed [38:0] accumulator_high;
-  logic signed [38:0] gain_high;
-  logic        [39:0] round_value;
-  logic signed [39:0] partial_low;
-  logic signed [38:0] partial_high;
-  logic signed [46:0] product;
+  logic signed [34:0]      accumulator_wide;
+  logic signed [3:0][34:0] nibble;
+  logic        [34:0]      round_value;
+  logic signed [3:0][34:0] partial;
 
-  // Split the gain into bytes
-  assign accumulator_low = {{9{accumulator[30]}}, accumulator};
-  assign gain_low = {32'd0, gain[7:0]};
-  assign accumulator_high = {{8{accumulator[30]}}, accumulator};
-  assign gain_high = {{31{gain[15]}}, gain[15:8]};
+  // Split the gain into nibbles
+  assign accumulator_wide = {{4{accumulator[30]}}, accumulator};
+  assign nibble[0] = {31'd0, gain[3:0]};
+  assign nibble[1] = {31'd0, gain[7:4]};
+  assign nibble[2] = {31'd0, gain[11:8]};
+  assign nibble[3] = {{31{gain[15]}}, gain[15:12]};
 
-  // Decode half of the last kept step
-  assign round_value = (40'd1 << shift) >> 1;
+  // Decode half of the last bit that the shift keeps
+  assign round_value = (35'd1 << shift) >> 1;
 
-  // Multiply and add the rounding value
+  // Multiply by each nibble and add the rounding value
   always_ff @(posedge clk) begin
-    partial_low <= accumulator_low * gain_low + $signed(round_value);
-    partial_high <= accumulator_high * gain_high;
+    partial[0] <= accumulator_wide * nibble[0] + $signed(round_value);
+    partial[1] <= accumulator_wide * nibble[1];
+    partial[2] <= accumulator_wide * nibble[2];
+    partial[3] <= accumulator_wide * nibble[3];
   end
 
   // Join the partial products
-  assign product = {partial_high, 8'd0} + {{7{partial_low[39]}}, partial_low};
-
-  // Shift right with sign
   always_ff @(posedge clk) begin
-    result <= product >>> shift;
+    rounded <= {partial[3], 12'd0} + {{4{partial[2][34]}}, partial[2], 8'd0} + {{8{partial[1][34]}}, partial[1], 4'd0} + {{12{partial[0][34]}}, partial[0]};
   end
 
 endmodule

@@ -7,28 +7,30 @@ module bbfb_lane_product (
   output logic [27:0] product
 );
 
-  logic signed [20:0] sample_low;
-  logic signed [20:0] coefficient_low;
-  logic signed [19:0] sample_high;
-  logic signed [19:0] coefficient_high;
-  logic signed [20:0] partial_low;
+  logic signed [19:0] coefficient_wide;
+  logic signed [19:0] nibble_low;
+  logic signed [19:0] nibble_middle;
+  logic signed [19:0] nibble_high;
+  logic signed [19:0] partial_low;
+  logic signed [19:0] partial_middle;
   logic signed [19:0] partial_high;
 
-  // Split the coefficient into bytes
-  assign sample_low = {{9{sample[11]}}, sample};
-  assign coefficient_low = {13'd0, coefficient[7:0]};
-  assign sample_high = {{8{sample[11]}}, sample};
-  assign coefficient_high = {{12{coefficient[15]}}, coefficient[15:8]};
+  // Split the sample into nibbles
+  assign coefficient_wide = {{4{coefficient[15]}}, coefficient};
+  assign nibble_low = {16'd0, sample[3:0]};
+  assign nibble_middle = {16'd0, sample[7:4]};
+  assign nibble_high = {{16{sample[11]}}, sample[11:8]};
 
-  // Multiply by each byte
+  // Multiply by each nibble
   always_ff @(posedge clk) begin
-    partial_low <= sample_low * coefficient_low;
-    partial_high <= sample_high * coefficient_high;
+    partial_low <= coefficient_wide * nibble_low;
+    partial_middle <= coefficient_wide * nibble_middle;
+    partial_high <= coefficient_wide * nibble_high;
   end
 
   // Join the partial products
   always_ff @(posedge clk) begin
-    product <= {partial_high, 8'd0} + {{7{partial_low[20]}}, partial_low};
+    product <= {partial_high, 8'd0} + {{4{partial_middle[19]}}, partial_middle, 4'd0} + {{8{partial_low[19]}}, partial_low};
   end
 
 endmodule
