@@ -68,7 +68,7 @@ module bbfb_lane #(
   logic [29:0]                sum_high;
   logic [30:0]                accumulator;
   logic [15:0]                tap_gain;
-  logic [46:0]                rounded;
+  logic signed [46:0]         rounded;
   logic [46:0]                scaled;
 
   logic                       too_high;
@@ -236,7 +236,7 @@ module bbfb_lane #(
   );
 
   // Shift right with sign and saturate to 14 bits
-  assign scaled = $unsigned($signed(rounded) >>> shift);
+  assign scaled = rounded >>> shift;
   assign too_high = ~scaled[46] & (|scaled[45:13]);
   assign too_low = scaled[46] & ~(&scaled[45:13]);
   assign kick_enable = valid_stage[8] & drive_stage[8];
@@ -265,7 +265,7 @@ module bbfb_lane #(
     out_tag <= tag_stage[8];
   end
 
-  // Configuration registers
+  // Hold the configuration
   bbfb_lane_config #(
     .TAPS(TAPS)
   ) u_config (

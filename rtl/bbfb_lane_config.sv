@@ -22,6 +22,8 @@ module bbfb_lane_config #(
   logic [15:0]      write_data;
   logic [31:0][15:0] coefficient_table;
   logic [15:0]      read_value;
+  logic             shift_write_enable;
+  logic             shift_gated_clock;
 
   // Register the access
   always_ff @(posedge clk or negedge cfg_rst_n) begin
@@ -96,10 +98,7 @@ module bbfb_lane_config #(
     assign gain[set] = value;
   end
 
-  // Shift register
-  logic shift_write_enable;
-  logic shift_gated_clock;
-
+  // Shift, one gated register
   assign shift_write_enable = write_strobe & (address == SHIFT_ADDRESS);
 
   bbfb_clock_gate u_shift_gate (

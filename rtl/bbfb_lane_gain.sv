@@ -25,7 +25,7 @@ module bbfb_lane_gain (
 
   // Multiply by each nibble and add the rounding value
   always_ff @(posedge clk) begin
-    partial[0] <= accumulator_wide * nibble[0] + $signed(round_value);
+    partial[0] <= accumulator_wide * nibble[0] + round_value;
     partial[1] <= accumulator_wide * nibble[1];
     partial[2] <= accumulator_wide * nibble[2];
     partial[3] <= accumulator_wide * nibble[3];
