@@ -69,6 +69,7 @@ module bbfb_lane #(
   logic [30:0]                accumulator;
   logic [15:0]                tap_gain;
   logic signed [46:0]         rounded;
+  logic [8:7][4:0]            shift_stage;
   logic [46:0]                scaled;
 
   logic                       too_high;
@@ -235,8 +236,13 @@ module bbfb_lane #(
     .rounded(rounded)
   );
 
+  // Keep the shift that rounded the bucket
+  always_ff @(posedge clk) begin
+    shift_stage <= {shift_stage[7], shift};
+  end
+
   // Shift right with sign and saturate to 14 bits
-  assign scaled = rounded >>> shift;
+  assign scaled = rounded >>> shift_stage[8];
   assign too_high = ~scaled[46] & (|scaled[45:13]);
   assign too_low = scaled[46] & ~(&scaled[45:13]);
   assign kick_enable = valid_stage[8] & drive_stage[8];
