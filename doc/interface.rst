@@ -541,7 +541,8 @@ and every output comes straight from one, all on ``clk``.
    * - ``cfg_rdata``
      - out
      - 16
-     - register ``cfg_addr`` as it stood one cycle earlier, registered
+     - the register that ``cfg_addr`` named, two cycles after it was
+       sampled (address and read data are both registered)
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1
