@@ -1,0 +1,66 @@
+# bbfb_core functional mode
+
+# CLK_S
+create_clock -name CLK_S -period 8.333 [get_ports clk_s]
+
+# CLK_CFG
+# The gate passes every other CLK_S pulse, so CLK_CFG rises on CLK_S edge 1, falls on edge 2 and rises again on edge 5.
+# The gate cell has timing arcs from CLK alone, so the timer takes the latency through the gate and not through the phase register.
+set cfg_gate_out [get_pins u_clocks.u_cfg_gate.u_cell/GCLK]
+create_generated_clock -name CLK_CFG -source [get_ports clk_s] -master_clock CLK_S -edges {1 2 5} $cfg_gate_out
+
+# Forwarded CLK_CFG
+create_generated_clock -name cfg_clk -source $cfg_gate_out -master_clock CLK_CFG -combinational [get_ports cfg_clk]
+
+# Clock uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Select the functional clock and hold scan off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port loads and drivers
+set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Load the mean arrival helper
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival CLK_S]
+
+# Samples
+set sample_ports [get_ports {smp_data[*] smp_valid smp_rev}]
+set_input_delay {*}$outside -max 3.3 $sample_ports
+set_input_delay {*}$outside -min 0.1 $sample_ports
+
+# Kicks
+set kick_ports [get_ports {kick_data[*] kick_valid}]
+set_output_delay {*}$outside -max 3.8 $kick_ports
+set_output_delay {*}$outside -min 0.0 $kick_ports
+
+# Host interface
+# The host is across the die and samples on cfg_clk, so the budgets count from the forwarded clock at its own port.
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock cfg_clk -max 8.3 $axi_inputs
+set_input_delay -clock cfg_clk -min 0.1 $axi_inputs
+set_output_delay -clock cfg_clk -max 8.3 $axi_outputs
+set_output_delay -clock cfg_clk -min 0.0 $axi_outputs
+
+# Resets
+# Both reset inputs are asynchronous and enter a two-register synchronizer, so they have no clock to count from.
+# Bound the pin-to-synchronizer delay to half a CLK_S period so that the reset edges counted in the specification move by at most one cycle.
+set reset_ports [get_ports {rst_s_n rst_cfg_n}]
+set_max_delay -ignore_clock_latency 4.0 -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Scan outputs
+# In functional mode scan_out shows the last register of each chain, timed to CLK_S at half the period so that it needs no exception.
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

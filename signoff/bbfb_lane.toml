@@ -1,0 +1,79 @@
+# bbfb_lane sign-off
+
+include = "signoff/bbfb_lane.limits.toml"
+design = "designs/bbfb_lane.json"
+
+# Build products of the lane's flow
+[files]
+synth = "build/bbfb_lane/synth.v"
+def = "build/bbfb_lane/final.def"
+gds = "build/bbfb_lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bbfb_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbfb_lane.shift.sdc"]
+
+# History SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Port budgets
+# The lane's share of each register-to-register path with the top, as the functional constraints derive it.
+[[timing.port]]
+name = ["in_*", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = ["out_*", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# Shift budgets, half the TCK period each way on every timed port
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "in_*", "out_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a lockup latch joins each chain where it passes from one clock gate's branch to another"
+
+# Power from the top's workload run, as seen by lane 0
+[power]
+workload = "test=workload"
+
+# DRC rules
+# The lane is far over 10,000 cells, so its runs take the rules of a release.
+[decks]
+extra_rules = false
