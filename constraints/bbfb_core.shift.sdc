@@ -4,6 +4,9 @@
 # The scan clock mux at the root passes tck to every register, through the CLK_CFG gate as well because its test enable is scan_mode.
 create_clock -name TCK -period 40.0 [get_ports tck]
 
+# Forwarded TCK
+create_generated_clock -name cfg_clk -source [get_ports tck] -master_clock TCK -combinational [get_ports cfg_clk]
+
 # Clock uncertainty
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

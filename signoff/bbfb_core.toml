@@ -41,6 +41,13 @@ lib = { slow = "build/bbfb_lane/bbfb_lane_slow.lib", typical = "build/bbfb_lane/
 name = ["u_scheduler.sample_q*", "u_counter.group_valid*", "u_counter.group_rev_q*", "u_reorder.kick_data*", "u_reorder.kick_valid*"]
 reason = "The capture and DAC neighbours count their budgets from the CLK_S edge at clk_s, so the skew schedule caps the insertion delay of the sample and kick registers below the block's mean."
 
+# The gate passes TCK to cfg_clk in shift mode
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # Scan outputs in functional mode, timed to CLK_S at half the period
 [[timing.port]]
 name = ["scan_out*"]
