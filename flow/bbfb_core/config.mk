@@ -1,0 +1,75 @@
+# Top-level flow settings
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
+export BLOCK_BUILD ?= $(PROJECT_ROOT)/build/bbfb_core
+
+# Design
+export DESIGN_NAME = bbfb_core
+export DESIGN_NICKNAME = bbfb_core
+export PLATFORM = ihp-sg13g2
+export TOP_NETLIST ?= $(BLOCK_BUILD)/synth/netlist.v
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export VERILOG_FILES = $(TOP_NETLIST)
+export SDC_FILE ?= $(BLOCK_SDC)
+
+# Fill-table SRAMs and the lane abstract, with views at both corners
+TABLE_RAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+TABLE_DIR = $(PLATFORM_DIR)
+export LANE_LEF ?= $(PROJECT_ROOT)/build/bbfb_lane/bbfb_lane.lef
+export LANE_SLOW_LIB ?=
+export LANE_FAST_LIB ?=
+export ADDITIONAL_LEFS = $(TABLE_DIR)/lef/$(TABLE_RAM).lef $(LANE_LEF)
+export ADDITIONAL_GDS = $(TABLE_DIR)/gds/$(TABLE_RAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TABLE_DIR)/lib/$(TABLE_RAM)_slow_1p08V_125C.lib $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(TABLE_DIR)/lib/$(TABLE_RAM)_fast_1p32V_m55C.lib $(LANE_FAST_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Outline: two 2200 um lanes and a 50 um channel give the 4450 um strip; the band's height
+# follows from the cell area at 52% of the core area less macros and lanes (floorplan.tcl)
+export TOP_CHANNEL_WIDTH = 50
+export TOP_UTILIZATION = 52
+export TOP_CELL_AREA ?=
+-include $(BLOCK_BUILD)/outline.mk
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+
+# Band ends: room for the host registers at the west end and the scan logic at the east end
+export TOP_WEST_END = 150
+export TOP_EAST_END = 100
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+
+# Keep no halo: the pin strip under the SRAMs is only ten rows tall
+export MACRO_PLACE_HALO = 0 0
+
+# Grid: 75 um is the 2250 um lane-to-lane step over 30, so every lane orientation lands on
+# it; ground at 12.5 um and power at 50 um in each lane's frame are symmetric about its centre
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_columns.tcl
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 75
+export TOP_STRAP_GROUND_X = 12.5
+
+# Metal5 over each fill-table SRAM: a pair at 18 um crosses VDD! in the periphery (below
+# 38.8 um), the pair at 113 um crosses VDDARRAY! over the array
+export TOP_TABLE_STRAP_WIDTH = 3.0
+export TOP_TABLE_STRAP_SPACING = 3.0
+export TOP_TABLE_STRAP_PITCH = 95
+export TOP_TABLE_STRAP_OFFSET = 18
+
+# Placement
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree: the Liberty fanout limit of 8 binds the leaves
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing: signals up to TopMetal1, TopMetal2 is left to the chip grid
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
