@@ -21,7 +21,7 @@ pnr_run = $(PNR_EXE) -exit -no_splash $(1)
 
 # Draw pictures with OpenROAD, which reads DEF
 VIEW_EXE := openroad
-view_run = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -gui -exit -no_splash $(1)
+view_run = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash $(1)
 
 # Equivalence
 EQUIV_EXE := eqcheck
