@@ -1,0 +1,15 @@
+# Implementation flow
+
+.DEFAULT_GOAL := help
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+
+include tools/tools.mk
+include flow/common/kit.mk
+include flow/common/block.mk
+include flow/bbfb_lane/lane.mk
+-include flow/bbfb_core/core.mk
+
+.PHONY: help
+help:
+	@echo "targets: $(sort $(BLOCK_TARGETS))"

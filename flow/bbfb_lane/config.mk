@@ -1,0 +1,44 @@
+# Lane partition layout settings
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = bbfb_lane
+export DESIGN_NICKNAME = bbfb_lane
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BLOCK_BUILD)/synth/netlist.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(BLOCK_SDC)
+
+# Corners with the history SRAM's views
+LANE_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(LANE_SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(LANE_SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(LANE_SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LEFS = $(LANE_SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(LANE_SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+# Run
+export NUM_CORES = 6
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# The outline comes from the measured cell area, written by outline.tcl.
+-include $(BLOCK_BUILD)/outline.mk
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/layers.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/bbfb_lane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/place.tcl
