@@ -2,7 +2,7 @@
 
 # Read the arguments
 # Words come as option and value pairs: -top, -out, -sdc, -threads, and the
-# repeated -lib, -lef, -rtl, -blackbox, -dont_use and -sdc_dir.
+# repeated -lib, -lef, -rtl, -blackbox, -dont_use, -free and -sdc_dir.
 set top ""
 set out ""
 set sdc ""
@@ -12,6 +12,7 @@ set lefs {}
 set sources {}
 set boxes {}
 set barred {}
+set freed {}
 set sdc_dirs {}
 foreach {option value} $argv {
   switch -- $option {
@@ -24,6 +25,7 @@ foreach {option value} $argv {
     -rtl { lappend sources $value }
     -blackbox { lappend boxes $value }
     -dont_use { lappend barred $value }
+    -free { lappend freed $value }
     -sdc_dir { lappend sdc_dirs $value }
     default { error "synth.tcl: unknown option $option" }
   }
@@ -51,11 +53,21 @@ foreach lef $lefs {
 }
 
 # Bar cells
-# The clock gate sg13g2_slgcp_1 is instantiated by its wrapper and stays free.
+# gatesyn bars the clock gate sg13g2_slgcp_1 by default, but the clock gate
+# wrapper instantiates it, so the cells given by -free are freed again.
 if {[llength $barred] > 0} {
   set_dont_use $barred
 }
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+if {[llength $freed] > 0} {
+  unset_dont_use $freed
+}
+
+# Share tie cells
+# Tied pins come in groups of eight behind one buffer after the tie cell. The
+# layout gives each load of a tie cell a tie cell of its own, so a group costs
+# one tie cell and one buffer instead of eight tie cells. Eight is the
+# library's fanout limit.
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared -group 8
 
 # Keep registers as written
 # Registers keep their names and polarity, so the RTL sign-off check and the

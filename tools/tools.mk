@@ -7,9 +7,11 @@ SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
 SYNTH_SDC_DIRS := /opt/signoff
 
 # Run synthesis: $(call synth_run,top,output folder,sdc,libs,lefs,rtl,black boxes,dont-use cells)
+# The cells of KIT_FREE are instantiated by wrappers and freed from synthesis's own bar.
 synth_run = $(SYNTH_EXE) $(SYNTH_SCRIPT) -top $(1) -out $(2) -sdc $(3) -threads $(SYNTH_THREADS) \
   $(foreach f,$(4),-lib $(f)) $(foreach f,$(5),-lef $(f)) $(foreach f,$(6),-rtl $(f)) \
-  $(foreach f,$(7),-blackbox $(f)) $(foreach f,$(8),-dont_use $(f)) $(foreach f,$(SYNTH_SDC_DIRS),-sdc_dir $(f))
+  $(foreach f,$(7),-blackbox $(f)) $(foreach f,$(8),-dont_use $(f)) $(foreach f,$(KIT_FREE),-free $(f)) \
+  $(foreach f,$(SYNTH_SDC_DIRS),-sdc_dir $(f))
 
 # Place and route
 # The stock flow runs its OpenROAD scripts on the router named by OPENROAD_EXE.
