@@ -41,4 +41,5 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/place.tcl

@@ -35,7 +35,8 @@ $(LANE_INTERIM_SDC): flow/bbfb_lane/lane.mk
 bbfb_lane_floorplan_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb_lane/outline.tcl \
   bbfb_lane/floorplan.tcl bbfb_lane/macros.tcl bbfb_lane/pins.tcl bbfb_lane/pdn.tcl \
   common/tracks.tcl common/layers.tcl common/scan.tcl common/outline.tcl)
-bbfb_lane_place_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/place.tcl common/scan.tcl)
+bbfb_lane_place_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb_lane/global_place.tcl \
+  bbfb_lane/place.tcl common/scan.tcl common/ties.tcl)
 
 # Targets
 BLOCK_TARGETS += lane-synth lane-floorplan lane-place

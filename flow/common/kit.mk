@@ -19,3 +19,6 @@ kit_sram_fast = $(KIT)/sg13g2_sram/lib/$(1)_fast_1p32V_m55C.lib
 # Cells that synthesis must not choose
 # The platform's list, less the clock gate sg13g2_slgcp_1 that the clock gate wrapper instantiates.
 KIT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Cells that wrappers instantiate, freed from synthesis's default bar
+KIT_FREE := sg13g2_slgcp_1

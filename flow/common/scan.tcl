@@ -18,6 +18,20 @@ proc scan_excluded {name patterns} {
   return 0
 }
 
+# Find a net driven by a tie-low cell, or NULL
+proc scan_tie_low_net {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tielo"} {
+      continue
+    }
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
 # Swap every flop for its scan twin, with scan enable and scan input tied low
 # The first stage of a synchronizer matches one of the excluded patterns and
 # keeps its plain flop, so no chain ends on it.
@@ -25,11 +39,16 @@ proc scan_swap_flops {excluded} {
   set db [ord::get_db]
   set block [ord::get_db_block]
 
-  # Create the tie cell
-  set tie_master [$db findMaster sg13g2_tielo]
-  set tie [odb::dbInst_create $block $tie_master scan_tie_low]
-  set tie_net [odb::dbNet_create $block scan_tie_low]
-  [$tie findITerm L_LO] connect $tie_net
+  # Find a tie-low net to reuse
+  # The scan pins join a net that a tie cell already drives, so the swap adds
+  # no cell. Only a design without one gets a tie cell of the swap's own.
+  set tie_net [scan_tie_low_net]
+  if {$tie_net eq "NULL"} {
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_tie_low]
+    set tie_net [odb::dbNet_create $block scan_tie_low]
+    [$tie findITerm L_LO] connect $tie_net
+  }
+  puts "scan: tying scan enable and scan input to [$tie_net getName]"
 
   # Collect the flops first, since the loop below replaces instances
   set flops {}
@@ -130,7 +149,7 @@ proc scan_order {flops band} {
 
 # Stitch the scan flops into balanced chains by location
 # Chain c runs from port scan_in[c] to port scan_out[c], and every scan enable
-# pin joins port scan_en. The tie cell of the swap is removed afterwards.
+# pin joins port scan_en. A tie cell that the swap made is removed afterwards.
 proc scan_stitch {chains band report} {
   set block [ord::get_db_block]
 
@@ -194,7 +213,7 @@ proc scan_stitch {chains band report} {
   }
   close $file
 
-  # Remove the tie of the swap
+  # Remove the tie of the swap, if it made one
   set tie_net [$block findNet scan_tie_low]
   if {$tie_net ne "NULL"} {
     scan_remove_dangling $tie_net
