@@ -1,0 +1,96 @@
+# Targets that sign-off does not measure
+
+include $(ROOT)/tools/xprop.mk
+
+TARGETS_BUILD := $(BUILD)/targets
+TARGET_CORNERS := slow fast
+TARGET_MODES := func shift
+TARGET_SCHEDULE ?= $(ROOT)/constraints/skew_schedule.tcl
+TARGET_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+TARGET_LANE_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+TARGET_TABLE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Views of each corner
+TARGET_LIBS_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(TARGET_LANE_SRAM)) $(call kit_sram_slow,$(TARGET_TABLE_SRAM))
+TARGET_LIBS_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(TARGET_LANE_SRAM)) $(call kit_sram_fast,$(TARGET_TABLE_SRAM))
+TARGET_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call kit_sram_lef,$(TARGET_LANE_SRAM)) \
+  $(call kit_sram_lef,$(TARGET_TABLE_SRAM))
+TARGET_RC := $(KIT_PLATFORM)/setRC.tcl
+
+# Products of each level's flow
+# The routed database is measured with its SPEF when it exists, else the
+# database after the clock tree with placement estimates.
+target_routed = $(wildcard $(BUILD)/$(1)/route.odb)
+CLOCK_DB_bbfb_lane ?= $(or $(call target_routed,bbfb_lane),$(BUILD)/bbfb_lane/cts.odb)
+CLOCK_DB_bbfb_core ?= $(or $(call target_routed,bbfb_core),$(BUILD)/bbfb_core/cts.odb)
+target_spef = $(if $(call target_routed,$(1)),$(BUILD)/$(1)/final_$(2).spef)
+target_repair_logs = $(wildcard $(BUILD)/$(1)/flow/logs/$(FLOW_PLATFORM)/$(1)/base/[45]_*.log)
+FINAL_NETLISTS ?= $(BUILD)/bbfb_core/final.v $(BUILD)/bbfb_lane/final.v
+final_spefs = $(BUILD)/bbfb_core/final_$(1).spef $(BUILD)/bbfb_lane/final_$(1).spef
+final_spef_paths = $(BUILD)/bbfb_core/final_$(1).spef $(foreach lane,$(TARGET_LANES),$(lane)=$(BUILD)/bbfb_lane/final_$(1).spef)
+
+# Measure the clock tree of one level at both corners
+# Each corner runs in a session of its own.
+clock-targets-lane clock-targets-core: clock-targets-%:
+	@mkdir -p $(TARGETS_BUILD)
+	@level=bbfb_$*; status=0; for corner in $(TARGET_CORNERS); do \
+	  echo "== $$level: clock targets at the $$corner corner"; \
+	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow)"; spef="$(call target_spef,bbfb_$*,slow)"; \
+	  else libs="$(TARGET_LIBS_fast)"; spef="$(call target_spef,bbfb_$*,fast)"; fi; \
+	  TARGET_LEVEL=$$level TARGET_CORNER=$$corner TARGET_DB=$(CLOCK_DB_bbfb_$*) TARGET_LIBS="$$libs" \
+	  TARGET_SPEF="$$spef" TARGET_SDC=$(ROOT)/constraints/$$level.func.sdc TARGET_RC=$(TARGET_RC) \
+	  TARGET_SCHEDULE=$(TARGET_SCHEDULE) TARGET_REPAIR_LOGS="$(call target_repair_logs,bbfb_$*)" \
+	  TARGET_REPORT=$(TARGETS_BUILD)/clock_$*_$$corner.rpt \
+	  $(call pnr_run,$(ROOT)/scripts/clock_targets.tcl) > $(TARGETS_BUILD)/clock_$*_$$corner.log 2>&1; \
+	  rc=$$?; grep '^clock:' $(TARGETS_BUILD)/clock_$*_$$corner.log || tail -5 $(TARGETS_BUILD)/clock_$*_$$corner.log; \
+	  [ $$rc -eq 0 ] || status=1; \
+	done; exit $$status
+
+# Measure the whole block's clock tree flat, lanes included
+clock-targets-flat:
+	@mkdir -p $(TARGETS_BUILD)
+	@status=0; for corner in $(TARGET_CORNERS); do \
+	  echo "== bbfb_core flat: clock targets at the $$corner corner"; \
+	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow)"; spef="$(call final_spef_paths,slow)"; \
+	  else libs="$(TARGET_LIBS_fast)"; spef="$(call final_spef_paths,fast)"; fi; \
+	  TARGET_LEVEL=bbfb_core TARGET_CORNER=$$corner TARGET_NETLISTS="$(FINAL_NETLISTS)" TARGET_LEFS="$(TARGET_LEFS)" \
+	  TARGET_LIBS="$$libs" TARGET_SPEF="$$spef" TARGET_SDC=$(ROOT)/constraints/bbfb_core.func.sdc \
+	  TARGET_RC=$(TARGET_RC) TARGET_SCHEDULE=$(TARGET_SCHEDULE) \
+	  TARGET_REPORT=$(TARGETS_BUILD)/clock_flat_$$corner.rpt \
+	  $(call pnr_run,$(ROOT)/scripts/clock_targets.tcl) > $(TARGETS_BUILD)/clock_flat_$$corner.log 2>&1; \
+	  rc=$$?; grep '^clock:' $(TARGETS_BUILD)/clock_flat_$$corner.log || tail -5 $(TARGETS_BUILD)/clock_flat_$$corner.log; \
+	  [ $$rc -eq 0 ] || status=1; \
+	done; exit $$status
+
+# Time the block flat in both modes at both corners
+flat-timing:
+	@mkdir -p $(TARGETS_BUILD)
+	@status=0; for mode in $(TARGET_MODES); do for corner in $(TARGET_CORNERS); do \
+	  echo "== bbfb_core flat: timing in mode $$mode at the $$corner corner"; \
+	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow)"; spefs="$(call final_spefs,slow)"; \
+	  else libs="$(TARGET_LIBS_fast)"; spefs="$(call final_spefs,fast)"; fi; \
+	  TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_NETLISTS="$(FINAL_NETLISTS)" TARGET_LEFS="$(TARGET_LEFS)" \
+	  TARGET_LIBS="$$libs" TARGET_SPEFS="$$spefs" TARGET_SDC=$(ROOT)/constraints/bbfb_core.$$mode.sdc \
+	  TARGET_REPORT=$(TARGETS_BUILD)/flat_$${mode}_$$corner.rpt \
+	  $(call pnr_run,$(ROOT)/scripts/flat_timing.tcl) > $(TARGETS_BUILD)/flat_$${mode}_$$corner.log 2>&1; \
+	  rc=$$?; grep '^flat:' $(TARGETS_BUILD)/flat_$${mode}_$$corner.log || tail -5 $(TARGETS_BUILD)/flat_$${mode}_$$corner.log; \
+	  [ $$rc -eq 0 ] || status=1; \
+	done; done; exit $$status
+
+# Simulate the reset of the netlists in four states
+# The routed netlists are taken when both exist, else the synthesized ones.
+XPROP_SOURCES ?= $(if $(wildcard $(FINAL_NETLISTS)),$(FINAL_NETLISTS),$(BUILD)/bbfb_core/synth/netlist.v $(BUILD)/bbfb_lane/synth/netlist.v)
+XPROP_LOG ?= $(TARGETS_BUILD)/xprop.log
+xprop:
+	@mkdir -p $(dir $(XPROP_LOG))
+	@echo "== four-state reset check of $(XPROP_SOURCES)"
+	@for file in $(XPROP_SOURCES); do [ -f $$file ] || { echo "xprop: FAIL no $$file"; exit 1; }; done
+	@$(call xprop_run,xprop_bench,$(ROOT)/scripts/xprop_bench.sv $(XPROP_SOURCES),$(XPROP_LOG)); rc=$$?; \
+	  grep -E '^(xprop|XPROP|ERROR)' $(XPROP_LOG) | head -40; \
+	  [ $$rc -eq 0 ] && tail -1 $(XPROP_LOG) | grep -qx 'XPROP PASS' || { echo "xprop: FAIL, see $(XPROP_LOG)"; exit 1; }
+
+# Run every target above
+targets: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop
+
+BLOCK_TARGETS += clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop targets
+.PHONY: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop targets
