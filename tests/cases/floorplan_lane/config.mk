@@ -1,0 +1,6 @@
+# Lane settings of the small case
+
+export MACRO_PLACE_HALO = 10 10
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = layers.tcl

@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 200.00 60.48
+export CORE_AREA = 4.80 3.78 194.88 56.70
