@@ -43,3 +43,31 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/place.tcl
+
+# Clock tree
+# The library's fanout limit of 8 binds the leaves, and a skew bound keeps the
+# tree builder from spending skew on timing. Timing is repaired in the hook,
+# once the history SRAMs hang on their early taps and the port budgets count
+# from the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/cts.tcl
+
+# Hold margin
+# The SRAM inputs need about 0.1 ns of hold margin at the slow corner, as the
+# plan derives for the write data and bit masks.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# The hooks set the layer adjustments and repair antennas with a margin.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/bbfb_lane/grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Filler cells
+# Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

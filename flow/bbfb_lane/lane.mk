@@ -38,9 +38,17 @@ bbfb_lane_floorplan_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb
 bbfb_lane_place_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb_lane/global_place.tcl \
   bbfb_lane/place.tcl common/scan.tcl common/ties.tcl)
 
+bbfb_lane_cts_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_cts.tcl bbfb_lane/cts.tcl common/clock.tcl) \
+  $(ROOT)/constraints/skew_schedule.tcl
+bbfb_lane_route_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_grt.tcl bbfb_lane/grt.tcl common/layers.tcl)
+bbfb_lane_final_inputs := $(ROOT)/flow/common/gds_check.py
+
 # Targets
-BLOCK_TARGETS += lane-synth lane-floorplan lane-place
-.PHONY: lane-synth lane-floorplan lane-place
+BLOCK_TARGETS += lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 lane-synth: $(LANE_BUILD)/synth/netlist.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-place: $(LANE_BUILD)/place.odb
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-route: $(LANE_BUILD)/route.odb
+lane-final: $(LANE_BUILD)/final.odb

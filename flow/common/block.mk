@@ -72,3 +72,77 @@ $(BUILD)/%/place.odb: $(BUILD)/%/stamps/place.hash
 	STAGE_DEF=$(BUILD)/$*/place.def PICTURE=$(BUILD)/$*/place.png PICTURE_LEFS="$($*_lefs)" \
 	  $(call view_run,$(ROOT)/flow/common/picture.tcl)
 	cp $(call block_results,$*)/3_place.odb $@
+
+# Later stages of a block that sets these as well:
+#   BLOCK_cts_inputs, BLOCK_route_inputs, BLOCK_final_inputs
+# Each stage keeps its database, constraints, DEF and report under build/BLOCK/.
+
+# Write a stage's DEF and report: $(call block_stage_report,block,stage database,stem,parasitics)
+block_stage_report = $(call block_flow,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/write_stage.tcl \
+  RUN_LOG_NAME_STEM=$(3)_write STAGE_DB=$(2) STAGE_SDC=$(BUILD)/$(1)/$(3).sdc \
+  STAGE_DEF=$(BUILD)/$(1)/$(3).def STAGE_REPORT=$(BUILD)/$(1)/$(3).rpt STAGE_TIMING=1 STAGE_PARASITICS=$(4)
+
+# Record the clock tree inputs
+$(BUILD)/%/stamps/cts.hash: FORCE | $(BUILD)/%/place.odb
+	@$(STAMP) $@ --text "$(call block_flow,$*)" $(BUILD)/$*/stamps/place.hash $($*_cts_inputs)
+
+# Clock tree: build the tree, place the scheduled offsets, repair setup and hold
+$(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts.hash
+	@echo "== $*: clock tree"
+	$(call block_flow,$*) clean_cts
+	$(call block_flow,$*) do-cts
+	cp $(call block_results,$*)/4_cts.sdc $(BUILD)/$*/cts.sdc
+	cp $(BUILD)/$*/flow/reports/$(FLOW_PLATFORM)/$*/base/clock_offsets.rpt $(BUILD)/$*/clock_offsets.rpt
+	$(call block_stage_report,$*,$(call block_results,$*)/4_cts.odb,cts,placement)
+	cp $(call block_results,$*)/4_cts.odb $@
+
+# Record the routing inputs
+$(BUILD)/%/stamps/route.hash: FORCE | $(BUILD)/%/cts.odb
+	@$(STAMP) $@ --text "$(call block_flow,$*)" $(BUILD)/$*/stamps/cts.hash $($*_route_inputs)
+
+# Global route, with repair and antenna diodes
+# Detailed routing starts only when the global route has no overflow, which
+# the global router itself refuses, and setup misses by no more than
+# BLOCK_ROUTE_WNS_LIMIT at the global route's estimate.
+BLOCK_ROUTE_WNS_LIMIT ?= -0.10
+BLOCK_ROUTE_TIMEOUT ?= 3600
+$(BUILD)/%/grt.odb: $(BUILD)/%/stamps/route.hash
+	@echo "== $*: global route"
+	$(call block_flow,$*) clean_route
+	$(call block_flow,$*) do-grt
+	cp $(call block_results,$*)/5_1_grt.sdc $(BUILD)/$*/grt.sdc
+	cp $(BUILD)/$*/flow/reports/$(FLOW_PLATFORM)/$*/base/congestion.rpt $(BUILD)/$*/congestion.rpt 2>/dev/null || true
+	$(call block_stage_report,$*,$(call block_results,$*)/5_1_grt.odb,grt,global_routing)
+	@awk -v limit=$(BLOCK_ROUTE_WNS_LIMIT) '/^worst slack max/ { found = 1; if ($$4 + 0 < limit) { print "$*: setup " $$4 " ns at global route is below " limit " ns"; exit 1 } } \
+	  END { if (!found) { print "$*: no setup slack in grt.rpt"; exit 1 } }' $(BUILD)/$*/grt.rpt
+	cp $(call block_results,$*)/5_1_grt.odb $@
+
+# Detailed route and filler cells
+# A run that has not converged within BLOCK_ROUTE_TIMEOUT seconds is stopped.
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb
+	@echo "== $*: detailed route"
+	timeout $(BLOCK_ROUTE_TIMEOUT) $(call block_flow,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call block_results,$*)/5_route.sdc $(BUILD)/$*/route.sdc
+	$(call block_stage_report,$*,$(call block_results,$*)/5_route.odb,route,global_routing)
+	cp $(call block_results,$*)/5_route.odb $@
+
+# Record the final inputs
+$(BUILD)/%/stamps/final.hash: FORCE | $(BUILD)/%/route.odb
+	@$(STAMP) $@ --text "$(call block_flow,$*)" $(BUILD)/$*/stamps/route.hash $(BUILD)/$*/route.odb $($*_final_inputs)
+
+# Final: reports and extraction, GDS, and the hand-off netlist, DEF and SPEF
+# The stock flow extracts one set of rules, so both corners' SPEF files hold
+# the same parasitics, and the Liberty of each corner sets their delays.
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.hash
+	@echo "== $*: final"
+	$(call block_flow,$*) do-finish
+	$(call block_flow,$*) do-gds
+	cp $(call block_results,$*)/6_final.gds $(BUILD)/$*/final.gds
+	cp $(call block_results,$*)/6_final.sdc $(BUILD)/$*/final.sdc
+	cp $(call block_results,$*)/6_final.v $(BUILD)/$*/final.v
+	cp $(call block_results,$*)/6_final.spef $(BUILD)/$*/final.slow.spef
+	cp $(call block_results,$*)/6_final.spef $(BUILD)/$*/final.fast.spef
+	$(PYTHON_EXE) $(ROOT)/flow/common/gds_check.py $(BUILD)/$*/final.gds $*
+	$(call block_stage_report,$*,$(call block_results,$*)/6_final.odb,final,extracted) \
+	  STAGE_SPEF_SLOW=$(BUILD)/$*/final.slow.spef STAGE_SPEF_FAST=$(BUILD)/$*/final.fast.spef
+	cp $(call block_results,$*)/6_final.odb $@

@@ -58,15 +58,40 @@ foreach inst [$block getInsts] {
 }
 close $report
 
-# Report timing at the slow corner with placement parasitics
-# Setup is worst at the slow corner, so the worst slack over both corners is
-# the slow corner's.
+# Report timing at both corners
+# STAGE_PARASITICS picks the wire model: placement (the default), global
+# routing, or the extracted SPEF files named by STAGE_SPEF_SLOW and
+# STAGE_SPEF_FAST. Setup is worst at the slow corner and hold at the fast one.
 if {[env_var_equals STAGE_TIMING 1]} {
-  estimate_parasitics -placement
+  set parasitics placement
+  if {[info exists ::env(STAGE_PARASITICS)]} {
+    set parasitics $::env(STAGE_PARASITICS)
+  }
+  switch -- $parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted {
+      read_spef -corner slow $::env(STAGE_SPEF_SLOW)
+      read_spef -corner fast $::env(STAGE_SPEF_FAST)
+    }
+    default { utl::error FLW 250 "stage: unknown parasitics $parasitics" }
+  }
+  set report [open $::env(STAGE_REPORT) a]
+  puts $report "parasitics   $parasitics"
+  close $report
   report_worst_slack -max -digits 3 >> $::env(STAGE_REPORT)
-  report_tns -digits 3 >> $::env(STAGE_REPORT)
-  report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $::env(STAGE_REPORT)
+  report_tns -max -digits 3 >> $::env(STAGE_REPORT)
+  report_worst_slack -min -digits 3 >> $::env(STAGE_REPORT)
+  report_tns -min -digits 3 >> $::env(STAGE_REPORT)
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -corner $corner -group_path_count 5 -format end >> $::env(STAGE_REPORT)
+    }
+  }
   report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} >> $::env(STAGE_REPORT)
+  report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} >> $::env(STAGE_REPORT)
   report_worst_slack -max -digits 3
-  report_tns -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
 }
