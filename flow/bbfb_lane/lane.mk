@@ -43,12 +43,45 @@ bbfb_lane_cts_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_cts.tcl bbfb_lan
 bbfb_lane_route_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_grt.tcl bbfb_lane/grt.tcl common/layers.tcl)
 bbfb_lane_final_inputs := $(ROOT)/flow/common/gds_check.py
 
+# Views for the top
+# Each corner's timing model is written in a session of its own, from a copy of
+# the functional constraints without the driving cell, which the model would
+# otherwise count into every arc. The copy also leaves the scan pins free, so
+# that the model holds the shift arcs that the top times in its scan mode.
+LANE_VIEW_SDC := $(LANE_BUILD)/views.sdc
+LANE_VIEWS := $(LANE_BUILD)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_BUILD)/$(LANE)_$(corner).lib)
+lane_view_libs_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(LANE_SRAM))
+lane_view_libs_typ := $(KIT_CELL_TYP) $(call kit_sram_typ,$(LANE_SRAM))
+lane_view_libs_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(LANE_SRAM))
+lane_view_spef_slow := $(LANE_BUILD)/final.slow.spef
+lane_view_spef_typ := $(LANE_BUILD)/final.slow.spef
+lane_view_spef_fast := $(LANE_BUILD)/final.fast.spef
+
+$(LANE_VIEW_SDC): $(LANE_FUNC_SDC)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+
+# Write the views of one corner: $(call lane_view,corner,lef or nothing)
+lane_view = VIEW_CORNER=$(1) VIEW_NAME=$(LANE) VIEW_CLOCK=CLK_S PROJECT_ROOT=$(ROOT) \
+  VIEW_LEFS="$(bbfb_lane_lefs)" VIEW_LIBS="$(lane_view_libs_$(1))" VIEW_DB=$(LANE_BUILD)/final.odb \
+  VIEW_SDC=$(LANE_VIEW_SDC) VIEW_SPEF=$(lane_view_spef_$(1)) VIEW_LIB=$(LANE_BUILD)/$(LANE)_$(1).lib \
+  VIEW_LEF=$(2) VIEW_OFFSETS=$(if $(filter typ,$(1)),,$(LANE_BUILD)/clock_offsets_$(1).rpt) \
+  $(call pnr_run,$(ROOT)/flow/common/views.tcl) > $(LANE_BUILD)/views_$(1).log 2>&1 \
+  || (tail -20 $(LANE_BUILD)/views_$(1).log; exit 1)
+
+$(LANE_VIEWS) &: $(LANE_BUILD)/final.odb $(LANE_VIEW_SDC) $(ROOT)/flow/common/views.tcl $(ROOT)/flow/common/clock.tcl
+	@echo "== $(LANE): views"
+	$(call lane_view,slow,$(LANE_BUILD)/$(LANE).lef)
+	$(call lane_view,typ,)
+	$(call lane_view,fast,)
+	@grep -h "views:\|clock:" $(LANE_BUILD)/views_slow.log $(LANE_BUILD)/views_typ.log $(LANE_BUILD)/views_fast.log
+
 # Targets
-BLOCK_TARGETS += lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
+BLOCK_TARGETS += lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views
 lane-synth: $(LANE_BUILD)/synth/netlist.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-place: $(LANE_BUILD)/place.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.odb
+lane-views: $(LANE_VIEWS)

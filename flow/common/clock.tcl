@@ -56,8 +56,13 @@ proc clock_detach_offsets {level} {
 }
 
 # Give the arrival of a rising clock edge at a pin, midway between early and late
+# An empty corner reads a session that has one corner only.
 proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  if {$corner eq ""} {
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+  } else {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  }
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return ""
   }
@@ -382,30 +387,42 @@ proc clock_offsets_all {} {
 }
 
 # Report the offsets that the tree gives, against the plan
-proc clock_report_offsets {level clock report} {
+# The corners are slow and fast, or one empty name in a session of one corner,
+# whose offsets are then held against the plan of VIEW_CORNER.
+proc clock_report_offsets {level clock report {corners {slow fast}}} {
   set means {}
-  foreach corner {slow fast} {
+  foreach corner $corners {
     dict set means $corner [mean_clock_arrival $clock $corner]
   }
   set file [open $report w]
-  puts $file [format "mean register arrival  slow %.3f ns  fast %.3f ns" [dict get $means slow] [dict get $means fast]]
+  puts $file "mean register arrival  [join [lmap corner $corners {format "%s %.3f ns" [clock_corner_name $corner] [dict get $means $corner]}] {  }]"
   foreach offset [clock_offsets $level] {
     lassign $offset name endpoints plan
     foreach iterm [clock_endpoint_pins $endpoints] {
       set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       set line [format "%-16s %-28s" $name $pin]
-      foreach corner {slow fast} planned $plan {
+      foreach corner $corners {
+        set label [clock_corner_name $corner]
+        set planned [lindex $plan [expr {$label eq "fast" ? 1 : 0}]]
         set arrival [clock_arrival $pin $corner]
         if {$arrival eq ""} {
-          append line [format "  %s no clock" $corner]
+          append line [format "  %s no clock" $label]
           continue
         }
         set achieved [expr {$arrival - [dict get $means $corner]}]
-        append line [format "  %s %.3f (plan %.2f, off by %.3f)" $corner $achieved $planned [expr {$achieved - $planned}]]
+        append line [format "  %s %.3f (plan %.2f, off by %.3f)" $label $achieved $planned [expr {$achieved - $planned}]]
       }
       puts $file $line
       puts "clock: $line"
     }
   }
   close $file
+}
+
+# Name a corner, taking an empty one from VIEW_CORNER
+proc clock_corner_name {corner} {
+  if {$corner eq "" && [info exists ::env(VIEW_CORNER)]} {
+    return $::env(VIEW_CORNER)
+  }
+  return $corner
 }

@@ -10,10 +10,12 @@ VIA_LAYERS = {"Via1": (19, 0), "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0)
 PIN_LAYERS = {"Metal2.pin": (10, 2), "Metal3.pin": (30, 2), "TopMetal1.pin": (126, 2)}
 
 
-def count_shapes(layout, top, layer, datatype):
+def count_shapes(layout, top, layer, datatype, flat):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return 0
+    if not flat:
+        return top.shapes(index).size()
     return sum(1 for _ in top.begin_shapes_rec(index))
 
 
@@ -37,15 +39,15 @@ def main():
     # error, so every via layer of the signal routing must hold shapes.
     failed = False
     for name, (layer, datatype) in VIA_LAYERS.items():
-        count = count_shapes(layout, top, layer, datatype)
+        count = count_shapes(layout, top, layer, datatype, True)
         print(f"gds: {name} {layer}/{datatype} {count} shapes")
         if count == 0 and name != "TopVia1":
             failed = True
 
-    # Count the pin shapes
+    # Count the block's own pin shapes, which the top connects to
     pins = 0
     for name, (layer, datatype) in PIN_LAYERS.items():
-        count = count_shapes(layout, top, layer, datatype)
+        count = count_shapes(layout, top, layer, datatype, False)
         print(f"gds: {name} {layer}/{datatype} {count} shapes")
         pins += count
     if pins == 0:
