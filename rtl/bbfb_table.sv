@@ -1,0 +1,173 @@
+// Fill table
+
+module bbfb_table (
+  input  logic        clk,
+  input  logic        cfg_rst_n,
+  input  logic        scan_mode,
+  input  logic [10:0] read_row,
+  input  logic        read_all,
+  input  logic [1:0]  read_next_bank,
+  input  logic        read_next_all,
+  input  logic [1:0]  row_select,
+  output logic [63:0] row_data,
+  input  logic        host_start,
+  input  logic        host_write,
+  input  logic [10:0] host_row,
+  input  logic        host_half,
+  input  logic [31:0] host_wdata,
+  input  logic [3:0]  host_strb,
+  output logic        host_done,
+  output logic [31:0] host_rdata
+);
+
+  logic        pending_q;
+  logic [3:0]  issue_q;
+  logic        issue_write_q;
+  logic [8:0]  bus_address_q;
+  logic        bus_half_q;
+  logic [31:0] bus_data_q;
+  logic [3:0]  bus_strb_q;
+  logic [1:0]  bus_bank_q;
+  logic        read_wait1_q;
+  logic        read_wait2_q;
+
+  logic [63:0] read_data [4];
+  logic [63:0] output_q [4];
+  logic [63:0] host_word;
+  logic        bank_free;
+
+  // Wait for a cycle in which the datapath reads another SRAM
+  assign bank_free = ~read_next_all & (read_next_bank != host_row[1:0]);
+
+  // Issue the host access onto the shared bus
+  // The request fields stay stable until done, and a reset clears the issue register only between edges.
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      pending_q <= 1'b0;
+      issue_q <= 4'd0;
+      issue_write_q <= 1'b0;
+      bus_address_q <= 9'd0;
+      bus_half_q <= 1'b0;
+      bus_data_q <= 32'd0;
+      bus_strb_q <= 4'd0;
+      bus_bank_q <= 2'd0;
+    end else begin
+      issue_q <= 4'd0;
+      if (host_start) begin
+        pending_q <= 1'b1;
+      end
+      if (pending_q && bank_free) begin
+        pending_q <= 1'b0;
+        issue_q <= 4'b0001 << host_row[1:0];
+        issue_write_q <= host_write;
+        bus_address_q <= host_row[10:2];
+        bus_half_q <= host_half;
+        bus_data_q <= host_wdata;
+        bus_strb_q <= host_strb;
+        bus_bank_q <= host_row[1:0];
+      end
+    end
+  end
+
+  // Select the datapath or the host at each SRAM
+  logic [3:0]  enable;
+  logic [3:0]  write;
+  logic [3:0]  read;
+  logic [8:0]  address [4];
+  logic [63:0] write_mask [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic        datapath_read;
+    logic [31:0] half_mask;
+
+    assign datapath_read = read_all | (read_row[1:0] == 2'(bank));
+    assign enable[bank] = datapath_read | issue_q[bank];
+    assign write[bank] = issue_q[bank] & issue_write_q;
+    assign read[bank] = datapath_read | (issue_q[bank] & ~issue_write_q);
+    assign address[bank] = issue_q[bank] ? bus_address_q : read_row[10:2];
+
+    // Expand the byte strobes into bit masks
+    assign half_mask = {{8{bus_strb_q[3]}}, {8{bus_strb_q[2]}}, {8{bus_strb_q[1]}}, {8{bus_strb_q[0]}}};
+    assign write_mask[bank] = bus_half_q ? {half_mask, 32'd0} : {32'd0, half_mask};
+
+    // Register the SRAM output
+    // The macro holds its last read word, so the register loads every cycle and needs no enable.
+    always_ff @(posedge clk) begin
+      output_q[bank] <= read_data[bank];
+    end
+  end
+
+  // Place the four SRAMs
+  bbfb_table_ram u_ram0 (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .enable     (enable[0]),
+    .write      (write[0]),
+    .read       (read[0]),
+    .address    (address[0]),
+    .write_data ({bus_data_q, bus_data_q}),
+    .write_mask (write_mask[0]),
+    .read_data  (read_data[0])
+  );
+
+  bbfb_table_ram u_ram1 (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .enable     (enable[1]),
+    .write      (write[1]),
+    .read       (read[1]),
+    .address    (address[1]),
+    .write_data ({bus_data_q, bus_data_q}),
+    .write_mask (write_mask[1]),
+    .read_data  (read_data[1])
+  );
+
+  bbfb_table_ram u_ram2 (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .enable     (enable[2]),
+    .write      (write[2]),
+    .read       (read[2]),
+    .address    (address[2]),
+    .write_data ({bus_data_q, bus_data_q}),
+    .write_mask (write_mask[2]),
+    .read_data  (read_data[2])
+  );
+
+  bbfb_table_ram u_ram3 (
+    .clk        (clk),
+    .scan_mode  (scan_mode),
+    .enable     (enable[3]),
+    .write      (write[3]),
+    .read       (read[3]),
+    .address    (address[3]),
+    .write_data ({bus_data_q, bus_data_q}),
+    .write_mask (write_mask[3]),
+    .read_data  (read_data[3])
+  );
+
+  // Register the row of the next group from the read bus
+  always_ff @(posedge clk) begin
+    row_data <= output_q[row_select];
+  end
+
+  // Return host reads two cycles after the SRAM access
+  assign host_word = output_q[bus_bank_q];
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      read_wait1_q <= 1'b0;
+      read_wait2_q <= 1'b0;
+      host_done <= 1'b0;
+      host_rdata <= 32'd0;
+    end else begin
+      read_wait1_q <= (issue_q != 4'd0) & ~issue_write_q;
+      read_wait2_q <= read_wait1_q;
+      host_done <= ((issue_q != 4'd0) & issue_write_q) | read_wait2_q;
+      if (read_wait2_q) begin
+        host_rdata <= bus_half_q ? host_word[63:32] : host_word[31:0];
+      end
+    end
+  end
+
+endmodule
