@@ -45,47 +45,49 @@ module bbfb_axi_slave (
   logic [3:0]  write_strb_q;
   logic [15:0] read_address_q;
 
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        read_held_next;
   logic        write_ready_to_start;
   logic        read_ready_to_start;
   logic        start_write;
   logic        start_read;
 
-  // Offer ready while the channel holds nothing
-  // The readies come from the reset as well, so the first transfer after a reset is taken at the first CLK_CFG edge.
-  assign s_axi_awready = cfg_rst_n & ~address_held_q;
-  assign s_axi_wready = cfg_rst_n & ~data_held_q;
-  assign s_axi_arready = cfg_rst_n & ~read_held_q;
-
   // Hold each accepted channel until its response has been taken
+  assign address_held_next = (address_held_q | (s_axi_awvalid & s_axi_awready)) & ~(s_axi_bvalid & s_axi_bready);
+  assign data_held_next = (data_held_q | (s_axi_wvalid & s_axi_wready)) & ~(s_axi_bvalid & s_axi_bready);
+  assign read_held_next = (read_held_q | (s_axi_arvalid & s_axi_arready)) & ~(s_axi_rvalid & s_axi_rready);
+
+  // Offer ready from registers while the channel holds nothing
+  // The readies rise at the first CLK_CFG edge after a reset, before any valid is seen, and come straight from registers for the port budget.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       address_held_q <= 1'b0;
       data_held_q <= 1'b0;
       read_held_q <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
       write_address_q <= 16'd0;
       write_data_q <= 32'd0;
       write_strb_q <= 4'd0;
       read_address_q <= 16'd0;
     end else begin
+      address_held_q <= address_held_next;
+      data_held_q <= data_held_next;
+      read_held_q <= read_held_next;
+      s_axi_awready <= ~address_held_next;
+      s_axi_wready <= ~data_held_next;
+      s_axi_arready <= ~read_held_next;
       if (s_axi_awvalid && s_axi_awready) begin
-        address_held_q <= 1'b1;
         write_address_q <= s_axi_awaddr;
       end
       if (s_axi_wvalid && s_axi_wready) begin
-        data_held_q <= 1'b1;
         write_data_q <= s_axi_wdata;
         write_strb_q <= s_axi_wstrb;
       end
       if (s_axi_arvalid && s_axi_arready) begin
-        read_held_q <= 1'b1;
         read_address_q <= s_axi_araddr;
-      end
-      if (s_axi_bvalid && s_axi_bready) begin
-        address_held_q <= 1'b0;
-        data_held_q <= 1'b0;
-      end
-      if (s_axi_rvalid && s_axi_rready) begin
-        read_held_q <= 1'b0;
       end
     end
   end

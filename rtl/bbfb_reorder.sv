@@ -23,7 +23,7 @@ module bbfb_reorder (
   logic [55:0] release_q;
   logic [19:1] valid_line_q;
 
-  logic [19:0] valid_line;
+  logic [31:0] valid_line;
   logic [3:0]  age [4];
   logic [3:0]  on_time;
   logic [2:0]  release_entry;
@@ -88,7 +88,7 @@ module bbfb_reorder (
   end
 
   // Delay the group valid by the latency
-  assign valid_line = {valid_line_q, group_valid};
+  assign valid_line = {12'd0, valid_line_q, group_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
