@@ -18,7 +18,7 @@ Parameters
      - Meaning
    * - ``TAPS``
      - 8
-     - FIR taps per bunch (6 to 8 allowed); reported in ``ID[7:0]``
+     - FIR taps per bunch (6 to 8 allowed), reported in ``ID[7:0]``
    * - ``SWEEP_GUARD``
      - 520
      - groups after a datapath reset whose buckets are never processed
@@ -60,7 +60,7 @@ port, which is timed by ``tck``.
      - in
      - 48
      - CLK_S
-     - four signed 12-bit samples; sample k in bits [12k+11:12k], sample 0
+     - four signed 12-bit samples, sample k in bits [12k+11:12k], and sample 0
        is the first bucket of the group
    * - ``smp_valid``
      - in
@@ -76,7 +76,7 @@ port, which is timed by ``tck``.
      - out
      - 56
      - CLK_S
-     - four signed 14-bit kicks; kick k in bits [14k+13:14k]
+     - four signed 14-bit kicks, kick k in bits [14k+13:14k]
    * - ``kick_valid``
      - out
      - 1
@@ -111,7 +111,7 @@ port, which is timed by ``tck``.
      - in, out
      - 8
      - ``tck``
-     - scan chains (stitched after synthesis; ``scan_out`` is low in the RTL)
+     - scan chains (stitched after synthesis, ``scan_out`` is low in the RTL)
 
 The AXI4-Lite signals are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
@@ -128,7 +128,7 @@ Clocks and resets
 CLK_S must run whenever either reset is asserted. CLK_CFG is made on the
 block by a clock gate that passes every other CLK_S pulse, so every
 ``cfg_clk`` rising edge is a CLK_S rising edge. Its phase is set only while
-both resets are asserted together; after that, neither reset alone moves it.
+both resets are asserted together, and neither reset alone moves it.
 While both resets are asserted, ``cfg_clk`` is held low.
 
 Each reset input is synchronized to CLK_S by two registers, for assertion and
@@ -178,7 +178,7 @@ A configuration reset alone:
   counter. Coefficients, gains and shifts return to zero, so every kick is
   zero until they are written again.
 * The first transfer offered after the reset ends is accepted at a
-  ``cfg_clk`` edge no later than edge R+4, and completes normally.
+  ``cfg_clk`` edge no later than edge R+5, and completes normally.
 
 Groups, rows and the slot counter
 ---------------------------------
@@ -246,7 +246,7 @@ undefined.
 
 A bunch is one (bank, index) pair. The same bunch appears in four rows, one for
 each turn, and you must program the same entry in all four. Two different
-buckets that name the same bunch share one history word; the history and the
+buckets that name the same bunch share one history word. The history and the
 kicks of that bunch are then undefined, and no other bunch is affected.
 
 Fill rule: each bank may hold at most floor(h/4) filled bunches. In one pass of
@@ -254,8 +254,10 @@ rows 0 to h-1 the table then names each bank at most 4·floor(h/4) times. The
 block counts the filled entries of each bank over every complete pass (from row
 0 to row h-1 with no relock, ``HARMONIC`` write or reset between), and sets
 ``STATUS.fill_overload[b]`` at the end of a pass in which bank b was named more
-often. The count covers every entry read, eligible or not. A relocking marker
-starts a new pass with its own group as row 0.
+often. The count covers every entry read, eligible or not. A pass starts at the
+first group after a datapath reset or at a row 0 reached by wrapping. A
+relocking marker, a ``HARMONIC`` write and a configuration reset end the pass
+in progress without a verdict, and the next pass starts at the next wrap.
 
 Scheduling
 ----------
@@ -288,12 +290,12 @@ Each lane keeps a history word of the eight most recent samples of each of its
 coefficient set s and drive enable e:
 
 #. reads h = history[i] and forms h' with h'[0] = x and h'[k] = h[k-1] for
-   k = 1 to 7, then writes h' back to history[i];
-#. computes acc = sum of c[s][k]·h'[k] for k = 0 to TAPS-1, exactly (signed);
-#. computes p = acc·g[s], exactly (signed, 47 bits);
+   k = 1 to 7, then writes h' back to history[i]
+#. computes acc = sum of c[s][k]·h'[k] for k = 0 to TAPS-1, exactly (signed)
+#. computes p = acc·g[s], exactly (signed, 47 bits)
 #. rounds: q = p for ``shift`` = 0, else q = (p + 2^(shift-1)) >> shift,
-   an arithmetic shift;
-#. saturates q to 14 bits (-8192 to 8191);
+   an arithmetic shift
+#. saturates q to 14 bits (-8192 to 8191)
 #. gives that value as the kick when e = 1, and zero when e = 0.
 
 Coefficients c[s][k], gains g[s] and the shift belong to each lane, are set by
@@ -399,8 +401,8 @@ domain and wait while the datapath reset is in effect.
      - CLK_S
      - row r (0 to 2047): entry 2j in bits [15:0], entry 2j+1 in bits [31:16]
 
-Any other address, and any address that is not word-aligned, gives SLVERR,
-and a read of it returns 0. Bits outside a register's fields are ignored on
+The two low address bits are ignored. Any other address gives SLVERR, and a
+read of it returns 0. Bits outside a register's fields are ignored on
 writes and read as 0. A write to ``ID`` or to the read-only bits of
 ``STATUS`` returns OKAY and changes nothing. A write to ``HARMONIC`` acts on
 the groups sampled after its response has been given, and perhaps on up to four
@@ -414,10 +416,11 @@ the CLK_S register because the counter uses it.
 AXI4-Lite behaviour
 -------------------
 
-The slave handles one transfer at a time. A write needs both its address and
-its data; the slave then raises ``s_axi_awready`` and ``s_axi_wready``
-together for one cycle. The response follows once the write is done:
-OKAY, or SLVERR as the register map says. When a read and a write are
+The slave handles one transfer at a time. Its ready outputs are high while it
+is idle and fall when their channel has been accepted. A write's address and
+data may come together or apart, and the write starts once both are in. The
+response follows once the write is done, OKAY or SLVERR as the register map
+says, and the ready outputs rise again after it. When a read and a write are
 offered together the order is free, and each completes as if alone. Every
 write acts exactly once, and a write-1-to-clear or counter clear clears only
 what was set before it.

@@ -448,7 +448,7 @@ class BunchFeedbackModel:
 
         # count fill per pass
         entries = [decode_entry(word) for word in self.table[row]]
-        if row == 0:
+        if row == 0 and not relocking:
             self.pass_counts = [0] * BANKS
             self.pass_valid = True
         for entry in entries:
@@ -584,8 +584,7 @@ class BunchFeedbackModel:
     # register map
     def decode(self, address):
         """Returns (name, domain, detail) or None for an unmapped address"""
-        if address & 3:
-            return None
+        address &= ~3
         fixed = {
             ADDRESS_ID: ("ID", "cfg"),
             ADDRESS_HARMONIC: ("HARMONIC", "cfg"),

@@ -622,7 +622,7 @@ def test_register_map():
     model = started(64)
     report("ID, unmapped and refused addresses")
     assert read(model, ADDRESS_ID) == 0xBBFB0008
-    for address in (0x001C, 0x0002, 0x3FFC, lane_address(0, 37), lane_address(3, 63), 0x4400, 0xC000, 0xFFFC):
+    for address in (0x001C, 0x3FFC, lane_address(0, 37), lane_address(3, 63), 0x4400, 0xC000, 0xFFFC):
         assert model.read(address) == (Response.SLVERR, 0)
         assert model.write(address, 1) is Response.SLVERR
     for value in (13, 21, 0):
