@@ -72,7 +72,7 @@ proc clock_arrival {pin corner} {
 # List the nets of the tree from a root net that carry the clock upright
 # The walk passes buffers and inverters and keeps the nets after an even
 # number of inverters. Nets behind a clock gate are left out, since a tap there
-# would gate the endpoint's clock.
+# would gate the endpoint's clock, and so are the taps' own buffers.
 proc clock_tree_nets {root} {
   set seen [list $root]
   set nets [list $root]
@@ -83,7 +83,7 @@ proc clock_tree_nets {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm getIoType] ne "INPUT"} {
+      if {[$iterm getIoType] ne "INPUT" || [string match *_early_clock* [$inst getName]]} {
         continue
       }
       if {[string match sg13g2_buf_* $master]} {
@@ -178,6 +178,9 @@ proc clock_pins_centre {iterms} {
 # input pin and the long wire hangs behind it. The mean is measured anew,
 # since the tap can still slow the registers behind the same net.
 proc clock_try_tap {clock buffer net pins} {
+  if {$::clock_parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
@@ -190,7 +193,10 @@ proc clock_try_tap {clock buffer net pins} {
     lassign [clock_pins_centre [lmap pin $pins {clock_iterm $pin}]] pin_x pin_y
     $repeater setLocation [ord::microns_to_dbu [expr {($x + $pin_x) / 2.0}]] [ord::microns_to_dbu [expr {($y + $pin_y) / 2.0}]]
   }
-  estimate_parasitics -placement
+  if {$::clock_parasitics eq "global_routing"} {
+    global_route -end_incremental
+  }
+  clock_estimate
   set offsets {}
   foreach corner {slow fast} {
     set mean [mean_clock_arrival $clock $corner]
@@ -210,6 +216,88 @@ proc clock_try_tap {clock buffer net pins} {
   return $offsets
 }
 
+# Rank the tree nets as taps for pins at x, y by their foreseen slow arrival
+# The buffer adds about 0.2 ns and the wire from the tap net's driver about
+# 0.5 ps a micron at the slow corner. The nets nearest the root are added,
+# since a far endpoint may need a long wire from early in the tree.
+proc clock_candidates {tree arrivals target_slow x y candidates} {
+  set ranked {}
+  dict for {tree_net place} $arrivals {
+    lassign $place arrival driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set foreseen [expr {$arrival + 0.2 + 0.0005 * $distance}]
+    lappend ranked [list [expr {abs($target_slow - $foreseen)}] $tree_net]
+  }
+  set ranked [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$candidates - 1}]] {lindex $item 1}]
+  foreach tree_net [lrange $tree 0 9] {
+    if {[lsearch -exact $ranked $tree_net] < 0 && [dict exists $arrivals $tree_net]} {
+      lappend ranked $tree_net
+    }
+  }
+  return $ranked
+}
+
+# Measure the mean arrival and each tree net's own arrival and driver place
+# Returns {tree means arrivals}.
+proc clock_measure_tree {clock} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+  set tree [clock_tree_nets $root]
+  clock_estimate
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival $clock $corner]
+  }
+  puts [format "clock: mean register arrival %.3f ns slow, %.3f ns fast, %d upright tree nets" \
+    [dict get $means slow] [dict get $means fast] [llength $tree]]
+  set arrivals {}
+  foreach net $tree {
+    set slow [clock_arrival [clock_driver_pin $net] slow]
+    if {$slow ne ""} {
+      dict set arrivals $net [list $slow {*}[clock_driver_location $net]]
+    }
+  }
+  return [list $tree $means $arrivals]
+}
+
+# Estimate the wires by placement or by the global routes
+# At global route the edits go through an incremental session, so that their
+# nets are routed again before the estimate.
+proc clock_estimate {} {
+  if {$::clock_parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Take the taps back from the database, for tuning in a later step
+proc clock_restore_taps {clock level buffer_cells {candidates 12}} {
+  set block [ord::get_db_block]
+  set ::clock_buffer_cells $buffer_cells
+  set ::clock_repeat_above 0.08
+  lassign [clock_measure_tree $clock] tree means arrivals
+  set ::clock_taps {}
+  foreach offset [clock_offsets $level] {
+    lassign $offset name endpoints plan
+    lassign $plan plan_slow plan_fast
+    set groups {}
+    foreach iterm [clock_endpoint_pins $endpoints] {
+      dict lappend groups [[$iterm getInst] getName] $iterm
+    }
+    dict for {inst_name iterms} $groups {
+      set buffer [$block findInst "${inst_name}_early_clock"]
+      if {$buffer eq "NULL"} {
+        utl::error FLW 243 "clock: $inst_name has no early clock buffer"
+      }
+      set pins [lmap iterm $iterms {string cat $inst_name / [[$iterm getMTerm] getName]}]
+      lassign [clock_pins_centre $iterms] x y
+      set ranked [clock_candidates $tree $arrivals [expr {[dict get $means slow] + $plan_slow}] $x $y $candidates]
+      dict set ::clock_taps $inst_name [list $buffer $pins $ranked $plan_slow $plan_fast]
+    }
+  }
+}
+
 # Hang the offset endpoints on the built tree
 # Each instance's pins get a clock buffer of their own. Its input joins the
 # tree net whose arrival, measured with the buffer in place,
@@ -221,30 +309,10 @@ proc clock_attach_offsets {clock buffer_cells {candidates 8} {rounds 2}} {
   set ::clock_buffer_cells $buffer_cells
   set ::clock_repeat_above 0.08
   set master [[ord::get_db] findMaster [lindex $buffer_cells 0]]
-  set root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
-  set tree [clock_tree_nets $root]
-
-  # Measure the mean register arrival
-  estimate_parasitics -placement
-  set means {}
-  foreach corner {slow fast} {
-    dict set means $corner [mean_clock_arrival $clock $corner]
-  }
-  puts [format "clock: mean register arrival %.3f ns slow, %.3f ns fast, %d upright tree nets" \
-    [dict get $means slow] [dict get $means fast] [llength $tree]]
-
-  # Measure each tree net's own arrival and where its driver stands
-  set arrivals {}
-  foreach net $tree {
-    set slow [clock_arrival [clock_driver_pin $net] slow]
-    if {$slow ne ""} {
-      dict set arrivals $net [list $slow {*}[clock_driver_location $net]]
-    }
-  }
+  set ::clock_parasitics placement
+  lassign [clock_measure_tree $clock] tree means arrivals
 
   # Give each instance a buffer and rank its candidates
-  # The buffer adds about 0.2 ns and the wire to it about 0.5 ps a micron at
-  # the slow corner. The trials measure the real figures.
   set taps {}
   dict for {name detached} $::clock_detached {
     lassign [lindex [lsearch -index 0 -inline [clock_offsets_all] $name] 2] plan_slow plan_fast
@@ -273,25 +341,7 @@ proc clock_attach_offsets {clock buffer_cells {candidates 8} {rounds 2}} {
       [$buffer findITerm VDD] connect [$block findNet VDD]
       [$buffer findITerm VSS] connect [$block findNet VSS]
 
-      # Rank the tree nets by their foreseen arrival against the slow target
-      # The wire runs from the tap net's driver to the pins.
-      set target_slow [expr {[dict get $means slow] + $plan_slow}]
-      set ranked {}
-      dict for {tree_net place} $arrivals {
-        lassign $place arrival driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        set foreseen [expr {$arrival + 0.2 + 0.0005 * $distance}]
-        lappend ranked [list [expr {abs($target_slow - $foreseen)}] $tree_net]
-      }
-      set ranked [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$candidates - 1}]] {lindex $item 1}]
-
-      # Add the nets nearest the root
-      # A far endpoint may need a long wire from early in the tree.
-      foreach tree_net [lrange $tree 0 9] {
-        if {[lsearch -exact $ranked $tree_net] < 0 && [dict exists $arrivals $tree_net]} {
-          lappend ranked $tree_net
-        }
-      }
+      set ranked [clock_candidates $tree $arrivals [expr {[dict get $means slow] + $plan_slow}] $x $y $candidates]
       [$buffer findITerm A] connect [lindex $ranked 0]
       lassign [clock_driver_location [lindex $ranked 0]] x y
       $buffer setLocation [ord::microns_to_dbu [expr {$x + 2.0}]] [ord::microns_to_dbu $y]
@@ -323,7 +373,13 @@ proc clock_tune_taps {clock rounds} {
       # Add a repeater where one stage misses the plan
       set repeater [[ord::get_db_block] findInst "[$buffer getName]_repeat"]
       if {$cost > $::clock_repeat_above && $repeater eq "NULL"} {
+        if {$::clock_parasitics eq "global_routing"} {
+          global_route -start_incremental
+        }
         set repeater [clock_add_repeater $buffer]
+        if {$::clock_parasitics eq "global_routing"} {
+          global_route -end_incremental
+        }
         lassign [clock_best_tap $clock $buffer $pins $ranked $plan_slow $plan_fast] tree_net cell slow fast cost
       }
       $buffer swapMaster [[ord::get_db] findMaster $cell]
