@@ -92,7 +92,8 @@ foreach folder $sdc_dirs {
 read_sdc {*}$read_dirs $sdc
 
 # Build the netlist
-synthesize -effort medium
+# The stages folder gives the equivalence checker its hints.
+synthesize -effort medium -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/$top.v
