@@ -9,6 +9,7 @@ include flow/common/kit.mk
 include flow/common/block.mk
 include flow/bbfb_lane/lane.mk
 -include flow/bbfb_core/core.mk
+include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/targets.mk
 

@@ -75,9 +75,16 @@ $(LANE_VIEWS) &: $(LANE_BUILD)/final.odb $(LANE_VIEW_SDC) $(ROOT)/flow/common/vi
 	$(call lane_view,fast,)
 	@grep -h "views:\|clock:" $(LANE_BUILD)/views_slow.log $(LANE_BUILD)/views_typ.log $(LANE_BUILD)/views_fast.log
 
+# Equivalence of the placed netlist
+# Scan is compared in functional mode, with scan_en and scan_mode held low and
+# the scan outputs, which the RTL ties low, taken off both designs.
+bbfb_lane_equiv_clocks := clk
+bbfb_lane_equiv_constants := scan_en: 0, scan_mode: 0
+bbfb_lane_equiv_removed_ports := scan_out
+
 # Targets
-BLOCK_TARGETS += lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views
+BLOCK_TARGETS += lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-equiv
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-equiv
 lane-synth: $(LANE_BUILD)/synth/netlist.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-place: $(LANE_BUILD)/place.odb
@@ -85,3 +92,4 @@ lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-views: $(LANE_VIEWS)
+lane-equiv: $(LANE_BUILD)/equiv.pass

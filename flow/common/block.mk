@@ -124,6 +124,8 @@ $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb
 	timeout $(BLOCK_ROUTE_TIMEOUT) $(call block_flow,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call block_results,$*)/5_route.sdc $(BUILD)/$*/route.sdc
 	$(call block_stage_report,$*,$(call block_results,$*)/5_route.odb,route,global_routing)
+	STAGE_DEF=$(BUILD)/$*/route.def PICTURE=$(BUILD)/$*/route.png PICTURE_WIDTH=1100 PICTURE_LEFS="$($*_lefs)" \
+	  $(call view_run,$(ROOT)/flow/common/picture.tcl)
 	cp $(call block_results,$*)/5_route.odb $@
 
 # Record the final inputs
@@ -146,3 +148,8 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.hash
 	$(call block_stage_report,$*,$(call block_results,$*)/6_final.odb,final,extracted) \
 	  STAGE_SPEF_SLOW=$(BUILD)/$*/final.slow.spef STAGE_SPEF_FAST=$(BUILD)/$*/final.fast.spef
 	cp $(call block_results,$*)/6_final.odb $@
+
+# Netlist of the placed design, the last of the flow through global placement
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb $(ROOT)/flow/common/write_netlist.tcl
+	$(call block_flow,$*) run RUN_SCRIPT=$(ROOT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=3_8_netlist \
+	  STAGE_DB=$< STAGE_NETLIST=$@
