@@ -23,11 +23,11 @@ TARGET_RC := $(KIT_PLATFORM)/setRC.tcl
 target_routed = $(wildcard $(BUILD)/$(1)/route.odb)
 CLOCK_DB_bbfb_lane ?= $(or $(call target_routed,bbfb_lane),$(BUILD)/bbfb_lane/cts.odb)
 CLOCK_DB_bbfb_core ?= $(or $(call target_routed,bbfb_core),$(BUILD)/bbfb_core/cts.odb)
-target_spef = $(if $(call target_routed,$(1)),$(BUILD)/$(1)/final_$(2).spef)
+target_spef = $(if $(call target_routed,$(1)),$(BUILD)/$(1)/final.$(2).spef)
 target_repair_logs = $(wildcard $(BUILD)/$(1)/flow/logs/$(FLOW_PLATFORM)/$(1)/base/[45]_*.log)
 FINAL_NETLISTS ?= $(BUILD)/bbfb_core/final.v $(BUILD)/bbfb_lane/final.v
-final_spefs = $(BUILD)/bbfb_core/final_$(1).spef $(BUILD)/bbfb_lane/final_$(1).spef
-final_spef_paths = $(BUILD)/bbfb_core/final_$(1).spef $(foreach lane,$(TARGET_LANES),$(lane)=$(BUILD)/bbfb_lane/final_$(1).spef)
+final_spefs = $(BUILD)/bbfb_core/final.$(1).spef $(BUILD)/bbfb_lane/final.$(1).spef
+final_spef_paths = $(BUILD)/bbfb_core/final.$(1).spef $(foreach lane,$(TARGET_LANES),$(lane)=$(BUILD)/bbfb_lane/final.$(1).spef)
 
 # Measure the clock tree of one level at both corners
 # Each corner runs in a session of its own.
