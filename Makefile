@@ -12,6 +12,7 @@ include flow/bbfb_lane/lane.mk
 include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/targets.mk
+-include scripts/placed.mk
 
 .PHONY: help
 help:

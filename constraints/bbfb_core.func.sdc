@@ -60,6 +60,11 @@ set reset_ports [get_ports {rst_s_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 4.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Scan inputs
+# In functional mode scan_in still reaches the scan data pin of the first register of each chain, so it is timed to CLK_S at half the period.
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {scan_in[*]}]
+
 # Scan outputs
 # In functional mode scan_out shows the last register of each chain, timed to CLK_S at half the period so that it needs no exception.
 set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]

@@ -45,6 +45,11 @@ set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_input_delay {*}$outside -max 3.0 $reset_inputs
 set_input_delay {*}$outside -min 0.1 $reset_inputs
 
+# Scan inputs
+# In functional mode scan_in still reaches the scan data pin of the first register of each chain, so it is timed to CLK_S at half the period.
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {scan_in[*]}]
+
 # Scan outputs
 # In functional mode scan_out shows the last register of each chain, timed to CLK_S at half the period so that it needs no exception.
 set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]

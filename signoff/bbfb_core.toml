@@ -54,6 +54,11 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.1, 4.0]
+
 # Functional ports in shift mode, with the scan ports' half-period budgets
 [[timing.port]]
 name = ["smp_*", "kick_*", "s_axi_*"]

@@ -44,6 +44,11 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.1, 4.0]
+
 # Shift budgets, half the TCK period each way on every timed port
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "in_*", "out_*", "cfg_*"]
