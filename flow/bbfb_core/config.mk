@@ -13,12 +13,16 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export VERILOG_FILES = $(TOP_NETLIST)
 export SDC_FILE ?= $(BLOCK_SDC)
 
-# Fill-table SRAMs and the lane abstract, with views at both corners
+# Fill-table SRAMs and the lane's abstract and timing views at both corners
+# The lane's views are read from the copy that the top's make include takes,
+# so that a lane run in progress never changes them under a top run.
 TABLE_RAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 TABLE_DIR = $(PLATFORM_DIR)
-export LANE_LEF ?= $(PROJECT_ROOT)/build/bbfb_lane/bbfb_lane.lef
-export LANE_SLOW_LIB ?=
-export LANE_FAST_LIB ?=
+export LANE_VIEWS ?= $(BLOCK_BUILD)/lane
+export LANE_LEF ?= $(LANE_VIEWS)/bbfb_lane.lef
+export LANE_SLOW_LIB ?= $(LANE_VIEWS)/bbfb_lane_slow.lib
+export LANE_FAST_LIB ?= $(LANE_VIEWS)/bbfb_lane_fast.lib
+export LANE_CHAINS ?= $(LANE_VIEWS)/scan_chains.rpt
 export ADDITIONAL_LEFS = $(TABLE_DIR)/lef/$(TABLE_RAM).lef $(LANE_LEF)
 export ADDITIONAL_GDS = $(TABLE_DIR)/gds/$(TABLE_RAM).gds
 export CORNERS = slow fast
@@ -28,8 +32,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(TABLE_DIR)/lib/$(TABLE_RAM)_fast_1p32V_m55C.lib $(LANE_FAST_LIB)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Run
+export NUM_CORES = 6
+export SKIP_REPORT_METRICS = 1
+
 # Outline: two 2200 um lanes and a 50 um channel give the 4450 um strip; the band's height
-# follows from the cell area at 52% of the core area less macros and lanes (floorplan.tcl)
+# follows from the scan-inserted cell area at 52% of the core area less macros and lanes
 export TOP_CHANNEL_WIDTH = 50
 export TOP_UTILIZATION = 52
 export TOP_CELL_AREA ?=
@@ -38,12 +46,19 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 
+# Scan
+# The first stage of each reset synchronizer keeps its plain flop, so that no
+# chain starts or ends on it.
+export TOP_SCAN_EXCLUDED = u_clocks.u_rst_*_sync.stage1_n*
+export TOP_SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_scan.tcl
+
 # Band ends: room for the host registers at the west end and the scan logic at the east end
 export TOP_WEST_END = 150
 export TOP_EAST_END = 100
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 
-# Keep no halo: the pin strip under the SRAMs is only ten rows tall
+# Keep no halo: the pin strip under the SRAMs is only six rows tall
 export MACRO_PLACE_HALO = 0 0
 
 # Grid: 75 um is the 2250 um lane-to-lane step over 30, so every lane orientation lands on
@@ -63,13 +78,40 @@ export TOP_TABLE_STRAP_OFFSET = 18
 
 # Placement
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
-# Clock tree: the Liberty fanout limit of 8 binds the leaves
+# Clock tree
+# The Liberty fanout limit of 8 binds the leaves, and the skew bound keeps the
+# tree builder from spending skew on timing. The fill-table SRAMs and the
+# lanes join the tree at early taps in the hook, where timing is then repaired
+# against port budgets that count from the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+
+# Hold margin
+# The fill-table SRAM inputs need about 0.1 ns of hold margin, as the plan
+# derives for the write data and bit masks.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing: signals up to TopMetal1, TopMetal2 is left to the chip grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
+# Global route
+# The hooks set the layers, tune the taps on the global routes and add the
+# antenna diodes at the lanes' edges and the kit's own repair with a margin.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Filler cells
+# Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

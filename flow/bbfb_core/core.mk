@@ -11,8 +11,21 @@ bbfb_core_synth_libs := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(CORE_SRAM))
 bbfb_core_synth_lefs := $(KIT_TECH_LEF)
 bbfb_core_blackboxes := bbfb_lane
 
-# Views for pictures
-bbfb_core_lefs := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call kit_sram_lef,$(CORE_SRAM)) $(LANE_BUILD)/bbfb_lane.lef
+# Lane views
+# The top reads a copy of the lane's abstract, timing views and chain report.
+# A file is copied again only when its content changes, and the copy is never
+# a make target of the lane, so a top run never starts a lane run.
+CORE_LANE_VIEWS := $(CORE_BUILD)/lane
+CORE_LANE_FILES := bbfb_lane.lef bbfb_lane_slow.lib bbfb_lane_typ.lib bbfb_lane_fast.lib scan_chains.rpt
+$(CORE_LANE_VIEWS)/copied: FORCE
+	@mkdir -p $(@D)
+	@for file in $(CORE_LANE_FILES); do \
+	  [ -f $(LANE_BUILD)/$$file ] || { echo "$(CORE): the lane has no $$file yet"; exit 1; }; \
+	  cmp -s $(LANE_BUILD)/$$file $(@D)/$$file || { cp $(LANE_BUILD)/$$file $(@D)/$$file; echo "$(CORE): took the lane's $$file"; }; \
+	done; touch $@
+
+# Views for pictures and checks
+bbfb_core_lefs := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(call kit_sram_lef,$(CORE_SRAM)) $(CORE_LANE_VIEWS)/bbfb_lane.lef
 
 # Constraints
 # The functional constraints take over from the interim clock as soon as they exist.
@@ -30,23 +43,42 @@ $(CORE_INTERIM_SDC): flow/bbfb_core/core.mk
 	  'set_timing_derate -early 0.95' \
 	  'set_timing_derate -late 1.05' > $@
 
-# Layout inputs
-bbfb_core_floorplan_inputs := $(addprefix $(ROOT)/flow/bbfb_core/,config.mk outline.tcl floorplan.tcl \
-  macros.tcl pins.tcl pdn.tcl pdn_columns.tcl tracks.tcl fastroute.tcl) $(LANE_BUILD)/bbfb_lane.lef
-bbfb_core_place_inputs := $(ROOT)/flow/bbfb_core/config.mk
+# Keep the synthesized netlist where sign-off reads it
+$(CORE_BUILD)/synth.v: $(CORE_BUILD)/synth/netlist.v
+	cp $< $@
 
-# Route the placed band globally: the clock tree, then global routing and its congestion report
-$(CORE_BUILD)/grt.odb: $(CORE_BUILD)/place.odb
-	@echo "== $(CORE): global route"
-	$(call block_flow,$(CORE)) do-cts do-grt
-	cp $(call block_results,$(CORE))/5_1_grt.odb $@
-	cp $(call block_results,$(CORE))/../../../../reports/$(FLOW_PLATFORM)/$(CORE)/base/congestion.rpt \
-	  $(CORE_BUILD)/congestion.rpt
+# Layout inputs
+core_flow := $(ROOT)/flow/bbfb_core
+bbfb_core_floorplan_inputs := $(addprefix $(core_flow)/,config.mk outline.tcl floorplan.tcl floorplan_scan.tcl \
+  macros.tcl pins.tcl pdn.tcl pdn_columns.tcl tracks.tcl fastroute.tcl) \
+  $(addprefix $(ROOT)/flow/common/,scan.tcl outline.tcl) $(CORE_LANE_VIEWS)/bbfb_lane.lef
+bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl scan_chains.tcl) \
+  $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
+bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl) $(ROOT)/flow/common/clock.tcl \
+  $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
+bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl)
+bbfb_core_final_inputs := $(ROOT)/flow/common/gds_check.py
+
+# Take the lane's views before a layout stage reads them
+$(addprefix $(CORE_BUILD)/stamps/,floorplan.hash place.hash cts.hash route.hash): $(CORE_LANE_VIEWS)/copied
+
+# Keep the extracted wires under the names that the target scripts read
+$(CORE_BUILD)/final_slow.spef $(CORE_BUILD)/final_fast.spef: $(CORE_BUILD)/final_%.spef: $(CORE_BUILD)/final.odb
+	cp $(CORE_BUILD)/final.$*.spef $@
+
+# Draw the routed top
+$(CORE_BUILD)/route.png: $(CORE_BUILD)/route.odb
+	STAGE_DEF=$(CORE_BUILD)/route.def PICTURE=$@ PICTURE_LEFS="$(bbfb_core_lefs)" \
+	  $(call view_run,$(ROOT)/flow/common/picture.tcl) > $(CORE_BUILD)/route_picture.log 2>&1 \
+	  || (tail -20 $(CORE_BUILD)/route_picture.log; exit 1)
 
 # Targets
-BLOCK_TARGETS += core-synth core-floorplan core-place core-grt
-.PHONY: core-synth core-floorplan core-place core-grt
-core-synth: $(CORE_BUILD)/synth/netlist.v
+BLOCK_TARGETS += core-synth core-floorplan core-place core-cts core-grt core-route core-final
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final
+core-synth: $(CORE_BUILD)/synth/netlist.v $(CORE_BUILD)/synth.v
 core-floorplan: $(CORE_BUILD)/floorplan.odb
 core-place: $(CORE_BUILD)/place.odb
+core-cts: $(CORE_BUILD)/cts.odb
 core-grt: $(CORE_BUILD)/grt.odb
+core-route: $(CORE_BUILD)/route.odb $(CORE_BUILD)/route.png
+core-final: $(CORE_BUILD)/final.odb $(CORE_BUILD)/final_slow.spef $(CORE_BUILD)/final_fast.spef

@@ -4,11 +4,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the lanes and the fill-table SRAMs by master
+# The cell area is that of the scan-inserted netlist: every flop counts as its
+# scan twin unless the scan swap keeps it out, and the tie cells count as the
+# flow will insert them.
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/common/outline.tcl
 set lane_master ""
 set table_master ""
 set lane_count 0
 set table_count 0
-set cell_area 0.0
+set cell_area [outline_tie_area]
+set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getName] == "bbfb_lane" } {
@@ -18,12 +24,19 @@ foreach inst [$block getInsts] {
     set table_master $master
     incr table_count
   } elseif { ![$master isBlock] } {
+    set twin [scan_twin [$master getName]]
+    if { $twin != "" && ![scan_excluded [$inst getName] $::env(TOP_SCAN_EXCLUDED)] } {
+      set plain_area [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+      set master [[ord::get_db] findMaster $twin]
+      set scan_area [expr { $scan_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) - $plain_area }]
+    }
     set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
 }
 if { $lane_count != 4 || $table_count != 4 } {
   error "expected 4 lanes and 4 fill-table SRAMs, found $lane_count and $table_count"
 }
+puts [format "Floorplan: the scan swap adds %.0f um2 and the tie cells %.0f um2" $scan_area [outline_tie_area]]
 
 # Read the sizes from the abstracts
 set lane_width [expr { [$lane_master getWidth] / double($dbu) }]
@@ -39,7 +52,7 @@ if { [info exists ::env(TOP_CELL_AREA)] && $::env(TOP_CELL_AREA) != "" } {
   puts "Floorplan: using the given cell area $::env(TOP_CELL_AREA) um2 (measured [format %.0f $cell_area] um2)"
   set cell_area $::env(TOP_CELL_AREA)
 } else {
-  puts "Floorplan: measured cell area [format %.0f $cell_area] um2"
+  puts "Floorplan: measured scan-inserted cell area [format %.0f $cell_area] um2"
 }
 
 # Size the strip: two lanes side by side with the centre channel between them
@@ -47,10 +60,13 @@ set channel $::env(TOP_CHANNEL_WIDTH)
 set die_width [expr { 2 * $lane_width + $channel }]
 
 # Size the band so that the cells fill the free core area to the target
+# The band takes the whole number of rows nearest the target, because the
+# floorplan's first repair trims the netlist's buffers and lowers the area
+# a little, so rounding up would start below the target by more than a row.
 set utilization [expr { $::env(TOP_UTILIZATION) / 100.0 }]
 set macro_area [expr { 4 * $lane_width * $lane_height + 4 * $table_width * $table_height }]
 set needed_height [expr { ($cell_area / $utilization + $macro_area) / $die_width }]
-set band_rows [expr { int(ceil(($needed_height - 2 * $lane_height) / $row_height)) }]
+set band_rows [expr { int(round(($needed_height - 2 * $lane_height) / $row_height)) }]
 
 # Start the band on the first row edge above the south lanes, since rows start at the die edge
 set band_bottom [expr { ceil($lane_height / $row_height - 1e-6) * $row_height }]

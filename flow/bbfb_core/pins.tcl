@@ -29,19 +29,26 @@ proc port_names { block patterns } {
 }
 
 # Spread a group over alternate layers on adjacent tracks, centred on a point
-proc place_group { names edge centre step layers } {
+# With a group step, each run of one pin per layer starts a group step after
+# the last, so that every layer keeps free tracks between its pins.
+proc place_group { names edge centre step layers {group_step 0} } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die_width [expr { [[$block getDieArea] dx] / double($dbu) }]
   set die_height [expr { [[$block getDieArea] dy] / double($dbu) }]
   set pin_depth 1.0
   set count [llength $names]
-  set first [expr { $centre - ($count - 1) * $step / 2.0 }]
-  set first [expr { round($first / $step) * $step }]
+  set per_group [llength $layers]
+  if { $group_step == 0 } {
+    set group_step [expr { $per_group * $step }]
+  }
+  set groups [expr { ($count + $per_group - 1) / $per_group }]
+  set span [expr { ($groups - 1) * $group_step + ($per_group - 1) * $step }]
+  set first [expr { round(($centre - $span / 2.0) / $step) * $step }]
   set index 0
   foreach name $names {
-    set layer [lindex $layers [expr { $index % [llength $layers] }]]
-    set along [expr { $first + $index * $step }]
+    set layer [lindex $layers [expr { $index % $per_group }]]
+    set along [expr { $first + ($index / $per_group) * $group_step + ($index % $per_group) * $step }]
     switch $edge {
       north { set location [list $along $die_height]; set size [list 0.2 $pin_depth] }
       south { set location [list $along 0.0]; set size [list 0.2 $pin_depth] }
@@ -53,19 +60,23 @@ proc place_group { names edge centre step layers } {
     incr index
   }
   puts [format "Pins: %3d on the %-5s edge from %.2f to %.2f um" $count $edge $first \
-    [expr { $first + ($count - 1) * $step }]]
+    [expr { $along }]]
 }
 
 # Put the kicks in the north channel
+# A pair of pins on Metal2 and Metal4 every three tracks spreads the 57 kick
+# pins over 41 um of the 50 um channel. The band trial packed them into 27 um,
+# which crowded the channel's mouth.
 set channel_centre [expr { $die_width / 2.0 }]
+set channel_step [expr { 3 * $vertical_pitch }]
 place_group [port_names $block {kick_data* kick_valid}] north $channel_centre \
-  $vertical_pitch {Metal2 Metal4}
+  $vertical_pitch {Metal2 Metal4} $channel_step
 
 # Put the samples, clock and datapath reset in the south channel, the clock in the middle
 set south [concat \
   [lrange [port_names $block smp_data*] 0 23] {smp_valid rst_s_n clk_s smp_rev} \
   [lrange [port_names $block smp_data*] 24 end]]
-place_group $south south $channel_centre $vertical_pitch {Metal2 Metal4}
+place_group $south south $channel_centre $vertical_pitch {Metal2 Metal4} $channel_step
 
 # Put the host port at the west end of the band
 set band_centre [expr { $die_height / 2.0 }]
