@@ -85,7 +85,7 @@ bbfb_lane_equiv_removed_ports := scan_out
 # Targets
 BLOCK_TARGETS += lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-equiv
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-equiv
-lane-synth: $(LANE_BUILD)/synth/netlist.v
+lane-synth: $(LANE_BUILD)/synth/netlist.v $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-place: $(LANE_BUILD)/place.odb
 lane-cts: $(LANE_BUILD)/cts.odb

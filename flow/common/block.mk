@@ -36,6 +36,10 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/stamps/synth.hash
 	@grep -E "FLOW-040|^area|^wns" $(@D)/synth.log
 	@mv $(@D)/$($*_synth_top).v $@
 
+# Keep the synthesized netlist where the sign-off configuration reads it
+$(BUILD)/%/synth.v: $(BUILD)/%/synth/netlist.v
+	cp $< $@
+
 # Record the floorplan inputs
 $(BUILD)/%/stamps/floorplan.hash: FORCE | $(BUILD)/%/synth/netlist.v
 	@$(STAMP) $@ --text "$(call block_flow,$*)" $(BUILD)/$*/synth/netlist.v $($*_sdc) $($*_floorplan_inputs)
