@@ -139,13 +139,14 @@ proc clock_iterm {name} {
 }
 
 # Put a repeater between a tap buffer and its pins
+# Nets take a suffix so that no net shares a cell's name, which netlist readers refuse.
 # A far endpoint's wire grows with the square of its length, so a repeater
 # halfway makes its clock earlier.
 proc clock_add_repeater {buffer} {
   set block [ord::get_db_block]
   set output [[$buffer findITerm X] getNet]
   set repeater [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_repeat"]
-  set net [odb::dbNet_create $block "[$buffer getName]_repeat"]
+  set net [odb::dbNet_create $block "[$buffer getName]_repeat_net"]
   $net setSigType CLOCK
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $buffer} {
@@ -332,7 +333,7 @@ proc clock_attach_offsets {clock buffer_cells {candidates 8} {rounds 2}} {
       set buffer [odb::dbInst_create $block $master $buffer_name]
       $buffer setLocation [ord::microns_to_dbu [expr {$x - 1.0}]] [ord::microns_to_dbu [expr {$y - 12.0}]]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $buffer_name]
+      set net [odb::dbNet_create $block "${buffer_name}_net"]
       $net setSigType CLOCK
       [$buffer findITerm X] connect $net
       foreach iterm $iterms {
