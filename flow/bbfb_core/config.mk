@@ -83,14 +83,20 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the leaves, and the skew bound keeps the
-# tree builder from spending skew on timing. The fill-table SRAMs and the
-# lanes join the tree at early taps in the hook, where timing is then repaired
-# against port budgets that count from the built tree.
+# tree builder from spending skew on timing. Buffers 500 um apart give the
+# shortest tree, about 1.8 ns at the slow corner, which the hook then delays
+# at its root to the port registers' planned insertion. Shorter distances
+# gave trees from 2.3 to 3.2 ns that did not follow the distance. The
+# fill-table SRAMs join the tree at early taps in the hook, where timing is
+# then repaired against port budgets that count from the built tree. The
+# scan clock mux and the gate of CLK_CFG are not copied, so that the whole
+# tree stays behind the one mux that the hook delays.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 500
+export TOP_CLOCK_ROOT = u_clocks.u_scan_mux.u_cell
 export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
