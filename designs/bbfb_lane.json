@@ -25,7 +25,7 @@
     {
       "port": "cfg_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -22,6 +22,10 @@ sdc = ["constraints/bbfb_lane.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Fill-table SRAMs, which the top's bench around the lane needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Port budgets
 # The lane's share of each register-to-register path with the top, as the functional constraints derive it.
 [[timing.port]]
@@ -67,12 +71,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
-
-# Lockup latches
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "a lockup latch joins each chain where it passes from one clock gate's branch to another"
 
 # Power from the top's workload run, as seen by lane 0
 [power]
