@@ -13,6 +13,7 @@ include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/targets.mk
 -include scripts/placed.mk
+-include scripts/ci.mk
 
 .PHONY: help
 help:
