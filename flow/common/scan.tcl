@@ -219,3 +219,65 @@ proc scan_stitch {chains band report} {
     scan_remove_dangling $tie_net
   }
 }
+
+# Tell whether a port's net runs through one buffer of its own
+proc scan_port_buffered {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] != 1 || [llength $iterms] != 1} {
+    return 0
+  }
+  return [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+
+# Put a buffer between each scan port and the chain's flops
+# The flow buffers its ports before global placement, and the stitching then
+# joins the scan ports straight to the chains' first and last flops. Each
+# port that meets logic gets a buffer beside its pin, which detailed placement
+# legalizes and repair sizes.
+proc scan_buffer_ports {patterns cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 203 "scan: no cell $cell"
+  }
+  set core [$block getCoreArea]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![scan_excluded $name $patterns] || [$bterm getNet] eq "NULL" || [scan_port_buffered $bterm]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set base [string map {[ _ ] {}} $name]
+
+    # Split the port's net at a new buffer
+    set buffer [odb::dbInst_create $block $master "${base}_buffer"]
+    set inner [odb::dbNet_create $block "${base}_buffered"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+
+    # Place it inside the core beside the pin
+    lassign [$bterm getFirstPinLocation] ok x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan: buffered port $name"
+    incr buffered
+  }
+  puts "scan: buffered $buffered scan ports"
+}
