@@ -27,11 +27,16 @@ module bbfb_scheduler (
 
   logic [7:0]  candidate_valid;
   logic [31:0] candidate_word [8];
-  logic [1:0]  candidate_bank [8];
+  logic [3:0]  candidate_match [8];
+  logic [3:0]  seen [9];
   logic [7:0]  granted;
   logic [7:0]  leftover;
-  logic [2:0]  grant_rank [8];
-  logic [2:0]  leftover_rank [8];
+  logic [2:0]  grant_count [9];
+  logic [3:0]  valid_count [9];
+  logic [4:0]  grant_is [8];
+  logic [8:0]  valid_is [8];
+  logic [3:0]  grant_at [8];
+  logic [3:0]  leftover_at [8];
   logic [3:0]  next_slot_valid;
   logic [31:0] next_slot_word [4];
   logic [3:0]  next_skid_valid;
@@ -62,33 +67,74 @@ module bbfb_scheduler (
       candidate_word[4 + sample][DRIVE_BIT] = row_data[16 * sample + 13];
       candidate_word[4 + sample][TAG_LSB +: 6] = {group_sequence, 2'(sample)};
     end
+  end
+
+  // Decode the bank of each valid candidate
+  always_comb begin
     for (int index = 0; index < 8; index++) begin
-      candidate_bank[index] = candidate_word[index][BANK_LSB +: 2];
+      for (int bank = 0; bank < 4; bank++) begin
+        candidate_match[index][bank] = candidate_valid[index] & (candidate_word[index][BANK_LSB +: 2] == 2'(bank));
+      end
+    end
+  end
+
+  // Collect the banks named by the older candidates
+  // Each candidate gets its own OR of the older ones, so no chain runs through the candidates.
+  always_comb begin
+    for (int index = 0; index < 9; index++) begin
+      seen[index] = 4'd0;
+      for (int older = 0; older < index; older++) begin
+        seen[index] = seen[index] | candidate_match[older];
+      end
     end
   end
 
   // Grant each bank to its first candidate
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      granted[index] = candidate_valid[index];
-      for (int older = 0; older < index; older++) begin
-        if (candidate_valid[older] && (candidate_bank[older] == candidate_bank[index])) begin
-          granted[index] = 1'b0;
-        end
-      end
-      leftover[index] = candidate_valid[index] & ~granted[index];
+      granted[index] = |(candidate_match[index] & ~seen[index]);
+      leftover[index] = |(candidate_match[index] & seen[index]);
     end
   end
 
-  // Rank the granted and the leftover candidates in age order
+  // Count the grants and the valid candidates ahead of each candidate
+  // Each bank named by an older candidate was granted to exactly one of them, and the other older valid candidates are leftovers.
   always_comb begin
-    grant_rank[0] = 3'd0;
-    leftover_rank[0] = 3'd0;
-    for (int index = 1; index < 8; index++) begin
-      grant_rank[index] = grant_rank[index - 1] + 3'(granted[index - 1]);
-      leftover_rank[index] = leftover_rank[index - 1] + 3'(leftover[index - 1]);
+    for (int index = 0; index < 9; index++) begin
+      grant_count[index] = 3'(seen[index][0]) + 3'(seen[index][1]) + 3'(seen[index][2]) + 3'(seen[index][3]);
+      valid_count[index] = 4'd0;
+      for (int older = 0; older < index; older++) begin
+        valid_count[index] = valid_count[index] + 4'(candidate_valid[older]);
+      end
     end
-    leftover_total = leftover_rank[7] + 3'(leftover[7]);
+    leftover_total = 3'(valid_count[8] - 4'(grant_count[8]));
+  end
+
+  // Decode the counts
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      for (int value = 0; value < 5; value++) begin
+        grant_is[index][value] = (grant_count[index] == 3'(value));
+      end
+      for (int value = 0; value < 9; value++) begin
+        valid_is[index][value] = (valid_count[index] == 4'(value));
+      end
+    end
+  end
+
+  // Select the slot of each grant and the skid entry of each leftover
+  // A leftover goes to entry s when s more valid candidates than grants are ahead of it, which is matched on the decoded counts without a subtraction.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        grant_at[index][slot] = granted[index] & grant_is[index][slot];
+        leftover_at[index][slot] = 1'b0;
+        for (int grants = 0; grants < 5; grants++) begin
+          leftover_at[index][slot] = leftover_at[index][slot] | (grant_is[index][grants] & valid_is[index][grants + slot]);
+        end
+        leftover_at[index][slot] = leftover[index] & leftover_at[index][slot];
+      end
+    end
   end
 
   // Pack the grants into issue slots and the four oldest leftovers into the skid buffer
@@ -99,14 +145,10 @@ module bbfb_scheduler (
       next_skid_valid[slot] = 1'b0;
       next_skid_word[slot] = 32'd0;
       for (int index = 0; index < 8; index++) begin
-        if (granted[index] && (grant_rank[index] == 3'(slot))) begin
-          next_slot_valid[slot] = 1'b1;
-          next_slot_word[slot] = next_slot_word[slot] | candidate_word[index];
-        end
-        if (leftover[index] && (leftover_rank[index] == 3'(slot))) begin
-          next_skid_valid[slot] = 1'b1;
-          next_skid_word[slot] = next_skid_word[slot] | candidate_word[index];
-        end
+        next_slot_valid[slot] = next_slot_valid[slot] | grant_at[index][slot];
+        next_slot_word[slot] = next_slot_word[slot] | ({32{grant_at[index][slot]}} & candidate_word[index]);
+        next_skid_valid[slot] = next_skid_valid[slot] | leftover_at[index][slot];
+        next_skid_word[slot] = next_skid_word[slot] | ({32{leftover_at[index][slot]}} & candidate_word[index]);
       end
     end
   end
