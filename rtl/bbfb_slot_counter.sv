@@ -49,11 +49,22 @@ module bbfb_slot_counter (
   logic        consistent_marker;
   logic        unlock;
   logic [10:0] advanced_row;
-  logic [11:0] ahead_sum;
-  logic [10:0] ahead_wrapped;
-  logic [10:0] ahead_row;
+  logic [10:0] row_next;
+  logic [11:0] harmonic_next;
+  logic [11:0] ahead_next_sum;
+  logic [10:0] ahead_next_wrapped;
+  logic [10:0] ahead_advanced;
+  logic [10:0] ahead_start;
+  logic [10:0] ahead_restart;
+  logic [10:0] ahead_next;
+  logic [10:0] ahead_row_q;
   logic [12:0] next_row_times4;
   logic        next_row_consistent;
+  logic        programmed_next;
+  logic        consistent_next;
+  logic        locked_next;
+  logic        guard_next;
+  logic        relock_next;
 
   // Follow the harmonic number on CLK_S
   // The copies follow every cycle, so all CLK_S users switch to a new h at the same edge.
@@ -85,10 +96,24 @@ module bbfb_slot_counter (
   // A row at or above a newly written h wraps to 0 here as well.
   assign advanced_row = (next_row_q >= last_row_s) ? 11'd0 : next_row_q + 11'd1;
 
-  // Look three rows ahead for the table read
-  assign ahead_sum = {1'b0, next_row_q} + 12'd3;
-  assign ahead_wrapped = 11'(ahead_sum - harmonic_s);
-  assign ahead_row = (ahead_sum >= harmonic_s) ? ahead_wrapped : ahead_sum[10:0];
+  // Find the row and h of the next cycle
+  // h is read from the CLK_CFG register itself, as harmonic_s is, so the lookahead follows a new h at the same edge.
+  assign row_next = !rst_n ? 11'd0 : (relock_now ? 11'd2 : advanced_row);
+  assign harmonic_next = !cfg_rst_n ? 12'd2048 : harmonic;
+
+  // Look three rows ahead for the table read, one cycle early
+  // The register holds (next_row_q + 3) mod h for the current next_row_q, so the SRAM idle check starts from a register.
+  // The advancing row is added to in parallel with the wrap check, and rows 0 and 2 give fixed sums.
+  assign ahead_next_sum = {1'b0, next_row_q} + 12'd4;
+  assign ahead_next_wrapped = 11'(ahead_next_sum - harmonic_next);
+  assign ahead_advanced = (ahead_next_sum >= harmonic_next) ? ahead_next_wrapped : ahead_next_sum[10:0];
+  assign ahead_start = (12'd3 >= harmonic_next) ? 11'(12'd3 - harmonic_next) : 11'd3;
+  assign ahead_restart = (12'd5 >= harmonic_next) ? 11'(12'd5 - harmonic_next) : 11'd5;
+  assign ahead_next = (!rst_n || (!relock_now && (next_row_q >= last_row_s))) ? ahead_start : (relock_now ? ahead_restart : ahead_advanced);
+
+  always_ff @(posedge clk) begin
+    ahead_row_q <= ahead_next;
+  end
 
   // Check the next row for bucket 0 at sample 0
   assign next_row_times4 = {next_row_q, 2'b00};
@@ -111,13 +136,13 @@ module bbfb_slot_counter (
     end else begin
       group_valid <= smp_valid;
       group_rev_q <= smp_rev;
-      next_row_q <= relock_now ? 11'd2 : advanced_row;
-      row_consistent_q <= ~relock_now & next_row_consistent;
+      next_row_q <= row_next;
+      row_consistent_q <= consistent_next;
       row_first <= ~relock_now & (next_row_q == 11'd0);
       row_last <= ~relock_now & (next_row_q == last_row_s);
-      read_row <= relock_now ? 11'd4 : ahead_row;
+      read_row <= relock_now ? 11'd4 : ahead_row_q;
       read_all <= 1'b0;
-      locked <= ~unlock & ~relock_now & (locked | consistent_marker);
+      locked <= locked_next;
       group_sequence <= group_sequence + 4'd1;
     end
   end
@@ -128,7 +153,7 @@ module bbfb_slot_counter (
       guard_count_q <= 10'd0;
       guard_done_q <= 1'b0;
     end else begin
-      guard_done_q <= (guard_count_q == 10'(SWEEP_GUARD));
+      guard_done_q <= guard_next;
       if (guard_count_q != 10'(SWEEP_GUARD)) begin
         guard_count_q <= guard_count_q + 10'd1;
       end
@@ -146,15 +171,30 @@ module bbfb_slot_counter (
     end
   end
 
-  // Qualify the group
-  assign group_eligible = group_valid & locked & guard_done_q & ~relock_now;
-  assign skid_keep = locked & ~relock_now;
+  // Qualify the next group from the next lock state and marker
+  // The scheduler gets eligibility straight from registers, so its grant decision starts at the clock edge.
+  assign programmed_next = cfg_rst_n & harmonic_programmed;
+  assign consistent_next = ~relock_now & next_row_consistent;
+  assign locked_next = ~unlock & ~relock_now & (locked | consistent_marker);
+  assign guard_next = (guard_count_q == 10'(SWEEP_GUARD));
+  assign relock_next = smp_valid & smp_rev & ~(programmed_next & consistent_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_eligible <= 1'b0;
+      skid_keep <= 1'b0;
+    end else begin
+      group_eligible <= smp_valid & locked_next & guard_next & ~relock_next;
+      skid_keep <= locked_next & ~relock_next;
+    end
+  end
+
   assign relock_event = relock_now;
   assign sweep_busy = ~guard_done_q;
 
   // Drive the table read ahead
   assign row_select = next_row_q[1:0];
-  assign read_next_bank = relock_now ? 2'd0 : ahead_row[1:0];
+  assign read_next_bank = relock_now ? 2'd0 : ahead_row_q[1:0];
   assign read_next_all = ~rst_n;
 
   // Mark the passes for the fill check
