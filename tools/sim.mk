@@ -1,0 +1,49 @@
+# Simulator commands for the testbench
+
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+TB_FILES := tb/bbfb_tb.sv
+TB_BUILD := build/tb
+TB_RUNS := "+test=workload" "+test=conflicts" "+test=harmonics" "+test=lock" "+test=resets" \
+	"+test=crossings" "+test=sweep" "+test=host" "+test=random +seed=1" "+test=random +seed=2" \
+	"+test=random +seed=3" "+test=random +seed=4"
+PERIOD_NS := 8.333
+
+# Build the bench in Verilator
+$(TB_BUILD)/verilator/Vbbfb_tb: $(TB_FILES) $(RTL_FILES)
+	mkdir -p $(TB_BUILD)/verilator
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL \
+		--top-module bbfb_tb -Mdir $(TB_BUILD)/verilator -o Vbbfb_tb \
+		$(TB_FILES) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS)) > $(TB_BUILD)/verilator.log 2>&1 \
+		|| (tail -40 $(TB_BUILD)/verilator.log; false)
+
+tb-build: $(TB_BUILD)/verilator/Vbbfb_tb
+
+# Run every bench run in Verilator and time them
+tb-verilator: $(TB_BUILD)/verilator/Vbbfb_tb
+	@status=0; for run in $(TB_RUNS); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s.%N); \
+		$(TB_BUILD)/verilator/Vbbfb_tb $$run +period_ns=$(PERIOD_NS) > $(TB_BUILD)/$$name.log 2>&1; \
+		end=$$(date +%s.%N); \
+		last=$$(tail -1 $(TB_BUILD)/$$name.log); \
+		printf '%-24s %6.2f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$last"; \
+		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/$$name.log; then status=1; fi; \
+	done; exit $$status
+
+# Run one bench run in the four-state simulator
+TB_RUN ?= +test=host
+tb-poppy:
+	mkdir -p $(TB_BUILD)/poppy
+	poppy sim --top bbfb_tb --timescale 1ns/1ps -DFUNCTIONAL --seed 1 \
+		$(TB_FILES) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS)) $(TB_RUN) +period_ns=$(PERIOD_NS) \
+		> $(TB_BUILD)/poppy.log 2>&1; status=$$?; tail -3 $(TB_BUILD)/poppy.log; \
+		tail -1 $(TB_BUILD)/poppy.log | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
+
+.PHONY: tb-build tb-verilator tb-poppy
