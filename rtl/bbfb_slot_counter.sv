@@ -50,12 +50,14 @@ module bbfb_slot_counter (
   logic        unlock;
   logic [10:0] advanced_row;
   logic [10:0] row_next;
-  logic [11:0] harmonic_next;
   logic [11:0] ahead_next_sum;
   logic [10:0] ahead_next_wrapped;
   logic [10:0] ahead_advanced;
   logic [10:0] ahead_start;
   logic [10:0] ahead_restart;
+  logic        ahead_first;
+  logic [10:0] ahead_programmed;
+  logic [10:0] ahead_default;
   logic [10:0] ahead_next;
   logic [10:0] ahead_row_q;
   logic [12:0] next_row_times4;
@@ -96,20 +98,23 @@ module bbfb_slot_counter (
   // A row at or above a newly written h wraps to 0 here as well.
   assign advanced_row = (next_row_q >= last_row_s) ? 11'd0 : next_row_q + 11'd1;
 
-  // Find the row and h of the next cycle
-  // h is read from the CLK_CFG register itself, as harmonic_s is, so the lookahead follows a new h at the same edge.
+  // Find the row of the next cycle
   assign row_next = !rst_n ? 11'd0 : (relock_now ? 11'd2 : advanced_row);
-  assign harmonic_next = !cfg_rst_n ? 12'd2048 : harmonic;
 
   // Look three rows ahead for the table read, one cycle early
   // The register holds (next_row_q + 3) mod h for the current next_row_q, so the SRAM idle check starts from a register.
   // The advancing row is added to in parallel with the wrap check, and rows 0 and 2 give fixed sums.
+  // h is read from the CLK_CFG register itself, as harmonic_s is, so the lookahead follows a new h at the same edge.
+  // The configuration reset selects the sums for h = 2048 only at the end, to keep the reset tree off the adder.
   assign ahead_next_sum = {1'b0, next_row_q} + 12'd4;
-  assign ahead_next_wrapped = 11'(ahead_next_sum - harmonic_next);
-  assign ahead_advanced = (ahead_next_sum >= harmonic_next) ? ahead_next_wrapped : ahead_next_sum[10:0];
-  assign ahead_start = (12'd3 >= harmonic_next) ? 11'(12'd3 - harmonic_next) : 11'd3;
-  assign ahead_restart = (12'd5 >= harmonic_next) ? 11'(12'd5 - harmonic_next) : 11'd5;
-  assign ahead_next = (!rst_n || (!relock_now && (next_row_q >= last_row_s))) ? ahead_start : (relock_now ? ahead_restart : ahead_advanced);
+  assign ahead_next_wrapped = 11'(ahead_next_sum - harmonic);
+  assign ahead_advanced = (ahead_next_sum >= harmonic) ? ahead_next_wrapped : ahead_next_sum[10:0];
+  assign ahead_start = (12'd3 >= harmonic) ? 11'(12'd3 - harmonic) : 11'd3;
+  assign ahead_restart = (12'd5 >= harmonic) ? 11'(12'd5 - harmonic) : 11'd5;
+  assign ahead_first = !rst_n || (!relock_now && (next_row_q >= last_row_s));
+  assign ahead_programmed = ahead_first ? ahead_start : (relock_now ? ahead_restart : ahead_advanced);
+  assign ahead_default = ahead_first ? 11'd3 : (relock_now ? 11'd5 : ahead_next_sum[10:0]);
+  assign ahead_next = cfg_rst_n ? ahead_programmed : ahead_default;
 
   always_ff @(posedge clk) begin
     ahead_row_q <= ahead_next;
