@@ -24,7 +24,7 @@ export LANE_SLOW_LIB ?= $(LANE_VIEWS)/bbfb_lane_slow.lib
 export LANE_FAST_LIB ?= $(LANE_VIEWS)/bbfb_lane_fast.lib
 export LANE_CHAINS ?= $(LANE_VIEWS)/scan_chains.rpt
 export ADDITIONAL_LEFS = $(TABLE_DIR)/lef/$(TABLE_RAM).lef $(LANE_LEF)
-export ADDITIONAL_GDS = $(TABLE_DIR)/gds/$(TABLE_RAM).gds
+export ADDITIONAL_GDS = $(TABLE_DIR)/gds/$(TABLE_RAM).gds $(LANE_VIEWS)/final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(TABLE_DIR)/lib/$(TABLE_RAM)_slow_1p08V_125C.lib $(LANE_SLOW_LIB)
@@ -41,6 +41,10 @@ export SKIP_REPORT_METRICS = 1
 export TOP_CHANNEL_WIDTH = 50
 export TOP_UTILIZATION = 52
 export TOP_CELL_AREA ?=
+
+# Least rows in the strip under the fill-table SRAMs, which can set the band
+# above the utilization target (runs/core_band.rst)
+export TOP_STRIP_ROWS = 9
 -include $(BLOCK_BUILD)/outline.mk
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -53,12 +57,13 @@ export TOP_SCAN_EXCLUDED = u_clocks.u_rst_*_sync.stage1_n*
 export TOP_SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_scan.tcl
 
-# Band ends: room for the host registers at the west end and the scan logic at the east end
-export TOP_WEST_END = 150
-export TOP_EAST_END = 100
+# Band ends: room for the host pins at the west end and the scan pins at the east end
+# Narrow ends widen the band's centre, which holds most of the logic.
+export TOP_WEST_END = 40
+export TOP_EAST_END = 20
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 
-# Keep no halo: the pin strip under the SRAMs is only six rows tall
+# Keep no halo: the pin strip under the SRAMs is only nine rows tall
 export MACRO_PLACE_HALO = 0 0
 
 # Grid: 75 um is the 2250 um lane-to-lane step over 30, so every lane orientation lands on
@@ -69,15 +74,19 @@ export TOP_STRAP_WIDTH = 2.2
 export TOP_STRAP_PITCH = 75
 export TOP_STRAP_GROUND_X = 12.5
 
-# Metal5 over each fill-table SRAM: a pair at 18 um crosses VDD! in the periphery (below
-# 38.8 um), the pair at 113 um crosses VDDARRAY! over the array
-export TOP_TABLE_STRAP_WIDTH = 3.0
-export TOP_TABLE_STRAP_SPACING = 3.0
+# Metal5 over each fill-table SRAM: a pair at 31 um crosses VDD! in the periphery (below
+# 38.8 um), the pair at 126 um crosses VDDARRAY! over the array. The lower pair stands as
+# high as the periphery allows, because the band's buses climb onto Metal5 right above
+# the strip, where a pair at 18 um left more nets than tracks (runs/core_route.rst).
+export TOP_TABLE_STRAP_WIDTH = 2.0
+export TOP_TABLE_STRAP_SPACING = 2.0
 export TOP_TABLE_STRAP_PITCH = 95
-export TOP_TABLE_STRAP_OFFSET = 18
+export TOP_TABLE_STRAP_OFFSET = 31
 
 # Placement
-export PLACE_DENSITY = 0.60
+# A high density keeps the centre's logic in the centre. At 0.60 it spread
+# along the strips under the SRAMs, and the band's long nets overflowed them.
+export PLACE_DENSITY = 0.75
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 

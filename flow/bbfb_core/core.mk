@@ -12,11 +12,11 @@ bbfb_core_synth_lefs := $(KIT_TECH_LEF)
 bbfb_core_blackboxes := bbfb_lane
 
 # Lane views
-# The top reads a copy of the lane's abstract, timing views and chain report.
+# The top reads a copy of the lane's abstract, timing views, chain report and GDS.
 # A file is copied again only when its content changes, and the copy is never
 # a make target of the lane, so a top run never starts a lane run.
 CORE_LANE_VIEWS := $(CORE_BUILD)/lane
-CORE_LANE_FILES := bbfb_lane.lef bbfb_lane_slow.lib bbfb_lane_typ.lib bbfb_lane_fast.lib scan_chains.rpt
+CORE_LANE_FILES := bbfb_lane.lef bbfb_lane_slow.lib bbfb_lane_typ.lib bbfb_lane_fast.lib scan_chains.rpt final.gds
 $(CORE_LANE_VIEWS)/copied: FORCE
 	@mkdir -p $(@D)
 	@for file in $(CORE_LANE_FILES); do \

@@ -68,6 +68,18 @@ set macro_area [expr { 4 * $lane_width * $lane_height + 4 * $table_width * $tabl
 set needed_height [expr { ($cell_area / $utilization + $macro_area) / $die_width }]
 set band_rows [expr { int(round(($needed_height - 2 * $lane_height) / $row_height)) }]
 
+# Keep the strip under the fill-table SRAMs tall enough to route
+# The strip carries the SRAM pins, their registers and the band's buses. At
+# the target's six rows the band overflowed in global routing whatever the
+# placement, while nine rows routed, so the strip's rows set a floor that
+# can lift the band above the target's height.
+set table_rows [expr { int(ceil($table_height / $row_height - 1e-6)) }]
+set strip_floor [expr { $table_rows + $::env(TOP_STRIP_ROWS) }]
+if { $band_rows < $strip_floor } {
+  puts [format "Floorplan: the utilization target gives %d band rows, the strip needs %d" $band_rows $strip_floor]
+  set band_rows $strip_floor
+}
+
 # Start the band on the first row edge above the south lanes, since rows start at the die edge
 set band_bottom [expr { ceil($lane_height / $row_height - 1e-6) * $row_height }]
 set band_height [expr { $band_rows * $row_height }]
