@@ -97,6 +97,8 @@ module bbfb_tb;
   string test_name = "workload";
   int seed = 1;
   bit tck_on = 1'b0;
+  int debug_lo = 32'h3fff_ffff;
+  int debug_hi = 32'h3fff_ffff;
 
   // Generate the sample clock
   initial begin
@@ -139,10 +141,15 @@ module bbfb_tb;
 
   // Fail on the first mismatch
   bit failed = 1'b0;
+  bit keep_going = 1'b0;
 
   function automatic void fail(string msg);
     if (failed)
       return;
+    if (keep_going) begin
+      $display("MISMATCH (kept going): edge %0d: %s", edge_n, msg);
+      return;
+    end
     failed = 1'b1;
     $display("BENCH FAIL: test %s, edge %0d: %s", test_name, edge_n, msg);
     $error("bench mismatch");
@@ -231,16 +238,17 @@ module bbfb_tb;
 
   // Event logs of counters (0 relocks, 1 drops, 2 late) and flags (0 relock, 1 overflow, 2 late, 3..6 overload)
   typedef struct {
+    int counter;
+    int flag;
     int lo;
     int hi;
     int wmin;
     int wmax;
   } event_t;
-  event_t cnt_evt [3][$];
+  event_t evq [$];
   int cnt_clr_lo [3];
   int cnt_clr_hi [3];
   int cnt_clr_id [3];
-  event_t flg_evt [7][$];
   int flg_clr_lo [7];
   int flg_clr_hi [7];
   int flg_clr_id [7];
@@ -458,10 +466,11 @@ module bbfb_tb;
     ev.hi = hi;
     ev.wmin = wmin;
     ev.wmax = wmax;
-    if (counter >= 0)
-      cnt_evt[counter].push_back(ev);
-    if (flag >= 0)
-      flg_evt[flag].push_back(ev);
+    ev.counter = counter;
+    ev.flag = flag;
+    evq.push_back(ev);
+    if (evq.size() > 20000)
+      void'(evq.pop_front());
   endfunction
 
   function automatic void clear_counter(int c, int lo, int id);
@@ -477,15 +486,17 @@ module bbfb_tb;
   endfunction
 
   // Bound an event count between a clear and a read
-  function automatic void bound_events(ref event_t evs [$], input int clo, input int chi, input int slo, input int shi,
+  function automatic void bound_events(int counter, int flag, int clo, int chi, int slo, int shi,
                                        output longint cmin, output longint cmax);
     cmin = 0;
     cmax = 0;
-    foreach (evs[i]) begin
-      if (evs[i].lo > chi && evs[i].hi <= slo)
-        cmin += evs[i].wmin;
-      if (evs[i].hi >= clo && evs[i].lo <= shi)
-        cmax += evs[i].wmax;
+    foreach (evq[i]) begin
+      if (!((counter >= 0 && evq[i].counter == counter) || (flag >= 0 && evq[i].flag == flag)))
+        continue;
+      if (evq[i].lo > chi && evq[i].hi <= slo)
+        cmin += evq[i].wmin;
+      if (evq[i].hi >= clo && evq[i].lo <= shi)
+        cmax += evq[i].wmax;
     end
     if (cmin > 65535)
       cmin = 65535;
@@ -611,9 +622,15 @@ module bbfb_tb;
     bit same;
     foreach (cands[i]) begin
       same = 1'b0;
-      foreach (out[j])
+      foreach (out[j]) begin
         if (out[j] == cands[i])
           same = 1'b1;
+
+        // Merge locked counters that read the same table rows
+        if (out[j].locked && cands[i].locked && out[j].h == cands[i].h && out[j].prog == cands[i].prog &&
+            out[j].applied == cands[i].applied && (4 * (out[j].row - cands[i].row + out[j].h)) % out[j].h == 0)
+          same = 1'b1;
+      end
       if (!same)
         out.push_back(cands[i]);
     end
@@ -699,6 +716,10 @@ module bbfb_tb;
 
     // Step every candidate counter
     mk = valid && rev;
+    if (mk && debug_lo <= e && e <= debug_hi)
+      foreach (cands[i])
+        $display("[edge %0d] marker: candidate %0d row %0d locked %0d h %0d prog %0d applied %0d", e, i, cands[i].row,
+                 cands[i].locked, cands[i].h, cands[i].prog, cands[i].applied);
     foreach (cands[i]) begin
       bit lb, rl;
       r = cands[i].row;
@@ -901,17 +922,16 @@ module bbfb_tb;
         for (int k = 0; k < 8; k++)
           hist[b][i][k] = 0;
       end
+    evq.delete();
     for (int ct = 0; ct < 3; ct++) begin
       cnt_clr_lo[ct] = dp_A;
       cnt_clr_hi[ct] = r + 2;
       cnt_clr_id[ct] = -1;
-      cnt_evt[ct].delete();
     end
     for (int f = 0; f < 7; f++) begin
       flg_clr_lo[f] = dp_A;
       flg_clr_hi[f] = r + 2;
       flg_clr_id[f] = -1;
-      flg_evt[f].delete();
     end
   endfunction
 
@@ -1110,7 +1130,10 @@ module bbfb_tb;
       int c;
       longint cmin, cmax;
       c = rq_r.addr == A_RELOCKS ? 0 : rq_r.addr == A_SKID_DROPS ? 1 : 2;
-      bound_events(cnt_evt[c], cnt_clr_lo[c], cnt_clr_hi[c], slo, shi, cmin, cmax);
+      bound_events(c, -1, cnt_clr_lo[c], cnt_clr_hi[c], slo, shi, cmin, cmax);
+      if (debug_lo <= rr && rr <= debug_hi)
+        $display("[edge %0d] counter %0d: %0d events, clear %0d to %0d, read %0d to %0d, bounds %0d to %0d", rr, c,
+                 evq.size(), cnt_clr_lo[c], cnt_clr_hi[c], slo, shi, cmin, cmax);
       if (data[15:0] < cmin || data[15:0] > cmax)
         fail($sformatf("counter 0x%04h read %0d, expected %0d to %0d", rq_r.addr, data[15:0], cmin, cmax));
       return;
@@ -1120,7 +1143,7 @@ module bbfb_tb;
       fbit = '{10, 8, 9, 12, 13, 14, 15};
       for (int f = 0; f < 7; f++) begin
         longint cmin, cmax;
-        bound_events(flg_evt[f], flg_clr_lo[f], flg_clr_hi[f], slo, shi, cmin, cmax);
+        bound_events(-1, f, flg_clr_lo[f], flg_clr_hi[f], slo, shi, cmin, cmax);
         if (cmin > 0 && !data[fbit[f]])
           fail($sformatf("STATUS 0x%08h: bit %0d clear, expected set", data, fbit[f]));
         if (cmax == 0 && data[fbit[f]])
@@ -1423,6 +1446,10 @@ module bbfb_tb;
     cfg_edge = cfg_edges != cfg_edges_seen;
     cfg_edges_seen = cfg_edges;
     check_cfg_clock(n, cfg_edge);
+    if (debug_lo <= n && n <= debug_hi)
+      $display("[edge %0d] cfg %0d smp v%0d r%0d kick v%0d 0x%014h aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d", n, cfg_edge,
+               smp_valid, smp_rev, kick_valid, kick_data, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+               s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready);
     check_kicks(n);
     if (cfg_edge)
       axi_observe(n);
@@ -1630,7 +1657,11 @@ module bbfb_tb;
   endtask
 
   function automatic bit model_locked();
-    return cands.size() == 1 && cands[0].locked && !pend_on && edge_n >= guard_edge;
+    bit all_locked;
+    all_locked = !pend_on && edge_n >= guard_edge;
+    foreach (cands[i])
+      all_locked &= cands[i].locked;
+    return all_locked;
   endfunction
 
   task automatic wait_lock(int limit = 20000);
@@ -2094,20 +2125,6 @@ module bbfb_tb;
       wait_done(id_r);
       rd_check(addr);
     end
-    progress("write data before and after the address");
-    for (int i = 0; i < 8; i++) begin
-      req_t r;
-      r.write = 1'b1;
-      r.addr = lane_addr(i % 4, i);
-      r.data = rnd() & 16'hFFFF;
-      r.strb = 4'hF;
-      r.id = next_id;
-      r.wdelay = i;
-      next_id++;
-      wq.push_back(r);
-      wait_done(r.id);
-      rd_check(r.addr);
-    end
     progress("status with traffic");
     set_harmonic(64);
     build_pattern(PAT_FREE, 64);
@@ -2122,6 +2139,20 @@ module bbfb_tb;
     for (int i = 0; i < 40; i++)
       rd_check(16'h8000 + 16'(4 * (rnd() % 128)));
     ready_random = 1'b0;
+    progress("write data before and after the address");
+    for (int i = 0; i < 8; i++) begin
+      req_t r;
+      r.write = 1'b1;
+      r.addr = lane_addr(i % 4, i);
+      r.data = rnd() & 16'hFFFF;
+      r.strb = 4'hF;
+      r.id = next_id;
+      r.wdelay = i;
+      next_id++;
+      wq.push_back(r);
+      wait_done(r.id);
+      rd_check(r.addr);
+    end
     require_checks(200);
   endtask
 
@@ -2229,6 +2260,9 @@ module bbfb_tb;
     int watchdog_cycles;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("debug_lo=%d", debug_lo));
+    keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("debug_hi=%d", debug_hi));
     rng_state = rng_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
     for (int i = 0; i < 8192; i++)
       tbl_known[i] = 1'b0;
