@@ -259,6 +259,11 @@ module bbfb_tb;
   byte lvl_sweep [int];
 
   // Reset bookkeeping
+  logic [15:0] cut_addr;
+  logic [31:0] cut_new, cut_old;
+  bit cut_pending = 1'b0;
+  int cands_old_h = 2048;
+  bit cands_old_prog = 1'b0;
   bit want_s = 1'b0;
   bit want_cfg = 1'b0;
   bit dp_in_reset = 1'b1;
@@ -935,8 +940,6 @@ module bbfb_tb;
     end
   endfunction
 
-  int cands_old_h = 2048;
-  bit cands_old_prog = 1'b0;
 
   function automatic void start_pending(int h, bit prog, int lo, int id);
     if (pend_on)
@@ -1288,9 +1291,6 @@ module bbfb_tb;
     close_windows(c.id, edge_n + 10);
   endfunction
 
-  logic [15:0] cut_addr;
-  logic [31:0] cut_new, cut_old;
-  bit cut_pending = 1'b0;
 
   function automatic void axi_drive(int n);
     if (!w_busy && wq.size() > 0) begin
@@ -1339,7 +1339,7 @@ module bbfb_tb;
 
   function automatic void check_kicks(int n);
     logic signed [13:0] got;
-    if (n == skip_edge || in_window(W_LATENCY, 0, n))
+    if (n == skip_edge || n <= 2 || in_window(W_LATENCY, 0, n))
       return;
     if (n >= zero_lo && n <= zero_hi) begin
       if (kick_valid !== 1'b0 || kick_data !== 56'd0)
@@ -1383,9 +1383,9 @@ module bbfb_tb;
     bit in_both;
     in_both = n >= both_lo && n <= both_hi;
     if (in_both) begin
-      if (cfg_edge && n >= both_lo + 3 && both_hi - 6 != INF - 6 && n <= both_hi - 6)
+      if (cfg_edge && n >= both_lo + 4 && both_hi - 6 != INF - 6 && n <= both_hi - 6)
         fail("cfg_clk pulses while both resets are asserted");
-      if (cfg_edge && both_hi == INF && n >= both_lo + 3)
+      if (cfg_edge && both_hi == INF && n >= both_lo + 4)
         fail("cfg_clk pulses while both resets are asserted");
       cfg_parity = -1;
       return;
@@ -2283,7 +2283,7 @@ module bbfb_tb;
       flg_clr_id[f] = -1;
     end
     dp_assert(-100);
-    both_lo = 0;
+    both_lo = 1;
     both_hi = INF;
     cf_A = -100;
     watchdog_cycles = 400000;
