@@ -32,7 +32,7 @@ tb-verilator: $(TB_BUILD)/verilator/Vbbfb_tb
 		start=$$(date +%s.%N); \
 		$(TB_BUILD)/verilator/Vbbfb_tb $$run +period_ns=$(PERIOD_NS) > $(TB_BUILD)/$$name.log 2>&1; \
 		end=$$(date +%s.%N); \
-		last=$$(tail -1 $(TB_BUILD)/$$name.log); \
+		last=$$(grep -v '^- ' $(TB_BUILD)/$$name.log | tail -1); \
 		printf '%-24s %6.2f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$last"; \
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/$$name.log; then status=1; fi; \
 	done; exit $$status
@@ -44,6 +44,6 @@ tb-poppy:
 	poppy sim --top bbfb_tb --timescale 1ns/1ps -DFUNCTIONAL --seed 1 \
 		$(TB_FILES) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS)) $(TB_RUN) +period_ns=$(PERIOD_NS) \
 		> $(TB_BUILD)/poppy.log 2>&1; status=$$?; tail -3 $(TB_BUILD)/poppy.log; \
-		tail -1 $(TB_BUILD)/poppy.log | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
+		grep -v '^poppy:' $(TB_BUILD)/poppy.log | tail -1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
 
 .PHONY: tb-build tb-verilator tb-poppy
