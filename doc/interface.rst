@@ -277,7 +277,9 @@ counts it, ``STATUS.late_kick`` is set, its history is still written, and the
 group's kick for that bucket is zero.
 
 While the counter is unlocked the skid buffer is emptied, and its entries are
-dropped without being counted. A relocking marker empties it too.
+dropped without being counted. A relocking marker empties it too. In the cycle
+of a relocking group and in every cycle of an ineligible group while the
+counter is unlocked, nothing is granted, not even from the skid buffer.
 
 When the four buckets of every group name four different banks, the block
 processes four filled bunches per cycle (480 Msample/s at 120 MHz).
@@ -365,7 +367,8 @@ domain and wait while the datapath reset is in effect.
      - 0
      - CLK_S
      - [0] ``locked`` (RO), [1] ``h_programmed`` (RO), [2] ``sweep_busy``
-       (RO), [8] ``skid_overflow``, [9] ``late_kick``, [10] ``relock``,
+       (RO, 1 from the datapath reset until the group of edge
+       R+2+``SWEEP_GUARD``), [8] ``skid_overflow``, [9] ``late_kick``, [10] ``relock``,
        [15:12] ``fill_overload`` by bank; bits 8 to 15 are sticky and cleared
        by writing 1
    * - 0x0010
@@ -403,7 +406,9 @@ domain and wait while the datapath reset is in effect.
 
 The two low address bits are ignored. Any other address gives SLVERR, and a
 read of it returns 0. Bits outside a register's fields are ignored on
-writes and read as 0. A write to ``ID`` or to the read-only bits of
+writes and read as 0, so a 16-bit coefficient reads back as written in bits
+[15:0] with bits [31:16] zero, and a ``HARMONIC`` value is taken from bits
+[11:0] alone. A write to ``ID`` or to the read-only bits of
 ``STATUS`` returns OKAY and changes nothing. A write to ``HARMONIC`` acts on
 the groups sampled after its response has been given, and perhaps on up to four
 groups before. Flags and counters show an event within 20 cycles of the group
