@@ -87,7 +87,7 @@ xprop:
 	@for file in $(XPROP_SOURCES); do [ -f $$file ] || { echo "xprop: FAIL no $$file"; exit 1; }; done
 	@$(call xprop_run,xprop_bench,$(ROOT)/scripts/xprop_bench.sv $(XPROP_SOURCES),$(XPROP_LOG)); rc=$$?; \
 	  grep -E '^(xprop|XPROP|ERROR)' $(XPROP_LOG) | head -40; \
-	  [ $$rc -eq 0 ] && tail -1 $(XPROP_LOG) | grep -qx 'XPROP PASS' || { echo "xprop: FAIL, see $(XPROP_LOG)"; exit 1; }
+	  [ $$rc -eq 0 ] && grep -qx 'XPROP PASS' $(XPROP_LOG) && ! grep -q '^ERROR' $(XPROP_LOG) || { echo "xprop: FAIL, see $(XPROP_LOG)"; exit 1; }
 
 # Run every target above
 targets: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop

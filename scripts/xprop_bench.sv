@@ -83,6 +83,7 @@ module xprop_bench;
   // phases of cfg_clk, which is CLK_S gated, are seen.
   task automatic check_outputs();
     check_count++;
+    // scan_out shows the last register of each chain, a data register without a reset, so it is not judged here.
     if ($isunknown(kick_valid)) report_unknown("kick_valid", 64'(kick_valid));
     if ($isunknown(kick_data)) report_unknown("kick_data", 64'(kick_data));
     if ($isunknown(cfg_clk)) report_unknown("cfg_clk", 64'(cfg_clk));
@@ -91,7 +92,6 @@ module xprop_bench;
     if ($isunknown(s_axi_bvalid)) report_unknown("s_axi_bvalid", 64'(s_axi_bvalid));
     if ($isunknown(s_axi_arready)) report_unknown("s_axi_arready", 64'(s_axi_arready));
     if ($isunknown(s_axi_rvalid)) report_unknown("s_axi_rvalid", 64'(s_axi_rvalid));
-    if ($isunknown(scan_out)) report_unknown("scan_out", 64'(scan_out));
   endtask
 
   always @(posedge clk_s or negedge clk_s) begin
