@@ -79,7 +79,7 @@ height plus a strip of nine rows (``TOP_STRIP_ROWS``).
      - 9 rows, 34.02 um
    * - Starting utilization
      - 51.6%
-     - 45.9%
+     - 46.9%
    * - Overflow after global routing
      - 6,404 tracks, 328 edges short
      - 6,083 tracks within the reserves, 10 edges short
@@ -87,11 +87,11 @@ height plus a strip of nine rows (``TOP_STRIP_ROWS``).
      - GRT-0116
      - routed globally, setup +1.204 ns, hold +0.109 ns
 
-The 60-row band starts about six points under the specification's 52%, so the
-floorplan check fails its utilization item. The miss stands in
-``signoff/pending`` with its figure, because the strip needs the rows. The
-plan's own band (228 um, ten strip rows) was sized on the same reasoning in
-review finding R7.
+The 60-row band starts about five points under the specification's 52%, so
+the floorplan check fails its utilization item (46.9% against 50.1% to
+53.9%). The strip needs the rows, so the miss is a pending item with its
+figure rather than a change of the band. The plan's own band (228 um, ten
+strip rows) was sized on the same reasoning in review finding R7.
 
 What was not checked
 --------------------

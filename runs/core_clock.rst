@@ -1,0 +1,110 @@
+Top clock tree and skew schedule
+================================
+
+The top's tree serves its own 1,930 registers and latches, the gate of
+CLK_CFG, the four lanes' ``clk`` pins and the four fill-table SRAMs. The skew
+schedule asks for three things at the top: the SRAMs' ``A_CLK`` early by 0.60
+ns (slow) and 0.25 ns (fast), the sample and kick registers at an insertion of
+2.50 ns (slow) and 1.10 ns (fast) from ``clk_s``, and the top's registers
+balanced to the lanes' own latency.
+
+What the tree builder does by itself
+------------------------------------
+
+The tree builder reads the lanes' ``max_clock_tree_path`` from their timing
+views and balances their pins against the top's registers without help. In
+every run the lanes' pins came out 1.06 to 1.12 ns (slow) and 0.44 to 0.50 ns
+(fast) ahead of the top's mean, against the views' 1.09 to 1.20 ns and 0.49 to
+0.52 ns for the slews at the pins.
+
+Its insertion delay did not follow the buffer distance. With the
+scan-inserted band of the first floorplan, the same placement gave these
+trees:
+
+.. list-table:: Tree builder runs on one placement (slow corner)
+   :header-rows: 1
+
+   * - Distance between buffers
+     - Mean register arrival (ns)
+     - Port registers (ns)
+   * - 100 (taken as 151)
+     - 2.652
+     - 2.646 to 2.679
+   * - 180
+     - 2.322
+     - 2.305 to 2.345
+   * - 200
+     - 3.217
+     - 3.200 to 3.254
+   * - 250
+     - 2.819
+     - 2.788 to 2.838
+   * - 500
+     - 1.782
+     - 1.762 to 1.813
+
+The builder also copied the scan clock mux, so part of the tree hung on a
+clone of it (``clone_1_u_clocks_u_scan_mux_u_cell``).
+
+Method
+------
+
+The flow builds the shortest tree (buffers 500 um apart, no copies of the mux
+or the gate) and then delays the whole tree behind the scan clock mux by a
+chain of ``sg13g2_buf_8``. The count is chosen by trying every count in a
+range and keeping the one whose port registers lie nearest the plan at both
+corners, by their latest edge as the clock targets measure it. The SRAM clock
+pins are taken off the tree before it is built and hung on early taps, as the
+lane does with its history SRAMs. The taps and the root delay are tuned again
+after each repair and on the global routes.
+
+Results
+-------
+
+The figures are from the clock targets on the routed database with its
+extracted parasitics (latest edges, derates included), for the run recorded in
+``core_route.rst``. Seven root delay buffers were kept.
+
+.. list-table:: Skew schedule entries of the top
+   :header-rows: 1
+
+   * - Entry
+     - Plan slow / fast (ns)
+     - Achieved slow / fast (ns)
+   * - Table SRAM early, worst of four
+     - -0.60 / -0.25
+     - -0.660 / -0.277
+   * - Port registers, insertion from ``clk_s``, worst
+     - 2.50 / 1.10
+     - 2.460 / 1.054
+
+.. list-table:: Tree figures
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Largest insertion delay of a top register (ns)
+     - 2.559
+     - 1.118
+   * - Skew outside the schedule (ns)
+     - 0.154
+     - 0.091
+   * - Lane pins ahead of the top's mean (ns)
+     - 1.09 to 1.13
+     - 0.46 to 0.48
+   * - Hold buffers
+     - 70 cells, 0.31% of the cell area
+     - same
+
+At the tree step with placement estimates, the first floorplan gave table
+offsets of -0.684 and -0.292 ns and port registers at 2.743 ns when the root
+delay was tuned by the midpoint of the early and late edges. Tuning by the
+latest edge, as the targets measure, brought the port registers to plan.
+
+What was not checked
+--------------------
+
+The tree was measured with placement and global-route estimates, not with
+extracted parasitics, and against the lane's timing views of its run in
+progress.
