@@ -7,3 +7,13 @@ lane_route_1,2026-12-22,44b90b5,bbfb_lane,global route,1.266,0.000,0.130,0,,2811
 lane_route_1,2026-12-22,44b90b5,bbfb_lane,detailed route,1.267,0.000,0.130,0,0,281241,no router or antenna violations
 lane_route_1,2026-12-22,44b90b5,bbfb_lane,final,1.038,0.000,0.089,0,0,281241,one corner a session; SRAM offsets within 63 ps of plan; 42 hold buffers (0.17%); insertion 1.247 ns
 lane_electrical,2026-12-22,25e76b2,bbfb_lane,final,1.237,0.000,0.138,0,0,287737,sign-off timing; tied pins regrouped by location after global placement; no slew miss (worst 0.342 ns against 0.595 ns at the slow corner); scan ports buffered; 1053 tie cells and no group buffer
+core_band_1,2026-12-22,c07ca6d,bbfb_core,global route,0.389,0.000,0.101,18848,,244461,57-row band at 52% with a six-row strip; GRT-0116 with 1399 edges short of tracks; slack from the clock tree step
+core_band_2,2026-12-22,456c67f,bbfb_core,global route,,,,10690,,,57-row band; SRAMs 40 um and 20 um from the band ends; GRT-0116 with 668 edges short of tracks
+core_band_3,2026-12-22,456c67f,bbfb_core,global route,,,,6404,,,57-row band; placement density 0.75; GRT-0116 with 328 edges short of tracks
+core_band_4,2026-12-22,456c67f,bbfb_core,global route,,,,3000,,,57-row band; reserves 0.5 0.25 0.1 on Metal2 Metal3 Metal5; GRT-0116 with 173 edges short of tracks
+core_band_5,2026-12-22,456c67f,bbfb_core,global route,1.204,0.000,0.109,6083,,,60-row band with a nine-row strip; routed globally with 10 edges short of tracks
+core_route_0,2026-12-22,456c67f,bbfb_core,detailed route,1.007,0.000,0.105,6760,301,241703,Metal5 straps 18 um above the SRAM edge; 301 violations over fill 1 after seven rounds; stopped
+core_route_1,2026-12-22,b68f6c7,bbfb_core,clock tree,0.989,0.000,0.105,,,232829,seven root delay buffers; table SRAM taps and port registers on plan; placement estimate
+core_route_1,2026-12-22,b68f6c7,bbfb_core,global route,1.018,0.000,0.106,6118,,241703,all overflow within the reserves; 880 diodes at the lanes' edges
+core_route_1,2026-12-22,b68f6c7,bbfb_core,detailed route,1.018,0.000,0.106,6118,0,241742,Metal5 straps 31 um above the SRAM edge; no router or antenna violations
+core_route_1,2026-12-22,b68f6c7,bbfb_core,final,0.976,0.000,0.111,6118,0,241742,extracted; slow setup +0.98 hold +0.28; fast setup +3.04 hold +0.11; 70 hold buffers (0.31%); insertion 2.559 ns; utilization 46.9% at the floorplan
