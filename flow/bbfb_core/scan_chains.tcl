@@ -41,13 +41,15 @@ proc core_scan_order {flops column} {
 # Add a lockup latch behind a net
 # The latch is open while its clock is low, so it holds the launching
 # register's old value for half a cycle on the way to a later clock branch.
-# Its reset is tied high by a tie cell of its own.
+# Its reset is tied high by a tie cell of its own. Its nets are named apart
+# from the latch, since a netlist reader warns where a net and an instance
+# share a name.
 proc core_scan_lockup {name data clock x y} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_q"]
   set high [odb::dbNet_create $block "${name}_high"]
   [$latch findITerm D] connect $data
   [$latch findITerm GATE_N] connect $clock
