@@ -76,10 +76,41 @@ Results
      - +0.976
      - +0.111
 
-Both corners are met with no negative slack. At the slow corner the worst
-setup slack is +0.98 ns (CLK_S) and the worst hold slack +0.28 ns. At the fast
-corner they are +3.04 ns and +0.11 ns (the hold margin of 0.1 ns at the SRAM
-inputs).
+Both modes are met at both corners with no negative slack. The table below
+times the final DEF with the extracted parasitics in a session of one corner,
+as sign-off does, with the lane's timing view of that corner.
+
+.. list-table:: Timing of the routed top, one corner a session
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - TNS (ns)
+   * - func
+     - slow
+     - +0.957
+     - +0.196
+     - 0
+   * - func
+     - fast
+     - +2.971
+     - +0.090
+     - 0
+   * - shift
+     - slow
+     - +2.969
+     - +0.100
+     - 0
+   * - shift
+     - fast
+     - +3.605
+     - +0.014
+     - 0
+
+The worst shift hold path ends at ``u_axi.s_axi_bvalid`` on its functional
+input, timed by TCK in shift mode with 0.014 ns to spare.
 
 Global routing left 6,118 tracks over the reserved capacity on 2,756 gcell
 edges, every one with free tracks, and the tightest area at 143% near the
@@ -131,13 +162,15 @@ What failed or was not checked
   1,251 with a lockup latch at each passage into a lane, and routing layers.
 * Sign-off's own timing was not run, because the project's configuration
   stopped at two lists of open items. The figures above come from the flow's
-  extraction, with both corners in one session.
+  extraction, timed by the router's timer.
 * The stock flow extracts one set of rules, so ``final_slow.spef`` and
   ``final_fast.spef`` hold the same parasitics.
 * Timing through the lanes rests on the lane's timing views of its run in
   progress. Flat timing across the levels was not run.
-* Shift mode was not timed, and no scan shift simulation was run on the top's
-  chains.
+* The scan shift bench passed on the placed netlists of the top and the lane
+  (``make scan-shift-core``): 1,315 bits through each of the eight chains of
+  1,249 to 1,251 flops, through the lanes' chains and the 11 lockup latches,
+  with none wrong. It has not been run on the routed netlist.
 
 The picture ``core_route.png`` shows the routed top, drawn from the routed DEF
 by the flow's picture script and scaled to 1,600 pixels.
