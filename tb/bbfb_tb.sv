@@ -207,12 +207,14 @@ module bbfb_tb;
     int h;
     bit prog;
     bit applied;
+    bit start;
   } cand_t;
   cand_t cands [$];
   bit pend_on = 1'b0;
   int pend_h;
   bit pend_prog;
   int pend_hi;
+  int pend_lo;
   int pend_id;
 
   // Skid buffer
@@ -286,6 +288,7 @@ module bbfb_tb;
   // Fill pass
   bit pass_on = 1'b0;
   bit pass_unknown = 1'b0;
+  int pass_start = 0;
   int pass_count [4];
   int fill_unknown_until = -100;
 
@@ -316,8 +319,10 @@ module bbfb_tb;
     logic [15:0] addr;
     logic [31:0] data;
     logic [3:0] strb;
+    logic [1:0] low;
     int id;
     int wdelay;
+    int awdelay;
   } req_t;
   req_t wq [$];
   req_t rq [$];
@@ -346,6 +351,7 @@ module bbfb_tb;
   int offer_deadline = INF;
   int offer_id = 0;
   bit offer_read = 1'b0;
+  int idle_from = INF;
 
   // Inputs and outputs as they stood before the last edge
   logic p_awvalid, p_awready, p_wvalid, p_wready, p_bvalid, p_bready;
@@ -353,14 +359,17 @@ module bbfb_tb;
   logic [1:0] p_bresp, p_rresp;
   logic [31:0] p_rdata;
 
-  function automatic int submit_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+  function automatic int submit_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                                      int wdelay = 0, int awdelay = 0);
     req_t r;
     r.write = 1'b1;
-    r.addr = addr;
+    r.addr = {addr[15:2], 2'b00};
+    r.low = addr[1:0] ^ 2'(next_id);
     r.data = data;
     r.strb = strb;
     r.id = next_id;
-    r.wdelay = 0;
+    r.wdelay = wdelay;
+    r.awdelay = awdelay;
     next_id++;
     wq.push_back(r);
     return r.id;
@@ -369,11 +378,13 @@ module bbfb_tb;
   function automatic int submit_read(logic [15:0] addr);
     req_t r;
     r.write = 1'b0;
-    r.addr = addr;
+    r.addr = {addr[15:2], 2'b00};
+    r.low = addr[1:0] ^ 2'(next_id);
     r.data = 0;
     r.strb = 0;
     r.id = next_id;
     r.wdelay = 0;
+    r.awdelay = 0;
     next_id++;
     rq.push_back(r);
     return r.id;
@@ -383,11 +394,11 @@ module bbfb_tb;
   function automatic bit is_lane(logic [15:0] addr, output int lane, output int a);
     lane = addr[9:8];
     a = addr[7:2];
-    return addr[15:10] == 6'b010000 && addr[1:0] == 0;
+    return addr[15:10] == 6'b010000;
   endfunction
 
   function automatic bit is_table(logic [15:0] addr);
-    return addr[15:14] == 2'b10 && addr[1:0] == 0;
+    return addr[15:14] == 2'b10;
   endfunction
 
   function automatic bit is_counter(logic [15:0] addr);
@@ -397,9 +408,9 @@ module bbfb_tb;
   function automatic logic [1:0] write_resp(logic [15:0] addr, logic [31:0] data);
     int lane, a;
     if (addr == A_HARMONIC)
-      return (data >= 64 && data <= 2048) ? 2'b00 : 2'b10;
+      return (data[11:0] >= 64 && data[11:0] <= 2048) ? 2'b00 : 2'b10;
     if (addr == A_LATENCY)
-      return (data >= 14 && data <= 20) ? 2'b00 : 2'b10;
+      return (data[4:0] >= 14 && data[4:0] <= 20) ? 2'b00 : 2'b10;
     if (addr == A_STATUS || is_counter(addr))
       return 2'b00;
     if (is_lane(addr, lane, a))
@@ -590,6 +601,9 @@ module bbfb_tb;
       hist[lane][idx][k] = hn[k];
     hist_mask[lane][idx] = mask;
     total_grants++;
+    if (debug_lo <= g && g <= debug_hi)
+      $display("[edge %0d] grant e %0d k %0d lane %0d index %0d drive %0d late %0d", g, bk.e, bk.k, lane, idx, bk.ent[13],
+               late);
     if (g >= meas_lo && g < meas_hi)
       meas_grants++;
     if (late) begin
@@ -620,8 +634,10 @@ module bbfb_tb;
     c.prog = pend_prog;
     c.locked = 1'b0;
     c.applied = 1'b1;
-    if (c.row >= c.h)
+    if (c.row >= c.h) begin
       c.row = 0;
+      c.start = 1'b0;
+    end
     return c;
   endfunction
 
@@ -678,6 +694,7 @@ module bbfb_tb;
     bit elig [$];
     bit rlk [$];
     bit flush [$];
+    bit st [$];
     bit certain, any_el, all_rl, any_rl, mk;
     int r, out;
     bucket_t cl [$];
@@ -708,6 +725,12 @@ module bbfb_tb;
           if (!cands[i].applied)
             cands[i] = apply_pending(cands[i]);
         pend_on = 1'b0;
+
+        // End a pass that began before the change, and leave one that began in its window open
+        if (pass_on && pass_start < pend_lo - 4)
+          pass_on = 1'b0;
+        else if (pass_on)
+          pass_unknown = 1'b1;
       end else begin
         int n;
         n = cands.size();
@@ -731,6 +754,7 @@ module bbfb_tb;
     foreach (cands[i]) begin
       bit lb, rl;
       r = cands[i].row;
+      st.push_back(cands[i].start);
       lb = cands[i].locked;
       rl = mk && !(cands[i].prog && ((4 * r) % cands[i].h == 0));
       if (rl)
@@ -745,6 +769,7 @@ module bbfb_tb;
       if (rl)
         cands[i].locked = 1'b0;
       cands[i].row = (r + 1) % cands[i].h;
+      cands[i].start = r + 1 == cands[i].h;
     end
 
     // Record status levels
@@ -798,13 +823,13 @@ module bbfb_tb;
       int r0, h0;
       r0 = rres[0];
       h0 = cands[0].h;
-      if (rlk[0]) begin
-        pass_on = 1'b1;
+      if (all_rl)
+        pass_on = 1'b0;
+      else if (any_rl)
         pass_unknown = 1'b1;
-        for (int b = 0; b < 4; b++)
-          pass_count[b] = 0;
-      end else if (r0 == 0) begin
+      else if (r0 == 0 && st[0]) begin
         pass_on = 1'b1;
+        pass_start = e;
         pass_unknown = cands.size() > 1;
         for (int b = 0; b < 4; b++)
           pass_count[b] = 0;
@@ -841,15 +866,9 @@ module bbfb_tb;
       end
     end
 
-    // Empty the skid buffer while unlocked or at a relock
-    if (flush[0]) begin
-      if (rlk[0] && skid.size() > 0)
-        foreach (skid[i]) begin
-          unchecked_bucket(skid[i]);
-          forget_bunch(skid[i].ent);
-        end
+    // Drop the skid buffer while unlocked or at a relock, with zero kicks and no history
+    if (flush[0])
       skid.delete();
-    end
 
     // Schedule oldest first
     r = rres[0];
@@ -876,6 +895,9 @@ module bbfb_tb;
       end else
         left.push_back(cl[i]);
     end
+    if (debug_lo <= e && e <= debug_hi)
+      $display("[edge %0d] group v%0d r%0d row %0d cands %0d elig %0d flush %0d relock %0d skid in %0d left %0d",
+               e, valid, rev, r, cands.size(), elig[0], flush[0], rlk[0], cl.size(), left.size());
     skid.delete();
     foreach (left[i]) begin
       if (i < 4)
@@ -910,6 +932,7 @@ module bbfb_tb;
     guard_edge = r + 2 + SWEEP_GUARD;
     cands.delete();
     c.row = 0;
+    c.start = 1'b1;
     c.locked = 1'b0;
     c.h = cur_h;
     c.prog = cur_prog;
@@ -957,6 +980,7 @@ module bbfb_tb;
     pend_h = h;
     pend_prog = prog;
     pend_hi = INF;
+    pend_lo = lo;
     pend_id = id;
     cur_h = h;
     cur_prog = prog;
@@ -968,6 +992,7 @@ module bbfb_tb;
     cf_in_reset = 1'b1;
     cf_A = a;
     cf_R = INF;
+    idle_from = INF;
     start_pending(2048, 1'b0, a, -2);
     pend_hi = a + 12;
     fill_unknown_until = a + 12;
@@ -1017,21 +1042,23 @@ module bbfb_tb;
     win_t w;
     resp = write_resp(rq_w.addr, rq_w.data);
     tr_exp[rq_w.id] = resp;
+    if (debug_lo <= a && a <= debug_hi)
+      $display("[edge %0d] write 0x%04h data 0x%08h strobes %h accepted", a, rq_w.addr, rq_w.data, rq_w.strb);
     if (resp != 2'b00)
       return;
     w.id = rq_w.id;
     w.hi = INF;
     if (rq_w.addr == A_HARMONIC) begin
-      shadow_set(A_HARMONIC, rq_w.data, a, rq_w.id);
-      start_pending(rq_w.data, 1'b1, a, rq_w.id);
+      shadow_set(A_HARMONIC, rq_w.data[11:0], a, rq_w.id);
+      start_pending(rq_w.data[11:0], 1'b1, a, rq_w.id);
     end else if (rq_w.addr == A_LATENCY) begin
-      shadow_set(A_LATENCY, rq_w.data, a, rq_w.id);
-      if (rq_w.data != cur_lat) begin
+      shadow_set(A_LATENCY, rq_w.data[4:0], a, rq_w.id);
+      if (rq_w.data[4:0] != cur_lat) begin
         w.kind = W_LATENCY;
         w.key = 0;
         w.lo = a;
         wins.push_back(w);
-        cur_lat = rq_w.data;
+        cur_lat = rq_w.data[4:0];
       end
     end else if (rq_w.addr == A_STATUS) begin
       if (rq_w.data[8])
@@ -1100,10 +1127,14 @@ module bbfb_tb;
         if (row < 2048)
           fill_unknown_until = INF;
       end else begin
+        // Cover every row that a counter locked a quarter or half turn away reads in its place
         w.kind = W_TABLE;
-        w.key = row;
         w.lo = a - 10;
-        wins.push_back(w);
+        for (int other = 0; other < cur_h; other++)
+          if ((4 * (other - row + cur_h)) % cur_h == 0) begin
+            w.key = other;
+            wins.push_back(w);
+          end
       end
     end
   endfunction
@@ -1142,10 +1173,14 @@ module bbfb_tb;
                  evq.size(), cnt_clr_lo[c], cnt_clr_hi[c], slo, shi, cmin, cmax);
       if (data[15:0] < cmin || data[15:0] > cmax)
         fail($sformatf("counter 0x%04h read %0d, expected %0d to %0d", rq_r.addr, data[15:0], cmin, cmax));
+      if (data[31:16] != 0)
+        fail($sformatf("counter 0x%04h read 0x%08h, bits 31 to 16 set", rq_r.addr, data));
       return;
     end
     if (rq_r.addr == A_STATUS) begin
       int fbit [7];
+      if ((data & ~32'h0000_F707) != 0)
+        fail($sformatf("STATUS 0x%08h: bits outside the fields set", data));
       fbit = '{10, 8, 9, 12, 13, 14, 15};
       for (int f = 0; f < 7; f++) begin
         longint cmin, cmax;
@@ -1163,7 +1198,7 @@ module bbfb_tb;
         lv = level_over(lvl_prog, slo - 4, shi);
         if (lv != 2 && data[1] != lv[0])
           fail($sformatf("STATUS 0x%08h: h_programmed %0d, expected %0d", data, data[1], lv));
-        lv = level_over(lvl_sweep, slo, shi);
+        lv = level_over(lvl_sweep, slo - 4, shi);
         if (lv != 2 && data[2] != lv[0])
           fail($sformatf("STATUS 0x%08h: sweep_busy %0d, expected %0d", data, data[2], lv));
       end
@@ -1188,8 +1223,8 @@ module bbfb_tb;
       if (sh_hi[rq_r.addr] >= slo && (data & mask) == (sh_prev[rq_r.addr] & mask))
         value = sh_prev[rq_r.addr];
     end
-    if ((data & mask) != (value & mask))
-      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h (mask 0x%08h)", rq_r.addr, data, value, mask));
+    if (data != (value & mask))
+      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h (fields 0x%08h)", rq_r.addr, data, value & mask, mask));
   endfunction
 
   // ---------------------------------------------------------------
@@ -1197,14 +1232,24 @@ module bbfb_tb;
   // ---------------------------------------------------------------
 
   function automatic void axi_observe(int n);
-    bit in_cfg_reset;
+    bit in_cfg_reset, busy_before;
     in_cfg_reset = n >= cf_A + 2 && (cf_in_reset || n <= cf_R + 1);
     if (in_cfg_reset && ((p_awvalid && p_awready) || (p_wvalid && p_wready) || (p_arvalid && p_arready)))
       fail("AXI transfer accepted during the configuration reset");
     if (in_cfg_reset && (p_bvalid || p_rvalid))
       fail("AXI response during the configuration reset");
-    if ((p_awready || p_wready) && (p_awready != p_wready))
-      fail($sformatf("AWREADY %0d and WREADY %0d differ", p_awready, p_wready));
+
+    // Check the readies against the slave's state
+    busy_before = (w_busy && (aw_ok || w_ok)) || r_wait;
+    if (!in_cfg_reset && !busy_before && n > idle_from && !(p_awready && p_wready && p_arready))
+      fail($sformatf("idle slave with AWREADY %0d WREADY %0d ARREADY %0d, expected all high", p_awready, p_wready,
+                     p_arready));
+    if (w_busy && aw_ok && p_awready)
+      fail("AWREADY high after the write address was accepted");
+    if (w_busy && w_ok && p_wready)
+      fail("WREADY high after the write data was accepted");
+    if (r_wait && p_arready)
+      fail("ARREADY high after the read address was accepted");
 
     // Write channel
     if (w_busy && p_awvalid && p_awready)
@@ -1219,7 +1264,7 @@ module bbfb_tb;
       tr_acc[w_cur.id] = n;
       write_accepted(w_cur, n);
       if (w_cur.id == offer_id && n > offer_deadline)
-        fail($sformatf("transfer after the configuration reset accepted at edge %0d, after R+4 = %0d", n, offer_deadline));
+        fail($sformatf("transfer after the configuration reset accepted at edge %0d, after R+5 = %0d", n, offer_deadline));
     end
     if (p_bvalid && p_bready) begin
       if (!b_wait)
@@ -1244,7 +1289,7 @@ module bbfb_tb;
       r_acc = n;
       tr_acc[r_cur.id] = n;
       if (r_cur.id == offer_id && n > offer_deadline)
-        fail($sformatf("transfer after the configuration reset accepted at edge %0d, after R+4 = %0d", n, offer_deadline));
+        fail($sformatf("transfer after the configuration reset accepted at edge %0d, after R+5 = %0d", n, offer_deadline));
     end
     if (p_rvalid && p_rready) begin
       if (!r_wait)
@@ -1258,10 +1303,19 @@ module bbfb_tb;
       r_wait = 1'b0;
     end else if (p_rvalid && !r_wait)
       fail("RVALID without an accepted read");
+
+    // Note when the slave becomes idle
+    if (busy_before && !((w_busy && (aw_ok || w_ok)) || r_wait))
+      idle_from = n;
   endfunction
 
   // Abandon transfers that the configuration reset cut
   function automatic void axi_cut(int n);
+    if (w_busy && !b_wait && (aw_ok || w_ok)) begin
+      tr_lost[w_cur.id] = 1'b1;
+      tr_done[w_cur.id] = 1'b1;
+      w_busy = 1'b0;
+    end
     if (w_busy && b_wait) begin
       tr_lost[w_cur.id] = 1'b1;
       tr_done[w_cur.id] = 1'b1;
@@ -1310,13 +1364,13 @@ module bbfb_tb;
       r_wait = 1'b0;
       r_start = n;
     end
-    s_axi_awvalid = w_busy && !aw_ok;
-    s_axi_awaddr = w_busy ? w_cur.addr : 16'h0;
+    s_axi_awvalid = w_busy && !aw_ok && (n - w_start >= w_cur.awdelay);
+    s_axi_awaddr = w_busy ? (w_cur.addr | 16'(w_cur.low)) : 16'h0;
     s_axi_wvalid = w_busy && !w_ok && (n - w_start >= w_cur.wdelay);
     s_axi_wdata = w_busy ? w_cur.data : 32'h0;
     s_axi_wstrb = w_busy ? w_cur.strb : 4'h0;
     s_axi_arvalid = r_busy && !r_wait;
-    s_axi_araddr = r_busy ? r_cur.addr : 16'h0;
+    s_axi_araddr = r_busy ? (r_cur.addr | 16'(r_cur.low)) : 16'h0;
     s_axi_bready = ready_random ? (rnd() % 4 != 0) : 1'b1;
     s_axi_rready = ready_random ? (rnd() % 4 != 0) : 1'b1;
 
@@ -1405,12 +1459,10 @@ module bbfb_tb;
   endfunction
 
   function automatic void record_sweep(int m);
-    if (dp_in_reset || m < dp_R + 8)
+    if (m < dp_A + 2)
       lvl_sweep[m] = 2;
-    else if (m <= dp_R + 500)
+    else if (dp_in_reset || m < dp_R + 2 + SWEEP_GUARD)
       lvl_sweep[m] = 1;
-    else if (m < dp_R + SWEEP_GUARD + 6)
-      lvl_sweep[m] = 2;
     else
       lvl_sweep[m] = 0;
     void'(lvl_sweep.delete(m - 3000));
@@ -1474,6 +1526,7 @@ module bbfb_tb;
       else begin
         cf_in_reset = 1'b0;
         cf_R = n + 1;
+        idle_from = n + 1 + 4;
         offer_deadline = n + 5;
       end
     end
@@ -1489,7 +1542,7 @@ module bbfb_tb;
       offer_id = (w_busy && !aw_ok) ? w_cur.id : (r_busy && !r_wait) ? r_cur.id : 0;
       if (dp_in_reset)
         offer_id = 0;
-      offer_deadline = n + 1 + 4;
+      offer_deadline = n + 1 + 5;
     end
     generate_group(n + 1);
 
@@ -1628,16 +1681,16 @@ module bbfb_tb;
     return 16'h4000 + 16'(lane * 256 + a * 4);
   endfunction
 
-  // Write every coefficient, gain and shift with values that rarely saturate
+  // Write every coefficient, gain and shift with values that rarely saturate, and junk above the fields
   task automatic program_lanes();
     int last;
     for (int lane = 0; lane < 4; lane++) begin
       for (int s = 0; s < 4; s++)
         for (int k = 0; k < 8; k++)
-          void'(submit_write(lane_addr(lane, 8 * s + k), rnd_range(-4096, 4095) & 16'hFFFF));
+          void'(submit_write(lane_addr(lane, 8 * s + k), {16'(rnd()), 16'(rnd_range(-4096, 4095))}));
       for (int s = 0; s < 4; s++)
-        void'(submit_write(lane_addr(lane, 32 + s), rnd_range(-1024, 1023) & 16'hFFFF));
-      last = submit_write(lane_addr(lane, 36), lane == 3 ? 0 : rnd_range(18, 24));
+        void'(submit_write(lane_addr(lane, 32 + s), {16'(rnd()), 16'(rnd_range(-1024, 1023))}));
+      last = submit_write(lane_addr(lane, 36), {27'(rnd()), lane == 3 ? 5'd0 : 5'(rnd_range(18, 24))});
       lane_unsure[lane] = 1'b0;
     end
     wait_done(last);
@@ -1645,8 +1698,11 @@ module bbfb_tb;
 
   task automatic set_harmonic(int h);
     wr(A_HARMONIC, h);
+
+    // Keep the ring position on a bucket that can reach sample 0, as the capture block does
+    if (h != gen_h)
+      ring_pos = (4 * ring_pos) % h;
     gen_h = h;
-    ring_pos = ring_pos % h;
   endtask
 
   task automatic set_latency(int l);
@@ -1716,16 +1772,16 @@ module bbfb_tb;
     program_lanes();
   endtask
 
+  // Change a bunch's coefficient set and drive enable in every row that names it, as the host must
   task automatic neutral_table_writes(int h, int count);
     for (int i = 0; i < count; i++) begin
-      int r, k, e;
-      logic [31:0] word;
-      r = rnd() % h;
-      k = rnd() % 2;
-      e = tbl[r * 4 + 2 * k];
-      e = (e & ~(32'h7 << 11)) | ((rnd() % 8) << 11);
-      word = {tbl[r * 4 + 2 * k + 1][15:0], e[15:0]};
-      wr(16'h8000 + 16'(8 * r + 4 * k), word);
+      int b;
+      b = rnd() % h;
+      pat[b] = (pat[b] & ~(32'h7 << 11)) | ((rnd() % 8) << 11);
+      for (int r = 0; r < h; r++)
+        for (int j = 0; j < 2; j++)
+          if ((4 * r + 2 * j) % h == b || (4 * r + 2 * j + 1) % h == b)
+            wr(16'h8000 + 16'(8 * r + 4 * j), {pat[(4 * r + 2 * j + 1) % h][15:0], pat[(4 * r + 2 * j) % h][15:0]});
       cycles(rnd_range(0, 20));
     end
   endtask
@@ -1997,6 +2053,20 @@ module bbfb_tb;
       wait_lock(2000);
     end
     quiet_read_counters();
+    progress("relocks before every pass ends, so no fill verdict");
+    wr(A_STATUS, 32'h0000_F000);
+    for (int i = 0; i < 10; i++) begin
+      gen_misplace = 1;
+      cycles(rnd_range(20, 50));
+      rd_check(A_STATUS);
+    end
+
+    // Read at once after the lock, before the first whole pass ends
+    wait_lock(2000);
+    rd_check(A_STATUS);
+    cycles(20);
+    rd_check(A_STATUS);
+    quiet_read_counters();
     progress("counter clears and write-1-to-clear while events arrive");
     for (int i = 0; i < 8; i++) begin
       cycles(rnd_range(0, 7));
@@ -2049,7 +2119,12 @@ module bbfb_tb;
     for (int i = 0; i < 2; i++) begin
       progress("datapath reset with nonzero histories, traffic and early markers during the sweep");
       pulse_reset(1'b1, 1'b0, 8 + i);
-      cycles(SWEEP_GUARD + 40);
+      begin
+        int sweep_end;
+        sweep_end = edge_n + SWEEP_GUARD + 40;
+        while (edge_n < sweep_end)
+          rd_check(A_STATUS);
+      end
       wait_lock();
       cycles(200);
       quiet_read_counters();
@@ -2084,6 +2159,16 @@ module bbfb_tb;
     wr(A_HARMONIC, 2048);
     wr(A_HARMONIC, 1001);
     rd_check(A_HARMONIC);
+
+    // Take HARMONIC from bits 11 to 0 alone
+    wr(A_HARMONIC, 32'hFFFF_F040);
+    rd_check(A_HARMONIC);
+    wr(A_HARMONIC, 32'h0001_0000);
+    rd_check(A_HARMONIC);
+    wr(A_HARMONIC, 32'h8000_07D0);
+    rd_check(A_HARMONIC);
+    wr(A_LATENCY, 32'hFFFF_FFF1);
+    rd_check(A_LATENCY);
     for (int l = 0; l < 32; l++) begin
       wr(A_LATENCY, l);
       rd_check(A_LATENCY);
@@ -2145,18 +2230,11 @@ module bbfb_tb;
       rd_check(16'h8000 + 16'(4 * (rnd() % 128)));
     ready_random = 1'b0;
     progress("write data before and after the address");
-    for (int i = 0; i < 8; i++) begin
-      req_t r;
-      r.write = 1'b1;
-      r.addr = lane_addr(i % 4, i);
-      r.data = rnd() & 16'hFFFF;
-      r.strb = 4'hF;
-      r.id = next_id;
-      r.wdelay = i;
-      next_id++;
-      wq.push_back(r);
-      wait_done(r.id);
-      rd_check(r.addr);
+    for (int i = 0; i < 16; i++) begin
+      int id;
+      id = submit_write(lane_addr(i % 4, i), rnd(), 4'hF, i < 8 ? i : 0, i < 8 ? 0 : i - 8);
+      wait_done(id);
+      rd_check(lane_addr(i % 4, i));
     end
     require_checks(200);
   endtask
