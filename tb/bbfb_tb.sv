@@ -1570,770 +1570,776 @@ module bbfb_tb;
     ->ticked;
   end
 
-  task automatic step();
-    @(ticked);
-  endtask
-
-  task automatic cycles(int count);
-    repeat (count) step();
-  endtask
-
-  task automatic wait_done(int id);
-    while (!tr_done.exists(id))
-      step();
-  endtask
-
-  task automatic wr(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
-    int id;
-    id = submit_write(addr, data, strb);
-    wait_done(id);
-  endtask
-
-  task automatic rd(logic [15:0] addr, output logic [31:0] data);
-    int id;
-    id = submit_read(addr);
-    wait_done(id);
-    data = tr_rdata.exists(id) ? tr_rdata[id] : 32'h0;
-  endtask
-
-  task automatic rd_check(logic [15:0] addr);
-    logic [31:0] data;
-    rd(addr, data);
-  endtask
-
-  task automatic drain_host();
-    while (w_busy || r_busy || wq.size() > 0 || rq.size() > 0)
-      step();
-  endtask
-
-  // ---------------------------------------------------------------
-  // Scenario helpers
-  // ---------------------------------------------------------------
-
+  // Bucket pattern and host test values
   int pat [2048];
-
-  function automatic int make_entry(bit filled, int bank, int idx, int set, bit drive);
-    int reserved;
-    reserved = rnd() % 2;
-    return (filled << 15) | (reserved << 14) | (drive << 13) | (set << 11) | (bank << 9) | idx;
-  endfunction
-
-  function automatic void build_pattern(int kind, int h);
-    int used [4];
-    int cap, bank;
-    for (int b = 0; b < 4; b++)
-      used[b] = 0;
-    cap = h / 4;
-    for (int b = 0; b < h; b++) begin
-      int set;
-      bit drive;
-      set = rnd() % 4;
-      drive = rnd() % 10 != 0;
-      case (kind)
-        PAT_FREE: begin
-          if (b < 4 * cap)
-            pat[b] = make_entry(1, b % 4, (b / 4) % 512, set, drive);
-          else
-            pat[b] = make_entry(0, 0, 0, set, drive);
-        end
-        PAT_ONEBANK: pat[b] = make_entry(1, 0, b % 512, set, drive);
-        PAT_PAIRS: begin
-          bank = (b % 8 == 1) ? 0 : b % 4;
-          pat[b] = make_entry(1, bank, used[bank] % 512, set, drive);
-          used[bank]++;
-        end
-        PAT_FULL: begin
-          pat[b] = make_entry(1, b % 4, used[b % 4] % 512, set, drive);
-          used[b % 4]++;
-        end
-        PAT_RANDOM: begin
-          bank = rnd() % 4;
-          if (rnd() % 4 != 0 && used[bank] < cap) begin
-            pat[b] = make_entry(1, bank, (used[bank] * 37 + 5) % 512, set, drive);
-            used[bank]++;
-          end else
-            pat[b] = make_entry(0, bank, 0, set, drive);
-        end
-        default: begin
-          if (b < 4 * cap)
-            pat[b] = make_entry(1, b % 4, (511 - (b / 4) * 29) & 511, set, drive);
-          else
-            pat[b] = make_entry(0, 0, 0, set, drive);
-        end
-      endcase
-    end
-  endfunction
-
-  // Write rows 0 to h-1 from the bucket pattern
-  task automatic program_table(int h);
-    int last;
-    for (int r = 0; r < h; r++) begin
-      int e [4];
-      for (int k = 0; k < 4; k++)
-        e[k] = pat[(4 * r + k) % h] & 16'hFFFF;
-      void'(submit_write(16'h8000 + 16'(8 * r), {e[1][15:0], e[0][15:0]}));
-      last = submit_write(16'h8000 + 16'(8 * r + 4), {e[3][15:0], e[2][15:0]});
-    end
-    wait_done(last);
-  endtask
-
-  function automatic logic [15:0] lane_addr(int lane, int a);
-    return 16'h4000 + 16'(lane * 256 + a * 4);
-  endfunction
-
-  // Write every coefficient, gain and shift with values that rarely saturate, and junk above the fields
-  task automatic program_lanes();
-    int last;
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int s = 0; s < 4; s++)
-        for (int k = 0; k < 8; k++)
-          void'(submit_write(lane_addr(lane, 8 * s + k), {16'(rnd()), 16'(rnd_range(-4096, 4095))}));
-      for (int s = 0; s < 4; s++)
-        void'(submit_write(lane_addr(lane, 32 + s), {16'(rnd()), 16'(rnd_range(-1024, 1023))}));
-      last = submit_write(lane_addr(lane, 36), {27'(rnd()), lane == 3 ? 5'd0 : 5'(rnd_range(18, 24))});
-      lane_unsure[lane] = 1'b0;
-    end
-    wait_done(last);
-  endtask
-
-  task automatic set_harmonic(int h);
-    wr(A_HARMONIC, h);
-
-    // Keep the ring position on a bucket that can reach sample 0, as the capture block does
-    if (h != gen_h)
-      ring_pos = (4 * ring_pos) % h;
-    gen_h = h;
-  endtask
-
-  task automatic set_latency(int l);
-    bit was_on;
-    was_on = gen_on;
-    gen_on = 1'b0;
-    cycles(30);
-    wr(A_LATENCY, l);
-    cycles(30);
-    gen_on = was_on;
-  endtask
-
-  function automatic bit model_locked();
-    bit all_locked;
-    all_locked = !pend_on && edge_n >= guard_edge;
-    foreach (cands[i])
-      all_locked &= cands[i].locked;
-    return all_locked;
-  endfunction
-
-  task automatic wait_lock(int limit = 20000);
-    int start;
-    start = edge_n;
-    while (!model_locked()) begin
-      step();
-      if (edge_n - start > limit)
-        fail("the model never locked; check the marker generator");
-    end
-  endtask
-
-  task automatic quiet_read_counters();
-    bit was_on;
-    was_on = gen_on;
-    gen_on = 1'b0;
-    cycles(40);
-    rd_check(A_RELOCKS);
-    rd_check(A_SKID_DROPS);
-    rd_check(A_LATE_KICKS);
-    rd_check(A_STATUS);
-    gen_on = was_on;
-  endtask
-
-  task automatic pulse_reset(bit datapath, bit configuration, int length);
-    if (datapath)
-      want_s = 1'b0;
-    if (configuration)
-      want_cfg = 1'b0;
-    cycles(length);
-    want_s = 1'b1;
-    want_cfg = 1'b1;
-  endtask
-
-  task automatic power_on();
-    want_s = 1'b0;
-    want_cfg = 1'b0;
-    cycles(12);
-    want_s = 1'b1;
-    want_cfg = 1'b1;
-    cycles(4);
-    progress("out of reset");
-  endtask
-
-  task automatic restore_config(int h, int l);
-    set_harmonic(h);
-    if (l != 16)
-      wr(A_LATENCY, l);
-    program_lanes();
-  endtask
-
-  // Change a bunch's coefficient set and drive enable in every row that names it, as the host must
-  task automatic neutral_table_writes(int h, int count);
-    for (int i = 0; i < count; i++) begin
-      int b;
-      b = rnd() % h;
-      pat[b] = (pat[b] & ~(32'h7 << 11)) | ((rnd() % 8) << 11);
-      for (int r = 0; r < h; r++)
-        for (int j = 0; j < 2; j++)
-          if ((4 * r + 2 * j) % h == b || (4 * r + 2 * j + 1) % h == b)
-            wr(16'h8000 + 16'(8 * r + 4 * j), {pat[(4 * r + 2 * j + 1) % h][15:0], pat[(4 * r + 2 * j) % h][15:0]});
-      cycles(rnd_range(0, 20));
-    end
-  endtask
-
-  // ---------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------
-
-  task automatic require_checks(int minimum);
-    if (kicks_nonzero < minimum)
-      fail($sformatf("only %0d nonzero kicks were checked, expected at least %0d", kicks_nonzero, minimum));
-  endtask
-
-  task automatic test_workload();
-    int cycles_measured;
-    power_on();
-    program_lanes();
-    set_harmonic(2048);
-    build_pattern(PAT_FREE, 2048);
-    progress("writing the fill table for h = 2048");
-    program_table(2048);
-    gen_on = 1'b1;
-    gen_pvalid = 100;
-    wait_lock();
-    progress("locked, measuring");
-    cycles(50);
-    meas_lo = edge_n + 2;
-    meas_grants = 0;
-    cycles_measured = 4096;
-    meas_hi = meas_lo + cycles_measured;
-    cycles(cycles_measured + 40);
-    $display("FIGURE throughput_msps %0.1f", 120.0 * meas_grants / cycles_measured);
-    if (meas_grants < 4 * cycles_measured)
-      fail($sformatf("throughput %0d buckets in %0d cycles, expected 4 per cycle", meas_grants, cycles_measured));
-    quiet_read_counters();
-    require_checks(10000);
-  endtask
-
-  task automatic test_conflicts();
-    power_on();
-    program_lanes();
-    set_harmonic(64);
-    build_pattern(PAT_PAIRS, 64);
-    program_table(64);
-    gen_on = 1'b1;
-    wait_lock();
-    progress("two buckets in one bank, latency 16");
-    cycles(400);
-    quiet_read_counters();
-    progress("two buckets in one bank, latency 14: late kicks");
-    set_latency(14);
-    cycles(400);
-    quiet_read_counters();
-    wr(A_LATE_KICKS, 0);
-    wr(A_STATUS, 32'h0000_FF00);
-    quiet_read_counters();
-    progress("all buckets in one bank, latency 20: skid overflow");
-    gen_on = 1'b0;
-    build_pattern(PAT_ONEBANK, 64);
-    program_table(64);
-    set_latency(20);
-    gen_on = 1'b1;
-    cycles(300);
-    quiet_read_counters();
-    wr(A_SKID_DROPS, 0);
-    quiet_read_counters();
-    progress("sparse traffic in one bank");
-    gen_pvalid = 30;
-    cycles(500);
-    quiet_read_counters();
-    gen_pvalid = 100;
-    set_latency(16);
-    cycles(300);
-    quiet_read_counters();
-    require_checks(500);
-  endtask
-
-  task automatic test_harmonics();
-    int hs [5];
-    hs = '{64, 65, 1001, 2046, 2048};
-    power_on();
-    program_lanes();
-    foreach (hs[i]) begin
-      int h;
-      h = hs[i];
-      gen_on = 1'b0;
-      build_pattern(h % 4 == 0 ? PAT_FREE : PAT_RANDOM, h);
-      progress($sformatf("writing the fill table for h = %0d", h));
-      program_table(h);
-      gen_on = 1'b1;
-      set_harmonic(h);
-      wait_lock(6 * h + 2000);
-      progress($sformatf("locked at h = %0d", h));
-      if (h == 65 || h == 1001) begin
-        progress("table writes while traffic runs");
-        neutral_table_writes(h, 40);
-      end
-      cycles(h < 200 ? 600 : h);
-      quiet_read_counters();
-    end
-    progress("h = 65 fully filled breaks the fill rule");
-    gen_on = 1'b0;
-    build_pattern(PAT_FULL, 65);
-    program_table(65);
-    set_harmonic(65);
-    gen_on = 1'b1;
-    wait_lock();
-    cycles(65 * 6);
-    quiet_read_counters();
-    wr(A_STATUS, 32'h0000_FF00);
-    cycles(65 * 3);
-    quiet_read_counters();
-    require_checks(3000);
-  endtask
-
-  task automatic test_lock();
-    int hs [2];
-    hs = '{1001, 2046};
-    power_on();
-    program_lanes();
-    foreach (hs[i]) begin
-      int h;
-      h = hs[i];
-      gen_on = 1'b0;
-      build_pattern(PAT_RANDOM, h);
-      progress($sformatf("writing the fill table for h = %0d", h));
-      program_table(h);
-      set_harmonic(h);
-      gen_on = 1'b1;
-      wait_lock(6 * h + 2000);
-      progress($sformatf("locked at h = %0d, datapath reset in mid-traffic", h));
-      cycles(rnd_range(10, 200));
-      pulse_reset(1'b1, 1'b0, 10);
-      wait_lock(6 * h + 2000);
-      cycles(h / 2);
-      quiet_read_counters();
-      progress("missing markers");
-      gen_suppress = 1'b1;
-      cycles(h + 200);
-      gen_suppress = 1'b0;
-      cycles(h);
-      progress("misplaced marker");
-      gen_misplace = 1;
-      cycles(20);
-      wait_lock(6 * h + 2000);
-      cycles(h);
-      quiet_read_counters();
-      progress("HARMONIC write unlocks the counter");
-      set_harmonic(h);
-      wait_lock(6 * h + 2000);
-      cycles(h / 2);
-      quiet_read_counters();
-    end
-    progress("configuration reset, then h = 2048 written again");
-    pulse_reset(1'b0, 1'b1, 10);
-    cycles(3000);
-    quiet_read_counters();
-
-    // Leave the coefficients at zero, so the rows written for h = 2046 serve as they stand
-    wr(16'h8000 + 16'(8 * 2046), 0);
-    wr(16'h8000 + 16'(8 * 2046 + 4), 0);
-    wr(16'h8000 + 16'(8 * 2047), 0);
-    wr(16'h8000 + 16'(8 * 2047 + 4), 0);
-    set_harmonic(2048);
-    wait_lock(8000);
-    cycles(1000);
-    quiet_read_counters();
-    require_checks(2000);
-  endtask
-
-  task automatic test_resets();
-    logic [31:0] data;
-    power_on();
-    program_lanes();
-    set_harmonic(64);
-    build_pattern(PAT_RANDOM, 64);
-    program_table(64);
-    gen_on = 1'b1;
-    wait_lock();
-    cycles(300);
-    progress("datapath reset alone in mid-traffic, read in its first cycle after");
-    pulse_reset(1'b1, 1'b0, 12);
-    void'(submit_read(lane_addr(1, 3)));
-    wait_lock();
-    cycles(300);
-    quiet_read_counters();
-    progress("configuration reset alone in mid-traffic, write in its first cycle after");
-    pulse_reset(1'b0, 1'b1, 12);
-    void'(submit_write(A_HARMONIC, 64));
-    gen_h = 64;
-    drain_host();
-    cycles(200);
-    rd_check(lane_addr(2, 5));
-    restore_config(64, 16);
-    wait_lock();
-    cycles(300);
-    quiet_read_counters();
-    progress("both resets together");
-    pulse_reset(1'b1, 1'b1, 12);
-    void'(submit_read(A_ID));
-    drain_host();
-    restore_config(64, 16);
-    wait_lock();
-    cycles(300);
-    progress("resets at their minimum length from random states");
-    for (int i = 0; i < 12; i++) begin
-      int kind;
-      kind = rnd() % 3;
-      cycles(rnd_range(0, 40));
-      if (rnd() % 2 == 0)
-        void'(submit_write(lane_addr(rnd() % 4, rnd() % 37), rnd() & 16'hFFFF));
-      if (rnd() % 2 == 0)
-        void'(submit_read(16'h8000 + 16'(8 * (rnd() % 64))));
-      cycles(rnd_range(0, 6));
-      pulse_reset(kind != 1, kind != 0, 8);
-      if (rnd() % 2 == 0)
-        void'(submit_read(kind == 0 ? lane_addr(0, 1) : A_LATENCY));
-      drain_host();
-      if (kind != 0) begin
-        restore_config(64, 16);
-        gen_h = 64;
-      end
-      if (cut_pending) begin
-        rd(cut_addr, data);
-        resolve_cut(data);
-      end
-      wait_lock();
-      cycles(rnd_range(50, 200));
-      quiet_read_counters();
-    end
-    require_checks(1500);
-  endtask
-
-  // Accept a table word cut by a reset only if it is whole
-  function automatic void resolve_cut(logic [31:0] data);
-    int row, j;
-    if (data != cut_new && data != cut_old)
-      fail($sformatf("table word 0x%04h reads 0x%08h after a cut write, expected 0x%08h or 0x%08h", cut_addr, data,
-                     cut_new, cut_old));
-    row = cut_addr[13:3];
-    j = cut_addr[2];
-    tbl[row * 4 + 2 * j] = data[15:0];
-    tbl[row * 4 + 2 * j + 1] = data[31:16];
-    tbl_known[row * 4 + 2 * j] = 1'b1;
-    tbl_known[row * 4 + 2 * j + 1] = 1'b1;
-    sh_val[cut_addr] = data;
-    sh_prev[cut_addr] = data;
-    sh_unknown[cut_addr] = 1'b0;
-    cut_pending = 1'b0;
-  endfunction
-
-  task automatic test_crossings();
-    logic [31:0] data;
-    power_on();
-    program_lanes();
-    set_harmonic(65);
-    build_pattern(PAT_PAIRS, 65);
-    program_table(65);
-    wr(A_LATENCY, 14);
-    gen_on = 1'b1;
-    wait_lock(2000);
-    progress("late kicks in both CLK_S phases");
-    cycles(65 * 8);
-    quiet_read_counters();
-    progress("relocks in both phases");
-    for (int i = 0; i < 4; i++) begin
-      gen_misplace = 1;
-      cycles(rnd_range(1, 3));
-      wait_lock(2000);
-    end
-    quiet_read_counters();
-    progress("relocks before every pass ends, so no fill verdict");
-    wr(A_STATUS, 32'h0000_F000);
-    for (int i = 0; i < 10; i++) begin
-      gen_misplace = 1;
-      cycles(rnd_range(20, 50));
-      rd_check(A_STATUS);
-    end
-
-    // Read at once after the lock, before the first whole pass ends
-    wait_lock(2000);
-    rd_check(A_STATUS);
-    cycles(20);
-    rd_check(A_STATUS);
-    quiet_read_counters();
-    progress("counter clears and write-1-to-clear while events arrive");
-    for (int i = 0; i < 8; i++) begin
-      cycles(rnd_range(0, 7));
-      if (i % 2 == 0)
-        wr(A_LATE_KICKS, 0);
-      else
-        wr(A_STATUS, 32'h0000_0200);
-      cycles(rnd_range(0, 3));
-      rd_check(A_LATE_KICKS);
-      rd_check(A_STATUS);
-    end
-    quiet_read_counters();
-    progress("table and coefficient writes cut by each reset in each cycle");
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < 12; offset++) begin
-        int row;
-        logic [31:0] word;
-        row = 100 + offset;
-        word = rnd();
-        void'(submit_write(16'h8000 + 16'(8 * row), word));
-        if (offset % 3 == 0)
-          void'(submit_write(lane_addr(offset % 4, offset), rnd() & 16'h0FFF));
-        cycles(offset);
-        pulse_reset(kind != 1, kind != 0, 8);
-        drain_host();
-        cycles(4);
-        rd(16'h8000 + 16'(8 * row), data);
-        if (cut_pending)
-          resolve_cut(data);
-        else if (kind == 0 && data != word && sh_unknown.exists(16'h8000 + 16'(8 * row)))
-          ;
-      end
-    restore_config(65, 14);
-    gen_h = 65;
-    wait_lock(3000);
-    cycles(400);
-    quiet_read_counters();
-    require_checks(500);
-  endtask
-
-  task automatic test_sweep();
-    power_on();
-    program_lanes();
-    set_harmonic(64);
-    build_pattern(PAT_SPREAD, 64);
-    program_table(64);
-    gen_on = 1'b1;
-    wait_lock();
-    cycles(400);
-    for (int i = 0; i < 2; i++) begin
-      progress("datapath reset with nonzero histories, traffic and early markers during the sweep");
-      pulse_reset(1'b1, 1'b0, 8 + i);
-      begin
-        int sweep_end;
-        sweep_end = edge_n + SWEEP_GUARD + 40;
-        while (edge_n < sweep_end)
-          rd_check(A_STATUS);
-      end
-      wait_lock();
-      cycles(200);
-      quiet_read_counters();
-      gen_on = 1'b0;
-      build_pattern(PAT_SPREAD, 64);
-      for (int b = 0; b < 64; b++)
-        pat[b] = (pat[b] & ~32'h1FF) | ((pat[b] + 7 * i + 3) & 32'h1FF);
-      program_table(64);
-      gen_on = 1'b1;
-      cycles(200);
-    end
-    require_checks(1000);
-  endtask
-
-  task automatic test_host();
-    logic [31:0] data;
-    int id_w, id_r;
-    power_on();
-    progress("register map and reset values");
-    rd_check(A_ID);
-    rd_check(A_HARMONIC);
-    rd_check(A_LATENCY);
-    rd_check(A_STATUS);
-    rd_check(A_RELOCKS);
-    rd_check(A_SKID_DROPS);
-    rd_check(A_LATE_KICKS);
-    progress("refused values");
-    foreach (refused_h[i])
-      wr(A_HARMONIC, refused_h[i]);
-    rd_check(A_HARMONIC);
-    wr(A_HARMONIC, 64);
-    wr(A_HARMONIC, 2048);
-    wr(A_HARMONIC, 1001);
-    rd_check(A_HARMONIC);
-
-    // Take HARMONIC from bits 11 to 0 alone
-    wr(A_HARMONIC, 32'hFFFF_F040);
-    rd_check(A_HARMONIC);
-    wr(A_HARMONIC, 32'h0001_0000);
-    rd_check(A_HARMONIC);
-    wr(A_HARMONIC, 32'h8000_07D0);
-    rd_check(A_HARMONIC);
-    wr(A_LATENCY, 32'hFFFF_FFF1);
-    rd_check(A_LATENCY);
-    for (int l = 0; l < 32; l++) begin
-      wr(A_LATENCY, l);
-      rd_check(A_LATENCY);
-    end
-    wr(A_LATENCY, 16);
-    progress("addresses that give SLVERR");
-    foreach (bad_addr[i]) begin
-      wr(bad_addr[i], 32'hFFFF_FFFF);
-      rd_check(bad_addr[i]);
-    end
-    for (int lane = 0; lane < 4; lane++)
-      for (int a = 37; a < 64; a += 5) begin
-        wr(lane_addr(lane, a), 32'h1234);
-        rd_check(lane_addr(lane, a));
-      end
-    progress("lane coefficients, gains and shifts");
-    program_lanes();
-    for (int lane = 0; lane < 4; lane++)
-      for (int a = 0; a <= 36; a++)
-        rd_check(lane_addr(lane, a));
-    progress("fill table with byte strobes");
-    for (int i = 0; i < 40; i++) begin
-      int row;
-      row = rnd() % 2048;
-      wr(16'h8000 + 16'(8 * row), rnd());
-      wr(16'h8000 + 16'(8 * row) + 4, rnd());
-      rd_check(16'h8000 + 16'(8 * row));
-      wr(16'h8000 + 16'(8 * row), rnd(), 4'(rnd() % 16));
-      rd_check(16'h8000 + 16'(8 * row));
-      rd_check(16'h8000 + 16'(8 * row) + 4);
-    end
-    progress("read and write offered together");
-    for (int i = 0; i < 30; i++) begin
-      logic [15:0] addr;
-      case (i % 4)
-        0: addr = A_HARMONIC;
-        1: addr = A_LATENCY;
-        2: addr = lane_addr(rnd() % 4, rnd() % 37);
-        default: addr = 16'h8000 + 16'(4 * (rnd() % 4096));
-      endcase
-      id_w = submit_write(addr, i % 4 == 0 ? 64 + rnd() % 1985 : i % 4 == 1 ? 14 + rnd() % 7 : rnd());
-      id_r = submit_read(i % 3 == 0 ? addr : A_ID);
-      wait_done(id_w);
-      wait_done(id_r);
-      rd_check(addr);
-    end
-    progress("status with traffic");
-    set_harmonic(64);
-    build_pattern(PAT_FREE, 64);
-    program_table(64);
-    gen_on = 1'b1;
-    rd_check(A_STATUS);
-    wait_lock();
-    cycles(200);
-    rd_check(A_STATUS);
-    quiet_read_counters();
-    ready_random = 1'b1;
-    for (int i = 0; i < 40; i++)
-      rd_check(16'h8000 + 16'(4 * (rnd() % 128)));
-    ready_random = 1'b0;
-    progress("write data before and after the address");
-    for (int i = 0; i < 16; i++) begin
-      int id;
-      id = submit_write(lane_addr(i % 4, i), rnd(), 4'hF, i < 8 ? i : 0, i < 8 ? 0 : i - 8);
-      wait_done(id);
-      rd_check(lane_addr(i % 4, i));
-    end
-    require_checks(200);
-  endtask
-
   int refused_h [6] = '{0, 1, 63, 2049, 3000, 4095};
   logic [15:0] bad_addr [8] = '{16'h001C, 16'h0020, 16'h0100, 16'h3FFC, 16'h4400, 16'h7FFC, 16'hC000, 16'hFFFC};
 
-  task automatic test_random();
-    int hs [6];
-    int h;
-    hs = '{64, 65, 66, 67, 100, 257};
-    tck_on = 1'b1;
-    power_on();
-    program_lanes();
-    h = hs[rnd() % 6];
-    build_pattern(rnd() % 2 == 0 ? PAT_RANDOM : PAT_PAIRS, h);
-    program_table(h);
-    set_harmonic(h);
-    gen_on = 1'b1;
-    for (int step_count = 0; step_count < 40; step_count++) begin
-      int op;
-      op = rnd() % 12;
-      case (op)
-        0: begin
-          progress("datapath reset");
-          pulse_reset(1'b1, 1'b0, rnd_range(8, 20));
-        end
-        1: begin
-          progress("configuration reset");
-          pulse_reset(1'b0, 1'b1, rnd_range(8, 20));
-          drain_host();
-          restore_config(h, 16);
-        end
-        2: begin
-          progress("misplaced marker");
-          gen_misplace = 1;
-        end
-        3: begin
-          progress("missing markers");
-          gen_suppress = 1'b1;
-          cycles(rnd_range(100, 600));
-          gen_suppress = 1'b0;
-        end
-        4: begin
-          progress("coefficient write in traffic");
-          wr(lane_addr(rnd() % 4, rnd() % 37), rnd_range(-2048, 2047) & 16'hFFFF);
-        end
-        5: begin
-          progress("counters and flags cleared");
-          wr(A_RELOCKS, 0);
-          wr(A_STATUS, rnd());
-        end
-        6: begin
-          progress("latency change");
-          set_latency(rnd_range(14, 20));
-        end
-        7: begin
-          progress("new harmonic number");
-          gen_on = 1'b0;
-          h = hs[rnd() % 6];
-          build_pattern(rnd() % 2 == 0 ? PAT_RANDOM : PAT_PAIRS, h);
-          program_table(h);
-          set_harmonic(h);
-          gen_on = 1'b1;
-        end
-        8: begin
-          progress("table writes in traffic");
-          neutral_table_writes(h, 5);
-        end
-        9: begin
-          gen_pvalid = rnd_range(20, 100);
-          progress($sformatf("valid rate %0d%%", gen_pvalid));
-        end
-        10: begin
-          progress("both resets");
-          pulse_reset(1'b1, 1'b1, rnd_range(8, 20));
-          drain_host();
-          restore_config(h, 16);
-        end
-        default: begin
-          ready_random = rnd() % 2;
-          rd_check(A_STATUS);
-          rd_check(A_SKID_DROPS);
-        end
-      endcase
-      if (cut_pending) begin
-        logic [31:0] data;
-        rd(cut_addr, data);
-        resolve_cut(data);
+  // Keep the runs in a class, because Verilator inlines every module task into one coroutine whose C++
+  // takes minutes to compile, while class methods stay apart
+  class runner;
+
+    task automatic step();
+      @(ticked);
+    endtask
+
+    task automatic cycles(int count);
+      repeat (count) step();
+    endtask
+
+    task automatic wait_done(int id);
+      while (!tr_done.exists(id))
+        step();
+    endtask
+
+    task automatic wr(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+      int id;
+      id = submit_write(addr, data, strb);
+      wait_done(id);
+    endtask
+
+    task automatic rd(logic [15:0] addr, output logic [31:0] data);
+      int id;
+      id = submit_read(addr);
+      wait_done(id);
+      data = tr_rdata.exists(id) ? tr_rdata[id] : 32'h0;
+    endtask
+
+    task automatic rd_check(logic [15:0] addr);
+      logic [31:0] data;
+      rd(addr, data);
+    endtask
+
+    task automatic drain_host();
+      while (w_busy || r_busy || wq.size() > 0 || rq.size() > 0)
+        step();
+    endtask
+
+    // ---------------------------------------------------------------
+    // Scenario helpers
+    // ---------------------------------------------------------------
+
+    function automatic int make_entry(bit filled, int bank, int idx, int set, bit drive);
+      int reserved;
+      reserved = rnd() % 2;
+      return (filled << 15) | (reserved << 14) | (drive << 13) | (set << 11) | (bank << 9) | idx;
+    endfunction
+
+    function automatic void build_pattern(int kind, int h);
+      int used [4];
+      int cap, bank;
+      for (int b = 0; b < 4; b++)
+        used[b] = 0;
+      cap = h / 4;
+      for (int b = 0; b < h; b++) begin
+        int set;
+        bit drive;
+        set = rnd() % 4;
+        drive = rnd() % 10 != 0;
+        case (kind)
+          PAT_FREE: begin
+            if (b < 4 * cap)
+              pat[b] = make_entry(1, b % 4, (b / 4) % 512, set, drive);
+            else
+              pat[b] = make_entry(0, 0, 0, set, drive);
+          end
+          PAT_ONEBANK: pat[b] = make_entry(1, 0, b % 512, set, drive);
+          PAT_PAIRS: begin
+            bank = (b % 8 == 1) ? 0 : b % 4;
+            pat[b] = make_entry(1, bank, used[bank] % 512, set, drive);
+            used[bank]++;
+          end
+          PAT_FULL: begin
+            pat[b] = make_entry(1, b % 4, used[b % 4] % 512, set, drive);
+            used[b % 4]++;
+          end
+          PAT_RANDOM: begin
+            bank = rnd() % 4;
+            if (rnd() % 4 != 0 && used[bank] < cap) begin
+              pat[b] = make_entry(1, bank, (used[bank] * 37 + 5) % 512, set, drive);
+              used[bank]++;
+            end else
+              pat[b] = make_entry(0, bank, 0, set, drive);
+          end
+          default: begin
+            if (b < 4 * cap)
+              pat[b] = make_entry(1, b % 4, (511 - (b / 4) * 29) & 511, set, drive);
+            else
+              pat[b] = make_entry(0, 0, 0, set, drive);
+          end
+        endcase
       end
-      cycles(rnd_range(50, 400));
-      if (rnd() % 4 == 0)
+    endfunction
+
+    // Write rows 0 to h-1 from the bucket pattern
+    task automatic program_table(int h);
+      int last;
+      for (int r = 0; r < h; r++) begin
+        int e [4];
+        for (int k = 0; k < 4; k++)
+          e[k] = pat[(4 * r + k) % h] & 16'hFFFF;
+        void'(submit_write(16'h8000 + 16'(8 * r), {e[1][15:0], e[0][15:0]}));
+        last = submit_write(16'h8000 + 16'(8 * r + 4), {e[3][15:0], e[2][15:0]});
+      end
+      wait_done(last);
+    endtask
+
+    function automatic logic [15:0] lane_addr(int lane, int a);
+      return 16'h4000 + 16'(lane * 256 + a * 4);
+    endfunction
+
+    // Write every coefficient, gain and shift with values that rarely saturate, and junk above the fields
+    task automatic program_lanes();
+      int last;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int s = 0; s < 4; s++)
+          for (int k = 0; k < 8; k++)
+            void'(submit_write(lane_addr(lane, 8 * s + k), {16'(rnd()), 16'(rnd_range(-4096, 4095))}));
+        for (int s = 0; s < 4; s++)
+          void'(submit_write(lane_addr(lane, 32 + s), {16'(rnd()), 16'(rnd_range(-1024, 1023))}));
+        last = submit_write(lane_addr(lane, 36), {27'(rnd()), lane == 3 ? 5'd0 : 5'(rnd_range(18, 24))});
+        lane_unsure[lane] = 1'b0;
+      end
+      wait_done(last);
+    endtask
+
+    task automatic set_harmonic(int h);
+      wr(A_HARMONIC, h);
+
+      // Keep the ring position on a bucket that can reach sample 0, as the capture block does
+      if (h != gen_h)
+        ring_pos = (4 * ring_pos) % h;
+      gen_h = h;
+    endtask
+
+    task automatic set_latency(int l);
+      bit was_on;
+      was_on = gen_on;
+      gen_on = 1'b0;
+      cycles(30);
+      wr(A_LATENCY, l);
+      cycles(30);
+      gen_on = was_on;
+    endtask
+
+    function automatic bit model_locked();
+      bit all_locked;
+      all_locked = !pend_on && edge_n >= guard_edge;
+      foreach (cands[i])
+        all_locked &= cands[i].locked;
+      return all_locked;
+    endfunction
+
+    task automatic wait_lock(int limit = 20000);
+      int start;
+      start = edge_n;
+      while (!model_locked()) begin
+        step();
+        if (edge_n - start > limit)
+          fail("the model never locked; check the marker generator");
+      end
+    endtask
+
+    task automatic quiet_read_counters();
+      bit was_on;
+      was_on = gen_on;
+      gen_on = 1'b0;
+      cycles(40);
+      rd_check(A_RELOCKS);
+      rd_check(A_SKID_DROPS);
+      rd_check(A_LATE_KICKS);
+      rd_check(A_STATUS);
+      gen_on = was_on;
+    endtask
+
+    task automatic pulse_reset(bit datapath, bit configuration, int length);
+      if (datapath)
+        want_s = 1'b0;
+      if (configuration)
+        want_cfg = 1'b0;
+      cycles(length);
+      want_s = 1'b1;
+      want_cfg = 1'b1;
+    endtask
+
+    task automatic power_on();
+      want_s = 1'b0;
+      want_cfg = 1'b0;
+      cycles(12);
+      want_s = 1'b1;
+      want_cfg = 1'b1;
+      cycles(4);
+      progress("out of reset");
+    endtask
+
+    task automatic restore_config(int h, int l);
+      set_harmonic(h);
+      if (l != 16)
+        wr(A_LATENCY, l);
+      program_lanes();
+    endtask
+
+    // Change a bunch's coefficient set and drive enable in every row that names it, as the host must
+    task automatic neutral_table_writes(int h, int count);
+      for (int i = 0; i < count; i++) begin
+        int b;
+        b = rnd() % h;
+        pat[b] = (pat[b] & ~(32'h7 << 11)) | ((rnd() % 8) << 11);
+        for (int r = 0; r < h; r++)
+          for (int j = 0; j < 2; j++)
+            if ((4 * r + 2 * j) % h == b || (4 * r + 2 * j + 1) % h == b)
+              wr(16'h8000 + 16'(8 * r + 4 * j), {pat[(4 * r + 2 * j + 1) % h][15:0], pat[(4 * r + 2 * j) % h][15:0]});
+        cycles(rnd_range(0, 20));
+      end
+    endtask
+
+    // ---------------------------------------------------------------
+    // Runs
+    // ---------------------------------------------------------------
+
+    task automatic require_checks(int minimum);
+      if (kicks_nonzero < minimum)
+        fail($sformatf("only %0d nonzero kicks were checked, expected at least %0d", kicks_nonzero, minimum));
+    endtask
+
+    task automatic test_workload();
+      int cycles_measured;
+      power_on();
+      program_lanes();
+      set_harmonic(2048);
+      build_pattern(PAT_FREE, 2048);
+      progress("writing the fill table for h = 2048");
+      program_table(2048);
+      gen_on = 1'b1;
+      gen_pvalid = 100;
+      wait_lock();
+      progress("locked, measuring");
+      cycles(50);
+      meas_lo = edge_n + 2;
+      meas_grants = 0;
+      cycles_measured = 4096;
+      meas_hi = meas_lo + cycles_measured;
+      cycles(cycles_measured + 40);
+      $display("FIGURE throughput_msps %0.1f", 120.0 * meas_grants / cycles_measured);
+      if (meas_grants < 4 * cycles_measured)
+        fail($sformatf("throughput %0d buckets in %0d cycles, expected 4 per cycle", meas_grants, cycles_measured));
+      quiet_read_counters();
+      require_checks(10000);
+    endtask
+
+    task automatic test_conflicts();
+      power_on();
+      program_lanes();
+      set_harmonic(64);
+      build_pattern(PAT_PAIRS, 64);
+      program_table(64);
+      gen_on = 1'b1;
+      wait_lock();
+      progress("two buckets in one bank, latency 16");
+      cycles(400);
+      quiet_read_counters();
+      progress("two buckets in one bank, latency 14: late kicks");
+      set_latency(14);
+      cycles(400);
+      quiet_read_counters();
+      wr(A_LATE_KICKS, 0);
+      wr(A_STATUS, 32'h0000_FF00);
+      quiet_read_counters();
+      progress("all buckets in one bank, latency 20: skid overflow");
+      gen_on = 1'b0;
+      build_pattern(PAT_ONEBANK, 64);
+      program_table(64);
+      set_latency(20);
+      gen_on = 1'b1;
+      cycles(300);
+      quiet_read_counters();
+      wr(A_SKID_DROPS, 0);
+      quiet_read_counters();
+      progress("sparse traffic in one bank");
+      gen_pvalid = 30;
+      cycles(500);
+      quiet_read_counters();
+      gen_pvalid = 100;
+      set_latency(16);
+      cycles(300);
+      quiet_read_counters();
+      require_checks(500);
+    endtask
+
+    task automatic test_harmonics();
+      int hs [5];
+      hs = '{64, 65, 1001, 2046, 2048};
+      power_on();
+      program_lanes();
+      foreach (hs[i]) begin
+        int h;
+        h = hs[i];
+        gen_on = 1'b0;
+        build_pattern(h % 4 == 0 ? PAT_FREE : PAT_RANDOM, h);
+        progress($sformatf("writing the fill table for h = %0d", h));
+        program_table(h);
+        gen_on = 1'b1;
+        set_harmonic(h);
+        wait_lock(6 * h + 2000);
+        progress($sformatf("locked at h = %0d", h));
+        if (h == 65 || h == 1001) begin
+          progress("table writes while traffic runs");
+          neutral_table_writes(h, 40);
+        end
+        cycles(h < 200 ? 600 : h);
         quiet_read_counters();
-    end
-    wait_lock(6000);
-    cycles(300);
-    quiet_read_counters();
-    require_checks(300);
-  endtask
+      end
+      progress("h = 65 fully filled breaks the fill rule");
+      gen_on = 1'b0;
+      build_pattern(PAT_FULL, 65);
+      program_table(65);
+      set_harmonic(65);
+      gen_on = 1'b1;
+      wait_lock();
+      cycles(65 * 6);
+      quiet_read_counters();
+      wr(A_STATUS, 32'h0000_FF00);
+      cycles(65 * 3);
+      quiet_read_counters();
+      require_checks(3000);
+    endtask
+
+    task automatic test_lock();
+      int hs [2];
+      hs = '{1001, 2046};
+      power_on();
+      program_lanes();
+      foreach (hs[i]) begin
+        int h;
+        h = hs[i];
+        gen_on = 1'b0;
+        build_pattern(PAT_RANDOM, h);
+        progress($sformatf("writing the fill table for h = %0d", h));
+        program_table(h);
+        set_harmonic(h);
+        gen_on = 1'b1;
+        wait_lock(6 * h + 2000);
+        progress($sformatf("locked at h = %0d, datapath reset in mid-traffic", h));
+        cycles(rnd_range(10, 200));
+        pulse_reset(1'b1, 1'b0, 10);
+        wait_lock(6 * h + 2000);
+        cycles(h / 2);
+        quiet_read_counters();
+        progress("missing markers");
+        gen_suppress = 1'b1;
+        cycles(h + 200);
+        gen_suppress = 1'b0;
+        cycles(h);
+        progress("misplaced marker");
+        gen_misplace = 1;
+        cycles(20);
+        wait_lock(6 * h + 2000);
+        cycles(h);
+        quiet_read_counters();
+        progress("HARMONIC write unlocks the counter");
+        set_harmonic(h);
+        wait_lock(6 * h + 2000);
+        cycles(h / 2);
+        quiet_read_counters();
+      end
+      progress("configuration reset, then h = 2048 written again");
+      pulse_reset(1'b0, 1'b1, 10);
+      cycles(3000);
+      quiet_read_counters();
+
+      // Leave the coefficients at zero, so the rows written for h = 2046 serve as they stand
+      wr(16'h8000 + 16'(8 * 2046), 0);
+      wr(16'h8000 + 16'(8 * 2046 + 4), 0);
+      wr(16'h8000 + 16'(8 * 2047), 0);
+      wr(16'h8000 + 16'(8 * 2047 + 4), 0);
+      set_harmonic(2048);
+      wait_lock(8000);
+      cycles(1000);
+      quiet_read_counters();
+      require_checks(2000);
+    endtask
+
+    task automatic test_resets();
+      logic [31:0] data;
+      power_on();
+      program_lanes();
+      set_harmonic(64);
+      build_pattern(PAT_RANDOM, 64);
+      program_table(64);
+      gen_on = 1'b1;
+      wait_lock();
+      cycles(300);
+      progress("datapath reset alone in mid-traffic, read in its first cycle after");
+      pulse_reset(1'b1, 1'b0, 12);
+      void'(submit_read(lane_addr(1, 3)));
+      wait_lock();
+      cycles(300);
+      quiet_read_counters();
+      progress("configuration reset alone in mid-traffic, write in its first cycle after");
+      pulse_reset(1'b0, 1'b1, 12);
+      void'(submit_write(A_HARMONIC, 64));
+      gen_h = 64;
+      drain_host();
+      cycles(200);
+      rd_check(lane_addr(2, 5));
+      restore_config(64, 16);
+      wait_lock();
+      cycles(300);
+      quiet_read_counters();
+      progress("both resets together");
+      pulse_reset(1'b1, 1'b1, 12);
+      void'(submit_read(A_ID));
+      drain_host();
+      restore_config(64, 16);
+      wait_lock();
+      cycles(300);
+      progress("resets at their minimum length from random states");
+      for (int i = 0; i < 12; i++) begin
+        int kind;
+        kind = rnd() % 3;
+        cycles(rnd_range(0, 40));
+        if (rnd() % 2 == 0)
+          void'(submit_write(lane_addr(rnd() % 4, rnd() % 37), rnd() & 16'hFFFF));
+        if (rnd() % 2 == 0)
+          void'(submit_read(16'h8000 + 16'(8 * (rnd() % 64))));
+        cycles(rnd_range(0, 6));
+        pulse_reset(kind != 1, kind != 0, 8);
+        if (rnd() % 2 == 0)
+          void'(submit_read(kind == 0 ? lane_addr(0, 1) : A_LATENCY));
+        drain_host();
+        if (kind != 0) begin
+          restore_config(64, 16);
+          gen_h = 64;
+        end
+        if (cut_pending) begin
+          rd(cut_addr, data);
+          resolve_cut(data);
+        end
+        wait_lock();
+        cycles(rnd_range(50, 200));
+        quiet_read_counters();
+      end
+      require_checks(1500);
+    endtask
+
+    // Accept a table word cut by a reset only if it is whole
+    function automatic void resolve_cut(logic [31:0] data);
+      int row, j;
+      if (data != cut_new && data != cut_old)
+        fail($sformatf("table word 0x%04h reads 0x%08h after a cut write, expected 0x%08h or 0x%08h", cut_addr, data,
+                       cut_new, cut_old));
+      row = cut_addr[13:3];
+      j = cut_addr[2];
+      tbl[row * 4 + 2 * j] = data[15:0];
+      tbl[row * 4 + 2 * j + 1] = data[31:16];
+      tbl_known[row * 4 + 2 * j] = 1'b1;
+      tbl_known[row * 4 + 2 * j + 1] = 1'b1;
+      sh_val[cut_addr] = data;
+      sh_prev[cut_addr] = data;
+      sh_unknown[cut_addr] = 1'b0;
+      cut_pending = 1'b0;
+    endfunction
+
+    task automatic test_crossings();
+      logic [31:0] data;
+      power_on();
+      program_lanes();
+      set_harmonic(65);
+      build_pattern(PAT_PAIRS, 65);
+      program_table(65);
+      wr(A_LATENCY, 14);
+      gen_on = 1'b1;
+      wait_lock(2000);
+      progress("late kicks in both CLK_S phases");
+      cycles(65 * 8);
+      quiet_read_counters();
+      progress("relocks in both phases");
+      for (int i = 0; i < 4; i++) begin
+        gen_misplace = 1;
+        cycles(rnd_range(1, 3));
+        wait_lock(2000);
+      end
+      quiet_read_counters();
+      progress("relocks before every pass ends, so no fill verdict");
+      wr(A_STATUS, 32'h0000_F000);
+      for (int i = 0; i < 10; i++) begin
+        gen_misplace = 1;
+        cycles(rnd_range(20, 50));
+        rd_check(A_STATUS);
+      end
+
+      // Read at once after the lock, before the first whole pass ends
+      wait_lock(2000);
+      rd_check(A_STATUS);
+      cycles(20);
+      rd_check(A_STATUS);
+      quiet_read_counters();
+      progress("counter clears and write-1-to-clear while events arrive");
+      for (int i = 0; i < 8; i++) begin
+        cycles(rnd_range(0, 7));
+        if (i % 2 == 0)
+          wr(A_LATE_KICKS, 0);
+        else
+          wr(A_STATUS, 32'h0000_0200);
+        cycles(rnd_range(0, 3));
+        rd_check(A_LATE_KICKS);
+        rd_check(A_STATUS);
+      end
+      quiet_read_counters();
+      progress("table and coefficient writes cut by each reset in each cycle");
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < 12; offset++) begin
+          int row;
+          logic [31:0] word;
+          row = 100 + offset;
+          word = rnd();
+          void'(submit_write(16'h8000 + 16'(8 * row), word));
+          if (offset % 3 == 0)
+            void'(submit_write(lane_addr(offset % 4, offset), rnd() & 16'h0FFF));
+          cycles(offset);
+          pulse_reset(kind != 1, kind != 0, 8);
+          drain_host();
+          cycles(4);
+          rd(16'h8000 + 16'(8 * row), data);
+          if (cut_pending)
+            resolve_cut(data);
+          else if (kind == 0 && data != word && sh_unknown.exists(16'h8000 + 16'(8 * row)))
+            ;
+        end
+      restore_config(65, 14);
+      gen_h = 65;
+      wait_lock(3000);
+      cycles(400);
+      quiet_read_counters();
+      require_checks(500);
+    endtask
+
+    task automatic test_sweep();
+      power_on();
+      program_lanes();
+      set_harmonic(64);
+      build_pattern(PAT_SPREAD, 64);
+      program_table(64);
+      gen_on = 1'b1;
+      wait_lock();
+      cycles(400);
+      for (int i = 0; i < 2; i++) begin
+        progress("datapath reset with nonzero histories, traffic and early markers during the sweep");
+        pulse_reset(1'b1, 1'b0, 8 + i);
+        begin
+          int sweep_end;
+          sweep_end = edge_n + SWEEP_GUARD + 40;
+          while (edge_n < sweep_end)
+            rd_check(A_STATUS);
+        end
+        wait_lock();
+        cycles(200);
+        quiet_read_counters();
+        gen_on = 1'b0;
+        build_pattern(PAT_SPREAD, 64);
+        for (int b = 0; b < 64; b++)
+          pat[b] = (pat[b] & ~32'h1FF) | ((pat[b] + 7 * i + 3) & 32'h1FF);
+        program_table(64);
+        gen_on = 1'b1;
+        cycles(200);
+      end
+      require_checks(1000);
+    endtask
+
+    task automatic test_host();
+      logic [31:0] data;
+      int id_w, id_r;
+      power_on();
+      progress("register map and reset values");
+      rd_check(A_ID);
+      rd_check(A_HARMONIC);
+      rd_check(A_LATENCY);
+      rd_check(A_STATUS);
+      rd_check(A_RELOCKS);
+      rd_check(A_SKID_DROPS);
+      rd_check(A_LATE_KICKS);
+      progress("refused values");
+      foreach (refused_h[i])
+        wr(A_HARMONIC, refused_h[i]);
+      rd_check(A_HARMONIC);
+      wr(A_HARMONIC, 64);
+      wr(A_HARMONIC, 2048);
+      wr(A_HARMONIC, 1001);
+      rd_check(A_HARMONIC);
+
+      // Take HARMONIC from bits 11 to 0 alone
+      wr(A_HARMONIC, 32'hFFFF_F040);
+      rd_check(A_HARMONIC);
+      wr(A_HARMONIC, 32'h0001_0000);
+      rd_check(A_HARMONIC);
+      wr(A_HARMONIC, 32'h8000_07D0);
+      rd_check(A_HARMONIC);
+      wr(A_LATENCY, 32'hFFFF_FFF1);
+      rd_check(A_LATENCY);
+      for (int l = 0; l < 32; l++) begin
+        wr(A_LATENCY, l);
+        rd_check(A_LATENCY);
+      end
+      wr(A_LATENCY, 16);
+      progress("addresses that give SLVERR");
+      foreach (bad_addr[i]) begin
+        wr(bad_addr[i], 32'hFFFF_FFFF);
+        rd_check(bad_addr[i]);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        for (int a = 37; a < 64; a += 5) begin
+          wr(lane_addr(lane, a), 32'h1234);
+          rd_check(lane_addr(lane, a));
+        end
+      progress("lane coefficients, gains and shifts");
+      program_lanes();
+      for (int lane = 0; lane < 4; lane++)
+        for (int a = 0; a <= 36; a++)
+          rd_check(lane_addr(lane, a));
+      progress("fill table with byte strobes");
+      for (int i = 0; i < 40; i++) begin
+        int row;
+        row = rnd() % 2048;
+        wr(16'h8000 + 16'(8 * row), rnd());
+        wr(16'h8000 + 16'(8 * row) + 4, rnd());
+        rd_check(16'h8000 + 16'(8 * row));
+        wr(16'h8000 + 16'(8 * row), rnd(), 4'(rnd() % 16));
+        rd_check(16'h8000 + 16'(8 * row));
+        rd_check(16'h8000 + 16'(8 * row) + 4);
+      end
+      progress("read and write offered together");
+      for (int i = 0; i < 30; i++) begin
+        logic [15:0] addr;
+        case (i % 4)
+          0: addr = A_HARMONIC;
+          1: addr = A_LATENCY;
+          2: addr = lane_addr(rnd() % 4, rnd() % 37);
+          default: addr = 16'h8000 + 16'(4 * (rnd() % 4096));
+        endcase
+        id_w = submit_write(addr, i % 4 == 0 ? 64 + rnd() % 1985 : i % 4 == 1 ? 14 + rnd() % 7 : rnd());
+        id_r = submit_read(i % 3 == 0 ? addr : A_ID);
+        wait_done(id_w);
+        wait_done(id_r);
+        rd_check(addr);
+      end
+      progress("status with traffic");
+      set_harmonic(64);
+      build_pattern(PAT_FREE, 64);
+      program_table(64);
+      gen_on = 1'b1;
+      rd_check(A_STATUS);
+      wait_lock();
+      cycles(200);
+      rd_check(A_STATUS);
+      quiet_read_counters();
+      ready_random = 1'b1;
+      for (int i = 0; i < 40; i++)
+        rd_check(16'h8000 + 16'(4 * (rnd() % 128)));
+      ready_random = 1'b0;
+      progress("write data before and after the address");
+      for (int i = 0; i < 16; i++) begin
+        int id;
+        id = submit_write(lane_addr(i % 4, i), rnd(), 4'hF, i < 8 ? i : 0, i < 8 ? 0 : i - 8);
+        wait_done(id);
+        rd_check(lane_addr(i % 4, i));
+      end
+      require_checks(200);
+    endtask
+
+    task automatic test_random();
+      int hs [6];
+      int h;
+      hs = '{64, 65, 66, 67, 100, 257};
+      tck_on = 1'b1;
+      power_on();
+      program_lanes();
+      h = hs[rnd() % 6];
+      build_pattern(rnd() % 2 == 0 ? PAT_RANDOM : PAT_PAIRS, h);
+      program_table(h);
+      set_harmonic(h);
+      gen_on = 1'b1;
+      for (int step_count = 0; step_count < 40; step_count++) begin
+        int op;
+        op = rnd() % 12;
+        case (op)
+          0: begin
+            progress("datapath reset");
+            pulse_reset(1'b1, 1'b0, rnd_range(8, 20));
+          end
+          1: begin
+            progress("configuration reset");
+            pulse_reset(1'b0, 1'b1, rnd_range(8, 20));
+            drain_host();
+            restore_config(h, 16);
+          end
+          2: begin
+            progress("misplaced marker");
+            gen_misplace = 1;
+          end
+          3: begin
+            progress("missing markers");
+            gen_suppress = 1'b1;
+            cycles(rnd_range(100, 600));
+            gen_suppress = 1'b0;
+          end
+          4: begin
+            progress("coefficient write in traffic");
+            wr(lane_addr(rnd() % 4, rnd() % 37), rnd_range(-2048, 2047) & 16'hFFFF);
+          end
+          5: begin
+            progress("counters and flags cleared");
+            wr(A_RELOCKS, 0);
+            wr(A_STATUS, rnd());
+          end
+          6: begin
+            progress("latency change");
+            set_latency(rnd_range(14, 20));
+          end
+          7: begin
+            progress("new harmonic number");
+            gen_on = 1'b0;
+            h = hs[rnd() % 6];
+            build_pattern(rnd() % 2 == 0 ? PAT_RANDOM : PAT_PAIRS, h);
+            program_table(h);
+            set_harmonic(h);
+            gen_on = 1'b1;
+          end
+          8: begin
+            progress("table writes in traffic");
+            neutral_table_writes(h, 5);
+          end
+          9: begin
+            gen_pvalid = rnd_range(20, 100);
+            progress($sformatf("valid rate %0d%%", gen_pvalid));
+          end
+          10: begin
+            progress("both resets");
+            pulse_reset(1'b1, 1'b1, rnd_range(8, 20));
+            drain_host();
+            restore_config(h, 16);
+          end
+          default: begin
+            ready_random = rnd() % 2;
+            rd_check(A_STATUS);
+            rd_check(A_SKID_DROPS);
+          end
+        endcase
+        if (cut_pending) begin
+          logic [31:0] data;
+          rd(cut_addr, data);
+          resolve_cut(data);
+        end
+        cycles(rnd_range(50, 400));
+        if (rnd() % 4 == 0)
+          quiet_read_counters();
+      end
+      wait_lock(6000);
+      cycles(300);
+      quiet_read_counters();
+      require_checks(300);
+    endtask
+
+  endclass
 
   // ---------------------------------------------------------------
   // Main sequence
@@ -2341,6 +2347,7 @@ module bbfb_tb;
 
   initial begin
     int watchdog_cycles;
+    runner run;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("debug_lo=%d", debug_lo));
@@ -2375,21 +2382,22 @@ module bbfb_tb;
       end
     join_none
     progress($sformatf("start, seed %0d, CLK_S period %0.3f ns", seed, period_ns));
+    run = new();
     case (test_name)
-      "workload": test_workload();
-      "conflicts": test_conflicts();
-      "harmonics": test_harmonics();
-      "lock": test_lock();
-      "resets": test_resets();
-      "crossings": test_crossings();
-      "sweep": test_sweep();
-      "host": test_host();
-      "random": test_random();
+      "workload": run.test_workload();
+      "conflicts": run.test_conflicts();
+      "harmonics": run.test_harmonics();
+      "lock": run.test_lock();
+      "resets": run.test_resets();
+      "crossings": run.test_crossings();
+      "sweep": run.test_sweep();
+      "host": run.test_host();
+      "random": run.test_random();
       default: fail({"unknown test ", test_name});
     endcase
-    drain_host();
+    run.drain_host();
     gen_on = 1'b0;
-    cycles(40);
+    run.cycles(40);
     progress($sformatf("%0d kicks checked (%0d nonzero), %0d buckets granted, %0d groups with a free outcome",
                        kicks_checked, kicks_nonzero, total_grants, groups_uncertain));
     $display("FIGURE cycles %0d", edge_n);
