@@ -18,7 +18,7 @@ PERIOD_NS := 8.333
 # Build the bench in Verilator
 $(TB_BUILD)/verilator/Vbbfb_tb: $(TB_FILES) $(RTL_FILES)
 	mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL \
+	verilator --binary --timing -j 2 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL \
 		--top-module bbfb_tb -Mdir $(TB_BUILD)/verilator -o Vbbfb_tb \
 		$(TB_FILES) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS)) > $(TB_BUILD)/verilator.log 2>&1 \
 		|| (tail -40 $(TB_BUILD)/verilator.log; false)
@@ -37,13 +37,20 @@ tb-verilator: $(TB_BUILD)/verilator/Vbbfb_tb
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/$$name.log; then status=1; fi; \
 	done; exit $$status
 
-# Run one bench run in the four-state simulator
-TB_RUN ?= +test=host
+# Run bench runs in the four-state simulator, every run unless TB_POPPY_RUNS names some
+TB_POPPY_RUNS ?= $(TB_RUNS)
 tb-poppy:
 	mkdir -p $(TB_BUILD)/poppy
-	poppy sim --top bbfb_tb --timescale 1ns/1ps -DFUNCTIONAL --seed 1 \
-		$(TB_FILES) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS)) $(TB_RUN) +period_ns=$(PERIOD_NS) \
-		> $(TB_BUILD)/poppy.log 2>&1; status=$$?; tail -3 $(TB_BUILD)/poppy.log; \
-		grep -v '^poppy:' $(TB_BUILD)/poppy.log | tail -1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ]
+	@status=0; for run in $(TB_POPPY_RUNS); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s.%N); \
+		poppy sim --top bbfb_tb --timescale 1ns/1ps -DFUNCTIONAL --seed 1 \
+			$(TB_FILES) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS)) $$run +period_ns=$(PERIOD_NS) \
+			> $(TB_BUILD)/poppy/$$name.log 2>&1; code=$$?; \
+		end=$$(date +%s.%N); \
+		last=$$(grep -v '^poppy:' $(TB_BUILD)/poppy/$$name.log | tail -1); \
+		printf '%-24s %6.2f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$$last"; \
+		if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/poppy/$$name.log; then status=1; fi; \
+	done; exit $$status
 
 .PHONY: tb-build tb-verilator tb-poppy
