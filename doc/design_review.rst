@@ -30,8 +30,8 @@ of the top-level testbench.
        granted, no history is written and every kick is zero. The marker
        contract is stated in the integration notes.
      - ``+test=lock``
-     - Testbench run planned. The reference model's lock
-       tests exist and pass.
+     - ``+test=lock`` passes in the sign-off build and in the four-state
+       simulator. The reference model's lock tests exist and pass.
    * - R2
      - The divider phase was offered to the host as a status bit, which a host
        on CLK_S or on its own 60 MHz clock cannot use. In the wrong alignment
@@ -42,7 +42,7 @@ of the top-level testbench.
        pin. The phase is set only while both resets are asserted.
      - ``+test=resets`` and sign-off timing of ``s_axi_*`` against
        ``cfg_clk`` in mode func
-     - Planned.
+     - ``+test=resets`` passes. The sign-off timing is planned.
    * - R3
      - A one-cycle CLK_S event such as a skid overflow was missed by the
        CLK_CFG register file half the time. A CLK_CFG strobe acted in two
@@ -52,7 +52,7 @@ of the top-level testbench.
        flags live on CLK_S and are read as levels. CLK_S completions are held
        until CLK_CFG has taken them.
      - ``+test=crossings``
-     - Planned.
+     - ``+test=crossings`` passes.
    * - R4
      - The lane had one reset port for state of both domains. A datapath reset
        alone either wiped every coefficient and gain or failed to flush the
@@ -73,7 +73,7 @@ of the top-level testbench.
        resets. The "Interface" page says how a transfer in flight at a reset
        ends.
      - ``+test=crossings`` and ``+test=resets``
-     - Planned.
+     - Both runs pass.
    * - R6
      - At h = 65 with every bucket filled one bank holds 17 bunches and
        receives 68 buckets per 65 grants. The skid buffer stays full and a
@@ -86,8 +86,8 @@ of the top-level testbench.
        it. Host table requests are held until done.
      - ``+test=harmonics``, ``+test=conflicts`` and the reference model's
        own tests
-     - The reference model's tests exist and pass.
-       Testbench runs planned.
+     - ``+test=harmonics`` and ``+test=conflicts`` pass. The reference
+       model's tests exist and pass.
    * - R7
      - The 228 um band leaves a strip of 37 um under each fill-table SRAM. The
        first bus plan put 330 to 370 east-west nets across it against about
@@ -133,7 +133,7 @@ of the top-level testbench.
        without an asynchronous clear. Every register uses only the
        synchronized resets. CLK_S must run during a reset.
      - ``+test=resets`` and ``+test=crossings``
-     - Planned.
+     - Both runs pass.
    * - S3
      - Locked at h = 1001, the counter stayed locked through a configuration
        reset that set h to 2048, or through a write of a new h. It kept
@@ -143,7 +143,7 @@ of the top-level testbench.
      - A configuration reset and every accepted write to ``HARMONIC`` unlock
        the counter. It stays unlocked until ``HARMONIC`` has been programmed.
      - ``+test=lock``
-     - Testbench run planned. The reference model's tests
+     - ``+test=lock`` passes. The reference model's tests
        of a ``HARMONIC`` write and a configuration reset
        that unlock the counter exist and pass.
    * - S4
@@ -155,6 +155,6 @@ of the top-level testbench.
        (520) cycles after the datapath reset. The lane discards every bucket
        that reaches it before its sweep has ended.
      - ``+test=sweep``
-     - Testbench run planned. The reference model's test
+     - ``+test=sweep`` passes. The reference model's test
        of ``SWEEP_GUARD`` exists and passes. The lane's own
        discard rule has no test yet.
