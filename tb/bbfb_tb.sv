@@ -100,6 +100,7 @@ module bbfb_tb;
   string test_name = "workload";
   int seed = 1;
   bit tck_on = 1'b0;
+  bit scan_pause = 1'b0;
   int debug_lo = 32'h3fff_ffff;
   int debug_hi = 32'h3fff_ffff;
 
@@ -1500,15 +1501,17 @@ module bbfb_tb;
       fail("more than one cfg_clk edge in one CLK_S cycle");
     cfg_edge = cfg_edges != cfg_edges_seen;
     cfg_edges_seen = cfg_edges;
-    check_cfg_clock(n, cfg_edge);
+    if (!scan_pause)
+      check_cfg_clock(n, cfg_edge);
     if (debug_lo <= n && n <= debug_hi)
       $display("[edge %0d] cfg %0d smp v%0d r%0d kick v%0d 0x%014h aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d", n, cfg_edge,
                smp_valid, smp_rev, kick_valid, kick_data, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
                s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready);
-    check_kicks(n);
-    if (cfg_edge)
+    if (!scan_pause)
+      check_kicks(n);
+    if (cfg_edge && !scan_pause)
       axi_observe(n);
-    if (n == cf_A + 1)
+    if (n == cf_A + 1 && !scan_pause)
       axi_cut(n);
 
     // Apply requested resets between edges
@@ -1537,7 +1540,8 @@ module bbfb_tb;
     if ((rst_s_n || rst_cfg_n) && both_hi == INF)
       both_hi = n + 1 + 6;
 
-    axi_drive(n);
+    if (!scan_pause)
+      axi_drive(n);
     if (offer_deadline == n + 5 && cf_R == n + 1) begin
       offer_id = (w_busy && !aw_ok) ? w_cur.id : (r_busy && !r_wait) ? r_cur.id : 0;
       if (dp_in_reset)
@@ -1687,6 +1691,52 @@ module bbfb_tb;
     function automatic logic [15:0] lane_addr(int lane, int a);
       return 16'h4000 + 16'(lane * 256 + a * 4);
     endfunction
+
+    // Offer a write in scan mode, on tck, with the model paused, then leave scan mode through both resets
+    task automatic scan_mode_write(logic [15:0] addr, logic [31:0] data);
+      bit aw_take, w_take;
+      gen_on = 1'b0;
+      drain_host();
+      cycles(40);
+      scan_pause = 1'b1;
+      tck_on = 1'b1;
+      @(negedge tck);
+      scan_mode = 1'b1;
+      repeat (4) @(negedge tck);
+
+      // Drop each valid after the tck edge that took it
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      aw_take = 1'b0;
+      w_take = 1'b0;
+      repeat (60) begin
+        @(negedge tck);
+        if (aw_take)
+          s_axi_awvalid = 1'b0;
+        if (w_take)
+          s_axi_wvalid = 1'b0;
+        aw_take = s_axi_awvalid && s_axi_awready;
+        w_take = s_axi_wvalid && s_axi_wready;
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      scan_mode = 1'b0;
+      tck_on = 1'b0;
+
+      // Resume the model inside both resets
+      want_s = 1'b0;
+      want_cfg = 1'b0;
+      cycles(4);
+      scan_pause = 1'b0;
+      cycles(8);
+      want_s = 1'b1;
+      want_cfg = 1'b1;
+      drain_host();
+    endtask
 
     // Write every coefficient, gain and shift with values that rarely saturate, and junk above the fields
     task automatic program_lanes();
@@ -1977,11 +2027,16 @@ module bbfb_tb;
       quiet_read_counters();
       progress("configuration reset alone in mid-traffic, write in its first cycle after");
       pulse_reset(1'b0, 1'b1, 12);
+      void'(submit_write(lane_addr(2, 5), {16'(rnd()), 16'(rnd_range(-4096, 4095))}));
       void'(submit_write(A_HARMONIC, 64));
       gen_h = 64;
       drain_host();
       cycles(200);
-      rd_check(lane_addr(2, 5));
+
+      // Read back every lane register, which the reset returned to zero
+      for (int lane = 0; lane < 4; lane++)
+        for (int a = 0; a <= 36; a++)
+          rd_check(lane_addr(lane, a));
       restore_config(64, 16);
       wait_lock();
       cycles(300);
@@ -1991,6 +2046,13 @@ module bbfb_tb;
       void'(submit_read(A_ID));
       drain_host();
       restore_config(64, 16);
+      wait_lock();
+      cycles(300);
+      progress("a table write offered in scan mode, then both resets: the memories were disabled");
+      scan_mode_write(16'h8000 + 16'(8 * 5), ~{tbl[5 * 4 + 1][15:0], tbl[5 * 4][15:0]});
+      rd_check(16'h8000 + 16'(8 * 5));
+      restore_config(64, 16);
+      gen_on = 1'b1;
       wait_lock();
       cycles(300);
       progress("resets at their minimum length from random states");
@@ -2181,6 +2243,11 @@ module bbfb_tb;
         rd_check(A_LATENCY);
       end
       wr(A_LATENCY, 16);
+
+      // Read LATENCY after a write whose data is a valid latency
+      wr(lane_addr(0, 0), 18);
+      rd_check(A_LATENCY);
+      rd_check(A_LATENCY);
       progress("addresses that give SLVERR");
       foreach (bad_addr[i]) begin
         wr(bad_addr[i], 32'hFFFF_FFFF);
