@@ -1692,8 +1692,9 @@ module bbfb_tb;
       return 16'h4000 + 16'(lane * 256 + a * 4);
     endfunction
 
-    // Offer a write in scan mode, on tck, with the model paused, then leave scan mode through both resets
-    task automatic scan_mode_write(logic [15:0] addr, logic [31:0] data);
+    // Offer a write to rows 4 to 7 (one in each table SRAM) in scan mode, on tck, with the model paused, then
+    // leave scan mode through both resets
+    task automatic scan_mode_writes();
       bit aw_take, w_take;
       gen_on = 1'b0;
       drain_host();
@@ -1705,25 +1706,27 @@ module bbfb_tb;
       repeat (4) @(negedge tck);
 
       // Drop each valid after the tck edge that took it
-      s_axi_awaddr = addr;
-      s_axi_awvalid = 1'b1;
-      s_axi_wdata = data;
-      s_axi_wstrb = 4'hF;
-      s_axi_wvalid = 1'b1;
-      s_axi_bready = 1'b1;
-      aw_take = 1'b0;
-      w_take = 1'b0;
-      repeat (60) begin
-        @(negedge tck);
-        if (aw_take)
-          s_axi_awvalid = 1'b0;
-        if (w_take)
-          s_axi_wvalid = 1'b0;
-        aw_take = s_axi_awvalid && s_axi_awready;
-        w_take = s_axi_wvalid && s_axi_wready;
+      for (int row = 4; row < 8; row++) begin
+        s_axi_awaddr = 16'h8000 + 16'(8 * row);
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = ~{tbl[row * 4 + 1][15:0], tbl[row * 4][15:0]};
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+        s_axi_bready = 1'b1;
+        aw_take = 1'b0;
+        w_take = 1'b0;
+        repeat (40) begin
+          @(negedge tck);
+          if (aw_take)
+            s_axi_awvalid = 1'b0;
+          if (w_take)
+            s_axi_wvalid = 1'b0;
+          aw_take = s_axi_awvalid && s_axi_awready;
+          w_take = s_axi_wvalid && s_axi_wready;
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
       end
-      s_axi_awvalid = 1'b0;
-      s_axi_wvalid = 1'b0;
       scan_mode = 1'b0;
       tck_on = 1'b0;
 
@@ -2049,8 +2052,9 @@ module bbfb_tb;
       wait_lock();
       cycles(300);
       progress("a table write offered in scan mode, then both resets: the memories were disabled");
-      scan_mode_write(16'h8000 + 16'(8 * 5), ~{tbl[5 * 4 + 1][15:0], tbl[5 * 4][15:0]});
-      rd_check(16'h8000 + 16'(8 * 5));
+      scan_mode_writes();
+      for (int row = 4; row < 8; row++)
+        rd_check(16'h8000 + 16'(8 * row));
       restore_config(64, 16);
       gen_on = 1'b1;
       wait_lock();
