@@ -61,7 +61,7 @@ of the top-level testbench.
      - The lane has ``rst_n`` and ``cfg_rst_n``, both synchronized at the top.
        Its configuration leaves reset no later than the AXI slave.
      - ``+test=resets``
-     - Planned.
+     - ``+test=resets`` passes.
    * - R5
      - A configuration reset asserted 0.3 ns before a CLK_S edge cut a
        fill-table write inside the SRAM's setup and hold window, and the
