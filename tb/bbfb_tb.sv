@@ -28,8 +28,7 @@ module bbfb_tb;
   // Ports
   logic clk_s = 1'b0;
 
-  // Start the resets high and assert them at the first tick, as a power-on reset generator does, so a
-  // two-state simulator sees the falling edge that its asynchronous clears act on
+  // Start the resets high, as a power-on reset does, so two-state simulators see the edge async clears need
   logic rst_s_n = 1'b1;
   logic rst_cfg_n = 1'b1;
   logic [47:0] smp_data = '0;
