@@ -88,6 +88,11 @@ reason = "the scan chains are stitched by location after the first global placem
 
 # Lockup latches
 [[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the two low address bits are ignored as the interface specifies"
+
+[[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch joins each chain where it passes between the CLK_S, CLK_CFG and lane clock branches"
