@@ -489,26 +489,51 @@ module bbfb_tb;
     ev.flag = flag;
     evq.push_back(ev);
     if (evq.size() > 20000)
-      void'(evq.pop_front());
+      fold_event(evq.pop_front());
+  endfunction
+
+  // Fold the oldest event into sums for its counter and flag, which the next clear empties
+  longint fold_cnt_min [3];
+  longint fold_cnt_max [3];
+  longint fold_flg_min [7];
+  longint fold_flg_max [7];
+
+  function automatic void fold_event(event_t ev);
+    if (ev.counter >= 0) begin
+      if (ev.lo > cnt_clr_hi[ev.counter])
+        fold_cnt_min[ev.counter] += ev.wmin;
+      if (ev.hi >= cnt_clr_lo[ev.counter])
+        fold_cnt_max[ev.counter] += ev.wmax;
+    end
+    if (ev.flag >= 0) begin
+      if (ev.lo > flg_clr_hi[ev.flag])
+        fold_flg_min[ev.flag] += ev.wmin;
+      if (ev.hi >= flg_clr_lo[ev.flag])
+        fold_flg_max[ev.flag] += ev.wmax;
+    end
   endfunction
 
   function automatic void clear_counter(int c, int lo, int id);
     cnt_clr_lo[c] = lo;
     cnt_clr_hi[c] = INF;
     cnt_clr_id[c] = id;
+    fold_cnt_min[c] = 0;
+    fold_cnt_max[c] = 0;
   endfunction
 
   function automatic void clear_flag(int f, int lo, int id);
     flg_clr_lo[f] = lo;
     flg_clr_hi[f] = INF;
     flg_clr_id[f] = id;
+    fold_flg_min[f] = 0;
+    fold_flg_max[f] = 0;
   endfunction
 
   // Bound an event count between a clear and a read
   function automatic void bound_events(int counter, int flag, int clo, int chi, int slo, int shi,
                                        output longint cmin, output longint cmax);
-    cmin = 0;
-    cmax = 0;
+    cmin = counter >= 0 ? fold_cnt_min[counter] : fold_flg_min[flag];
+    cmax = counter >= 0 ? fold_cnt_max[counter] : fold_flg_max[flag];
     foreach (evq[i]) begin
       if (!((counter >= 0 && evq[i].counter == counter) || (flag >= 0 && evq[i].flag == flag)))
         continue;
@@ -958,11 +983,15 @@ module bbfb_tb;
       cnt_clr_lo[ct] = dp_A;
       cnt_clr_hi[ct] = r + 2;
       cnt_clr_id[ct] = -1;
+      fold_cnt_min[ct] = 0;
+      fold_cnt_max[ct] = 0;
     end
     for (int f = 0; f < 7; f++) begin
       flg_clr_lo[f] = dp_A;
       flg_clr_hi[f] = r + 2;
       flg_clr_id[f] = -1;
+      fold_flg_min[f] = 0;
+      fold_flg_max[f] = 0;
     end
   endfunction
 
@@ -1906,6 +1935,9 @@ module bbfb_tb;
       cycles(300);
       quiet_read_counters();
       wr(A_SKID_DROPS, 0);
+      quiet_read_counters();
+      progress("skid drops past 65535, so SKID_DROPS saturates");
+      cycles(23000);
       quiet_read_counters();
       progress("sparse traffic in one bank");
       gen_pvalid = 30;
