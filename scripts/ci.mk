@@ -4,8 +4,7 @@ CI_BUILD := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
 
 # Function checks on both levels
-# Coverage joins these once the RTL is frozen.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-tests ci-function ci-lane-flow ci-early signoff signoff-lane signoff-core signoff-scripts
 
@@ -17,7 +16,7 @@ ci-tests:
 	@echo "== ci: model and checker tests"
 	python3 -m pytest -q tests
 
-# Run the bench and its mutants at each level
+# Run the bench, its coverage and its mutants at each level
 ci-function:
 	@echo "== ci: bench of bbfb_lane"
 	signoff run signoff/bbfb_lane.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/function-lane
