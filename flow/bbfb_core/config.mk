@@ -44,7 +44,7 @@ export TOP_CELL_AREA ?=
 
 # Least rows in the strip under the fill-table SRAMs, which can set the band
 # above the utilization target (runs/core_band.rst)
-export TOP_STRIP_ROWS = 9
+export TOP_STRIP_ROWS = 7
 -include $(BLOCK_BUILD)/outline.mk
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -63,7 +63,7 @@ export TOP_WEST_END = 40
 export TOP_EAST_END = 20
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 
-# Keep no halo: the pin strip under the SRAMs is only nine rows tall
+# Keep no halo: the pin strip under the SRAMs is only seven rows tall
 export MACRO_PLACE_HALO = 0 0
 
 # Grid: 75 um is the 2250 um lane-to-lane step over 30, so every lane orientation lands on

@@ -70,9 +70,9 @@ set band_rows [expr { int(round(($needed_height - 2 * $lane_height) / $row_heigh
 
 # Keep the strip under the fill-table SRAMs tall enough to route
 # The strip carries the SRAM pins, their registers and the band's buses. At
-# the target's six rows the band overflowed in global routing whatever the
-# placement, while nine rows routed, so the strip's rows set a floor that
-# can lift the band above the target's height.
+# six rows the band overflowed in global routing whatever the placement, and
+# seven routed, so the strip's rows set a floor that can lift the band above
+# the height that the target alone gives.
 set table_rows [expr { int(ceil($table_height / $row_height - 1e-6)) }]
 set strip_floor [expr { $table_rows + $::env(TOP_STRIP_ROWS) }]
 if { $band_rows < $strip_floor } {
