@@ -58,44 +58,63 @@ along the SRAM pins, where each SRAM's 64 read registers, the shared write bus
 and the bit masks meet. Smaller routing reserves (run 4) moved it, but 173
 gcell edges still had more wires than tracks.
 
-Decision
---------
+First decision
+--------------
 
 The strip under the SRAMs needs more rows than the utilization target leaves.
-The floorplan now takes the larger of the rows that 52% gives and the SRAM
-height plus a strip of nine rows (``TOP_STRIP_ROWS``).
+The floorplan takes the larger of the rows that 52% gives and the SRAM height
+plus a least number of strip rows (``TOP_STRIP_ROWS``). A floor of nine rows
+(band of 60 rows) routed globally, with 6,083 tracks over the reserves and 10
+gcell edges short of tracks, at setup +1.204 ns and hold +0.109 ns. It started
+at 46.9%, so the floorplan check failed its utilization item.
 
-.. list-table:: Band before and after
+Its detailed route then showed that the Metal5 supply straps over the SRAMs
+stood in the way of the band's buses (``core_route.rst``). With the straps
+raised, a floor of seven rows was tried again.
+
+Final band
+----------
+
+.. list-table:: Band by strip rows
    :header-rows: 1
 
    * - Figure
-     - 57 rows
-     - 60 rows
+     - 6 rows
+     - 7 rows
+     - 9 rows
+   * - Band
+     - 57 rows, 215.46 um
+     - 58 rows, 219.24 um
+     - 60 rows, 226.80 um
    * - Die
      - 4450.00 x 1092.42 um
+     - 4450.00 x 1096.20 um
      - 4450.00 x 1103.76 um
-   * - Strip under the SRAMs
-     - 6 rows, 22.68 um
-     - 9 rows, 34.02 um
    * - Starting utilization
      - 51.6%
+     - 50.7%
      - 46.9%
-   * - Overflow after global routing
-     - 6,404 tracks, 328 edges short
-     - 6,083 tracks within the reserves, 10 edges short
-   * - Result
-     - GRT-0116
-     - routed globally, setup +1.204 ns, hold +0.109 ns
+   * - Global route, over the reserves
+     - 6,404 tracks, 328 edges short (straps at 18 um)
+     - 8,236 tracks, 56 edges short (straps at 31 um)
+     - 6,118 tracks, none short (straps at 31 um)
+   * - Detailed route
+     - not reached
+     - no violations
+     - no violations
+   * - Floorplan check
+     - pass
+     - pass
+     - utilization fails
 
-The 60-row band starts about five points under the specification's 52%, so
-the floorplan check fails its utilization item (46.9% against 50.1% to
-53.9%). The strip needs the rows, so the miss is a pending item with its
-figure rather than a change of the band. The plan's own band (228 um, ten
-strip rows) was sized on the same reasoning in review finding R7.
+The floorplan keeps a floor of seven strip rows. The 52% target alone gives 57
+rows for the synthesized netlist of the time, so the floor adds one row, and
+the start stays within one row of the target, as the floorplan check allows.
 
 What was not checked
 --------------------
 
-Eight strip rows were not tried. The runs used the RTL of the working tree at
+Eight strip rows were not tried, and the seven-row band has less spare routing
+than the nine-row band, so a larger netlist can overflow it again. The runs used the RTL of the working tree at
 the time, which changed between runs (11,862 to 12,002 cells), and the lane's
 views of its run in progress.

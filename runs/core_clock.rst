@@ -62,8 +62,11 @@ Results
 -------
 
 The figures are from the clock targets on the routed database with its
-extracted parasitics (latest edges, derates included), for the run recorded in
-``core_route.rst``. Seven root delay buffers were kept.
+extracted parasitics (latest edges, derates included), for route 1 of
+``core_route.rst`` (60-row band, seven root delay buffers kept). Route 2, the
+58-row band that is kept, met every entry but one: ``u_table.u_ram3`` stands
+-0.402 ns from the mean at the slow corner, 0.048 ns beyond the tolerance,
+because its routed tap wire came out longer than its global route.
 
 .. list-table:: Skew schedule entries of the top
    :header-rows: 1

@@ -1,9 +1,10 @@
-Top route 1
-===========
+Top routes 1 and 2
+==================
 
-This is the first routed run of ``bbfb_core``: the synthesized top netlist,
-the hardened lane's abstract and timing views placed four times, the 60-row
-band of ``core_band.rst`` and the clock tree of ``core_clock.rst``.
+These are the first routed runs of ``bbfb_core``: the synthesized top netlist,
+the hardened lane's abstract and timing views placed four times, the band of
+``core_band.rst`` and the clock tree of ``core_clock.rst``. Route 1 used the
+60-row band, and route 2, the one kept, the 58-row band.
 
 Metal5 over the fill-table SRAMs
 --------------------------------
@@ -33,10 +34,19 @@ detailed route reached no violations.
      - 282 to 625 violations, stopped
      - 0 violations, no antenna violation
 
-Results
--------
+Route 1 on the 60-row band ended at setup +0.976 ns and hold +0.111 ns with
+extracted wires, no negative slack in either mode at either corner (worst
+hold +0.014 ns in shift mode at the fast corner), and every clock target met.
+Its floorplan fails the utilization item of the floorplan check (46.9%).
 
-.. list-table:: Stages of route 1
+Route 2 on the 58-row band
+--------------------------
+
+With the straps raised, the band of 58 rows (seven strip rows) routed too, and
+its floorplan passes every item of the floorplan check. This is the layout
+kept under ``build/bbfb_core``.
+
+.. list-table:: Stages of route 2
    :header-rows: 1
 
    * - Stage
@@ -48,39 +58,46 @@ Results
    * - Floorplan (scan inserted)
      - 12,083
      - 212,432
-     - 46.9%
+     - 50.7%
      -
      -
    * - Placement
-     - 14,898
-     - 231,635
-     - 51.2%
-     - +0.047
-     - -0.503 (ideal clocks)
+     - 15,010
+     - 232,762
+     - 55.6%
+     - +0.187
+     - -0.516 (ideal clocks)
    * - Clock tree
-     - 14,660
-     - 232,829
-     - 51.5%
-     - +0.989
-     - +0.105
+     - 15,373
+     - 238,826
+     - 57.1%
+     - +0.701
+     - +0.100
    * - Global route
-     - 16,024
-     - 241,703
-     - 53.4%
-     - +1.018
-     - +0.106
+     - 16,611
+     - 247,767
+     - 59.2%
+     - +0.757
+     - +0.105
    * - Final, extracted
-     - 16,031
-     - 241,742
-     - 53.5%
-     - +0.976
-     - +0.111
+     - 16,627
+     - 247,854
+     - 59.2%
+     - +0.741
+     - +0.101
 
-Both modes are met at both corners with no negative slack. The table below
-times the final DEF with the extracted parasitics in a session of one corner,
-as sign-off does, with the lane's timing view of that corner.
+Global routing left 8,236 tracks over the reserves on 3,609 gcell edges, 56 of
+them short of physical tracks, with the tightest area at the north channel's
+mouth (2217.6, 648.0). Detailed routing closed them with no violations and
+1,746,287 um of wire. The flow placed 881 antenna diodes beside the lanes'
+inputs and the gates that the lanes drive, and its repair added 41 more on
+long wires. Its last antenna check found none.
 
-.. list-table:: Timing of the routed top, one corner a session
+Both modes are met at both corners with no negative slack. The table times the
+final DEF with the extracted parasitics in a session of one corner, as
+sign-off does, with the lane's timing view of that corner.
+
+.. list-table:: Timing of route 2, one corner a session
    :header-rows: 1
 
    * - Mode
@@ -90,76 +107,73 @@ as sign-off does, with the lane's timing view of that corner.
      - TNS (ns)
    * - func
      - slow
-     - +0.957
-     - +0.196
+     - +0.725
+     - +0.125
      - 0
    * - func
      - fast
-     - +2.971
-     - +0.090
+     - +2.933
+     - +0.077
      - 0
    * - shift
      - slow
-     - +2.969
-     - +0.100
+     - +3.205
+     - +0.087
      - 0
    * - shift
      - fast
-     - +3.605
-     - +0.014
+     - +3.651
+     - +0.049
      - 0
 
-The worst shift hold path ends at ``u_axi.s_axi_bvalid`` on its functional
-input, timed by TCK in shift mode with 0.014 ns to spare.
-
-Global routing left 6,118 tracks over the reserved capacity on 2,756 gcell
-edges, every one with free tracks, and the tightest area at 143% near the
-east end of fill 1. Detailed routing ended with no violations and 1,668,469 um
-of wire. The flow placed 880 antenna diodes beside the lanes' inputs and the gates
-that the lanes drive, and its repair added 37 more on long wires. Its last
-antenna check found none.
-
-.. list-table:: Clock targets on the routed database with its parasitics
+.. list-table:: Clock targets of routes 1 and 2 with their parasitics
    :header-rows: 1
 
    * - Figure
-     - Slow
-     - Fast
+     - Route 1, slow / fast
+     - Route 2, slow / fast
      - Limit
    * - Largest insertion delay of a top register (ns)
-     - 2.559
-     - 1.118
+     - 2.559 / 1.118
+     - 2.598 / 1.093
      - 5.1
    * - Skew outside the schedule (ns)
-     - 0.154
-     - 0.091
+     - 0.154 / 0.091
+     - 0.290 / 0.125
      - 0.7
-   * - Table SRAM offset, worst (ns)
-     - -0.660
-     - -0.277
-     - -0.60 and -0.25, each within 0.15
-   * - Port register insertion, worst (ns)
-     - 2.460
-     - 1.054
-     - 2.50 and 1.10, each within 0.15
+   * - Table SRAM offset, furthest from plan (ns)
+     - -0.660 / -0.277
+     - -0.404 / -0.121
+     - -0.60 / -0.25, each within 0.15
+   * - Port register insertion, furthest from plan (ns)
+     - 2.460 / 1.054
+     - 2.358 / 1.003
+     - 2.50 / 1.10, each within 0.15
    * - Hold buffers
-     - 70 cells, 0.31% of the cell area
-     - same
+     - 70 cells, 0.31%
+     - 96 cells, 0.33%
      - under 10%
 
-The lanes' pins arrive at 1.30 to 1.34 ns (slow) and 0.56 to 0.59 ns (fast),
-1.09 to 1.13 ns and 0.46 to 0.48 ns ahead of the top's mean register arrival.
-The lane's timing view gives a clock latency of 1.09 ns and more at the slow
-corner and 0.49 ns and more at the fast corner, so the lanes' registers lie
+Route 2 misses one entry of the skew schedule. With extracted wires the four
+table SRAMs stand -0.578, -0.646, -0.736 and -0.402 ns from the mean at the
+slow corner, so ``u_table.u_ram3`` lies 0.198 ns late of plan, 0.048 ns beyond
+the tolerance. On the global routes, after the last tuning, it read -0.603 ns.
+Its tap wire crosses the strip under fill 3, and the detailed route took it
+longer than the global route foresaw. A third run tuned the taps once more
+after the repairs at global route. It left ``u_ram0`` 0.161 ns late of plan
+already on the global routes and was stopped, so the hook keeps the order of
+route 2.
+
+The lanes' pins arrive at 1.27 to 1.29 ns (slow), 1.11 to 1.13 ns ahead of the
+top's mean register arrival of 2.398 ns. The lane's timing view gives a clock
+latency of 1.09 ns and more at the slow corner, so the lanes' registers lie
 within about 0.1 ns of the top's.
 
 What failed or was not checked
 ------------------------------
 
-* The floorplan check fails its utilization item (46.9%), as ``core_band.rst``
-  explains. Its other 16 items pass: lane orientations, 50 um channels, pins
-  in the channels and the band, SRAM orientation, eight chains of 1,249 to
-  1,251 with a lockup latch at each passage into a lane, and routing layers.
+* The table SRAM offset of ``u_ram3`` misses the plan at the slow corner by
+  0.048 ns beyond the tolerance (clock targets, route 2).
 * Sign-off's own timing was not run, because the project's configuration
   stopped at two lists of open items. The figures above come from the flow's
   extraction, timed by the router's timer.
@@ -172,8 +186,8 @@ What failed or was not checked
   1,249 to 1,251 flops, through the lanes' chains and the 11 lockup latches,
   with none wrong. It has not been run on the routed netlist.
 
-The picture ``core_route.png`` shows the routed top, drawn from the routed DEF
-by the flow's picture script and scaled to 1,600 pixels.
+The picture ``core_route.png`` shows the routed top of route 2, drawn from the
+routed DEF by the flow's picture script and scaled to 1,600 pixels.
 
 .. image:: core_route.png
    :alt: Routed top with the four lanes and the band

@@ -17,3 +17,8 @@ core_route_1,2026-12-22,b68f6c7,bbfb_core,clock tree,0.989,0.000,0.105,,,232829,
 core_route_1,2026-12-22,b68f6c7,bbfb_core,global route,1.018,0.000,0.106,6118,,241703,all overflow within the reserves; 880 diodes at the lanes' edges
 core_route_1,2026-12-22,b68f6c7,bbfb_core,detailed route,1.018,0.000,0.106,6118,0,241742,Metal5 straps 31 um above the SRAM edge; no router or antenna violations
 core_route_1,2026-12-22,b68f6c7,bbfb_core,final,0.976,0.000,0.111,6118,0,241742,extracted; slow setup +0.98 hold +0.28; fast setup +3.04 hold +0.11; 70 hold buffers (0.31%); insertion 2.559 ns; utilization 46.9% at the floorplan
+core_route_2,2026-12-22,2637d2e,bbfb_core,clock tree,0.701,0.000,0.100,,,238826,58-row band with a seven-row strip; three root delay buffers; placement estimate
+core_route_2,2026-12-22,2637d2e,bbfb_core,global route,0.757,0.000,0.105,8236,,247767,56 gcell edges short of tracks; 881 diodes at the lanes' edges
+core_route_2,2026-12-22,2637d2e,bbfb_core,detailed route,0.757,0.000,0.105,8236,0,247854,no router or antenna violations
+core_route_2,2026-12-22,2637d2e,bbfb_core,final,0.741,0.000,0.101,8236,0,247854,extracted; one corner a session func slow +0.725/+0.125 fast +2.933/+0.077 shift fast hold +0.049; u_ram3 offset -0.402 ns misses plan by 0.048 beyond tolerance; 96 hold buffers (0.33%); floorplan check passes at 50.7%
+core_route_3,2026-12-22,2637d2e,bbfb_core,global route,,,,,,,taps tuned again after the global-route repair; u_ram0 0.161 ns late of plan on the global routes; stopped and not kept
