@@ -162,7 +162,10 @@ Its tap wire crosses the strip under fill 3, and the detailed route took it
 longer than the global route foresaw. A third run tuned the taps once more
 after the repairs at global route. It left ``u_ram0`` 0.161 ns late of plan
 already on the global routes and was stopped, so the hook keeps the order of
-route 2.
+route 2. A fourth run gave every tap a repeater halfway to its SRAM, to halve
+the 2 mm tap wire of ``u_ram3``, but its incremental global route stopped with
+GRT-0232 near fill 2 (177 gcell edges short of tracks), so it was not kept
+either.
 
 The lanes' pins arrive at 1.27 to 1.29 ns (slow), 1.11 to 1.13 ns ahead of the
 top's mean register arrival of 2.398 ns. The lane's timing view gives a clock

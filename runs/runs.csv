@@ -22,3 +22,4 @@ core_route_2,2026-12-22,2637d2e,bbfb_core,global route,0.757,0.000,0.105,8236,,2
 core_route_2,2026-12-22,2637d2e,bbfb_core,detailed route,0.757,0.000,0.105,8236,0,247854,no router or antenna violations
 core_route_2,2026-12-22,2637d2e,bbfb_core,final,0.741,0.000,0.101,8236,0,247854,extracted; one corner a session func slow +0.725/+0.125 fast +2.933/+0.077 shift fast hold +0.049; u_ram3 offset -0.402 ns misses plan by 0.048 beyond tolerance; 96 hold buffers (0.33%); floorplan check passes at 50.7%
 core_route_3,2026-12-22,2637d2e,bbfb_core,global route,,,,,,,taps tuned again after the global-route repair; u_ram0 0.161 ns late of plan on the global routes; stopped and not kept
+core_route_4,2026-12-23,a55bfc3,bbfb_core,global route,,,,7925,,,every SRAM tap given a repeater at global route; the incremental route stopped with GRT-0232 near fill 2; not kept

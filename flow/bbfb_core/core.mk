@@ -76,7 +76,7 @@ $(CORE_BUILD)/route.png: $(CORE_BUILD)/route.odb
 BLOCK_TARGETS += core-synth core-floorplan core-place core-cts core-grt core-route core-final
 .PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final
 core-synth: $(CORE_BUILD)/synth/netlist.v $(CORE_BUILD)/synth.v
-core-floorplan: $(CORE_BUILD)/floorplan.odb
+core-floorplan: $(CORE_BUILD)/floorplan.odb $(CORE_BUILD)/synth.v
 core-place: $(CORE_BUILD)/place.odb
 core-cts: $(CORE_BUILD)/cts.odb
 core-grt: $(CORE_BUILD)/grt.odb
