@@ -322,6 +322,7 @@ module bbfb_core (
   );
 
   // Filter in four lanes
+  // Each top chain starts with a lane chain, so a lane's scan inputs come straight from the top's scan inputs.
   bbfb_lane u_lane0 (
     .clk         (clk),
     .rst_n       (rst_s_sync_n),
@@ -341,7 +342,7 @@ module bbfb_core (
     .cfg_rdata   (cfg_rdata[0]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[1:0]),
     .scan_out    ()
   );
 
@@ -364,7 +365,7 @@ module bbfb_core (
     .cfg_rdata   (cfg_rdata[1]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[3:2]),
     .scan_out    ()
   );
 
@@ -387,7 +388,7 @@ module bbfb_core (
     .cfg_rdata   (cfg_rdata[2]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[5:4]),
     .scan_out    ()
   );
 
@@ -410,7 +411,7 @@ module bbfb_core (
     .cfg_rdata   (cfg_rdata[3]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
-    .scan_in     (2'b00),
+    .scan_in     (scan_in[7:6]),
     .scan_out    ()
   );
 
