@@ -1,13 +1,25 @@
 # Top placement hook
 
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/common/ties.tcl
 source $::env(PROJECT_ROOT)/flow/bbfb_core/scan_chains.tcl
 
 # Stitch the scan chains by location
-# The west slices pass through the west lanes and the east slices through the
-# east lanes, along columns 20 um wide.
+# Chain c starts with lane chain c mod 2 of lane c div 2, as the RTL wires the
+# lanes' scan inputs, and goes on through a slice of columns 20 um wide on
+# that lane's side of the strip.
 set lane_chains {
-  {u_lane0 0} {u_lane0 1} {u_lane2 0} {u_lane2 1}
-  {u_lane1 0} {u_lane1 1} {u_lane3 0} {u_lane3 1}
+  {u_lane0 0} {u_lane0 1} {u_lane1 0} {u_lane1 1}
+  {u_lane2 0} {u_lane2 1} {u_lane3 0} {u_lane3 1}
 }
 core_scan_stitch $lane_chains $::env(TOP_SCAN_CHAINS) 20.0 $::env(LANE_CHAINS) $::env(REPORTS_DIR)/scan_chains.rpt
+
+# Buffer the scan ports that the stitching joined to flops
+scan_buffer_ports {scan_in* scan_out*} sg13g2_buf_1
+
+# Regroup the tied pins by location
+# The fill-table SRAMs' tied inputs (BIST pins, delay settings) lie along
+# their 784 um edges, where a synthesized group of eight spans hundreds of
+# microns. Eight pins within 30 um share a tie cell, as in the lane.
+# Stitching comes first, since it takes the scan pins off the tie-low net.
+ties_regroup 8 30.0

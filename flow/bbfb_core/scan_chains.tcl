@@ -92,14 +92,61 @@ proc core_scan_output_net {inst pin} {
   return $net
 }
 
-# Stitch each top chain through a slice of the top's flops and one lane chain
-# Chain c runs from scan_in[c] through its slice, a lockup latch, and one lane
-# chain to scan_out[c]. Each slice ends at the strip's centre, where the lanes'
-# scan pins are, and a lockup latch stands at every change of clock branch.
+# Tell whether a port's net reaches a pin through buffers alone
+proc core_scan_port_reaches {port iterm} {
+  set nets [list [scan_port_net $port]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        return 1
+      }
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set output [[$cell findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Stitch each top chain through one lane chain and a slice of the top's flops
+# Chain c runs from scan_in[c] through lane chain c mod 2 of lane c div 2, a
+# lockup latch and its slice to scan_out[c]. The RTL wires each lane's scan
+# inputs to the top's ports, so those pins keep their nets. Each slice starts
+# next to its lane's scan pins at the strip's centre, and a lockup latch
+# stands at every change of clock branch.
 proc core_scan_stitch {lanes chains column lane_report report} {
   set block [ord::get_db_block]
   set lane_lengths [core_scan_lane_lengths $lane_report]
   set centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
+
+  # Check that each lane chain hangs on its port
+  set lane_total 0
+  set west {}
+  set east {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [lindex $lanes $chain] lane_name lane_chain
+    set lane [$block findInst $lane_name]
+    if {$lane eq "NULL"} {
+      utl::error FLW 303 "scan: no lane $lane_name"
+    }
+    set lane_in [$lane findITerm "scan_in\[$lane_chain\]"]
+    if {![core_scan_port_reaches "scan_in\[$chain\]" $lane_in]} {
+      utl::error FLW 304 "scan: scan_in\[$chain\] does not reach $lane_name/scan_in\[$lane_chain\]"
+    }
+    incr lane_total [dict get $lane_lengths $lane_chain]
+    lassign [[$lane findITerm "scan_out\[$lane_chain\]"] getAvgXY] ok pin_x pin_y
+    if {[ord::dbu_to_microns $pin_x] < $centre} {
+      lappend west $chain
+    } else {
+      lappend east $chain
+    }
+  }
 
   # Collect the placed scan flops
   set flops {}
@@ -122,23 +169,30 @@ proc core_scan_stitch {lanes chains column lane_report report} {
     $iterm connect $enable_net
   }
 
-  # Cut the order into slices of nearly equal length
-  set file [open $report w]
+  # Cut the order into slices, west slices for the west lanes' chains
+  # Each slice takes what brings its chain to the mean length with its lane chain.
+  set lines {}
   set start 0
   set latches 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
+  set remaining [expr {$count + $lane_total}]
+  set left $chains
+  foreach chain [concat $west $east] {
     lassign [lindex $lanes $chain] lane_name lane_chain
     set lane [$block findInst $lane_name]
-    if {$lane eq "NULL"} {
-      utl::error FLW 303 "scan: no lane $lane_name"
-    }
-    set length [expr {($count - $start) / ($chains - $chain)}]
+    set lane_length [dict get $lane_lengths $lane_chain]
+    set total [expr {$remaining / $left}]
+    set length [expr {$left == 1 ? $count - $start : $total - $lane_length}]
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
+    set remaining [expr {$remaining - [llength $members] - $lane_length}]
+    incr left -1
 
-    # Run each slice toward the centre, one clock branch after the other
-    set first_x [ord::dbu_to_microns [lindex [[lindex $members 0] getLocation] 0]]
-    if {$first_x > $centre} {
+    # Start the slice at the end nearest the lane's scan output
+    set lane_out [$lane findITerm "scan_out\[$lane_chain\]"]
+    lassign [$lane_out getAvgXY] ok pin_x pin_y
+    lassign [[lindex $members 0] getLocation] first_x first_y
+    lassign [[lindex $members end] getLocation] last_x last_y
+    if {abs($first_x - $pin_x) + abs($first_y - $pin_y) > abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
       set members [lreverse $members]
     }
     set branches {}
@@ -147,17 +201,26 @@ proc core_scan_stitch {lanes chains column lane_report report} {
     }
     set members [concat {*}[dict values $branches]]
 
-    # Link scan input and flops, with a latch where the branch changes
-    set previous [scan_port_net "scan_in\[$chain\]"]
+    # Leave the lane chain through a lockup latch beside its pin
+    set chain_lines [list "  $lane_name scan_in\[$lane_chain\] -> scan_out\[$lane_chain\] length $lane_length"]
+    lassign [[lindex $members 0] getLocation] x y
+    set name "chain${chain}_lockup$latches"
+    set previous [core_scan_lockup $name [core_scan_output_net $lane "scan_out\[$lane_chain\]"] \
+      [[$lane findITerm clk] getNet] \
+      [expr {([ord::dbu_to_microns $x] + [ord::dbu_to_microns $pin_x]) / 2.0}] \
+      [expr {([ord::dbu_to_microns $y] + [ord::dbu_to_microns $pin_y]) / 2.0}]]
+    lappend chain_lines "  $name"
+    incr latches
+
+    # Link the slice's flops, with a latch where the branch changes
     set previous_inst ""
-    set lines {}
     foreach inst $members {
       if {$previous_inst ne "" && [core_scan_branch [$inst findITerm CLK]] ne [core_scan_branch [$previous_inst findITerm CLK]]} {
         lassign [$previous_inst getLocation] x y
         set name "chain${chain}_lockup$latches"
         set previous [core_scan_lockup $name $previous [[$previous_inst findITerm CLK] getNet] \
           [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        lappend lines "  $name"
+        lappend chain_lines "  $name"
         incr latches
       }
       set iterm [$inst findITerm SCD]
@@ -165,30 +228,10 @@ proc core_scan_stitch {lanes chains column lane_report report} {
       $iterm connect $previous
       set previous [core_scan_output_net $inst Q]
       set previous_inst $inst
-      lappend lines "  [$inst getName]"
+      lappend chain_lines "  [$inst getName]"
     }
 
-    # Pass to the lane chain through a lockup latch beside the lane's pin
-    set lane_in [$lane findITerm "scan_in\[$lane_chain\]"]
-    lassign [$lane_in getAvgXY] ok pin_x pin_y
-    lassign [$previous_inst getLocation] x y
-    set name "chain${chain}_lockup$latches"
-    set previous [core_scan_lockup $name $previous [[$previous_inst findITerm CLK] getNet] \
-      [expr {([ord::dbu_to_microns $x] + [ord::dbu_to_microns $pin_x]) / 2.0}] \
-      [expr {([ord::dbu_to_microns $y] + [ord::dbu_to_microns $pin_y]) / 2.0}]]
-    lappend lines "  $name"
-    incr latches
-    set old [$lane_in getNet]
-    $lane_in disconnect
-    $lane_in connect $previous
-    if {$old ne "NULL"} {
-      scan_remove_dangling $old
-    }
-    set lane_length [dict get $lane_lengths $lane_chain]
-    lappend lines "  $lane_name scan_in\[$lane_chain\] -> scan_out\[$lane_chain\] length $lane_length"
-    set previous [core_scan_output_net $lane "scan_out\[$lane_chain\]"]
-
-    # Drive the scan output from the lane chain
+    # Drive the scan output from the slice's last flop
     set out [$block findBTerm "scan_out\[$chain\]"]
     set old [$out getNet]
     $out disconnect
@@ -199,9 +242,12 @@ proc core_scan_stitch {lanes chains column lane_report report} {
 
     # Record the chain
     set total [expr {[llength $members] + $lane_length}]
-    puts "scan: chain $chain has [llength $members] top flops and $lane_name chain $lane_chain of $lane_length"
-    puts $file "chain $chain scan_in\[$chain\] -> scan_out\[$chain\] length $total"
-    puts $file [join $lines \n]
+    puts "scan: chain $chain has $lane_name chain $lane_chain of $lane_length and [llength $members] top flops"
+    dict set lines $chain [concat [list "chain $chain scan_in\[$chain\] -> scan_out\[$chain\] length $total"] $chain_lines]
+  }
+  set file [open $report w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    puts $file [join [dict get $lines $chain] \n]
   }
   close $file
   puts "scan: $latches lockup latches"
