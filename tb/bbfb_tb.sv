@@ -280,6 +280,8 @@ module bbfb_tb;
   int guard_edge = INF;
   bit cf_in_reset = 1'b1;
   int cf_A = -100;
+  // Judge no AXI output before the power-on reset has acted, since a netlist starts in a random state
+  int axi_judge_from = -1;
   int cf_R = INF;
   int both_lo = -100;
   int both_hi = INF;
@@ -1018,6 +1020,8 @@ module bbfb_tb;
 
   function automatic void cfg_assert(int a);
     win_t w;
+    if (axi_judge_from < 0)
+      axi_judge_from = a + 2;
     cf_in_reset = 1'b1;
     cf_A = a;
     cf_R = INF;
@@ -1262,6 +1266,8 @@ module bbfb_tb;
 
   function automatic void axi_observe(int n);
     bit in_cfg_reset, busy_before;
+    if (axi_judge_from < 0 || n < axi_judge_from)
+      return;
     in_cfg_reset = n >= cf_A + 2 && (cf_in_reset || n <= cf_R + 1);
     if (in_cfg_reset && ((p_awvalid && p_awready) || (p_wvalid && p_wready) || (p_arvalid && p_arready)))
       fail("AXI transfer accepted during the configuration reset");
