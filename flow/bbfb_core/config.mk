@@ -33,7 +33,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Run
-export NUM_CORES = 6
+export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
 # Outline: two 2200 um lanes and a 50 um channel give the 4450 um strip; the band's height
@@ -73,6 +73,10 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_columns.tcl
 export TOP_STRAP_WIDTH = 2.2
 export TOP_STRAP_PITCH = 75
 export TOP_STRAP_GROUND_X = 12.5
+
+# Ground column in the channel between the lanes, 5 um from the west lane, since the pitch
+# puts only a power column there (runs/core_ir.rst)
+export TOP_CHANNEL_GROUND_X = 5
 
 # Metal5 over each fill-table SRAM: a pair at 31 um crosses VDD! in the periphery (below
 # 38.8 um), the pair at 126 um crosses VDDARRAY! over the array. The lower pair stands as

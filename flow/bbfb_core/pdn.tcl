@@ -32,6 +32,16 @@ add_pdn_stripe -grid core -layer Metal4 -width 1.2 -pitch $::env(TOP_CHANNEL_WID
   -number_of_straps 2 -starts_with GROUND
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 
+# Feed the channels' ground from TopMetal1 as well
+# The top's pitch puts a TopMetal1 power column in the middle of the channel
+# but its ground columns over the lanes, so the channels' rows drew ground
+# only along the Metal4 strap from the band, 440 um away at the die edge. A
+# ground column of its own near the channel's west side joins every ground
+# rail of the channel to the block's supply pins.
+set channel_ground [expr { $channel_west + $::env(TOP_CHANNEL_GROUND_X) }]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -nets VSS -pitch $strap_pitch \
+  -offset $channel_ground -number_of_straps 1
+
 # Cross the SRAMs' Metal4 supply pins with a few Metal5 straps, one pair in the periphery and
 # one over the array, to leave Metal5 above them free for the band's buses
 # Give each SRAM its own grid so that its TopMetal1 columns line up with the core's

@@ -26,3 +26,14 @@ foreach name {VSS VDD} first [list $ground_x [expr { $ground_x + $pitch / 2 }]] 
   }
   puts "Supply columns: $columns on $name"
 }
+
+# Add the channel's ground column, which lies off the pitch between the lanes
+set lane_master [[ord::get_db] findMaster bbfb_lane]
+set x [expr { [$lane_master getWidth] + round($::env(TOP_CHANNEL_GROUND_X) * $dbu) }]
+set net [$block findNet VSS]
+set wire [odb::dbSWire_create $net ROUTED]
+set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+$pin setPlacementStatus FIRM
+odb::dbSBox_create $wire $layer [expr { $x - $half_width }] [$die yMin] [expr { $x + $half_width }] [$die yMax] STRIPE
+odb::dbBox_create $pin $layer [expr { $x - $half_width }] [$die yMin] [expr { $x + $half_width }] [$die yMax]
+puts "Supply columns: channel ground at [expr { $x / double($dbu) }] um"
