@@ -14,6 +14,7 @@ include tools/equiv.mk
 -include scripts/targets.mk
 -include scripts/placed.mk
 -include scripts/ci.mk
+-include scripts/handoff.mk
 
 .PHONY: help
 help:
