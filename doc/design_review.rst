@@ -96,8 +96,12 @@ of the top-level testbench.
      - AXI is registered at the west edge and continues as one host bus. The
        fill-table SRAMs share one write bus and one read bus, and Metal5
        straps over them are sparse. About 225 nets remain (estimate).
-     - band global-route trial
-     - Planned.
+     - band global-route trial and the top's routed runs
+     - Run. The trial and the band runs (``runs/r7_band_trial.rst`` and
+       ``runs/core_band.rst``) needed a floor of seven strip rows (a 58-row
+       band) and Metal5 straps raised to 31 um above the SRAM edge. The band
+       then routes with no violations. The fill-table reads still run as four
+       registered buses to one central register, not as one shared bus.
    * - R8
      - The plan quoted best-case SRAM access (6.42 and 6.56 ns) and only the
        address hold. Write data and masks need 1.05 ns of hold at the slow
@@ -108,7 +112,9 @@ of the top-level testbench.
        budget.
      - routed timing at both corners and the hold-buffer area report of each
        level
-     - Planned.
+     - Run. The lane's whole sign-off passes slack at every corner, and
+       ``make clock-targets-lane`` and ``make clock-targets-core`` report hold
+       buffers at 0.10% of the lane's and 0.33% of the top's cell area.
    * - S1
      - The kick budget of 3.8 ns counts from the clock's arrival at the kick
        registers, which can lie up to 5.1 ns after the ``clk_s`` edge. A DAC
@@ -121,8 +127,11 @@ of the top-level testbench.
        integration notes say how to balance the DAC driver's clock.
      - skew schedule entry and timing of the kicks against their pins after
        the clock tree
-     - Open until the clock tree is built and its figure
-       measured. The skew schedule entry is planned.
+     - Partly open. The skew schedule entry is built (port registers at
+       2.36 ns slow and 1.00 ns fast from ``clk_s``). ``make pin-timing-core``
+       times the ports from the ``clk_s`` pin: the kicks meet setup by
+       0.033 ns, but the samples miss hold by 1.87 ns (slow) and 0.77 ns
+       (fast), which is listed as open.
    * - S2
      - With resets asserted asynchronously, a configuration reset that fell
        just before a CLK_S edge cleared a fill-table write enable inside the
