@@ -556,6 +556,45 @@ them the lane has 220 um (58 rows) of logic. The four fill-table SRAMs take
 3138 um of the band's 4450, which leaves 1312 um for the AXI slave, the centre
 logic and the scan ports.
 
+Measured outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first syntheses replaced the estimates. The outline of each level follows
+from the measured standard-cell area of its scan-inserted netlist, at the
+starting utilization, in whole rows of 3.78 um. The lane keeps the 2200 um
+width. The top's band got a floor of seven rows under the fill-table SRAMs,
+because the band of 57 rows that 52% alone gives failed global routing
+(``runs/core_band.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - cells of the synthesized netlist
+     - 16,306
+     - 11,994
+   * - standard-cell area at the floorplan (scan inserted)
+     - 0.268 mm2
+     - 0.212 mm2
+   * - die (width x height)
+     - 2200.00 x 438.48 um
+     - 4450.00 x 1096.20 um
+   * - die area
+     - 964,656 um2
+     - 4,878,090 um2
+   * - rows
+     - 116 (core 2190.24 x 430.92 um)
+     - 58 in the band
+   * - starting utilization
+     - 54.4%
+     - 50.7%
+
+The top is two lanes and a 50 um channel wide (2200 + 50 + 2200 um) and two
+lanes and the band tall (438.48 + 219.24 + 438.48 um), an aspect ratio of
+4.06.
+
 Band
 ~~~~
 
