@@ -49,11 +49,18 @@ proc core_clock_late_arrival {pin corner} {
 # Measure the port registers' insertion against the plan
 # Returns {cost slow_low slow_high fast_low fast_high}, where cost is the
 # largest distance from plan at either corner.
+# An aim above plan may stand in ::core_clock_insertion_bias, slow and fast,
+# for an estimate that reads the tree later than its extracted wires do.
 proc core_clock_insertion {pins plan} {
   clock_estimate
   set cost 0.0
   set figures {}
-  foreach corner {slow fast} planned $plan {
+  set bias {0.0 0.0}
+  if {[info exists ::core_clock_insertion_bias]} {
+    set bias $::core_clock_insertion_bias
+  }
+  foreach corner {slow fast} planned $plan above $bias {
+    set planned [expr {$planned + $above}]
     set arrivals [lmap pin $pins {core_clock_late_arrival $pin $corner}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
@@ -179,4 +186,60 @@ proc core_clock_report_lanes {clock report} {
     }
   }
   close $file
+}
+
+# Give the wire length from a tap net's driver to the pins, in microns
+proc core_clock_tap_length {net pins} {
+  lassign [clock_driver_location $net] x y
+  lassign [clock_pins_centre [lmap pin $pins {clock_iterm $pin}]] pin_x pin_y
+  return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+}
+
+# Find the tap net and buffer size for a tap, preferring short strong taps
+# This replaces the shared choice of the nearest offset. A tap buffer drives
+# its wire from beside the tap net's driver, and a long wire behind a small
+# buffer came out 0.2 ns later when routed than on the global routes (the
+# 1.8 mm tap of u_table.u_ram3 in runs/core_route.rst). Of the taps within
+# core_clock_tap_window of the plan at both corners, the one with the
+# shortest wire is kept, with the strongest buffer on it. Without any such
+# tap the one nearest the plan is kept. Returns {net cell slow fast cost}.
+set ::core_clock_tap_window 0.05
+proc clock_best_tap {clock buffer pins ranked plan_slow plan_fast} {
+  set repeater [[ord::get_db_block] findInst "[$buffer getName]_repeat"]
+  set best ""
+  set near ""
+  set strength 0
+  foreach cell $::clock_buffer_cells {
+    incr strength
+    set master [[ord::get_db] findMaster $cell]
+    $buffer swapMaster $master
+    if {$repeater ne "NULL"} {
+      $repeater swapMaster $master
+    }
+    foreach tree_net $ranked {
+      set achieved [clock_try_tap $clock $buffer $tree_net $pins]
+      if {$achieved eq ""} {
+        continue
+      }
+      lassign $achieved slow fast
+      set cost [expr {max(abs($slow - $plan_slow), abs($fast - $plan_fast))}]
+      set tap [list $tree_net $cell $slow $fast $cost]
+      if {$best eq "" || $cost < [lindex $best 4]} {
+        set best $tap
+      }
+      if {$cost <= $::core_clock_tap_window} {
+        lappend near [list [core_clock_tap_length $tree_net $pins] [expr {-$strength}] $cost $tap]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 242 "clock: no tap gives [$buffer getName] a clock"
+  }
+  if {[llength $near] > 0} {
+    set chosen [lindex [lsort -real -index 0 [lsort -integer -index 1 [lsort -real -index 2 $near]]] 0]
+    puts [format "clock: %s keeps a %.0f um tap wire within %.2f ns of plan" [$buffer getName] \
+      [lindex $chosen 0] $::core_clock_tap_window]
+    return [lindex $chosen 3]
+  }
+  return $best
 }

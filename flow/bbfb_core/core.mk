@@ -81,4 +81,4 @@ core-place: $(CORE_BUILD)/place.odb
 core-cts: $(CORE_BUILD)/cts.odb
 core-grt: $(CORE_BUILD)/grt.odb
 core-route: $(CORE_BUILD)/route.odb $(CORE_BUILD)/route.png
-core-final: $(CORE_BUILD)/final.odb $(CORE_BUILD)/final_slow.spef $(CORE_BUILD)/final_fast.spef
+core-final: $(CORE_BUILD)/final.odb $(CORE_BUILD)/final_slow.spef $(CORE_BUILD)/final_fast.spef $(CORE_BUILD)/synth.v

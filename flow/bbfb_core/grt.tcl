@@ -8,13 +8,20 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# Tune the fill-table SRAM taps and the root delay on the global routes
-# The routed clock wires take other layers than the tree step foresaw, and
-# their estimate from the global routes comes close to the extracted one.
+# Tune the root delay and then the fill-table SRAM taps on the global routes
+# The routed clock wires take other layers than the tree step foresaw, so
+# the global routes give the nearer estimate. The root delay goes first, because a change of its count moved the tuned
+# taps by up to 0.11 ns (runs/core_route.rst).
 set ::clock_parasitics global_routing
+
+# Aim the root delay above plan by the estimate's lead over extraction
+# With the count chosen on plan, the extracted port registers came out 0.085 ns
+# (slow) and 0.05 ns (fast) earlier than the global routes foresaw, and the
+# earliest missed its window (runs/core_taps.rst).
+set ::core_clock_insertion_bias {0.085 0.05}
+core_clock_delay_root sg13g2_buf_8 2
 clock_restore_taps CLK_S bbfb_core {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tune_taps CLK_S 2
-core_clock_delay_root sg13g2_buf_8 2
 
 # Legalize the tap buffers and repair again
 global_route -start_incremental
@@ -22,6 +29,13 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing_helper
+
+# Repair slew and capacitance again, with a margin
+# Timing repair after the stock flow's design repair left buffers driving
+# 1.5 mm of wire, and the extracted slew broke the limit at the slow corner.
+# A margin of 10% still leaves 11 pins up to 3% over it, and 30% pushed
+# the table SRAM inputs past their setup (runs/core_electrical.rst).
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
