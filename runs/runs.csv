@@ -23,3 +23,7 @@ core_route_2,2026-12-22,2637d2e,bbfb_core,detailed route,0.757,0.000,0.105,8236,
 core_route_2,2026-12-22,2637d2e,bbfb_core,final,0.741,0.000,0.101,8236,0,247854,extracted; one corner a session func slow +0.725/+0.125 fast +2.933/+0.077 shift fast hold +0.049; u_ram3 offset -0.402 ns misses plan by 0.048 beyond tolerance; 96 hold buffers (0.33%); floorplan check passes at 50.7%
 core_route_3,2026-12-22,2637d2e,bbfb_core,global route,,,,,,,taps tuned again after the global-route repair; u_ram0 0.161 ns late of plan on the global routes; stopped and not kept
 core_route_4,2026-12-23,a55bfc3,bbfb_core,global route,,,,7925,,,every SRAM tap given a repeater at global route; the incremental route stopped with GRT-0232 near fill 2; not kept
+core_route_5,2026-12-23,eb59420,bbfb_core,global route,0.598,0.000,0.100,,,247767,lane chain first in each top chain; tied pins regrouped; channel ground column on TopMetal1; taps with the shortest wire within 0.05 ns (232 to 599 um)
+core_route_5,2026-12-23,eb59420,bbfb_core,final,0.168,0.000,0.046,,0,247932,sign-off timing; VSS drop 0.08% and VDD 0.63%; DRC clean; equiv and rtl pass; 13 slew pins over (repair chains); port registers 2.305 ns slow misses 2.50 by 0.045 beyond tolerance; table offsets -0.663/-0.279
+core_route_6,2026-12-23,4eac148,bbfb_core,final,0.183,0.000,0.050,,0,248047,kept; root delay aimed 0.085/0.05 ns above plan at global route (4 buffers); slew repair with 10% margin after timing repair; every clock target passes (table -0.681/-0.292; ports 2.401/1.024); 11 slew pins over (worst 2.573 ns against 2.507) and u_ram2 A_DIN[37] 0.644 against 0.595
+core_route_7,2026-12-23,4eac148,bbfb_core,final,-0.068,-0.273,0.052,,0,,slew repair with 30% margin at global route; 2 slew pins and 1 capacitance pin over but setup misses at u_ram3 A_BM[23]; not kept
