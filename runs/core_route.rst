@@ -189,7 +189,7 @@ What failed or was not checked
   1,249 to 1,251 flops, through the lanes' chains and the 11 lockup latches,
   with none wrong. It has not been run on the routed netlist.
 
-The picture ``core_route.png`` shows the routed top of route 2, drawn from the
+The picture ``core_route.png`` shows the routed top of route 6 (``core_taps.rst``), drawn from the
 routed DEF by the flow's picture script and scaled to 1,600 pixels.
 
 .. image:: core_route.png
