@@ -129,9 +129,9 @@ of the top-level testbench.
        the clock tree
      - Partly open. The skew schedule entry is built (port registers at
        2.36 ns slow and 1.00 ns fast from ``clk_s``). ``make pin-timing-core``
-       times the ports from the ``clk_s`` pin: the kicks meet setup by
-       0.033 ns, but the samples miss hold by 1.87 ns (slow) and 0.77 ns
-       (fast), which is listed as open.
+       times the ports from the ``clk_s`` pin. On core route 6 the kicks
+       miss setup by 0.068 ns (slow) and the samples miss hold by 1.84 ns
+       (slow) and 0.76 ns (fast), which is listed as open.
    * - S2
      - With resets asserted asynchronously, a configuration reset that fell
        just before a CLK_S edge cleared a fill-table write enable inside the
