@@ -2,8 +2,7 @@ Integration notes
 =================
 
 ``bbfb_core`` reaches you as one hardened block with its four lanes inside. It
-is a strip of about 4450 x 1108 um (estimate until the first synthesis, fixed
-at RTL freeze) that sits between the ADC capture block on its south side and
+is a strip of 4450.00 x 1096.20 um, fixed at RTL freeze, that sits between the ADC capture block on its south side and
 the kick DAC driver on its north side. Samples and ``clk_s`` enter on the
 south edge and kicks leave on the north edge, both in the centre of the strip.
 The host port is on the west edge and scan on the east edge. The "Design plan"
@@ -176,10 +175,13 @@ Balance the neighbours' clocks to that arrival.
   block's tree adds.
 
 Time the paths between the block and its neighbours with the timing model, or
-flat with the netlist and SPEF. The insertion delay to the port registers is
-measured only once the block's clock tree is built. Until then the figure in
-the timing model is an estimate, and whether the kicks meet the DAC driver's
-pins is open.
+flat with the netlist and SPEF. On the routed block the port registers are
+clocked 2.40 ns (slow) and 1.02 ns (fast) after the ``clk_s`` edge. Counted
+from the ``clk_s`` pin, the kicks miss the 3.8 ns output budget by 0.068 ns
+at the slow corner and the samples need 1.84 ns (slow) and 0.76 ns (fast)
+more hold than a 0.1 ns minimum input delay gives. Until that is closed in
+the block, launch the samples and capture the kicks with a clock delayed as
+the notes above describe.
 
 Power
 -----
@@ -261,6 +263,12 @@ LEVEL is ``bbfb_core`` or ``bbfb_lane``, CORNER is ``slow`` or ``fast`` and
 MODE is ``func`` or ``shift``. You need the lane's views only to time the block
 flat. The block's own views already contain the four lanes.
 
-No routed build of the block exists yet. Until one does, the outline, the
-insertion delays and every other figure here that depends on the layout are
-estimates.
+The handed-off constraints source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
+clock arrival at the port registers. Where you time the block without that
+helper, replace each ``at_mean_arrival`` budget by a plain one on CLK_S.
+
+Figures in this page that depend on the layout were measured on the routed
+runs recorded in ``runs/`` (lane run lane_electrical and top run
+core_route_6). The block's outline is 4450.00 x 1096.20 um and each lane's
+2200.00 x 438.48 um.
