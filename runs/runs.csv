@@ -27,3 +27,4 @@ core_route_5,2026-12-23,eb59420,bbfb_core,global route,0.598,0.000,0.100,,,24776
 core_route_5,2026-12-23,eb59420,bbfb_core,final,0.168,0.000,0.046,,0,247932,sign-off timing; VSS drop 0.08% and VDD 0.63%; DRC clean; equiv and rtl pass; 13 slew pins over (repair chains); port registers 2.305 ns slow misses 2.50 by 0.045 beyond tolerance; table offsets -0.663/-0.279
 core_route_6,2026-12-23,4eac148,bbfb_core,final,0.183,0.000,0.050,,0,248047,kept; root delay aimed 0.085/0.05 ns above plan at global route (4 buffers); slew repair with 10% margin after timing repair; every clock target passes (table -0.681/-0.292; ports 2.401/1.024); 11 slew pins over (worst 2.573 ns against 2.507) and u_ram2 A_DIN[37] 0.644 against 0.595
 core_route_7,2026-12-23,4eac148,bbfb_core,final,-0.068,-0.273,0.052,,0,,slew repair with 30% margin at global route; 2 slew pins and 1 capacitance pin over but setup misses at u_ram3 A_BM[23]; not kept
+core_eco_1,2026-12-23,08662d5,bbfb_core,eco,0.308,0.000,0.050,,0,248110,electrical ECO on route 6 (make core-eco); repair_design on extracted wires with 10% margin (7 resized and 5 buffers) and a buffer below u_ram2 A_DIN[37]; 25 nets rerouted; 0 slew pins over (worst 2.343 ns against 2.507); sign-off files now name the ECO products

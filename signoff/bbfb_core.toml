@@ -9,8 +9,8 @@ patience = 2
 # Build products of the top's flow
 [files]
 synth = "build/bbfb_core/synth.v"
-def = "build/bbfb_core/final.def"
-gds = "build/bbfb_core/final.gds"
+def = "build/eco/eco.def"
+gds = "build/eco/eco.gds"
 
 # Modes
 [[mode]]

@@ -82,3 +82,54 @@ core-cts: $(CORE_BUILD)/cts.odb
 core-grt: $(CORE_BUILD)/grt.odb
 core-route: $(CORE_BUILD)/route.odb $(CORE_BUILD)/route.png
 core-final: $(CORE_BUILD)/final.odb $(CORE_BUILD)/final_slow.spef $(CORE_BUILD)/final_fast.spef $(CORE_BUILD)/synth.v
+
+# Electrical ECO on the routed top
+# The ECO runs in a flow variant of its own under build/eco, from the final
+# database and its extracted wires, and leaves the final products as they are.
+# The stock flow's final step then reports, extracts and streams its result.
+ECO_BUILD := $(BUILD)/eco
+ECO_SLEW_MARGIN ?= 10
+ECO_THREADS ?= 6
+
+# SRAM inputs that get a buffer beside the pin, and its cell
+ECO_PIN_BUFFERS ?= u_table.u_ram2.u_macro/A_DIN[37]
+ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
+eco_flow = $(call block_flow,$(CORE)) WORK_HOME=$(ECO_BUILD)/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
+
+# Record the ECO inputs
+# The final products are read as files, never as make targets, so that an
+# ECO run never starts an earlier stage.
+$(ECO_BUILD)/stamps/eco.hash: FORCE
+	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL)" $(CORE_BUILD)/stamps/final.hash \
+	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
+	  $(core_flow)/eco.tcl $(bbfb_core_final_inputs)
+
+# Repair, route again, then report, extract and stream as the final stage does
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
+	@echo "== $(CORE): electrical ECO"
+	rm -rf $(eco_results)
+	mkdir -p $(eco_results)
+	cp $(CORE_BUILD)/final.sdc $(eco_results)/5_route.sdc
+	cp $(CORE_BUILD)/final.sdc $(eco_results)/6_1_fill.sdc
+	$(eco_flow) run RUN_SCRIPT=$(core_flow)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DB=$(CORE_BUILD)/final.odb ECO_SOURCE_SDC=$(CORE_BUILD)/final.sdc \
+	  ECO_SPEF_SLOW=$(CORE_BUILD)/final.slow.spef ECO_SPEF_FAST=$(CORE_BUILD)/final.fast.spef \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL)
+	$(eco_flow) do-6_final.sdc do-6_report
+	$(eco_flow) do-gds
+	cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds
+	cp $(eco_results)/6_final.sdc $(ECO_BUILD)/eco.sdc
+	cp $(eco_results)/6_final.v $(ECO_BUILD)/eco.v
+	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.slow.spef
+	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.fast.spef
+	$(PYTHON_EXE) $(ROOT)/flow/common/gds_check.py $(ECO_BUILD)/eco.gds $(CORE)
+	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_stage.tcl RUN_LOG_NAME_STEM=6_5_write \
+	  STAGE_DB=$(eco_results)/6_final.odb STAGE_SDC=$(ECO_BUILD)/eco.sdc STAGE_DEF=$(ECO_BUILD)/eco.def \
+	  STAGE_REPORT=$(ECO_BUILD)/eco.rpt STAGE_TIMING=1 STAGE_PARASITICS=extracted \
+	  STAGE_SPEF_SLOW=$(ECO_BUILD)/eco.slow.spef STAGE_SPEF_FAST=$(ECO_BUILD)/eco.fast.spef
+	cp $(eco_results)/6_final.odb $@
+
+BLOCK_TARGETS += core-eco
+.PHONY: core-eco
+core-eco: $(ECO_BUILD)/eco.odb

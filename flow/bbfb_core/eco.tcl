@@ -1,0 +1,150 @@
+# Top electrical ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(ECO_SOURCE_DB)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_sdc $::env(ECO_SOURCE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Read the extracted wires of each corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# Report the misses before the edit
+proc eco_report {stage} {
+  puts "eco: $stage"
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+eco_report "before the edit, extracted wires"
+
+# Record each net's pins and places and each cell's master
+# A net whose pins change or move loses its wires below, so that the router
+# draws it again, while every other net keeps its routed wires.
+proc eco_net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y"
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set signatures [$net getName] [eco_net_signature $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Take out the fillers and open the global routes
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock Metal4-Metal5
+global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires, with a margin
+# The misses lie 0.3% to 8% over their limits. A margin of 10% reaches
+# every one and few nets besides them, where 30% at global route pushed
+# the table SRAM inputs past their setup (runs/core_electrical.rst).
+set margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $margin -cap_margin $margin -verbose
+
+# Drive each listed SRAM input from a buffer right below its pin
+# Sign-off's extraction reads a slower edge at the end of a long wire along
+# the SRAM's edge than the flow's own does, so repair_design sees no miss
+# there. The buffer also takes the net's other loads within 50 um of the pin.
+foreach pin $::env(ECO_PIN_BUFFERS) {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 400 "eco: no pin $pin"
+  }
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    lassign [$load getAvgXY] ok x y
+    if {[$load isInputSignal] && abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu 50.0]} {
+      lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  set name eco_pin_buffer[incr pin_buffers]
+  insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER_CELL) -load_pins [get_pins $loads] -buffer_name $name \
+    -net_name $name -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 6.0}]]
+  puts "eco: $name drives [join $loads {, }]"
+}
+
+# Hold every cell that the repair left alone
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set added [expr {[llength [$block getInsts]] - [llength $held]}]
+puts "eco: held [llength $held] cells; the repair added or resized the rest of the movable ones"
+
+# Legalize the new and resized cells
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off each net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+    puts "eco: reroute $name"
+  }
+}
+puts "eco: $touched nets to route again"
+
+# Close the global routes and route in detail
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires and route again
+# Each round keeps 30% below the ratio, as the global-route hook does.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill the rows again and join every cell to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report the estimate after the edit
+estimate_parasitics -global_routing
+eco_report "after the edit, global-route estimate on the new nets"
+
+# Write the database where the stock final step reads it
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -1,0 +1,124 @@
+Top electrical ECO
+==================
+
+Route 6 of the top met timing and routed clean, but sign-off found 11 pins
+over the slew limit at the slow corner and one fill-table SRAM input over its
+own limit at every corner. This ECO repairs them on the routed database and
+keeps every other cell and wire of route 6.
+
+Cause
+-----
+
+The timing repair in the global-route hook left a few small cells driving 0.8
+to 1.5 mm of wire (see the top's electrical record). The hook's slew repair
+with a margin of 10% works on the global route's estimate, which reads these
+nets under the limit. Sign-off's extraction reads them up to 2.6% over it.
+
+The SRAM pin ``u_table.u_ram2.u_macro/A_DIN[37]`` hangs on the net of
+``rebuffer2428``, an ``sg13g2_inv_16`` beside ``A_DIN[5]`` at x = 2913 um.
+The net runs 436 um along the SRAM's edge to ``A_DIN[37]`` and on to
+``rebuffer2435``. Its driver is already the largest inverter, so only a
+shorter wire gives a sharper edge at the pin. The flow's own extraction of
+route 6 reads no slew miss anywhere, so the flow cannot find this pin by
+itself.
+
+Fix
+---
+
+You run the ECO with ``make core-eco``. It reads ``build/bbfb_core/final.odb``
+and the extracted SPEF of both corners, and writes its products under
+``build/eco`` only, so the final products stay as they are. The stage is
+stamped by content like the others, from the final database, its SPEF, its
+constraints and ``flow/bbfb_core/eco.tcl``. It never starts an earlier stage.
+
+The script takes these steps.
+
+#. It removes the fillers and opens an incremental global route.
+#. It runs ``repair_design`` on the extracted wires with a slew and
+   capacitance margin of 10% (``ECO_SLEW_MARGIN``). This resized 7 cells
+   and inserted 5 buffers.
+#. It puts an ``sg13g2_buf_4`` 6 um below each pin named in
+   ``ECO_PIN_BUFFERS`` and moves the net's loads within 50 um of the pin
+   onto it. Here ``eco_pin_buffer1`` drives ``A_DIN[37]`` and
+   ``rebuffer2435/A``.
+#. It holds every unchanged cell (LOCKED) while detailed placement legalizes
+   the new and resized cells, and sets them PLACED again afterwards.
+#. It takes the wires off each net whose pins changed or moved (25 nets),
+   closes the global route and routes in detail.
+#. It repairs antennas, fills the rows and joins every cell to the supplies.
+
+The stock flow's final step then reports, extracts and streams the result in
+a flow variant of its own, as ``core-final`` does for route 6. The products
+are ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.gds``, ``eco.sdc``,
+``eco.slow.spef`` and ``eco.fast.spef``. The whole stage took about a minute.
+
+The sign-off configuration now names ``build/eco/eco.def`` and
+``build/eco/eco.gds``. The synthesized netlist is unchanged.
+
+Results
+-------
+
+.. list-table:: Sign-off before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Route 6 (final)
+     - ECO
+   * - Pins over the slew limit, slow corner
+     - 11, worst ``rebuffer2864/A`` 2.573 ns (limit 2.507)
+     - 0, worst ``rebuffer2781/A`` 2.343 ns
+   * - ``u_ram2`` ``A_DIN[37]`` slew, slow corner
+     - 0.644 ns (limit 0.595)
+     - under the limit, worst SRAM pin ``u_ram2`` ``A_DIN[55]``
+   * - Worst SRAM input slew, fast corner
+     - ``A_DIN[37]`` over its limit of 0.38 ns
+     - ``A_DIN[55]`` 0.1998 ns (limit 0.38)
+   * - Worst capacitance, slow corner
+     - under the limit
+     - ``rebuffer2813/Y`` 284.3 fF (limit 300)
+   * - Setup slack, func slow (ns)
+     - +0.183
+     - +0.308
+   * - Hold slack, worst mode and corner (ns)
+     - +0.050
+     - +0.050 (shift, fast)
+   * - Router violations, opens, shorts
+     - 0
+     - 0
+   * - Antenna violations
+     - 0
+     - 0
+   * - Cells and cell area
+     - 16,745 and 248,047 um2
+     - 16,751 and 248,110 um2
+
+The setup and hold figures come from sign-off, which times each mode at each
+corner in a session of its own. Hold in func mode is +0.116 ns at the fast
+corner, and setup in shift mode is at least +3.07 ns.
+
+From the ECO's log::
+
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0039] Resized 7 instances.
+    [INFO RSZ-0038] Inserted 5 buffers in 5 nets.
+    eco: eco_pin_buffer1 drives u_table.u_ram2.u_macro/A_DIN[37], rebuffer2435/A
+    eco: 25 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+From sign-off on the ECO products (electrical, slack, routing and antenna)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    figures: wire_length_um=1.6537e+06 period_ns=8.333 setup_slack_ns=0.30764 hold_slack_ns=0.050429
+
+The electrical check passed all 19 of its own items. Its one failing item
+was the pending row for these misses, which is now removed.
+
+What is left
+------------
+
+The flow's flat timing target (``make flat-timing``) stops on the lane's
+SPEF with STA-1644 on the final products of route 6 as well as on the ECO's,
+so it could not confirm these figures. The other sign-off checks (drc, lvs,
+equiv, frozen and the rest) have not been run on the ECO products yet.
