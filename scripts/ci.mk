@@ -47,9 +47,9 @@ signoff: signoff-lane signoff-core signoff-scripts
 signoff-lane: lane-final lane-views
 	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)
 
-signoff-core: lane-final lane-views core-final
+signoff-core: lane-final lane-views core-final core-eco
 	signoff run signoff/bbfb_core.toml -j $(SIGNOFF_JOBS)
 
-signoff-scripts: lane-final core-final
+signoff-scripts: lane-final core-final core-eco
 	$(MAKE) --no-print-directory -k check-floorplan-lane check-floorplan-core scan-shift-lane scan-shift-core \
-	  clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop
+	  clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop pin-timing-core

@@ -66,7 +66,7 @@ if {[info exists ::env(TARGET_DB)] && $::env(TARGET_DB) ne ""} {
     }
     read_verilog $netlist
   }
-  link_design $level
+  link_design -hier $level
   set source "flat netlists $::env(TARGET_NETLISTS)"
 }
 puts "clock: $level at the $corner corner from $source"

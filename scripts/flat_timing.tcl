@@ -59,7 +59,7 @@ foreach lib $::env(TARGET_LIBS) {
 foreach netlist $::env(TARGET_NETLISTS) {
   read_verilog $netlist
 }
-link_design bbfb_core
+link_design -hier bbfb_core
 foreach lane $lanes {
   if {[llength [get_cells -quiet $lane/*]] == 0} {
     cannot_measure "$lane is not linked to a lane netlist"

@@ -25,9 +25,11 @@ CLOCK_DB_bbfb_lane ?= $(or $(call target_routed,bbfb_lane),$(BUILD)/bbfb_lane/ct
 CLOCK_DB_bbfb_core ?= $(or $(call target_routed,bbfb_core),$(BUILD)/bbfb_core/cts.odb)
 target_spef = $(if $(call target_routed,$(1)),$(BUILD)/$(1)/final.$(2).spef)
 target_repair_logs = $(wildcard $(BUILD)/$(1)/flow/logs/$(FLOW_PLATFORM)/$(1)/base/[45]_*.log)
-FINAL_NETLISTS ?= $(BUILD)/bbfb_core/final.v $(BUILD)/bbfb_lane/final.v
-final_spefs = $(BUILD)/bbfb_core/final.$(1).spef $(BUILD)/bbfb_lane/final.$(1).spef
-final_spef_paths = $(BUILD)/bbfb_core/final.$(1).spef $(foreach lane,$(TARGET_LANES),$(lane)=$(BUILD)/bbfb_lane/final.$(1).spef)
+# The top's products are those of its ECO stage when it has run.
+CORE_PRODUCT = $(if $(wildcard $(BUILD)/eco/eco.odb),$(BUILD)/eco/eco,$(BUILD)/bbfb_core/final)
+FINAL_NETLISTS ?= $(CORE_PRODUCT).v $(BUILD)/bbfb_lane/final.v
+final_spefs = $(CORE_PRODUCT).$(1).spef $(BUILD)/bbfb_lane/final.$(1).spef
+final_spef_paths = $(CORE_PRODUCT).$(1).spef $(foreach lane,$(TARGET_LANES),$(lane)=$(BUILD)/bbfb_lane/final.$(1).spef)
 
 # Measure the clock tree of one level at both corners
 # Each corner runs in a session of its own.
@@ -105,8 +107,8 @@ pin-timing-core:
 	  echo "== bbfb_core: port timing from the clk_s pin at the $$corner corner"; \
 	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow) $(TARGET_LANE_LIB_slow)"; \
 	  else libs="$(TARGET_LIBS_fast) $(TARGET_LANE_LIB_fast)"; fi; \
-	  PIN_CORNER=$$corner PIN_LIBS="$$libs" PIN_DB=$(BUILD)/bbfb_core/final.odb \
-	  PIN_SDC=$(ROOT)/constraints/bbfb_core.func.sdc PIN_SPEF=$(BUILD)/bbfb_core/final.$$corner.spef \
+	  PIN_CORNER=$$corner PIN_LIBS="$$libs" PIN_DB=$(CORE_PRODUCT).odb \
+	  PIN_SDC=$(ROOT)/constraints/bbfb_core.func.sdc PIN_SPEF=$(CORE_PRODUCT).$$corner.spef \
 	  $(call pnr_run,$(ROOT)/scripts/pin_timing.tcl) > $(TARGETS_BUILD)/pin_$$corner.log 2>&1; \
 	  rc=$$?; grep '^pin:' $(TARGETS_BUILD)/pin_$$corner.log || tail -5 $(TARGETS_BUILD)/pin_$$corner.log; \
 	  [ $$rc -eq 0 ] || status=1; \
