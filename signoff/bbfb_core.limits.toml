@@ -27,17 +27,19 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# Samples from the capture neighbour
+# Samples from the capture neighbour, which sends clk_s with them, so the budget counts from the clk_s pin
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func"]
 input_ns = [0.1, 3.3]
+against = "pin"
 
-# Kicks to the DAC driver neighbour
+# Kicks to the DAC driver neighbour, which is clocked by CLK_S and not by a clock of this block, so the budget counts from the clk_s pin
 [[timing.port]]
 name = ["kick_*"]
 modes = ["func"]
 output_ns = [0.0, 3.8]
+against = "pin"
 
 # Host interface on the forwarded CLK_CFG, half the period each way because the host is across the die
 [[timing.port]]
@@ -72,3 +74,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_throughput_msps"
 min = 480.0
+
+# Outline fixed at RTL freeze: 4450.00 x 1096.20 um, the 4:1 strip that the starting utilization of 52% gives
+[[goal]]
+figure = "die_area_um2"
+max = 4878100.0

@@ -28,3 +28,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: 2200.00 x 438.48 um, which the starting utilization of 54% gives
+[[goal]]
+figure = "die_area_um2"
+max = 964700.0
