@@ -54,10 +54,10 @@ bbfb_core_floorplan_inputs := $(addprefix $(core_flow)/,config.mk outline.tcl fl
   $(addprefix $(ROOT)/flow/common/,scan.tcl outline.tcl) $(CORE_LANE_VIEWS)/bbfb_lane.lef
 bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl scan_chains.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
-bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl) $(ROOT)/flow/common/clock.tcl \
+bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
-bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl)
-bbfb_core_final_inputs := $(ROOT)/flow/common/gds_check.py
+bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl) $(ROOT)/flow/common/rc_corners.tcl
+bbfb_core_final_inputs := $(addprefix $(ROOT)/flow/common/,gds_check.py rc_corners.py)
 
 # Take the lane's views before a layout stage reads them
 $(addprefix $(CORE_BUILD)/stamps/,floorplan.hash place.hash cts.hash route.hash): $(CORE_LANE_VIEWS)/copied
@@ -103,7 +103,7 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 $(ECO_BUILD)/stamps/eco.hash: FORCE
 	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
-	  $(core_flow)/eco.tcl $(bbfb_core_final_inputs)
+	  $(core_flow)/eco.tcl $(ROOT)/flow/common/rc_corners.tcl $(bbfb_core_final_inputs)
 
 # Repair, route again, then report, extract and stream as the final stage does
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
@@ -121,8 +121,9 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds
 	cp $(eco_results)/6_final.sdc $(ECO_BUILD)/eco.sdc
 	cp $(eco_results)/6_final.v $(ECO_BUILD)/eco.v
-	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.slow.spef
-	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.fast.spef
+	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.typ.spef
+	$(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.slow.spef,slow)
+	$(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.fast.spef,fast)
 	$(PYTHON_EXE) $(ROOT)/flow/common/gds_check.py $(ECO_BUILD)/eco.gds $(CORE)
 	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_stage.tcl RUN_LOG_NAME_STEM=6_5_write \
 	  STAGE_DB=$(eco_results)/6_final.odb STAGE_SDC=$(ECO_BUILD)/eco.sdc STAGE_DEF=$(ECO_BUILD)/eco.def \

@@ -5,6 +5,8 @@ read_db $::env(ECO_SOURCE_DB)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_sdc $::env(ECO_SOURCE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/rc_corners.tcl
+rc_corners_set
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

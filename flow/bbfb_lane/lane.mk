@@ -38,10 +38,10 @@ bbfb_lane_floorplan_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb
 bbfb_lane_place_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb_lane/global_place.tcl \
   bbfb_lane/place.tcl common/scan.tcl common/ties.tcl)
 
-bbfb_lane_cts_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_cts.tcl bbfb_lane/cts.tcl common/clock.tcl) \
+bbfb_lane_cts_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_cts.tcl bbfb_lane/cts.tcl common/clock.tcl common/rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl
-bbfb_lane_route_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_grt.tcl bbfb_lane/grt.tcl common/layers.tcl)
-bbfb_lane_final_inputs := $(ROOT)/flow/common/gds_check.py
+bbfb_lane_route_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_grt.tcl bbfb_lane/grt.tcl common/layers.tcl common/rc_corners.tcl)
+bbfb_lane_final_inputs := $(addprefix $(ROOT)/flow/common/,gds_check.py rc_corners.py)
 
 # Views for the top
 # Each corner's timing model is written in a session of its own, from a copy of
@@ -54,7 +54,7 @@ lane_view_libs_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(LANE_SRAM))
 lane_view_libs_typ := $(KIT_CELL_TYP) $(call kit_sram_typ,$(LANE_SRAM))
 lane_view_libs_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(LANE_SRAM))
 lane_view_spef_slow := $(LANE_BUILD)/final.slow.spef
-lane_view_spef_typ := $(LANE_BUILD)/final.slow.spef
+lane_view_spef_typ := $(LANE_BUILD)/final.typ.spef
 lane_view_spef_fast := $(LANE_BUILD)/final.fast.spef
 
 $(LANE_VIEW_SDC): $(LANE_FUNC_SDC)

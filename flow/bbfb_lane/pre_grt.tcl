@@ -1,5 +1,9 @@
 # Lane global route start hook
 
+# Estimate each corner's wires
+source $::env(PROJECT_ROOT)/flow/common/rc_corners.tcl
+rc_corners_set
+
 # Set the layer adjustments and signal layers
 source $::env(PROJECT_ROOT)/flow/common/layers.tcl
 

@@ -137,8 +137,11 @@ $(BUILD)/%/stamps/final.hash: FORCE | $(BUILD)/%/route.odb
 	@$(STAMP) $@ --text "$(call block_flow,$*)" $(BUILD)/$*/stamps/route.hash $(BUILD)/$*/route.odb $($*_final_inputs)
 
 # Final: reports and extraction, GDS, and the hand-off netlist, DEF and SPEF
-# The stock flow extracts one set of rules, so both corners' SPEF files hold
-# the same parasitics, and the Liberty of each corner sets their delays.
+# The stock flow extracts with the kit's nominal rules. Each corner's SPEF
+# scales that extraction by the corner factors of rc_corners.py: maximum RC
+# for the slow corner, minimum for the fast one.
+RC_CORNERS := $(ROOT)/flow/common/rc_corners.py
+rc_corner_spef = python3 $(RC_CORNERS) spef $(1) $(2) $(3)
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.hash
 	@echo "== $*: final"
 	$(call block_flow,$*) do-finish
@@ -146,8 +149,9 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.hash
 	cp $(call block_results,$*)/6_final.gds $(BUILD)/$*/final.gds
 	cp $(call block_results,$*)/6_final.sdc $(BUILD)/$*/final.sdc
 	cp $(call block_results,$*)/6_final.v $(BUILD)/$*/final.v
-	cp $(call block_results,$*)/6_final.spef $(BUILD)/$*/final.slow.spef
-	cp $(call block_results,$*)/6_final.spef $(BUILD)/$*/final.fast.spef
+	cp $(call block_results,$*)/6_final.spef $(BUILD)/$*/final.typ.spef
+	$(call rc_corner_spef,$(call block_results,$*)/6_final.spef,$(BUILD)/$*/final.slow.spef,slow)
+	$(call rc_corner_spef,$(call block_results,$*)/6_final.spef,$(BUILD)/$*/final.fast.spef,fast)
 	$(PYTHON_EXE) $(ROOT)/flow/common/gds_check.py $(BUILD)/$*/final.gds $*
 	$(call block_stage_report,$*,$(call block_results,$*)/6_final.odb,final,extracted) \
 	  STAGE_SPEF_SLOW=$(BUILD)/$*/final.slow.spef STAGE_SPEF_FAST=$(BUILD)/$*/final.fast.spef

@@ -5,6 +5,8 @@ read_db $::env(STAGE_DB)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/rc_corners.tcl
+rc_corners_set
 
 # Write the DEF
 write_def $::env(STAGE_DEF)
