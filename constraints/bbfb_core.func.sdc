@@ -30,19 +30,17 @@ set_timing_derate -late -net_delay 1.05
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-# Load the mean arrival helper
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival CLK_S]
-
 # Samples
+# The capture block sends clk_s with the samples, so their budget counts from the CLK_S edge at the clk_s pin.
 set sample_ports [get_ports {smp_data[*] smp_valid smp_rev}]
-set_input_delay {*}$outside -max 3.3 $sample_ports
-set_input_delay {*}$outside -min 0.1 $sample_ports
+set_input_delay -clock CLK_S -max 3.3 $sample_ports
+set_input_delay -clock CLK_S -min 0.1 $sample_ports
 
 # Kicks
+# The DAC driver is clocked by CLK_S, so the kick budget also counts from the clk_s pin.
 set kick_ports [get_ports {kick_data[*] kick_valid}]
-set_output_delay {*}$outside -max 3.8 $kick_ports
-set_output_delay {*}$outside -min 0.0 $kick_ports
+set_output_delay -clock CLK_S -max 3.8 $kick_ports
+set_output_delay -clock CLK_S -min 0.0 $kick_ports
 
 # Host interface
 # The host is across the die and samples on cfg_clk, so the budgets count from the forwarded clock at its own port.
@@ -59,6 +57,10 @@ set_output_delay -clock cfg_clk -min 0.0 $axi_outputs
 set reset_ports [get_ports {rst_s_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 4.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# Load the mean arrival helper
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival CLK_S]
 
 # Scan inputs
 # In functional mode scan_in still reaches the scan data pin of the first register of each chain, so it is timed to CLK_S at half the period.

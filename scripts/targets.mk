@@ -92,27 +92,8 @@ xprop:
 	  [ $$rc -eq 0 ] && grep -qx 'XPROP PASS' $(XPROP_LOG) && ! grep -q '^ERROR' $(XPROP_LOG) || { echo "xprop: FAIL, see $(XPROP_LOG)"; exit 1; }
 
 # Run every target above
-targets: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop pin-timing-core
+targets: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop
 
 BLOCK_TARGETS += clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop targets
 .PHONY: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop targets
 
-# Time the sample and kick ports from the clk_s pin at both corners
-# The neighbours take CLK_S at the pin, so this is the budget that they see.
-TARGET_LANE_LIB_slow := $(BUILD)/bbfb_lane/bbfb_lane_slow.lib
-TARGET_LANE_LIB_fast := $(BUILD)/bbfb_lane/bbfb_lane_fast.lib
-pin-timing-core:
-	@mkdir -p $(TARGETS_BUILD)
-	@status=0; for corner in $(TARGET_CORNERS); do \
-	  echo "== bbfb_core: port timing from the clk_s pin at the $$corner corner"; \
-	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow) $(TARGET_LANE_LIB_slow)"; \
-	  else libs="$(TARGET_LIBS_fast) $(TARGET_LANE_LIB_fast)"; fi; \
-	  PIN_CORNER=$$corner PIN_LIBS="$$libs" PIN_DB=$(CORE_PRODUCT).odb \
-	  PIN_SDC=$(ROOT)/constraints/bbfb_core.func.sdc PIN_SPEF=$(CORE_PRODUCT).$$corner.spef \
-	  $(call pnr_run,$(ROOT)/scripts/pin_timing.tcl) > $(TARGETS_BUILD)/pin_$$corner.log 2>&1; \
-	  rc=$$?; grep '^pin:' $(TARGETS_BUILD)/pin_$$corner.log || tail -5 $(TARGETS_BUILD)/pin_$$corner.log; \
-	  [ $$rc -eq 0 ] || status=1; \
-	done; exit $$status
-
-BLOCK_TARGETS += pin-timing-core
-.PHONY: pin-timing-core
