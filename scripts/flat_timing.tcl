@@ -90,6 +90,11 @@ foreach {name value} [list setup $setup hold $hold] {
   figure "worst $name slack (ns)" [format %.3f $value] "at least $minimum_slack" [expr {$value >= $minimum_slack}]
 }
 
+# Keep the worst setup and hold paths of the whole block with the report
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded -digits 3 >> $report_path.paths
+}
+
 # Report the worst paths that cross a lane boundary
 # Paths run between the top's registers and the lanes' registers, both ways.
 set top_registers {}
