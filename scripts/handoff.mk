@@ -1,56 +1,179 @@
 # Hand-off views of both levels
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := bbfb_lane bbfb_core
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 
-# Top views
-# The top's products are those of its ECO stage (CORE_PRODUCT, set with the targets).
-# The top's timing models come from its routed database like the lane's, one
-# corner a session, from a copy of the functional constraints without the
-# driving cell and the case analysis.
-CORE_VIEW_SDC := $(CORE_BUILD)/views.sdc
-core_view_libs_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(CORE_SRAM)) $(LANE_BUILD)/bbfb_lane_slow.lib
-core_view_libs_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(CORE_SRAM)) $(LANE_BUILD)/bbfb_lane_fast.lib
+# Signed-off products of each level
+# The top's are those of its ECO stage (CORE_PRODUCT, set with the targets).
+handoff_product_bbfb_lane = $(LANE_BUILD)/final
+handoff_product_bbfb_core = $(CORE_PRODUCT)
+handoff_origin_bbfb_lane = build/bbfb_lane/final.odb
+handoff_origin_bbfb_core = $(patsubst $(BUILD)/%,build/%,$(CORE_PRODUCT)).odb
 
-$(CORE_VIEW_SDC): $(CORE_FUNC_SDC)
+# Timing views of each corner
+# The top reads the lane's hand-off model of the same mode and corner.
+handoff_kit_bbfb_lane_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(LANE_SRAM))
+handoff_kit_bbfb_lane_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(LANE_SRAM))
+handoff_kit_bbfb_core_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(CORE_SRAM))
+handoff_kit_bbfb_core_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(CORE_SRAM))
+handoff_lane_model = $(HANDOFF)/bbfb_lane/bbfb_lane_$(1)_$(2).lib
+handoff_models_bbfb_lane =
+handoff_models_bbfb_core = $(call handoff_lane_model,$(1),$(2))
+
+# Constraints of one level and mode: $(call handoff_sdc_rules,level,mode)
+# The clock arrivals of each corner are measured on the signed-off layout,
+# then each mean arrival budget is written against the register nearest the
+# mean at every corner.
+define handoff_sdc_rules
+$(HANDOFF_WORK)/$(1)/$(2).measure.sdc: $(ROOT)/constraints/$(1).$(2).sdc $(ROOT)/scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	python3 $(ROOT)/scripts/handoff_sdc.py measure --sdc $$< --out $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/arrivals_$(2)_$(corner).txt): \
+  $(HANDOFF_WORK)/$(1)/arrivals_$(2)_%.txt: $(HANDOFF_WORK)/$(1)/$(2).measure.sdc $$(handoff_product_$(1)).odb \
+  $(ROOT)/scripts/handoff_arrivals.tcl $$(call handoff_models_$(1),$(2),%)
+	@echo "== $(1): clock arrivals in mode $(2) at the $$* corner"
+	ARRIVAL_LIBS="$$(handoff_kit_$(1)_$$*) $$(call handoff_models_$(1),$(2),$$*)" \
+	  ARRIVAL_DB=$$(handoff_product_$(1)).odb ARRIVAL_SDC=$$< ARRIVAL_SPEF=$$(handoff_product_$(1)).$$*.spef \
+	  ARRIVAL_OUT=$$@ $$(call pnr_run,$(ROOT)/scripts/handoff_arrivals.tcl) > $$(@:.txt=.log) 2>&1 \
+	  || (tail -20 $$(@:.txt=.log); exit 1)
+	@grep '^arrivals:' $$(@:.txt=.log)
+
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(ROOT)/constraints/$(1).$(2).sdc $(ROOT)/scripts/handoff_sdc.py \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/arrivals_$(2)_$(corner).txt)
+	@mkdir -p $$(@D)
+	python3 $(ROOT)/scripts/handoff_sdc.py write --sdc $$< --out $$@ \
+	  --arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/$(1)/arrivals_$(2)_$(corner).txt) \
+	  --origin constraints/$(1).$(2).sdc \
+	  --layout "$$(handoff_origin_$(1)) with the SPEF of each corner"
+endef
+
+# Timing models of one level and mode: $(call handoff_model_rules,level,mode)
+# Each corner is written in a session of its own, from the hand-off constraints
+# without the driving cell, which the model would otherwise count into every
+# arc. The functional copy also leaves the scan pins free, as the flow's own
+# views do, so that its model keeps the scan arcs. The slow functional session
+# also writes the abstract and the netlist.
+define handoff_model_rules
+$(HANDOFF_WORK)/$(1)/$(2).view.sdc: $(HANDOFF)/$(1)/$(1)_$(2).sdc
+	grep -v -e '^set_driving_cell' $(if $(filter func,$(2)),-e '^set_case_analysis') $$< > $$@
+
+$(HANDOFF)/$(1)/$(1)_$(2)_slow.lib $(if $(filter func,$(2)),$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v) &: \
+  $(HANDOFF_WORK)/$(1)/$(2).view.sdc $$(handoff_product_$(1)).odb $(ROOT)/scripts/handoff_views.tcl \
+  $$(call handoff_models_$(1),$(2),slow)
+	$$(call handoff_view,$(1),$(2),slow,$(if $(filter func,$(2)),$(HANDOFF)/$(1)/$(1).lef),$(if $(filter func,$(2)),$(HANDOFF)/$(1)/$(1).v))
+
+$(HANDOFF)/$(1)/$(1)_$(2)_fast.lib: $(HANDOFF_WORK)/$(1)/$(2).view.sdc $$(handoff_product_$(1)).odb \
+  $(ROOT)/scripts/handoff_views.tcl $$(call handoff_models_$(1),$(2),fast)
+	$$(call handoff_view,$(1),$(2),fast,,)
+endef
+
+# Write one model: $(call handoff_view,level,mode,corner,lef or nothing,netlist or nothing)
+handoff_view = @echo "== $(1): timing model in mode $(2) at the $(3) corner" && \
+  VIEW_NAME=$(1) VIEW_LIBRARY=$(1)_$(2)_$(3) VIEW_LIBS="$(handoff_kit_$(1)_$(3)) $(call handoff_models_$(1),$(2),$(3))" \
+  VIEW_DB=$(handoff_product_$(1)).odb VIEW_SDC=$(HANDOFF_WORK)/$(1)/$(2).view.sdc \
+  VIEW_SPEF=$(handoff_product_$(1)).$(3).spef VIEW_LIB=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib VIEW_LEF=$(4) VIEW_NETLIST=$(5) \
+  $(call pnr_run,$(ROOT)/scripts/handoff_views.tcl) > $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log 2>&1 \
+  || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log; exit 1); \
+  grep '^views:' $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode)))$(eval $(call handoff_model_rules,$(level),$(mode)))))
+
+# Copies of the signed-off layout and parasitics
+$(HANDOFF)/bbfb_lane/bbfb_lane.gds: $(LANE_BUILD)/final.odb
 	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+	cp $(LANE_BUILD)/final.gds $@
+$(HANDOFF)/bbfb_core/bbfb_core.gds: $(CORE_PRODUCT).odb
+	@mkdir -p $(@D)
+	cp $(CORE_PRODUCT).gds $@
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bbfb_lane/bbfb_lane_$(corner).spef): \
+  $(HANDOFF)/bbfb_lane/bbfb_lane_%.spef: $(LANE_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(LANE_BUILD)/final.$*.spef $@
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bbfb_core/bbfb_core_$(corner).spef): \
+  $(HANDOFF)/bbfb_core/bbfb_core_%.spef: $(CORE_PRODUCT).odb
+	@mkdir -p $(@D)
+	cp $(CORE_PRODUCT).$*.spef $@
+$(HANDOFF)/bbfb_core/skew_schedule.rst: $(ROOT)/constraints/skew_schedule.rst
+	@mkdir -p $(@D)
+	cp $< $@
 
-# Write the top's views of one corner: $(call core_view,corner,lef or nothing)
-core_view = VIEW_CORNER=$(1) VIEW_NAME=$(CORE) VIEW_CLOCK=CLK_S PROJECT_ROOT=$(ROOT) \
-  VIEW_LEFS="$(bbfb_core_lefs)" VIEW_LIBS="$(core_view_libs_$(1))" VIEW_DB=$(CORE_PRODUCT).odb \
-  VIEW_SDC=$(CORE_VIEW_SDC) VIEW_SPEF=$(CORE_PRODUCT).$(1).spef VIEW_LIB=$(CORE_BUILD)/$(CORE)_$(1).lib \
-  VIEW_LEF=$(2) VIEW_OFFSETS= \
-  $(call pnr_run,$(ROOT)/flow/common/views.tcl) > $(CORE_BUILD)/views_$(1).log 2>&1 \
-  || (tail -20 $(CORE_BUILD)/views_$(1).log; exit 1)
+# Every hand-off file
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
+  $(HANDOFF)/bbfb_core/skew_schedule.rst
 
-CORE_VIEWS := $(CORE_BUILD)/$(CORE).lef $(foreach corner,$(HANDOFF_CORNERS),$(CORE_BUILD)/$(CORE)_$(corner).lib)
-$(CORE_VIEWS) &: $(CORE_BUILD)/final.odb $(wildcard $(BUILD)/eco/eco.odb) $(CORE_VIEW_SDC) $(ROOT)/flow/common/views.tcl
-	@echo "== $(CORE): views"
-	$(call core_view,slow,$(CORE_BUILD)/$(CORE).lef)
-	$(call core_view,fast,)
+# Build both levels through the ECO in order, then write the views
+# Each step is a make of its own, so that the ECO reads the top's final
+# products only once they are rebuilt.
+.PHONY: handoff handoff-views gds lef liberty netlist spef sdc
+handoff:
+	$(MAKE) --no-print-directory lane-final lane-views
+	$(MAKE) --no-print-directory core-final
+	$(MAKE) --no-print-directory core-eco
+	$(MAKE) --no-print-directory handoff-views
 
-# Copy one level's views into the hand-off folder
-# $(call handoff_level,level,products without their extension)
-handoff_level = mkdir -p $(HANDOFF)/$(1) && \
-  cp $(2).gds $(HANDOFF)/$(1)/$(1).gds && \
-  cp $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).lef && \
-  cp $(2).v $(HANDOFF)/$(1)/$(1).v && \
-  $(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).lib && \
-    cp $(2).$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
-  $(foreach mode,$(HANDOFF_MODES),cp $(ROOT)/constraints/$(1).$(mode).sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc &&) true
-
-.PHONY: handoff gds lef liberty netlist spef sdc
-handoff: lane-final lane-views core-final core-eco $(CORE_VIEWS)
-	@echo "== hand-off views"
-	$(call handoff_level,bbfb_lane,$(BUILD)/bbfb_lane/final)
-	$(call handoff_level,bbfb_core,$(CORE_PRODUCT))
-	cp $(ROOT)/constraints/skew_schedule.rst $(HANDOFF)/bbfb_core/skew_schedule.rst
-	@ls -l $(HANDOFF)/*
+handoff-views: $(HANDOFF_FILES)
+	@echo "== hand-off views in $(HANDOFF)"
+	@ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
 # Each view alone
 gds lef liberty netlist spef sdc: handoff
 
-BLOCK_TARGETS += handoff
+# Read-back of the hand-off views
+# The abstract of each level is compared with its layout. The timer then reads
+# each level's models, netlist, SPEF and constraints in every mode and corner,
+# and times the top on the lane's models and flat on the lane's netlist. The
+# two must agree across each lane's boundary within READBACK_MARGIN (ns).
+READBACK := $(HANDOFF_WORK)/readback
+READBACK_MARGIN ?= 0.02
+READBACK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+readback_layout = $(PYTHON_EXE) $(ROOT)/scripts/readback_layout.py --lef $(1) --gds $(2) --cell $(3) \
+  --layer-map $(READBACK_PLATFORM)/sg13g2.map --layer-properties $(READBACK_PLATFORM)/sg13g2.lyp
+
+# Run one read-back session: $(call readback_run,step,level,mode,corner,libs,models,netlists,spefs,log)
+readback_run = READBACK_STEP=$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBACK_CORNER=$(4) \
+  READBACK_LIBS="$(5)" READBACK_MODELS="$(6)" READBACK_NETLISTS="$(7)" READBACK_SPEFS="$(8)" \
+  READBACK_SDC=$(HANDOFF)/$(2)/$(2)_$(3).sdc READBACK_FIGURES=$(READBACK)/model_$(3)_$(4).txt \
+  READBACK_MARGIN=$(READBACK_MARGIN) $(call pnr_run,$(ROOT)/scripts/readback.tcl) > $(9) 2>&1; \
+  rc=$$?; grep '^readback:' $(9); grep '^\[ERROR' $(9) && rc=1; [ $$rc -eq 0 ] || status=1
+
+handoff_own_models = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(2).lib)
+readback_lane_views = $(HANDOFF)/bbfb_lane/bbfb_lane.v
+readback_top_views = $(HANDOFF)/bbfb_core/bbfb_core.v
+
+.PHONY: handoff-readback handoff-readback-selftest
+handoff-readback: $(HANDOFF_FILES)
+	@mkdir -p $(READBACK)
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  echo "== $$level: abstract against layout"; \
+	  $(call readback_layout,$(HANDOFF)/$$level/$$level.lef,$(HANDOFF)/$$level/$$level.gds,$$level) \
+	    > $(READBACK)/layout_$$level.log 2>&1 || status=1; cat $(READBACK)/layout_$$level.log; \
+	done; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "== bbfb_lane: views read back in mode $(mode) at the $(corner) corner"; \
+	  $(call readback_run,read,bbfb_lane,$(mode),$(corner),$(handoff_kit_bbfb_lane_$(corner)) \
+	    $(HANDOFF)/bbfb_lane/bbfb_lane_$(mode)_$(corner).lib,$(HANDOFF)/bbfb_lane/bbfb_lane_$(mode)_$(corner).lib, \
+	    $(readback_lane_views),$(HANDOFF)/bbfb_lane/bbfb_lane_$(corner).spef,$(READBACK)/read_bbfb_lane_$(mode)_$(corner).log); \
+	  echo "== bbfb_core: views read back and timed on the lane models in mode $(mode) at the $(corner) corner"; \
+	  $(call readback_run,hier,bbfb_core,$(mode),$(corner),$(handoff_kit_bbfb_core_$(corner)) \
+	    $(HANDOFF)/bbfb_core/bbfb_core_$(mode)_$(corner).lib $(call handoff_lane_model,$(mode),$(corner)), \
+	    $(HANDOFF)/bbfb_core/bbfb_core_$(mode)_$(corner).lib $(call handoff_lane_model,$(mode),$(corner)), \
+	    $(readback_top_views),$(HANDOFF)/bbfb_core/bbfb_core_$(corner).spef,$(READBACK)/hier_$(mode)_$(corner).log); \
+	  echo "== bbfb_core: timed flat in mode $(mode) at the $(corner) corner"; \
+	  $(call readback_run,flat,bbfb_core,$(mode),$(corner),$(handoff_kit_bbfb_core_$(corner)) \
+	    $(call kit_sram_$(corner),$(LANE_SRAM)),,$(readback_top_views) $(readback_lane_views), \
+	    $(HANDOFF)/bbfb_core/bbfb_core_$(corner).spef $(HANDOFF)/bbfb_lane/bbfb_lane_$(corner).spef, \
+	    $(READBACK)/flat_$(mode)_$(corner).log);)) \
+	if [ $$status -eq 0 ]; then echo "readback: PASS every view"; else echo "readback: FAIL, see $(READBACK)"; fi; \
+	exit $$status
+
+BLOCK_TARGETS += handoff handoff-views handoff-readback
