@@ -141,11 +141,10 @@ readback_layout = $(PYTHON_EXE) $(ROOT)/scripts/readback_layout.py --lef $(1) --
 # Run one read-back session: $(call readback_run,step,level,mode,corner,libs,models,netlists,spefs,log)
 readback_run = READBACK_STEP=$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBACK_CORNER=$(4) \
   READBACK_LIBS="$(5)" READBACK_MODELS="$(6)" READBACK_NETLISTS="$(7)" READBACK_SPEFS="$(8)" \
-  READBACK_SDC=$(HANDOFF)/$(2)/$(2)_$(3).sdc READBACK_FIGURES=$(READBACK)/model_$(3)_$(4).txt \
+  READBACK_SDC=$(HANDOFF)/$(2)/$(2)_$(3).sdc READBACK_FIGURES=$(dir $(9))model_$(3)_$(4).txt \
   READBACK_MARGIN=$(READBACK_MARGIN) $(call pnr_run,$(ROOT)/scripts/readback.tcl) > $(9) 2>&1; \
   rc=$$?; grep '^readback:' $(9); grep '^\[ERROR' $(9) && rc=1; [ $$rc -eq 0 ] || status=1
 
-handoff_own_models = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(2).lib)
 readback_lane_views = $(HANDOFF)/bbfb_lane/bbfb_lane.v
 readback_top_views = $(HANDOFF)/bbfb_core/bbfb_core.v
 
@@ -176,4 +175,29 @@ handoff-readback: $(HANDOFF_FILES)
 	if [ $$status -eq 0 ]; then echo "readback: PASS every view"; else echo "readback: FAIL, see $(READBACK)"; fi; \
 	exit $$status
 
-BLOCK_TARGETS += handoff handoff-views handoff-readback
+# Show that the read-back fails on bad views
+# The top's abstract gets a lower outline and a moved pin, and the top is
+# timed at the fast corner on the lane's slow model.
+READBACK_SELFTEST := $(READBACK)/selftest
+handoff-readback-selftest: $(HANDOFF_FILES)
+	@mkdir -p $(READBACK_SELFTEST)
+	python3 $(ROOT)/scripts/readback_bad_lef.py --lef $(HANDOFF)/bbfb_core/bbfb_core.lef \
+	  --out $(READBACK_SELFTEST)/bbfb_core.lef --shrink 1 --move kick_valid 2 0
+	@if $(call readback_layout,$(READBACK_SELFTEST)/bbfb_core.lef,$(HANDOFF)/bbfb_core/bbfb_core.gds,bbfb_core) \
+	  > $(READBACK_SELFTEST)/layout.log 2>&1; then cat $(READBACK_SELFTEST)/layout.log; \
+	  echo "selftest: the bad abstract passed"; exit 1; \
+	else grep FAIL $(READBACK_SELFTEST)/layout.log; echo "selftest: the bad abstract fails as it must"; fi
+	@status=0; \
+	$(call readback_run,hier,bbfb_core,func,fast,$(handoff_kit_bbfb_core_fast) \
+	  $(HANDOFF)/bbfb_core/bbfb_core_func_fast.lib $(call handoff_lane_model,func,slow), \
+	  $(HANDOFF)/bbfb_core/bbfb_core_func_fast.lib $(call handoff_lane_model,func,slow), \
+	  $(readback_top_views),$(HANDOFF)/bbfb_core/bbfb_core_fast.spef,$(READBACK_SELFTEST)/hier_func_fast.log); \
+	status=0; \
+	$(call readback_run,flat,bbfb_core,func,fast,$(handoff_kit_bbfb_core_fast) $(call kit_sram_fast,$(LANE_SRAM)),, \
+	  $(readback_top_views) $(readback_lane_views), \
+	  $(HANDOFF)/bbfb_core/bbfb_core_fast.spef $(HANDOFF)/bbfb_lane/bbfb_lane_fast.spef, \
+	  $(READBACK_SELFTEST)/flat_func_fast.log); \
+	if [ $$status -eq 0 ]; then echo "selftest: the wrong-corner lane model passed"; exit 1; \
+	else echo "selftest: the wrong-corner lane model fails as it must"; fi
+
+BLOCK_TARGETS += handoff handoff-views handoff-readback handoff-readback-selftest
