@@ -73,7 +73,8 @@ endef
 
 # Write one model: $(call handoff_view,level,mode,corner,lef or nothing,netlist or nothing)
 handoff_view = @echo "== $(1): timing model in mode $(2) at the $(3) corner" && \
-  VIEW_NAME=$(1) VIEW_LIBRARY=$(1)_$(2)_$(3) VIEW_LIBS="$(handoff_kit_$(1)_$(3)) $(call handoff_models_$(1),$(2),$(3))" \
+  VIEW_NAME=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_ORIGIN=$(handoff_origin_$(1)) \
+  VIEW_LIBS="$(handoff_kit_$(1)_$(3)) $(call handoff_models_$(1),$(2),$(3))" \
   VIEW_DB=$(handoff_product_$(1)).odb VIEW_SDC=$(HANDOFF_WORK)/$(1)/$(2).view.sdc \
   VIEW_SPEF=$(handoff_product_$(1)).$(3).spef VIEW_LIB=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib VIEW_LEF=$(4) VIEW_NETLIST=$(5) \
   $(call pnr_run,$(ROOT)/scripts/handoff_views.tcl) > $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log 2>&1 \

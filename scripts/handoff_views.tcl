@@ -1,7 +1,9 @@
 # Hand-off timing model of one mode and corner
 
 set name $::env(VIEW_NAME)
-set library $::env(VIEW_LIBRARY)
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set library ${name}_${mode}_${corner}
 
 # Stop on what cannot be written
 proc cannot_write {message} {
@@ -39,6 +41,17 @@ write_timing_model -library_name $library -cell_name $name $::env(VIEW_LIB)
 if {![file exists $::env(VIEW_LIB)]} {
   cannot_write "no model written to $::env(VIEW_LIB)"
 }
+
+# Name the mode, the corner and the sources at the top of the model
+set channel [open $::env(VIEW_LIB)]
+set model [read $channel]
+close $channel
+set channel [open $::env(VIEW_LIB) w]
+puts $channel "/* Timing model of $name in mode $mode at the $corner corner."
+puts $channel "   Written by scripts/handoff_views.tcl from $::env(VIEW_ORIGIN), its $corner SPEF"
+puts $channel "   and the hand-off constraints ${name}_${mode}.sdc. */"
+puts -nonewline $channel $model
+close $channel
 puts "views: wrote $::env(VIEW_LIB)"
 
 # Write the abstract once
