@@ -71,19 +71,28 @@ if {$step eq "flat"} {
 set unlinked [lmap cell [get_cells -hierarchical *] {
   expr {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "" ? [continue] : [get_full_name $cell]}
 }]
-verdict [expr {[llength $unlinked] == 0}] \
-  "every cell of the netlist has a timing view ([llength $unlinked] without: [lrange $unlinked 0 4])"
+set text "every cell of the netlist has a timing view"
+if {[llength $unlinked] > 0} {
+  append text ", [llength $unlinked] have none ([lrange $unlinked 0 4])"
+}
+verdict [expr {[llength $unlinked] == 0}] $text
 
-# Compare the model's pins with the netlist's ports
-if {$step eq "read"} {
+# Compare the level's own model's pins with the netlist's ports
+if {$step ne "flat"} {
   set own [lindex $::env(READBACK_MODELS) 0]
   set library [file rootname [file tail $own]]
   set model_pins [lsort [lmap pin [get_lib_pins -quiet $library/$level/*] {get_name $pin}]]
   set ports [lsort [lmap port [get_ports *] {get_name $port}]]
   set missing [lmap port $ports {expr {$port in $model_pins ? [continue] : $port}}]
   set extra [lmap pin $model_pins {expr {$pin in $ports ? [continue] : $pin}}]
-  verdict [expr {[llength $ports] > 0 && [llength $missing] == 0 && [llength $extra] == 0}] \
-    "model pins match the [llength $ports] netlist ports (missing [lrange $missing 0 4], extra [lrange $extra 0 4])"
+  set text "[file tail $own] pins match the [llength $ports] netlist ports"
+  if {[llength $missing] > 0} {
+    append text ", [llength $missing] missing ([lrange $missing 0 4])"
+  }
+  if {[llength $extra] > 0} {
+    append text ", [llength $extra] extra ([lrange $extra 0 4])"
+  }
+  verdict [expr {[llength $ports] > 0 && [llength $missing] == 0 && [llength $extra] == 0}] $text
 }
 
 # Read the mode's constraints, then the extracted wires
