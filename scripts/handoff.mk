@@ -55,8 +55,9 @@ endef
 # Each corner is written in a session of its own, from the hand-off constraints
 # without the driving cell, which the model would otherwise count into every
 # arc. The functional copy also leaves the scan pins free, as the flow's own
-# views do, so that its model keeps the scan arcs. The slow functional session
-# also writes the abstract and the netlist.
+# views do, so that its model keeps the scan arcs. The shift copy keeps its
+# case analysis, so its model holds the shift paths alone. The slow functional
+# session also writes the abstract and the netlist.
 define handoff_model_rules
 $(HANDOFF_WORK)/$(1)/$(2).view.sdc: $(HANDOFF)/$(1)/$(1)_$(2).sdc
 	grep -v -e '^set_driving_cell' $(if $(filter func,$(2)),-e '^set_case_analysis') $$< > $$@
