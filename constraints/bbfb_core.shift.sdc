@@ -42,12 +42,20 @@ set reset_ports [get_ports {rst_s_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 4.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Functional ports
-# While the chains shift, the functional ports follow TCK too, with the scan ports' budgets.
-set functional_inputs [get_ports {smp_* s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay {*}$outside -max 20.0 $functional_inputs
-set_input_delay {*}$outside -min 0.1 $functional_inputs
+# Sample and kick ports
+# While the chains shift, the datapath ports follow TCK too, with the scan ports' budgets.
+set sample_ports [get_ports {smp_data[*] smp_valid smp_rev}]
+set_input_delay {*}$outside -max 20.0 $sample_ports
+set_input_delay {*}$outside -min 0.1 $sample_ports
+set kick_ports [get_ports {kick_data[*] kick_valid}]
+set_output_delay {*}$outside -max 20.0 $kick_ports
+set_output_delay {*}$outside -min 0.0 $kick_ports
 
-set functional_outputs [get_ports {kick_* s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay {*}$outside -max 20.0 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+# Host interface
+# The gate passes TCK to cfg_clk, so the host budgets count from the forwarded clock at its own port, as in functional mode, at half the TCK period.
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -clock cfg_clk -max 20.0 $axi_inputs
+set_input_delay -clock cfg_clk -min 0.1 $axi_inputs
+set_output_delay -clock cfg_clk -max 20.0 $axi_outputs
+set_output_delay -clock cfg_clk -min 0.0 $axi_outputs

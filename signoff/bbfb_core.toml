@@ -36,11 +36,6 @@ lef = "build/bbfb_lane/bbfb_lane.lef"
 gds = "build/bbfb_lane/final.gds"
 lib = { slow = "build/bbfb_lane/bbfb_lane_slow.lib", typical = "build/bbfb_lane/bbfb_lane_typ.lib", fast = "build/bbfb_lane/bbfb_lane_fast.lib" }
 
-# Port registers clocked early
-[[timing.offset]]
-name = ["u_scheduler.sample_q*", "u_counter.group_valid*", "u_counter.group_rev_q*", "u_reorder.kick_data*", "u_reorder.kick_valid*"]
-reason = "The capture and DAC neighbours count their budgets from the CLK_S edge at clk_s, so the skew schedule caps the insertion delay of the sample and kick registers below the block's mean."
-
 # The gate passes TCK to cfg_clk in shift mode
 [[timing.clock]]
 name = ["cfg_clk"]
