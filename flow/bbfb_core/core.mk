@@ -56,7 +56,8 @@ bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl p
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
 bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
-bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl) $(ROOT)/flow/common/rc_corners.tcl
+bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl) \
+  $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl)
 bbfb_core_final_inputs := $(addprefix $(ROOT)/flow/common/,gds_check.py rc_corners.py)
 
 # Take the lane's views before a layout stage reads them
@@ -103,7 +104,7 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 $(ECO_BUILD)/stamps/eco.hash: FORCE
 	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
-	  $(core_flow)/eco.tcl $(ROOT)/flow/common/rc_corners.tcl $(bbfb_core_final_inputs)
+	  $(core_flow)/eco.tcl $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
 
 # Repair, route again, then report, extract and stream as the final stage does
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash

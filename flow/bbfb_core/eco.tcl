@@ -82,6 +82,10 @@ foreach pin $::env(ECO_PIN_BUFFERS) {
   puts "eco: $name drives [join $loads {, }]"
 }
 
+# Take out the repair's unloaded buffers
+source $::env(PROJECT_ROOT)/flow/common/unloaded.tcl
+remove_unloaded_buffers
+
 # Hold every cell that the repair left alone
 set held {}
 foreach inst [$block getInsts] {

@@ -25,6 +25,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Take out the repair's unloaded buffers
+source $::env(PROJECT_ROOT)/flow/common/unloaded.tcl
+global_route -start_incremental
+remove_unloaded_buffers
+global_route -end_incremental
+
 # Add antenna diodes with margin
 # The stock repair is off, because this one keeps 30% below each ratio, so
 # that detailed routing's longer wires stay within the rule.

@@ -40,7 +40,8 @@ bbfb_lane_place_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/config.mk bbfb_lan
 
 bbfb_lane_cts_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_cts.tcl bbfb_lane/cts.tcl common/clock.tcl common/rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl
-bbfb_lane_route_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_grt.tcl bbfb_lane/grt.tcl common/layers.tcl common/rc_corners.tcl)
+bbfb_lane_route_inputs := $(addprefix $(ROOT)/flow/,bbfb_lane/pre_grt.tcl bbfb_lane/grt.tcl common/layers.tcl common/rc_corners.tcl \
+  common/unloaded.tcl)
 bbfb_lane_final_inputs := $(addprefix $(ROOT)/flow/common/,gds_check.py rc_corners.py)
 
 # Views for the top
