@@ -72,6 +72,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
+# Bench at the lane's own ports
+# The top never sends a bucket during the sweep or a register address above 36, so only this bench reaches them.
+[[extra_bench]]
+top = "bbfb_lane_tb"
+files = ["tb/bbfb_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep", "+test=config"]
+
 # Power from the top's workload run, as seen by lane 0
 [power]
 workload = "test=workload"
