@@ -303,6 +303,14 @@ module bbfb_tb;
   int gen_misplace = 0;
   int gen_sample_range = 2048;
 
+  // Marker placed a set number of groups after BVALID rises, and the logs that judge it
+  int mark_after_response = 0;
+  int response_edge = -1;
+  int mark_edge = -1;
+  bit wrap_log_on = 1'b0;
+  logic [47:0] sample_log [int];
+  logic [55:0] kick_log [int];
+
   // Statistics
   int meas_lo = INF;
   int meas_hi = INF;
@@ -1511,6 +1519,10 @@ module bbfb_tb;
     logic [47:0] data;
     valid = gen_on && (rnd() % 100 < gen_pvalid);
     rev = ring_pos == 0 && !gen_suppress;
+    if (e == mark_edge) begin
+      valid = 1'b1;
+      rev = 1'b1;
+    end
     if (gen_misplace > 0 && ring_pos != 0 && valid) begin
       rev = 1'b1;
       gen_misplace--;
@@ -1519,6 +1531,8 @@ module bbfb_tb;
       x[k] = rnd_range(-gen_sample_range, gen_sample_range - 1);
       data[12 * k +: 12] = x[k][11:0];
     end
+    if (wrap_log_on)
+      sample_log[e] = data;
     smp_valid = valid;
     smp_rev = rev;
     smp_data = data;
@@ -1582,6 +1596,14 @@ module bbfb_tb;
         offer_id = 0;
       offer_deadline = n + 1 + 5;
     end
+
+    // Find the edge at which BVALID rose, and mark the group that many edges later
+    if (mark_after_response > 0 && response_edge < 0 && s_axi_bvalid && !p_bvalid) begin
+      response_edge = n;
+      mark_edge = n + mark_after_response;
+    end
+    if (wrap_log_on)
+      kick_log[n] = kick_data;
     generate_group(n + 1);
 
     // Keep the values that the next edge samples
@@ -2046,7 +2068,89 @@ module bbfb_tb;
       wait_lock(8000);
       cycles(1000);
       quiet_read_counters();
+      progress("HARMONIC writes below the current row, marked 2 and 3 groups after the response");
+      program_lanes();
+      for (int d = 2; d <= 3; d++)
+        wrap_trial(d);
       require_checks(2000);
+    endtask
+
+    // Give each quarter-turn row of h = 64 its own coefficient sets in buckets 0 and 1
+    function automatic void build_row_signature();
+      for (int b = 0; b < 64; b++) begin
+        int q, set;
+        q = (b / 4) % 16;
+        case (b % 4)
+          0: set = q % 4;
+          1: set = q / 4;
+          default: set = rnd() % 4;
+        endcase
+        pat[b] = make_entry(1, b % 4, b / 4, set, 1'b1);
+      end
+    endfunction
+
+    // Lower h from 256 to 64 while the row stands near 110, mark the group d edges after BVALID rises, and
+    // judge the marker by RELOCKS. Groups after the response have the new h and the row wraps to 0, so a
+    // marker 3 or more groups after the response lands on row 1 or later and must relock. A marker that does
+    // not relock stood on row 0, so the next groups are eligible rows 1, 2 and so on.
+    task automatic wrap_trial(int d);
+      logic [31:0] relocks;
+      int first;
+      gen_on = 1'b0;
+      gen_suppress = 1'b1;
+      build_row_signature();
+      program_table(64);
+      wr(A_HARMONIC, 256);
+      gen_h = 256;
+      cycles(20);
+
+      // Clear the histories and start the rows at 0
+      gen_on = 1'b1;
+      gen_pvalid = 100;
+      pulse_reset(1'b1, 1'b0, 8);
+      cycles(2);
+      while (edge_n < dp_R + 2 + 512 + 100)
+        step();
+
+      // Lower h and mark the chosen group
+      wrap_log_on = 1'b1;
+      response_edge = -1;
+      mark_edge = -1;
+      mark_after_response = d;
+      wr(A_HARMONIC, 64);
+      gen_h = 64;
+      while (mark_edge < 0 || edge_n < mark_edge + 40)
+        step();
+      mark_after_response = 0;
+      wrap_log_on = 1'b0;
+      rd(A_RELOCKS, relocks);
+      progress($sformatf("BVALID at edge %0d, marker at edge %0d, RELOCKS %0d", response_edge, mark_edge, relocks));
+      if (d >= 3 && relocks != 1)
+        fail($sformatf("marker %0d groups after the HARMONIC response: RELOCKS %0d, expected 1", d, relocks));
+
+      // Judge the eight groups after the marker
+      first = mark_edge + 1;
+      for (int e = first; e < first + 8; e++) begin
+        int row;
+        row = e - mark_edge;
+        for (int k = 0; k < 4; k++) begin
+          int ent, expected;
+          logic signed [13:0] got;
+          int hn [8];
+          ent = tbl[row * 4 + k];
+          hn[0] = $signed(sample_log[e][12 * k +: 12]);
+          for (int t = 1; t < 8; t++)
+            hn[t] = 0;
+          expected = relocks == 0 && ent[15] && ent[13] ? lane_result(ent[10:9], ent[12:11], hn) : 0;
+          got = kick_log[e + cur_lat][14 * k +: 14];
+          if (int'(got) != expected)
+            fail($sformatf("kick %0d of the group at edge %0d, %0d after the marker (RELOCKS %0d): got %0d, expected %0d",
+                           k, e, row, relocks, got, expected));
+        end
+      end
+      sample_log.delete();
+      kick_log.delete();
+      mark_edge = -1;
     endtask
 
     task automatic test_resets();
