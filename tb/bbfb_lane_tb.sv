@@ -250,6 +250,15 @@ module bbfb_lane_tb;
     in_valid = 1'b0;
   endtask
 
+  // Offer a bucket with a random set and sample
+  // The fields are drawn one statement at a time, because simulators order a call's arguments differently.
+  task automatic offer_random(int idx, bit drive);
+    int s, x;
+    s = rnd() % 4;
+    x = rnd_range(-2048, 2047);
+    offer(idx, s, x, drive);
+  endtask
+
   task automatic idle(int count);
     in_valid = 1'b0;
     step(count);
@@ -266,9 +275,11 @@ module bbfb_lane_tb;
         idx = (pool_lo + rnd() % pool_size) % WORDS;
         found = edge_n + 1 - last_use[idx] >= REUSE_GAP;
       end
-      if (found && rnd() % 100 < busy_percent)
-        offer(idx, rnd() % 4, rnd_range(-2048, 2047), rnd() % 10 != 0);
-      else
+      if (found && rnd() % 100 < busy_percent) begin
+        bit drive;
+        drive = rnd() % 10 != 0;
+        offer_random(idx, drive);
+      end else
         idle(1);
     end
   endtask
@@ -305,11 +316,13 @@ module bbfb_lane_tb;
 
   // Write values that rarely saturate
   task automatic program_all();
+    logic [10:0] junk;
     for (int a = 0; a < 32; a++)
       write_reg(a, 16'(rnd_range(-4096, 4095)));
     for (int s = 0; s < 4; s++)
       write_reg(32 + s, 16'(rnd_range(-1024, 1023)));
-    write_reg(SHIFT_ADDRESS, {11'(rnd()), 5'(rnd_range(18, 22))});
+    junk = 11'(rnd());
+    write_reg(SHIFT_ADDRESS, {junk, 5'(rnd_range(18, 22))});
   endtask
 
   // Assert the datapath reset, dropping cleared results
@@ -377,7 +390,7 @@ module bbfb_lane_tb;
       traffic(10, 0, 64, 100);
       assert_datapath_reset();
       for (int i = 0; i < 8 + round; i++)
-        offer(rnd() % WORDS, rnd() % 4, rnd_range(-2048, 2047), 1'b1);
+        offer_random(rnd() % WORDS, 1'b1);
       rst_n = 1'b1;
       dp_release = edge_n;
       clear_histories();
@@ -389,7 +402,7 @@ module bbfb_lane_tb;
           idx = late_lo + rnd() % 16;
         else
           idx = rnd() % 2 == 0 ? rnd() % 64 : WORDS - 64 + rnd() % 64;
-        offer(idx, rnd() % 4, rnd_range(-2048, 2047), 1'b1);
+        offer_random(idx, 1'b1);
       end
       wait_sweep();
 
@@ -431,8 +444,11 @@ module bbfb_lane_tb;
     idle(LATENCY + 2);
     cfg_rst_n = 1'b0;
     clear_config();
-    for (int i = 0; i < 8; i++)
-      write_reg(rnd() % (SHIFT_ADDRESS + 1), 16'(rnd() | 1));
+    for (int i = 0; i < 8; i++) begin
+      int a;
+      a = rnd() % (SHIFT_ADDRESS + 1);
+      write_reg(a, 16'(rnd() | 1));
+    end
     cfg_we = 1'b1;
     cfg_addr = 6'(rnd() % (SHIFT_ADDRESS + 1));
     cfg_wdata = 16'(rnd() | 1);
