@@ -122,6 +122,34 @@ The AXI4-Lite signals are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0.
 
+Port timing
+-----------
+
+The sample and kick budgets count from the CLK_S rising edge at the
+``clk_s`` pin, because the capture block sends ``clk_s`` with the samples and
+the DAC driver is clocked by CLK_S. The block's clock insertion delay is
+inside these budgets, so you balance neither neighbour's clock to it. The
+host budgets count from the ``cfg_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Counted from
+     - Neighbour must meet
+   * - ``smp_*``
+     - CLK_S edge at ``clk_s``
+     - samples valid from 3.3 ns after the edge and held until 0.1 ns after
+       the next edge
+   * - ``kick_*``
+     - CLK_S edge at ``clk_s``
+     - kicks valid from 4.533 ns after the edge (8.333 - 3.8 ns) and held
+       until the next edge, so the DAC driver has 3.8 ns of setup and no
+       hold beyond 0 ns
+   * - ``s_axi_*`` inputs and outputs
+     - CLK_CFG edge at ``cfg_clk``
+     - 8.3 ns each way, half the CLK_CFG period
+
 Clocks and resets
 -----------------
 
@@ -412,8 +440,11 @@ writes and read as 0, so a 16-bit coefficient reads back as written in bits
 ``STATUS`` returns OKAY and changes nothing. A write to ``HARMONIC`` acts on
 the groups sampled after its response has been given, and perhaps on up to four
 groups before. Flags and counters show an event within 20 cycles of the group
-that caused it. ``HARMONIC``,
-``LATENCY`` and ``ID`` respond within a few ``cfg_clk`` cycles. The status
+that caused it. ``LATENCY`` and
+``ID`` respond within a few ``cfg_clk`` cycles. A write to ``HARMONIC`` is
+answered two ``cfg_clk`` cycles later than that, because the table is read
+three rows ahead and the rows read under the old h must have been used before
+the response. The status
 flags and the ``locked``, ``h_programmed`` and ``sweep_busy`` bits reach the
 host as levels. ``STATUS.h_programmed`` follows ``HARMONIC``; it is shown in
 the CLK_S register because the counter uses it.

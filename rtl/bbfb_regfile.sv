@@ -33,6 +33,7 @@ module bbfb_regfile #(
   logic        latency_ok;
   logic        local_error;
   logic [31:0] local_rdata;
+  logic [1:0]  harmonic_wait;
 
   // Decode the address
   assign is_identity = (host_address[15:2] == 14'h0000);
@@ -64,6 +65,7 @@ module bbfb_regfile #(
 
   // Run the transfer
   // A CLK_S target gets a request level that stays up until its completion has been taken.
+  // A HARMONIC write answers two cycles after the new h is written, so that the table rows read ahead under the old h have been used by then.
   // The clear is asynchronous because CLK_CFG stops while both resets are asserted.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
@@ -72,6 +74,7 @@ module bbfb_regfile #(
       harmonic_write <= 1'b0;
       latency <= 5'd16;
       request <= 1'b0;
+      harmonic_wait <= 2'd0;
       host_done <= 1'b0;
       host_error <= 1'b0;
       host_rdata <= 32'd0;
@@ -80,18 +83,24 @@ module bbfb_regfile #(
       host_done <= 1'b0;
       if (host_start && (is_counter || is_lane || is_table)) begin
         request <= 1'b1;
+      end else if (host_start && host_write && is_harmonic && harmonic_ok) begin
+        harmonic <= host_wdata[11:0];
+        harmonic_programmed <= 1'b1;
+        harmonic_write <= 1'b1;
+        harmonic_wait <= 2'd2;
+        host_error <= 1'b0;
+        host_rdata <= 32'd0;
       end else if (host_start) begin
         host_done <= 1'b1;
         host_error <= local_error;
         host_rdata <= host_write ? 32'd0 : local_rdata;
-        if (host_write && is_harmonic && harmonic_ok) begin
-          harmonic <= host_wdata[11:0];
-          harmonic_programmed <= 1'b1;
-          harmonic_write <= 1'b1;
-        end
         if (host_write && is_latency && latency_ok) begin
           latency <= host_wdata[4:0];
         end
+      end
+      if (harmonic_wait != 2'd0) begin
+        harmonic_wait <= harmonic_wait - 2'd1;
+        host_done <= (harmonic_wait == 2'd1);
       end
       if (request && acknowledge) begin
         request <= 1'b0;

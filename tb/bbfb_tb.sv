@@ -2068,9 +2068,9 @@ module bbfb_tb;
       wait_lock(8000);
       cycles(1000);
       quiet_read_counters();
-      progress("HARMONIC writes below the current row, marked 2 and 3 groups after the response");
+      progress("HARMONIC writes below the current row, marked 1 to 3 groups after the response");
       program_lanes();
-      for (int d = 2; d <= 3; d++)
+      for (int d = 1; d <= 3; d++)
         wrap_trial(d);
       require_checks(2000);
     endtask
