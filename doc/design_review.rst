@@ -116,22 +116,22 @@ of the top-level testbench.
        ``make clock-targets-lane`` and ``make clock-targets-core`` report hold
        buffers at 0.10% of the lane's and 0.33% of the top's cell area.
    * - S1
-     - The kick budget of 3.8 ns counts from the clock's arrival at the kick
+     - The kick budget of 3.8 ns counted from the clock's arrival at the kick
        registers, which can lie up to 5.1 ns after the ``clk_s`` edge. A DAC
-       driver whose clock is balanced to the ``clk_s`` pin sees the kicks up
-       to that much later than its budget assumes and fails setup.
+       driver clocked by CLK_S sees the kicks up to that much later than its
+       budget assumes and fails setup. The samples, sent with ``clk_s``, had
+       the same fault for hold.
      - high
-     - The budget is specified against the mean arrival at the kick registers
-       and the timing model carries the insertion delay. A skew schedule entry
-       caps the insertion delay of the kick and sample registers. The
-       integration notes say how to balance the DAC driver's clock.
-     - skew schedule entry and timing of the kicks against their pins after
-       the clock tree
-     - Partly open. The skew schedule entry is built (port registers at
-       2.36 ns slow and 1.00 ns fast from ``clk_s``). ``make pin-timing-core``
-       times the ports from the ``clk_s`` pin. On core route 6 the kicks
-       miss setup by 0.068 ns (slow) and the samples miss hold by 1.84 ns
-       (slow) and 0.76 ns (fast), which is listed as open.
+     - The sample and kick budgets count from the CLK_S edge at the ``clk_s``
+       pin, so the block's insertion delay lies inside them. The 50 sample
+       inputs carry hold delay sized at both corners, and each kick register
+       drives its pin through one strong output buffer. The skew schedule
+       keeps the port registers on the top's planned insertion.
+     - timing of the sample and kick ports from the ``clk_s`` pin at every
+       corner in the whole sign-off, and the hold-buffer area report
+     - Run. On ``core_route_8`` with ``core_eco_2`` the kicks meet setup by
+       0.659 ns (slow) and the samples meet hold by 0.958 ns (slow) and
+       0.461 ns (fast). Hold buffers are 1.72% of the top's cell area.
    * - S2
      - With resets asserted asynchronously, a configuration reset that fell
        just before a CLK_S edge cleared a fill-table write enable inside the
@@ -163,7 +163,9 @@ of the top-level testbench.
      - The top schedules nothing from groups sampled before ``SWEEP_GUARD``
        (520) cycles after the datapath reset. The lane discards every bucket
        that reaches it before its sweep has ended.
-     - ``+test=sweep``
-     - ``+test=sweep`` passes. The reference model's test
-       of ``SWEEP_GUARD`` exists and passes. The lane's own
-       discard rule has no test yet.
+     - ``+test=sweep`` of the top's testbench, and ``+test=sweep`` of the
+       lane's own testbench, which sends buckets during the reset and in
+       every cycle of the sweep
+     - Both runs pass. The reference model's test of ``SWEEP_GUARD`` exists
+       and passes. The lane's testbench is an extra bench of the lane's
+       sign-off, so it does not count at a release.

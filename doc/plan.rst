@@ -690,15 +690,31 @@ No offset may exceed 1.5 ns, and each must land within 150 ps of plan.
      - read access into the table register and input hold
    * - port registers
      - clock pins of the ``kick_*`` output and ``smp_*`` input registers
-     - caps their insertion delay, which the port budgets count from
+     - sets the top's insertion delay, which the sample hold delay and the
+       kick path are sized from
 
-The port budgets of ``smp_*`` and ``kick_*`` count from the mean clock arrival
-at their registers, and the block's timing model carries that insertion delay
-to the chip integrator. The cap keeps the neighbours' clock balancing within
-reach. Whether the kick budget of 3.8 ns holds at the pins of the DAC driver is
-open until the tree is built and the arrival is measured. A late offset on the
-scheduler's registers is the fallback for the grant decision, and its hold cost
-counts against the hold-buffer budget.
+The sample and kick budgets count from the CLK_S edge at the ``clk_s`` pin,
+because the capture block sends ``clk_s`` with the samples and the DAC driver
+is clocked by CLK_S. The top's whole tree is delayed at its root until the
+port registers sit at their planned insertion (2.50 ns slow, 1.10 ns fast),
+which balances the top's registers to the lanes' registers. The port paths are
+sized from that insertion:
+
+* A kick leaves its register at the insertion plus the clock-to-output delay
+  (about 0.7 ns at the slow corner) and must reach its pin 8.333 - 3.8 - 0.25
+  = 4.28 ns after the edge. The output path therefore has about 1.1 ns for
+  the wire from the band to the north channel. An upsized kick register
+  driving one strong output buffer next to the pin meets it.
+* A sample may change 0.1 ns after the edge at the pin, and its register's
+  clock arrives at the insertion. Each sample input therefore needs about
+  2.3 ns of delay at the slow corner and 1.0 ns at the fast one, its own
+  wire and logic included. The repair places a chain of delay cells on each of the 50
+  inputs with a hold margin of 0.1 ns at both corners. The slowest sample then
+  still arrives more than 1 ns inside its setup budget of 3.3 ns. The delay
+  cells count in the hold-buffer budget of 10% of the standard-cell area.
+
+No register is clocked apart for the port budgets, so the schedule has no
+offset for them.
 
 Power grid
 ----------

@@ -122,3 +122,22 @@ The flow's flat timing target (``make flat-timing``) stops on the lane's
 SPEF with STA-1644 on the final products of route 6 as well as on the ECO's,
 so it could not confirm these figures. The other sign-off checks (drc, lvs,
 equiv, frozen and the rest) have not been run on the ECO products yet.
+
+Second ECO on route 11
+----------------------
+
+The whole sign-off of the top after ``core_route_11`` with its ECO failed
+the electrical check on one pin at the slow corner.
+
+::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap6668/X 301.9 fF (at most 300)
+
+``max_cap6668`` was an ``sg13g2_buf_1`` that the ECO's own ``repair_design``
+had put before 605 um of wire to ``rebuffer4078``. The repair priced the new
+net without wires, and the routed net read 323 fF in the flow's slow
+extraction. The ECO now bars ``sg13g2_buf_1`` and ``sg13g2_inv_1`` from its
+repair, so a new driver has at least twice the limit. Run ``core_eco_3``
+resized 54 cells and inserted 6 buffers. The flow's slow extraction then
+shows no slew or capacitance miss, and the whole sign-off passed (setup
++0.573 ns, hold +0.095 ns).

@@ -1,30 +1,30 @@
 name,figure,value
 bbfb_core,bench_cycles,74979
 bbfb_core,bench_throughput_msps,480
-bbfb_core,cell_area_um2,248110
+bbfb_core,cell_area_um2,245350
 bbfb_core,core_area_um2,4.87765e+06
 bbfb_core,die_area_um2,4.87809e+06
 bbfb_core,excepted_endpoints,12
 bbfb_core,exceptions,8
-bbfb_core,hold_slack_ns,0.050429
+bbfb_core,hold_slack_ns,0.095371
 bbfb_core,max_delays_ns,4
 bbfb_core,period_ns,8.333
-bbfb_core,power_mw,62.9034
-bbfb_core,setup_slack_ns,0.307641
-bbfb_core,synth_cells,11769
-bbfb_core,timed_endpoints,9125
-bbfb_core,wire_length_um,1.65374e+06
+bbfb_core,power_mw,63.1976
+bbfb_core,setup_slack_ns,0.572927
+bbfb_core,synth_cells,11768
+bbfb_core,timed_endpoints,9133
+bbfb_core,wire_length_um,1.68224e+06
 bbfb_lane,bench_cycles,74979
 bbfb_lane,bench_throughput_msps,480
-bbfb_lane,cell_area_um2,287737
+bbfb_lane,cell_area_um2,287526
 bbfb_lane,core_area_um2,943818
 bbfb_lane,die_area_um2,964656
 bbfb_lane,excepted_endpoints,0
 bbfb_lane,exceptions,6
-bbfb_lane,hold_slack_ns,0.137621
+bbfb_lane,hold_slack_ns,0.11152
 bbfb_lane,period_ns,8.333
-bbfb_lane,power_mw,11.3106
-bbfb_lane,setup_slack_ns,1.23726
+bbfb_lane,power_mw,11.3023
+bbfb_lane,setup_slack_ns,1.31622
 bbfb_lane,synth_cells,16306
 bbfb_lane,timed_endpoints,8996
-bbfb_lane,wire_length_um,826634
+bbfb_lane,wire_length_um,817544

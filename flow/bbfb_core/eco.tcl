@@ -56,7 +56,14 @@ global_route -start_incremental
 # The misses lie 0.3% to 8% over their limits. A margin of 10% reaches
 # every one and few nets besides them, where 30% at global route pushed
 # the table SRAM inputs past their setup (runs/core_electrical.rst).
+#
+# The new nets have no wires yet, so the repair estimates them, and a routed
+# net can come out far above that estimate: an sg13g2_buf_1 that the repair
+# put before 605 um of wire read 323 fF extracted against its limit of 300 fF
+# (runs/core_eco.rst). The smallest buffer and inverter are therefore
+# barred from this repair.
 set margin $::env(ECO_SLEW_MARGIN)
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin $margin -cap_margin $margin -verbose
 
 # Drive each listed SRAM input from a buffer right below its pin
