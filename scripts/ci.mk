@@ -44,10 +44,10 @@ ci-early: lane-place core-synth
 signoff: signoff-lane signoff-core signoff-scripts
 	@echo "signoff: every level and script passed"
 
-signoff-lane: lane-final lane-views
+signoff-lane: lane-synth lane-final lane-views
 	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)
 
-signoff-core: lane-final lane-views core-final core-eco
+signoff-core: lane-synth lane-final lane-views core-final core-eco
 	signoff run signoff/bbfb_core.toml -j $(SIGNOFF_JOBS)
 
 signoff-scripts: lane-final core-final core-eco
