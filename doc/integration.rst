@@ -10,11 +10,12 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The layout figures on this page come from the top's run core_route_6, with its
-electrical ECO core_eco_1, and from the lane's run lane_electrical (the run
-table is ``runs/runs.csv``). The sample and kick paths of the top are being
-reworked. The figures of the port registers and of the sample and kick timing
-come from core_route_6 and will change with the next layout run.
+The figures on this page come from the release run release_1, which rebuilt
+both levels from a clean checkout of commit 15f1e70 with ``make -k signoff``
+(the top's ECO included) and ran their sign-off and the project's own
+scripts. Its products are the same design as the lane's run lane_rc_3 and the
+top's run core_route_10 with its ECO core_eco_4 (the run table is
+``runs/runs.csv``).
 
 Outline
 -------
@@ -49,7 +50,7 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 657.72 um) and a 50 um channel between the lanes of each row
 (x = 2200 to 2250 um). The instances are placed as follows in the DEF of
-core_eco_1.
+release_1.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of core_eco_1, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_1, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +136,8 @@ Pins of bbfb_lane
 All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
-from west to east as in the table, which counts them in the lane's abstract of
-lane_electrical.
+from west to east as in the table, which counts them in the lane's DEF of
+release_1.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of core_eco_1
+.. list-table:: Supply columns in the DEF of release_1
    :header-rows: 1
 
    * - Net
@@ -201,9 +202,20 @@ channel, where the pitch puts only a power column. The settings are
 ``TOP_STRAP_WIDTH``, ``TOP_STRAP_PITCH``, ``TOP_STRAP_GROUND_X`` and
 ``TOP_CHANNEL_GROUND_X`` in ``flow/bbfb_core/config.mk``.
 
-The DEF also lists the Metal1 rail ends of the band's rows at the west edge as
-supply pin shapes (29 of VDD and 28 of VSS, 0.16 um wide). Connect the chip
-grid to the TopMetal1 columns only.
+The DEF repeats most columns with a shorter shape across the band, inside the
+column, so the pins hold 120 TopMetal1 shapes of VDD and 121 of VSS. It also
+lists the Metal1 rail ends of the band's rows at the west edge as supply pin
+shapes (29 of VDD and 28 of VSS, 0.16 um wide). Connect the chip grid to the
+TopMetal1 columns only.
+
+The ground column at x = 2205.0 um reaches 0.63 um below the south edge and
+0.22 um above the north edge, in the layout and in its pin shape. The centre
+channel's rows also reach up to 0.22 um past both edges in Metal1 to Metal4
+and in their cells' lower layers, and the band's rows reach 0.24 um past the
+west edge in their well and implant layers.
+The layout's extent is therefore x = -0.24 to 4450.00 um and
+y = -0.63 to 1096.42 um (GDS of release_1). Keep the chip's own shapes clear
+of this margin.
 
 Run the chip grid's TopMetal2 straps east to west across the block and place
 TopVia2 cuts wherever a strap crosses a column of its own net. A 2.2 um column
@@ -217,40 +229,35 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table::
+.. list-table:: Static IR drop in the sign-off of release_1
    :header-rows: 1
 
    * - Level
      - Rail
      - Worst drop
      - Limit
-     - Run
    * - ``bbfb_core``
      - VDD
-     - 0.63% (7.56 mV), at the host port registers at the west end
+     - 0.46% (5.51 mV), at the host port registers at the west end
      - 1.5%
-     - core_eco_1
    * - ``bbfb_core``
      - VSS
-     - 0.08% (0.93 mV), in the band at x = 1796 um
+     - 0.07% (0.83 mV), in the centre channel at x = 2242 um
      - 1.5%
-     - core_eco_1
    * - ``bbfb_lane``
      - VDD
-     - 0.07% (0.84 mV)
+     - 0.08% (0.99 mV)
      - 1.5%
-     - lane_electrical
    * - ``bbfb_lane``
      - VSS
-     - 0.04% (0.54 mV)
+     - 0.05% (0.62 mV)
      - 1.5%
-     - lane_electrical
 
-Added up, no cell of the block sits more than 0.70% (VDD) or 0.12% (VSS)
-from its rail's value at the block's pins. The top's figure takes the lanes'
-current from the lane's own run, so it is an estimate where it reaches the
-lanes. The chip grid's own drop up to the block's pins is outside the 3%, and
-you need to budget it at the chip level.
+Added up, no cell of the block sits more than 0.54% (VDD) or 0.12% (VSS)
+from its rail's value at the block's pins. The top's figure counts each lane
+as one load with the power of the lane's own sign-off, so it is an estimate
+where it reaches the lanes. The chip grid's own drop up to the block's pins is
+outside the 3%, and you need to budget it at the chip level.
 
 Clocks
 ------
@@ -284,43 +291,50 @@ the AXI port budgets count from that pin. ``cfg_clk`` is held low while both
 resets are asserted and starts a few CLK_S cycles after the first of them
 ends. Its phase is set only while both are asserted, so a reset of one domain
 alone never stops ``cfg_clk`` or moves its phase. In shift mode ``cfg_clk``
-carries TCK.
+carries TCK, and the AXI budgets still count from it.
 
 TCK is asynchronous to the other clocks. In functional mode ``tck`` is unused.
 
 The clock trees were measured on the extracted wires with
 ``make clock-targets-lane``, ``make clock-targets-core`` and
 ``make clock-targets-flat``. The slow corner is 1.08 V and 125 C, the fast
-corner 1.32 V and -40 C, both with 5% on-chip variation.
+corner 1.32 V and -40 C, both with 5% on-chip variation. The flow's SPEF of
+each corner scales one nominal extraction by factors from the kit's minimum
+and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
+corner and x0.807 and x0.910 at the fast one.
 
-.. list-table::
+.. list-table:: Clock trees of release_1
    :header-rows: 1
 
    * - Figure
-     - Limit
+     - Limit or plan
      - Slow
      - Fast
-     - Run
    * - Insertion delay from the lane's ``clk`` pin, largest
-     - 3.0 ns
-     - 1.129 ns
-     - 0.526 ns
-     - lane_electrical
+     - at most 3.0 ns
+     - 1.151 ns
+     - 0.488 ns
    * - Insertion delay from ``clk_s`` to every register of the block, largest
-     - 5.1 ns
-     - 2.550 ns
-     - 1.087 ns
-     - core_eco_1 flat with lane_electrical
-   * - Skew outside the scheduled offsets
-     - 0.7 ns
-     - 0.317 ns
-     - 0.096 ns
-     - core_eco_1 flat with lane_electrical
-   * - Insertion delay of the sample and kick registers
-     - plan 2.50 / 1.10 ns, within 0.15 ns
-     - 2.401 ns
-     - 1.024 ns
-     - core_route_6
+       (flat)
+     - at most 5.1 ns
+     - 2.667 ns
+     - 1.108 ns
+   * - Skew outside the scheduled offsets (flat)
+     - at most 0.7 ns
+     - 0.259 ns
+     - 0.101 ns
+   * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
+     - 2.50 / 1.10 ns, within 0.15 ns
+     - 2.600 ns
+     - 1.046 ns
+   * - Offset of the fill-table SRAMs
+     - -0.60 / -0.25 ns, within 0.15 ns
+     - -0.533 ns
+     - -0.220 ns
+   * - Offset of the history SRAMs in the lanes
+     - -0.60 / -0.25 ns, within 0.15 ns
+     - -0.630 ns
+     - -0.266 ns
 
 The "Skew schedule" lists the intentional offsets inside the block. The
 block's timing models count from the ``clk_s`` pin, so the setup and hold arcs
@@ -358,40 +372,40 @@ limits give the contract below, at both corners.
        behind the ``clk_s`` pin must be covered by its own input wire.
 
 The block checks the kicks against 4.533 - 0.25 = 4.283 ns, because it counts
-the 0.25 ns setup uncertainty against itself.
+the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
+is inside both budgets, so you balance neither neighbour's clock to it.
 
-The routed top of core_route_6 does not meet this contract yet.
-``make pin-timing-core`` times it from the ``clk_s`` pin with the extracted
-wires.
+The constraints of the block and its sign-off count both budgets from the
+``clk_s`` pin, and the sign-off of release_1 meets them at both corners. The
+table gives the worst slack of the port paths in that sign-off.
 
-.. list-table:: Port timing from the ``clk_s`` pin, core_route_6
+.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_1
    :header-rows: 1
 
    * - Check
      - Slow
      - Fast
    * - Sample setup slack
-     - +5.009 ns
-     - +4.942 ns
+     - +2.486 ns
+     - +3.942 ns
    * - Sample hold slack
-     - -1.842 ns
-     - -0.764 ns
+     - +0.772 ns
+     - +0.251 ns
    * - Kick setup slack
-     - -0.068 ns
-     - +2.465 ns
+     - +0.581 ns
+     - +2.732 ns
    * - Kick hold slack
-     - +2.724 ns
-     - +1.119 ns
+     - +2.848 ns
+     - +1.186 ns
 
-On that layout the samples would have to stay 1.942 ns (slow) and 0.864 ns
-(fast) after the edge instead of 0.1 ns, and the kicks settle at 4.351 ns at
-the slow corner. The block is being changed to meet the contract itself, with
-hold delay on the sample inputs and new taps or placement for the sample and
-kick registers. Design the capture block and the DAC driver to the contract,
-not to these figures.
+The kicks therefore settle at the north pins no later than 3.702 ns after the
+edge at the slow corner. Each sample input has a chain of delay cells that
+covers the tree's insertion delay for hold. These are most of the top's 302
+hold buffers (1.83% of its cell area). The lane's 37 hold buffers take 0.13%
+of its cell area.
 
-The other ports keep their budgets. Every port is timed with a sg13g2_buf_4
-as its driver and a load of 20 fF.
+The other ports keep their own budgets. Every port is timed with a
+sg13g2_buf_4 as its driver and a load of 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -404,25 +418,39 @@ as its driver and a load of 20 fF.
      - Counted from
    * - ``s_axi_*``
      - func
-     - ``cfg_clk``
+     - CLK_CFG
      - 0.1 to 8.3
      - 0.0 to 8.3
      - the ``cfg_clk`` pin
-   * - ``scan_in``, ``scan_out``
+   * - ``s_axi_*``
      - shift
      - TCK
      - 0.1 to 20
      - 0.0 to 20
-     - mean arrival of TCK at the scan registers
+     - the ``cfg_clk`` pin
    * - ``scan_in``, ``scan_out``
      - func
      - CLK_S
      - 0.1 to 4.0
      - 0.0 to 4.0
-     - mean arrival of CLK_S at the scan registers
+     - mean arrival of CLK_S at the registers
+   * - ``scan_in``, ``scan_out``, ``smp_*``, ``kick_*``
+     - shift
+     - TCK
+     - 0.1 to 20
+     - 0.0 to 20
+     - mean arrival of TCK at the registers
+   * - ``rst_s_n``, ``rst_cfg_n``
+     - both
+     - none
+     - at most 4.0 to the first synchronizer register
+     -
+     - the pin
 
 In functional mode the scan ports are timed only so that they need no
-exception, and their values do not matter there.
+exception, and their values do not matter there. The hand-off constraints
+write each mean arrival as the clock pin of the register nearest that mean
+(``-reference_pin``), so they read without any helper script.
 
 Revolution marker
 -----------------
@@ -498,6 +526,11 @@ relock at start-up is therefore normal and shows in ``RELOCKS``. After a
 datapath reset the kicks also stay zero for 520 cycles while the lanes clear
 their histories.
 
+Your AXI master gets the response to a ``HARMONIC`` write two ``cfg_clk``
+cycles later than the response to a ``LATENCY`` or ``ID`` write, because
+every group after the response must read its table rows under the new h.
+Leave its response timeout long enough for that.
+
 ``LATENCY`` runs from 14 to 20 cycles with a reset value of 16. Values above
 16 exceed the loop budget of 16 cycles from sample to kick, so use them only
 where the ring's feedback loop tolerates the longer delay.
@@ -525,16 +558,22 @@ Tie ``scan_mode`` and ``scan_en`` low in functional use. ``scan_mode`` is
 static and must be set before shifting starts. With ``scan_mode`` high,
 ``tck`` clocks every register through the clock mux at the root, the SRAMs
 are disabled and both synchronized resets are held inactive. In shift mode
-the functional ports are timed to TCK too, with the scan ports' budgets.
+the sample and kick ports are timed to TCK with the scan ports' budgets, and
+the host port to ``cfg_clk``, which then carries TCK.
+
+``tck`` is plain data in functional mode, where the flow repairs, so it
+reaches the scan clock mux through two ``sg13g2_inv_1`` only. In the sign-off
+of release_1 at the slow corner, TCK arrives at the mux 3.09 ns after the pin,
+with a slew of 1.62 ns. Shift mode at 25 MHz meets timing with it, but this
+is the weakest part of the scan clock.
 
 The block has eight chains. Chain c enters at ``scan_in[c]``, runs through
 chain c mod 2 of lane c div 2, then through a lockup latch into a slice of the
-top's registers, and leaves at ``scan_out[c]``. Chains 0, 1 and 4 have a
-second lockup latch where they pass from CLK_S registers to CLK_CFG
-registers. The lane's own two chains need no latch, because the lane has one
-clock. The lengths below count scan registers, which is the number of TCK
-cycles that loads a chain. They come from the chain reports of core_route_6
-and lane_electrical.
+top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
+lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
+lane's own two chains need no latch, because the lane has one clock. The
+lengths below count scan registers, which is the number of TCK cycles that
+loads a chain. They come from the chain reports of release_1.
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +590,9 @@ and lane_electrical.
      - 1,249
    * - 1
      - ``u_lane0`` chain 1 (1,011)
-     - 238
+     - 239
      - 2
-     - 1,249
+     - 1,250
    * - 2
      - ``u_lane1`` chain 0 (1,010)
      - 240
@@ -566,9 +605,9 @@ and lane_electrical.
      - 1,250
    * - 4
      - ``u_lane2`` chain 0 (1,010)
-     - 239
-     - 2
-     - 1,249
+     - 240
+     - 1
+     - 1,250
    * - 5
      - ``u_lane2`` chain 1 (1,011)
      - 239
@@ -585,103 +624,120 @@ and lane_electrical.
      - 1
      - 1,250
 
-The chains hold all 1,913 scan registers of the top and 2,021 of each lane,
-with 11 lockup latches in all. At 25 MHz a full load takes 1,250 cycles
+The chains hold all 1,915 scan registers of the top and 2,021 of each lane,
+with 10 lockup latches in all. At 25 MHz a full load takes 1,250 cycles
 (50 us). The scan shift simulation (``make scan-shift-core``) passed 1,314
-bits through each chain of the placed netlists of core_route_6 and
-lane_electrical, with none wrong.
+bits through each chain of the placed netlists of release_1, with none wrong.
 
 Antenna diodes
 --------------
 
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
-wires stay within the rule (``flow/bbfb_core/grt.tcl``). The block of
-core_eco_1 holds 882 of them.
+wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
+release_1 holds 885 of them, and each lane 31, all on the lane's input nets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Nets
+   * - Nets of the top
      - Diodes
-   * - between the lanes' pins and the top's logic, at the lanes' edges
-     - 837
-   * - from the block's own inputs (``rst_cfg_n``, 23 bits of ``s_axi_wdata``
-       and ``s_axi_wstrb``, ``tck``, ``scan_mode``, ``scan_en`` and
-       ``scan_in``)
-     - 35
+   * - between the lanes' pins and the top's logic
+     - 822
+   * - from the block's own inputs (``rst_cfg_n``, 26 bits of
+       ``s_axi_wdata``, ``s_axi_wstrb``, ``tck``, ``scan_en`` and seven bits
+       of ``scan_in``)
+     - 40
    * - other nets of the top
-     - 10
+     - 23
 
 The diodes on the block's input nets stand beside the gates that those nets
-drive, not at the pins. No diode stands at a pin of the block, so the chip's
-wire to each input pin must meet the antenna rule by itself, with the antenna
-areas that the block's abstract gives for that pin.
+drive, at least 459 um from the pins. No diode stands at a pin of the block,
+so the chip's wire to each input pin must meet the antenna rule by itself,
+with the antenna areas that the block's abstract gives for that pin.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels to their final products, the top's from
-its ECO stage, and copies the views into ``build/handoff/bbfb_core`` and
-``build/handoff/bbfb_lane``. The file names give the level, the corner and the
-mode.
+its ECO stage, and writes the views into ``build/handoff/LEVEL`` for
+``LEVEL`` = ``bbfb_core`` and ``bbfb_lane``. ``scripts/handoff.mk`` holds the
+rules.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Kind
-     - Per
-   * - layout
-     - GDS
-     - level
-   * - abstract
-     - LEF
-     - level
-   * - timing models
-     - Liberty
-     - level, corner (slow, fast) and mode (func, shift)
-   * - netlist
-     - Verilog, gate level
-     - level
-   * - parasitics
-     - SPEF
-     - level and corner
-   * - constraints
-     - SDC, standing alone without a helper script
-     - level and mode
-   * - skew schedule
-     - reStructuredText
-     - ``bbfb_core`` only
+   * - File
+     - View
+     - Notes
+   * - ``LEVEL.gds``
+     - layout
+     - copy of the signed-off GDS
+   * - ``LEVEL.lef``
+     - abstract
+     - outline, pins and blockages
+   * - ``LEVEL.v``
+     - gate-level netlist
+     - keeps the antenna diodes, so that every SPEF pin has a cell
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - parasitics
+     - the flow's SPEF of each corner
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing model
+     - ``MODE`` is func or shift, ``CORNER`` slow or fast, and the library
+       name gives both
+   * - ``LEVEL_MODE.sdc``
+     - constraints
+     - written by ``scripts/handoff_sdc.py``, standing alone without any
+       installed helper
+   * - ``bbfb_core/skew_schedule.rst``
+     - skew schedule
+     - the top only
 
 The block's netlist instantiates ``bbfb_lane`` as a module, so simulation and
 flat timing need the lane's netlist and parasitics too. The block's abstract
 and timing models already contain the four lanes.
 
+``make handoff-readback`` reads the views back. It compares each abstract
+with its layout (outline, pin shapes and labels), reads every model,
+netlist, SPEF and constraint file in the timer, and times the top on the
+lane's models against the top timed flat. The two must agree across each
+lane's boundary within 0.02 ns.
+
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them.
+These points are open, or no check of the project covers them in release_1.
 
-* The sample and kick budgets counted from the ``clk_s`` pin fail on
-  core_route_6, as the section on sample and kick timing shows. The whole
-  sign-off of core_eco_1 passed while the limits still counted these budgets
-  from the mean clock arrival at the port registers.
-* Flat timing across the hierarchy misses hold in shift mode at the slow
-  corner by 0.001 ns (``make flat-timing``, core_eco_1 with lane_electrical).
-  Functional mode meets at both corners.
-* Both SPEF files of each level hold the same parasitics, because the flow
-  extracts with one rule set. Sign-off extracts its own for each corner.
-* The top's abstract and timing models have not been written from core_eco_1
-  yet, and no chip-level run has read them back.
+* In the ``make -k signoff`` run of release_1 the lane's sign-off gave
+  SIGNOFF FAIL. The run had not written the lane's synthesized netlist
+  (``build/bbfb_lane/synth.v``), so the lane's gate-level simulation, size,
+  equivalence and record checks failed for want of it. The top's sign-off
+  failed only its check of the lane's verdict. Every other check of both
+  levels passed, layout, timing, IR drop, DRC and LVS included.
+* The top's starting utilization is 49.74% against its target of 52%, which
+  ``make check-floorplan-core`` fails. The miss stands in
+  ``signoff/pending``. The outline is set by the four lanes and the floor of
+  seven strip rows that routing needs.
+* Timing across the lane boundaries rests on the project's own flat timing
+  script (``make flat-timing``). It passes in both modes at both corners,
+  with functional setup +0.546 ns (slow) and hold +0.063 ns (fast), and shift
+  setup +2.177 ns (slow) and hold +0.091 ns (fast). The routed netlists that
+  it reads leave out the antenna diodes, so it drops their pin capacitance.
+* The flow's SPEF of each corner, which the flat timing and the hand-off
+  views use, scales one nominal extraction. Sign-off extracts its own.
+* release_1 did not write the hand-off views, because ``make signoff`` does
+  not build them. Run ``make handoff`` and ``make handoff-readback`` on the
+  release products before you use them.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
+* The layout reaches up to 0.63 um past the block's outline (see "Power"),
+  and no DRC ran across the block's edge.
 * The IR drop is static at the typical corner. Dynamic drop and
   electromigration are not checked.
 * The scan shift simulation ran on placed netlists, not on routed ones, and
   shift on the routed block is covered by timing alone. No test patterns
   were generated, and capture is not checked.
 * Nothing here checks the chip side: the chip grid's drop to the block's pins,
-  the TopVia2 landing, DRC across the block's edge, antennas on the chip's
-  wires into the pins, and the timing of the capture block and the DAC
-  driver against the contract above.
+  the TopVia2 landing, antennas on the chip's wires into the pins, and the
+  timing of the capture block and the DAC driver against the contract above.
