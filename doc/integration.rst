@@ -11,7 +11,7 @@ shows the floorplan, and the "Interface" page specifies every port and
 register.
 
 The figures on this page come from the release run release_1, which rebuilt
-both levels from a clean checkout of commit 15f1e70 with ``make -k signoff``
+both levels from a clean checkout of commit 9574792 with ``make -k signoff``
 (the top's ECO included) and ran their sign-off and the project's own
 scripts. Its products are the same design as the lane's run lane_rc_3 and the
 top's run core_route_10 with its ECO core_eco_4 (the run table is
@@ -709,12 +709,6 @@ What was not checked
 
 These points are open, or no check of the project covers them in release_1.
 
-* In the ``make -k signoff`` run of release_1 the lane's sign-off gave
-  SIGNOFF FAIL. The run had not written the lane's synthesized netlist
-  (``build/bbfb_lane/synth.v``), so the lane's gate-level simulation, size,
-  equivalence and record checks failed for want of it. The top's sign-off
-  failed only its check of the lane's verdict. Every other check of both
-  levels passed, layout, timing, IR drop, DRC and LVS included.
 * The top's starting utilization is 49.74% against its target of 52%, which
   ``make check-floorplan-core`` fails. The miss stands in
   ``signoff/pending``. The outline is set by the four lanes and the floor of
@@ -726,9 +720,10 @@ These points are open, or no check of the project covers them in release_1.
   it reads leave out the antenna diodes, so it drops their pin capacitance.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
-* release_1 did not write the hand-off views, because ``make signoff`` does
-  not build them. Run ``make handoff`` and ``make handoff-readback`` on the
-  release products before you use them.
+* ``make signoff`` does not build the hand-off views. For release_1 they were
+  written by ``make handoff`` in the same checkout and read back by
+  ``make handoff-readback``, which passed. Run both again on any other
+  build before you use its views.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * The layout reaches up to 0.63 um past the block's outline (see "Power"),

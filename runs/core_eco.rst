@@ -123,11 +123,11 @@ SPEF with STA-1644 on the final products of route 6 as well as on the ECO's,
 so it could not confirm these figures. The other sign-off checks (drc, lvs,
 equiv, frozen and the rest) have not been run on the ECO products yet.
 
-Second ECO on route 11
-----------------------
+ECO of route 10
+----------------
 
-The whole sign-off of the top after ``core_route_11`` with its ECO failed
-the electrical check on one pin at the slow corner.
+The whole sign-off of the top after ``core_route_10`` with its ECO
+``core_eco_3`` failed the electrical check on one pin at the slow corner.
 
 ::
 
@@ -137,7 +137,7 @@ the electrical check on one pin at the slow corner.
 had put before 605 um of wire to ``rebuffer4078``. The repair priced the new
 net without wires, and the routed net read 323 fF in the flow's slow
 extraction. The ECO now bars ``sg13g2_buf_1`` and ``sg13g2_inv_1`` from its
-repair, so a new driver has at least twice the limit. Run ``core_eco_3``
+repair, so a new driver has at least twice the limit. Run ``core_eco_4``
 resized 54 cells and inserted 6 buffers. The flow's slow extraction then
 shows no slew or capacitance miss, and the whole sign-off passed (setup
 +0.573 ns, hold +0.095 ns).

@@ -28,3 +28,14 @@ core_route_5,2026-12-23,eb59420,bbfb_core,final,0.168,0.000,0.046,,0,247932,sign
 core_route_6,2026-12-23,4eac148,bbfb_core,final,0.183,0.000,0.050,,0,248047,kept; root delay aimed 0.085/0.05 ns above plan at global route (4 buffers); slew repair with 10% margin after timing repair; every clock target passes (table -0.681/-0.292; ports 2.401/1.024); 11 slew pins over (worst 2.573 ns against 2.507) and u_ram2 A_DIN[37] 0.644 against 0.595
 core_route_7,2026-12-23,4eac148,bbfb_core,final,-0.068,-0.273,0.052,,0,,slew repair with 30% margin at global route; 2 slew pins and 1 capacitance pin over but setup misses at u_ram3 A_BM[23]; not kept
 core_eco_1,2026-12-23,08662d5,bbfb_core,eco,0.308,0.000,0.050,,0,248110,electrical ECO on route 6 (make core-eco); repair_design on extracted wires with 10% margin (7 resized and 5 buffers) and a buffer below u_ram2 A_DIN[37]; 25 nets rerouted; 0 slew pins over (worst 2.343 ns against 2.507); sign-off files now name the ECO products
+lane_rc_1,2026-12-23,17f27ce,bbfb_lane,final,1.318,0.000,0.114,,0,288891,corner wire RC and corner SPEF from the kit's rule ratios; whole sign-off passed; record in core_pin_budgets.rst
+core_route_8,2026-12-23,17f27ce,bbfb_core,final,0.476,0.000,0.108,,0,,sample and kick budgets from the clk_s pin; repair put delay chains on the 50 sample inputs (289 hold cells 1.72%); kicks +0.659 ns slow and samples hold +0.958/+0.461 ns from the pin
+core_eco_2,2026-12-23,17f27ce,bbfb_core,eco,0.456,0.000,-0.105,,0,251080,whole sign-off failed shift-mode hold on s_axi_bready (mean TCK reference against the CLK_CFG branch) and the wire-length record; flat shift hold -0.370 ns slow; host budgets moved to cfg_clk in shift mode (00a8ea4)
+lane_rc_2,2026-12-23,f193a5f,bbfb_lane,final,,,,,0,,unloaded repair buffers removed in one pass (104); 58 still unloaded; not kept
+core_route_9,2026-12-23,f193a5f,bbfb_core,detailed route,0.579,0.000,0.106,,,,654 unloaded buffers removed at global route; stopped in detailed route (76 violations at iteration 13) for the RTL change of c3d3884
+lane_rc_3,2026-12-23,f193a5f,bbfb_lane,final,1.316,0.000,0.112,,0,287526,unloaded buffers removed pass by pass (209 in 12 passes); whole sign-off passed and recorded
+core_route_10,2026-12-23,c3d3884,bbfb_core,final,0.679,0.000,0.098,,0,,HARMONIC response fix; 706 unloaded buffers removed; detailed route clean; starting utilization 49.74% misses 52% by more than one row
+core_eco_3,2026-12-23,c3d3884,bbfb_core,eco,0.693,0.000,0.098,,0,,whole sign-off failed capacitance at one pin (max_cap6668/X 301.9 fF over 300, an sg13g2_buf_1 from the ECO's repair)
+core_eco_4,2026-12-23,15f1e70,bbfb_core,eco,0.573,0.000,0.095,,0,245350,sg13g2_buf_1 and sg13g2_inv_1 barred from the ECO's repair; whole sign-off passed and recorded; flat timing passes in both modes at both corners
+release_1,2026-12-23,9574792,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build (make -k signoff); whole sign-off passed with the recorded figures; floorplan and scan checks pass
+release_1,2026-12-23,9574792,bbfb_core,eco,0.573,0.000,0.095,,0,245350,clean checkout with an empty build (make -k signoff); whole sign-off passed (31 checks incl. levels and record); flat timing and clock targets pass; starting utilization 49.74% misses 52% (listed)
