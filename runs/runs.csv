@@ -37,5 +37,6 @@ lane_rc_3,2026-12-23,f193a5f,bbfb_lane,final,1.316,0.000,0.112,,0,287526,unloade
 core_route_10,2026-12-23,c3d3884,bbfb_core,final,0.679,0.000,0.098,,0,,HARMONIC response fix; 706 unloaded buffers removed; detailed route clean; starting utilization 49.74% misses 52% by more than one row
 core_eco_3,2026-12-23,c3d3884,bbfb_core,eco,0.693,0.000,0.098,,0,,whole sign-off failed capacitance at one pin (max_cap6668/X 301.9 fF over 300, an sg13g2_buf_1 from the ECO's repair)
 core_eco_4,2026-12-23,15f1e70,bbfb_core,eco,0.573,0.000,0.095,,0,245350,sg13g2_buf_1 and sg13g2_inv_1 barred from the ECO's repair; whole sign-off passed and recorded; flat timing passes in both modes at both corners
+release_0,2026-12-23,15f1e70,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build; lane sign-off failed size equiv gatesim and record on a missing build/bbfb_lane/synth.v that make signoff did not build; top failed only levels; fixed in 9574792
 release_1,2026-12-23,9574792,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build (make -k signoff); whole sign-off passed with the recorded figures; floorplan and scan checks pass
 release_1,2026-12-23,9574792,bbfb_core,eco,0.573,0.000,0.095,,0,245350,clean checkout with an empty build (make -k signoff); whole sign-off passed (31 checks incl. levels and record); flat timing and clock targets pass; starting utilization 49.74% misses 52% (listed)
