@@ -39,3 +39,14 @@ At a release the lane's own bench does not count, so the lane's mutation
 figures there are those of the top's bench alone: 27 of 30 and 16 of 20 in
 control logic, above the bars of 26 and 14. The CI run of commit b67595f
 (``.ci/run`` in a clean checkout with an empty ``HOME``) passed in 6 minutes.
+
+After the release
+-----------------
+
+The release layout reaches up to 0.63 um past the top's outline, because the
+core fills the die. A trial after the release (``core_route_11``) inset the
+core by one site and one row. Its GDS then lay inside the die, and its whole
+sign-off passed, but the port registers came out at 2.741 ns (slow) from
+``clk_s`` against a plan of 2.50 ns within 0.15 ns, so ``make
+clock-targets-core`` failed. The trial was not kept, and the overhang stays
+listed as a weakness in the README and the integration notes.

@@ -40,3 +40,4 @@ core_eco_4,2026-12-23,15f1e70,bbfb_core,eco,0.573,0.000,0.095,,0,245350,sg13g2_b
 release_0,2026-12-23,15f1e70,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build; lane sign-off failed size equiv gatesim and record on a missing build/bbfb_lane/synth.v that make signoff did not build; top failed only levels; fixed in 9574792
 release_1,2026-12-23,9574792,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build (make -k signoff); whole sign-off passed with the recorded figures; floorplan and scan checks pass
 release_1,2026-12-23,9574792,bbfb_core,eco,0.573,0.000,0.095,,0,245350,clean checkout with an empty build (make -k signoff); whole sign-off passed (31 checks incl. levels and record); flat timing and clock targets pass; starting utilization 49.74% misses 52% (listed)
+core_route_11,2026-12-23,7b9f004,bbfb_core,eco,0.623,0.000,0.097,,0,245220,trial: core inset by one site and one row so that no rail or well passes the outline (GDS then inside the die); whole sign-off passed but the port registers came out at 2.741 ns slow against 2.50 +- 0.15 (spread 2.54 to 2.69 at global route); not kept
