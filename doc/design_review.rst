@@ -129,9 +129,9 @@ of the top-level testbench.
        keeps the port registers on the top's planned insertion.
      - timing of the sample and kick ports from the ``clk_s`` pin at every
        corner in the whole sign-off, and the hold-buffer area report
-     - Run. On ``core_route_8`` with ``core_eco_2`` the kicks meet setup by
-       0.659 ns (slow) and the samples meet hold by 0.958 ns (slow) and
-       0.461 ns (fast). Hold buffers are 1.72% of the top's cell area.
+     - Run. In the sign-off of the release run release_1 the kicks meet
+       setup by 0.581 ns (slow) and the samples meet hold by 0.772 ns (slow)
+       and 0.251 ns (fast). Hold buffers are 1.79% of the top's cell area.
    * - S2
      - With resets asserted asynchronously, a configuration reset that fell
        just before a CLK_S edge cleared a fill-table write enable inside the
