@@ -137,8 +137,10 @@ gds lef liberty netlist spef sdc: handoff
 READBACK := $(HANDOFF_WORK)/readback
 READBACK_MARGIN ?= 0.02
 READBACK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+READBACK_KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 readback_layout = $(PYTHON_EXE) $(ROOT)/scripts/readback_layout.py --lef $(1) --gds $(2) --cell $(3) \
-  --layer-map $(READBACK_PLATFORM)/sg13g2.map --layer-properties $(READBACK_PLATFORM)/sg13g2.lyp
+  --layer-map $(READBACK_PLATFORM)/sg13g2.map --layer-properties $(READBACK_PLATFORM)/sg13g2.lyp \
+  --kit-layers $(READBACK_KIT_LAYERS)
 
 # Run one read-back session: $(call readback_run,step,level,mode,corner,libs,models,netlists,spefs,log)
 readback_run = READBACK_STEP=$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBACK_CORNER=$(4) \
@@ -150,7 +152,7 @@ readback_run = READBACK_STEP=$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBAC
 readback_lane_views = $(HANDOFF)/bbfb_lane/bbfb_lane.v
 readback_top_views = $(HANDOFF)/bbfb_core/bbfb_core.v
 
-.PHONY: handoff-readback handoff-readback-selftest
+.PHONY: handoff-readback handoff-readback-selftest handoff-outline-selftest
 handoff-readback: $(HANDOFF_FILES)
 	@mkdir -p $(READBACK)
 	@status=0; \
@@ -181,7 +183,7 @@ handoff-readback: $(HANDOFF_FILES)
 # The top's abstract gets a lower outline and a moved pin, and the top is
 # timed at the fast corner on the lane's slow model.
 READBACK_SELFTEST := $(READBACK)/selftest
-handoff-readback-selftest: $(HANDOFF_FILES)
+handoff-readback-selftest: $(HANDOFF_FILES) handoff-outline-selftest
 	@mkdir -p $(READBACK_SELFTEST)
 	python3 $(ROOT)/scripts/readback_bad_lef.py --lef $(HANDOFF)/bbfb_core/bbfb_core.lef \
 	  --out $(READBACK_SELFTEST)/bbfb_core.lef --shrink 1 --move kick_valid 2 0
@@ -202,4 +204,26 @@ handoff-readback-selftest: $(HANDOFF_FILES)
 	if [ $$status -eq 0 ]; then echo "selftest: the wrong-corner lane model passed"; exit 1; \
 	else echo "selftest: the wrong-corner lane model fails as it must"; fi
 
-BLOCK_TARGETS += handoff handoff-views handoff-readback handoff-readback-selftest
+# Show that the outline check fails on one shape past the outline
+# Both layouts are drawn from the test abstract, with a cell row and a turned
+# block inside. The bad one has a TopMetal1 shape 0.63 um past the south side,
+# two cells down.
+READBACK_CASE := $(ROOT)/tests/cases/handoff_layout/block.lef
+readback_case = $(PYTHON_EXE) $(ROOT)/scripts/readback_layout_case.py --lef $(READBACK_CASE) --cell handoff_block \
+  --layer-map $(READBACK_PLATFORM)/sg13g2.map --layer-properties $(READBACK_PLATFORM)/sg13g2.lyp --out $(1)
+handoff-outline-selftest:
+	@mkdir -p $(READBACK_SELFTEST)
+	$(call readback_case,$(READBACK_SELFTEST)/outline_good.gds)
+	$(call readback_case,$(READBACK_SELFTEST)/outline_bad.gds) --overhang 126/0 south 0.63
+	@if $(call readback_layout,$(READBACK_CASE),$(READBACK_SELFTEST)/outline_good.gds,handoff_block) \
+	  > $(READBACK_SELFTEST)/outline_good.log 2>&1; then grep 'lies inside the outline' $(READBACK_SELFTEST)/outline_good.log; \
+	  echo "selftest: the drawn layout passes"; \
+	else cat $(READBACK_SELFTEST)/outline_good.log; echo "selftest: the drawn layout failed"; exit 1; fi
+	@if $(call readback_layout,$(READBACK_CASE),$(READBACK_SELFTEST)/outline_bad.gds,handoff_block) \
+	  > $(READBACK_SELFTEST)/outline_bad.log 2>&1; then cat $(READBACK_SELFTEST)/outline_bad.log; \
+	  echo "selftest: the shape past the outline passed"; exit 1; \
+	elif grep 'FAIL.*126/0 TopMetal1.drawing 0.630 um south' $(READBACK_SELFTEST)/outline_bad.log; then \
+	  echo "selftest: the shape past the outline fails as it must"; \
+	else cat $(READBACK_SELFTEST)/outline_bad.log; echo "selftest: the shape past the outline failed for another reason"; exit 1; fi
+
+BLOCK_TARGETS += handoff handoff-views handoff-readback handoff-readback-selftest handoff-outline-selftest

@@ -39,6 +39,12 @@ def read_lef(path, cell):
         if word == "ORIGIN":
             origin = (float(words[index + 1]), float(words[index + 2]))
             index += 3
+        elif word == "FOREIGN":
+            end = words.index(";", index) if ";" in words[index:] else len(words)
+            placement = words[index + 2:end]
+            if [float(value) for value in placement[:2]] not in ([], [0.0, 0.0]) or placement[2:] not in ([], ["N"]):
+                fail(f"{path}: FOREIGN {' '.join(placement)} moves the layout, which this check does not read")
+            index = end + 1
         elif word == "SIZE" and pin is None:
             outline = (float(words[index + 1]), float(words[index + 3]))
             index += 4
@@ -108,6 +114,51 @@ def read_boundary_layer(path):
     return int(match.group(1)), int(match.group(2))
 
 
+def read_layer_names(path):
+    """Return {(layer, datatype): name} from the kit's layer properties."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    names = {}
+    for name, number, datatype in re.findall(r"<name>([^<]+)</name>\s*<source>(\d+)/(\d+)", text):
+        names.setdefault((int(number), int(datatype)), name.strip())
+    if not names:
+        fail(f"{path}: no named layer")
+    return names
+
+
+SIDES = ("west", "south", "east", "north")
+SHAPES_SHOWN = 100000
+
+
+def overhangs(box, outline):
+    """Return how far a box reaches past each side of the outline, in um, rounded to 1e-6."""
+    return tuple(round(max(0.0, value), 6) for value in (outline[0] - box.left, outline[1] - box.bottom,
+                                                          box.right - outline[2], box.top - outline[3]))
+
+
+def beyond(top, index, outline, side, db):
+    """Return the count of shapes past one side, and the cell and box of the one reaching farthest."""
+    margin = 1e6
+    x0, y0, x1, y1 = outline
+    strip = {"west": (x0 - margin, y0 - margin, x0 - TOLERANCE, y1 + margin),
+             "south": (x0 - margin, y0 - margin, x1 + margin, y0 - TOLERANCE),
+             "east": (x1 + TOLERANCE, y0 - margin, x1 + margin, y1 + margin),
+             "north": (x0 - margin, y1 + TOLERANCE, x1 + margin, y1 + margin)}[side]
+    count = 0
+    worst = None
+    iterator = top.begin_shapes_rec_overlapping(index, db.DBox(*strip))
+    while not iterator.at_end() and count < SHAPES_SHOWN:
+        box = iterator.shape().dbbox().transformed(iterator.dtrans())
+        reach = overhangs(box, outline)[SIDES.index(side)]
+        if worst is None or reach > worst[0]:
+            worst = (reach, iterator.cell().name, box)
+        count += 1
+        iterator.next()
+    return count, worst
+
+
 def near(first, second):
     return all(abs(a - b) <= TOLERANCE for a, b in zip(first, second))
 
@@ -123,6 +174,7 @@ def main():
     parser.add_argument("--cell", required=True)
     parser.add_argument("--layer-map", required=True, help="the platform's stream layer map")
     parser.add_argument("--layer-properties", required=True, help="the platform's KLayout layer properties")
+    parser.add_argument("--kit-layers", required=True, help="the kit's KLayout layer properties, for layer names")
     args = parser.parse_args()
 
     try:
@@ -134,6 +186,7 @@ def main():
     outline, pins = read_lef(args.lef, args.cell)
     layers = read_layer_map(args.layer_map)
     boundary_layer = read_boundary_layer(args.layer_properties)
+    layer_names = read_layer_names(args.kit_layers)
     layout = db.Layout()
     try:
         layout.read(args.gds)
@@ -159,6 +212,43 @@ def main():
         found = (box.left, box.bottom, box.right, box.top)
         verdict(near(found, outline), "outline {:.3f} {:.3f} {:.3f} {:.3f} in the abstract, {:.3f} {:.3f} {:.3f} {:.3f} in the layout"
                 .format(*(value + 0.0 for value in outline + found)))
+
+    # Check that every shape lies inside the abstract's outline
+    # Each layer's bounding box is taken through the whole hierarchy, the lanes
+    # and SRAMs included, so nothing is flattened. A cell that the top places
+    # without any shape would hide its layout from this check.
+    print(f"readback: {args.cell}: reach past the outline (um)     west   south    east   north")
+    placed = [layout.cell(index) for index in top.each_child_cell()]
+    empty = sorted(cell.name for cell in placed if cell.bbox().empty())
+    reaches = []
+    for index in sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer, layout.get_info(index).datatype)):
+        box = top.dbbox(index)
+        if box.empty():
+            continue
+        info = layout.get_info(index)
+        key = f"{info.layer}/{info.datatype} {layer_names.get((info.layer, info.datatype), 'unnamed')}"
+        sides = overhangs(box, outline)
+        reaches.append((key, index, sides))
+        print(f"readback: {args.cell}:   {key:30s}" + "".join(f"{value:8.3f}" for value in sides))
+    if top.bbox().empty():
+        verdict(False, "the layout has no shape")
+    elif empty:
+        verdict(False, f"placed cells without any shape, which hide their layout: {len(empty)} ({', '.join(empty[:5])})")
+    else:
+        past = sorted(((value, key, index, side) for key, index, sides in reaches
+                       for value, side in zip(sides, SIDES) if value > TOLERANCE), key=lambda item: -item[0])
+        worst = []
+        for value, key, index, side in past[:5]:
+            count, farthest = beyond(top, index, outline, side, db)
+            where = (f"shapes {count}{' or more' if count == SHAPES_SHOWN else ''}, the farthest in {farthest[1]} at "
+                     f"{farthest[2].left:.3f} {farthest[2].bottom:.3f} "
+                     f"{farthest[2].right:.3f} {farthest[2].top:.3f}" if farthest else "labels only")
+            worst.append(f"{key} {value:.3f} um {side} ({where})")
+        if past:
+            verdict(False, f"{len({key for _, key, _, _ in past})} of {len(reaches)} layers reach past the outline, "
+                    "the worst: " + "; ".join(worst))
+        else:
+            verdict(True, f"every shape on {len(reaches)} layers, through {len(placed)} placed cells, lies inside the outline")
 
     # Collect the layout's pin shapes and labels on each layer
     shapes = {}

@@ -1,6 +1,5 @@
 """Hand-off constraints and read-back on good and bad inputs"""
 
-import importlib.util
 import os
 import subprocess
 import sys
@@ -11,6 +10,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+KIT_LAYERS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "sg13g2.lyp"
 PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
 
 
@@ -23,38 +23,18 @@ def run(*command):
     return result
 
 
-def load_layout_check():
-    """Import the layout read-back as a module"""
-    spec = importlib.util.spec_from_file_location("readback_layout", ROOT / "scripts" / "readback_layout.py")
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
-def draw_layout(lef, gds):
-    """Draw the abstract's outline, pin shapes and labels as a layout"""
-    import klayout.db as db
-
-    check = load_layout_check()
-    outline, pins = check.read_lef(lef, "handoff_block")
-    layers = check.read_layer_map(PLATFORM / "sg13g2.map")
-    boundary = check.read_boundary_layer(PLATFORM / "sg13g2.lyp")
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("handoff_block")
-    top.shapes(layout.layer(*boundary)).insert(db.DBox(*outline))
-    for name, (use, rects) in pins.items():
-        for layer, rect in rects:
-            shape_layer, text_layer = layers[layer]
-            top.shapes(layout.layer(*shape_layer)).insert(db.DBox(*rect))
-            centre = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
-            top.shapes(layout.layer(*text_layer)).insert(db.DText(name, db.DTrans(db.DVector(*centre))))
-    layout.write(str(gds))
+def draw_layout(lef, gds, *options):
+    """Draw the abstract's outline, pin shapes and labels as a layout, with cells inside"""
+    result = run(PYTHON, ROOT / "scripts" / "readback_layout_case.py", "--lef", lef, "--cell", "handoff_block",
+                 "--layer-map", PLATFORM / "sg13g2.map", "--layer-properties", PLATFORM / "sg13g2.lyp",
+                 "--out", gds, *options)
+    assert result.returncode == 0
 
 
 def check_layout(lef, gds):
     return run(PYTHON, ROOT / "scripts" / "readback_layout.py", "--lef", lef, "--gds", gds, "--cell", "handoff_block",
-               "--layer-map", PLATFORM / "sg13g2.map", "--layer-properties", PLATFORM / "sg13g2.lyp")
+               "--layer-map", PLATFORM / "sg13g2.map", "--layer-properties", PLATFORM / "sg13g2.lyp",
+               "--kit-layers", KIT_LAYERS)
 
 
 def bad_cases():
@@ -101,6 +81,73 @@ def test_layout_check_fails_without_layout(tmp_path):
     result = check_layout(CASES / "handoff_layout" / "block.lef", tmp_path / "missing.gds")
     assert result.returncode != 0
     assert "readback: FAIL" in result.stdout
+
+
+def overhang_cases():
+    """Return the committed layouts with one shape past the outline as (name, layer, side, reach, result)"""
+    rows = []
+    for line in (CASES / "handoff_layout" / "overhang_cases.txt").read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            rows.append(tuple(line.split()))
+    return rows
+
+
+def test_layout_check_reports_every_layer(layout):
+    result = check_layout(CASES / "handoff_layout" / "block.lef", layout)
+    lines = result.stdout.splitlines()
+    for layer in ("8/0 Metal1.drawing", "31/0 NWell.drawing", "50/0 Metal4.drawing", "126/2 TopMetal1.pin",
+                  "189/4 prBoundary.boundary"):
+        assert any(layer in line for line in lines)
+    assert any("PASS" in line and "lies inside the outline" in line for line in lines)
+
+
+@pytest.mark.parametrize("name,layer,side,reach,expected", overhang_cases())
+def test_layout_check_finds_shape_past_outline(tmp_path, name, layer, side, reach, expected):
+    gds = tmp_path / f"{name}.gds"
+    draw_layout(CASES / "handoff_layout" / "block.lef", gds, "--overhang", layer, side, reach)
+    result = check_layout(CASES / "handoff_layout" / "block.lef", gds)
+    failed = [line for line in result.stdout.splitlines() if "readback: FAIL" in line]
+    if expected == "pass":
+        assert result.returncode == 0
+        assert not failed
+        return
+    assert result.returncode != 0
+    assert len(failed) == 1
+    assert f"{layer} " in failed[0] and f"{float(reach):.3f} um {side}" in failed[0]
+    assert "case_block_core" in failed[0]
+
+
+def test_layout_check_fails_on_empty_layout(tmp_path):
+    gds = tmp_path / "empty.gds"
+    draw_layout(CASES / "handoff_layout" / "block.lef", gds, "--empty")
+    result = check_layout(CASES / "handoff_layout" / "block.lef", gds)
+    assert result.returncode != 0
+    assert "the layout has no shape" in result.stdout
+
+
+def test_layout_check_fails_on_empty_block(tmp_path):
+    gds = tmp_path / "empty_block.gds"
+    draw_layout(CASES / "handoff_layout" / "block.lef", gds, "--empty-block")
+    result = check_layout(CASES / "handoff_layout" / "block.lef", gds)
+    assert result.returncode != 0
+    assert "placed cells without any shape, which hide their layout: 1 (case_block)" in result.stdout
+
+
+def test_layout_check_fails_on_unreadable_layout(tmp_path):
+    gds = tmp_path / "broken.gds"
+    gds.write_bytes(b"not a stream file\n" * 10)
+    result = check_layout(CASES / "handoff_layout" / "block.lef", gds)
+    assert result.returncode != 0
+    assert "readback: FAIL cannot read" in result.stdout
+
+
+def test_layout_check_refuses_moved_foreign(layout, tmp_path):
+    lef = tmp_path / "foreign.lef"
+    text = (CASES / "handoff_layout" / "block.lef").read_text()
+    lef.write_text(text.replace("FOREIGN handoff_block 0 0 ;", "FOREIGN handoff_block 1 0 ;"))
+    result = check_layout(lef, layout)
+    assert result.returncode != 0
+    assert "readback: FAIL" in result.stdout and "FOREIGN" in result.stdout
 
 
 def write_sdc(tmp_path, name):
