@@ -121,7 +121,8 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	$(eco_flow) do-gds
 	cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds
 	cp $(eco_results)/6_final.sdc $(ECO_BUILD)/eco.sdc
-	cp $(eco_results)/6_final.v $(ECO_BUILD)/eco.v
+	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=6_6_netlist \
+	  STAGE_DB=$(eco_results)/6_final.odb STAGE_NETLIST=$(ECO_BUILD)/eco.v
 	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.typ.spef
 	$(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.slow.spef,slow)
 	$(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.fast.spef,fast)

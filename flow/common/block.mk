@@ -137,6 +137,8 @@ $(BUILD)/%/stamps/final.hash: FORCE | $(BUILD)/%/route.odb
 	@$(STAMP) $@ --text "$(call block_flow,$*)" $(BUILD)/$*/stamps/route.hash $(BUILD)/$*/route.odb $($*_final_inputs)
 
 # Final: reports and extraction, GDS, and the hand-off netlist, DEF and SPEF
+# The netlist keeps every cell but the fillers, the antenna diodes too, whose
+# pins the SPEF holds; the stock flow's netlist leaves out the diodes.
 # The stock flow extracts with the kit's nominal rules. Each corner's SPEF
 # scales that extraction by the corner factors of rc_corners.py: maximum RC
 # for the slow corner, minimum for the fast one.
@@ -148,7 +150,8 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.hash
 	$(call block_flow,$*) do-gds
 	cp $(call block_results,$*)/6_final.gds $(BUILD)/$*/final.gds
 	cp $(call block_results,$*)/6_final.sdc $(BUILD)/$*/final.sdc
-	cp $(call block_results,$*)/6_final.v $(BUILD)/$*/final.v
+	$(call block_flow,$*) run RUN_SCRIPT=$(ROOT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=6_6_netlist \
+	  STAGE_DB=$(call block_results,$*)/6_final.odb STAGE_NETLIST=$(BUILD)/$*/final.v
 	cp $(call block_results,$*)/6_final.spef $(BUILD)/$*/final.typ.spef
 	$(call rc_corner_spef,$(call block_results,$*)/6_final.spef,$(BUILD)/$*/final.slow.spef,slow)
 	$(call rc_corner_spef,$(call block_results,$*)/6_final.spef,$(BUILD)/$*/final.fast.spef,fast)
