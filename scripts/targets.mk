@@ -64,6 +64,28 @@ clock-targets-flat:
 	  [ $$rc -eq 0 ] || status=1; \
 	done; exit $$status
 
+# Hold tck to its clock targets at both corners, in shift mode
+# The tree's aim for clock pins at the slow corner, and the clock buffers that
+# the top's tree is built of (doc/plan.rst, "Clock tree and skew schedule")
+TCK_SLEW_LIMIT ?= 0.084
+TCK_CLOCK_CELLS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+TCK_DB ?= $(CLOCK_DB_bbfb_core)
+tck_spef = $(if $(call target_routed,bbfb_core),$(BUILD)/bbfb_core/final.$(1).spef)
+clock-targets-tck:
+	@mkdir -p $(TARGETS_BUILD)
+	@status=0; for corner in $(TARGET_CORNERS); do \
+	  echo "== bbfb_core: tck at the $$corner corner"; \
+	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow)"; spef="$(call tck_spef,slow)"; \
+	  else libs="$(TARGET_LIBS_fast)"; spef="$(call tck_spef,fast)"; fi; \
+	  TARGET_CORNER=$$corner TARGET_DB=$(TCK_DB) TARGET_LIBS="$$libs" TARGET_SPEF="$$spef" \
+	  TARGET_SDC=$(ROOT)/constraints/bbfb_core.shift.sdc TARGET_RC=$(TARGET_RC) \
+	  TCK_SLEW_LIMIT=$(TCK_SLEW_LIMIT) TCK_CLOCK_CELLS="$(TCK_CLOCK_CELLS)" TCK_MUX=u_clocks.u_scan_mux.u_cell \
+	  TARGET_REPORT=$(TARGETS_BUILD)/tck_$$corner.rpt \
+	  $(call pnr_run,$(ROOT)/scripts/tck_clock.tcl) > $(TARGETS_BUILD)/tck_$$corner.log 2>&1; \
+	  rc=$$?; grep '^tck:' $(TARGETS_BUILD)/tck_$$corner.log || tail -5 $(TARGETS_BUILD)/tck_$$corner.log; \
+	  [ $$rc -eq 0 ] || status=1; \
+	done; exit $$status
+
 # Time the block flat in both modes at both corners
 flat-timing:
 	@mkdir -p $(TARGETS_BUILD)
@@ -92,8 +114,8 @@ xprop:
 	  [ $$rc -eq 0 ] && grep -qx 'XPROP PASS' $(XPROP_LOG) && ! grep -q '^ERROR' $(XPROP_LOG) || { echo "xprop: FAIL, see $(XPROP_LOG)"; exit 1; }
 
 # Run every target above
-targets: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop
+targets: clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop
 
-BLOCK_TARGETS += clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop targets
-.PHONY: clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop targets
+BLOCK_TARGETS += clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop targets
+.PHONY: clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop targets
 
