@@ -739,7 +739,8 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF of the scan-inserted netlist before placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="the level's flow settings")
-    parser.add_argument("--outline", required=True, help="the outline settings the flow wrote")
+    parser.add_argument("--outline", help="the outline settings the flow wrote, where the level's "
+                        "settings do not state the outline")
     parser.add_argument("--chains", required=True, help="scan chain report")
     args = parser.parse_args()
     print(f"floorplan check of {args.level}: {args.def_path}", flush=True)
@@ -748,14 +749,15 @@ def main():
     try:
         layers, _, macros = read_lefs(args.lef)
         settings = read_settings(args.config)
-        settings.update(read_settings(args.outline))
+        if args.outline:
+            settings.update(read_settings(args.outline))
         layout = read_def(args.def_path)
         print(f"read {len(layout['components'])} components, {len(layout['pins'])} pins, "
               f"{len(layout['nets'])} nets", flush=True)
         core_words = settings.get("CORE_AREA", "").split()
         die_words = settings.get("DIE_AREA", "").split()
         if len(core_words) != 4 or len(die_words) != 4:
-            raise InputError("the outline settings give no DIE_AREA or CORE_AREA")
+            raise InputError("the settings give no DIE_AREA or CORE_AREA")
         core = tuple(float(word) for word in core_words)
         die = tuple(float(word) for word in die_words)
         if any(abs(first - second) > 0.005 for first, second in zip(die, layout["die"])):

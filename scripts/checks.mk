@@ -7,13 +7,16 @@ CHECKS_BUILD := $(BUILD)/checks
 # Hold a level's placed layout and settings to the floorplan and scan targets
 check_floorplan = python3 $(ROOT)/scripts/check_floorplan.py --level $(1) \
 	--def $(BUILD)/$(1)/place.def --floorplan-def $(BUILD)/$(1)/floorplan.def \
-	--lef $($(1)_lefs) --config $(ROOT)/flow/$(1)/config.mk --outline $(BUILD)/$(1)/outline.mk \
+	--lef $($(1)_lefs) --config $(ROOT)/flow/$(1)/config.mk $(CHECK_OUTLINE_$(1)) \
 	--chains $(BUILD)/$(1)/scan_chains.rpt
 
 check-floorplan-lane check-floorplan-core: check-floorplan-%:
 	@mkdir -p $(CHECKS_BUILD)/$(CHECK_LEVEL_$*)
 	@$(call check_floorplan,$(CHECK_LEVEL_$*)) > $(CHECKS_BUILD)/$(CHECK_LEVEL_$*)/floorplan.log 2>&1; \
 	  status=$$?; cat $(CHECKS_BUILD)/$(CHECK_LEVEL_$*)/floorplan.log; exit $$status
+
+# The lane's flow writes its outline; the top's settings state it.
+CHECK_OUTLINE_bbfb_lane = --outline $(BUILD)/bbfb_lane/outline.mk
 
 CHECK_LEVEL_lane := bbfb_lane
 CHECK_LEVEL_core := bbfb_core

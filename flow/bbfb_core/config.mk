@@ -36,16 +36,21 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
-# Outline: two 2200 um lanes and a 50 um channel give the 4450 um strip; the band's height
-# follows from the scan-inserted cell area at 52% of the core area less macros and lanes
+# Outline, stated in the plan (doc/plan.rst, "Outline"), so that no netlist change moves it
+# The die is two 2200 um lanes and the 50 um channel wide, and two 438.48 um lanes and a
+# band of 57 rows of 3.78 um tall. The core is inset by one site and one row on every side,
+# so that the wells of the edge rows and the grid lie inside the die; the lanes stand at
+# the die's edges, outside the rows.
 export TOP_CHANNEL_WIDTH = 50
-export TOP_UTILIZATION = 52
-export TOP_CELL_AREA ?=
+export TOP_BAND_ROWS = 57
+export DIE_AREA = 0 0 4450.00 1092.42
+export CORE_AREA = 0.48 3.78 4449.52 1088.64
 
-# Least rows in the strip under the fill-table SRAMs, which can set the band
-# above the utilization target (runs/core_band.rst)
-export TOP_STRIP_ROWS = 7
--include $(BLOCK_BUILD)/outline.mk
+# Starting utilization that the stated outline was derived for
+export TOP_UTILIZATION = 52
+
+# Rows of the strip under the fill-table SRAMs, which the stated band leaves
+export TOP_STRIP_ROWS = 6
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -78,6 +83,10 @@ export TOP_STRAP_GROUND_X = 12.5
 # puts only a power column there (runs/core_ir.rst)
 export TOP_CHANNEL_GROUND_X = 5
 
+# Rail vias in the pin strips under the fill-table SRAMs: every fourth supply
+# column keeps its stacks, 300 um apart on each supply (runs/core_outline.rst)
+export TOP_STRIP_VIA_STEP = 4
+
 # Metal5 over each fill-table SRAM: a pair at 31 um crosses VDD! in the periphery (below
 # 38.8 um), the pair at 126 um crosses VDDARRAY! over the array. The lower pair stands as
 # high as the periphery allows, because the band's buses climb onto Metal5 right above
@@ -94,6 +103,13 @@ export PLACE_DENSITY = 0.75
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
+# TCK from the east-edge pin to the scan clock mux, built as a clock net of
+# sg13g2_buf_8 at most 250 um apart, so that its edge at every buffer and at
+# the mux stays within the tree's aim for clock pins (doc/plan.rst, "Clock
+# tree and skew schedule")
+export TOP_TCK_CELL = sg13g2_buf_8
+export TOP_TCK_SPACING = 250
+
 # Clock tree
 # The Liberty fanout limit of 8 binds the leaves, and the skew bound keeps the
 # tree builder from spending skew on timing. Buffers 500 um apart give the
@@ -108,8 +124,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 500
 export TOP_CLOCK_ROOT = u_clocks.u_scan_mux.u_cell
 export CTS_MAX_SKEW = 0.15
+# The tree takes no buffer below sg13g2_buf_4: a trunk stage of sg13g2_buf_1 on
+# the kick registers' branch came out 0.06 ns later when extracted than on the
+# global routes, and put the port registers off their plan (runs/core_outline.rst).
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -no_gate_clones
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -no_gate_clones \
+  -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

@@ -52,7 +52,7 @@ core_flow := $(ROOT)/flow/bbfb_core
 bbfb_core_floorplan_inputs := $(addprefix $(core_flow)/,config.mk outline.tcl floorplan.tcl floorplan_scan.tcl \
   macros.tcl pins.tcl pdn.tcl pdn_columns.tcl tracks.tcl fastroute.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl outline.tcl) $(CORE_LANE_VIEWS)/bbfb_lane.lef
-bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl scan_chains.tcl) \
+bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl scan_chains.tcl tck.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
 bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
@@ -73,9 +73,16 @@ $(CORE_BUILD)/route.png: $(CORE_BUILD)/route.odb
 	  $(call view_run,$(ROOT)/flow/common/picture.tcl) > $(CORE_BUILD)/route_picture.log 2>&1 \
 	  || (tail -20 $(CORE_BUILD)/route_picture.log; exit 1)
 
+# Draw the placed top with its standard cells coloured by unit
+# The picture reads the placement's DEF as a file, so it never starts a placement run.
+CORE_PLACE_PICTURE_TITLE ?= $(CORE) placement from build/$(CORE)/place.def, drawn by scripts/place_units.py
+$(CORE_BUILD)/place_units.png: $(CORE_BUILD)/place.def $(ROOT)/scripts/place_units.py
+	$(PYTHON_EXE) $(ROOT)/scripts/place_units.py --def $< --lef $(bbfb_core_lefs) --out $@ \
+	  --title "$(CORE_PLACE_PICTURE_TITLE)"
+
 # Targets
-BLOCK_TARGETS += core-synth core-floorplan core-place core-cts core-grt core-route core-final
-.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final
+BLOCK_TARGETS += core-synth core-floorplan core-place core-cts core-grt core-route core-final core-place-picture
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final core-place-picture
 core-synth: $(CORE_BUILD)/synth/netlist.v $(CORE_BUILD)/synth.v
 core-floorplan: $(CORE_BUILD)/floorplan.odb $(CORE_BUILD)/synth.v
 core-place: $(CORE_BUILD)/place.odb
@@ -83,6 +90,7 @@ core-cts: $(CORE_BUILD)/cts.odb
 core-grt: $(CORE_BUILD)/grt.odb
 core-route: $(CORE_BUILD)/route.odb $(CORE_BUILD)/route.png
 core-final: $(CORE_BUILD)/final.odb $(CORE_BUILD)/final_slow.spef $(CORE_BUILD)/final_fast.spef $(CORE_BUILD)/synth.v
+core-place-picture: $(CORE_BUILD)/place_units.png
 
 # Electrical ECO on the routed top
 # The ECO runs in a flow variant of its own under build/eco, from the final

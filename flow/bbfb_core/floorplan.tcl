@@ -1,4 +1,9 @@
-# Top floorplan outline
+# Top floorplan outline check
+#
+# The outline is stated in the flow settings (DIE_AREA, CORE_AREA) with its
+# derivation in the plan. This check stops the floorplan when the lanes' and
+# SRAMs' abstracts no longer fit the stated figures, and reports the starting
+# utilization that the netlist gives in them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +19,6 @@ set table_master ""
 set lane_count 0
 set table_count 0
 set cell_area [outline_tie_area]
-set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getName] == "bbfb_lane" } {
@@ -26,9 +30,7 @@ foreach inst [$block getInsts] {
   } elseif { ![$master isBlock] } {
     set twin [scan_twin [$master getName]]
     if { $twin != "" && ![scan_excluded [$inst getName] $::env(TOP_SCAN_EXCLUDED)] } {
-      set plain_area [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
       set master [[ord::get_db] findMaster $twin]
-      set scan_area [expr { $scan_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) - $plain_area }]
     }
     set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
@@ -36,9 +38,8 @@ foreach inst [$block getInsts] {
 if { $lane_count != 4 || $table_count != 4 } {
   error "expected 4 lanes and 4 fill-table SRAMs, found $lane_count and $table_count"
 }
-puts [format "Floorplan: the scan swap adds %.0f um2 and the tie cells %.0f um2" $scan_area [outline_tie_area]]
 
-# Read the sizes from the abstracts
+# Read the sizes from the abstracts and the site
 set lane_width [expr { [$lane_master getWidth] / double($dbu) }]
 set lane_height [expr { [$lane_master getHeight] / double($dbu) }]
 set table_width [expr { [$table_master getWidth] / double($dbu) }]
@@ -47,52 +48,50 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set row_height [expr { [$site getHeight] / double($dbu) }]
 set site_width [expr { [$site getWidth] / double($dbu) }]
 
-# Use the measured cell area unless the plan's estimate is given
-if { [info exists ::env(TOP_CELL_AREA)] && $::env(TOP_CELL_AREA) != "" } {
-  puts "Floorplan: using the given cell area $::env(TOP_CELL_AREA) um2 (measured [format %.0f $cell_area] um2)"
-  set cell_area $::env(TOP_CELL_AREA)
-} else {
-  puts "Floorplan: measured scan-inserted cell area [format %.0f $cell_area] um2"
+# Read the stated outline
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die_width [expr { $die_x1 - $die_x0 }]
+set die_height [expr { $die_y1 - $die_y0 }]
+proc outline_differs { a b } {
+  return [expr { abs($a - $b) > 0.001 }]
 }
 
-# Size the strip: two lanes side by side with the centre channel between them
-set channel $::env(TOP_CHANNEL_WIDTH)
-set die_width [expr { 2 * $lane_width + $channel }]
-
-# Size the band so that the cells fill the free core area to the target
-# The band takes the whole number of rows nearest the target, because the
-# floorplan's first repair trims the netlist's buffers and lowers the area
-# a little, so rounding up would start below the target by more than a row.
-set utilization [expr { $::env(TOP_UTILIZATION) / 100.0 }]
-set macro_area [expr { 4 * $lane_width * $lane_height + 4 * $table_width * $table_height }]
-set needed_height [expr { ($cell_area / $utilization + $macro_area) / $die_width }]
-set band_rows [expr { int(round(($needed_height - 2 * $lane_height) / $row_height)) }]
-
-# Keep the strip under the fill-table SRAMs tall enough to route
-# The strip carries the SRAM pins, their registers and the band's buses. At
-# six rows the band overflowed in global routing whatever the placement, and
-# seven routed, so the strip's rows set a floor that can lift the band above
-# the height that the target alone gives.
-set table_rows [expr { int(ceil($table_height / $row_height - 1e-6)) }]
-set strip_floor [expr { $table_rows + $::env(TOP_STRIP_ROWS) }]
-if { $band_rows < $strip_floor } {
-  puts [format "Floorplan: the utilization target gives %d band rows, the strip needs %d" $band_rows $strip_floor]
-  set band_rows $strip_floor
+# The die is two lanes and the channel wide, two lanes and the band tall
+set band_rows $::env(TOP_BAND_ROWS)
+set expected_width [expr { 2 * $lane_width + $::env(TOP_CHANNEL_WIDTH) }]
+set expected_height [expr { 2 * $lane_height + $band_rows * $row_height }]
+if { [outline_differs $die_width $expected_width] || [outline_differs $die_height $expected_height] } {
+  error [format "stated die %.3f x %.3f um, but two lanes of %.3f x %.3f um, the %s um channel and %d band rows give %.3f x %.3f um" \
+    $die_width $die_height $lane_width $lane_height $::env(TOP_CHANNEL_WIDTH) $band_rows $expected_width $expected_height]
 }
 
-# Start the band on the first row edge above the south lanes, since rows start at the die edge
-set band_bottom [expr { ceil($lane_height / $row_height - 1e-6) * $row_height }]
-set band_height [expr { $band_rows * $row_height }]
-set die_height [expr { $band_bottom + $band_height + $lane_height }]
+# The core is inset by one site and one row, and its rows meet the lanes' edges
+foreach {name value expected} [list \
+  "west inset" [expr { $core_x0 - $die_x0 }] $site_width \
+  "east inset" [expr { $die_x1 - $core_x1 }] $site_width \
+  "south inset" [expr { $core_y0 - $die_y0 }] $row_height \
+  "north inset" [expr { $die_y1 - $core_y1 }] $row_height] {
+  if { [outline_differs $value $expected] } {
+    error [format "stated core: the %s is %.3f um, expected %.3f um" $name $value $expected]
+  }
+}
+set rows_to_band [expr { ($lane_height - ($core_y0 - $die_y0)) / $row_height }]
+if { abs($rows_to_band - round($rows_to_band)) > 1e-4 } {
+  error [format "stated core: the rows do not meet the lanes' edge (%.4f rows)" $rows_to_band]
+}
 
-# Make the core the die: the lanes sit at its edges and the rows under them are cut
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+# The strip under the fill-table SRAMs keeps its rows
+set strip_rows [expr { int(floor(($band_rows * $row_height - $table_height) / $row_height + 1e-6)) }]
+if { $strip_rows < $::env(TOP_STRIP_ROWS) } {
+  error "the band of $band_rows rows leaves $strip_rows rows under the fill-table SRAMs, fewer than $::env(TOP_STRIP_ROWS)"
+}
 
-# Report the outline
-set free_area [expr { $die_width * $die_height - $macro_area }]
-puts [format "Floorplan: die %.2f x %.2f um (aspect %.2f), band %d rows = %.2f um, pin strip %d rows" \
-  $die_width $die_height [expr { $die_width / $die_height }] $band_rows $band_height \
-  [expr { int(floor(($band_height - $table_height) / $row_height)) }]]
-puts [format "Floorplan: free core area %.0f um2, utilization %.1f%%" \
-  $free_area [expr { 100.0 * $cell_area / $free_area }]]
+# Report the outline and the starting utilization in it
+set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
+set macro_area [expr { 4 * $table_width * $table_height + 4 * $lane_width * ($lane_height - $row_height) }]
+set free_area [expr { $core_area - $macro_area }]
+puts [format "Floorplan: stated die %.2f x %.2f um, core %.2f %.2f to %.2f %.2f um, band %d rows, pin strip %d rows" \
+  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1 $band_rows $strip_rows]
+puts [format "Floorplan: scan-inserted cell area %.0f um2 over %.0f um2 of free core, utilization %.1f%% (plan %s%%)" \
+  $cell_area $free_area [expr { 100.0 * $cell_area / $free_area }] $::env(TOP_UTILIZATION)]

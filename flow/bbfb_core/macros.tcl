@@ -58,14 +58,31 @@ set strip_rows [expr { int(floor(($north_y - $band_bottom - $table_height) / $ro
 set table_y [expr { $band_bottom + $strip_rows * $row_height }]
 set west_end $::env(TOP_WEST_END)
 set east_end $::env(TOP_EAST_END)
+set gap [expr { [info exists ::env(TOP_TABLE_GAP)] && $::env(TOP_TABLE_GAP) ne "" ? $::env(TOP_TABLE_GAP) : 0.0 }]
 set table_x [list \
   $west_end \
-  [expr { $west_end + $table_width }] \
-  [expr { $die_width - $east_end - 2 * $table_width }] \
+  [expr { $west_end + $table_width + $gap }] \
+  [expr { $die_width - $east_end - 2 * $table_width - $gap }] \
   [expr { $die_width - $east_end - $table_width }]]
 foreach table $tables x $table_x {
   set x [expr { round($x / 0.005) * 0.005 }]
   place_fixed [$block findInst $table] $x $table_y R0
+}
+
+# Keep the global placer's logic out of the gap inside each SRAM pair
+# The gap's rows are left to the repair's buffers, and its vertical tracks let
+# the band's nets climb onto Metal5 over the SRAMs halfway along each pair.
+if { $gap > 0.0 } {
+  foreach pair {{0 1} {2 3}} {
+    set west [[[$block findInst [lindex $tables [lindex $pair 0]]] getBBox] xMax]
+    set east [[[$block findInst [lindex $tables [lindex $pair 1]]] getBBox] xMin]
+    set bottom [[[$block findInst [lindex $tables [lindex $pair 0]]] getBBox] yMin]
+    set top [[[$block findInst [lindex $tables [lindex $pair 0]]] getBBox] yMax]
+    set blockage [odb::dbBlockage_create $block $west $bottom $east $top]
+    $blockage setSoft
+    puts [format "Macro gap %.2f to %.2f um, soft placement blockage beside the SRAMs" \
+      [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
+  }
 }
 
 # Report the positions

@@ -37,3 +37,53 @@ $pin setPlacementStatus FIRM
 odb::dbSBox_create $wire $layer [expr { $x - $half_width }] [$die yMin] [expr { $x + $half_width }] [$die yMax] STRIPE
 odb::dbBox_create $pin $layer [expr { $x - $half_width }] [$die yMin] [expr { $x + $half_width }] [$die yMax]
 puts "Supply columns: channel ground at [expr { $x / double($dbu) }] um"
+
+# Thin the rail vias in the pin strips under the fill-table SRAMs
+# Every supply column drops a via stack from TopMetal1 to each Metal1 rail,
+# and each stack's pads close about three Metal3 and three Metal5 tracks
+# along the rail. In the strips, which carry the SRAM pins and the band's
+# east-west nets under the SRAMs, that took about two fifths of the
+# horizontal tracks. There only every TOP_STRIP_VIA_STEP-th column of each
+# supply keeps its stacks; the rails run on to the band's ends and centre.
+set step $::env(TOP_STRIP_VIA_STEP)
+if { $step > 1 } {
+  set strips {}
+  set lane_top [[[$block findInst u_lane0] getBBox] yMax]
+  foreach inst [$block getInsts] {
+    if { [string match "RM_IHPSG13_1P_512x64*" [[$inst getMaster] getName]] } {
+      set box [$inst getBBox]
+      lappend strips [list [$box xMin] $lane_top [$box xMax] [$box yMin]]
+    }
+  }
+  set removed 0
+  set kept 0
+  foreach name {VSS VDD} first [list $ground_x [expr { $ground_x + $pitch / 2 }]] {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] } {
+          continue
+        }
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set inside 0
+        foreach strip $strips {
+          lassign $strip x0 y0 x1 y1
+          if { $x > $x0 && $x < $x1 && $y >= $y0 && $y <= $y1 } {
+            set inside 1
+          }
+        }
+        if { !$inside } {
+          continue
+        }
+        set column [expr { int(round(double($x - $first) / $pitch)) }]
+        if { $column % $step == 0 } {
+          incr kept
+        } else {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "Strip rail vias: kept $kept, removed $removed (every ${step}th column of each supply kept)"
+}
