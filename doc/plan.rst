@@ -233,6 +233,19 @@ CLK_S completion is held until the next CLK_CFG edge has taken it.
 A clock mux (sg13g2_mux2_1) at the root selects ``tck`` when ``scan_mode`` is
 high. The two modes are timed separately.
 
+In functional mode ``tck`` is not a clock, so a flow that repairs it as data
+takes small cells over the 2 mm from the east edge to the mux (release 1.0
+reached the mux through two sg13g2_inv_1, with a 1.6 ns edge at the slow
+corner). The layout therefore builds ``tck`` as a clock net: sg13g2_buf_8 at
+most 250 um apart along the pin strip under the fill-table SRAMs, from the pin
+to the mux, held against repair. Its edge at every buffer and at the mux input
+stays within the tree's aim for clock pins, 0.084 ns at the slow corner, which
+the tree builder takes from the libraries for register clock pins and which
+the CLK_S input of the mux also meets. ``make clock-targets-tck`` holds the
+net to it at both corners and reports the TCK insertion delay in shift mode.
+The scan port budgets count from the mean TCK arrival at the registers, as
+before.
+
 .. list-table::
    :header-rows: 1
 
@@ -594,6 +607,55 @@ because the band of 57 rows that 52% alone gives failed global routing
 The top is two lanes and a 50 um channel wide (2200 + 50 + 2200 um) and two
 lanes and the band tall (438.48 + 219.24 + 438.48 um), an aspect ratio of
 4.06.
+
+Stated outline
+~~~~~~~~~~~~~~
+
+From release 1.1 the top's die and core are stated figures in the flow
+settings (``DIE_AREA``, ``CORE_AREA`` and ``TOP_BAND_ROWS`` in
+``flow/bbfb_core/config.mk``) rather than sized from the netlist on every run,
+so that a later netlist change cannot move the outline. The floorplan's
+outline step checks them against the lanes' and SRAMs' abstracts and stops
+when they no longer fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - die width
+     - two lanes and the channel, 2 x 2200.00 + 50.00 um
+     - 4450.00 um
+   * - die height
+     - two lanes and the band, 2 x 438.48 + 58 x 3.78 um
+     - 1096.20 um
+   * - die area
+     - at most 4,878,100 um2 (the die-area goal)
+     - 4,878,090 um2
+   * - core
+     - the die less one site (0.48 um) at the west and east edges and one row
+       (3.78 um) at the south and north edges
+     - 0.48, 3.78 to 4449.52, 1092.42 um
+   * - band
+     - 58 rows from the row edge at the south lanes' top (116 rows up), seven
+       of them under the fill-table SRAMs
+     - 438.48 to 657.72 um
+   * - starting utilization
+     - scan-inserted cell area over the core less the macros
+     - 49.81%
+
+The inset keeps the wells and implants of the edge rows and the grid's
+shapes inside the die; the lanes still stand at the die's edges, outside the
+rows, since their own layouts lie inside their outlines. A band of 57 rows
+would start at 51.89%, within one row of 52%, but in six attempts it did not
+route: the strips under the SRAMs are the only rows along 3.1 mm of SRAMs,
+and the fill table's shared write bus and four registered read buses, with
+their repeaters, need more tracks there than six rows give
+(``runs/core_outline.rst``). The band of 58 rows starts 0.10 points below the
+one-row tolerance of the 52% target, which stays listed as a miss. A shared
+read bus would free the strips, but it changes the architecture after RTL
+freeze.
 
 Band
 ~~~~

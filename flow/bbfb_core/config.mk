@@ -36,21 +36,24 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
-# Outline, stated in the plan (doc/plan.rst, "Outline"), so that no netlist change moves it
-# The die is two 2200 um lanes and the 50 um channel wide, and two 438.48 um lanes and a
-# band of 57 rows of 3.78 um tall. The core is inset by one site and one row on every side,
+# Outline, stated in the plan (doc/plan.rst, "Stated outline"), so that no netlist change
+# moves it. The die is two 2200 um lanes and the 50 um channel wide, and two 438.48 um lanes
+# and a band of 58 rows of 3.78 um tall. The core is inset by one site and one row on every side,
 # so that the wells of the edge rows and the grid lie inside the die; the lanes stand at
 # the die's edges, outside the rows.
 export TOP_CHANNEL_WIDTH = 50
-export TOP_BAND_ROWS = 57
-export DIE_AREA = 0 0 4450.00 1092.42
-export CORE_AREA = 0.48 3.78 4449.52 1088.64
+export TOP_BAND_ROWS = 58
+export DIE_AREA = 0 0 4450.00 1096.20
+export CORE_AREA = 0.48 3.78 4449.52 1092.42
 
-# Starting utilization that the stated outline was derived for
+# Starting utilization of the specification, which the outline misses by one tenth of a
+# point beyond one row (signoff/pending)
 export TOP_UTILIZATION = 52
 
-# Rows of the strip under the fill-table SRAMs, which the stated band leaves
-export TOP_STRIP_ROWS = 6
+# Rows of the strip under the fill-table SRAMs, which the stated band leaves;
+# six rows (a band of 57) did not route (runs/core_outline.rst)
+export TOP_STRIP_ROWS = 7
+
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl

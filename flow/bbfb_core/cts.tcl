@@ -16,6 +16,16 @@ clock_attach_offsets CLK_S {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 12
 # and the lanes and the SRAM taps keep their places in the tree as it moves.
 core_clock_delay_root sg13g2_buf_8 16
 
+# Build tck as a clock net from the east-edge pin to the scan clock mux
+# The tree builder moves the mux, its root, so the chain is built on the tree.
+# It runs along the centre of the pin strip under the fill-table SRAMs.
+source $::env(PROJECT_ROOT)/flow/bbfb_core/tck.tcl
+if {$::env(TOP_TCK_SPACING) ne ""} {
+  set table_bottom [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_table.u_ram0.u_macro] getBBox] yMin]]
+  set band_bottom [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_lane0] getBBox] yMax]]
+  tck_build_chain $::env(TOP_TCK_CELL) $::env(TOP_TCK_SPACING) [expr {($band_bottom + $table_bottom) / 2.0}]
+}
+
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
 repair_timing_helper

@@ -3,7 +3,6 @@
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 source $::env(PROJECT_ROOT)/flow/common/ties.tcl
 source $::env(PROJECT_ROOT)/flow/bbfb_core/scan_chains.tcl
-source $::env(PROJECT_ROOT)/flow/bbfb_core/tck.tcl
 
 # Stitch the scan chains by location
 # Chain c starts with lane chain c mod 2 of lane c div 2, as the RTL wires the
@@ -25,10 +24,3 @@ scan_buffer_ports {scan_in* scan_out*} sg13g2_buf_1
 # Stitching comes first, since it takes the scan pins off the tie-low net.
 ties_regroup 8 30.0
 
-# Build tck as a clock net from the east-edge pin to the scan clock mux
-# The chain runs along the centre of the pin strip under the fill-table SRAMs.
-set table_bottom [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_table.u_ram0.u_macro] getBBox] yMin]]
-set band_bottom [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_lane0] getBBox] yMax]]
-if {$::env(TOP_TCK_SPACING) ne ""} {
-  tck_build_chain $::env(TOP_TCK_CELL) $::env(TOP_TCK_SPACING) [expr {($band_bottom + $table_bottom) / 2.0}]
-}
