@@ -35,9 +35,23 @@ lane_rc_2,2026-12-23,f193a5f,bbfb_lane,final,,,,,0,,unloaded repair buffers remo
 core_route_9,2026-12-23,f193a5f,bbfb_core,detailed route,0.579,0.000,0.106,,,,654 unloaded buffers removed at global route; stopped in detailed route (76 violations at iteration 13) for the RTL change of c3d3884
 lane_rc_3,2026-12-23,f193a5f,bbfb_lane,final,1.316,0.000,0.112,,0,287526,unloaded buffers removed pass by pass (209 in 12 passes); whole sign-off passed and recorded
 core_route_10,2026-12-23,c3d3884,bbfb_core,final,0.679,0.000,0.098,,0,,HARMONIC response fix; 706 unloaded buffers removed; detailed route clean; starting utilization 49.74% misses 52% by more than one row
-core_eco_3,2026-12-23,c3d3884,bbfb_core,eco,0.693,0.000,0.098,,0,,whole sign-off failed capacitance at one pin (max_cap6668/X 301.9 fF over 300, an sg13g2_buf_1 from the ECO's repair)
+core_eco_3,2026-12-23,c3d3884,bbfb_core,eco,0.693,0.000,0.098,,0,,"whole sign-off failed capacitance at one pin (max_cap6668/X 301.9 fF over 300, an sg13g2_buf_1 from the ECO's repair)"
 core_eco_4,2026-12-23,15f1e70,bbfb_core,eco,0.573,0.000,0.095,,0,245350,sg13g2_buf_1 and sg13g2_inv_1 barred from the ECO's repair; whole sign-off passed and recorded; flat timing passes in both modes at both corners
 release_0,2026-12-23,15f1e70,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build; lane sign-off failed size equiv gatesim and record on a missing build/bbfb_lane/synth.v that make signoff did not build; top failed only levels; fixed in 9574792
 release_1,2026-12-23,9574792,bbfb_lane,final,1.316,0.000,0.112,,0,287526,clean checkout with an empty build (make -k signoff); whole sign-off passed with the recorded figures; floorplan and scan checks pass
 release_1,2026-12-23,9574792,bbfb_core,eco,0.573,0.000,0.095,,0,245350,clean checkout with an empty build (make -k signoff); whole sign-off passed (31 checks incl. levels and record); flat timing and clock targets pass; starting utilization 49.74% misses 52% (listed)
 core_route_11,2026-12-23,7b9f004,bbfb_core,eco,0.623,0.000,0.097,,0,245220,trial: core inset by one site and one row so that no rail or well passes the outline (GDS then inside the die); whole sign-off passed but the port registers came out at 2.741 ns slow against 2.50 +- 0.15 (spread 2.54 to 2.69 at global route); not kept
+core_band_5,2026-12-23,96b7187,bbfb_core,detailed route,0.568,0.000,0.096,35,,,57-row band (six-row strip) with the core inset; TOP_STRIP_VIA_STEP=1; global route passed with 35 gcell edges over; detailed route stopped after 91 iterations at 36 to 110 Metal5 shorts over u_ram0 and u_ram1
+core_band_6,2026-12-23,96b7187,bbfb_core,global route,0.535,,0.102,,,,as core_band_5 with TOP_TABLE_GAP=30 under a soft blockage; NUM_CORES=7; GRT-0116 with 358 nets against 252 tracks under u_ram1; slack from the clock tree step
+core_band_7,2026-12-23,96b7187,bbfb_core,global route,0.220,,0.129,,,,as core_band_5 with GPL_TIMING_DRIVEN=0; table output registers left their SRAMs; GRT-0116 with 406 nets against 272 tracks; slack from the clock tree step
+core_band_8,2026-12-23,96b7187,bbfb_core,global route,0.535,,0.103,,,,as core_band_5 with TOP_STRIP_VIA_STEP=4; GRT-0116 with 418 nets against 296 tracks under u_ram0 and u_ram1; slack from the clock tree step
+core_band_9,2026-12-23,96b7187,bbfb_core,global route,0.512,,0.100,,,,as core_band_8 with TOP_WEST_END=100; NUM_CORES=7; GRT-0116 with 417 nets against 235 tracks under u_ram1; slack from the clock tree step
+core_band_10,2026-12-23,96b7187,bbfb_core,global route,0.641,,0.108,,,,as core_band_8 with a Metal3 reserve of 0.3; NUM_CORES=7; GRT-0116 with 396 nets against 290 tracks; slack from the clock tree step
+core_route_12,2026-12-23,96b7187,bbfb_core,global route,0.426,,0.101,,,,58-row band with the core inset; buffer list; tck chain at placement; TOP_STRIP_VIA_STEP=1; GRT-0116 with 347 nets against 238 tracks under u_ram2; slack from the clock tree step
+core_route_13,2026-12-23,96b7187,bbfb_core,final,0.643,0.000,0.085,,0,,as core_route_12 without the clock buffer list; routed clean; port registers 2.571 ns slow and 0.997 ns fast (extracted); tck chain ended 2.1 mm from the mux that the tree builder moved (0.885 ns edge)
+core_route_14,2026-12-23,96b7187,bbfb_core,global route,0.533,0.000,0.105,,,,as core_route_12 without the tck chain; NUM_CORES=7; global route passed; not continued
+core_route_15,2026-12-23,96b7187,bbfb_core,global route,0.620,,0.102,,,,as core_route_12 with TOP_STRIP_VIA_STEP=4; GRT-0116 with 364 nets against 239 tracks under u_ram2
+core_route_16,2026-12-23,96b7187,bbfb_core,global route,0.751,,0.101,,,,as core_route_15 with a Metal3 reserve of 0.3; GRT-0116 with 424 nets against 326 tracks under u_ram0 and u_ram1
+core_route_17,2026-12-23,96b7187,bbfb_core,detailed route,0.750,,0.108,,0,,59-row band; NUM_CORES=7; routed clean in 13 iterations; die 4450.00 x 1099.98 um is over the die-area goal so not usable
+core_route_18,2026-12-23,bd1a80d,bbfb_core,global route,,,,,,,58-row band; tck chain built on the clock tree; buffer list; TOP_STRIP_VIA_STEP=4; GRT-0116 with 392 nets against 269 tracks under u_ram1; again with 100 congestion iterations: GRT-0116
+core_route_19,2026-12-23,bd1a80d,bbfb_core,global route,,,,,,,as core_route_18 with TOP_STRIP_VIA_STEP=1; NUM_CORES=7; GRT-0116 with 363 nets against 238 tracks under u_ram2; again with 100 congestion iterations: GRT-0116

@@ -33,7 +33,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Run
-export NUM_CORES = 8
+# Seven threads: the layout repeats exactly only at a fixed count, and the
+# release layout (core_route_20) was made at seven
+export NUM_CORES = 7
 export SKIP_REPORT_METRICS = 1
 
 # Outline, stated in the plan (doc/plan.rst, "Stated outline"), so that no netlist change
@@ -86,9 +88,9 @@ export TOP_STRAP_GROUND_X = 12.5
 # puts only a power column there (runs/core_ir.rst)
 export TOP_CHANNEL_GROUND_X = 5
 
-# Rail vias in the pin strips under the fill-table SRAMs: every fourth supply
-# column keeps its stacks, 300 um apart on each supply (runs/core_outline.rst)
-export TOP_STRIP_VIA_STEP = 4
+# Rail vias in the pin strips under the fill-table SRAMs: every column keeps its
+# stacks; fewer stacks (4 keeps every fourth) did not route either (runs/core_outline.rst)
+export TOP_STRIP_VIA_STEP = 1
 
 # Metal5 over each fill-table SRAM: a pair at 31 um crosses VDD! in the periphery (below
 # 38.8 um), the pair at 126 um crosses VDDARRAY! over the array. The lower pair stands as
@@ -154,6 +156,12 @@ export TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 To
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
+
+# The first global route may end with a little overflow, which the detailed
+# router resolves: with the 1.1 clock tree and tck chain the band's pin strips
+# ended the first route over by a few tracks in every run, also after 100 rounds
+# (runs/core_outline.rst)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Filler cells
 # Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone.
