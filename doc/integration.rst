@@ -17,6 +17,42 @@ scripts. Its products are the same design as the lane's run lane_rc_3 and the
 top's run core_route_10 with its ECO core_eco_4 (the run table is
 ``runs/runs.csv``).
 
+Release 1.1 layout, not yet released
+------------------------------------
+
+The top's layout for release 1.1 (run core_route_20 with its ECO core_eco_5)
+changes what you see at the block's edge; it is not released, and the rest of
+this page describes release 1.0.
+
+* Its layout lies inside the outline, 4450.00 x 1096.20 um: the core is inset
+  by one site and one row, so no rail, well or grid shape reaches past an
+  edge (checked on the ECO's GDS layer by layer). The outline, the lanes'
+  places and the pin edges are those of release 1.0.
+* ``tck`` reaches the scan clock mux through eleven sg13g2_buf_8 along the
+  pin strip under the fill-table SRAMs. In shift mode, from the ``tck`` pin
+  (``make clock-targets-tck``, extracted wires):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Slow
+       - Fast
+     * - TCK at the mux input
+       - 1.708 ns, 0.035 ns edge
+       - 0.676 ns, 0.015 ns edge
+     * - TCK insertion at the top's registers, mean
+       - 4.108 ns
+       - 1.669 ns
+     * - TCK insertion at the top's registers, largest
+       - 4.286 ns
+       - 1.749 ns
+
+  The scan port budgets still count from the mean TCK arrival at the
+  registers.
+* The sample and kick registers sit at 2.638 ns (slow) and 1.061 ns (fast)
+  from ``clk_s``, within the plan's 2.50 and 1.10 ns +- 0.15 ns.
+
 Outline
 -------
 

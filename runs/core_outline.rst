@@ -139,10 +139,56 @@ the RTL and of the architecture, after RTL freeze, and was not made for this
 release. The band keeps 58 rows, and the starting utilization of 49.81%
 stays listed as a miss.
 
+The band of 58 rows with the 1.1 changes
+----------------------------------------
+
+Release 1.0 and the core-inset trial routed a band of 58 rows, but with the
+1.1 tree and the tck chain the first global route of the band failed in most
+runs, each time with a few hundred nets along one pin strip against fewer
+tracks.
+
+.. list-table:: Runs of the 58-row band
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Result
+   * - core_route_12
+     - core inset, clock buffer list, tck chain built at placement
+     - global route failed: 347 nets against 238 tracks under ``u_ram2``
+   * - core_route_13
+     - as 12 without the buffer list
+     - routed clean; port registers 2.571 / 0.997 ns; but the tree builder
+       then moved the scan clock mux, its root, 2.1 mm west, and the chain
+       built at placement ended that far from it (0.885 ns edge at the mux)
+   * - core_route_14
+     - as 12 without the tck chain
+     - global route passed; not continued
+   * - core_route_15, core_route_16
+     - as 12 with every fourth strip via, then also a Metal3 reserve of 0.3
+     - global route failed
+   * - core_route_17
+     - 59 rows
+     - routed clean, but its die of 4,894,911 um2 is over the die-area goal
+   * - core_route_18, core_route_19
+     - tck chain built on the clock tree, every fourth or every strip via;
+       again with 100 rounds of the global router
+     - global route failed
+   * - core_route_20
+     - as core_route_19 (every strip via, seven threads), the first global
+       route allowed to end with overflow
+     - detailed route clean in 25 iterations; port registers 2.638 / 1.061 ns
+       extracted; tck at the mux with a 0.035 ns edge; ECO core_eco_5 after it
+
+core_route_20's settings are those of the flow as committed. The band routes
+only with the detailed router finishing what the global router left, so it
+is marginal: another thread count or a netlist change may not route.
+
 What was not checked
 --------------------
 
-Each attempt was judged at global route, and only core_band_5 reached
-detailed routing. Each ran once, at the thread count named in ``runs.csv``;
+Each 57-row attempt was judged at global route, and only core_band_5
+reached detailed routing; none was tried with the first global route allowed
+to end with overflow, which only core_route_20 used. Each ran once, at the thread count named in ``runs.csv``;
 the layouts are deterministic only at a fixed count. A band of 57 rows with
 the shared read bus was not tried.

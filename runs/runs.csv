@@ -55,3 +55,5 @@ core_route_16,2026-12-23,96b7187,bbfb_core,global route,0.751,,0.101,,,,as core_
 core_route_17,2026-12-23,96b7187,bbfb_core,detailed route,0.750,,0.108,,0,,59-row band; NUM_CORES=7; routed clean in 13 iterations; die 4450.00 x 1099.98 um is over the die-area goal so not usable
 core_route_18,2026-12-23,bd1a80d,bbfb_core,global route,,,,,,,58-row band; tck chain built on the clock tree; buffer list; TOP_STRIP_VIA_STEP=4; GRT-0116 with 392 nets against 269 tracks under u_ram1; again with 100 congestion iterations: GRT-0116
 core_route_19,2026-12-23,bd1a80d,bbfb_core,global route,,,,,,,as core_route_18 with TOP_STRIP_VIA_STEP=1; NUM_CORES=7; GRT-0116 with 363 nets against 238 tracks under u_ram2; again with 100 congestion iterations: GRT-0116
+core_route_20,2026-12-23,87e0d74,bbfb_core,final,,,,,0,,as core_route_19 with the first global route allowed to end with overflow (the committed settings); NUM_CORES=7; detailed route clean in 25 iterations; port registers 2.638 ns slow and 1.061 ns fast; tck edge 0.035 ns at the mux
+core_eco_5,2026-12-23,87e0d74,bbfb_core,eco,0.673,0.000,0.103,,0,,ECO of core_route_20; 271 hold buffers (1.66%); flat timing passes in both modes at both corners; GDS inside the outline on every layer
