@@ -49,3 +49,66 @@ build/signoff/bbfb_core/report.json of that run.
     hold_slack_ns=0.095371 timed_endpoints=9133 exceptions=8 excepted_endpoints=12
     max_delays_ns=4
   SIGNOFF PASS bbfb_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+Top sign-off of the 1.1 layout
+------------------------------
+
+Excerpt of ``signoff run signoff/bbfb_core.toml -j 8 --record`` on the products of
+core_route_20 and its ECO core_eco_5, with the lane's release 1.0 products.
+This was not a clean rebuild and not a release run. The lane's own sign-off
+report was not in that build folder when the run started, so lvs and levels
+failed on it; both ran again with the lane's report in place (below).
+
+::
+
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-r2/signoff/bbfb_core
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 2 s
+  PASS  structure    7 of 7 items passed, 6 s
+  PASS  crossings    4 of 4 items passed, 35 s
+  PASS  equiv        6 of 6 items passed, 47 s
+  PASS  placement    3 of 3 items passed, 47 s
+  PASS  grid         7 of 7 items passed, 51 s
+  PASS  parasitics   3 of 3 items passed, 51 s
+  PASS  electrical   19 of 19 items passed, 52 s
+  PASS  corners      12 of 12 items passed, 52 s
+  PASS  slack        42 of 42 items passed, 52 s
+  PASS  bench        16 of 16 items passed, 54 s
+  PASS  antenna      1 of 1 items passed, 57 s
+  PASS  coverage     3 of 3 items passed, 88 s
+  PASS  constrained  19 of 19 items passed, 134 s
+  PASS  clocks       13 of 13 items passed, 136 s
+  PASS  exceptions   3 of 3 items passed, 141 s
+  PASS  rtl          6 of 6 items passed, 142 s
+  PASS  sdc          21 of 21 items passed, 144 s
+  PASS  power        3 of 3 items passed, 159 s
+  PASS  routing      6 of 6 items passed, 161 s
+  PASS  macros       11 of 11 items passed, 161 s
+  PASS  gatesim      24 of 24 items passed, 190 s
+  PASS  ir           2 of 2 items passed, 203 s
+  ERROR lvs          11 of 12 items passed, 214 s
+          error inside/bbfb_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+  PASS  mutants      2 of 2 items passed, 410 s
+  PASS  drc          3 of 3 items passed, 1278 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail bbfb_lane: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL bbfb_core (not signed off): 28 passed; failed: lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+The two checks again, with the lane's report of its own sign-off in place
+(``--only lvs,levels``, its own output folder)::
+
+  PASS  lvs          11 of 11 items passed, 163 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PARTIAL bbfb_core (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
+
+Every check of the top therefore passed on the 1.1 layout, in two runs, with
+setup +0.591 ns (func, slow) and hold +0.096 ns (func, fast), static IR drop
+0.48%. That is not a SIGNOFF PASS: no single whole run passed, and the run
+was not a clean rebuild. The recorded power fell from 63.2 mW (release_1) to
+18.1 mW; the cause was not looked into.
