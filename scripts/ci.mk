@@ -52,4 +52,4 @@ signoff-core: lane-synth lane-final lane-views core-final core-eco
 
 signoff-scripts: lane-final core-final core-eco
 	$(MAKE) --no-print-directory -k check-floorplan-lane check-floorplan-core scan-shift-lane scan-shift-core \
-	  clock-targets-lane clock-targets-core clock-targets-flat flat-timing xprop
+	  clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop

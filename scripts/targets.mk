@@ -69,8 +69,9 @@ clock-targets-flat:
 # the top's tree is built of (doc/plan.rst, "Clock tree and skew schedule")
 TCK_SLEW_LIMIT ?= 0.084
 TCK_CLOCK_CELLS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-TCK_DB ?= $(CLOCK_DB_bbfb_core)
-tck_spef = $(if $(call target_routed,bbfb_core),$(BUILD)/bbfb_core/final.$(1).spef)
+# The routed top is measured as handed off, after its ECO stage when that has run.
+TCK_DB ?= $(if $(call target_routed,bbfb_core),$(CORE_PRODUCT).odb,$(CLOCK_DB_bbfb_core))
+tck_spef = $(if $(call target_routed,bbfb_core),$(CORE_PRODUCT).$(1).spef)
 clock-targets-tck:
 	@mkdir -p $(TARGETS_BUILD)
 	@status=0; for corner in $(TARGET_CORNERS); do \

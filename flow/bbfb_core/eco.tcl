@@ -66,6 +66,38 @@ set margin $::env(ECO_SLEW_MARGIN)
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin $margin -cap_margin $margin -verbose
 
+# Size up each tck buffer that drives a slow edge
+# The tck chain's buffers stand up to 250 um apart, and where the router takes
+# a longer way the edge at the next input passes the tree's aim for clock pins
+# (0.087 against 0.084 ns at the slow corner in core_route_20). The repair
+# above leaves the chain alone, since it is held; such a driver becomes the
+# larger clock buffer, and is held again.
+set tck_limit $::env(ECO_TCK_SLEW)
+set tck_resized 0
+foreach inst [$block getInsts] {
+  if {![string match tck_clock_buf* [$inst getName]]} {
+    continue
+  }
+  set edge 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set edge [expr {max($edge, [get_property $pin $property])}]
+      }
+    }
+  }
+  if {$edge > $tck_limit} {
+    set name [$inst getName]
+    unset_dont_touch [get_cells $name]
+    replace_cell [get_cells $name] $::env(ECO_TCK_CELL)
+    set_dont_touch [get_cells $name]
+    incr tck_resized
+    puts [format "eco: %s drives a %.3f ns edge, now %s" $name $edge $::env(ECO_TCK_CELL)]
+  }
+}
+puts "eco: $tck_resized tck buffers resized"
+
 # Drive each listed SRAM input from a buffer right below its pin
 # Sign-off's extraction reads a slower edge at the end of a long wire along
 # the SRAM's edge than the flow's own does, so repair_design sees no miss
