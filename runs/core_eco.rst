@@ -141,3 +141,30 @@ repair, so a new driver has at least twice the limit. Run ``core_eco_4``
 resized 54 cells and inserted 6 buffers. The flow's slow extraction then
 shows no slew or capacitance miss, and the whole sign-off passed (setup
 +0.573 ns, hold +0.095 ns).
+
+ECO of route 20: the tck chain
+------------------------------
+
+On the 1.1 layout (``core_route_20``, ECO ``core_eco_5``) ``make
+clock-targets-tck`` read a 0.087 ns edge at one tck buffer input at the slow
+corner, against the tree's aim of 0.084 ns for clock pins. The tck buffers
+stand up to 250 um apart, and the ECO's repair leaves them alone, since the
+chain is held. The ECO now sizes each tck buffer whose loads see an edge over
+``ECO_TCK_SLEW`` (0.080 ns, 5% under the aim) up to ``ECO_TCK_CELL``
+(sg13g2_buf_16) and holds it again. Run ``core_eco_6`` (commit 449e010, from
+the same route) logged::
+
+    eco: tck_clock_buf5353 drives a 0.086 ns edge, now sg13g2_buf_16
+    eco: tck_clock_buf5356 drives a 0.082 ns edge, now sg13g2_buf_16
+    eco: 2 tck buffers resized
+
+and kept the ECO's slack (setup +0.673 ns, hold +0.103 ns in the flow's
+report). ``make clock-targets-tck``, which now reads the ECO product and its
+SPEF files, then passed at both corners::
+
+    tck: largest edge on the way (ns)                          0.075  at most 0.084      PASS
+    tck: TCK insertion: 1.641 ns to the mux input, 4.042 ns mean and 4.222 ns largest at 1931 top registers
+    tck: largest edge on the way (ns)                          0.030  at most 0.084      PASS
+    tck: TCK insertion: 0.661 ns to the mux input, 1.654 ns mean and 1.734 ns largest at 1931 top registers
+
+``make signoff`` now runs this target with the project's other scripts.

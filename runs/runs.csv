@@ -57,3 +57,4 @@ core_route_18,2026-12-23,bd1a80d,bbfb_core,global route,,,,,,,58-row band; tck c
 core_route_19,2026-12-23,bd1a80d,bbfb_core,global route,,,,,,,as core_route_18 with TOP_STRIP_VIA_STEP=1; NUM_CORES=7; GRT-0116 with 363 nets against 238 tracks under u_ram2; again with 100 congestion iterations: GRT-0116
 core_route_20,2026-12-23,87e0d74,bbfb_core,final,,,,,0,,as core_route_19 with the first global route allowed to end with overflow (the committed settings); NUM_CORES=7; detailed route clean in 25 iterations; port registers 2.638 ns slow and 1.061 ns fast; tck edge 0.035 ns at the mux
 core_eco_5,2026-12-23,87e0d74,bbfb_core,eco,0.673,0.000,0.103,,0,,ECO of core_route_20; 271 hold buffers (1.66%); flat timing passes in both modes at both corners; GDS inside the outline on every layer
+core_eco_6,2026-12-23,449e010,bbfb_core,eco,0.673,0.000,0.103,,0,,ECO of core_route_20 with the tck sizing: tck_clock_buf5353 (0.086 ns edge) and tck_clock_buf5356 (0.082 ns) to sg13g2_buf_16; largest tck edge 0.075 ns slow; tck to the mux 1.641 ns slow and 0.661 ns fast
