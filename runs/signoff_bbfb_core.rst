@@ -112,3 +112,28 @@ setup +0.591 ns (func, slow) and hold +0.096 ns (func, fast), static IR drop
 0.48%. That is not a SIGNOFF PASS: no single whole run passed, and the run
 was not a clean rebuild. The recorded power fell from 63.2 mW (release_1) to
 18.1 mW; the cause was not looked into.
+
+Power of the 1.1 layout, recorded again
+----------------------------------------
+
+The power of 18.1 mW recorded above came from the run whose folder held no
+report of the lane's sign-off. Sign-off counts each ``bbfb_lane`` with the
+power of the lane's own run (its note reads "each bbfb_lane counts with the
+11.3 mW of its own run"), so without that report the four lanes were left
+out: 18.1 + 4 x 11.3 = 63.3 mW. The clean ``make -k signoff`` of commit
+449e010 (both levels rebuilt in an empty ``build/``) reproduced the 1.1
+layout's database and DEF byte for byte (ECO run ``core_eco_6``) and failed
+only the record check, on that figure::
+
+  FAIL  record       16 of 17 items passed, 0 s
+          fail power_mw: 63.299, recorded as 18.091 (within 0.362)
+  SIGNOFF FAIL bbfb_core (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+``signoff run signoff/bbfb_core.toml --record -j 8`` in that checkout then
+wrote the figures again (power 63.2995 mW, setup +0.590782 ns, hold
++0.096083 ns, including the two tck buffers that the ECO now sizes up)::
+
+  PASS  power        3 of 3 items passed
+          note: each bbfb_lane counts with the 11.3 mW of its own run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS bbfb_core: 30 passed; not applicable: frozen, rebuilt, faults, record
