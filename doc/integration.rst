@@ -10,48 +10,12 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The figures on this page come from the release run release_1, which rebuilt
-both levels from a clean checkout of commit 9574792 with ``make -k signoff``
-(the top's ECO included) and ran their sign-off and the project's own
-scripts. Its products are the same design as the lane's run lane_rc_3 and the
-top's run core_route_10 with its ECO core_eco_4 (the run table is
-``runs/runs.csv``).
-
-Release 1.1 layout, not yet released
-------------------------------------
-
-The top's layout for release 1.1 (run core_route_20 with its ECO core_eco_5)
-changes what you see at the block's edge; it is not released, and the rest of
-this page describes release 1.0.
-
-* Its layout lies inside the outline, 4450.00 x 1096.20 um: the core is inset
-  by one site and one row, so no rail, well or grid shape reaches past an
-  edge (checked on the ECO's GDS layer by layer). The outline, the lanes'
-  places and the pin edges are those of release 1.0.
-* ``tck`` reaches the scan clock mux through eleven sg13g2_buf_8 along the
-  pin strip under the fill-table SRAMs. In shift mode, from the ``tck`` pin
-  (``make clock-targets-tck``, extracted wires):
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Figure
-       - Slow
-       - Fast
-     * - TCK at the mux input
-       - 1.708 ns, 0.035 ns edge
-       - 0.676 ns, 0.015 ns edge
-     * - TCK insertion at the top's registers, mean
-       - 4.108 ns
-       - 1.669 ns
-     * - TCK insertion at the top's registers, largest
-       - 4.286 ns
-       - 1.749 ns
-
-  The scan port budgets still count from the mean TCK arrival at the
-  registers.
-* The sample and kick registers sit at 2.638 ns (slow) and 1.061 ns (fast)
-  from ``clk_s``, within the plan's 2.50 and 1.10 ns +- 0.15 ns.
+The figures on this page come from the release run release_2 of release 1.1,
+which rebuilt both levels from a clean checkout of commit d799bee with
+``make -k signoff`` (the top's ECO included) and ran their sign-off and the
+project's own scripts. Its products are the same design as the lane's run
+lane_rc_3 and the top's run core_route_20 with its ECO core_eco_6 (the run
+table is ``runs/runs.csv``).
 
 Outline
 -------
@@ -78,7 +42,12 @@ Outline
      - Metal1 rails, Metal4, Metal5 and TopMetal1
      - Metal1 rails, Metal5 and TopMetal1
 
-Both outlines are fixed since RTL freeze. The block uses every layer up to
+Both outlines are unchanged since RTL freeze. The top's outline is stated in
+its flow settings (the plan, "Stated outline"), and its core is inset from
+the die by one site (0.48 um) at the west and east and one row (3.78 um) at
+the south and north, so that no shape of the layout reaches past the outline.
+``make handoff-readback`` checks every layer of the GDS against it. The block
+uses every layer up to
 TopMetal1 and leaves TopMetal2 to the chip, so a chip net that crosses the
 block can only run on TopMetal2. The lane's abstract blocks Metal1 to
 TopMetal1 over its whole outline.
@@ -86,7 +55,7 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 657.72 um) and a 50 um channel between the lanes of each row
 (x = 2200 to 2250 um). The instances are placed as follows in the DEF of
-release_1.
+release_2.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +85,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_1, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_2, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +142,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_1.
+release_2.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +184,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_1
+.. list-table:: Supply columns in the DEF of release_2
    :header-rows: 1
 
    * - Net
@@ -239,19 +208,12 @@ channel, where the pitch puts only a power column. The settings are
 ``TOP_CHANNEL_GROUND_X`` in ``flow/bbfb_core/config.mk``.
 
 The DEF repeats most columns with a shorter shape across the band, inside the
-column, so the pins hold 120 TopMetal1 shapes of VDD and 121 of VSS. It also
-lists the Metal1 rail ends of the band's rows at the west edge as supply pin
-shapes (29 of VDD and 28 of VSS, 0.16 um wide). Connect the chip grid to the
-TopMetal1 columns only.
-
-The ground column at x = 2205.0 um reaches 0.63 um below the south edge and
-0.22 um above the north edge, in the layout and in its pin shape. The centre
-channel's rows also reach up to 0.22 um past both edges in Metal1 to Metal4
-and in their cells' lower layers, and the band's rows reach 0.24 um past the
-west edge in their well and implant layers.
-The layout's extent is therefore x = -0.24 to 4450.00 um and
-y = -0.63 to 1096.42 um (GDS of release_1). Keep the chip's own shapes clear
-of this margin.
+column, so the pins hold 120 TopMetal1 shapes of VDD and 121 of VSS, all
+within the outline. In the two columns of the centre channel the grid's own
+strap stands 0.48 um east of the column (x = 2224.38 to 2226.58 um for VDD,
+and 2204.38 to 2206.58 um, y = 3.15 to 1093.05 um, for VSS), so those two
+columns are 2.68 um wide in the pins. Connect the chip grid to the TopMetal1
+columns only.
 
 Run the chip grid's TopMetal2 straps east to west across the block and place
 TopVia2 cuts wherever a strap crosses a column of its own net. A 2.2 um column
@@ -265,7 +227,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop in the sign-off of release_1
+.. list-table:: Static IR drop in the sign-off of release_2
    :header-rows: 1
 
    * - Level
@@ -274,11 +236,11 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.46% (5.51 mV), at the host port registers at the west end
+     - 0.48% (5.81 mV), at the host port registers at the west end
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.07% (0.83 mV), in the centre channel at x = 2242 um
+     - 0.08% (0.97 mV), in the band at x = 2842 um
      - 1.5%
    * - ``bbfb_lane``
      - VDD
@@ -289,7 +251,7 @@ activity of the sustained workload.
      - 0.05% (0.62 mV)
      - 1.5%
 
-Added up, no cell of the block sits more than 0.54% (VDD) or 0.12% (VSS)
+Added up, no cell of the block sits more than 0.56% (VDD) or 0.13% (VSS)
 from its rail's value at the block's pins. The top's figure counts each lane
 as one load with the power of the lane's own sign-off, so it is an estimate
 where it reaches the lanes. The chip grid's own drop up to the block's pins is
@@ -339,7 +301,7 @@ each corner scales one nominal extraction by factors from the kit's minimum
 and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one.
 
-.. list-table:: Clock trees of release_1
+.. list-table:: Clock trees of release_2
    :header-rows: 1
 
    * - Figure
@@ -353,20 +315,20 @@ corner and x0.807 and x0.910 at the fast one.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.667 ns
-     - 1.108 ns
+     - 2.807 ns
+     - 1.166 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.259 ns
-     - 0.101 ns
+     - 0.349 ns
+     - 0.131 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.600 ns
-     - 1.046 ns
+     - 2.638 ns
+     - 1.061 ns
    * - Offset of the fill-table SRAMs
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.533 ns
-     - -0.220 ns
+     - -0.699 ns
+     - -0.275 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
@@ -412,32 +374,32 @@ the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
 is inside both budgets, so you balance neither neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and the sign-off of release_1 meets them at both corners. The
+``clk_s`` pin, and the sign-off of release_2 meets them at both corners. The
 table gives the worst slack of the port paths in that sign-off.
 
-.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_1
+.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_2
    :header-rows: 1
 
    * - Check
      - Slow
      - Fast
    * - Sample setup slack
-     - +2.486 ns
-     - +3.942 ns
+     - +2.282 ns
+     - +3.841 ns
    * - Sample hold slack
-     - +0.772 ns
-     - +0.251 ns
+     - +0.732 ns
+     - +0.314 ns
    * - Kick setup slack
-     - +0.581 ns
-     - +2.732 ns
+     - +0.591 ns
+     - +2.753 ns
    * - Kick hold slack
-     - +2.848 ns
-     - +1.186 ns
+     - +2.855 ns
+     - +1.194 ns
 
-The kicks therefore settle at the north pins no later than 3.702 ns after the
+The kicks therefore settle at the north pins no later than 3.692 ns after the
 edge at the slow corner. Each sample input has a chain of delay cells that
-covers the tree's insertion delay for hold. These are most of the top's 302
-hold buffers (1.83% of its cell area). The lane's 37 hold buffers take 0.13%
+covers the tree's insertion delay for hold. These are most of the top's 271
+hold buffers (1.66% of its cell area). The lane's 37 hold buffers take 0.13%
 of its cell area.
 
 The other ports keep their own budgets. Every port is timed with a
@@ -597,11 +559,33 @@ are disabled and both synchronized resets are held inactive. In shift mode
 the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
-``tck`` is plain data in functional mode, where the flow repairs, so it
-reaches the scan clock mux through two ``sg13g2_inv_1`` only. In the sign-off
-of release_1 at the slow corner, TCK arrives at the mux 3.09 ns after the pin,
-with a slew of 1.62 ns. Shift mode at 25 MHz meets timing with it, but this
-is the weakest part of the scan clock.
+``tck`` is built as a clock net from its pin on the east edge to the scan
+clock mux at the root: eleven clock buffers (nine sg13g2_buf_8 and two
+sg13g2_buf_16) along the pin strip under the fill-table SRAMs, held against
+the data repair. ``make clock-targets-tck`` measured it in shift mode on the
+extracted wires of release_2, and holds every edge on the way to the tree's
+aim for clock pins (0.084 ns at the slow corner).
+
+.. list-table:: TCK from the ``tck`` pin, release_2
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - TCK at the mux input
+     - 1.641 ns, 0.035 ns edge
+     - 0.661 ns, 0.015 ns edge
+   * - Largest edge at a buffer input on the way
+     - 0.075 ns
+     - 0.030 ns
+   * - TCK insertion at the top's registers, mean
+     - 4.042 ns
+     - 1.654 ns
+   * - TCK insertion at the top's registers, largest
+     - 4.222 ns
+     - 1.734 ns
+
+The scan port budgets count from the mean TCK arrival at the registers.
 
 The block has eight chains. Chain c enters at ``scan_in[c]``, runs through
 chain c mod 2 of lane c div 2, then through a lockup latch into a slice of the
@@ -609,7 +593,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
 lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
 lane's own two chains need no latch, because the lane has one clock. The
 lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_1.
+loads a chain. They come from the chain reports of release_2.
 
 .. list-table::
    :header-rows: 1
@@ -663,7 +647,7 @@ loads a chain. They come from the chain reports of release_1.
 The chains hold all 1,915 scan registers of the top and 2,021 of each lane,
 with 10 lockup latches in all. At 25 MHz a full load takes 1,250 cycles
 (50 us). The scan shift simulation (``make scan-shift-core``) passed 1,314
-bits through each chain of the placed netlists of release_1, with none wrong.
+bits through each chain of the placed netlists of release_2, with none wrong.
 
 Antenna diodes
 --------------
@@ -671,7 +655,7 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-release_1 holds 885 of them, and each lane 31, all on the lane's input nets.
+release_2 holds 876 of them, and each lane 31, all on the lane's input nets.
 
 .. list-table::
    :header-rows: 1
@@ -679,16 +663,16 @@ release_1 holds 885 of them, and each lane 31, all on the lane's input nets.
    * - Nets of the top
      - Diodes
    * - between the lanes' pins and the top's logic
-     - 822
-   * - from the block's own inputs (``rst_cfg_n``, 26 bits of
-       ``s_axi_wdata``, ``s_axi_wstrb``, ``tck``, ``scan_en`` and seven bits
-       of ``scan_in``)
-     - 40
+     - 827
+   * - from the block's own inputs (``rst_cfg_n``, 25 bits of
+       ``s_axi_wdata``, four bits of ``s_axi_wstrb`` and six bits of
+       ``scan_in``)
+     - 36
    * - other nets of the top
-     - 23
+     - 13
 
 The diodes on the block's input nets stand beside the gates that those nets
-drive, at least 459 um from the pins. No diode stands at a pin of the block,
+drive, at least 541 um from the pins. No diode stands at a pin of the block,
 so the chip's wire to each input pin must meet the antenna rule by itself,
 with the antenna areas that the block's abstract gives for that pin.
 
@@ -743,27 +727,27 @@ lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release_1.
+These points are open, or no check of the project covers them in release_2.
 
-* The top's starting utilization is 49.74% against its target of 52%, which
+* The top's starting utilization is 49.81% against its target of 52%, which
   ``make check-floorplan-core`` fails. The miss stands in
   ``signoff/pending``. The outline is set by the four lanes and the floor of
   seven strip rows that routing needs.
 * Timing across the lane boundaries rests on the project's own flat timing
   script (``make flat-timing``). It passes in both modes at both corners,
-  with functional setup +0.546 ns (slow) and hold +0.063 ns (fast), and shift
-  setup +2.177 ns (slow) and hold +0.091 ns (fast). The routed netlists that
-  it reads leave out the antenna diodes, so it drops their pin capacitance.
+  with functional setup +0.621 ns (slow) and hold +0.063 ns (fast), and shift
+  setup +2.276 ns (slow) and hold +0.093 ns (fast). The routed netlists that
+  it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
-* ``make signoff`` does not build the hand-off views. For release_1 they were
+* ``make signoff`` does not build the hand-off views. For release_2 they were
   written by ``make handoff`` in the same checkout and read back by
   ``make handoff-readback``, which passed. Run both again on any other
   build before you use its views.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
-* The layout reaches up to 0.63 um past the block's outline (see "Power"),
-  and no DRC ran across the block's edge.
+* No DRC ran across the block's edge. The layout lies inside the outline,
+  but the chip's shapes next to it are not known here.
 * The IR drop is static at the typical corner. Dynamic drop and
   electromigration are not checked.
 * The scan shift simulation ran on placed netlists, not on routed ones, and

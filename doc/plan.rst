@@ -238,7 +238,9 @@ takes small cells over the 2 mm from the east edge to the mux (release 1.0
 reached the mux through two sg13g2_inv_1, with a 1.6 ns edge at the slow
 corner). The layout therefore builds ``tck`` as a clock net: sg13g2_buf_8 at
 most 250 um apart along the pin strip under the fill-table SRAMs, from the pin
-to the mux, held against repair. Its edge at every buffer and at the mux input
+to the mux, held against repair. Where a longer routed wire slows the edge at
+the next buffer past 0.080 ns, the top's ECO sizes that buffer's driver up to
+sg13g2_buf_16. Its edge at every buffer and at the mux input
 stays within the tree's aim for clock pins, 0.084 ns at the slow corner, which
 the tree builder takes from the libraries for register clock pins and which
 the CLK_S input of the mux also meets. ``make clock-targets-tck`` holds the

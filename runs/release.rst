@@ -1,5 +1,78 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+The release run release_2 ran ``make -k signoff`` in a clean checkout of
+commit d799bee with an empty ``build/`` (``build/`` a link to an empty folder,
+seven threads for the top as committed). It rebuilt both levels to GDS, the
+top's ECO included, ran the whole sign-off of ``bbfb_lane`` and then
+``bbfb_core``, and ran the project's own scripts. In the same checkout the
+release bars, the hand-off views and their read-back were then run. The
+top's DEF after the ECO is byte for byte that of the clean run of 449e010
+(``core_eco_6``), and the lane's final DEF is byte for byte that of
+release_1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8``
+     - SIGNOFF PASS, 30 checks passed, figures equal to the record
+   * - ``signoff run signoff/bbfb_core.toml -j 8``
+     - SIGNOFF PASS, 31 checks passed, levels and record included
+       (setup +0.591 ns, hold +0.096 ns, power 63.3 mW)
+   * - ``signoff run signoff/bbfb_lane.toml --release -j 8``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``signoff run signoff/bbfb_core.toml --release -j 8``
+     - SIGNOFF PASS, 31 checks passed
+   * - ``make check-floorplan-lane``, ``make scan-shift-lane``,
+       ``make scan-shift-core``
+     - pass (14 of 14 floorplan checks, every chain shifted with no bit
+       wrong)
+   * - ``make check-floorplan-core``
+     - 16 of 17 checks pass; starting utilization 49.81% against 52%
+       (allowed 49.91% to 54.09%), listed in ``signoff/pending``
+   * - ``make clock-targets-lane``, ``clock-targets-core``,
+       ``clock-targets-tck``, ``clock-targets-flat``, ``flat-timing``,
+       ``xprop``
+     - pass at both corners, flat timing in both modes
+   * - ``make handoff``, ``make handoff-readback``
+     - every view written, 141 read-back checks pass, among them every
+       shape of the top's GDS on 36 layers inside its outline
+   * - ``make handoff-readback-selftest``
+     - the bad abstract, the shape past the outline and the wrong-corner
+       lane model fail as they must
+
+Excerpt of the top's release run::
+
+  PASS  slack        42 of 42 items passed, 59 s
+  PASS  ir           2 of 2 items passed, 230 s
+  PASS  lvs          11 of 11 items passed, 282 s
+  PASS  drc          3 of 3 items passed, 306 s
+  PASS  mutants      2 of 2 items passed, 418 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: ... power_mw=63.299 period_ns=8.333 setup_slack_ns=0.59078 hold_slack_ns=0.096083 ...
+  SIGNOFF PASS bbfb_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+and of the read-back::
+
+  readback: PASS bbfb_core: outline 0.000 0.000 4450.000 1096.200 in the abstract, 0.000 0.000 4450.000 1096.200 in the layout
+  readback: PASS bbfb_core: every shape on 36 layers, through 76 placed cells, lies inside the outline
+  readback: PASS bbfb_core: 246 pins (244 signal) of the abstract match the layout's pin shapes and labels
+  readback: widest gap between the lane model and flat timing 0.004 ns
+  readback: PASS every view
+
+The mutation figures at the release are those of release 1.0: the lane
+27 of 30 and 16 of 20 in control logic (the top's bench alone), the top 28 of
+30 and 19 of 20. ``make -k signoff`` took 35 minutes on this machine, and the
+whole run with the release bars and the hand-off 48.
+
 Release 1.0
-===========
+-----------
 
 The release run release_1 ran ``make -k signoff`` in a clean checkout of
 commit 9574792 with an empty ``build/``. It rebuilt both levels to GDS, the
@@ -40,8 +113,8 @@ figures there are those of the top's bench alone: 27 of 30 and 16 of 20 in
 control logic, above the bars of 26 and 14. The CI run of commit b67595f
 (``.ci/run`` in a clean checkout with an empty ``HOME``) passed in 6 minutes.
 
-After the release
------------------
+After release 1.0
+~~~~~~~~~~~~~~~~~
 
 The release layout reaches up to 0.63 um past the top's outline, because the
 core fills the die. A trial after the release (``core_route_11``) inset the
