@@ -69,7 +69,9 @@ and of the read-back::
 The mutation figures at the release are those of release 1.0: the lane
 27 of 30 and 16 of 20 in control logic (the top's bench alone), the top 28 of
 30 and 19 of 20. ``make -k signoff`` took 35 minutes on this machine, and the
-whole run with the release bars and the hand-off 48.
+whole run with the release bars and the hand-off 48. The CI run of commit e9cd00b
+(``.ci/run`` in a fresh clone with an empty ``HOME``), which holds this record,
+passed in 378 s.
 
 Release 1.0
 -----------
