@@ -73,6 +73,11 @@ whole run with the release bars and the hand-off 48. The CI run of commit e9cd00
 (``.ci/run`` in a fresh clone with an empty ``HOME``), which holds this record,
 passed in 378 s.
 
+At the tag ``v1.1`` (documents and records only after d799bee) ``make
+handoff`` in the release checkout found every stage unchanged and copied only
+the updated skew schedule into the hand-off, and ``make handoff-readback``
+passed again.
+
 Release 1.0
 -----------
 
