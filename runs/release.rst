@@ -78,6 +78,12 @@ handoff`` in the release checkout found every stage unchanged and copied only
 the updated skew schedule into the hand-off, and ``make handoff-readback``
 passed again.
 
+A second clean ``make -k signoff`` of the tagged commit f4b75dd itself (run
+release_2b, empty ``build/``) gave SIGNOFF PASS at both levels with the same
+figures (top setup +0.59078 ns, hold +0.096083 ns, power 63.299 mW), every
+own script passing except the listed starting utilization (49.81%), and a
+top DEF and lane DEF byte for byte those of release_2.
+
 Release 1.0
 -----------
 

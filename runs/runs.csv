@@ -60,3 +60,4 @@ core_eco_5,2026-12-23,87e0d74,bbfb_core,eco,0.673,0.000,0.103,,0,,ECO of core_ro
 core_eco_6,2026-12-23,449e010,bbfb_core,eco,0.673,0.000,0.103,,0,,ECO of core_route_20 with the tck sizing: tck_clock_buf5353 (0.086 ns edge) and tck_clock_buf5356 (0.082 ns) to sg13g2_buf_16; largest tck edge 0.075 ns slow; tck to the mux 1.641 ns slow and 0.661 ns fast
 release_2,2026-12-23,d799bee,bbfb_lane,final,1.316,0.000,0.112,,0,287526,release 1.1: clean checkout with an empty build (make -k signoff); final DEF equal to release_1's; whole sign-off and --release pass
 release_2,2026-12-23,d799bee,bbfb_core,eco,0.591,0.000,0.096,,0,245907,release 1.1: clean checkout with an empty build (make -k signoff); whole sign-off and --release pass (31 checks incl. levels and record); own scripts pass except starting utilization 49.81% (listed); handoff and read-back pass; DEF equal to core_eco_6
+release_2b,2026-12-23,f4b75dd,bbfb_core,eco,0.591,0.000,0.096,,0,245907,clean make -k signoff of the tagged commit v1.1: SIGNOFF PASS at both levels; own scripts pass except starting utilization 49.81% (listed); top and lane DEF equal to release_2
