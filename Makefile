@@ -15,6 +15,8 @@ include tools/equiv.mk
 -include scripts/placed.mk
 -include scripts/ci.mk
 -include scripts/handoff.mk
+-include scripts/strip_usage.mk
+-include scripts/decap_case.mk
 
 .PHONY: help
 help:
