@@ -390,11 +390,13 @@ The band holds the four fill-table SRAMs with their pins facing a strip of
 logic that holds the registers at their outputs. The AXI slave sits at the
 west end and is registered at the edge. It continues as one internal host bus.
 The four fill-table SRAMs share one write bus (address, 32-bit data and byte
-strobes) and one read bus. Metal5 straps over the fill-table SRAMs are kept
+strobes). Each SRAM's read word is registered at its pins, and the four
+registered words run to the centre, where the row of the next group and the
+host's read word are selected. Metal5 straps over the fill-table SRAMs are kept
 sparse because Metal5 carries most of the band's east-west nets.
 
 The channels between lanes 0 and 1 and between lanes 2 and 3 are plain
-channels of 50 um. They carry the sample and kick buses and ``clk_s``.
+channels of 30 um (the specification allows 50 um). They carry the sample and kick buses and ``clk_s``.
 
 .. list-table::
    :header-rows: 1
@@ -613,12 +615,13 @@ lanes and the band tall (438.48 + 219.24 + 438.48 um), an aspect ratio of
 Stated outline
 ~~~~~~~~~~~~~~
 
-From release 1.1 the top's die and core are stated figures in the flow
-settings (``DIE_AREA``, ``CORE_AREA`` and ``TOP_BAND_ROWS`` in
+The top's die and core are stated figures in the flow settings
+(``DIE_AREA``, ``CORE_AREA``, ``TOP_CHANNEL_WIDTH`` and ``TOP_BAND_ROWS`` in
 ``flow/bbfb_core/config.mk``) rather than sized from the netlist on every run,
 so that a later netlist change cannot move the outline. The floorplan's
 outline step checks them against the lanes' and SRAMs' abstracts and stops
-when they no longer fit.
+when they no longer fit. Release 1.2 narrows the channels to 30 um and gives
+the band a 59th row.
 
 .. list-table::
    :header-rows: 1
@@ -626,38 +629,79 @@ when they no longer fit.
    * - Figure
      - Derivation
      - Value
+   * - channel width
+     - 57 kick pins in pairs on Metal2 and Metal4, one pair every two tracks
+       (0.96 um), span 27.36 um, with 1 um clear of each lane, rounded up
+     - 30.00 um
    * - die width
-     - two lanes and the channel, 2 x 2200.00 + 50.00 um
-     - 4450.00 um
+     - two lanes and the channel, 2 x 2200.00 + 30.00 um
+     - 4430.00 um
    * - die height
-     - two lanes and the band, 2 x 438.48 + 58 x 3.78 um
-     - 1096.20 um
+     - two lanes and the band, 2 x 438.48 + 59 x 3.78 um
+     - 1099.98 um
    * - die area
      - at most 4,878,100 um2 (the die-area goal)
-     - 4,878,090 um2
+     - 4,872,911 um2
    * - core
      - the die less one site (0.48 um) at the west and east edges and one row
        (3.78 um) at the south and north edges
-     - 0.48, 3.78 to 4449.52, 1092.42 um
+     - 0.48, 3.78 to 4429.52, 1096.20 um
    * - band
-     - 58 rows from the row edge at the south lanes' top (116 rows up), seven
+     - 59 rows from the row edge at the south lanes' top (116 rows up), eight
        of them under the fill-table SRAMs
-     - 438.48 to 657.72 um
+     - 438.48 to 661.50 um
    * - starting utilization
      - scan-inserted cell area over the core less the macros
-     - 49.81%
+       (``make check-floorplan-core``)
+     - 50.41%
 
-The inset keeps the wells and implants of the edge rows and the grid's
-shapes inside the die; the lanes still stand at the die's edges, outside the
-rows, since their own layouts lie inside their outlines. A band of 57 rows
-would start at 51.89%, within one row of 52%, but in six attempts it did not
-route: the strips under the SRAMs are the only rows along 3.1 mm of SRAMs,
-and the fill table's shared write bus and four registered read buses, with
-their repeaters, need more tracks there than six rows give
-(``runs/core_outline.rst``). The band of 58 rows starts 0.10 points below the
-one-row tolerance of the 52% target, which stays listed as a miss. A shared
-read bus would free the strips, but it changes the architecture after RTL
-freeze.
+The narrower channels take about 22,000 um2 out of the top's core, and the
+59th row puts about 16,700 um2 back, all of it in the strips under the
+fill-table SRAMs. The starting utilization of 50.41% lies within one row
+(2.11 points) of the 52% target. The die-area goal then allows the extra row,
+which the 50 um channels did not (4450 x 1099.98 um is 4,894,911 um2).
+
+The strips under the SRAMs are the only rows along 3.1 mm of SRAMs, and
+every east-west net of the top passes them or climbs over the SRAMs from
+them. With seven rows the band routed only when the first global route was
+allowed to end with congestion. Eight rows route without that allowance
+(``runs/core_channels.rst``). A band of 57 rows failed in six attempts
+(``runs/core_outline.rst``).
+
+The channels carry the sample and kick buses, ``clk_s`` and the sample
+inputs' hold delay cells. At 30 um each offers 62 tracks on Metal2 and on
+Metal4 against 52 nets (south) and 57 nets (north).
+
+Supply columns
+~~~~~~~~~~~~~~
+
+The top's supply pins are full-height TopMetal1 columns that lie on the
+lanes' own straps: ground at 12.5 um and power at 50 um in each lane's frame,
+every 75 um, symmetric about the lane's centre. A mirrored lane therefore
+keeps each strap on its net. The lane-to-lane step is 2230 um, which is no
+whole number of 75 um pitches, so the east half of the die (the mirrored
+lanes 1 and 3) takes the columns at its own phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Ground columns
+     - Power columns
+   * - west (lanes 0 and 2, and the channel)
+     - 12.5 + 75 k um, up to 2187.5 um
+     - 50 + 75 k um, up to 2225 um
+   * - east (lanes 1 and 3)
+     - 2242.5 + 75 k um, up to 4417.5 um
+     - 2280 + 75 k um, up to 4380 um
+   * - channel
+     - 2205 um (5 um from the west lane)
+     - 2225 um (west phase)
+
+The east phase follows from the mirror: a lane strap at x in its own frame
+lies at 2 x 2200 + 30 - x in the die, so ground falls at 4417.5 - 75 k um.
+The columns come from ``flow/bbfb_core/columns.tcl``, which both the grid
+and the pin step read.
 
 Band
 ~~~~
@@ -714,9 +758,9 @@ the outline is frozen.
 Channels and pins
 ~~~~~~~~~~~~~~~~~
 
-A 50 um channel holds 104 vertical tracks on each of Metal2 and Metal4 at a
+A 30 um channel holds 62 vertical tracks on each of Metal2 and Metal4 at a
 pitch of 0.48 um. The south channel carries 52 nets and the north channel 57,
-about a quarter of the 208 tracks. The west edge has 116 pins within the
+less than half of the 124 tracks. The west edge has 116 pins within the
 band's 228 um, one every 1.97 um on one layer.
 
 IR drop

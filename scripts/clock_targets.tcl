@@ -261,10 +261,12 @@ foreach entry $entries {
   set worst_error -1.0
   set worst_value 0.0
   set largest_offset 0.0
+  set values {}
   foreach item $matched {
     set arrival [lindex $item 1]
     set offset [expr {$arrival - $mean}]
     set value [expr {$kind eq "offset" ? $offset : $arrival}]
+    lappend values $value
     if {abs($value - $plan) > $worst_error} {
       set worst_error [expr {abs($value - $plan)}]
       set worst_value $value
@@ -272,6 +274,8 @@ foreach entry $entries {
     set largest_offset [expr {max($largest_offset, abs($offset))}]
   }
   set label "$prefix$name $kind"
+  puts [format "clock: %s from %.3f to %.3f ns over %d endpoints" $label \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
   figure "$label (ns)" [format %.3f $worst_value] [format "%.2f +- %.2f" $plan $skew_schedule_tolerance] \
     [expr {$worst_error <= $skew_schedule_tolerance + 1e-9}]
   figure "$label, largest offset (ns)" [format %.3f $largest_offset] "at most $offset_limit" \

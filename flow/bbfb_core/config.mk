@@ -39,22 +39,22 @@ export NUM_CORES = 7
 export SKIP_REPORT_METRICS = 1
 
 # Outline, stated in the plan (doc/plan.rst, "Stated outline"), so that no netlist change
-# moves it. The die is two 2200 um lanes and the 50 um channel wide, and two 438.48 um lanes
-# and a band of 58 rows of 3.78 um tall. The core is inset by one site and one row on every side,
+# moves it. The die is two 2200 um lanes and the 30 um channel wide, and two 438.48 um lanes
+# and a band of 59 rows of 3.78 um tall. The core is inset by one site and one row on every side,
 # so that the wells of the edge rows and the grid lie inside the die; the lanes stand at
 # the die's edges, outside the rows.
-export TOP_CHANNEL_WIDTH = 50
-export TOP_BAND_ROWS = 58
-export DIE_AREA = 0 0 4450.00 1096.20
-export CORE_AREA = 0.48 3.78 4449.52 1092.42
+export TOP_CHANNEL_WIDTH = 30
+export TOP_BAND_ROWS = 59
+export DIE_AREA = 0 0 4430.00 1099.98
+export CORE_AREA = 0.48 3.78 4429.52 1096.20
 
-# Starting utilization of the specification, which the outline misses by one tenth of a
-# point beyond one row (signoff/pending)
+# Starting utilization of the specification
 export TOP_UTILIZATION = 52
 
 # Rows of the strip under the fill-table SRAMs, which the stated band leaves;
-# six rows (a band of 57) did not route (runs/core_outline.rst)
-export TOP_STRIP_ROWS = 7
+# seven rows routed only with the congestion allowed at the first global route
+# (runs/core_outline.rst)
+export TOP_STRIP_ROWS = 8
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -76,8 +76,10 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 # Keep no halo: the pin strip under the SRAMs is only seven rows tall
 export MACRO_PLACE_HALO = 0 0
 
-# Grid: 75 um is the 2250 um lane-to-lane step over 30, so every lane orientation lands on
-# it; ground at 12.5 um and power at 50 um in each lane's frame are symmetric about its centre
+# Grid: the lanes' own TopMetal1 straps, ground at 12.5 um and power at 50 um every 75 um in
+# each lane's frame, symmetric about its centre. The 2230 um lane-to-lane step is no whole
+# number of pitches, so the east half's columns stand 20 um west of the west half's phase
+# (flow/bbfb_core/columns.tcl).
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_columns.tcl
 export TOP_STRAP_WIDTH = 2.2
@@ -105,6 +107,13 @@ export TOP_TABLE_STRAP_OFFSET = 31
 # A high density keeps the centre's logic in the centre. At 0.60 it spread
 # along the strips under the SRAMs, and the band's long nets overflowed them.
 export PLACE_DENSITY = 0.75
+
+# The placer weights nets by timing but leaves the netlist alone. Its own
+# buffering put about 770 repeaters into the strips under the fill-table
+# SRAMs, whose nets must all leave the strips there; the repair after
+# placement buffers by slew, capacitance and fanout instead
+# (runs/core_channels.rst).
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
@@ -157,12 +166,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# The first global route may end with a little overflow, which the detailed
-# router resolves: with the 1.1 clock tree and tck chain the band's pin strips
-# ended the first route over by a few tracks in every run, also after 100 rounds
-# (runs/core_outline.rst)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
-# Filler cells
-# Decap cells break the kit's rule M1.b, so the rows are filled with fill cells alone.
+# Decap and filler cells
+# Decap fills the rows ahead of detailed routing (runs/decap_drc.rst), and the
+# filler step finds only what a later edit leaves.
+export TOP_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_drt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

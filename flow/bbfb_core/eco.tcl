@@ -163,6 +163,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 
+# Fill the rows with decap ahead of the router, as the route stage does
+filler_placement -prefix DECAP_ $::env(TOP_DECAP_CELLS)
+global_connect
+
 # Close the global routes and route in detail
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]

@@ -11,19 +11,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay TopMetal1 on the lanes' strap columns and expose it as the supply pins
+# The stripes' offsets count from the core's west edge.
+source [file join [file dirname [info script]] columns.tcl]
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_pitch $::env(TOP_STRAP_PITCH)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -spacing [expr { $strap_pitch / 2.0 - $strap_width }] -offset $::env(TOP_STRAP_GROUND_X) \
-  -starts_with GROUND -extend_to_boundary
+foreach column [supply_columns] {
+  lassign $column net x
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -nets $net \
+    -offset [expr { $x / double($dbu) - $core_x0 }] -number_of_straps 1 -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Feed the rows of the two channels between the lanes
 # The TopMetal1 ground columns beside the channels lie over the lanes, so each
-# channel gets a Metal4 pair of its own, ground at 12.5 um and power at 37.5 um
-# into the channel, which runs on into the band's rails.
+# channel gets a Metal4 pair of its own, ground a quarter and power three quarters
+# of the way across, which runs on into the band's rails.
 set lane_master [[ord::get_db] findMaster bbfb_lane]
 set channel_west [expr { [$lane_master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 set channel_pitch [expr { $::env(TOP_CHANNEL_WIDTH) / 2.0 }]
@@ -32,28 +39,17 @@ add_pdn_stripe -grid core -layer Metal4 -width 1.2 -pitch $::env(TOP_CHANNEL_WID
   -number_of_straps 2 -starts_with GROUND
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 
-# Feed the channels' ground from TopMetal1 as well
-# The top's pitch puts a TopMetal1 power column in the middle of the channel
-# but its ground columns over the lanes, so the channels' rows drew ground
-# only along the Metal4 strap from the band, 440 um away at the die edge. A
-# ground column of its own near the channel's west side joins every ground
-# rail of the channel to the block's supply pins.
-set channel_ground [expr { $channel_west + $::env(TOP_CHANNEL_GROUND_X) }]
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -nets VSS -pitch $strap_pitch \
-  -offset $channel_ground -number_of_straps 1
-
 # Cross the SRAMs' Metal4 supply pins with a few Metal5 straps, one pair in the periphery and
 # one over the array, to leave Metal5 above them free for the band's buses
 # Give each SRAM its own grid so that its TopMetal1 columns line up with the core's
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if { ![string match "RM_IHPSG13_1P_512x64*" [[$inst getMaster] getName]] } {
     continue
   }
   set grid table_[string map {. _} [$inst getName]]
   set left [expr { [[$inst getBBox] xMin] / double($dbu) }]
-  set ground_offset [expr { fmod($::env(TOP_STRAP_GROUND_X) - $left, $strap_pitch) }]
+  set centre [expr { [[$inst getBBox] xCenter] / double($dbu) }]
+  set ground_offset [expr { fmod([supply_ground_phase $centre] - $left, $strap_pitch) }]
   if { $ground_offset < 0 } {
     set ground_offset [expr { $ground_offset + $strap_pitch }]
   }

@@ -9,15 +9,19 @@ set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 set half_width [expr { round($::env(TOP_STRAP_WIDTH) * $dbu / 2.0) }]
 set pitch [expr { round($::env(TOP_STRAP_PITCH) * $dbu) }]
-set ground_x [expr { round($::env(TOP_STRAP_GROUND_X) * $dbu) }]
+source [file join [file dirname [info script]] columns.tcl]
 
-foreach name {VSS VDD} first [list $ground_x [expr { $ground_x + $pitch / 2 }]] {
+foreach name {VSS VDD} {
   set net [$block findNet $name]
   set wire [odb::dbSWire_create $net ROUTED]
   set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
   $pin setPlacementStatus FIRM
   set columns 0
-  for { set x $first } { $x + $half_width <= [$die xMax] } { incr x $pitch } {
+  foreach column [supply_columns] {
+    lassign $column column_net x
+    if { $column_net != $name } {
+      continue
+    }
     set x1 [expr { $x - $half_width }]
     set x2 [expr { $x + $half_width }]
     odb::dbSBox_create $wire $layer $x1 [$die yMin] $x2 [$die yMax] STRIPE
@@ -26,17 +30,6 @@ foreach name {VSS VDD} first [list $ground_x [expr { $ground_x + $pitch / 2 }]] 
   }
   puts "Supply columns: $columns on $name"
 }
-
-# Add the channel's ground column, which lies off the pitch between the lanes
-set lane_master [[ord::get_db] findMaster bbfb_lane]
-set x [expr { [$lane_master getWidth] + round($::env(TOP_CHANNEL_GROUND_X) * $dbu) }]
-set net [$block findNet VSS]
-set wire [odb::dbSWire_create $net ROUTED]
-set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
-$pin setPlacementStatus FIRM
-odb::dbSBox_create $wire $layer [expr { $x - $half_width }] [$die yMin] [expr { $x + $half_width }] [$die yMax] STRIPE
-odb::dbBox_create $pin $layer [expr { $x - $half_width }] [$die yMin] [expr { $x + $half_width }] [$die yMax]
-puts "Supply columns: channel ground at [expr { $x / double($dbu) }] um"
 
 # Thin the rail vias in the pin strips under the fill-table SRAMs
 # Every supply column drops a via stack from TopMetal1 to each Metal1 rail,
@@ -57,7 +50,7 @@ if { $step > 1 } {
   }
   set removed 0
   set kept 0
-  foreach name {VSS VDD} first [list $ground_x [expr { $ground_x + $pitch / 2 }]] {
+  foreach name {VSS VDD} offset [list 0 [expr { $pitch / 2 }]] {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if { ![$box isVia] } {
@@ -75,6 +68,7 @@ if { $step > 1 } {
         if { !$inside } {
           continue
         }
+        set first [expr { round([supply_ground_phase [expr { $x / double($dbu) }]] * $dbu) + $offset }]
         set column [expr { int(round(double($x - $first) / $pitch)) }]
         if { $column % $step == 0 } {
           incr kept

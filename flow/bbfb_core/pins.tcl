@@ -64,11 +64,19 @@ proc place_group { names edge centre step layers {group_step 0} } {
 }
 
 # Put the kicks in the north channel
-# A pair of pins on Metal2 and Metal4 every three tracks spreads the 57 kick
-# pins over 41 um of the 50 um channel. The band trial packed them into 27 um,
+# Pairs of pins on Metal2 and Metal4 are spread as widely as the channel allows,
+# one micron clear of each lane, on a whole number of tracks: every three
+# tracks in a 50 um channel (41 um for the 57 kick pins), every two in a 30 um
+# channel (27 um). The band trial packed them into 27 um of the 50 um channel,
 # which crowded the channel's mouth.
 set channel_centre [expr { $die_width / 2.0 }]
-set channel_step [expr { 3 * $vertical_pitch }]
+set channel_width [expr { $die_width - 2 * $lane_width }]
+set widest_group [expr { ([llength [port_names $block {kick_data* kick_valid}]] + 1) / 2 }]
+set channel_tracks [expr { int(floor(($channel_width - 2.0 - $vertical_pitch) / ($widest_group - 1) / $vertical_pitch + 1e-6)) }]
+if { $channel_tracks < 2 } {
+  error [format "the %.2f um channel is too narrow for %d pairs of pins" $channel_width $widest_group]
+}
+set channel_step [expr { min(3, $channel_tracks) * $vertical_pitch }]
 place_group [port_names $block {kick_data* kick_valid}] north $channel_centre \
   $vertical_pitch {Metal2 Metal4} $channel_step
 
