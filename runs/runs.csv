@@ -61,3 +61,16 @@ core_eco_6,2026-12-23,449e010,bbfb_core,eco,0.673,0.000,0.103,,0,,ECO of core_ro
 release_2,2026-12-23,d799bee,bbfb_lane,final,1.316,0.000,0.112,,0,287526,release 1.1: clean checkout with an empty build (make -k signoff); final DEF equal to release_1's; whole sign-off and --release pass
 release_2,2026-12-23,d799bee,bbfb_core,eco,0.591,0.000,0.096,,0,245907,release 1.1: clean checkout with an empty build (make -k signoff); whole sign-off and --release pass (31 checks incl. levels and record); own scripts pass except starting utilization 49.81% (listed); handoff and read-back pass; DEF equal to core_eco_6
 release_2b,2026-12-23,f4b75dd,bbfb_core,eco,0.591,0.000,0.096,,0,245907,clean make -k signoff of the tagged commit v1.1: SIGNOFF PASS at both levels; own scripts pass except starting utilization 49.81% (listed); top and lane DEF equal to release_2
+core_band_11,2026-12-23,9215cb1,bbfb_core,global route,0.529,,0.101,,,,trial: 30 um channels and a band of 59 rows with the 1.1 grid; first global route accepted without the congestion allowance; starting utilization 51.4% by the floorplan's count; not continued (east lanes' straps off the grid's phase)
+core_band_12,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: 30 um channels and 58 rows; first global route accepted; the global route after the repairs failed (GRT-0232) with 380 nets around the west half of u_ram2
+core_route_21,2026-12-23,9215cb1,bbfb_core,detailed route,0.503,0.000,0.106,,0,,trial: 30 um channels, 59 rows, grid in two phases; global route accepted and detailed route clean; channel ground column without rail vias, final report stopped on VSS (PSM-0069)
+core_route_22,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: as core_route_21 with the channel ground column laid with the other columns; first global route failed (GRT-0116) with 403 nets against 269 tracks around the west half of u_ram2
+core_route_23,2026-12-23,9215cb1,bbfb_core,global route,0.625,0.000,0.112,,,,trial: as core_route_22 with GPL_KEEP_OVERFLOW=0; global route accepted; stopped in detailed routing; port registers 2.556 to 2.745 ns slow on the global routes
+core_route_24,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: as core_route_22 with the channel ground column's rail vias kept out of the band; global route after the repairs failed (GRT-0232) with 467 nets against 342 tracks around u_ram0 and u_ram1
+core_route_25,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: core_route_24 at eight threads; the same failure
+core_band_13,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: as core_route_24 with a Metal3 reserve of 0.15 in the strips; first global route failed (GRT-0116) with 206 nets against 104 tracks through the channels
+core_band_14,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: as core_band_13 with soft placement blockages over the channels; first global route failed with 441 nets against 306 tracks around the west half of u_ram2
+core_band_15,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: core_band_14 without the Metal3 change; 441 nets against 261 tracks
+core_route_26,2026-12-23,9a60fe2,bbfb_core,final,0.671,0.000,0.102,,0,247172,release 1.2 settings; first global route accepted without the congestion allowance; detailed route clean in nine iterations with 9430 decap cells placed ahead of it; starting utilization 50.41%; port registers 2.503 to 2.587 ns slow and 1.000 to 1.034 ns fast (extracted)
+core_route_27,2026-12-23,9a60fe2,bbfb_core,detailed route,0.625,0.000,0.112,,0,,probe of the margin: core_route_26 at eight threads (NUM_CORES=8); first global route accepted; detailed route clean; not a release
+core_eco_7,2026-12-23,9a60fe2,bbfb_core,eco,0.647,0.000,0.101,,0,247651,ECO of core_route_26; 147 nets routed again; clock targets and tck targets pass

@@ -108,11 +108,10 @@ export TOP_TABLE_STRAP_OFFSET = 31
 # along the strips under the SRAMs, and the band's long nets overflowed them.
 export PLACE_DENSITY = 0.75
 
-# The placer weights nets by timing but leaves the netlist alone. Its own
-# buffering put about 770 repeaters into the strips under the fill-table
-# SRAMs, whose nets must all leave the strips there; the repair after
-# placement buffers by slew, capacitance and fanout instead
-# (runs/core_channels.rst).
+# The placer weights nets by timing but leaves the netlist alone, and the
+# repairs after it buffer instead. With the placer's own buffering the band of
+# 59 rows routed in two of five runs, without it in both runs at seven and
+# eight threads (runs/core_channels.rst).
 export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
