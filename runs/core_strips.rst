@@ -210,6 +210,36 @@ controls registered near each SRAM, would take most of these nets out of the
 strips, as the run record "Top outline, band and clock roots for release
 1.1" notes under "What fills the strips".
 
+The release 1.2 layout
+----------------------
+
+``make strip-usage`` on core_route_26, the layout of release 1.2 (30 um
+channels, 59 rows, the placer's own buffering off, first global route
+accepted without the congestion allowance), gave these figures for the
+strips, as nets / router capacity / raw tracks::
+
+    cut                    Metal3         Metal5            all
+    ram0 east            52/33/69       56/57/69     108/90/138
+    ram1 middle          55/32/69       49/45/69     104/77/138
+    ram1 east            64/33/69       62/57/69     126/90/138
+    ram2 west            58/32/69       50/45/69     108/77/138
+    ram2 middle          33/33/69       51/57/69      84/90/138
+    ram3 west            35/32/69       46/48/69      81/80/138
+
+    cut                    Metal2         Metal4      TopMetal1            all
+    ram1 climb           0/0/1634      16/0/1634     152/98/345    168/98/3613
+    ram2 climb           0/0/1635       1/0/1635    141/101/344   142/101/3614
+    south channel        26/12/62       32/32/62         2/2/13      60/46/137
+    north channel        27/12/62       26/32/62         1/2/13      54/46/137
+
+Metal3 in the strips under ``u_ram0``, ``u_ram1`` and the west half of
+``u_ram2`` still carries up to twice the router's capacity, within the raw
+tracks, and the climbs over ``u_ram1`` and ``u_ram2`` half as much again as
+TopMetal1's capacity. The strips hold 1,362 repeaters: 502 made by the timing
+repair of the clock tree step, 379 by the slew repair after placement and 118
+from the netlist among them. Without the placer's own buffering, the later
+repairs place about as many.
+
 What was not measured
 ---------------------
 
