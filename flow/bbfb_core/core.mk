@@ -101,7 +101,9 @@ ECO_SLEW_MARGIN ?= 10
 ECO_THREADS ?= 6
 
 # SRAM inputs that get a buffer beside the pin, and its cell
-ECO_PIN_BUFFERS ?= u_table.u_ram2.u_macro/A_DIN[37]
+ECO_PIN_BUFFERS ?= u_table.u_ram2.u_macro/A_DIN[37] u_table.u_ram0.u_macro/A_DIN[54] u_table.u_ram1.u_macro/A_DIN[25]
+# Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
+ECO_RESIZE ?= u_table.output_q[1][19]:sg13g2_sdfrbpq_2
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # The tree's aim for clock pins at the slow corner, with a margin of 5%, and
 # the clock buffer that a tck buffer driving a slower edge becomes
@@ -114,7 +116,7 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 # The final products are read as files, never as make targets, so that an
 # ECO run never starts an earlier stage.
 $(ECO_BUILD)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL)" $(CORE_BUILD)/stamps/final.hash \
+	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
 	  $(core_flow)/eco.tcl $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
 
@@ -128,7 +130,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	$(eco_flow) run RUN_SCRIPT=$(core_flow)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DB=$(CORE_BUILD)/final.odb ECO_SOURCE_SDC=$(CORE_BUILD)/final.sdc \
 	  ECO_SPEF_SLOW=$(CORE_BUILD)/final.slow.spef ECO_SPEF_FAST=$(CORE_BUILD)/final.fast.spef \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
 	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL)
 	$(eco_flow) do-6_final.sdc do-6_report
 	$(eco_flow) do-gds

@@ -121,6 +121,28 @@ foreach pin $::env(ECO_PIN_BUFFERS) {
   puts "eco: $name drives [join $loads {, }]"
 }
 
+# Give each listed cell, or the driver of each listed net, a stronger master
+# Sign-off reads more wire on these nets than the flow does: a table read
+# register's output at 334 fF against its 300 fF, and an SRAM data pin at a
+# 0.613 ns edge against 0.595 ns (runs/core_eco.rst).
+foreach entry $::env(ECO_RESIZE) {
+  lassign [split $entry :] name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 403 "eco: no cell or net $name"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  replace_cell [get_cells [$inst getName]] $master
+  puts "eco: [$inst getName] is now $master"
+}
+
 # Take out the repair's unloaded buffers
 source $::env(PROJECT_ROOT)/flow/common/unloaded.tcl
 remove_unloaded_buffers
