@@ -40,15 +40,17 @@ ci-early: lane-place core-synth
 	signoff run signoff/bbfb_core.toml --early $(BUILD)/bbfb_core/synth.v -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early-core
 
 # Rebuild every level to GDS and run the whole sign-off and the project's own scripts
-# Run it as make -k signoff, so that one run lists every miss.
+# Run it as make -k signoff, so that one run lists every miss. SIGNOFF_FLAGS=--release
+# applies the release bars in the same run.
+SIGNOFF_FLAGS ?=
 signoff: signoff-lane signoff-core signoff-scripts
 	@echo "signoff: every level and script passed"
 
 signoff-lane: lane-synth lane-final lane-views
-	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-core: lane-synth lane-final lane-views core-final core-eco
-	signoff run signoff/bbfb_core.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bbfb_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: lane-final core-final core-eco
 	$(MAKE) --no-print-directory -k check-floorplan-lane check-floorplan-core scan-shift-lane scan-shift-core \
