@@ -10,12 +10,11 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The figures on this page come from the release run release_2 of release 1.1,
-which rebuilt both levels from a clean checkout of commit d799bee with
-``make -k signoff`` (the top's ECO included) and ran their sign-off and the
-project's own scripts. Its products are the same design as the lane's run
-lane_rc_3 and the top's run core_route_20 with its ECO core_eco_6 (the run
-table is ``runs/runs.csv``).
+The figures on this page come from the layout of release 1.2: the lane's run
+lane_rc_3 and the top's run core_route_26 with its ECO core_eco_7, whose whole
+sign-off was recorded in ``runs/signoff.csv`` and which the release run
+release_4 rebuilt from a clean checkout (the run table is ``runs/runs.csv``,
+the release record ``runs/release.rst``).
 
 Outline
 -------
@@ -27,10 +26,10 @@ Outline
      - ``bbfb_core``
      - ``bbfb_lane``
    * - Outline (width x height)
-     - 4450.00 x 1096.20 um
+     - 4430.00 x 1099.98 um
      - 2200.00 x 438.48 um
    * - Area
-     - 4,878,090 um2
+     - 4,872,911 um2
      - 964,656 um2
    * - Placed
      - once on the chip
@@ -42,8 +41,10 @@ Outline
      - Metal1 rails, Metal4, Metal5 and TopMetal1
      - Metal1 rails, Metal5 and TopMetal1
 
-Both outlines are unchanged since RTL freeze. The top's outline is stated in
-its flow settings (the plan, "Stated outline"), and its core is inset from
+The lane's outline is unchanged since RTL freeze. Release 1.2 narrows the
+top's two channels from 50 um to 30 um and adds a row to its band, so the top
+is 20.00 um narrower and 3.78 um taller than in release 1.1. The top's outline
+is stated in its flow settings (the plan, "Stated outline"), and its core is inset from
 the die by one site (0.48 um) at the west and east and one row (3.78 um) at
 the south and north, so that no shape of the layout reaches past the outline.
 ``make handoff-readback`` checks every layer of the GDS against it. The block
@@ -53,8 +54,8 @@ block can only run on TopMetal2. The lane's abstract blocks Metal1 to
 TopMetal1 over its whole outline.
 
 The lanes sit in two rows of two, with the top's band between the rows
-(y = 438.48 to 657.72 um) and a 50 um channel between the lanes of each row
-(x = 2200 to 2250 um). The instances are placed as follows in the DEF of
+(y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
+(x = 2200 to 2230 um). The instances are placed as follows in the DEF of
 release_2.
 
 .. list-table::
@@ -69,17 +70,17 @@ release_2.
      - MX
      - x = 1989.60 to 2179.68, y = 438.48
    * - ``u_lane1``
-     - 2250, 0
+     - 2230, 0
      - R180
-     - x = 2270.32 to 2460.40, y = 438.48
+     - x = 2250.32 to 2440.40, y = 438.48
    * - ``u_lane2``
-     - 0, 657.72
+     - 0, 661.50
      - R0
-     - x = 1989.60 to 2179.68, y = 657.72
+     - x = 1989.60 to 2179.68, y = 661.50
    * - ``u_lane3``
-     - 2250, 657.72
+     - 2230, 661.50
      - MY
-     - x = 2270.32 to 2460.40, y = 657.72
+     - x = 2250.32 to 2440.40, y = 661.50
 
 Pins of bbfb_core
 -----------------
@@ -103,21 +104,21 @@ in the DEF of release_2, and ``flow/bbfb_core/pins.tcl`` places them.
      - 52
      - in
      - 26 Metal2, 26 Metal4
-     - x = 2206.56 to 2243.04
+     - x = 2202.72 to 2227.20
      - capture block
    * - north
      - ``kick_data[55:0]``, ``kick_valid``
      - 57
      - out
      - 29 Metal2, 28 Metal4
-     - x = 2204.64 to 2244.96
+     - x = 2201.28 to 2228.16
      - kick DAC driver
    * - west
      - ``s_axi_*`` (114), ``cfg_clk``, ``rst_cfg_n``
      - 116
      - 74 in, 42 out
      - 58 Metal3, 58 Metal5
-     - y = 451.92 to 645.12
+     - y = 453.60 to 646.80
      - host
    * - east
      - ``tck``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
@@ -125,13 +126,13 @@ in the DEF of release_2, and ``flow/bbfb_core/pins.tcl`` places them.
      - 19
      - 11 in, 8 out
      - 10 Metal3, 9 Metal5
-     - y = 532.56 to 562.80
+     - y = 534.24 to 564.48
      - chip test controller
 
 Each signal pin is a shape of 0.2 x 1.0 um on the die edge. The sample and
 kick pins lie in the centre channels. They come in pairs on Metal2 and Metal4
-0.48 um apart, one pair every 1.44 um. ``clk_s`` is on Metal2 at
-x = 2225.28 um, the centre of the strip, with ``smp_valid``, ``rst_s_n``
+0.48 um apart, one pair every 0.96 um. ``clk_s`` is on Metal2 at
+x = 2215.20 um, the centre of the channel, with ``smp_valid``, ``rst_s_n``
 and ``smp_rev`` beside it. The host and scan pins lie within the band and alternate
 between Metal3 and Metal5 every 1.68 um.
 
@@ -192,28 +193,28 @@ from the south edge to the north edge.
      - Column centres (um)
    * - ``VSS``
      - 61
-     - x = 12.5 + 75k for k = 0 to 59, and x = 2205.0 in the centre channel
+     - x = 12.5 + 75k and x = 2242.5 + 75k for k = 0 to 29, and x = 2205.0 in
+       the centre channel
    * - ``VDD``
      - 59
-     - x = 50.0 + 75k for k = 0 to 58
+     - x = 50.0 + 75k for k = 0 to 29 (the last at 2225.0 in the centre
+       channel), and x = 2280.0 + 75k for k = 0 to 28
 
-The 75 um pitch divides the 2250 um step from one lane to the next. Each lane
-has its own TopMetal1 straps at the same pitch, with VSS 12.5 um and VDD 50 um
-from its edges, symmetric about its centre line. Every orientation therefore
-puts a lane's straps under the block's columns of the same net, and the
-columns join the lanes' grids, the fill-table SRAMs' grids and the band's
-rails. The column at x = 2205.0 um feeds ground to the rows of the centre
-channel, where the pitch puts only a power column. The settings are
+Each lane has its own TopMetal1 straps every 75 um, with VSS 12.5 um and
+VDD 50 um from its edges, symmetric about its centre line, so a mirrored lane
+keeps each strap on its net. The lane-to-lane step of 2230 um is no whole
+number of pitches, so the block's columns over the west lanes and over the
+east lanes stand at two phases, each on its own lanes' straps. The columns
+join the lanes' grids, the fill-table SRAMs' grids and the band's rails. The
+column at x = 2205.0 um feeds ground to the rows of the centre channel, where
+the west phase puts only a power column. The settings are
 ``TOP_STRAP_WIDTH``, ``TOP_STRAP_PITCH``, ``TOP_STRAP_GROUND_X`` and
 ``TOP_CHANNEL_GROUND_X`` in ``flow/bbfb_core/config.mk``.
 
 The DEF repeats most columns with a shorter shape across the band, inside the
-column, so the pins hold 120 TopMetal1 shapes of VDD and 121 of VSS, all
-within the outline. In the two columns of the centre channel the grid's own
-strap stands 0.48 um east of the column (x = 2224.38 to 2226.58 um for VDD,
-and 2204.38 to 2206.58 um, y = 3.15 to 1093.05 um, for VSS), so those two
-columns are 2.68 um wide in the pins. Connect the chip grid to the TopMetal1
-columns only.
+column, so the pins hold 120 TopMetal1 shapes of VDD and 124 of VSS, each
+2.2 um wide and all within the outline. Connect the chip grid to the
+TopMetal1 columns only.
 
 Run the chip grid's TopMetal2 straps east to west across the block and place
 TopVia2 cuts wherever a strap crosses a column of its own net. A 2.2 um column
@@ -227,7 +228,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop in the sign-off of release_2
+.. list-table:: Static IR drop in the sign-off of core_eco_7 (top) and lane_rc_3 (lane)
    :header-rows: 1
 
    * - Level
@@ -236,11 +237,11 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.48% (5.81 mV), at the host port registers at the west end
+     - 0.42% (5.05 mV), at the host port registers at the west end
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.08% (0.97 mV), in the band at x = 2842 um
+     - 0.08% (0.93 mV), in the strip under ``u_ram1`` at x = 855 um
      - 1.5%
    * - ``bbfb_lane``
      - VDD
@@ -251,7 +252,7 @@ activity of the sustained workload.
      - 0.05% (0.62 mV)
      - 1.5%
 
-Added up, no cell of the block sits more than 0.56% (VDD) or 0.13% (VSS)
+Added up, no cell of the block sits more than 0.50% (VDD) or 0.13% (VSS)
 from its rail's value at the block's pins. The top's figure counts each lane
 as one load with the power of the lane's own sign-off, so it is an estimate
 where it reaches the lanes. The chip grid's own drop up to the block's pins is
@@ -301,7 +302,7 @@ each corner scales one nominal extraction by factors from the kit's minimum
 and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one.
 
-.. list-table:: Clock trees of release_2
+.. list-table:: Clock trees of release 1.2 (lane_rc_3, core_eco_7)
    :header-rows: 1
 
    * - Figure
@@ -315,20 +316,20 @@ corner and x0.807 and x0.910 at the fast one.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.807 ns
-     - 1.166 ns
+     - 2.718 ns
+     - 1.085 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.349 ns
-     - 0.131 ns
+     - 0.538 ns
+     - 0.191 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.638 ns
-     - 1.061 ns
+     - 2.503 to 2.587 ns
+     - 1.001 to 1.034 ns
    * - Offset of the fill-table SRAMs
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.699 ns
-     - -0.275 ns
+     - -0.629 ns
+     - -0.252 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
@@ -374,32 +375,32 @@ the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
 is inside both budgets, so you balance neither neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and the sign-off of release_2 meets them at both corners. The
+``clk_s`` pin, and the sign-off of core_eco_7 meets them at both corners. The
 table gives the worst slack of the port paths in that sign-off.
 
-.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_2
+.. list-table:: Port timing from the ``clk_s`` pin, sign-off of core_eco_7
    :header-rows: 1
 
    * - Check
      - Slow
      - Fast
    * - Sample setup slack
-     - +2.282 ns
-     - +3.841 ns
+     - +1.853 ns
+     - +3.554 ns
    * - Sample hold slack
-     - +0.732 ns
-     - +0.314 ns
+     - +0.361 ns
+     - +0.151 ns
    * - Kick setup slack
-     - +0.591 ns
-     - +2.753 ns
+     - +0.563 ns
+     - +2.739 ns
    * - Kick hold slack
-     - +2.855 ns
-     - +1.194 ns
+     - +2.907 ns
+     - +1.170 ns
 
-The kicks therefore settle at the north pins no later than 3.692 ns after the
+The kicks therefore settle at the north pins no later than 3.720 ns after the
 edge at the slow corner. Each sample input has a chain of delay cells that
-covers the tree's insertion delay for hold. These are most of the top's 271
-hold buffers (1.66% of its cell area). The lane's 37 hold buffers take 0.13%
+covers the tree's insertion delay for hold. These are most of the top's 327
+hold buffers (1.83% of its cell area). The lane's 37 hold buffers take 0.13%
 of its cell area.
 
 The other ports keep their own budgets. Every port is timed with a
@@ -560,30 +561,30 @@ the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
 ``tck`` is built as a clock net from its pin on the east edge to the scan
-clock mux at the root: eleven clock buffers (nine sg13g2_buf_8 and two
+clock mux at the root: ten clock buffers (seven sg13g2_buf_8 and three
 sg13g2_buf_16) along the pin strip under the fill-table SRAMs, held against
 the data repair. ``make clock-targets-tck`` measured it in shift mode on the
-extracted wires of release_2, and holds every edge on the way to the tree's
+extracted wires of core_eco_7, and holds every edge on the way to the tree's
 aim for clock pins (0.084 ns at the slow corner).
 
-.. list-table:: TCK from the ``tck`` pin, release_2
+.. list-table:: TCK from the ``tck`` pin, core_eco_7
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 1.641 ns, 0.035 ns edge
-     - 0.661 ns, 0.015 ns edge
+     - 1.404 ns, 0.030 ns edge
+     - 0.575 ns, 0.012 ns edge
    * - Largest edge at a buffer input on the way
-     - 0.075 ns
+     - 0.074 ns
      - 0.030 ns
    * - TCK insertion at the top's registers, mean
-     - 4.042 ns
-     - 1.654 ns
+     - 3.723 ns
+     - 1.499 ns
    * - TCK insertion at the top's registers, largest
-     - 4.222 ns
-     - 1.734 ns
+     - 3.856 ns
+     - 1.554 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
@@ -655,26 +656,14 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-release_2 holds 876 of them, and each lane 31, all on the lane's input nets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Nets of the top
-     - Diodes
-   * - between the lanes' pins and the top's logic
-     - 827
-   * - from the block's own inputs (``rst_cfg_n``, 25 bits of
-       ``s_axi_wdata``, four bits of ``s_axi_wstrb`` and six bits of
-       ``scan_in``)
-     - 36
-   * - other nets of the top
-     - 13
-
-The diodes on the block's input nets stand beside the gates that those nets
-drive, at least 541 um from the pins. No diode stands at a pin of the block,
-so the chip's wire to each input pin must meet the antenna rule by itself,
-with the antenna areas that the block's abstract gives for that pin.
+core_eco_7 holds 1,132 of them, and each lane 31, all on the lane's input
+nets. Of the top's, 1,082 stand beside the lanes' input pins and beside the
+gates that the lanes drive (``flow/bbfb_core/pre_grt.tcl``), and 50 come
+from the router's repair on other nets, some of them the block's own inputs
+(``rst_cfg_n``, bits of ``s_axi_wdata`` and ``s_axi_wstrb``, ``scan_en`` and
+bits of ``scan_in``). The chip's wire to each input pin must meet the antenna
+rule by itself, with the antenna areas that the block's abstract gives for
+that pin.
 
 Hand-off views
 --------------

@@ -73,4 +73,6 @@ core_band_14,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: as core_band
 core_band_15,2026-12-23,9215cb1,bbfb_core,global route,,,,,,,trial: core_band_14 without the Metal3 change; 441 nets against 261 tracks
 core_route_26,2026-12-23,9a60fe2,bbfb_core,final,0.671,0.000,0.102,,0,247172,release 1.2 settings; first global route accepted without the congestion allowance; detailed route clean in nine iterations with 9430 decap cells placed ahead of it; starting utilization 50.41%; port registers 2.503 to 2.587 ns slow and 1.000 to 1.034 ns fast (extracted)
 core_route_27,2026-12-23,9a60fe2,bbfb_core,detailed route,0.625,0.000,0.112,,0,,probe of the margin: core_route_26 at eight threads (NUM_CORES=8); first global route accepted; detailed route clean; not a release
-core_eco_7,2026-12-23,9a60fe2,bbfb_core,eco,0.647,0.000,0.101,,0,247651,ECO of core_route_26; 147 nets routed again; clock targets and tck targets pass
+core_eco_7,2026-12-23,7ba20fb,bbfb_core,eco,0.131,0.000,0.040,,0,247666,ECO of core_route_26 with A_DIN[54] of u_ram0 and A_DIN[25] of u_ram1 buffered at their pins and u_table.output_q[1][19] on sg13g2_sdfrbpq_2; whole sign-off passed and recorded (setup and hold from sign-off); flat timing clock and tck targets pass
+release_3,2026-12-23,9a60fe2,bbfb_core,eco,0.356,0.000,,,0,,release 1.2 first try: clean checkout with an empty build (make -k signoff); lane passed; top failed antenna (u_ram0 A_DIN[54] ratio 421) electrical (u_table.output_q[1][19] 334 fF and 2.59 ns at its loads) and record (release 1.1 figures); fixed by the ECO in 7ba20fb
+core_eco_8,2026-12-23,9a60fe2,bbfb_core,eco,,,,,,,trials of the ECO after release_3: a buffer after u_table.output_q[1][19] gave a 0.613 ns edge at u_ram1 A_DIN[25]; buffering that pin as well left 18 Metal5 shorts over u_ram0, also with a sg13g2_buf_16 on its driver or a margin of 15%; not kept
