@@ -129,10 +129,10 @@ of the top-level testbench.
        keeps the port registers on the top's planned insertion.
      - timing of the sample and kick ports from the ``clk_s`` pin at every
        corner in the whole sign-off, and the hold-buffer area report
-     - Run. In the sign-off of the release run release_2 (release 1.1) the
-       kicks meet setup by 0.591 ns (slow) and the samples meet hold by
-       0.732 ns (slow) and 0.314 ns (fast). Hold buffers are 1.66% of the
-       top's cell area (release_1: 0.581, 0.772 and 0.251 ns, 1.79%).
+     - Run. In the whole sign-off of the release 1.2 layout (core_eco_7)
+       the kicks meet setup by 0.563 ns (slow) and the samples meet hold by
+       0.361 ns (slow) and 0.151 ns (fast). Hold buffers are 1.83% of the
+       top's cell area (release 1.1: 0.591, 0.732 and 0.314 ns, 1.66%).
    * - S2
      - With resets asserted asynchronously, a configuration reset that fell
        just before a CLK_S edge cleared a fill-table write enable inside the

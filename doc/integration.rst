@@ -56,7 +56,7 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-release_2.
+release_4.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_2, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_4, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_2.
+release_4.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_2
+.. list-table:: Supply columns in the DEF of release_4
    :header-rows: 1
 
    * - Net
@@ -594,7 +594,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
 lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
 lane's own two chains need no latch, because the lane has one clock. The
 lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_2.
+loads a chain. They come from the chain reports of release_4.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +648,7 @@ loads a chain. They come from the chain reports of release_2.
 The chains hold all 1,915 scan registers of the top and 2,021 of each lane,
 with 10 lockup latches in all. At 25 MHz a full load takes 1,250 cycles
 (50 us). The scan shift simulation (``make scan-shift-core``) passed 1,314
-bits through each chain of the placed netlists of release_2, with none wrong.
+bits through each chain of the placed netlists of release_4, with none wrong.
 
 Antenna diodes
 --------------
@@ -716,20 +716,22 @@ lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release_2.
+These points are open, or no check of the project covers them in release 1.2.
 
-* The top's starting utilization is 49.81% against its target of 52%, which
-  ``make check-floorplan-core`` fails. The miss stands in
-  ``signoff/pending``. The outline is set by the four lanes and the floor of
-  seven strip rows that routing needs.
+* The band under the fill-table SRAMs routes with a thin margin: the router
+  accepts its first global route, but six of eleven runs of neighbouring
+  settings failed (``runs/core_channels.rst``). A netlist change may need
+  another try.
+* The port registers lie 87 ps (slow) and 99 ps (fast) from their planned
+  insertion, inside the schedule's 150 ps.
 * Timing across the lane boundaries rests on the project's own flat timing
   script (``make flat-timing``). It passes in both modes at both corners,
-  with functional setup +0.621 ns (slow) and hold +0.063 ns (fast), and shift
-  setup +2.276 ns (slow) and hold +0.093 ns (fast). The routed netlists that
+  with functional setup +0.336 ns (slow) and hold +0.063 ns (fast), and shift
+  setup +3.170 ns (slow) and hold +0.078 ns (fast). The routed netlists that
   it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
-* ``make signoff`` does not build the hand-off views. For release_2 they were
+* ``make signoff`` does not build the hand-off views. For release_4 they were
   written by ``make handoff`` in the same checkout and read back by
   ``make handoff-readback``, which passed. Run both again on any other
   build before you use its views.

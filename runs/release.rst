@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+The first release run of 1.2, release_3, ran ``make -k signoff`` in a clean
+checkout of commit 9a60fe2 with an empty ``build/``. The lane passed, and the
+top failed its antenna, electrical and record checks (``runs/core_eco.rst``).
+The ECO was mended in 7ba20fb, and the whole sign-off of the mended layout
+(core_eco_7) passed and was recorded in e79a8ed.
+
+The release run release_4 then took a clean checkout of 7ba20fb with an
+empty ``build/`` and built both levels to GDS, the top's ECO included, at
+seven threads for the top as committed. Before the sign-off the checkout was
+brought to e79a8ed, which adds the record, a flag of ``make signoff`` and
+documents, so no stage was built again. ``make -k signoff
+SIGNOFF_FLAGS=--release`` then ran the whole sign-off of both levels under
+the release bars, and the project's own scripts. The hand-off views and
+their read-back followed in the same checkout. The top's DEF after the ECO
+is byte for byte that of core_eco_7, and the lane's final DEF that of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks passed, figures equal to the record
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks passed, levels and record included
+       (setup +0.131 ns, hold +0.040 ns, power 63.2 mW)
+   * - the project's own scripts (floorplan and scan checks, scan shift,
+       clock targets of each level, TCK, flat clock and flat timing, four-state
+       simulation)
+     - every script passed (``signoff: every level and script passed``);
+       starting utilization 50.41%
+   * - ``make handoff``
+     - every view written
+   * - ``make handoff-readback``
+     - every view read back, every shape of both GDS files inside its outline
+       (4430.000 x 1099.980 um for the top)
+   * - ``make handoff-readback-selftest``
+     - the wrong-corner lane model and the bad cases fail as they must
+   * - ``.ci/run`` in a fresh clone of e79a8ed with an empty ``HOME``
+     - passed in 440 s
+
 Release 1.1
 -----------
 

@@ -76,3 +76,5 @@ core_route_27,2026-12-23,9a60fe2,bbfb_core,detailed route,0.625,0.000,0.112,,0,,
 core_eco_7,2026-12-23,7ba20fb,bbfb_core,eco,0.131,0.000,0.040,,0,247666,ECO of core_route_26 with A_DIN[54] of u_ram0 and A_DIN[25] of u_ram1 buffered at their pins and u_table.output_q[1][19] on sg13g2_sdfrbpq_2; whole sign-off passed and recorded (setup and hold from sign-off); flat timing clock and tck targets pass
 release_3,2026-12-23,9a60fe2,bbfb_core,eco,0.356,0.000,,,0,,release 1.2 first try: clean checkout with an empty build (make -k signoff); lane passed; top failed antenna (u_ram0 A_DIN[54] ratio 421) electrical (u_table.output_q[1][19] 334 fF and 2.59 ns at its loads) and record (release 1.1 figures); fixed by the ECO in 7ba20fb
 core_eco_8,2026-12-23,9a60fe2,bbfb_core,eco,,,,,,,trials of the ECO after release_3: a buffer after u_table.output_q[1][19] gave a 0.613 ns edge at u_ram1 A_DIN[25]; buffering that pin as well left 18 Metal5 shorts over u_ram0, also with a sg13g2_buf_16 on its driver or a margin of 15%; not kept
+release_4,2026-12-23,e79a8ed,bbfb_lane,final,1.316,0.000,0.112,,0,287526,release 1.2: clean checkout of 7ba20fb with an empty build brought to e79a8ed before sign-off; make -k signoff SIGNOFF_FLAGS=--release passed; final DEF equal to release 1.0
+release_4,2026-12-23,e79a8ed,bbfb_core,eco,0.131,0.000,0.040,,0,247666,release 1.2: make -k signoff with the release bars gives SIGNOFF PASS (31 checks incl. levels and record) and every own script passes (starting utilization 50.41%); handoff and read-back pass; DEF equal to core_eco_7

@@ -137,3 +137,27 @@ wrote the figures again (power 63.2995 mW, setup +0.590782 ns, hold
           note: each bbfb_lane counts with the 11.3 mW of its own run
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS bbfb_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Release 1.2
+-----------
+
+Excerpt of ``signoff run signoff/bbfb_core.toml -j 8 --release`` in the
+release run release_4, which ``make -k signoff SIGNOFF_FLAGS=--release``
+started in the clean checkout (``runs/release.rst``). Notes are left out.
+
+::
+
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-clean8/signoff/bbfb_core
+  PASS  antenna      1 of 1 items passed, 64 s
+  PASS  electrical   19 of 19 items passed, 122 s
+  PASS  slack        42 of 42 items passed, 122 s
+  PASS  ir           2 of 2 items passed, 343 s
+  PASS  lvs          11 of 11 items passed, 371 s
+  PASS  drc          3 of 3 items passed, 406 s
+  PASS  mutants      2 of 2 items passed, 534 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS bbfb_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+The recorded figures of this layout (``runs/signoff.csv``) are setup
++0.131 ns, hold +0.040 ns, power 63.2 mW, static drop 0.42% (VDD, 5.05 mV at
+the host port's registers) and 0.08% (VSS).
