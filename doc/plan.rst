@@ -390,10 +390,12 @@ The band holds the four fill-table SRAMs with their pins facing a strip of
 logic that holds the registers at their outputs. The AXI slave sits at the
 west end and is registered at the edge. It continues as one internal host bus.
 The four fill-table SRAMs share one write bus (address, 32-bit data and byte
-strobes). Each SRAM's read word is registered at its pins, and the four
-registered words run to the centre, where the row of the next group and the
-host's read word are selected. Metal5 straps over the fill-table SRAMs are kept
-sparse because Metal5 carries most of the band's east-west nets.
+strobes), and the strobes are expanded into bit masks at each SRAM. Each
+SRAM's read word is registered at its pins. Each pair of SRAMs selects the
+row's word and the host's word next to its inner SRAM, so one 64-bit row word
+and one 32-bit host word per pair run to the centre ("Fill-table buses"
+below). Metal5 straps over the fill-table SRAMs are kept sparse because Metal5
+carries most of the band's east-west nets.
 
 The channels between lanes 0 and 1 and between lanes 2 and 3 are plain
 channels of 30 um (the specification allows 50 um). They carry the sample and kick buses and ``clk_s``.
@@ -754,6 +756,157 @@ logic, are estimated as follows.
 That is about 55% of the usable tracks. The first bus plan put 330 to 370 nets
 across the same section. The band global-route trial checks this figure before
 the outline is frozen.
+
+Fill-table buses
+~~~~~~~~~~~~~~~~
+
+The fill table's buses run along the 3.1 mm of SRAMs in the band, so each
+one is placed where it crosses the fewest strip sections. The slot counter,
+the table's host access registers and the row register sit at the centre.
+``u_ram0`` and ``u_ram1`` form the west pair and ``u_ram2`` and ``u_ram3`` the
+east pair, and each pair's selects stand next to its inner SRAM (``u_ram1``,
+``u_ram2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Source
+     - Where it is selected or expanded
+     - Nets along the band
+   * - read row (``read_row``, ``read_all``)
+     - slot counter registers
+     - address select and enables at each SRAM
+     - 12
+   * - table write (address 9, data 32, strobes 4, half 1, write 1, issue 4)
+     - host access registers
+     - bit masks expanded at each SRAM, held at 0 unless that SRAM is written;
+       the 32-bit data drives both halves of ``A_DIN``
+     - 51, of which 49 reach each pair
+   * - SRAM read word
+     - ``A_DOUT``
+     - registered next to the pins (``output_q``) every cycle
+     - none
+   * - row word of a pair
+     - the pair's two ``output_q`` words
+     - at the inner SRAM, by the pair's own copy of the row's bank bit
+     - 60 (the reserved bit of each entry is not read by the datapath)
+   * - host word of a pair
+     - the pair's two ``output_q`` words
+     - at the inner SRAM, by the pair's copy of the host's bank bit and the half
+     - 32
+   * - row of the next group
+     - the two row words
+     - ``row_data`` at the centre, by bit 1 of the row's bank
+     - none
+   * - host read data
+     - the two host words
+     - ``host_rdata`` at the centre, by the host's pair bit
+     - none
+
+Each pair's bank copies are registers of their own. With one select net for
+both pairs, synthesis is free to merge the two levels into one four-way
+select, which the placer then puts at the centre, and all four read words
+would run there again.
+
+The timing of the reads is unchanged, edge by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Datapath read
+     - Host read
+   * - 0
+     - ``read_row`` and ``read_all`` registered
+     - the issue registers, the pair bit and both pairs' bank copies loaded
+   * - 1
+     - SRAM takes the address
+     - SRAM takes the address
+   * - 2
+     - ``output_q`` registered; the pairs' row bank copies are loaded from the
+       slot counter's next row, at the same edge and from the same value as
+       its row register, so they equal bit 0 of ``row_select`` in every cycle
+     - ``output_q`` registered
+   * - 3
+     - ``row_data`` registered from the selected pair
+     - ``host_rdata`` registered, ``host_done`` raised
+
+After a datapath reset ``read_all`` reads all four SRAMs at once, and each
+``output_q`` then holds its SRAM's word, because the macro holds its last
+read. The following rows are taken from those words by the same selects. A
+relock on the revolution marker sets the next row to 2, and the bank copies
+follow it at the same edge. A host access issues only in a cycle in which the
+datapath reads another SRAM, so the datapath word and the host word come from
+different SRAMs in the same cycle. They therefore need two buses, and the host
+word takes only the 32 bits of its half.
+
+The host bus runs from the AXI slave, which is registered at the west edge, to
+the register file, the bridge and the table's host access registers at the
+centre, over ``u_ram0`` and ``u_ram1`` on Metal5. The table's write bus then
+runs from the centre to both pairs, and each pair's host word runs back to the
+centre.
+
+The nets across the busiest section, between ``u_ram1`` and the centre, are
+estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Nets (estimate)
+   * - host bus (address 16, write data 32, strobes 4, read data 32, control 4)
+     - 88
+   * - table write bus to the west pair
+     - 49
+   * - read row and enables
+     - 12
+   * - west row word
+     - 60
+   * - west host word
+     - 32
+   * - clocks, resets and scan control
+     - 10
+   * - total
+     - 251
+
+The earlier bus plan estimated 225 here with one shared read bus for the
+datapath and the host. It is 26 nets more, because the host word needs its
+own bus. Release 1.2, which ran all four read words to the centre, carried
+about 320 nets across this section (126 in the strips and about 194 over
+``u_ram1``).
+
+The register-to-register paths of the fill table at the slow corner, against
+the 8.333 ns period less the 0.25 ns setup uncertainty, are estimated as
+follows (0.5 ns per mm of buffered wire, 5% late derate included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Longest wire
+     - Delay
+     - Slack
+   * - SRAM read into ``output_q`` ("SRAM read slack")
+     - at the pins
+     - 6.45
+     - 1.63
+   * - ``output_q`` of ``u_ram0`` through the west row select to ``row_data``
+     - 1.8 mm
+     - 1.9
+     - 6.2
+   * - ``output_q`` through a host select to ``host_rdata``
+     - 1.8 mm
+     - 2.0
+     - 6.1
+   * - slot counter's next row to the east pair's bank copy
+     - 0.8 mm
+     - 3.2
+     - 4.9
+   * - ``read_row`` and the host access registers to the far SRAM's pins
+     - 1.6 mm
+     - 2.0 plus the SRAM's setup, with its clock 0.60 ns early
+     - 5.0
 
 Channels and pins
 ~~~~~~~~~~~~~~~~~
