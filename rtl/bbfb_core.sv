@@ -94,6 +94,7 @@ module bbfb_core (
   logic        group_eligible;
   logic        skid_keep;
   logic [1:0]  row_select;
+  logic [1:0]  row_select_next;
   logic [10:0] read_row;
   logic        read_all;
   logic [1:0]  read_next_bank;
@@ -247,6 +248,7 @@ module bbfb_core (
     .group_eligible      (group_eligible),
     .skid_keep           (skid_keep),
     .row_select          (row_select),
+    .row_select_next     (row_select_next),
     .read_row            (read_row),
     .read_all            (read_all),
     .read_next_bank      (read_next_bank),
@@ -263,23 +265,24 @@ module bbfb_core (
 
   // Read the fill table ahead of the samples
   bbfb_table u_table (
-    .clk            (clk),
-    .cfg_rst_n      (rst_cfg_sync_n),
-    .scan_mode      (scan_mode),
-    .read_row       (read_row),
-    .read_all       (read_all),
-    .read_next_bank (read_next_bank),
-    .read_next_all  (read_next_all),
-    .row_select     (row_select),
-    .row_data       (row_data),
-    .host_start     (table_start),
-    .host_write     (table_write),
-    .host_row       (table_row),
-    .host_half      (table_half),
-    .host_wdata     (table_wdata),
-    .host_strb      (table_strb),
-    .host_done      (table_done),
-    .host_rdata     (table_rdata)
+    .clk             (clk),
+    .cfg_rst_n       (rst_cfg_sync_n),
+    .scan_mode       (scan_mode),
+    .read_row        (read_row),
+    .read_all        (read_all),
+    .read_next_bank  (read_next_bank),
+    .read_next_all   (read_next_all),
+    .row_select      (row_select),
+    .row_select_next (row_select_next),
+    .row_data        (row_data),
+    .host_start      (table_start),
+    .host_write      (table_write),
+    .host_row        (table_row),
+    .host_half       (table_half),
+    .host_wdata      (table_wdata),
+    .host_strb       (table_strb),
+    .host_done       (table_done),
+    .host_rdata      (table_rdata)
   );
 
   // Check the fill rule over complete passes

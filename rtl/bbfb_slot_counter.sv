@@ -14,6 +14,7 @@ module bbfb_slot_counter (
   output logic        group_eligible,
   output logic        skid_keep,
   output logic [1:0]  row_select,
+  output logic [1:0]  row_select_next,
   output logic [10:0] read_row,
   output logic        read_all,
   output logic [1:0]  read_next_bank,
@@ -199,6 +200,7 @@ module bbfb_slot_counter (
 
   // Drive the table read ahead
   assign row_select = next_row_q[1:0];
+  assign row_select_next = row_next[1:0];
   assign read_next_bank = relock_now ? 2'd0 : ahead_row_q[1:0];
   assign read_next_all = ~rst_n;
 

@@ -9,6 +9,7 @@ module bbfb_table (
   input  logic [1:0]  read_next_bank,
   input  logic        read_next_all,
   input  logic [1:0]  row_select,
+  input  logic [1:0]  row_select_next,
   output logic [63:0] row_data,
   input  logic        host_start,
   input  logic        host_write,
@@ -27,13 +28,20 @@ module bbfb_table (
   logic        bus_half_q;
   logic [31:0] bus_data_q;
   logic [3:0]  bus_strb_q;
-  logic [1:0]  bus_bank_q;
+  logic        bus_pair_q;
+  logic        west_host_bank_q;
+  logic        east_host_bank_q;
+  logic        west_row_bank_q;
+  logic        east_row_bank_q;
   logic        read_wait1_q;
   logic        read_wait2_q;
 
   logic [63:0] read_data [4];
   logic [63:0] output_q [4];
-  logic [63:0] host_word;
+  logic [63:0] west_row_word;
+  logic [63:0] east_row_word;
+  logic [31:0] west_host_word;
+  logic [31:0] east_host_word;
   logic        bank_free;
 
   // Wait for a cycle in which the datapath reads another SRAM
@@ -50,7 +58,9 @@ module bbfb_table (
       bus_half_q <= 1'b0;
       bus_data_q <= 32'd0;
       bus_strb_q <= 4'd0;
-      bus_bank_q <= 2'd0;
+      bus_pair_q <= 1'b0;
+      west_host_bank_q <= 1'b0;
+      east_host_bank_q <= 1'b0;
     end else begin
       issue_q <= 4'd0;
       if (host_start) begin
@@ -64,7 +74,9 @@ module bbfb_table (
         bus_half_q <= host_half;
         bus_data_q <= host_wdata;
         bus_strb_q <= host_strb;
-        bus_bank_q <= host_row[1:0];
+        bus_pair_q <= host_row[1];
+        west_host_bank_q <= host_row[0];
+        east_host_bank_q <= host_row[0];
       end
     end
   end
@@ -86,8 +98,10 @@ module bbfb_table (
     assign read[bank] = datapath_read | (issue_q[bank] & ~issue_write_q);
     assign address[bank] = issue_q[bank] ? bus_address_q : read_row[10:2];
 
-    // Expand the byte strobes into bit masks
-    assign half_mask = {{8{bus_strb_q[3]}}, {8{bus_strb_q[2]}}, {8{bus_strb_q[1]}}, {8{bus_strb_q[0]}}};
+    // Expand the byte strobes into bit masks at the SRAM
+    // The masks of an SRAM that is not written are held at 0, so each SRAM has
+    // its own expansion next to its pins and only the strobes run along the band.
+    assign half_mask = {{8{bus_strb_q[3]}}, {8{bus_strb_q[2]}}, {8{bus_strb_q[1]}}, {8{bus_strb_q[0]}}} & {32{write[bank]}};
     assign write_mask[bank] = bus_half_q ? {half_mask, 32'd0} : {32'd0, half_mask};
 
     // Register the SRAM output
@@ -146,14 +160,31 @@ module bbfb_table (
     .read_data  (read_data[3])
   );
 
-  // Register the row of the next group from the read bus
+  // Copy the row's bank bit for each SRAM pair
+  // Each pair selects its word with a register of its own, so synthesis keeps
+  // the pair's select next to the pair instead of one four-way select at the
+  // centre, and one 64-bit word per pair runs to the centre.
   always_ff @(posedge clk) begin
-    row_data <= output_q[row_select];
+    west_row_bank_q <= row_select_next[0];
+    east_row_bank_q <= row_select_next[0];
   end
 
-  // Return host reads two cycles after the SRAM access
-  assign host_word = output_q[bus_bank_q];
+  // Select the row's word at each SRAM pair
+  assign west_row_word = west_row_bank_q ? output_q[1] : output_q[0];
+  assign east_row_word = east_row_bank_q ? output_q[3] : output_q[2];
 
+  // Register the row of the next group at the centre
+  always_ff @(posedge clk) begin
+    row_data <= row_select[1] ? east_row_word : west_row_word;
+  end
+
+  // Select the host word at each SRAM pair
+  assign west_host_word = bus_half_q ? (west_host_bank_q ? output_q[1][63:32] : output_q[0][63:32])
+                                     : (west_host_bank_q ? output_q[1][31:0] : output_q[0][31:0]);
+  assign east_host_word = bus_half_q ? (east_host_bank_q ? output_q[3][63:32] : output_q[2][63:32])
+                                     : (east_host_bank_q ? output_q[3][31:0] : output_q[2][31:0]);
+
+  // Return host reads two cycles after the SRAM access
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
       read_wait1_q <= 1'b0;
@@ -165,7 +196,7 @@ module bbfb_table (
       read_wait2_q <= read_wait1_q;
       host_done <= ((issue_q != 4'd0) & issue_write_q) | read_wait2_q;
       if (read_wait2_q) begin
-        host_rdata <= bus_half_q ? host_word[63:32] : host_word[31:0];
+        host_rdata <= bus_pair_q ? east_host_word : west_host_word;
       end
     end
   end
