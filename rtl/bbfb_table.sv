@@ -25,7 +25,7 @@ module bbfb_table (
   logic [3:0]  issue_q;
   logic        issue_write_q;
   logic [8:0]  bus_address_q;
-  logic        bus_half_q;
+  logic [3:0]  bus_half_q;
   logic [31:0] bus_data_q;
   logic [3:0]  bus_strb_q;
   logic        bus_pair_q;
@@ -40,6 +40,7 @@ module bbfb_table (
   logic [63:0] output_q [4];
   logic [63:0] west_row_word;
   logic [63:0] east_row_word;
+  logic [31:0] host_half_word [4];
   logic [31:0] west_host_word;
   logic [31:0] east_host_word;
   logic        bank_free;
@@ -55,7 +56,7 @@ module bbfb_table (
       issue_q <= 4'd0;
       issue_write_q <= 1'b0;
       bus_address_q <= 9'd0;
-      bus_half_q <= 1'b0;
+      bus_half_q <= 4'd0;
       bus_data_q <= 32'd0;
       bus_strb_q <= 4'd0;
       bus_pair_q <= 1'b0;
@@ -71,7 +72,7 @@ module bbfb_table (
         issue_q <= 4'b0001 << host_row[1:0];
         issue_write_q <= host_write;
         bus_address_q <= host_row[10:2];
-        bus_half_q <= host_half;
+        bus_half_q <= {4{host_half}};
         bus_data_q <= host_wdata;
         bus_strb_q <= host_strb;
         bus_pair_q <= host_row[1];
@@ -102,7 +103,7 @@ module bbfb_table (
     // The masks of an SRAM that is not written are held at 0, so each SRAM has
     // its own expansion next to its pins and only the strobes run along the band.
     assign half_mask = {{8{bus_strb_q[3]}}, {8{bus_strb_q[2]}}, {8{bus_strb_q[1]}}, {8{bus_strb_q[0]}}} & {32{write[bank]}};
-    assign write_mask[bank] = bus_half_q ? {half_mask, 32'd0} : {32'd0, half_mask};
+    assign write_mask[bank] = bus_half_q[bank] ? {half_mask, 32'd0} : {32'd0, half_mask};
 
     // Register the SRAM output
     // The macro holds its last read word, so the register loads every cycle and needs no enable.
@@ -178,11 +179,16 @@ module bbfb_table (
     row_data <= row_select[1] ? east_row_word : west_row_word;
   end
 
+  // Select the host's half at each SRAM
+  // Each SRAM has its own copy of the half bit, so that synthesis cannot fold
+  // the half and the pair's bank into one four-way select across two SRAMs.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_half
+    assign host_half_word[bank] = bus_half_q[bank] ? output_q[bank][63:32] : output_q[bank][31:0];
+  end
+
   // Select the host word at each SRAM pair
-  assign west_host_word = bus_half_q ? (west_host_bank_q ? output_q[1][63:32] : output_q[0][63:32])
-                                     : (west_host_bank_q ? output_q[1][31:0] : output_q[0][31:0]);
-  assign east_host_word = bus_half_q ? (east_host_bank_q ? output_q[3][63:32] : output_q[2][63:32])
-                                     : (east_host_bank_q ? output_q[3][31:0] : output_q[2][31:0]);
+  assign west_host_word = west_host_bank_q ? host_half_word[1] : host_half_word[0];
+  assign east_host_word = east_host_bank_q ? host_half_word[3] : host_half_word[2];
 
   // Return host reads two cycles after the SRAM access
   always_ff @(posedge clk) begin
