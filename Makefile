@@ -17,6 +17,7 @@ include tools/equiv.mk
 -include scripts/handoff.mk
 -include scripts/strip_usage.mk
 -include scripts/decap_case.mk
+-include tests/unit/table_bench.mk
 
 .PHONY: help
 help:

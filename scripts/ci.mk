@@ -6,15 +6,20 @@ SIGNOFF_JOBS ?= 8
 # Function checks on both levels
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tests ci-function ci-lane-flow ci-early signoff signoff-lane signoff-core signoff-scripts
+.PHONY: ci ci-tests ci-unit ci-function ci-lane-flow ci-early signoff signoff-lane signoff-core signoff-scripts
 
-ci: ci-tests ci-function ci-lane-flow ci-early
+ci: ci-tests ci-unit ci-function ci-lane-flow ci-early
 	@echo "ci: every step passed"
 
 # Run the model and checker tests
 ci-tests:
 	@echo "== ci: model and checker tests"
 	python3 -m pytest -q tests
+
+# Run the fill table's unit bench and see it fail on planted faults
+ci-unit:
+	@echo "== ci: fill table unit bench"
+	$(MAKE) --no-print-directory table-bench table-bench-selftest
 
 # Run the bench, its coverage and its mutants at each level
 ci-function:
