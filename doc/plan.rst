@@ -182,8 +182,13 @@ The datasheets give the following figures. The Liberty tables reach 6.56 ns
      - 0.41 ns
      - 0.40 ns
 
-Every read is registered next to the SRAM's pins with no logic in between,
-and so are the address, data and enables that drive it. All pins of each SRAM
+Every read is registered next to the SRAM's pins with no logic in between.
+The history SRAMs' address, data and enables also come from registers next to
+the pins. The fill-table SRAMs' inputs come from registers at the centre (the
+slot counter's ``read_row`` and the table's host access registers) through
+the address select, the enables, the mask expansion and the scan hold-off at
+each SRAM, so their hold is given by up to 1.6 mm of wire and the early
+clock, and by the hold repair where that is not enough. All pins of each SRAM
 lie on its bottom edge. The BIST inputs are tied inactive and A_DLY and B_DLY
 are tied to 1. In scan mode the memory enables are held off.
 
@@ -789,25 +794,38 @@ east pair, and each pair's selects stand next to its inner SRAM (``u_ram1``,
      - none
    * - row word of a pair
      - the pair's two ``output_q`` words
-     - at the inner SRAM, by the pair's own copy of the row's bank bit
+     - at the inner SRAM, by the pair's own copy of bit 0 of the row's SRAM
      - 60 (the reserved bit of each entry is not read by the datapath)
    * - host word of a pair
      - the pair's two ``output_q`` words
-     - at the inner SRAM, by the pair's copy of the host's bank bit and the half
+     - at the inner SRAM, by the pair's copy of bit 0 of the host's SRAM, after each SRAM's copy of the half bit
      - 32
    * - row of the next group
      - the two row words
-     - ``row_data`` at the centre, by bit 1 of the row's bank
+     - ``row_data`` at the centre, by bit 1 of the row's SRAM
      - none
    * - host read data
      - the two host words
      - ``host_rdata`` at the centre, by the host's pair bit
      - none
 
-Each pair's bank copies are registers of their own. With one select net for
-both pairs, synthesis is free to merge the two levels into one four-way
-select, which the placer then puts at the centre, and all four read words
-would run there again.
+Here "the row's SRAM" is bits [1:0] of the row number, which the slot
+counter gives as ``row_select`` for the row register (the row of the next
+group) and as ``row_select_next`` for the value that register takes at the
+next edge. ``read_row`` holds the row two ahead of the row register, and the
+SRAM read of a row is registered in ``row_data`` as that row reaches the row
+register.
+
+Each pair's SRAM copies are registers of their own, and so is each SRAM's
+copy of the host's half bit. With one select net for both pairs, synthesis is
+free to merge the two levels into one four-way select, which the placer then
+puts at the centre, and all four read words would run there again. Synthesis
+keeps every register as written, so the copies stay separate, and the
+placement step (``flow/bbfb_core/table_selects.tcl``) moves each pair's
+select gates next to the output registers of the inner SRAM that feed them,
+bit by bit, and each copy to the middle of its gates. The row select of bit i
+then stands beside the inner SRAM's register of bit i, and the host select
+of a 32-bit word beside the registers of its two bits.
 
 The timing of the reads is unchanged, edge by edge:
 
@@ -819,12 +837,12 @@ The timing of the reads is unchanged, edge by edge:
      - Host read
    * - 0
      - ``read_row`` and ``read_all`` registered
-     - the issue registers, the pair bit and both pairs' bank copies loaded
+     - the issue registers, the pair bit, the half copies and both pairs' SRAM copies loaded
    * - 1
      - SRAM takes the address
      - SRAM takes the address
    * - 2
-     - ``output_q`` registered; the pairs' row bank copies are loaded from the
+     - ``output_q`` registered; the pairs' row SRAM copies are loaded from the
        slot counter's next row, at the same edge and from the same value as
        its row register, so they equal bit 0 of ``row_select`` in every cycle
      - ``output_q`` registered
@@ -832,14 +850,28 @@ The timing of the reads is unchanged, edge by edge:
      - ``row_data`` registered from the selected pair
      - ``host_rdata`` registered, ``host_done`` raised
 
-After a datapath reset ``read_all`` reads all four SRAMs at once, and each
+While the datapath reset is in effect, ``read_all`` is held at its reset
+value of 1 and ``read_row`` at row 0, so all four SRAMs are read every cycle,
+the row register holds row 0, and the row copies take its SRAM bits (0) from
+the slot counter's next row, which the reset also holds at 0. Each
 ``output_q`` then holds its SRAM's word, because the macro holds its last
-read. The following rows are taken from those words by the same selects. A
-relock on the revolution marker sets the next row to 2, and the bank copies
+read. The first normal read follows at the first edge after the reset ends. The following rows are taken from those words by the same selects. A
+relock on the revolution marker sets the next row to 2, and the SRAM copies
 follow it at the same edge. A host access issues only in a cycle in which the
 datapath reads another SRAM, so the datapath word and the host word come from
 different SRAMs in the same cycle. They therefore need two buses, and the host
-word takes only the 32 bits of its half.
+word takes only the 32 bits of its half. The issue test also excludes the
+cycles of the datapath reset (``read_next_all``), so no host access meets
+``read_all`` at an SRAM.
+
+The table's host access registers (pending request, issue, address, data,
+strobes, half copies, pair bit, SRAM copies, read wait and ``host_done``)
+take the configuration reset only. A datapath reset does not cut a host
+access: an access in progress completes with its own SRAM's word, and a new
+one waits for the reset to end. A configuration reset clears every one of
+them, so an access cut by it has no effect on the next. A write that reached
+its SRAM before the reset is complete, since the SRAM takes the whole word
+under its strobes at one edge.
 
 The host bus runs from the AXI slave, which is registered at the west edge, to
 the register file, the bridge and the table's host access registers at the
@@ -903,10 +935,15 @@ follows (0.5 ns per mm of buffered wire, 5% late derate included).
      - 0.8 mm
      - 3.2
      - 4.9
+   * - host request through the issue test to both pairs' host copies
+     - 0.8 mm
+     - 3.8
+     - 4.3
    * - ``read_row`` and the host access registers to the far SRAM's pins
      - 1.6 mm
-     - 2.0 plus the SRAM's setup, with its clock 0.60 ns early
-     - 5.0
+     - 2.0, the SRAM's setup (up to 0.85 ns on the enables, below 0 on the
+       address and masks) and its clock 0.60 ns early
+     - 4.6
 
 Channels and pins
 ~~~~~~~~~~~~~~~~~
