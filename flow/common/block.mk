@@ -112,6 +112,7 @@ BLOCK_ROUTE_WNS_LIMIT ?= -0.10
 BLOCK_ROUTE_TIMEOUT ?= 3600
 $(BUILD)/%/grt.odb: $(BUILD)/%/stamps/route.hash
 	@echo "== $*: global route"
+	rm -f $@ $(BUILD)/$*/grt.rpt $(BUILD)/$*/grt.def
 	$(call block_flow,$*) clean_route
 	$(call block_flow,$*) do-grt
 	cp $(call block_results,$*)/5_1_grt.sdc $(BUILD)/$*/grt.sdc
