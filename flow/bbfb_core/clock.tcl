@@ -3,9 +3,18 @@
 # Start the tree walk at the scan clock mux
 # The port's net ends at the mux, so the upright tree nets that can serve as
 # taps lie behind the mux output. This replaces the shared walk's start.
+# The root delay buffers' nets are left out as taps, since the count of those
+# buffers is tried again after the taps, and a tap on a removed buffer's net
+# could not be moved.
 proc clock_measure_tree {clock} {
   set root [[[[ord::get_db_block] findInst $::env(TOP_CLOCK_ROOT)] findITerm X] getNet]
-  set tree [clock_tree_nets $root]
+  set tree {}
+  foreach net [clock_tree_nets $root] {
+    set driver [lindex [$net getITerms] [lsearch -exact [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+    if {$driver eq "" || ![string match clock_root_delay* [[$driver getInst] getName]]} {
+      lappend tree $net
+    }
+  }
   clock_estimate
   set means {}
   foreach corner {slow fast} {
