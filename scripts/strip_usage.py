@@ -9,8 +9,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-GROUPS = ["read0", "read1", "read2", "read3", "row_data", "write_data", "table_control",
-          "host", "scan", "clock", "other"]
+GROUPS = ["read0", "read1", "read2", "read3", "row_word", "host_word", "row_data", "write_data",
+          "table_control", "host", "scan", "clock", "other"]
 SRAM_CONTROL = ("A_BM", "A_ADDR", "A_MEN", "A_WEN", "A_REN")
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb|clkbuf)")
 
@@ -223,6 +223,46 @@ def classify(layout):
         else:
             group = "other"
         root_group[root] = group
+
+    # Find the pairs' row and host words
+    # A word's source gate takes a read word and a select that comes, within two
+    # gates, from the pair's row bank copy or from its host bank copy and half.
+    inputs = defaultdict(set)
+    for net, loads in layout["loads"].items():
+        for inst, _, _ in loads:
+            inputs[inst].add(roots[net])
+
+    def reaches(net, pattern, depth):
+        if pattern.search(plain(net)):
+            return True
+        driver = layout["driver"].get(net)
+        if depth == 0 or driver is None:
+            return False
+        return any(reaches(source, pattern, depth - 1) for source in inputs.get(driver[0], ()))
+
+    row_select = re.compile(r"u_table\.(west|east)_row_bank_q")
+    host_select = re.compile(r"u_table\.((west|east)_host_bank_q|bus_half_q)")
+    for root, group in root_group.items():
+        driver = layout["driver"].get(root)
+        if group != "other" or driver is None or driver[0] not in layout["insts"]:
+            continue
+        sources = inputs.get(driver[0], set())
+        if not any(root_group.get(source, "").startswith("read") for source in sources):
+            continue
+        if any(reaches(source, row_select, 2) for source in sources):
+            root_group[root] = "row_word"
+        elif any(reaches(source, host_select, 2) for source in sources):
+            root_group[root] = "host_word"
+
+    # Follow a word through the gates after its first select
+    for _ in range(3):
+        for root, group in root_group.items():
+            driver = layout["driver"].get(root)
+            if group != "other" or driver is None or driver[0] not in layout["insts"]:
+                continue
+            words = {root_group.get(source) for source in inputs.get(driver[0], ())} & {"row_word", "host_word"}
+            if len(words) == 1:
+                root_group[root] = words.pop()
     return {net: root_group[root] for net, root in roots.items()}, roots
 
 
@@ -456,7 +496,9 @@ def main():
                 table.append((cut, layer, raw, capacity, len(nets), counts))
 
     # Summarize each region by group and by layer
-    short = ["r0", "r1", "r2", "r3", "row", "wdat", "ctrl", "host", "scan", "clk", "oth"]
+    short = ["r0", "r1", "r2", "r3", "rword", "hword", "row", "wdat", "ctrl", "host", "scan", "clk", "oth"]
+    if len(short) != len(GROUPS):
+        raise InputError("the summary's column names do not match the groups")
     titles = {"strip": "vertical cuts through the strip rows", "over": "vertical cuts through the rows over the SRAMs",
               "climb": "the line between strip and SRAM rows, within each SRAM's width",
               "channel": "the mid-height line of each channel"}
