@@ -200,8 +200,9 @@ A configuration reset alone:
 
 * The AXI slave accepts no transfer while the reset is in effect. A transfer
   in progress when the reset is asserted gets no response. A fill-table write
-  that has reached its SRAM completes whole, so a row is written whole or not
-  at all.
+  that has reached its SRAM completes whole, so the addressed 32-bit word is
+  written whole under its strobes or not at all, and the other half of the row
+  is never changed.
 * ``HARMONIC`` returns to 2048 and is marked not programmed, which unlocks the
   counter. Coefficients, gains and shifts return to zero, so every kick is
   zero until they are written again.
@@ -491,7 +492,8 @@ Requests that meet
    * - host access during a configuration reset
      - not accepted; a transfer in progress gets no response
    * - table write cut by either reset
-     - the row is written whole or not at all
+     - the addressed 32-bit word is written whole under its strobes or not at
+       all
    * - event in a CLK_S cycle that is not a ``cfg_clk`` edge
      - counted and flagged exactly once
 
