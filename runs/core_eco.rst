@@ -200,3 +200,69 @@ checks passed::
 
     PASS  antenna      1 of 1 items passed, 17 s
     PASS  electrical   19 of 19 items passed, 23 s
+
+Setup slack from the flow to sign-off
+-------------------------------------
+
+The flow reported +0.671 ns of setup slack on core_route_26, the ECO of
+release 1.2 (core_eco_7) +0.465 ns, and sign-off +0.131 ns on the same ECO
+product. The run slack_probe_1 rebuilt the release 1.2 top from commit 66e19e1
+with the committed settings (route at seven threads, ECO at six), whose final
+report again gave +0.671 ns and whose sign-off slack check gave +0.131 ns and
+hold +0.040 ns, the recorded figures. It then timed sign-off's worst path
+(``u_axi.host_address[9]`` on CLK_CFG to ``u_bridge.status_clear`` on CLK_S,
+mode func, slow corner) in the router's timer under each set of parasitics in
+turn.
+
+.. list-table:: Worst sign-off path, slack in ns
+   :header-rows: 1
+
+   * - Step
+     - Slack
+     - Change
+   * - flow, final report of core_route_26
+     - +0.677
+     -
+   * - flow, after the ECO (its reroute added 40 vias and 24 fF to the
+       neighbouring net ``_04086_``, which the ECO did not edit)
+     - +0.465
+     - -0.211
+   * - via resistance of the technology LEF (20, 4 and 2.2 ohm per cut)
+       instead of the platform's 2, 0.4 and 0.22 ohm
+     - -0.015
+     - -0.480
+   * - sign-off's corner scaling (capacitance x1.12, resistance x1) instead of
+       the flow's (x1.092, x1.193)
+     - -0.054
+     - -0.039
+   * - sign-off's extractor, 3 to 6% less capacitance on these nets
+     - +0.129
+     - +0.183
+   * - sign-off's own session
+     - +0.131
+     - +0.002
+
+Most of the loss is the via resistance. The platform's wire RC writes a tenth
+of the LEF's cut resistance into the database, the flow's extraction takes it
+from there, and every stage's estimate used the same table. Sign-off sets the
+cut layers back to the LEF's values. Over the whole top, sign-off's net
+resistance is 3.0 times the flow's, with the same capacitance. Long top nets
+that zigzag between Metal4 and Metal5 pick up 50 to 160 vias, and the repairs,
+pricing them 1 to 3 kOhm low, left ``sg13g2_inv_1`` cells driving about
+240 fF over 1 mm on this path. Clock latency, derate, uncertainty, the number
+of corners in one session and the mode made no difference. The flat timing
+figure (+0.336 ns) differs from the flow's for another reason: it reads the
+kit's Liberty revision 0.1.4, while the flow and sign-off read the platform's
+0.1.3.
+
+The fix is at the cause. From release 1.3 the top's estimates at the clock
+tree, global route and ECO take each cut layer's resistance from the
+technology LEF (``flow/bbfb_core/rc_vias.tcl``), and its final report and the
+ECO's set the cut layers to the LEF's values before extraction
+(``flow/bbfb_core/pre_final.tcl``). The corner factors of the flow's SPEF stay
+as they are, which leaves the flow about 0.18 ns below sign-off on this path,
+on the safe side. The lane keeps its released layout and views, so its flow
+is unchanged.
+
+Not run: sign-off on core_route_26 itself (estimated at about +0.45 ns from
+the router's extraction), hold, the fast corner and mode shift.

@@ -7,6 +7,8 @@ read_sdc $::env(ECO_SOURCE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/common/rc_corners.tcl
 rc_corners_set
+source $::env(PROJECT_ROOT)/flow/bbfb_core/rc_vias.tcl
+core_vias_set
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

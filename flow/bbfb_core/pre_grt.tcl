@@ -3,6 +3,8 @@
 # Estimate each corner's wires
 source $::env(PROJECT_ROOT)/flow/common/rc_corners.tcl
 rc_corners_set
+source $::env(PROJECT_ROOT)/flow/bbfb_core/rc_vias.tcl
+core_vias_set
 
 # Set the layer adjustments and signal layers
 source $::env(FASTROUTE_TCL)
