@@ -39,22 +39,21 @@ export NUM_CORES = 7
 export SKIP_REPORT_METRICS = 1
 
 # Outline, stated in the plan (doc/plan.rst, "Stated outline"), so that no netlist change
-# moves it. The die is two 2200 um lanes and the 30 um channel wide, and two 438.48 um lanes
-# and a band of 59 rows of 3.78 um tall. The core is inset by one site and one row on every side,
+# moves it. The die is two 2200 um lanes and the 40 um channel wide, and two 438.48 um lanes
+# and a band of 58 rows of 3.78 um tall. The core is inset by one site and one row on every side,
 # so that the wells of the edge rows and the grid lie inside the die; the lanes stand at
 # the die's edges, outside the rows.
-export TOP_CHANNEL_WIDTH = 30
-export TOP_BAND_ROWS = 59
-export DIE_AREA = 0 0 4430.00 1099.98
-export CORE_AREA = 0.48 3.78 4429.52 1096.20
+export TOP_CHANNEL_WIDTH = 40
+export TOP_BAND_ROWS = 58
+export DIE_AREA = 0 0 4440.00 1096.20
+export CORE_AREA = 0.48 3.78 4439.52 1092.42
 
 # Starting utilization of the specification
 export TOP_UTILIZATION = 52
 
 # Rows of the strip under the fill-table SRAMs, which the stated band leaves;
-# seven rows routed only with the congestion allowed at the first global route
-# (runs/core_outline.rst)
-export TOP_STRIP_ROWS = 8
+# seven rows route since the pair selects of release 1.3 (runs/core_buses.rst)
+export TOP_STRIP_ROWS = 7
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -156,7 +155,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing: signals up to TopMetal1, TopMetal2 is left to the chip grid
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# TopMetal1 keeps no reserve: its pitch of 2.28 um gives a 7.2 um gcell three
+# tracks, and a reserve of 0.15 rounded that down to two, so the climbs over
+# the SRAMs had a third less room than their tracks (runs/core_buses.rst).
+export TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 
 # Global route
 # The hooks set the layers, tune the taps on the global routes and add the
@@ -173,3 +175,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export TOP_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_drt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final report: extract with the technology LEF's via resistance, as sign-off does
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final.tcl

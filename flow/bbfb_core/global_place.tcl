@@ -12,3 +12,32 @@ ties_keep_buffers
 if {$::env(TOP_TCK_SPACING) ne ""} {
   set_dont_touch [get_nets tck]
 }
+
+# Stand each fill-table output register at its SRAM's output pin
+# The read leaves the SRAM 6.48 ns after its early clock, so the register must
+# stand at the pin. Left to the placer, registers drift up to 160 um toward
+# the centre, and the timing repair then buffers the SRAM outputs in the
+# strips. The registers fill the two strip rows under the pins, alternating
+# by bit, and are held during global placement only.
+set block [ord::get_db_block]
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set held_registers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_table\.output_q\[(\d)\]\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bank bit] } {
+    continue
+  }
+  set sram [$block findInst u_table.u_ram$bank.u_macro]
+  set pin_box [[$sram findITerm "A_DOUT\[$bit\]"] getBBox]
+  set pin_x [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr { round(($pin_x - $width / 2.0) / $site_width) * $site_width }]
+  set y [expr { [ord::dbu_to_microns [[$sram getBBox] yMin]] - (1 + $bit % 2) * $row_height }]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  incr held_registers
+}
+if { $held_registers != 256 } {
+  error "held $held_registers fill-table output registers at their pins, expected 256"
+}
+puts "Fill table: $held_registers output registers held at their SRAM pins"

@@ -4,6 +4,16 @@ source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 source $::env(PROJECT_ROOT)/flow/common/ties.tcl
 source $::env(PROJECT_ROOT)/flow/bbfb_core/scan_chains.tcl
 
+# Free the fill-table output registers for the legalizer
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match {u_table.output_q*} [string map {\\ ""} [$inst getName]]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Move the fill table's pair selects ahead of the scan stitching
+source $::env(PROJECT_ROOT)/flow/bbfb_core/table_selects.tcl
+
 # Stitch the scan chains by location
 # Chain c starts with lane chain c mod 2 of lane c div 2, as the RTL wires the
 # lanes' scan inputs, and goes on through a slice of columns 20 um wide on
