@@ -100,9 +100,11 @@ module bbfb_table (
     assign address[bank] = issue_q[bank] ? bus_address_q : read_row[10:2];
 
     // Expand the byte strobes into bit masks at the SRAM
-    // The masks of an SRAM that is not written are held at 0, so each SRAM has
-    // its own expansion next to its pins and only the strobes run along the band.
-    assign half_mask = {{8{bus_strb_q[3]}}, {8{bus_strb_q[2]}}, {8{bus_strb_q[1]}}, {8{bus_strb_q[0]}}} & {32{write[bank]}};
+    // Each SRAM's half copy selects its masks, so the expansion stands at each
+    // SRAM and only the strobes and the copy reach it. The masks are not
+    // gated by the SRAM's write, which would put the issue decision on a
+    // path to the far SRAMs' pins.
+    assign half_mask = {{8{bus_strb_q[3]}}, {8{bus_strb_q[2]}}, {8{bus_strb_q[1]}}, {8{bus_strb_q[0]}}};
     assign write_mask[bank] = bus_half_q[bank] ? {half_mask, 32'd0} : {32'd0, half_mask};
 
     // Register the SRAM output
