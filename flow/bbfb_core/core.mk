@@ -101,9 +101,10 @@ ECO_SLEW_MARGIN ?= 10
 ECO_THREADS ?= 6
 
 # SRAM inputs that get a buffer beside the pin, and its cell
-ECO_PIN_BUFFERS ?= u_table.u_ram2.u_macro/A_DIN[37] u_table.u_ram0.u_macro/A_DIN[54] u_table.u_ram1.u_macro/A_DIN[25]
+# Release 1.2 needed three (runs/core_eco.rst); the layout of release 1.3 is new.
+ECO_PIN_BUFFERS ?=
 # Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
-ECO_RESIZE ?= u_table.output_q[1][19]:sg13g2_sdfrbpq_2
+ECO_RESIZE ?=
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # The tree's aim for clock pins at the slow corner, with a margin of 5%, and
 # the clock buffer that a tck buffer driving a slower edge becomes
