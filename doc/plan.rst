@@ -628,7 +628,11 @@ The top's die and core are stated figures in the flow settings
 so that a later netlist change cannot move the outline. The floorplan's
 outline step checks them against the lanes' and SRAMs' abstracts and stops
 when they no longer fit. Release 1.2 narrows the channels to 30 um and gives
-the band a 59th row.
+the band a 59th row. Release 1.3 keeps that outline. With the pair selects, a
+band of 58 rows and 40 um channels started at 52.89% and its global route was
+accepted, but its detailed route stopped at 1,231 violations beside the west
+pair's selects. With the selects spread up the band, the detailed route still
+had 85 violations when it was stopped (``runs/core_buses.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -713,54 +717,40 @@ and the pin step read.
 Band
 ~~~~
 
-The band is 228 um tall and each fill-table SRAM is 191.34 um tall. On the
-SRAM's pin side a strip of 36.66 um remains, which holds nine rows of 3.78 um
-(34.02 um) and a halo of 2.6 um. The SRAMs block Metal1 to Metal4 only, so
-Metal5 runs over them. The east-west nets of the top use Metal3 in the strip
-and Metal5 across the whole band, both horizontal at a pitch of 0.42 um.
+The band is 59 rows (223.02 um) tall and each fill-table SRAM is 191.34 um
+tall. On the SRAM's pin side a strip of eight rows (30.24 um) remains, with
+1.44 um between the strip's top row and the SRAM. The SRAMs block Metal1 to
+Metal4 only, so Metal5 runs over them. The east-west nets of the top use
+Metal3 and Metal5 in the strip and Metal5 over the SRAMs, and a net climbs
+from the strip onto Metal5 over an SRAM on TopMetal1, the only upright layer
+there. The capacities below are the router's, measured at global route with
+the layer reserves of the flow settings (``make strip-usage``,
+``runs/core_strips.rst``), per cut across the band.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
-     - Span
-     - Tracks
-     - Usable (estimate)
-   * - Metal3
-     - 36.66 um strip
-     - 87
-     - 43 (half, after cell pins and vias)
-   * - Metal5
-     - 228 um band
-     - 542
-     - 370 (after about 20% for straps and 15% routing allowance)
-   * - total
-     -
-     - 629
-     - about 410
+   * - Place
+     - Layers
+     - Raw tracks
+     - Router capacity
+   * - strip, a cut across its eight rows
+     - Metal3 and Metal5
+     - 138
+     - 77 to 90
+   * - over an SRAM, a cut across its 191 um
+     - Metal5
+     - 463
+     - 186 to 194
+   * - climb line over one SRAM's width
+     - TopMetal1
+     - 344
+     - 161 to 165 (98 with a reserve of 0.15)
 
-The nets that cross the band's busiest section, between fill 1 and the centre
-logic, are estimated as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Nets (estimate)
-   * - host bus (address, write data, strobes, read data, control)
-     - 88
-   * - table write bus (address, data, strobes, select)
-     - 50
-   * - table read bus and read control
-     - 77
-   * - clocks, resets and scan control
-     - 10
-   * - total
-     - 225
-
-That is about 55% of the usable tracks. The first bus plan put 330 to 370 nets
-across the same section. The band global-route trial checks this figure before
-the outline is frozen.
+The Metal5 capacity over the SRAMs' interior is about half of its tracks,
+which the straps over the SRAMs do not account for. TopMetal1 has no reserve,
+because its 2.28 um pitch gives a 7.2 um gcell three tracks and a reserve of
+0.15 rounds that down to two.
 
 Fill-table buses
 ~~~~~~~~~~~~~~~~
@@ -785,7 +775,8 @@ east pair, and each pair's selects stand next to its inner SRAM (``u_ram1``,
      - 12
    * - table write (address 9, data 32, strobes 4, half 1, write 1, issue 4)
      - host access registers
-     - bit masks expanded at each SRAM, held at 0 unless that SRAM is written;
+     - bit masks expanded at each SRAM from the strobes and its own copy of
+       the half bit;
        the 32-bit data drives both halves of ``A_DIN``
      - 51, of which 49 reach each pair
    * - SRAM read word
@@ -820,12 +811,16 @@ Each pair's SRAM copies are registers of their own, and so is each SRAM's
 copy of the host's half bit. With one select net for both pairs, synthesis is
 free to merge the two levels into one four-way select, which the placer then
 puts at the centre, and all four read words would run there again. Synthesis
-keeps every register as written, so the copies stay separate, and the
-placement step (``flow/bbfb_core/table_selects.tcl``) moves each pair's
-select gates next to the output registers of the inner SRAM that feed them,
-bit by bit, and each copy to the middle of its gates. The row select of bit i
-then stands beside the inner SRAM's register of bit i, and the host select
-of a 32-bit word beside the registers of its two bits.
+keeps every register as written, so the copies stay separate. Global
+placement holds each output register at its SRAM's output pin, and the
+placement step (``flow/bbfb_core/table_selects.tcl``) then moves each pair's
+select gates into the centre's rows just beyond the inner SRAM, and each copy
+to the middle of its gates. The SRAM outputs run along their pair as before,
+and the two words of each pair start where the band has no SRAM above it.
+Left to the placer, the selects stood astride the inner SRAM's edge or in its
+strip, and selects placed bit by bit beside the inner SRAM's registers made
+all 64 of the outer SRAM's nets cross every cut of the pair
+(``runs/core_buses.rst``).
 
 The timing of the reads is unchanged, edge by edge:
 
@@ -949,9 +944,20 @@ Channels and pins
 ~~~~~~~~~~~~~~~~~
 
 A 30 um channel holds 62 vertical tracks on each of Metal2 and Metal4 at a
-pitch of 0.48 um. The south channel carries 52 nets and the north channel 57,
-less than half of the 124 tracks. The west edge has 116 pins within the
-band's 228 um, one every 1.97 um on one layer.
+pitch of 0.48 um, and 13 on TopMetal1. The south channel has 52 pins and the
+north channel 57, but at global route their mid-height lines carry 65 and 51
+nets, since the sample inputs' hold delay cells and the clock stand in the
+channel. The router's reserves leave 47 of the 137 tracks (Metal2 12, Metal4
+32, TopMetal1 3), so the south channel is over the router's capacity and is
+finished by the detailed router.
+
+Each 10 um of channel adds about 27 tracks of router capacity and costs
+about two thirds of a row (11,000 um2 of core). The nets would need 45 um
+(87 tracks for 76 nets, with 15% to spare). The die-area goal then leaves a
+band of 58 rows, whose strips of seven rows did not route ("Stated
+outline"), so the channels stay at 30 um and their load is listed as open.
+The west edge has 116 pins within the band's 223 um, one every 1.92 um on one
+layer.
 
 IR drop
 ~~~~~~~

@@ -78,3 +78,22 @@ release_3,2026-12-23,9a60fe2,bbfb_core,eco,0.356,0.000,,,0,,release 1.2 first tr
 core_eco_8,2026-12-23,9a60fe2,bbfb_core,eco,,,,,,,trials of the ECO after release_3: a buffer after u_table.output_q[1][19] gave a 0.613 ns edge at u_ram1 A_DIN[25]; buffering that pin as well left 18 Metal5 shorts over u_ram0, also with a sg13g2_buf_16 on its driver or a margin of 15%; not kept
 release_4,2026-12-23,e79a8ed,bbfb_lane,final,1.316,0.000,0.112,,0,287526,release 1.2: clean checkout of 7ba20fb with an empty build brought to e79a8ed before sign-off; make -k signoff SIGNOFF_FLAGS=--release passed; final DEF equal to release 1.0
 release_4,2026-12-23,e79a8ed,bbfb_core,eco,0.131,0.000,0.040,,0,247666,release 1.2: make -k signoff with the release bars gives SIGNOFF PASS (31 checks incl. levels and record) and every own script passes (starting utilization 50.41%); handoff and read-back pass; DEF equal to core_eco_7
+slack_probe_1,2026-12-24,66e19e1,bbfb_core,eco,0.131,0.000,0.040,,0,247666,release 1.2 rebuilt from 66e19e1 (final +0.671 ns; ECO +0.465 ns in the flow); sign-off slack check +0.131/+0.040 ns as recorded; 0.48 of the 0.54 ns gap is the platform's via resistance (a tenth of the technology LEF's) and 0.21 the ECO's reroute of a neighbouring net (runs/core_eco.rst)
+core_bus_1,2026-12-23,83dc3b5,bbfb_core,global route,,,,,,,first form of the pair selects on the release 1.2 outline; global route accepted; busiest strip cut 120 nets against 90; climbs over u_ram1 and u_ram2 135 and 147 against 98 and 101 (runs/core_buses.rst)
+core_bus_2,2026-12-23,83dc3b5,bbfb_core,global route,,,,,,,as core_bus_1 with 58 rows and 40 um channels; first global route failed (GRT-0232) 407 nets against 269 tracks under u_ram1
+core_bus_3,2026-12-23,3fd8945,bbfb_core,global route,,,,,,,second form of the pair selects (half select at each SRAM); global route accepted; strip cut at u_ram1 east 132 against 90; climb over u_ram1 158 against 98; 1468 repeaters in the strips
+core_bus_4,2026-12-23,3fd8945,bbfb_core,clock tree,,,,,,,as core_bus_3 with 58 rows and 40 um channels; clock tree step stopped (ODB-0370) on an SRAM tap at a root delay buffer; fixed in 1f0e2a2
+core_bus_5,2026-12-23,3fd8945,bbfb_core,global route,,,,,,,pair select gates moved bit by bit to the inner SRAM's registers; first global route failed (GRT-0116) 479 nets against 318 tracks under u_ram0 and u_ram1
+core_bus_6,2026-12-23,3fd8945,bbfb_core,global route,,,,,,,output registers held at their pins in global placement and a Metal2 region adjustment in the channels; first global route failed (GRT-0116) 390 nets against 281 tracks under u_ram1
+core_bus_7,2026-12-23,3fd8945,bbfb_core,global route,,,,,,,core_bus_6 with 58 rows; first global route failed 842 nets against 675 tracks over the east half
+core_bus_8,2026-12-23,3fd8945,bbfb_core,global route,,,,,,,core_bus_6 with a 30 um gap in each SRAM pair; first global route failed 423 nets against 270 tracks under u_ram1
+core_bus_9,2026-12-23,44d0104,bbfb_core,global route,,,,,,,second form with no TopMetal1 reserve; first global route failed (GRT-0116) with hot spots in the strip under u_ram1
+core_bus_10,2026-12-23,44d0104,bbfb_core,global route,,,,,,,core_bus_9 with Metal3 at 0.35; first global route failed (GRT-0116)
+core_bus_11,2026-12-23,44d0104,bbfb_core,global route,,,,,,,core_bus_10 with 58 rows at four threads; first global route failed (GRT-0116)
+core_bus_12,2026-12-24,44d0104,bbfb_core,detailed route,0.462,0.000,0.108,,0,,output registers held at their pins and pair selects beyond the inner SRAMs with no TopMetal1 reserve on the release 1.2 outline; global route accepted; detailed route clean; one antenna left (s_axi_wdata[12]); busiest strip cut 116 against 90; every climb within capacity
+core_bus_13,2026-12-24,44d0104,bbfb_core,global route,,,,,,,core_bus_12 with Metal3 at 0.35; first global route accepted; global route after the repairs failed (GRT-0232) in the 30 um south channel
+core_bus_14,2026-12-24,b5e014d,bbfb_core,detailed route,0.825,0.000,0.101,,1231,,core_bus_12 with 58 rows and 40 um channels and the LEF via resistance (starting utilization 52.89%); global route accepted; detailed route stopped at 1231 violations beside the west pair's selects (Metal5 shorts at x 1597 to 1613 um); not continued
+core_bus_15,2026-12-24,b5e014d,bbfb_core,global route,0.677,0.000,0.092,,,,core_bus_14 with Metal3 at 0.35 at four threads; global route accepted; busiest strip cut 116 against 94; not continued
+core_bus_16,2026-12-24,49979e7,bbfb_core,detailed route,0.790,0.000,0.109,,85,,core_bus_14 with the pair selects spread up the band (58 rows and 40 um channels; four threads); global route accepted; detailed route stopped at 85 violations after its second pass to free the machine
+core_route_28,2026-12-24,49979e7,bbfb_core,final,-0.725,-8.987,0.107,,0,,committed settings at seven threads; global route accepted (+0.648/+0.094 ns estimated); detailed route clean; extracted with the LEF via resistance the masks of u_ram0 and u_ram3 missed setup (u_ram0 A_BM -0.725 ns) behind the write gating of the masks; fixed in fdeabb6
+core_route_29,2026-12-24,49979e7,bbfb_core,detailed route,0.648,0.000,0.094,,0,,neighbour of core_route_28 at eight threads; same global route figures; detailed route clean; superseded by the mask fix
