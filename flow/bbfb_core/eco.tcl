@@ -149,12 +149,38 @@ foreach entry $::env(ECO_RESIZE) {
 source $::env(PROJECT_ROOT)/flow/common/unloaded.tcl
 remove_unloaded_buffers
 
+# Keep the rows beside the fill-table SRAMs' side edges free
+# A cell that stops short of an SRAM's west or east edge by less than 1.8 um
+# leaves a PWell sliver between its NWell and the SRAM's (NW.b1 at the west
+# end of u_ram0 in release 1.3). A 2 um blockage beside each side edge stays
+# until the rows are filled, and the cells inside it are legalized out.
+set side_gap [ord::microns_to_dbu 2.0]
+set side_blockages {}
+set side_cells {}
+foreach sram [$block getInsts] {
+  if {![string match "RM_IHPSG13_1P_512x64*" [[$sram getMaster] getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach {x1 x2} [list [expr {[$box xMin] - $side_gap}] [$box xMin] [$box xMax] [expr {[$box xMax] + $side_gap}]] {
+    lappend side_blockages [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$cell xMax] > $x1 && [$cell xMin] < $x2
+          && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+        lappend side_cells [$inst getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $side_cells] cells beside the fill-table SRAMs' side edges move out"
+
 # Hold every cell that the repair left alone
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && $name ni $side_cells} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -211,6 +237,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill the rows again and join every cell to the supplies
 filler_placement $::env(FILL_CELLS)
+foreach blockage $side_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 global_connect
 check_placement -verbose
 
