@@ -150,11 +150,12 @@ source $::env(PROJECT_ROOT)/flow/common/unloaded.tcl
 remove_unloaded_buffers
 
 # Keep the rows beside the fill-table SRAMs' side edges free
-# A cell that stops short of an SRAM's west or east edge by less than 1.8 um
-# leaves a PWell sliver between its NWell and the SRAM's (NW.b1 at the west
-# end of u_ram0 in release 1.3). A 2 um blockage beside each side edge stays
-# until the rows are filled, and the cells inside it are legalized out.
-set side_gap [ord::microns_to_dbu 2.0]
+# A cell whose NWell, 0.24 um past its edge, stops short of an SRAM's west or
+# east edge by less than 1.8 um leaves a PWell sliver between the two NWells
+# (NW.b1 at the west end of u_ram0 in release 1.3). A 3 um blockage beside
+# each side edge stays until the rows are filled, and the cells inside it are
+# legalized out.
+set side_gap [ord::microns_to_dbu 3.0]
 set side_blockages {}
 set side_cells {}
 foreach sram [$block getInsts] {
