@@ -4,7 +4,9 @@ Design review
 Each row is a case in which an earlier version of the plan failed when it was
 worked through step by step. Rows R1 to R8 were found before design work
 started. Rows S1 to S4 were found in the later changes to port timing, resets,
-locking and the history sweep. The "Design plan" page carries every fix.
+locking and the history sweep. Rows T1 to T10 were found in the review of
+release 1.3's fill-table buses, which select the row and host words at each
+SRAM pair, and T11 in the first extracted layout of that change. The "Design plan" page carries every fix.
 
 The last column says which of these tests and runs exist and pass. A test named ``+test=NAME`` is a run
 of the top-level testbench.
@@ -170,3 +172,140 @@ of the top-level testbench.
      - Both runs pass. The reference model's test of ``SWEEP_GUARD`` exists
        and passes. The lane's testbench is an extra bench of the lane's
        sign-off, so it does not count at a release.
+   * - T1
+     - The net count of the busiest section was taken only east of the pair
+       selects. Grouped at the inner SRAM's centre end, the selects leave
+       ``u_ram0``'s whole word and ``u_ram1``'s own bits running along
+       ``u_ram1`` to them, about 287 nets at the cut just west of them
+       against about 398 usable tracks. The band's figures were those of an
+       earlier outline.
+     - medium
+     - Global placement holds each output register at its SRAM pin, and the
+       placement step then moves each pair's select gates into the centre's
+       rows just beyond the inner SRAM, and each copy to the middle of its
+       gates (``flow/bbfb_core/table_selects.tcl``). Selects placed bit by bit
+       at the inner SRAM's registers were tried and routed worse. Every cut
+       along the band is counted at global route, and the "Band" section
+       carries the router's measured capacities.
+     - ``make strip-usage`` at global route of every band attempt
+     - Run. The attempts core_bus_1 to core_bus_16 were counted
+       (``runs/core_buses.rst``). In the release layout every climb is within
+       TopMetal1's capacity, and the busiest strip cut (116 nets against 90)
+       is still over it, which is listed as open.
+   * - T2
+     - Synthesis may merge the pair copies, which load the same value at the
+       same edge, so that both pairs hang on one select and synthesis builds
+       one four-way select at the centre again.
+     - medium
+     - Synthesis keeps every register as written. Each SRAM also has its
+       own copy of the half bit, so that no two levels can fold into one
+       cell across two SRAMs.
+     - the synthesized netlist (copies and their loads), and the equivalence
+       proof of sign-off
+     - Checked once on the synthesized netlist by a query: each SRAM
+       copy drives only its own pair's gates and each half copy only its own
+       SRAM's. The query is not part of CI.
+   * - T3
+     - The "Memories" section had every SRAM input come from a register next
+       to the pins, while the fill table drives its inputs from the centre
+       through selects. Built as "Memories" said, the read would take one
+       more cycle and the row would miss edge 0.
+     - medium
+     - "Memories" states that the fill-table inputs come from the centre's
+       registers through the address select, enables, mask expansion and scan
+       hold-off, with their hold from the wire, the early clock and the hold
+       repair.
+     - sign-off setup and hold at the SRAM pins at both corners
+     - Run. The slack check of the top's sign-off passed all 42 items at
+       both corners on the first two ECO products of release_5, the SRAM
+       pins included. The sign-off of the final ECO was not run.
+   * - T4
+     - The plan did not say what the pair copies and ``read_all`` do in a
+       datapath reset. Copies without the row register's clear, or a
+       ``read_all`` pulse only at the reset's end, give the first pass rows
+       read before the reset, and the fill check counts the wrong row.
+     - medium
+     - The copies load the slot counter's next row, which the reset holds at
+       row 0 together with the row register. ``read_all`` is 1 for the whole
+       reset. Both are stated in "Fill-table buses".
+     - the fill table's unit bench (datapath resets at the start and in
+       mid-run, with a check that each copy equals bit 0 of ``row_select``)
+       and ``+test=resets``
+     - The unit bench (``make table-bench``, in CI) passes with
+       167,273 row checks and 168,089 copy checks in its first seed, and its
+       selftest catches a west copy loaded from ``row_select``.
+       ``+test=resets`` passes.
+   * - T5
+     - The reset of the table's host access registers was not stated. A
+       datapath reset that cleared them would return another SRAM's word, an
+       access issued in the reset's first cycle could meet ``read_all``, and
+       a completion kept across a configuration reset would finish the next
+       read with an old word.
+     - medium
+     - Those registers take the configuration reset only, and the issue test
+       excludes the cycles of the datapath reset. Stated in "Fill-table
+       buses".
+     - the fill table's unit bench (host accesses across datapath resets,
+       configuration resets swept over each cycle of an access, and a check
+       that no host issue meets ``read_all``)
+     - The unit bench passes, with configuration resets at every
+       offset of reads and writes and 14,874 host reads checked. Its selftest
+       catches a configuration reset that leaves ``host_done`` set and a host
+       issue during ``read_all``.
+   * - T6
+     - A ``HARMONIC`` write just before a wrap could start a fill-check pass
+       on a row that was read under the old h.
+     - low
+     - No change. A pass starts only at a row 0 read at least seven cycles
+       after h last changed (``pass_start_ok``), later than the three rows of
+       read-ahead. The fault was in the plan's wording, not in the design.
+     - no directed test. ``+test=harmonics`` writes h while the datapath runs
+       but does not aim at the wrap
+     - Open: no test aims at this case.
+   * - T7
+     - "The row is written whole or not at all" cannot hold for a 32-bit
+       table write, which writes half a row.
+     - low
+     - The interface says that the addressed 32-bit word is written whole
+       under its strobes, or not at all.
+     - the fill table's unit bench (configuration resets swept over a write)
+     - The unit bench passes: no cut write leaves a mixed word or
+       changes the other half.
+   * - T8
+     - The "Band" section gave a band of 228 um with nine strip rows and
+       about 410 usable tracks, figures of an earlier outline.
+     - low
+     - The section carries the stated outline and the router's capacities
+       measured at global route.
+     - ``make check-floorplan-core`` and ``make strip-usage``
+     - ``make check-floorplan-core`` passes and the "Band" section
+       carries the capacities that ``make strip-usage`` measured.
+   * - T9
+     - The path table left out the SRAM's setup, the host copies' path and
+       the positions that its wire lengths rest on.
+     - low
+     - Added, with the enables' setup of up to 0.85 ns at the slow corner.
+     - sign-off timing at both corners
+     - Run, as T3.
+   * - T10
+     - Terms a verifier needs were missing: ``row_select`` was not defined,
+       "bank" meant both an SRAM and a lane, and the relation of
+       ``read_row`` to the row register was not given.
+     - low
+     - Defined in "Fill-table buses", where "the row's SRAM" replaces
+       "bank".
+     - the fill table's unit bench, written from these definitions
+     - The unit bench, written from these definitions, passes.
+   * - T11
+     - The bit masks of each SRAM were held at 0 unless that SRAM was
+       written, which put the issue decision on the paths from the centre to
+       the far SRAMs' masks. After extraction ``u_ram0`` A_BM missed setup by
+       0.725 ns (21 pins, and 8 of ``u_ram3``), behind chains of the repair's
+       smallest cells.
+     - medium
+     - The masks follow the strobes and each SRAM's half copy only, as in
+       release 1.2, and the SRAM ignores them unless it is written.
+     - setup at the SRAM pins in the flow's final report and in sign-off
+     - Run. After the change the flow's final report of release_5 gives
+       +0.338 ns of setup, and sign-off's slack check passed on its ECO
+       products.

@@ -10,11 +10,13 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The figures on this page come from the layout of release 1.2: the lane's run
-lane_rc_3 and the top's run core_route_26 with its ECO core_eco_7, whose whole
-sign-off was recorded in ``runs/signoff.csv`` and which the release run
-release_4 rebuilt from a clean checkout (the run table is ``runs/runs.csv``,
-the release record ``runs/release.rst``).
+The figures on this page come from release 1.3, which the release run
+release_5 built from a clean checkout of commit 7761183: the top and its ECO
+of that run, and the lane, whose layout is that of the lane's run lane_rc_3 of
+release 1.2 (the run table is ``runs/runs.csv``, the release record
+``runs/release.rst``). The top's sign-off figures on this page (static IR
+drop and port timing) are still those of release 1.2 (core_eco_7), because
+the whole sign-off of release_5 had not finished.
 
 Outline
 -------
@@ -43,7 +45,9 @@ Outline
 
 The lane's outline is unchanged since RTL freeze. Release 1.2 narrows the
 top's two channels from 50 um to 30 um and adds a row to its band, so the top
-is 20.00 um narrower and 3.78 um taller than in release 1.1. The top's outline
+is 20.00 um narrower and 3.78 um taller than in release 1.1. Release 1.3
+keeps that outline and every pin, and changes only the top's layout inside it
+(the plan, "Fill-table buses" and "Band"). The top's outline
 is stated in its flow settings (the plan, "Stated outline"), and its core is inset from
 the die by one site (0.48 um) at the west and east and one row (3.78 um) at
 the south and north, so that no shape of the layout reaches past the outline.
@@ -56,7 +60,7 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-release_4.
+release_5.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +90,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_4, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_5, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +147,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_4.
+release_5.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +189,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_4
+.. list-table:: Supply columns in the DEF of release_5
    :header-rows: 1
 
    * - Net
@@ -300,9 +304,10 @@ The clock trees were measured on the extracted wires with
 corner 1.32 V and -40 C, both with 5% on-chip variation. The flow's SPEF of
 each corner scales one nominal extraction by factors from the kit's minimum
 and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
-corner and x0.807 and x0.910 at the fast one.
+corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
+extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.2 (lane_rc_3, core_eco_7)
+.. list-table:: Clock trees of release 1.3 (lane_rc_3, release_5)
    :header-rows: 1
 
    * - Figure
@@ -316,24 +321,31 @@ corner and x0.807 and x0.910 at the fast one.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.718 ns
-     - 1.085 ns
+     - 2.834 ns
+     - 1.157 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.538 ns
-     - 0.191 ns
+     - 0.336 ns
+     - 0.104 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.503 to 2.587 ns
-     - 1.001 to 1.034 ns
-   * - Offset of the fill-table SRAMs
+     - 2.620 to 2.667 ns, over the plan
+     - 1.084 to 1.111 ns
+   * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.629 ns
-     - -0.252 ns
+     - -0.701 to -0.395 ns, outside the plan
+     - -0.297 to -0.168 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
      - -0.266 ns
+
+Two figures of release 1.3 miss their plan at the slow corner and are open.
+The latest port register lies 167 ps after its planned 2.50 ns, and the latest
+fill-table SRAM 205 ps after its planned -0.60 ns, both beyond the 150 ps
+that the specification allows. On the top's routed database alone
+(``make clock-targets-core``) they read 2.668 ns and -0.415 ns. Both pass at
+the fast corner.
 
 The "Skew schedule" lists the intentional offsets inside the block. The
 block's timing models count from the ``clk_s`` pin, so the setup and hold arcs
@@ -399,8 +411,8 @@ table gives the worst slack of the port paths in that sign-off.
 
 The kicks therefore settle at the north pins no later than 3.720 ns after the
 edge at the slow corner. Each sample input has a chain of delay cells that
-covers the tree's insertion delay for hold. These are most of the top's 327
-hold buffers (1.83% of its cell area). The lane's 37 hold buffers take 0.13%
+covers the tree's insertion delay for hold. These are most of the top's 296
+hold buffers (1.69% of its cell area). The lane's 37 hold buffers take 0.13%
 of its cell area.
 
 The other ports keep their own budgets. Every port is timed with a
@@ -561,30 +573,30 @@ the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
 ``tck`` is built as a clock net from its pin on the east edge to the scan
-clock mux at the root: ten clock buffers (seven sg13g2_buf_8 and three
+clock mux at the root: ten clock buffers (six sg13g2_buf_8 and four
 sg13g2_buf_16) along the pin strip under the fill-table SRAMs, held against
 the data repair. ``make clock-targets-tck`` measured it in shift mode on the
-extracted wires of core_eco_7, and holds every edge on the way to the tree's
-aim for clock pins (0.084 ns at the slow corner).
+extracted wires of the ECO product of release_5, and holds every edge on the
+way to the tree's aim for clock pins (0.084 ns at the slow corner).
 
-.. list-table:: TCK from the ``tck`` pin, core_eco_7
+.. list-table:: TCK from the ``tck`` pin, release_5
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 1.404 ns, 0.030 ns edge
-     - 0.575 ns, 0.012 ns edge
+     - 1.412 ns, 0.030 ns edge
+     - 0.590 ns, 0.013 ns edge
    * - Largest edge at a buffer input on the way
-     - 0.074 ns
-     - 0.030 ns
+     - 0.077 ns
+     - 0.032 ns
    * - TCK insertion at the top's registers, mean
-     - 3.723 ns
-     - 1.499 ns
+     - 3.843 ns
+     - 1.593 ns
    * - TCK insertion at the top's registers, largest
-     - 3.856 ns
-     - 1.554 ns
+     - 4.010 ns
+     - 1.647 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
@@ -594,7 +606,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
 lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
 lane's own two chains need no latch, because the lane has one clock. The
 lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_4.
+loads a chain. They come from the chain reports of release_5.
 
 .. list-table::
    :header-rows: 1
@@ -606,9 +618,9 @@ loads a chain. They come from the chain reports of release_4.
      - Length
    * - 0
      - ``u_lane0`` chain 0 (1,010)
-     - 239
+     - 240
      - 2
-     - 1,249
+     - 1,250
    * - 1
      - ``u_lane0`` chain 1 (1,011)
      - 239
@@ -616,14 +628,14 @@ loads a chain. They come from the chain reports of release_4.
      - 1,250
    * - 2
      - ``u_lane1`` chain 0 (1,010)
-     - 240
+     - 241
      - 1
-     - 1,250
+     - 1,251
    * - 3
      - ``u_lane1`` chain 1 (1,011)
-     - 239
+     - 240
      - 1
-     - 1,250
+     - 1,251
    * - 4
      - ``u_lane2`` chain 0 (1,010)
      - 240
@@ -631,24 +643,25 @@ loads a chain. They come from the chain reports of release_4.
      - 1,250
    * - 5
      - ``u_lane2`` chain 1 (1,011)
-     - 239
-     - 1
-     - 1,250
-   * - 6
-     - ``u_lane3`` chain 0 (1,010)
      - 240
      - 1
-     - 1,250
+     - 1,251
+   * - 6
+     - ``u_lane3`` chain 0 (1,010)
+     - 241
+     - 1
+     - 1,251
    * - 7
      - ``u_lane3`` chain 1 (1,011)
-     - 239
+     - 240
      - 1
-     - 1,250
+     - 1,251
 
-The chains hold all 1,915 scan registers of the top and 2,021 of each lane,
-with 10 lockup latches in all. At 25 MHz a full load takes 1,250 cycles
-(50 us). The scan shift simulation (``make scan-shift-core``) passed 1,314
-bits through each chain of the placed netlists of release_4, with none wrong.
+The chains hold all 1,921 scan registers of the top and 2,021 of each lane,
+with 10 lockup latches in all. At 25 MHz a full load takes 1,251 cycles
+(about 50 us). The scan shift simulation (``make scan-shift-core``) passed
+1,315 bits through each chain of the placed netlists of release_5, with none
+wrong.
 
 Antenna diodes
 --------------
@@ -656,12 +669,13 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-core_eco_7 holds 1,132 of them, and each lane 31, all on the lane's input
-nets. Of the top's, 1,082 stand beside the lanes' input pins and beside the
-gates that the lanes drive (``flow/bbfb_core/pre_grt.tcl``), and 50 come
-from the router's repair on other nets, some of them the block's own inputs
-(``rst_cfg_n``, bits of ``s_axi_wdata`` and ``s_axi_wstrb``, ``scan_en`` and
-bits of ``scan_in``). The chip's wire to each input pin must meet the antenna
+release_5 holds 986 of them, and each lane 31, all on the lane's input
+nets. Of the top's, 935 stand beside the lanes' input pins and beside the
+gates that the lanes drive (``flow/bbfb_core/pre_grt.tcl``), and 51 come
+from the repairs of the router and the ECO on other nets, some of them the
+block's own inputs (``rst_cfg_n``, bits of ``s_axi_wdata`` and
+``s_axi_wstrb``, ``scan_en``, bits of ``scan_in`` and two bits of
+``smp_data``). The chip's wire to each input pin must meet the antenna
 rule by itself, with the antenna areas that the block's abstract gives for
 that pin.
 
@@ -716,25 +730,36 @@ lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release 1.2.
+These points are open, or no check of the project covers them in release 1.3.
 
-* The band under the fill-table SRAMs routes with a thin margin: the router
-  accepts its first global route, but six of eleven runs of neighbouring
-  settings failed (``runs/core_channels.rst``). A netlist change may need
-  another try.
-* The port registers lie 87 ps (slow) and 99 ps (fast) from their planned
-  insertion, inside the schedule's 150 ps.
+* The whole sign-off of the top of release_5 had not finished. Of the
+  checks that had reported, DRC fails on one error of rule NW.b1 (a PWell
+  width of at least 1.8 um between NWell regions of different nets) at
+  (39.11, 514.32) um, at the west edge of ``u_ram0``. The others pass, among
+  them slack, electrical, antenna, IR drop and LVS.
+* Two entries of the skew schedule miss their plan at the slow corner
+  ("Clocks"). The port registers reach 2.667 ns against 2.50 ns, and the
+  fill-table SRAMs -0.395 ns against -0.60 ns. The estimate of the global
+  route stage had put them at 2.572 to 2.655 ns and -0.698 to -0.576 ns.
+  The cause of the difference has not been analysed.
+* The band and the south channel route with little margin. In the global
+  route of release_5 the busiest strip cut, at the east edge of ``u_ram1``,
+  carries 129 nets against the router's capacity of 90, and the south
+  channel 83 nets against 47, which the detailed router finishes with no
+  violation. With Metal3 adjusted to 0.35 the route after the repairs
+  failed in the south channel, and a band of 58 rows with 40 um channels
+  did not finish its detailed route (``runs/core_buses.rst``). A netlist
+  change may need another try.
 * Timing across the lane boundaries rests on the project's own flat timing
   script (``make flat-timing``). It passes in both modes at both corners,
-  with functional setup +0.336 ns (slow) and hold +0.063 ns (fast), and shift
-  setup +3.170 ns (slow) and hold +0.078 ns (fast). The routed netlists that
+  with functional setup +0.699 ns (slow) and hold +0.062 ns (fast), and shift
+  setup +2.214 ns (slow) and hold +0.085 ns (fast). The routed netlists that
   it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
-* ``make signoff`` does not build the hand-off views. For release_4 they were
-  written by ``make handoff`` in the same checkout and read back by
-  ``make handoff-readback``, which passed. Run both again on any other
-  build before you use its views.
+* ``make signoff`` does not build the hand-off views. The build of release_5
+  holds none, so ``make handoff`` and ``make handoff-readback`` have not been
+  run on release 1.3. Run both on the build before you use its views.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,

@@ -138,3 +138,38 @@ Committed settings
    * - core_route_29
      - 49979e7 at eight threads
      - the same global route figures, detailed route clean
+   * - release_5
+     - 7761183 at seven threads, clean clone with an empty build
+     - global route accepted (setup +0.804 ns, hold +0.109 ns, estimated),
+       detailed route clean after its antenna rounds, final report +0.338 ns
+       and +0.103 ns with the LEF's vias. ``make strip-usage``: busiest strip
+       cut 129 against 90, cut at ``u_ram1``'s east edge 129 in the strip and
+       215 over the SRAM, climbs 155 against 161 (``u_ram1``) and 160 against
+       165 (``u_ram2``), south channel 83 against 47, 1,347 repeaters in the
+       strips
+   * - core_route_30
+     - 7761183 at eight threads
+     - the same global route figures, detailed route clean
+   * - core_route_31
+     - 41463ac (layout inputs of 7761183) at four threads
+     - global route accepted with the same figures, detailed route at 89
+       violations when the session ended
+   * - core_route_32
+     - placement density 0.70, four threads
+     - first global route accepted, the route after the repairs failed
+       (GRT-0232), 814 nets against 701 tracks over the east half
+   * - core_route_33
+     - placement density 0.80, four threads
+     - first global route failed (GRT-0116), 212 nets across the band's edge
+       against the channels' 106 tracks
+   * - core_eco_9
+     - release_5's ECO with one added buffer on the table write net at
+       ``u_ram1`` A_DIN[25] (probe)
+     - detailed route clean, setup +0.786 ns, hold +0.103 ns
+
+What was not run
+----------------
+
+The neighbouring runs at the two densities ran at four threads instead of
+seven. The run at four threads did not finish. No run counted the nets just
+east of the pair selects, in the centre, where the plan's 251 nets apply.

@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+The release run release_5 took a clean clone of commit 7761183 with an empty
+``build/`` (a link to an empty folder) and built both levels to GDS, the
+top's ECO included, at seven threads for the top as committed
+(``make lane-synth lane-final lane-views core-final core-eco``). The lane's
+final DEF (sha256 243b008f...) is byte for byte that of the lane built
+earlier from the same inputs, which are those of release 1.2; no hash of
+release 1.2's lane DEF is on record to compare with. The top's detailed route ended clean after
+its antenna rounds, and the ECO (no listed pins, its slew repair and four
+``tck`` buffers) routed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks passed, figures equal to the record
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --record`` on the ECO of
+       7761183
+     - every check that ran passed but drc: one NW.b1 marker at (39.11,
+       514.32) um, a cell's NWell 1.84 um from ``u_ram0``'s west edge. The
+       run was stopped before mutants and record, to mend the ECO
+   * - the same on the ECO of cc261b7 (2 um blockage beside the SRAMs' side
+       edges)
+     - the same marker: the cell stood outside the blockage, and its NWell
+       reaches 0.24 um past its edge. IR drop 0.40% (VDD) and 0.14% (VSS),
+       slack 42 of 42 items passed
+   * - the ECO of 41463ac (3 um blockage, 65 cells moved out)
+     - detailed route at 38 violations in its antenna rounds when the
+       session ended; not signed off
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - not run
+   * - the project's own scripts (``make -k signoff-scripts``)
+     - every script passed but ``clock-targets-core`` and
+       ``clock-targets-flat``, which each miss two figures at the slow
+       corner: the port registers at 2.668 ns (plan 2.50 +- 0.15) and the
+       fill-table SRAMs' offset at -0.415 ns (plan -0.60 +- 0.15). Starting
+       utilization 50.56%, scan shift through all chains, flat timing in both
+       modes, four-state reset check all passed
+   * - the ECO probe (one buffer on ``u_ram1`` A_DIN[25], own build folder)
+     - detailed route clean, setup +0.786 ns, hold +0.103 ns
+   * - ``make handoff``, ``make handoff-readback``
+     - not run
+
+Release 1.3 was therefore not tagged, and ``v1.2`` stays the released
+layout.
+
 Release 1.2
 -----------
 
