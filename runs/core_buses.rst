@@ -153,7 +153,7 @@ Committed settings
    * - core_route_31
      - 41463ac (layout inputs of 7761183) at four threads
      - global route accepted with the same figures, detailed route at 89
-       violations when the session ended
+       violations when work stopped
    * - core_route_32
      - placement density 0.70, four threads
      - first global route accepted, the route after the repairs failed

@@ -33,7 +33,7 @@ its antenna rounds, and the ECO (no listed pins, its slew repair and four
        slack 42 of 42 items passed
    * - the ECO of 41463ac (3 um blockage, 65 cells moved out)
      - detailed route at 38 violations in its antenna rounds when the
-       session ended; not signed off
+       work stopped; not signed off
    * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
      - not run
    * - the project's own scripts (``make -k signoff-scripts``)
