@@ -32,7 +32,7 @@ its antenna rounds, and the ECO (no listed pins, its slew repair and four
        reaches 0.24 um past its edge. IR drop 0.40% (VDD) and 0.14% (VSS),
        slack 42 of 42 items passed
    * - the ECO of 41463ac (3 um blockage, 65 cells moved out)
-     - detailed route at 38 violations in its antenna rounds when the
+     - detailed route at 38 violations in its antenna rounds when
        work stopped; not signed off
    * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
      - not run
