@@ -152,8 +152,8 @@ Committed settings
      - the same global route figures, detailed route clean
    * - core_route_31
      - 41463ac (layout inputs of 7761183) at four threads
-     - global route accepted with the same figures, detailed route at 89
-       violations when work stopped
+     - global route accepted with the same figures, detailed route stopped
+       at 32 violations after 50 minutes
    * - core_route_32
      - placement density 0.70, four threads
      - first global route accepted, the route after the repairs failed
@@ -171,5 +171,5 @@ What was not run
 ----------------
 
 The neighbouring runs at the two densities ran at four threads instead of
-seven. The run at four threads did not finish. No run counted the nets just
+seven. The run at four threads did not converge in 50 minutes. No run counted the nets just
 east of the pair selects, in the centre, where the plan's 251 nets apply.

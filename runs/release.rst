@@ -32,8 +32,13 @@ its antenna rounds, and the ECO (no listed pins, its slew repair and four
        reaches 0.24 um past its edge. IR drop 0.40% (VDD) and 0.14% (VSS),
        slack 42 of 42 items passed
    * - the ECO of 41463ac (3 um blockage, 65 cells moved out)
-     - detailed route at 38 violations in its antenna rounds when
-       work stopped; not signed off
+     - detailed route clean after its antenna rounds, setup +0.788 ns and
+       hold +0.106 ns in the flow's report
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --record`` on that ECO
+     - every check passed but electrical: one pin, ``u_ram0`` A_DIN[28],
+       has a 0.396 ns edge at the fast corner against 0.38 ns (modes func and
+       shift). DRC, LVS, antenna, slack (42 of 42), IR and the function
+       checks pass
    * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
      - not run
    * - the project's own scripts (``make -k signoff-scripts``)

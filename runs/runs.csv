@@ -103,7 +103,7 @@ core_route_30,2026-12-24,7761183,bbfb_core,detailed route,0.804,0.000,0.109,,0,,
 core_route_32,2026-12-24,41463ac,bbfb_core,global route,,,,,,,neighbour of release_5 at placement density 0.70 (four threads); first global route accepted; global route after the repairs failed (GRT-0232) with 814 nets against 701 tracks over the east half
 core_eco_9,2026-12-24,7761183,bbfb_core,eco,0.786,0.000,0.103,,0,249228,probe: the ECO of release_5 with one added buffer on the table write net at u_ram1 A_DIN[25]; detailed route clean
 core_route_33,2026-12-24,41463ac,bbfb_core,global route,,,,,,,neighbour of release_5 at placement density 0.80 (four threads); first global route failed (GRT-0116) with 212 nets across the band's edge against 106 tracks of the channels
-core_route_31,2026-12-24,41463ac,bbfb_core,detailed route,0.804,0.000,0.109,,89,,neighbour of release_5 at four threads; global route accepted with the same figures; detailed route still running at 89 violations when work stopped
+core_route_31,2026-12-24,41463ac,bbfb_core,detailed route,0.804,0.000,0.109,,32,,neighbour of release_5 at four threads; global route accepted with the same figures; detailed route stopped at 32 violations after 50 minutes
 core_eco_10,2026-12-24,cc261b7,bbfb_core,eco,0.786,0.000,0.103,,0,,release_5 ECO with a 2 um blockage beside the SRAMs' side edges; routed clean; whole sign-off passed every check that ran but drc (NW.b1 at 39.11 514.32 um: a cell's NWell 1.84 um from u_ram0); IR 0.40/0.14 %
-core_eco_11,2026-12-24,41463ac,bbfb_core,eco,,,,,38,,release_5 ECO with a 3 um blockage (65 cells moved out); detailed route at 38 violations in its antenna rounds when work stopped; not signed off
+core_eco_11,2026-12-24,41463ac,bbfb_core,eco,0.788,0.000,0.106,,0,,release_5 ECO with a 3 um blockage beside the SRAMs' side edges (65 cells moved out); detailed route clean after its antenna rounds; whole sign-off with --record: every check passed but electrical (u_ram0 A_DIN[28] 0.396 ns edge at the fast corner against 0.38)
 release_5,2026-12-24,7761183,bbfb_core,eco,0.786,0.000,0.103,,0,249228,release 1.3 candidate ECO (no listed pins; slew repair and four tck buffers); routed clean; whole sign-off with --record passed every check that ran but drc (NW.b1 at 39.11 514.32 um); mutants and record not reached; not released
