@@ -19,11 +19,13 @@ TARGET_RC := $(KIT_PLATFORM)/setRC.tcl
 
 # Products of each level's flow
 # The routed database is measured with its SPEF when it exists, else the
-# database after the clock tree with placement estimates.
+# database after the clock tree with placement estimates. The routed top is
+# measured as handed off, after its ECO stage when that has run, since the ECO
+# can move the tree's root delay and the SRAM taps.
 target_routed = $(wildcard $(BUILD)/$(1)/route.odb)
 CLOCK_DB_bbfb_lane ?= $(or $(call target_routed,bbfb_lane),$(BUILD)/bbfb_lane/cts.odb)
-CLOCK_DB_bbfb_core ?= $(or $(call target_routed,bbfb_core),$(BUILD)/bbfb_core/cts.odb)
-target_spef = $(if $(call target_routed,$(1)),$(BUILD)/$(1)/final.$(2).spef)
+CLOCK_DB_bbfb_core ?= $(if $(call target_routed,bbfb_core),$(CORE_PRODUCT).odb,$(BUILD)/bbfb_core/cts.odb)
+target_spef = $(if $(call target_routed,$(1)),$(if $(filter bbfb_core,$(1)),$(CORE_PRODUCT),$(BUILD)/$(1)/final).$(2).spef)
 target_repair_logs = $(wildcard $(BUILD)/$(1)/flow/logs/$(FLOW_PLATFORM)/$(1)/base/[45]_*.log)
 # The top's products are those of its ECO stage when it has run.
 CORE_PRODUCT = $(if $(wildcard $(BUILD)/eco/eco.odb),$(BUILD)/eco/eco,$(BUILD)/bbfb_core/final)

@@ -101,8 +101,11 @@ ECO_SLEW_MARGIN ?= 10
 ECO_THREADS ?= 6
 
 # SRAM inputs that get a buffer beside the pin, and its cell
-# Release 1.2 needed three (runs/core_eco.rst); the layout of release 1.3 is new.
-ECO_PIN_BUFFERS ?=
+# Release 1.2 needed three (runs/core_eco.rst). In release 1.3 the write-data
+# bit that u_ram0's A_DIN[28] and A_DIN[60] share runs 500 um along the SRAM's
+# edge from a driver beyond its east end, and sign-off read a 0.396 ns edge
+# at A_DIN[28] against 0.38 ns at the fast corner (ECO of release_5).
+ECO_PIN_BUFFERS ?= u_table.u_ram0.u_macro/A_DIN[28]
 # Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
 ECO_RESIZE ?=
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
@@ -110,6 +113,15 @@ ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # the clock buffer that a tck buffer driving a slower edge becomes
 ECO_TCK_SLEW ?= 0.080
 ECO_TCK_CELL ?= sg13g2_buf_16
+# Root delay buffers that the ECO takes out, and SRAM taps that it moves up
+# the tree, as instance:net, chosen from the clock targets on the extracted
+# wires of the routed top (runs/core_eco.rst, "Skew schedule on the extracted
+# wires"). Release_5's product read its port registers at 2.621 to 2.668 ns
+# against 2.50 +- 0.15 ns at the slow corner, and one buffer takes 0.119 ns off;
+# u_table.u_ram0 read an offset of -0.415 ns against -0.60 +- 0.15 ns, and the
+# net one buffer up its branch arrives 0.215 ns (slow) and 0.082 ns (fast) earlier.
+ECO_ROOT_BUFFERS_OUT ?= 1
+ECO_CLOCK_TAPS ?= u_table.u_ram0.u_macro:clknet_5_0_0__00415_
 eco_flow = $(call block_flow,$(CORE)) WORK_HOME=$(ECO_BUILD)/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 
@@ -117,7 +129,7 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 # The final products are read as files, never as make targets, so that an
 # ECO run never starts an earlier stage.
 $(ECO_BUILD)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL)" $(CORE_BUILD)/stamps/final.hash \
+	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFERS_OUT=$(ECO_ROOT_BUFFERS_OUT) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
 	  $(core_flow)/eco.tcl $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
 
@@ -132,7 +144,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	  ECO_SOURCE_DB=$(CORE_BUILD)/final.odb ECO_SOURCE_SDC=$(CORE_BUILD)/final.sdc \
 	  ECO_SPEF_SLOW=$(CORE_BUILD)/final.slow.spef ECO_SPEF_FAST=$(CORE_BUILD)/final.fast.spef \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
-	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL)
+	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFERS_OUT=$(ECO_ROOT_BUFFERS_OUT) ECO_CLOCK_TAPS="$(ECO_CLOCK_TAPS)"
 	$(eco_flow) do-6_final.sdc do-6_report
 	$(eco_flow) do-gds
 	cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds

@@ -48,6 +48,71 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Bring the clock tree to the skew schedule on the extracted wires
+# The tree is tuned on global-route estimates. With the technology LEF's via
+# resistance in those estimates, the extracted port registers came out 0.01 to
+# 0.05 ns later than the tuning foresaw, where its aim still allows for their
+# coming out 0.085 ns earlier, and the tap wire of u_table.u_ram0, drawn along
+# the crowded pin strip under the SRAM row, came out 0.22 ns later
+# (runs/core_eco.rst, "Skew schedule on the extracted wires"). The edits are
+# chosen from the clock targets, which time one corner a session on the
+# extracted wires; this session, with both corners loaded, reads the port
+# registers 0.07 ns earlier at the slow corner, so it only applies them.
+source $::env(PROJECT_ROOT)/flow/common/clock.tcl
+source $::env(PROJECT_ROOT)/flow/bbfb_core/clock.tcl
+
+# Take out the listed count of root delay buffers, nearest the mux first
+proc eco_clock_root {count} {
+  for {set removed 0} {$removed < $count} {incr removed} {
+    set buffers [core_clock_root_buffers]
+    if {[llength $buffers] == 0} {
+      utl::error FLW 410 "eco: no root delay buffer left to take out"
+    }
+    set inst [lindex $buffers end]
+    set name [$inst getName]
+    # The tree step holds the root buffers, and the buffer's loads move
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [$load isDoNotTouch]} {
+        lappend loads $load
+        $load setDoNotTouch 0
+      }
+    }
+    $inst setDoNotTouch 0
+    core_clock_unbuffer $inst
+    foreach load $loads {
+      $load setDoNotTouch 1
+    }
+    puts "eco: took out root delay buffer $name"
+  }
+  puts "eco: [llength [core_clock_root_buffers]] root delay buffers kept"
+}
+
+# Move each listed SRAM's tap to the listed tree net, as instance:net
+proc eco_clock_taps {taps} {
+  set block [ord::get_db_block]
+  foreach entry $taps {
+    lassign [split $entry :] inst_name net_name
+    set buffer [$block findInst "${inst_name}_early_clock"]
+    set net [$block findNet $net_name]
+    if {$buffer eq "NULL" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      utl::error FLW 411 "eco: no early clock buffer of $inst_name or no clock net $net_name"
+    }
+    set input [$buffer findITerm A]
+    set old [[$input getNet] getName]
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $buffer setDoNotTouch $held
+    puts "eco: $inst_name moves its tap from $old to $net_name"
+  }
+}
+
+eco_clock_root $::env(ECO_ROOT_BUFFERS_OUT)
+eco_clock_taps $::env(ECO_CLOCK_TAPS)
+
 # Take out the fillers and open the global routes
 remove_fillers
 source $::env(FASTROUTE_TCL)
