@@ -266,3 +266,108 @@ is unchanged.
 
 Not run: sign-off on core_route_26 itself (estimated at about +0.45 ns from
 the router's extraction), hold, the fast corner and mode shift.
+
+Skew schedule on the extracted wires
+------------------------------------
+
+The own clock targets (``make clock-targets-core``) measured release_5's top
+on its routed database and extracted wires (commit 41463ac) and found two
+entries of the skew schedule missed at the slow corner. Figures are late
+clock arrivals in ns; offsets count from the mean of the top's own
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Plan, slow and fast
+     - Release_5, slow
+     - Release_5, fast
+   * - port registers, insertion
+     - 2.50 and 1.10 +- 0.15
+     - 2.621 to 2.668 (miss)
+     - 1.085 to 1.112
+   * - fill-table SRAMs, offset
+     - -0.60 and -0.25 +- 0.15
+     - ``u_ram0`` -0.415 (miss), ``u_ram1`` -0.702, ``u_ram2`` -0.634,
+       ``u_ram3`` -0.631
+     - -0.178, -0.298, -0.265, -0.263
+
+Two causes were found by timing the same database in the router's timer.
+
+- The tree step tunes the root delay on global-route estimates and aims
+  0.085 ns (slow) and 0.05 ns (fast) above plan, which allowed for the
+  extracted port registers coming out earlier than the estimate
+  (runs/core_taps.rst). Since the technology LEF's via resistance entered the
+  estimates, they come out later: the global route foresaw 2.572 to 2.655 ns,
+  the targets read 2.621 to 2.668 ns. The ECO session, which loads both
+  corners and the platform's Liberty, reads 2.554 to 2.600 ns on the same
+  wires, where the targets load one corner and the kit's Liberty; this record
+  did not separate those two differences.
+- ``u_ram0``'s tap came out 0.22 ns later than the global route foresaw
+  (offset -0.587 ns there, -0.367 ns extracted by the same measure, mean of
+  every register and midway between early and late edges), while the other
+  three SRAMs stayed within 0.04 ns. Its ``sg13g2_buf_16`` stands at
+  (882, 446) um and drives 574 um of routed wire west along the pin strip
+  under the SRAM row (472 um foreseen) on Metal4 and Metal5, with 40 short
+  Metal5 jogs among the table buses; the wire reads 0.127 pF, 0.22 fF a
+  micron, against 0.16 fF on ``u_ram2``'s tap.
+
+Fix. The ECO applies two edits chosen from these figures, as settings in
+``flow/bbfb_core/core.mk``, and leaves the choice to the clock targets, since
+its own session reads the tree differently (see above).
+
+- ``ECO_ROOT_BUFFERS_OUT = 1``: the root delay buffer nearest the scan clock
+  mux is taken out. Each of the five takes 0.119 ns (slow) and 0.049 ns
+  (fast); every register, lane and SRAM moves with the tree, so register to
+  register timing does not change.
+- ``ECO_CLOCK_TAPS = u_table.u_ram0.u_macro:clknet_5_0_0__00415_``: the tap
+  buffer of ``u_ram0`` moves one buffer up its branch of the tree, whose
+  driver's output arrives 0.215 ns (slow) and 0.082 ns (fast) earlier. The
+  buffer keeps its place.
+
+The ECO also buffers ``u_ram0`` A_DIN[28] (``ECO_PIN_BUFFERS``): the write
+data bit that A_DIN[28] and A_DIN[60] share runs 500 um along the SRAM's
+edge from an ``sg13g2_buf_16`` beyond its east end, and sign-off read a
+0.396 ns edge at the fast corner against 0.38 ns.
+
+Result, core_eco_12 (commit d618d9e, on release_5's final database). The ECO
+rerouted 366 nets, detailed route and antenna rounds ended clean, and the
+flow's report gives setup +0.879 ns and hold +0.106 ns. The clock targets on
+its product:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - port registers, insertion (plan 2.50 and 1.10 +- 0.15)
+     - 2.527 to 2.574
+     - 1.043 to 1.070
+   * - fill-table SRAMs, offset (plan -0.60 and -0.25 +- 0.15)
+     - -0.705 to -0.565
+     - -0.300 to -0.230
+   * - skew outside the schedule (at most 0.7)
+     - 0.354 (was 0.246)
+     - 0.174 (was 0.088)
+   * - skew outside the schedule, flat with the lanes (at most 0.7)
+     - 0.443
+     - 0.190
+
+Every figure of ``clock-targets-core`` and ``clock-targets-flat`` passes. The
+skew grew because the tap adds about 300 um of wire to
+``clknet_5_0_0__00415_``, which delays the registers of that branch.
+
+The whole sign-off of this product (``signoff run signoff/bbfb_core.toml -j 8
+--record``) gave SIGNOFF PASS with 30 checks passed, among them electrical
+(19 of 19), slack (42 of 42), DRC, LVS, antenna, IR and mutants. Its figures,
+written to ``runs/signoff.csv``: setup +0.882 ns, hold +0.102 ns, power
+63.6 mW, cell area 249,235 um2. The three mutants that survive are those
+listed in the README.
+
+Not fixed at its cause: the tree step still aims the root delay above plan
+(``flow/bbfb_core/grt.tcl``), and still chooses taps on estimates that miss
+the crowded strip. Changing either builds the tree and routes the top again,
+which release 1.3 does not do; the next change of the top's layout should
+aim at plan and judge the taps on extracted wires.
