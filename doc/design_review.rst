@@ -217,8 +217,8 @@ of the top-level testbench.
        repair.
      - sign-off setup and hold at the SRAM pins at both corners
      - Run. The slack check of the top's sign-off passed all 42 items at
-       both corners on the first two ECO products of release_5, the SRAM
-       pins included. The sign-off of the final ECO was not run.
+       both corners on the ECO products of release_5 and on that of
+       release_6, the SRAM pins included.
    * - T4
      - The plan did not say what the pair copies and ``read_all`` do in a
        datapath reset. Copies without the row register's clear, or a
@@ -308,4 +308,4 @@ of the top-level testbench.
      - setup at the SRAM pins in the flow's final report and in sign-off
      - Run. After the change the flow's final report of release_5 gives
        +0.338 ns of setup, and sign-off's slack check passed on its ECO
-       products.
+       products and on that of release_6.

@@ -11,12 +11,11 @@ shows the floorplan, and the "Interface" page specifies every port and
 register.
 
 The figures on this page come from release 1.3, which the release run
-release_5 built from a clean checkout of commit 7761183: the top and its ECO
+release_6 built from a clean checkout of commit d618d9e: the top and its ECO
 of that run, and the lane, whose layout is that of the lane's run lane_rc_3 of
 release 1.2 (the run table is ``runs/runs.csv``, the release record
-``runs/release.rst``). The top's sign-off figures on this page (static IR
-drop and port timing) are still those of release 1.2 (core_eco_7), because
-the whole sign-off of release_5 had not finished.
+``runs/release.rst``). The sign-off figures (static IR drop and port timing)
+come from the whole sign-off of release_6.
 
 Outline
 -------
@@ -60,7 +59,7 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-release_5.
+release_6.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +89,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_5, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_6, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +146,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_5.
+release_6.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +188,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_5
+.. list-table:: Supply columns in the DEF of release_6
    :header-rows: 1
 
    * - Net
@@ -232,7 +231,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop in the sign-off of core_eco_7 (top) and lane_rc_3 (lane)
+.. list-table:: Static IR drop in the sign-off of release_6 (top and lane)
    :header-rows: 1
 
    * - Level
@@ -241,11 +240,11 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.42% (5.05 mV), at the host port registers at the west end
+     - 0.37% (4.48 mV), at the host port registers at the west end
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.08% (0.93 mV), in the strip under ``u_ram1`` at x = 855 um
+     - 0.14% (1.73 mV), in the band at x = 2836 um
      - 1.5%
    * - ``bbfb_lane``
      - VDD
@@ -256,7 +255,7 @@ activity of the sustained workload.
      - 0.05% (0.62 mV)
      - 1.5%
 
-Added up, no cell of the block sits more than 0.50% (VDD) or 0.13% (VSS)
+Added up, no cell of the block sits more than 0.45% (VDD) or 0.19% (VSS)
 from its rail's value at the block's pins. The top's figure counts each lane
 as one load with the power of the lane's own sign-off, so it is an estimate
 where it reaches the lanes. The chip grid's own drop up to the block's pins is
@@ -307,7 +306,7 @@ and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
 extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.3 (lane_rc_3, release_5)
+.. list-table:: Clock trees of release 1.3 (lane_rc_3, release_6)
    :header-rows: 1
 
    * - Figure
@@ -321,31 +320,34 @@ extraction takes each via layer's resistance from the technology LEF.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.834 ns
-     - 1.157 ns
+     - 2.850 ns
+     - 1.202 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.336 ns
-     - 0.104 ns
+     - 0.443 ns
+     - 0.190 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.620 to 2.667 ns, over the plan
-     - 1.084 to 1.111 ns
+     - 2.527 to 2.574 ns
+     - 1.043 to 1.070 ns
    * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.701 to -0.395 ns, outside the plan
-     - -0.297 to -0.168 ns
+     - -0.705 to -0.565 ns
+     - -0.300 to -0.230 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
      - -0.266 ns
 
-Two figures of release 1.3 miss their plan at the slow corner and are open.
-The latest port register lies 167 ps after its planned 2.50 ns, and the latest
-fill-table SRAM 205 ps after its planned -0.60 ns, both beyond the 150 ps
-that the specification allows. On the top's routed database alone
-(``make clock-targets-core``) they read 2.668 ns and -0.415 ns. Both pass at
-the fast corner.
+Every figure lies within its plan. The tree step tunes the tree on
+global-route estimates, which left the port registers at 2.668 ns and
+``u_ram0``'s early clock at -0.415 ns at the slow corner, outside the
+150 ps that the specification allows. The top's ECO takes one root delay
+buffer out and moves ``u_ram0``'s tap one buffer up its branch of the tree,
+both chosen on the extracted wires (``runs/core_eco.rst``, "Skew schedule on
+the extracted wires"). The extra wire of that tap delays one branch of the
+tree, which is why the skew outside the schedule grew from 0.336 ns to
+0.443 ns at the slow corner.
 
 The "Skew schedule" lists the intentional offsets inside the block. The
 block's timing models count from the ``clk_s`` pin, so the setup and hold arcs
@@ -387,29 +389,29 @@ the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
 is inside both budgets, so you balance neither neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and the sign-off of core_eco_7 meets them at both corners. The
+``clk_s`` pin, and the sign-off of release_6 meets them at both corners. The
 table gives the worst slack of the port paths in that sign-off.
 
-.. list-table:: Port timing from the ``clk_s`` pin, sign-off of core_eco_7
+.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_6
    :header-rows: 1
 
    * - Check
      - Slow
      - Fast
    * - Sample setup slack
-     - +1.853 ns
-     - +3.554 ns
+     - +2.555 ns
+     - +3.523 ns
    * - Sample hold slack
-     - +0.361 ns
-     - +0.151 ns
+     - +0.623 ns
+     - +0.309 ns
    * - Kick setup slack
-     - +0.563 ns
-     - +2.739 ns
+     - +0.882 ns
+     - +2.909 ns
    * - Kick hold slack
-     - +2.907 ns
-     - +1.170 ns
+     - +2.736 ns
+     - +1.098 ns
 
-The kicks therefore settle at the north pins no later than 3.720 ns after the
+The kicks therefore settle at the north pins no later than 3.401 ns after the
 edge at the slow corner. Each sample input has a chain of delay cells that
 covers the tree's insertion delay for hold. These are most of the top's 296
 hold buffers (1.69% of its cell area). The lane's 37 hold buffers take 0.13%
@@ -576,27 +578,27 @@ the host port to ``cfg_clk``, which then carries TCK.
 clock mux at the root: ten clock buffers (six sg13g2_buf_8 and four
 sg13g2_buf_16) along the pin strip under the fill-table SRAMs, held against
 the data repair. ``make clock-targets-tck`` measured it in shift mode on the
-extracted wires of the ECO product of release_5, and holds every edge on the
+extracted wires of the ECO product of release_6, and holds every edge on the
 way to the tree's aim for clock pins (0.084 ns at the slow corner).
 
-.. list-table:: TCK from the ``tck`` pin, release_5
+.. list-table:: TCK from the ``tck`` pin, release_6
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 1.412 ns, 0.030 ns edge
-     - 0.590 ns, 0.013 ns edge
+     - 1.436 ns, 0.030 ns edge
+     - 0.598 ns, 0.013 ns edge
    * - Largest edge at a buffer input on the way
      - 0.077 ns
      - 0.032 ns
    * - TCK insertion at the top's registers, mean
-     - 3.843 ns
-     - 1.593 ns
+     - 3.783 ns
+     - 1.564 ns
    * - TCK insertion at the top's registers, largest
-     - 4.010 ns
-     - 1.647 ns
+     - 4.051 ns
+     - 1.700 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
@@ -606,7 +608,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
 lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
 lane's own two chains need no latch, because the lane has one clock. The
 lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_5.
+loads a chain. They come from the chain reports of release_6.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +662,7 @@ loads a chain. They come from the chain reports of release_5.
 The chains hold all 1,921 scan registers of the top and 2,021 of each lane,
 with 10 lockup latches in all. At 25 MHz a full load takes 1,251 cycles
 (about 50 us). The scan shift simulation (``make scan-shift-core``) passed
-1,315 bits through each chain of the placed netlists of release_5, with none
+1,315 bits through each chain of the placed netlists of release_6, with none
 wrong.
 
 Antenna diodes
@@ -669,9 +671,9 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-release_5 holds 986 of them, and each lane 31, all on the lane's input
-nets. Of the top's, 935 stand beside the lanes' input pins and beside the
-gates that the lanes drive (``flow/bbfb_core/pre_grt.tcl``), and 51 come
+release_6 holds 989 of them after its ECO, and each lane 31, all on the
+lane's input nets. Of the top's, 935 stand beside the lanes' input pins and
+beside the gates that the lanes drive (``flow/bbfb_core/pre_grt.tcl``), and 54 come
 from the repairs of the router and the ECO on other nets, some of them the
 block's own inputs (``rst_cfg_n``, bits of ``s_axi_wdata`` and
 ``s_axi_wstrb``, ``scan_en``, bits of ``scan_in`` and two bits of
@@ -732,18 +734,13 @@ What was not checked
 
 These points are open, or no check of the project covers them in release 1.3.
 
-* The whole sign-off of the top of release_5 had not finished. Of the
-  checks that had reported, DRC fails on one error of rule NW.b1 (a PWell
-  width of at least 1.8 um between NWell regions of different nets) at
-  (39.11, 514.32) um, at the west edge of ``u_ram0``. The others pass, among
-  them slack, electrical, antenna, IR drop and LVS.
-* Two entries of the skew schedule miss their plan at the slow corner
-  ("Clocks"). The port registers reach 2.667 ns against 2.50 ns, and the
-  fill-table SRAMs -0.395 ns against -0.60 ns. The estimate of the global
-  route stage had put them at 2.572 to 2.655 ns and -0.698 to -0.576 ns.
-  The cause of the difference has not been analysed.
+* The tree step tunes the clock tree on global-route estimates, which still
+  aim the root delay above plan and do not see the crowded pin strip under
+  the fill-table SRAMs. The skew schedule is met only because the top's ECO
+  corrects two points on the extracted wires (``runs/core_eco.rst``). A new
+  layout of the top needs its clock targets measured again after the ECO.
 * The band and the south channel route with little margin. In the global
-  route of release_5 the busiest strip cut, at the east edge of ``u_ram1``,
+  route of release_6 the busiest strip cut, at the east edge of ``u_ram1``,
   carries 129 nets against the router's capacity of 90, and the south
   channel 83 nets against 47, which the detailed router finishes with no
   violation. With Metal3 adjusted to 0.35 the route after the repairs
@@ -752,14 +749,14 @@ These points are open, or no check of the project covers them in release 1.3.
   change may need another try.
 * Timing across the lane boundaries rests on the project's own flat timing
   script (``make flat-timing``). It passes in both modes at both corners,
-  with functional setup +0.699 ns (slow) and hold +0.062 ns (fast), and shift
-  setup +2.214 ns (slow) and hold +0.085 ns (fast). The routed netlists that
+  with functional setup +0.642 ns (slow) and hold +0.062 ns (fast), and shift
+  setup +2.233 ns (slow) and hold +0.089 ns (fast). The routed netlists that
   it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
-* ``make signoff`` does not build the hand-off views. The build of release_5
-  holds none, so ``make handoff`` and ``make handoff-readback`` have not been
-  run on release 1.3. Run both on the build before you use its views.
+* ``make signoff`` does not build the hand-off views. ``make handoff`` and
+  ``make handoff-readback`` ran on the build of release_6 and passed; a
+  rebuilt layout needs both again before you use its views.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,

@@ -875,27 +875,47 @@ runs from the centre to both pairs, and each pair's host word runs back to the
 centre.
 
 The nets across the busiest section, between ``u_ram1`` and the centre, are
-estimated as follows.
+estimated as follows. The measured figures count the nets across the cut at
+``u_ram1``'s east edge, in the strip and over the SRAM together, at the
+global route of release_6 (``make strip-usage``), each net with its
+repeaters counted once.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
      - Nets (estimate)
+     - Nets (measured)
    * - host bus (address 16, write data 32, strobes 4, read data 32, control 4)
      - 88
+     - 70
    * - table write bus to the west pair
      - 49
+     - 47 with the row below (write data 32; addresses, masks and enables 15)
    * - read row and enables
      - 12
+     - counted in the row above
    * - west row word
      - 60
+     - 4
    * - west host word
      - 32
+     - 40
+   * - read words of ``u_ram0`` and ``u_ram1`` ahead of the selects
+     - 0
+     - 128 (67 and 61)
    * - clocks, resets and scan control
      - 10
+     - 13 (clocks 7, scan 6)
+   * - other nets, not traced to a bus
+     - 0
+     - 42
    * - total
      - 251
+     - 344 (129 in the strip, 215 over ``u_ram1``)
+
+The west pair's selects stand 8 um east of this cut, in the centre's rows,
+so both SRAMs' read words still cross it and the row word hardly does.
 
 The earlier bus plan estimated 225 here with one shared read bus for the
 datapath and the host. It is 26 nets more, because the host word needs its

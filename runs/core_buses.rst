@@ -153,7 +153,14 @@ Committed settings
    * - core_route_31
      - 41463ac (layout inputs of 7761183) at four threads
      - global route accepted with the same figures, detailed route stopped
-       at 32 violations after 50 minutes
+       at 32 violations after 50 minutes, when every run on the machine was
+       ended
+   * - core_route_34
+     - core_route_31's saved global route, detailed route again at four
+       threads (cc261b7, the same layout inputs)
+     - detailed route clean after 54 minutes and its antenna rounds, one
+       antenna net (``u_axi.host_strb[0]``) left for the ECO as at eight
+       threads; setup +0.804 ns, hold +0.109 ns (estimated)
    * - core_route_32
      - placement density 0.70, four threads
      - first global route accepted, the route after the repairs failed
@@ -171,5 +178,8 @@ What was not run
 ----------------
 
 The neighbouring runs at the two densities ran at four threads instead of
-seven. The run at four threads did not converge in 50 minutes. No run counted the nets just
+seven; global route gave the same figures at four, seven and eight threads
+on the committed settings, so the thread count is not their cause. No run
+of the density neighbours was repeated, and no change was tried that would
+route them. No run counted the nets just
 east of the pair selects, in the centre, where the plan's 251 nets apply.

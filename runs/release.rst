@@ -4,6 +4,52 @@ Releases
 Release 1.3
 -----------
 
+The release run release_6 took a clean clone of commit d618d9e with an empty
+``build/`` (a link to an empty folder) and built both levels to GDS, the
+top's ECO included, at seven threads for the top as committed (``make
+lane-synth lane-final lane-views core-final core-eco``). Before the sign-off
+the checkout was brought to d390026, which adds the record of core_eco_12 and
+documents, so no stage was built again. ``make -k signoff
+SIGNOFF_FLAGS=--release`` then ran the whole sign-off of both levels under
+the release bars, and the project's own scripts. The hand-off views and their
+read-back followed in the same checkout.
+
+The lane's final DEF (sha256 243b008f...) is byte for byte that of release_5,
+and so are the top's final DEF and its global route (``make strip-usage``
+gives release_5's figures). The top's DEF after the ECO is byte for byte that
+of core_eco_12, whose whole sign-off with ``--record`` wrote the figures in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks passed, figures equal to the record
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks passed, levels and record included
+       (setup +0.882 ns, hold +0.102 ns, power 63.6 mW)
+   * - the project's own scripts (floorplan and scan checks, scan shift,
+       clock targets of each level, TCK, flat clock and flat timing, four-state
+       simulation)
+     - every script passed (``signoff: every level and script passed``);
+       starting utilization 50.56%, port registers 2.527 to 2.574 ns (slow),
+       fill-table SRAMs -0.705 to -0.565 ns (slow)
+   * - ``make handoff``
+     - every view written under ``build/handoff`` (GDS, LEF, netlist, SPEF of
+       each corner, Liberty of each mode and corner, SDC of each mode, the
+       skew schedule)
+   * - ``make handoff-readback``
+     - every view read back, every shape of both GDS files inside its outline
+       (4430.000 x 1099.980 um for the top), the top on the lane's models
+       within 0.014 ns of flat timing at every corner and mode
+   * - ``make handoff-readback-selftest``
+     - the shape past the outline, the bad abstract and the wrong-corner lane
+       model fail as they must
+   * - ``.ci/run`` in a fresh clone with an empty ``HOME``
+     - CI_RESULT
+
 The release run release_5 took a clean clone of commit 7761183 with an empty
 ``build/`` (a link to an empty folder) and built both levels to GDS, the
 top's ECO included, at seven threads for the top as committed
@@ -53,8 +99,7 @@ its antenna rounds, and the ECO (no listed pins, its slew repair and four
    * - ``make handoff``, ``make handoff-readback``
      - not run
 
-Release 1.3 was therefore not tagged, and ``v1.2`` stays the released
-layout.
+Release 1.3 was therefore not tagged from release_5.
 
 Release 1.2
 -----------

@@ -108,3 +108,5 @@ core_eco_10,2026-12-24,cc261b7,bbfb_core,eco,0.786,0.000,0.103,,0,,release_5 ECO
 core_eco_11,2026-12-24,41463ac,bbfb_core,eco,0.788,0.000,0.106,,0,,release_5 ECO with a 3 um blockage beside the SRAMs' side edges (65 cells moved out); detailed route clean after its antenna rounds; whole sign-off with --record: every check passed but electrical (u_ram0 A_DIN[28] 0.396 ns edge at the fast corner against 0.38)
 release_5,2026-12-24,7761183,bbfb_core,eco,0.786,0.000,0.103,,0,249228,release 1.3 candidate ECO (no listed pins; slew repair and four tck buffers); routed clean; whole sign-off with --record passed every check that ran but drc (NW.b1 at 39.11 514.32 um); mutants and record not reached; not released
 core_eco_12,2026-12-24,d618d9e,bbfb_core,eco,0.879,0.000,0.106,,0,249235,ECO on release_5's final database: one root delay buffer out; u_ram0's SRAM tap one buffer up its branch; pin buffer at u_ram0 A_DIN[28]; 366 nets rerouted; detailed route clean; clock targets pass at both corners; whole sign-off with --record: SIGNOFF PASS (setup +0.882 hold +0.102)
+core_route_34,2026-12-24,cc261b7,bbfb_core,detailed route,0.804,0.000,0.109,,0,,neighbour of release_5 and release_6 at four threads: detailed route again from core_route_31's saved global route; clean after 54 minutes with one antenna net left for the ECO
+release_6,2026-12-24,d618d9e,bbfb_core,eco,0.879,0.000,0.106,,0,249235,release 1.3: clean clone of d618d9e with an empty build; lane and top final DEF equal to release_5's; ECO DEF equal to core_eco_12's; make -k signoff SIGNOFF_FLAGS=--release at d390026: SIGNOFF PASS at both levels and every own script passed
