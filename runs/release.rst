@@ -47,8 +47,8 @@ of core_eco_12, whose whole sign-off with ``--record`` wrote the figures in
    * - ``make handoff-readback-selftest``
      - the shape past the outline, the bad abstract and the wrong-corner lane
        model fail as they must
-   * - ``.ci/run`` in a fresh clone with an empty ``HOME``
-     - CI_RESULT
+   * - ``.ci/run`` in a fresh clone of c3f1a72 with an empty ``HOME``
+     - passed in 997 s
 
 The release run release_5 took a clean clone of commit 7761183 with an empty
 ``build/`` (a link to an empty folder) and built both levels to GDS, the
