@@ -173,13 +173,13 @@ Committed settings
      - placement density 0.70 at seven threads (c3f1a72, the layout inputs
        of release_6)
      - first global route accepted, the route after the repairs failed
-       (GRT-0232), up to 236% of the tracks near (2174.4, 374.4) um, beside
-       the east end of ``u_lane0``'s pins next to the south channel
+       (GRT-0232); the router's warning names up to 236% of the tracks near
+       (2174.4, 374.4) um
    * - core_route_36
      - placement density 0.80 at seven threads (c3f1a72)
      - first global route failed (GRT-0116), 4,741 tracks of overflow on 442
-       short gcell edges after its extra passes, up to 213% near
-       (2174.4, 403.2) um, the same place
+       short gcell edges after its extra passes; the router's warning names
+       up to 213% near (2174.4, 403.2) um
    * - core_eco_9
      - release_5's ECO with one added buffer on the table write net at
        ``u_ram1`` A_DIN[25] (probe)
@@ -190,7 +190,10 @@ What was not run
 
 The neighbouring runs at the two densities failed at four threads and again
 at the committed seven, each at the same stage, so the thread count is not
-their cause. Their hot spots lie where the band's nets turn into the south
-channel, which carries 83 nets against 47 tracks at the committed density.
-No change was tried that would route them. No run counted the nets just
+their cause. Their congestion reports put most of the overflow in the
+strips under the western SRAMs (about 800 gcell edges, 4,100 to 4,300 tracks
+over, horizontal) and the rest in the south channel (about 220 edges,
+vertical), the two places that are already over the router's capacity at the
+committed density (129 nets against 90 in a strip, 83 against 47 in the
+south channel). No change was tried that would route them. No run counted the nets just
 east of the pair selects, in the centre, where the plan's 251 nets apply.

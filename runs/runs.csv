@@ -110,5 +110,5 @@ release_5,2026-12-24,7761183,bbfb_core,eco,0.786,0.000,0.103,,0,249228,release 1
 core_eco_12,2026-12-24,d618d9e,bbfb_core,eco,0.879,0.000,0.106,,0,249235,ECO on release_5's final database: one root delay buffer out; u_ram0's SRAM tap one buffer up its branch; pin buffer at u_ram0 A_DIN[28]; 366 nets rerouted; detailed route clean; clock targets pass at both corners; whole sign-off with --record: SIGNOFF PASS (setup +0.882 hold +0.102)
 core_route_34,2026-12-24,cc261b7,bbfb_core,detailed route,0.804,0.000,0.109,,0,,neighbour of release_5 and release_6 at four threads: detailed route again from core_route_31's saved global route; clean after 54 minutes with one antenna net left for the ECO
 release_6,2026-12-24,d618d9e,bbfb_core,eco,0.879,0.000,0.106,,0,249235,release 1.3: clean clone of d618d9e with an empty build; lane and top final DEF equal to release_5's; ECO DEF equal to core_eco_12's; make -k signoff SIGNOFF_FLAGS=--release at d390026: SIGNOFF PASS at both levels and every own script passed
-core_route_35,2026-12-24,c3f1a72,bbfb_core,global route,,,,,,,neighbour of release_6 at placement density 0.70 and seven threads; first global route accepted; the route after the repairs left 931 tracks of overflow and failed (GRT-0232); up to 236% near (2174.4 374.4) um beside the south channel
-core_route_36,2026-12-24,c3f1a72,bbfb_core,global route,,,,4741,,,neighbour of release_6 at placement density 0.80 and seven threads; first global route failed (GRT-0116) with 4741 tracks of overflow on 442 short gcell edges; up to 213% near (2174.4 403.2) um
+core_route_35,2026-12-24,c3f1a72,bbfb_core,global route,,,,,,,neighbour of release_6 at placement density 0.70 and seven threads; first global route accepted; the route after the repairs left 931 tracks of overflow and failed (GRT-0232); most overflow in the strips under the western SRAMs and in the south channel
+core_route_36,2026-12-24,c3f1a72,bbfb_core,global route,,,,4741,,,neighbour of release_6 at placement density 0.80 and seven threads; first global route failed (GRT-0116) with 4741 tracks of overflow on 442 short gcell edges; most overflow in the strips under the western SRAMs and in the south channel
