@@ -12,7 +12,8 @@ the checkout was brought to d390026, which adds the record of core_eco_12 and
 documents, so no stage was built again. ``make -k signoff
 SIGNOFF_FLAGS=--release`` then ran the whole sign-off of both levels under
 the release bars, and the project's own scripts. The hand-off views and their
-read-back followed in the same checkout.
+read-back followed in the same checkout. Brought to c3f1a72, the checkout
+wrote the hand-off once more, which copied only the skew schedule's new text.
 
 The lane's final DEF (sha256 243b008f...) is byte for byte that of release_5,
 and so are the top's final DEF and its global route (``make strip-usage``
