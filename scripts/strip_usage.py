@@ -146,7 +146,10 @@ def read_adjustments(path):
     if not match:
         raise InputError(f"{path}: no TOP_LAYER_ADJUSTMENTS")
     fields = match.group(1).split()
-    return {fields[i]: float(fields[i + 1]) for i in range(0, len(fields), 2)}
+    adjustments = {fields[i]: float(fields[i + 1]) for i in range(0, len(fields), 2)}
+    channel = re.search(r"^export TOP_CHANNEL_ADJUSTMENTS\s*=\s*(.*)$", text, re.M)
+    fields = channel.group(1).split() if channel else []
+    return adjustments, {fields[i]: float(fields[i + 1]) for i in range(0, len(fields), 2)}
 
 
 def plain(name):
@@ -430,7 +433,7 @@ def main():
         for path in (args.layout, args.guides, args.config):
             if not Path(path).is_file():
                 raise InputError(f"no {path}")
-        adjustments = read_adjustments(args.config)
+        adjustments, channel_adjustments = read_adjustments(args.config)
         progress(f"reading {args.layout}")
         layout = read_layout(args.layout)
         progress(f"reading {args.guides}")
@@ -461,6 +464,8 @@ def main():
     band, strip = geometry["band"], geometry["strip"]
     report.append(f"Band and channel usage at global route: {title}")
     report.append("layer adjustments " + ", ".join(f"{layer} {value}" for layer, value in adjustments.items()))
+    if channel_adjustments:
+        report.append("in the channels " + ", ".join(f"{layer} {value}" for layer, value in channel_adjustments.items()))
     report.append(f"band {um(band[0]):.2f} to {um(band[1]):.2f} um, strip {um(strip[0]):.2f} to "
                   f"{um(strip[1]):.2f} um, gcell {um(layout['gcell_x'][1] - layout['gcell_x'][0]):.1f} um")
     for cut in cuts:

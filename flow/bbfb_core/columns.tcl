@@ -31,8 +31,8 @@ proc supply_columns {} {
 
   # Add the channel's ground column
   # The pitch puts a power column in the channel but its ground columns over the
-  # lanes, so the channel's rows drew ground only along the Metal4 strap from
-  # the band. A ground column near the channel's west side joins them directly.
+  # lanes. A ground column near the channel's west side feeds the band's rails
+  # at the channel's mouths, where the centre's logic is densest.
   lappend columns [list VSS [expr { round(($lane_width + $::env(TOP_CHANNEL_GROUND_X)) * $dbu) }]]
   return $columns
 }

@@ -67,6 +67,10 @@ export TOP_SCAN_EXCLUDED = u_clocks.u_rst_*_sync.stage1_n*
 export TOP_SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_scan.tcl
 
+# Plain channels: the rows between the lanes are taken out after the rows are
+# cut at the macros
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channels.tcl
+
 # Band ends: room for the host pins at the west end and the scan pins at the east end
 # Narrow ends widen the band's centre, which holds most of the logic.
 export TOP_WEST_END = 40
@@ -160,6 +164,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 # tracks, and a reserve of 0.15 rounded that down to two, so the climbs over
 # the SRAMs had a third less room than their tracks (runs/core_buses.rst).
 export TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
+# The plain channels have no rows, so Metal2 needs no reserve for cell pins
+# there: it keeps that of Metal4. Outside them a cut of 0.57 on top brings
+# Metal2 back to its reserve of 0.65 (36,613 against 36,614 tracks at the
+# router's count on release_6's clock tree database; the router rounds each
+# gcell's tracks down, so the plain quotient of 0.588 would leave 30,990).
+export TOP_CHANNEL_ADJUSTMENTS = Metal2 0.15
+export TOP_OUTSIDE_CHANNEL_CUTS = Metal2 0.57
 
 # Global route
 # The hooks set the layers, tune the taps on the global routes and add the

@@ -50,7 +50,7 @@ $(CORE_BUILD)/synth.v: $(CORE_BUILD)/synth/netlist.v
 # Layout inputs
 core_flow := $(ROOT)/flow/bbfb_core
 bbfb_core_floorplan_inputs := $(addprefix $(core_flow)/,config.mk outline.tcl floorplan.tcl floorplan_scan.tcl \
-  macros.tcl pins.tcl pdn.tcl pdn_columns.tcl columns.tcl tracks.tcl fastroute.tcl) \
+  macros.tcl channels.tcl pins.tcl pdn.tcl pdn_columns.tcl columns.tcl tracks.tcl fastroute.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl outline.tcl) $(CORE_LANE_VIEWS)/bbfb_lane.lef
 bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl table_selects.tcl scan_chains.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt

@@ -27,17 +27,8 @@ foreach column [supply_columns] {
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Feed the rows of the two channels between the lanes
-# The TopMetal1 ground columns beside the channels lie over the lanes, so each
-# channel gets a Metal4 pair of its own, ground a quarter and power three quarters
-# of the way across, which runs on into the band's rails.
-set lane_master [[ord::get_db] findMaster bbfb_lane]
-set channel_west [expr { [$lane_master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
-set channel_pitch [expr { $::env(TOP_CHANNEL_WIDTH) / 2.0 }]
-add_pdn_stripe -grid core -layer Metal4 -width 1.2 -pitch $::env(TOP_CHANNEL_WIDTH) \
-  -spacing [expr { $channel_pitch - 1.2 }] -offset [expr { $channel_west + $channel_pitch / 2.0 - 0.6 }] \
-  -number_of_straps 2 -starts_with GROUND
-add_pdn_connect -grid core -layers {Metal1 Metal4}
+# The two channels between the lanes have no rows (flow/bbfb_core/channels.tcl),
+# so they get no straps of their own, and their Metal4 carries the buses.
 
 # Cross the SRAMs' Metal4 supply pins with a few Metal5 straps, one pair in the periphery and
 # one over the array, to leave Metal5 above them free for the band's buses
