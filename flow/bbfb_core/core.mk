@@ -101,11 +101,9 @@ ECO_SLEW_MARGIN ?= 10
 ECO_THREADS ?= 6
 
 # SRAM inputs that get a buffer beside the pin, and its cell
-# Release 1.2 needed three (runs/core_eco.rst). In release 1.3 the write-data
-# bit that u_ram0's A_DIN[28] and A_DIN[60] share runs 500 um along the SRAM's
-# edge from a driver beyond its east end, and sign-off read a 0.396 ns edge
-# at A_DIN[28] against 0.38 ns at the fast corner (ECO of release_5).
-ECO_PIN_BUFFERS ?= u_table.u_ram0.u_macro/A_DIN[28]
+# Release 1.2 needed three and release_6 one (runs/core_eco.rst); the layout
+# with plain channels needs none so far (runs/core_plain_channels.rst).
+ECO_PIN_BUFFERS ?=
 # Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
 ECO_RESIZE ?=
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
@@ -116,12 +114,11 @@ ECO_TCK_CELL ?= sg13g2_buf_16
 # Root delay buffers that the ECO takes out, and SRAM taps that it moves up
 # the tree, as instance:net, chosen from the clock targets on the extracted
 # wires of the routed top (runs/core_eco.rst, "Skew schedule on the extracted
-# wires"). Release_5's product read its port registers at 2.621 to 2.668 ns
-# against 2.50 +- 0.15 ns at the slow corner, and one buffer takes 0.119 ns off;
-# u_table.u_ram0 read an offset of -0.415 ns against -0.60 +- 0.15 ns, and the
-# net one buffer up its branch arrives 0.215 ns (slow) and 0.082 ns (fast) earlier.
-ECO_ROOT_BUFFERS_OUT ?= 1
-ECO_CLOCK_TAPS ?= u_table.u_ram0.u_macro:clknet_5_0_0__00415_
+# wires"). The layout with plain channels meets the schedule before the ECO:
+# port registers 2.571 to 2.608 ns and SRAM offsets -0.660 to -0.550 ns at the
+# slow corner (runs/core_plain_channels.rst), so the ECO edits no clock net.
+ECO_ROOT_BUFFERS_OUT ?= 0
+ECO_CLOCK_TAPS ?=
 eco_flow = $(call block_flow,$(CORE)) WORK_HOME=$(ECO_BUILD)/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 
