@@ -110,11 +110,7 @@ export TOP_TABLE_STRAP_OFFSET = 31
 # Placement
 # A high density keeps the centre's logic in the centre. At 0.60 it spread
 # along the strips under the SRAMs, and the band's long nets overflowed them.
-# With plain channels, 0.70 spread it into the strips under u_ram0 and u_ram2
-# and the detailed route did not converge, 0.75 and 0.80 routed clean, and
-# 0.80 left the busiest strip cut at 117 nets against 136 at 0.75
-# (runs/core_plain_channels.rst). 0.80 keeps a routed step on either side.
-export PLACE_DENSITY = 0.80
+export PLACE_DENSITY = 0.75
 
 # The placer weights nets by timing but leaves the netlist alone, and the
 # repairs after it buffer instead. With the placer's own buffering the band of
