@@ -100,12 +100,19 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SLEW_MARGIN ?= 10
 ECO_THREADS ?= 6
 
-# SRAM inputs that get a buffer beside the pin, and its cell
-# Release 1.2 needed three and release_6 one (runs/core_eco.rst); the layout
-# with plain channels needs none so far (runs/core_plain_channels.rst).
-ECO_PIN_BUFFERS ?=
+# Inputs that get a buffer beside the pin, and its cell
+# Release 1.2 needed three SRAM pins and release_6 one (runs/core_eco.rst). On
+# release_7 sign-off read an antenna ratio of 248 against 200 on Metal5 at
+# _12073_/A2, a west row select at the end of a 690 um table read net; its
+# buffer takes the long wire off the select's small gate
+# (runs/core_plain_channels.rst).
+ECO_PIN_BUFFERS ?= _12073_/A2
 # Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
-ECO_RESIZE ?=
+# On release_7 the repair's sg13g2_buf_4 on a table read net that the router
+# takes 3,098 um round the crowded strip under u_ram1 (net18231, 500 um
+# between its ends) gave its loads a 2.877 ns edge at the slow corner against
+# 2.507 ns in sign-off.
+ECO_RESIZE ?= net18231:sg13g2_buf_16
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # The tree's aim for clock pins at the slow corner, with a margin of 5%, and
 # the clock buffer that a tck buffer driving a slower edge becomes
