@@ -10,12 +10,16 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The figures on this page come from release 1.3, which the release run
-release_6 built from a clean checkout of commit d618d9e: the top and its ECO
-of that run, and the lane, whose layout is that of the lane's run lane_rc_3 of
-release 1.2 (the run table is ``runs/runs.csv``, the release record
-``runs/release.rst``). The sign-off figures (static IR drop and port timing)
-come from the whole sign-off of release_6.
+The figures on this page come from release 1.3. Those that name release_7
+come from the release run that built commit a8f0ac5 from a clean checkout,
+with its ECO at 34957fa: the top and its ECO of that run, and the lane, whose
+layout is that of the lane's run lane_rc_3 of release 1.2 (the run table is
+``runs/runs.csv``, the release record ``runs/release.rst``). Tables that
+name release_6 come from the first release run of 1.3, built from the same
+outline, pin script and lane placement, and were not measured again on
+release_7: the instance and pin tables, the supply columns, the port timing,
+TCK, the scan chains and the antenna diodes. Release_7 changes the top's
+layout inside the outline (plain channels, ``runs/core_plain_channels.rst``).
 
 Outline
 -------
@@ -209,8 +213,9 @@ keeps each strap on its net. The lane-to-lane step of 2230 um is no whole
 number of pitches, so the block's columns over the west lanes and over the
 east lanes stand at two phases, each on its own lanes' straps. The columns
 join the lanes' grids, the fill-table SRAMs' grids and the band's rails. The
-column at x = 2205.0 um feeds ground to the rows of the centre channel, where
-the west phase puts only a power column. The settings are
+column at x = 2205.0 um feeds ground to the band's rails at the mouths of the
+centre channels, where the west phase puts only a power column. The channels
+themselves have no rows and hold no cells. The settings are
 ``TOP_STRAP_WIDTH``, ``TOP_STRAP_PITCH``, ``TOP_STRAP_GROUND_X`` and
 ``TOP_CHANNEL_GROUND_X`` in ``flow/bbfb_core/config.mk``.
 
@@ -231,7 +236,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop in the sign-off of release_6 (top and lane)
+.. list-table:: Static IR drop in the sign-off of release_7 (top) and of the lane
    :header-rows: 1
 
    * - Level
@@ -240,11 +245,11 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.37% (4.48 mV), at the host port registers at the west end
+     - 0.086% (1.03 mV), in the band at x = 1786 um
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.14% (1.73 mV), in the band at x = 2836 um
+     - 0.075% (0.90 mV), beside ``u_ram1``'s early clock buffer
      - 1.5%
    * - ``bbfb_lane``
      - VDD
@@ -255,7 +260,10 @@ activity of the sustained workload.
      - 0.05% (0.62 mV)
      - 1.5%
 
-Added up, no cell of the block sits more than 0.45% (VDD) or 0.19% (VSS)
+Release_6, whose channels held rows fed by a Metal4 pair, read 0.37%
+(4.48 mV, at the host port registers) and 0.14% at the top.
+
+Added up, no cell of the block sits more than 0.17% (VDD) or 0.13% (VSS)
 from its rail's value at the block's pins. The top's figure counts each lane
 as one load with the power of the lane's own sign-off, so it is an estimate
 where it reaches the lanes. The chip grid's own drop up to the block's pins is
@@ -306,7 +314,7 @@ and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
 extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.3 (lane_rc_3, release_6)
+.. list-table:: Clock trees of release 1.3 (lane_rc_3, release_7)
    :header-rows: 1
 
    * - Figure
@@ -320,34 +328,32 @@ extraction takes each via layer's resistance from the technology LEF.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.850 ns
-     - 1.202 ns
+     - 2.914 ns
+     - 1.226 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.443 ns
-     - 0.190 ns
+     - 0.556 ns
+     - 0.215 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.527 to 2.574 ns
-     - 1.043 to 1.070 ns
+     - 2.572 to 2.609 ns
+     - 1.056 to 1.087 ns
    * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.705 to -0.565 ns
-     - -0.300 to -0.230 ns
+     - -0.664 to -0.556 ns
+     - -0.268 to -0.216 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
      - -0.266 ns
 
-Every figure lies within its plan. The tree step tunes the tree on
-global-route estimates, which left the port registers at 2.668 ns and
-``u_ram0``'s early clock at -0.415 ns at the slow corner, outside the
-150 ps that the specification allows. The top's ECO takes one root delay
-buffer out and moves ``u_ram0``'s tap one buffer up its branch of the tree,
-both chosen on the extracted wires (``runs/core_eco.rst``, "Skew schedule on
-the extracted wires"). The extra wire of that tap delays one branch of the
-tree, which is why the skew outside the schedule grew from 0.336 ns to
-0.443 ns at the slow corner.
+Every figure lies within its plan, with no clock edit in the top's ECO. In
+release_6, whose channels held cells, the tree step's global-route estimates
+left the port registers at 2.668 ns and ``u_ram0``'s early clock at
+-0.415 ns at the slow corner, and its ECO corrected both on the extracted
+wires (``runs/core_eco.rst``, "Skew schedule on the extracted wires"). The
+skew outside the schedule is 0.556 ns at the slow corner, within the 0.7 ns
+of the specification.
 
 The "Skew schedule" lists the intentional offsets inside the block. The
 block's timing models count from the ``clk_s`` pin, so the setup and hold arcs
@@ -736,17 +742,19 @@ These points are open, or no check of the project covers them in release 1.3.
 
 * The tree step tunes the clock tree on global-route estimates, which still
   aim the root delay above plan and do not see the crowded pin strip under
-  the fill-table SRAMs. The skew schedule is met only because the top's ECO
-  corrects two points on the extracted wires (``runs/core_eco.rst``). A new
-  layout of the top needs its clock targets measured again after the ECO.
-* The band and the south channel route with little margin. In the global
-  route of release_6 the busiest strip cut, at the east edge of ``u_ram1``,
-  carries 129 nets against the router's capacity of 90, and the south
-  channel 83 nets against 47, which the detailed router finishes with no
-  violation. With Metal3 adjusted to 0.35 the route after the repairs
-  failed in the south channel, and a band of 58 rows with 40 um channels
-  did not finish its detailed route (``runs/core_buses.rst``). A netlist
-  change may need another try.
+  the fill-table SRAMs. Release_7's routed top meets the skew schedule with
+  no clock edit, but release_6's needed two, made by its ECO on the extracted
+  wires (``runs/core_eco.rst``). A new layout of the top needs its clock
+  targets measured again after the ECO.
+* The band routes with little margin. In the global route of release_7 the
+  busiest strip cut, at the east edge of ``u_ram1``, carries 136 nets
+  against the router's capacity of 90, and the climb onto ``u_ram1`` 166
+  against TopMetal1's 161, which the detailed router finishes with no
+  violation. The channels have no rows and carry their 52 and 57 pin nets
+  against 96 tracks. Of the neighbouring runs, four, seven and eight threads
+  and placement density 0.80 route clean, and density 0.70 does not finish
+  its detailed route (``runs/core_plain_channels.rst``). A netlist change may
+  need another try.
 * Timing across the lane boundaries rests on the project's own flat timing
   script (``make flat-timing``). It passes in both modes at both corners,
   with functional setup +0.642 ns (slow) and hold +0.062 ns (fast), and shift
@@ -755,7 +763,7 @@ These points are open, or no check of the project covers them in release 1.3.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. ``make handoff`` and
-  ``make handoff-readback`` ran on the build of release_6 and passed; a
+  ``make handoff-readback`` ran on the build of release_7 and passed; a
   rebuilt layout needs both again before you use its views.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.

@@ -403,7 +403,7 @@ below). Metal5 straps over the fill-table SRAMs are kept sparse because Metal5
 carries most of the band's east-west nets.
 
 The channels between lanes 0 and 1 and between lanes 2 and 3 are plain
-channels of 30 um (the specification allows 50 um). They carry the sample and kick buses and ``clk_s``.
+channels of 30 um (the specification allows 50 um). They carry the sample and kick buses and ``clk_s``, and have no rows, so they hold no cells.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +877,7 @@ centre.
 The nets across the busiest section, between ``u_ram1`` and the centre, are
 estimated as follows. The measured figures count the nets across the cut at
 ``u_ram1``'s east edge, in the strip and over the SRAM together, at the
-global route of release_6 (``make strip-usage``), each net with its
+global route of release_7 (``make strip-usage``), each net with its
 repeaters counted once.
 
 .. list-table::
@@ -888,31 +888,32 @@ repeaters counted once.
      - Nets (measured)
    * - host bus (address 16, write data 32, strobes 4, read data 32, control 4)
      - 88
-     - 70
+     - 73
    * - table write bus to the west pair
      - 49
-     - 47 with the row below (write data 32; addresses, masks and enables 15)
+     - 49 with the row below (write data 32; addresses, masks and enables 17)
    * - read row and enables
      - 12
      - counted in the row above
    * - west row word
      - 60
-     - 4
+     - 1
    * - west host word
      - 32
-     - 40
+     - 23
    * - read words of ``u_ram0`` and ``u_ram1`` ahead of the selects
      - 0
-     - 128 (67 and 61)
+     - 133 (70 and 63)
    * - clocks, resets and scan control
      - 10
-     - 13 (clocks 7, scan 6)
+     - 13 (clocks 8, scan 5)
    * - other nets, not traced to a bus
      - 0
-     - 42
+     - 54
    * - total
      - 251
-     - 344 (129 in the strip, 215 over ``u_ram1``)
+     - 346 (136 in the strip, 210 over ``u_ram1``); release_6 carried 344
+       (129 and 215)
 
 The west pair's selects stand 8 um east of this cut, in the centre's rows,
 so both SRAMs' read words still cross it and the row word hardly does.
@@ -965,17 +966,21 @@ Channels and pins
 
 A 30 um channel holds 62 vertical tracks on each of Metal2 and Metal4 at a
 pitch of 0.48 um, and 13 on TopMetal1. The south channel has 52 pins and the
-north channel 57, but at global route their mid-height lines carry 65 and 51
-nets, since the sample inputs' hold delay cells and the clock stand in the
-channel. The router's reserves leave 47 of the 137 tracks (Metal2 12, Metal4
-32, TopMetal1 3), so the south channel is over the router's capacity and is
-finished by the detailed router.
+north channel 57. The channels are plain: they have no rows
+(``flow/bbfb_core/channels.tcl``), so no cell stands in them and each pin's
+net runs straight to the band. Without cell pins to reach, Metal2 keeps the
+reserve of Metal4 (0.15) there, and the router counts 96 of the 137 tracks
+(Metal2 41, Metal4 52, TopMetal1 3) at each channel's mid-height. At global
+route of release_7 the south channel carries 52 nets and the north channel
+57 (``runs/core_plain_channels.rst``). With rows in the channels, release_6
+placed 445 cells in the south channel (the sample inputs' hold delay cells,
+port buffers and sample registers) and 77 in the north one, and the south
+channel carried 83 nets against the router's 47 tracks.
 
 Each 10 um of channel adds about 27 tracks of router capacity and costs
-about two thirds of a row (11,000 um2 of core). The nets would need 45 um
-(87 tracks for 76 nets, with 15% to spare). The die-area goal then leaves a
-band of 58 rows, whose strips of seven rows did not route ("Stated
-outline"), so the channels stay at 30 um and their load is listed as open.
+about two thirds of a row (11,000 um2 of core). With plain channels, 30 um
+leaves 44 tracks to spare in the south channel and 39 in the north one, so
+the channels stay at 30 um.
 The west edge has 116 pins within the band's 223 um, one every 1.92 um on one
 layer.
 

@@ -195,5 +195,7 @@ strips under the western SRAMs (about 800 gcell edges, 4,100 to 4,300 tracks
 over, horizontal) and the rest in the south channel (about 220 edges,
 vertical), the two places that are already over the router's capacity at the
 committed density (129 nets against 90 in a strip, 83 against 47 in the
-south channel). No change was tried that would route them. No run counted the nets just
+south channel). The plain channels of ``runs/core_plain_channels.rst`` take
+the south channel's part away: with them the run at 0.80 routes clean, and
+the run at 0.70 passes global route but not detailed route. No run counted the nets just
 east of the pair selects, in the centre, where the plan's 251 nets apply.

@@ -4,6 +4,68 @@ Releases
 Release 1.3
 -----------
 
+The release run release_7 took a clean clone of commit a8f0ac5 with an empty
+``build/`` (a link to an empty folder) and built both levels to the top's
+final stage at seven threads (``make lane-synth lane-final lane-views
+core-final``). The checkout was then brought to 34957fa, whose ECO settings
+were chosen from this build (``runs/core_plain_channels.rst``), and ``make
+core-eco`` built the ECO; no other stage was built again. After the lane's
+sign-off and the top's with ``--record``, the checkout was brought to
+8ee76ea, which adds the record, and ``make -k signoff
+SIGNOFF_FLAGS=--release`` ran the whole sign-off of both levels under the
+release bars, and the project's own scripts. The hand-off views and their
+read-back followed in the same checkout. CI ran in a fresh clone of 8ee76ea.
+
+The lane's final DEF is byte for byte that of release_6. The top's route and
+final DEFs are byte for byte those of core_route_37 (the same layout inputs,
+built earlier with the lane copied in), and so is the first ECO's DEF with
+that of core_route_37's ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --record`` on the ECO of
+       c255f66 (no listed edits), after the top's record run had started
+       without the lane's run, which its levels check needs
+     - antenna and electrical failed (``runs/core_plain_channels.rst``); the
+       run was stopped when the ECO was built again
+   * - ``signoff run signoff/bbfb_lane.toml -j 8``, then
+       ``signoff run signoff/bbfb_core.toml -j 8 --record`` on the ECO of
+       34957fa
+     - SIGNOFF PASS at both levels (lane 30 checks, top 30 and the record):
+       setup +0.577 ns, hold +0.111 ns, power 63.25 mW, static drop 0.086%
+       (VDD) and 0.075% (VSS)
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks passed, levels and record included
+   * - the project's own scripts (floorplan and scan checks, scan shift,
+       clock targets of each level, TCK, flat clock and flat timing, four-state
+       simulation)
+     - every script passed (``signoff: every level and script passed``);
+       starting utilization 50.56%, port registers 2.572 to 2.609 ns (slow),
+       fill-table SRAMs -0.664 to -0.556 ns (slow), flat func setup
+       +0.563 ns (slow) and hold +0.062 ns (fast)
+   * - ``make handoff``
+     - every view written under ``build/handoff`` (GDS, LEF, netlist, SPEF of
+       each corner, Liberty of each mode and corner, SDC of each mode, the
+       skew schedule)
+   * - ``make handoff-readback``
+     - every view read back, every shape of both GDS files inside its outline
+       (4430.000 x 1099.980 um for the top), the top on the lane's models
+       within 0.013 ns of flat timing at every corner and mode
+   * - ``make handoff-readback-selftest``
+     - the shape past the outline, the bad abstract and the wrong-corner lane
+       model fail as they must
+   * - ``.ci/run`` in a fresh clone of 8ee76ea with an empty ``HOME``
+     - passed in 562 s
+
+The first release run of 1.3, release_6, is described next. Its tag
+``v1.3`` now stands on the commit of release_7, and 26038d8 keeps the tag
+``v1.3-release_6``.
+
 The release run release_6 took a clean clone of commit d618d9e with an empty
 ``build/`` (a link to an empty folder) and built both levels to GDS, the
 top's ECO included, at seven threads for the top as committed (``make

@@ -112,3 +112,17 @@ core_route_34,2026-12-24,cc261b7,bbfb_core,detailed route,0.804,0.000,0.109,,0,,
 release_6,2026-12-24,d618d9e,bbfb_core,eco,0.879,0.000,0.106,,0,249235,release 1.3: clean clone of d618d9e with an empty build; lane and top final DEF equal to release_5's; ECO DEF equal to core_eco_12's; make -k signoff SIGNOFF_FLAGS=--release at d390026: SIGNOFF PASS at both levels and every own script passed
 core_route_35,2026-12-24,c3f1a72,bbfb_core,global route,,,,,,,neighbour of release_6 at placement density 0.70 and seven threads; first global route accepted; the route after the repairs left 931 tracks of overflow and failed (GRT-0232); most overflow in the strips under the western SRAMs and in the south channel
 core_route_36,2026-12-24,c3f1a72,bbfb_core,global route,,,,4741,,,neighbour of release_6 at placement density 0.80 and seven threads; first global route failed (GRT-0116) with 4741 tracks of overflow on 442 short gcell edges; most overflow in the strips under the western SRAMs and in the south channel
+core_route_37,2026-12-24,a8f0ac5,bbfb_core,detailed route,0.879,0.000,0.113,,0,249622,plain channels (rows out of the two channels; Metal2 reserve 0.15 there and 0.65 elsewhere); first global route accepted; detailed route clean in 26 minutes; final report -0.413 ns on u_table.row_data[47] (a buffer driving 0.59 pF); clock targets pass at both corners before the ECO
+core_route_38,2026-12-24,a8f0ac5,bbfb_core,detailed route,0.349,0.000,0.063,,2563,,neighbour of core_route_37 at placement density 0.70; global route accepted; detailed route stopped by the stage's one-hour limit at 2563 violations over and under the west half of u_ram2
+core_route_39,2026-12-24,a8f0ac5,bbfb_core,detailed route,0.890,0.000,0.111,,0,,neighbour of core_route_37 at placement density 0.80; global route accepted; detailed route clean
+core_route_40,2026-12-24,a8f0ac5,bbfb_core,detailed route,0.879,0.000,0.113,,0,,neighbour of core_route_37 at four threads; placement and global and detailed route DEFs equal to core_route_37's
+core_route_41,2026-12-24,a8f0ac5,bbfb_core,detailed route,0.879,0.000,0.113,,0,,neighbour of core_route_37 at eight threads (clean clone); DEFs equal to core_route_37's
+core_band_16,2026-12-24,a8f0ac5,bbfb_core,global route,,,,5744,,,probe: as core_route_37 with each pin strip held to 40% cell density during global placement; first global route congestion 5744 (0.75) 9567 (0.70) 5256 (0.80) tracks against 5487 8705 5936 without; not kept
+release_7,2026-12-24,a8f0ac5,bbfb_lane,final,1.316,0.000,0.112,,0,287526,release 1.3: clean clone of a8f0ac5 with an empty build; lane final DEF equal to release_6's
+release_7,2026-12-24,a8f0ac5,bbfb_core,final,-0.413,-0.413,0.113,,0,249622,release 1.3: clean clone of a8f0ac5 with an empty build at seven threads; route and final DEFs equal to core_route_37's; starting utilization 50.56%
+core_eco_13,2026-12-24,c255f66,bbfb_core,eco,0.702,0.000,0.113,,0,250329,release_7's ECO: no clock edit and no pin buffer; 372 nets rerouted; detailed route and antenna rounds clean; DEF equal to the same ECO on core_route_37; whole sign-off with --record failed antenna (net16956 ratio 248 on Metal5) and electrical (2.877 ns edge on net18231) and was stopped
+core_route_42,2026-12-24,a8f0ac5,bbfb_core,final,0.997,0.000,0.087,,0,,probe of density 0.80 as the committed setting (7acb691; core_route_39 continued to its final stage): final report +0.997 ns; port registers 2.534 to 2.672 ns at the slow corner against 2.50 +- 0.15
+core_eco_14,2026-12-24,a8f0ac5,bbfb_core,eco,,,,,29,,probe: core_route_42's ECO taking one root delay buffer out (settings on the command line); detailed route left 29 violations over the west half of u_ram2 and extraction stopped on 38 shorts (RCX-0577); density 0.80 not kept
+core_route_43,2026-12-24,7acb691,bbfb_core,detailed route,0.708,0.000,0.077,,37,,neighbour of 7acb691 at placement density 0.85; global route accepted; detailed route stopped at 37 violations after 32 passes when density 0.80 was not kept; no result
+core_eco_15,2026-12-24,34957fa,bbfb_core,eco,0.650,0.000,0.113,,0,,release_7's ECO: buffer beside _12073_/A2 (Metal5 antenna) and sg13g2_buf_16 on the driver of net18231 (2.877 ns edge); 373 nets rerouted; detailed route clean
+core_eco_16,2026-12-24,34957fa,bbfb_core,eco,0.705,0.000,0.113,,0,,probe: core_eco_15's settings with one more buffer on the table write net at u_ram1 A_DIN[25] on core_route_37's final database; detailed route clean

@@ -166,23 +166,28 @@ Release 1.3
 -----------
 
 Excerpt of ``signoff run signoff/bbfb_core.toml -j 8 --release`` in the
-release run release_6, which ``make -k signoff SIGNOFF_FLAGS=--release``
-started in the clean checkout (``runs/release.rst``). Notes are left out.
+release run release_7, which ``make -k signoff SIGNOFF_FLAGS=--release``
+started in the clean checkout at 8ee76ea (``runs/release.rst``). Notes are
+left out.
 
 ::
 
-  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-rel14/signoff/bbfb_core
-  PASS  antenna      1 of 1 items passed, 70 s
-  PASS  electrical   19 of 19 items passed, 103 s
-  PASS  slack        42 of 42 items passed, 103 s
-  PASS  ir           2 of 2 items passed, 650 s
-  PASS  lvs          11 of 11 items passed, 741 s
-  PASS  drc          3 of 3 items passed, 789 s
-  PASS  mutants      2 of 2 items passed, 965 s
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-rel15/signoff/bbfb_core
+  PASS  antenna      1 of 1 items passed, 57 s
+  PASS  electrical   19 of 19 items passed, 182 s
+  PASS  slack        42 of 42 items passed, 183 s
+  PASS  ir           2 of 2 items passed, 471 s
+  PASS  lvs          11 of 11 items passed, 549 s
+  PASS  drc          3 of 3 items passed, 562 s
+  PASS  mutants      2 of 2 items passed, 704 s
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS bbfb_core: 31 passed; not applicable: frozen, rebuilt, faults
 
 The recorded figures of this layout (``runs/signoff.csv``, from the whole
-sign-off of core_eco_12, whose DEF is byte for byte that of release_6)
-are setup +0.882 ns, hold +0.102 ns, power 63.6 mW, static drop 0.37% (VDD,
-4.48 mV at the host port's registers) and 0.14% (VSS).
+sign-off with ``--record`` of the same products) are setup +0.577 ns, hold
++0.111 ns, power 63.25 mW, static drop 0.086% (VDD, 1.03 mV) and 0.075%
+(VSS, 0.90 mV).
+
+Release_6, the release run of 1.3 as first tagged, gave SIGNOFF PASS in the
+same way, with setup +0.882 ns, hold +0.102 ns, power 63.6 mW and static drop
+0.37% (VDD) and 0.14% (VSS).
