@@ -126,3 +126,12 @@ core_eco_14,2026-12-24,a8f0ac5,bbfb_core,eco,,,,,29,,probe: core_route_42's ECO 
 core_route_43,2026-12-24,7acb691,bbfb_core,detailed route,0.708,0.000,0.077,,37,,neighbour of 7acb691 at placement density 0.85; global route accepted; detailed route stopped at 37 violations after 32 passes when density 0.80 was not kept; no result
 core_eco_15,2026-12-24,34957fa,bbfb_core,eco,0.650,0.000,0.113,,0,,release_7's ECO: buffer beside _12073_/A2 (Metal5 antenna) and sg13g2_buf_16 on the driver of net18231 (2.877 ns edge); 373 nets rerouted; detailed route clean
 core_eco_16,2026-12-24,34957fa,bbfb_core,eco,0.705,0.000,0.113,,0,,probe: core_eco_15's settings with one more buffer on the table write net at u_ram1 A_DIN[25] on core_route_37's final database; detailed route clean
+core_route_44,2026-12-24,55d6201,bbfb_core,detailed route,0.924,0.000,0.114,,976,,probe: centre units moved into the centre after global placement without the strip cap (55d6201's first half); density 0.70; 273 cells moved; detailed router gave up after five rounds at 976 violations over u_ram1 and u_ram0
+core_route_45,2026-12-24,55d6201,bbfb_core,detailed route,0.964,0.000,0.105,,0,,probe: centre units moved without the strip cap; density 0.80; 68 cells moved; detailed route clean; at 0.75 the same change moved no cell and gave release_7's placement and clock tree DEFs
+core_route_46,2026-12-24,55d6201,bbfb_core,detailed route,0.914,0.000,0.114,,0,,neighbour of 55d6201 at density 0.70 (centre units moved and the strip under u_ram0 capped at 28%); first global route accepted (8908); detailed route clean in 19 minutes
+release_8,2026-12-24,55d6201,bbfb_lane,final,,,,,0,,trial release run: clean clone of 55d6201 with an empty build; lane final DEF equal to release_7's
+release_8,2026-12-24,55d6201,bbfb_core,final,0.818,0.000,0.111,,0,,trial release run at seven threads; first global route accepted (6115); busiest strip cut 120/90 and every climb within capacity; fill-table SRAM offsets -0.326 and -0.317 ns (u_ram0 and u_ram3) at the slow corner against -0.60 +- 0.15; not signed off; 55d6201 taken back
+core_route_48,2026-12-24,55d6201,bbfb_core,detailed route,,,,,0,,neighbour of release_8 at four threads; route DEF equal to release_8's
+core_route_47,2026-12-24,55d6201,bbfb_core,detailed route,0.870,0.000,0.110,,22,,neighbour of 55d6201 at density 0.80; first global route accepted (5924); detailed route left 22 violations over u_ram1 after 14 rounds; a second detailed route did not close and was stopped
+core_eco_17,2026-12-24,55d6201,bbfb_core,eco,-0.107,-0.185,0.059,,0,,probe on release_8: u_ram0's tap moved to clknet_4_0_0__00415_ and u_ram3's to clock_root_delay19275; detailed route clean; SRAM offsets -0.437 -0.373 -0.709 -0.399 ns at the slow corner; not kept
+core_eco_18,2026-12-24,55d6201,bbfb_core,eco,,,,,,,probe on release_8: core_eco_17 with u_ram3's tap buffers and a branch buffer as sg13g2_buf_16; stopped at ODB-0368 (a held early clock buffer cannot change master)

@@ -1,0 +1,178 @@
+The strips' load at a lower placement density
+==============================================
+
+With plain channels (``runs/core_plain_channels.rst``) the top routed at its
+committed placement density of 0.75, at four, seven and eight threads, and at
+0.80, but not at 0.70, where the detailed route stopped at its one-hour limit
+with 2,563 violations over and under the west half of ``u_ram2``
+(core_route_38). This record finds where the lower density puts the cells,
+changes the placement so that the strips keep the load that they carry at the
+committed density, and repeats the neighbouring runs. Every run is of the
+top, from the lane of release_6 and release_7, whose final DEF the release run
+below reproduced byte for byte.
+
+Cause
+-----
+
+The centre of the band, between ``u_ram1`` and ``u_ram2``, is 1,232 um wide
+and holds most of the top's logic; the scheduler, crossbar and reorder buffer
+sit there because the lanes' pins all face it (the plan, "Floorplan"). Each
+strip under an SRAM is eight rows tall and carries the band's east-west buses.
+An odb script read the cell area in each zone at the end of global placement
+(fill, taps and macros left out; the output registers, which global placement
+holds at their SRAM pins, take about 17% of each strip):
+
+.. list-table:: Cell area at the end of global placement, share of the zone
+   :header-rows: 1
+
+   * - Zone
+     - 0.75 (release_7)
+     - 0.70 (core_route_38)
+   * - centre, 274,761 um2
+     - 63.2%
+     - 60.9%
+   * - strip under ``u_ram0``
+     - 26.5%
+     - 34.3% (1,900 um2 more, most of it the AXI slave)
+   * - strip under ``u_ram1``
+     - 39.5%
+     - 38.6%
+   * - strip under ``u_ram2``
+     - 18.5%
+     - 38.2% (4,700 um2 more, most of it the reorder buffer)
+   * - strip under ``u_ram3``
+     - 18.4%
+     - 18.4%
+
+At the lower target the placer leaves the centre emptier and spreads its
+logic into the nearest free rows: the reorder buffer, which fills the centre's
+east third up to ``u_ram2``, into the strip under ``u_ram2``, and the AXI
+slave at the west end along the strip under ``u_ram0``. The reorder buffer's
+cells in the strip reach the lanes' pins north of the band by climbing over
+``u_ram2``: at global route of core_route_38 the climb onto ``u_ram2`` carried
+210 nets against TopMetal1's 165 (41 of them on Metal4, which the SRAM
+blocks), and the strip cut at its west end 130 against 77, where release_7
+has 159 and 89. The detailed router's violations lay there.
+
+Change tried
+------------
+
+A placement region cannot hold the centre's units: the placer fences every
+other cell out of a region, and the cells left outside the centre would need
+111% of the strips' and ends' rows (GPL-0301). Commit 55d6201 therefore
+changed two placement hooks:
+
+* ``flow/bbfb_core/centre_units.tcl`` (after global placement) finds the
+  cells of the scheduler, crossbar and reorder buffer (registers by name,
+  gates whose whole output cone ends at their registers or lane pins) and
+  mirrors each one that stands in a strip about the strip's end into the
+  centre, where the legalizer then finds their rows. It fails when it finds
+  fewer than 1,000 such cells: with misspelt unit names it stopped with "only
+  0 cells found", and with the committed names it found 6,593.
+* ``flow/bbfb_core/global_place.tcl`` held the strip under ``u_ram0`` to 28%
+  cell density during global placement (a placement blockage with a density,
+  which ``flow/bbfb_core/place.tcl`` took out afterwards), the load that it
+  carries at 0.75.
+
+Commit 55d6201 was taken back in the commit that follows it, since its run
+at density 0.80 did not route and its release trial did not meet the skew
+schedule (below). The committed flow is again that of release_7.
+
+Runs
+----
+
+Each run below is a fresh build folder of the top, at four threads unless the
+table says otherwise; "first global route" is the route before the repairs,
+with its total congestion from the router's log, and the strip figures are
+``make strip-usage``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Settings
+     - Result
+   * - core_route_44
+     - centre units moved, no cap; density 0.70; five threads
+     - 273 cells (4,830 um2) moved; the strip under ``u_ram2`` ended
+       placement at 29.8% (release_7 29.2%). Global route accepted, setup
+       +0.924 ns, hold +0.114 ns (estimated); the climb onto ``u_ram2``
+       162 / 165 and its strip cut 103 / 77. The cuts of the west pair rose
+       (``u_ram0``'s east end 121 / 90, ``u_ram1``'s west end 120 / 90, the
+       climb onto ``u_ram1`` 171 / 161), and the detailed router gave up after
+       five rounds at 976 violations, most of them Metal5 and TopMetal1 over
+       ``u_ram1`` and ``u_ram0`` (x 800 to 1600 um)
+   * - (no row)
+     - centre units moved, no cap; density 0.75
+     - no cell moved: placement and clock tree DEFs equal to release_7's
+   * - core_route_45
+     - centre units moved, no cap; density 0.80; five threads
+     - 68 cells (1,941 um2) moved; global route accepted, setup +0.964 ns,
+       hold +0.105 ns (estimated); busiest strip cut 118 / 90, the climb onto
+       ``u_ram1`` 165 / 161; detailed route clean
+   * - core_route_46
+     - 55d6201, density 0.70
+     - 482 cells (7,904 um2) moved; strips at the end of placement 35.9%,
+       56.0%, 30.8%, 25.4% (release_7 38.0%, 53.5%, 29.2%, 25.6%). First
+       global route accepted (8,908), setup +0.914 ns, hold +0.114 ns
+       (estimated); busiest strip cut 138 / 90 (``u_ram1``'s east end), the
+       climb onto ``u_ram2`` 170 / 165. Detailed route clean in 19 minutes
+   * - release_8 (trial)
+     - clean clone of 55d6201 with an empty build, density 0.75, seven
+       threads
+     - lane final DEF equal to release_7's. 59 cells (1,531 um2) moved. First
+       global route accepted (6,115), detailed route clean in 9 minutes, final
+       report setup +0.818 ns, hold +0.111 ns (extracted). Busiest strip cut
+       120 / 90 (``u_ram1``'s east end; release_7 136), Metal5 over it
+       210 / 194, climbs 127 / 165, 152 / 161, 163 / 165 and 67 / 171 (every
+       one within TopMetal1's capacity), busiest section 330 nets, 1,313
+       repeaters in the strips. Clock targets on the final database: port
+       registers 2.488 to 2.601 ns and 1.028 to 1.080 ns, but the fill-table
+       SRAM offsets at the slow corner -0.326 (``u_ram0``), -0.490, -0.700
+       and -0.317 ns (``u_ram3``) against -0.60 +- 0.15 ns
+   * - core_route_48
+     - 55d6201, density 0.75, four threads
+     - route DEF equal to release_8's
+   * - core_route_47
+     - 55d6201, density 0.80
+     - no cell moved; first global route accepted (5,924), setup +0.870 ns,
+       hold +0.110 ns (estimated); the climb onto ``u_ram1`` 175 / 161. The
+       detailed route left 22 violations over ``u_ram1`` after 14 rounds in
+       35 minutes, and a second detailed route on its database did not close
+       (28, then 144 violations) and was stopped
+   * - core_eco_17
+     - ECO of release_8 (trial): ``u_ram0``'s tap moved one buffer up to
+       ``clknet_4_0_0__00415_``, ``u_ram3``'s to the root delay net
+       ``clock_root_delay19275``
+     - detailed route clean, but setup -0.107 ns (``u_reorder.entry_q[1][21]``)
+       and hold +0.059 ns; SRAM offsets -0.437, -0.373, -0.709 and -0.399 ns.
+       The moved tap loads the branch's ``sg13g2_buf_4``, which made
+       ``u_ram1``, on the branch below it, 0.12 ns later, and ``u_ram3``'s
+       1,942 um tap wire on a root delay buffer gained only 0.08 ns
+   * - core_eco_18
+     - as core_eco_17 with ``u_ram3``'s two tap buffers (``sg13g2_buf_4``)
+       and the branch buffer as ``sg13g2_buf_16``
+     - stopped: the ECO cannot give a held early clock buffer a new master
+       (ODB-0368)
+
+The holds on the strips trade one end of the band for the other. Moving the
+centre's units out of the strip under ``u_ram2`` cleared its climb at 0.70,
+but the cells that the lower density sheds went west instead, and the west
+pair's strips and its climb onto ``u_ram1`` overflowed. The cap on the strip
+under ``u_ram0`` then held the west end at 0.70, but at 0.80, where that strip
+would carry less, it pushed the AXI slave's cells east into the strip under
+``u_ram1``, whose climb then took 175 nets against 161. At 0.75 the change
+lowered the busiest strip cut from 136 to 120 nets and brought every climb
+within capacity, but the tree step's SRAM taps, chosen on global-route
+estimates, came out 0.13 ns late on ``u_ram0`` and ``u_ram3`` (the open item
+on the tree step in the README), and the ECO's tap moves did not repair
+them.
+
+What was not run
+----------------
+
+The release trial was not signed off, and no sign-off check ran on it or on
+its ECOs. No run was made at eight threads. The cap was tried only on the
+strip under ``u_ram0`` in the committed runs; caps on both western strips
+were started as probes (below) after 55d6201 had been taken back.
