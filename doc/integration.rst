@@ -14,12 +14,11 @@ The figures on this page come from release 1.3. Those that name release_7
 come from the release run that built commit a8f0ac5 from a clean checkout,
 with its ECO at 34957fa: the top and its ECO of that run, and the lane, whose
 layout is that of the lane's run lane_rc_3 of release 1.2 (the run table is
-``runs/runs.csv``, the release record ``runs/release.rst``). Tables that
-name release_6 come from the first release run of 1.3, built from the same
-outline, pin script and lane placement, and were not measured again on
-release_7: the instance and pin tables, the supply columns, the port timing,
-TCK, the scan chains and the antenna diodes. Release_7 changes the top's
-layout inside the outline (plain channels, ``runs/core_plain_channels.rst``).
+``runs/runs.csv``, the release record ``runs/release.rst``). Release_7
+changes the top's layout inside the outline (plain channels,
+``runs/core_plain_channels.rst``) and keeps the outline, pin script and lane
+placement of release_6, the first release run of 1.3. Sentences that name
+release_6 compare the two runs.
 
 Outline
 -------
@@ -63,7 +62,8 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-release_6.
+release_7, which is the top's layout after its ECO. The lanes' pin centres
+are those of the lane's DEF of release_7, moved to each instance.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_6, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_7, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_6.
+release_7.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_6
+.. list-table:: Supply columns in the DEF of release_7
    :header-rows: 1
 
    * - Net
@@ -220,9 +220,12 @@ themselves have no rows and hold no cells. The settings are
 ``TOP_CHANNEL_GROUND_X`` in ``flow/bbfb_core/config.mk``.
 
 The DEF repeats most columns with a shorter shape across the band, inside the
-column, so the pins hold 120 TopMetal1 shapes of VDD and 124 of VSS, each
-2.2 um wide and all within the outline. Connect the chip grid to the
-TopMetal1 columns only.
+column. It also holds two short VDD shapes across the band beside the west
+and east edges (x = 19.70 and 4424.66 um, y = 460.53 to 658.35 um), which
+stand on no column, and the abstract carries them too. The pins of release_7
+therefore hold 122 TopMetal1 shapes of VDD and 124 of VSS, each 2.2 um wide
+and all within the outline. Connect the chip grid to the TopMetal1 columns
+only.
 
 Run the chip grid's TopMetal2 straps east to west across the block and place
 TopVia2 cuts wherever a strap crosses a column of its own net. A 2.2 um column
@@ -395,33 +398,39 @@ the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
 is inside both budgets, so you balance neither neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and the sign-off of release_6 meets them at both corners. The
-table gives the worst slack of the port paths in that sign-off.
+``clk_s`` pin, and the sign-off of release_7 meets them at both corners. The
+table gives the worst slack of the port paths in functional mode from the
+sign-off's table of endpoint slacks. That table keeps only the worst path
+into each register, so a port path into a register whose worst path starts
+inside the block is not listed: at the slow corner the path from
+``smp_valid`` into ``u_counter.group_eligible`` is such a path, and a timing
+run outside the project's checks on the sign-off's own database, parasitics
+and constraints read +2.589 ns for it, below the +2.618 ns of the table.
 
-.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_6
+.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_7
    :header-rows: 1
 
    * - Check
      - Slow
      - Fast
    * - Sample setup slack
-     - +2.555 ns
-     - +3.523 ns
+     - +2.618 ns
+     - +3.935 ns
    * - Sample hold slack
-     - +0.623 ns
-     - +0.309 ns
+     - +0.971 ns
+     - +0.442 ns
    * - Kick setup slack
-     - +0.882 ns
-     - +2.909 ns
+     - +1.094 ns
+     - +2.928 ns
    * - Kick hold slack
-     - +2.736 ns
-     - +1.098 ns
+     - +2.762 ns
+     - +1.118 ns
 
-The kicks therefore settle at the north pins no later than 3.401 ns after the
+The kicks therefore settle at the north pins no later than 3.189 ns after the
 edge at the slow corner. Each sample input has a chain of delay cells that
-covers the tree's insertion delay for hold. These are most of the top's 296
-hold buffers (1.69% of its cell area). The lane's 37 hold buffers take 0.13%
-of its cell area.
+covers the tree's insertion delay for hold. In release_7 these are 260 of the
+top's 309 hold buffers, which take 1.86% of its cell area. The lane's 37 hold
+buffers take 0.13% of its cell area.
 
 The other ports keep their own budgets. Every port is timed with a
 sg13g2_buf_4 as its driver and a load of 20 fF.
@@ -581,30 +590,31 @@ the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
 ``tck`` is built as a clock net from its pin on the east edge to the scan
-clock mux at the root: ten clock buffers (six sg13g2_buf_8 and four
-sg13g2_buf_16) along the pin strip under the fill-table SRAMs, held against
-the data repair. ``make clock-targets-tck`` measured it in shift mode on the
-extracted wires of the ECO product of release_6, and holds every edge on the
-way to the tree's aim for clock pins (0.084 ns at the slow corner).
+clock mux at the root, held against the data repair. In release_7 it has ten
+clock buffers (six sg13g2_buf_8 and four sg13g2_buf_16). One stands beside
+the pin, six along the pin strip under ``u_ram3`` and ``u_ram2``, and three in
+the centre of the band. ``make clock-targets-tck`` measured it in shift mode
+on the extracted wires of the ECO product of release_7, and holds every edge
+on the way to the tree's aim for clock pins (0.084 ns at the slow corner).
 
-.. list-table:: TCK from the ``tck`` pin, release_6
+.. list-table:: TCK from the ``tck`` pin, release_7
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 1.436 ns, 0.030 ns edge
-     - 0.598 ns, 0.013 ns edge
+     - 1.455 ns, 0.040 ns edge
+     - 0.614 ns, 0.016 ns edge
    * - Largest edge at a buffer input on the way
-     - 0.077 ns
-     - 0.032 ns
+     - 0.078 ns
+     - 0.036 ns
    * - TCK insertion at the top's registers, mean
-     - 3.783 ns
-     - 1.564 ns
+     - 3.799 ns
+     - 1.596 ns
    * - TCK insertion at the top's registers, largest
-     - 4.051 ns
-     - 1.700 ns
+     - 4.056 ns
+     - 1.715 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
@@ -614,7 +624,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
 lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
 lane's own two chains need no latch, because the lane has one clock. The
 lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_6.
+loads a chain. They come from the chain reports of release_7.
 
 .. list-table::
    :header-rows: 1
@@ -665,11 +675,11 @@ loads a chain. They come from the chain reports of release_6.
      - 1
      - 1,251
 
-The chains hold all 1,921 scan registers of the top and 2,021 of each lane,
-with 10 lockup latches in all. At 25 MHz a full load takes 1,251 cycles
-(about 50 us). The scan shift simulation (``make scan-shift-core``) passed
-1,315 bits through each chain of the placed netlists of release_6, with none
-wrong.
+In release_7 the chains hold all 1,921 scan registers of the top and 2,021
+of each lane, with 10 lockup latches in all. At 25 MHz a full load takes
+1,251 cycles (about 50 us). The scan shift simulation
+(``make scan-shift-core``) passed 1,315 bits through each chain of the placed
+netlists of release_7, with none wrong.
 
 Antenna diodes
 --------------
@@ -677,15 +687,15 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-release_6 holds 989 of them after its ECO, and each lane 31, all on the
-lane's input nets. Of the top's, 935 stand beside the lanes' input pins and
-beside the gates that the lanes drive (``flow/bbfb_core/pre_grt.tcl``), and 54 come
-from the repairs of the router and the ECO on other nets, some of them the
-block's own inputs (``rst_cfg_n``, bits of ``s_axi_wdata`` and
-``s_axi_wstrb``, ``scan_en``, bits of ``scan_in`` and two bits of
-``smp_data``). The chip's wire to each input pin must meet the antenna
-rule by itself, with the antenna areas that the block's abstract gives for
-that pin.
+release_7 holds 947 of them after its ECO, and each lane 31, all on the
+lane's input nets. Of the top's, 881 are placed before the global route
+(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 637
+beside the gates that the lanes drive. The other 66 come from the repairs of
+the router (58) and of the ECO (8) on other nets, and 41 of them are on the
+block's own inputs (``rst_cfg_n``, ``scan_mode``, 30 bits of
+``s_axi_wdata``, three of ``s_axi_wstrb`` and six of ``scan_in``). The
+chip's wire to each input pin must meet the antenna rule by itself, with the
+antenna areas that the block's abstract gives for that pin.
 
 Hand-off views
 --------------
@@ -753,12 +763,13 @@ These points are open, or no check of the project covers them in release 1.3.
   violation. The channels have no rows and carry their 52 and 57 pin nets
   against 96 tracks. Of the neighbouring runs, four, seven and eight threads
   and placement density 0.80 route clean, and density 0.70 does not finish
-  its detailed route (``runs/core_plain_channels.rst``). A netlist change may
-  need another try.
+  its detailed route (``runs/core_plain_channels.rst``). A placement change
+  that routed 0.70 clean left 0.80 unrouted (``runs/core_centre_units.rst``).
+  A netlist change may need another try.
 * Timing across the lane boundaries rests on the project's own flat timing
-  script (``make flat-timing``). It passes in both modes at both corners,
-  with functional setup +0.642 ns (slow) and hold +0.062 ns (fast), and shift
-  setup +2.233 ns (slow) and hold +0.089 ns (fast). The routed netlists that
+  script (``make flat-timing``). On release_7 it passes in both modes at both
+  corners, with functional setup +0.563 ns (slow) and hold +0.062 ns (fast),
+  and shift setup +2.358 ns (slow) and hold +0.100 ns (fast). The routed netlists that
   it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.

@@ -224,4 +224,5 @@ change was tried that keeps the centre's logic out of the strip under
 strips' own load (136 nets against 90 at the busiest cut) was not changed.
 The tables of the integration notes that name release_6 (pins, supply
 columns, port timing, TCK, scan chains, diodes) were not measured again on
-release_7.
+release_7 for this record; the integration notes were brought to release_7's
+figures afterwards.
