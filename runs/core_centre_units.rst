@@ -169,10 +169,77 @@ estimates, came out 0.13 ns late on ``u_ram0`` and ``u_ram3`` (the open item
 on the tree step in the README), and the ECO's tap moves did not repair
 them.
 
+Both western strips held
+------------------------
+
+After 55d6201 was taken back, its two halves were kept and the strip under
+``u_ram1`` was held as well, at its load of 0.75 at the end of global
+placement (39.5%) plus about a point and a half: ``TOP_STRIP_MAX_DENSITY =
+u_ram0 28 u_ram1 41``. These settings stand on the branch ``band-holds``
+(commit 7451079), not on ``main``. The runs are probes, each a fresh build
+folder with the lane of release_7 copied in, at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Settings
+     - Result
+   * - core_band_17
+     - density 0.70
+     - 537 cells (9,067 um2) moved; strips at the end of global placement
+       27.4%, 29.9%, 18.8%, 18.5%. First global route accepted (10,946),
+       setup +0.762 ns, hold +0.107 ns (estimated); busiest strip cut
+       121 / 77 (``u_ram2``'s west end), the climb onto ``u_ram2`` 172 / 165.
+       Detailed route clean in 8 minutes
+   * - core_band_18
+     - density 0.75
+     - 274 cells (4,834 um2) moved. First global route accepted (4,428),
+       setup +0.488 ns, hold +0.108 ns (estimated); busiest strip cut
+       138 / 90 (``u_ram1``'s east end), Metal5 over it 206 / 194, the climb
+       onto ``u_ram1`` 163 / 161, 1,233 repeaters in the strips. Detailed
+       route clean in 11 minutes; final report setup +0.716 ns, hold
+       +0.102 ns. Clock targets on the final database: fill-table SRAM
+       offsets -0.680 to -0.578 ns (slow) and -0.276 to -0.233 ns (fast)
+       within the schedule, port registers 2.544 to 2.718 ns at the slow
+       corner against 2.50 +- 0.15 (the only miss)
+   * - core_band_19
+     - density 0.80
+     - no cell moved. First global route accepted (4,810), setup +0.908 ns,
+       hold +0.095 ns (estimated); busiest strip cut 116 / 77, Metal5 over
+       ``u_ram1``'s east end 218 / 194, the climb onto ``u_ram1`` 162 / 161.
+       Detailed route clean in 8 minutes
+   * - core_eco_19
+     - core_band_18's ECO with one root delay buffer out
+       (``ECO_ROOT_BUFFERS_OUT = 1``), no pin buffer, no resize
+     - 286 nets rerouted, detailed route clean, setup +0.786 ns, hold
+       +0.102 ns in the flow's report. Every clock target passes at both
+       corners: port registers 2.442 to 2.621 ns and 1.022 to 1.094 ns,
+       SRAM offsets -0.682 to -0.574 ns and -0.277 to -0.231 ns, skew outside
+       the schedule 0.290 and 0.118 ns
+
+   * - core_band_20
+     - density 0.75, eight threads
+     - placement and route DEFs equal to core_band_18's at four threads
+   * - core_signoff_1
+     - the whole sign-off of core_eco_19, the lane's first, in that build
+       folder (``signoff run``, not a release run)
+     - the lane: SIGNOFF PASS. The top: every check passes but the record
+       check, which holds the figures against release_7's record (setup
+       +0.758 ns against +0.577 ns within 0.167 ns, and 8 excepted endpoints
+       against 12), as a new layout must until it is recorded; hold
+       +0.101 ns, power 63.28 mW; the same three surviving mutants as
+       release_7 (20, 25 and 111)
+
+All three densities route clean with these settings, where the cap under
+``u_ram0`` alone failed at 0.80 and no cap failed at 0.70. The strips are
+still over the router's capacity: the busiest cut at 0.75 carries 138 nets
+against 90, two more than release_7.
+
 What was not run
 ----------------
 
-The release trial was not signed off, and no sign-off check ran on it or on
-its ECOs. No run was made at eight threads. The cap was tried only on the
-strip under ``u_ram0`` in the committed runs; caps on both western strips
-were started as probes (below) after 55d6201 had been taken back.
+The release trial of 55d6201 was not signed off, and no sign-off check ran on
+it or on its ECOs. The settings of ``band-holds`` have no release run: their
+layout was not built from a clean checkout, and it is not tagged.

@@ -135,3 +135,9 @@ core_route_48,2026-12-24,55d6201,bbfb_core,detailed route,,,,,0,,neighbour of re
 core_route_47,2026-12-24,55d6201,bbfb_core,detailed route,0.870,0.000,0.110,,22,,neighbour of 55d6201 at density 0.80; first global route accepted (5924); detailed route left 22 violations over u_ram1 after 14 rounds; a second detailed route did not close and was stopped
 core_eco_17,2026-12-24,55d6201,bbfb_core,eco,-0.107,-0.185,0.059,,0,,probe on release_8: u_ram0's tap moved to clknet_4_0_0__00415_ and u_ram3's to clock_root_delay19275; detailed route clean; SRAM offsets -0.437 -0.373 -0.709 -0.399 ns at the slow corner; not kept
 core_eco_18,2026-12-24,55d6201,bbfb_core,eco,,,,,,,probe on release_8: core_eco_17 with u_ram3's tap buffers and a branch buffer as sg13g2_buf_16; stopped at ODB-0368 (a held early clock buffer cannot change master)
+core_band_17,2026-12-24,7451079,bbfb_core,detailed route,0.762,0.000,0.107,,0,,probe of band-holds (centre units moved; strips under u_ram0 and u_ram1 held to 28% and 41% in global placement) at density 0.70; first global route accepted (10946); detailed route clean
+core_band_18,2026-12-24,7451079,bbfb_core,final,0.716,0.000,0.102,,0,,probe of band-holds at density 0.75 (four threads); first global route accepted (4428); busiest strip cut 138/90; detailed route clean; port registers up to 2.718 ns at the slow corner against 2.65
+core_band_19,2026-12-24,7451079,bbfb_core,detailed route,0.908,0.000,0.095,,0,,probe of band-holds at density 0.80; first global route accepted (4810); detailed route clean
+core_eco_19,2026-12-24,7451079,bbfb_core,eco,0.786,0.000,0.102,,0,,probe: core_band_18's ECO with one root delay buffer out and no pin buffer or resize; 286 nets rerouted; detailed route clean; every clock target passes at both corners
+core_band_20,2026-12-24,7451079,bbfb_core,detailed route,,,,,0,,probe of band-holds at density 0.75 and eight threads (clean clone of the branch with the lane of release_7 copied in); placement and route DEFs equal to core_band_18's at four threads
+core_signoff_1,2026-12-24,7451079,bbfb_core,signoff,0.758,0.000,0.101,,0,,probe: whole sign-off of core_eco_19 (lane first: SIGNOFF PASS); top: 30 checks pass and record fails only on its figures against release_7's record (setup 0.758 against 0.577 within 0.167; 8 excepted endpoints against 12); power 63.28 mW; not a release
