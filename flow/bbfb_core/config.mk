@@ -112,6 +112,19 @@ export TOP_TABLE_STRAP_OFFSET = 31
 # along the strips under the SRAMs, and the band's long nets overflowed them.
 export PLACE_DENSITY = 0.75
 
+# The strips under the SRAMs keep the load of the committed density when the
+# target density is lower (runs/core_centre_units.rst). At 0.70 the end of
+# global placement put 4,700 um2 more in the strip under u_ram2, mostly the
+# reorder buffer, and 1,900 um2 more of the AXI slave in the strip under
+# u_ram0, and both ends of the band then failed detailed route.
+# The scheduler, crossbar and reorder buffer leave the strips for the centre
+# once global placement ends (flow/bbfb_core/centre_units.tcl).
+export TOP_CENTRE_UNITS = u_scheduler u_crossbar u_reorder
+# The strip under u_ram0 is held during global placement to 28% cell density,
+# the output registers included: at 0.75 it held 26.5% there, and at 0.70
+# 34.3% without the cap.
+export TOP_STRIP_MAX_DENSITY = u_ram0 28
+
 # The placer weights nets by timing but leaves the netlist alone, and the
 # repairs after it buffer instead. With the placer's own buffering the band of
 # 59 rows routed in two of five runs, without it in both runs at seven and

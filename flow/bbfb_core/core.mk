@@ -52,7 +52,7 @@ core_flow := $(ROOT)/flow/bbfb_core
 bbfb_core_floorplan_inputs := $(addprefix $(core_flow)/,config.mk outline.tcl floorplan.tcl floorplan_scan.tcl \
   macros.tcl channels.tcl pins.tcl pdn.tcl pdn_columns.tcl columns.tcl tracks.tcl fastroute.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl outline.tcl) $(CORE_LANE_VIEWS)/bbfb_lane.lef
-bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl table_selects.tcl scan_chains.tcl) \
+bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl centre_units.tcl table_selects.tcl scan_chains.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
 bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl tck.tcl rc_vias.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib

@@ -41,3 +41,16 @@ if { $held_registers != 256 } {
   error "held $held_registers fill-table output registers at their pins, expected 256"
 }
 puts "Fill table: $held_registers output registers held at their SRAM pins"
+
+# Cap the cell density of the listed pin strips during global placement
+# TOP_STRIP_MAX_DENSITY lists SRAM and percent pairs. Each strip gets a
+# placement blockage with that density, which the output registers held above
+# count against; the placement hook takes the blockages out again.
+set strip_bottom [[[$block findInst u_lane0] getBBox] yMax]
+foreach {sram percent} $::env(TOP_STRIP_MAX_DENSITY) {
+  set box [[$block findInst u_table.$sram.u_macro] getBBox]
+  create_blockage -region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $strip_bottom] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+    -max_density $percent
+  puts "Fill table: the pin strip under $sram held to $percent% cell density during global placement"
+}

@@ -11,6 +11,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Take out the strips' density caps of the global placement
+set capped 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+    incr capped
+  }
+}
+if { $capped != [llength $::env(TOP_STRIP_MAX_DENSITY)] / 2 } {
+  error "found $capped strip density caps after global placement"
+}
+
+# Move the scheduler, crossbar and reorder buffer out of the pin strips
+source $::env(PROJECT_ROOT)/flow/bbfb_core/centre_units.tcl
+
 # Move the fill table's pair selects ahead of the scan stitching
 source $::env(PROJECT_ROOT)/flow/bbfb_core/table_selects.tcl
 
