@@ -120,10 +120,13 @@ export PLACE_DENSITY = 0.75
 # The scheduler, crossbar and reorder buffer leave the strips for the centre
 # once global placement ends (flow/bbfb_core/centre_units.tcl).
 export TOP_CENTRE_UNITS = u_scheduler u_crossbar u_reorder
-# The strip under u_ram0 is held during global placement to 28% cell density,
-# the output registers included: at 0.75 it held 26.5% there, and at 0.70
-# 34.3% without the cap.
-export TOP_STRIP_MAX_DENSITY = u_ram0 28
+# The strips of the west pair are held during global placement to the cell
+# density that they carry at 0.75 at the end of global placement, plus about
+# a point and a half, the output registers included: 28% under u_ram0 (26.5%
+# at 0.75, 34.3% at 0.70 without the cap) and 41% under u_ram1 (39.5%). With
+# the cap under u_ram0 alone, 0.80 pushed the AXI slave's cells into the strip
+# under u_ram1 and did not route (runs/core_centre_units.rst).
+export TOP_STRIP_MAX_DENSITY = u_ram0 28 u_ram1 41
 
 # The placer weights nets by timing but leaves the netlist alone, and the
 # repairs after it buffer instead. With the placer's own buffering the band of
