@@ -101,18 +101,13 @@ ECO_SLEW_MARGIN ?= 10
 ECO_THREADS ?= 6
 
 # Inputs that get a buffer beside the pin, and its cell
-# Release 1.2 needed three SRAM pins and release_6 one (runs/core_eco.rst). On
-# release_7 sign-off read an antenna ratio of 248 against 200 on Metal5 at
-# _12073_/A2, a west row select at the end of a 690 um table read net; its
-# buffer takes the long wire off the select's small gate
-# (runs/core_plain_channels.rst).
-ECO_PIN_BUFFERS ?= _12073_/A2
+# Release 1.2 needed three SRAM pins, release_6 one and release_7 one
+# (runs/core_eco.rst, runs/core_plain_channels.rst). The layout of the held
+# strips passed sign-off's antenna and electrical checks with none
+# (runs/core_centre_units.rst, core_signoff_1).
+ECO_PIN_BUFFERS ?=
 # Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
-# On release_7 the repair's sg13g2_buf_4 on a table read net that the router
-# takes 3,098 um round the crowded strip under u_ram1 (net18231, 500 um
-# between its ends) gave its loads a 2.877 ns edge at the slow corner against
-# 2.507 ns in sign-off.
-ECO_RESIZE ?= net18231:sg13g2_buf_16
+ECO_RESIZE ?=
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # The tree's aim for clock pins at the slow corner, with a margin of 5%, and
 # the clock buffer that a tck buffer driving a slower edge becomes
@@ -121,10 +116,11 @@ ECO_TCK_CELL ?= sg13g2_buf_16
 # Root delay buffers that the ECO takes out, and SRAM taps that it moves up
 # the tree, as instance:net, chosen from the clock targets on the extracted
 # wires of the routed top (runs/core_eco.rst, "Skew schedule on the extracted
-# wires"). The layout with plain channels meets the schedule before the ECO:
-# port registers 2.571 to 2.608 ns and SRAM offsets -0.660 to -0.550 ns at the
-# slow corner (runs/core_plain_channels.rst), so the ECO edits no clock net.
-ECO_ROOT_BUFFERS_OUT ?= 0
+# wires"). The layout of the held strips reads its port registers 2.544 to
+# 2.718 ns at the slow corner against 2.50 +- 0.15 ns before the ECO; one root
+# delay buffer out gives 2.442 to 2.621 ns, and the SRAM offsets stay within
+# the schedule (runs/core_centre_units.rst, core_eco_19).
+ECO_ROOT_BUFFERS_OUT ?= 1
 ECO_CLOCK_TAPS ?=
 eco_flow = $(call block_flow,$(CORE)) WORK_HOME=$(ECO_BUILD)/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
