@@ -110,9 +110,9 @@ ECO_PIN_BUFFERS ?=
 ECO_RESIZE ?=
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # The tree's aim for clock pins at the slow corner, with a margin of 5%, and
-# the clock buffer that a tck buffer driving a slower edge becomes
+# the cell that goes halfway along a tck net with a slower edge
 ECO_TCK_SLEW ?= 0.080
-ECO_TCK_CELL ?= sg13g2_buf_16
+ECO_TCK_CELL ?= sg13g2_buf_8
 # Root delay buffers that the ECO takes out, and SRAM taps that it moves up
 # the tree, as instance:net, chosen from the clock targets on the extracted
 # wires of the routed top (runs/core_eco.rst, "Skew schedule on the extracted

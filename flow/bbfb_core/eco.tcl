@@ -133,37 +133,54 @@ set margin $::env(ECO_SLEW_MARGIN)
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin $margin -cap_margin $margin -verbose
 
-# Size up each tck buffer that drives a slow edge
-# The tck chain's buffers stand up to 250 um apart, and where the router takes
-# a longer way the edge at the next input passes the tree's aim for clock pins
-# (0.087 against 0.084 ns at the slow corner in core_route_20). The repair
-# above leaves the chain alone, since it is held; such a driver becomes the
-# larger clock buffer, and is held again.
+# Split each tck net whose edge passes the aim
+# The tck chain's buffers stand about 233 um apart, but the tree step's
+# legalization can stretch a net, to 537 um on the layout of the held strips
+# (runs/core_centre_units.rst). A larger driver helps little against that
+# much wire, and the legalizer moved one resized driver 130 um away, so a
+# buffer of the chain's cell goes halfway along the net instead. The tree step
+# holds the chain, and the new buffer is held with it.
 set tck_limit $::env(ECO_TCK_SLEW)
-set tck_resized 0
+set tck_split 0
 foreach inst [$block getInsts] {
   if {![string match tck_clock_buf* [$inst getName]]} {
     continue
   }
+  set net [[$inst findITerm X] getNet]
   set edge 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+  set loads {}
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       foreach property {slew_max_rise slew_max_fall} {
         set edge [expr {max($edge, [get_property $pin $property])}]
       }
+      lappend loads $iterm
     }
   }
-  if {$edge > $tck_limit} {
-    set name [$inst getName]
-    unset_dont_touch [get_cells $name]
-    replace_cell [get_cells $name] $::env(ECO_TCK_CELL)
-    set_dont_touch [get_cells $name]
-    incr tck_resized
-    puts [format "eco: %s drives a %.3f ns edge, now %s" $name $edge $::env(ECO_TCK_CELL)]
+  if {$edge <= $tck_limit || [llength $loads] != 1} {
+    continue
   }
+  lassign [[$inst findITerm X] getAvgXY] ok x0 y0
+  lassign [[lindex $loads 0] getAvgXY] ok x1 y1
+  set middle [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+  set cells [list [$inst getName] [[[lindex $loads 0] getInst] getName]]
+  unset_dont_touch [get_cells $cells]
+  unset_dont_touch [get_nets [$net getName]]
+  insert_buffer -buffer_cell $::env(ECO_TCK_CELL) -net [get_nets [$net getName]] \
+    -buffer_name tck_clock_buf -net_name tck_clock -location $middle
+  set_dont_touch [get_cells $cells]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set new [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+      set_dont_touch [get_cells [$new getName]]
+      set_dont_touch [get_nets [list [[[$inst findITerm X] getNet] getName] [[[$new findITerm X] getNet] getName]]]
+      puts [format "eco: %s drives a %.3f ns edge, %s goes at %.1f %.1f" [$inst getName] $edge [$new getName] {*}$middle]
+    }
+  }
+  incr tck_split
 }
-puts "eco: $tck_resized tck buffers resized"
+puts "eco: $tck_split tck nets split"
 
 # Drive each listed SRAM input from a buffer right below its pin
 # Sign-off's extraction reads a slower edge at the end of a long wire along
