@@ -1,19 +1,19 @@
 name,figure,value
 bbfb_core,bench_cycles,74979
 bbfb_core,bench_throughput_msps,480
-bbfb_core,cell_area_um2,250208
+bbfb_core,cell_area_um2,250179
 bbfb_core,core_area_um2,987747
 bbfb_core,die_area_um2,4.87291e+06
 bbfb_core,excepted_endpoints,8
 bbfb_core,exceptions,8
-bbfb_core,hold_slack_ns,0.100909
+bbfb_core,hold_slack_ns,0.101898
 bbfb_core,max_delays_ns,4
 bbfb_core,period_ns,8.333
-bbfb_core,power_mw,63.2786
-bbfb_core,setup_slack_ns,0.758459
+bbfb_core,power_mw,63.2788
+bbfb_core,setup_slack_ns,0.757107
 bbfb_core,synth_cells,11865
 bbfb_core,timed_endpoints,9155
-bbfb_core,wire_length_um,1.73625e+06
+bbfb_core,wire_length_um,1.73497e+06
 bbfb_lane,bench_cycles,74979
 bbfb_lane,bench_throughput_msps,480
 bbfb_lane,cell_area_um2,287526
