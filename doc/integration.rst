@@ -10,15 +10,20 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The figures on this page come from release 1.3. Those that name release_7
-come from the release run that built commit a8f0ac5 from a clean checkout,
-with its ECO at 34957fa: the top and its ECO of that run, and the lane, whose
-layout is that of the lane's run lane_rc_3 of release 1.2 (the run table is
-``runs/runs.csv``, the release record ``runs/release.rst``). Release_7
-changes the top's layout inside the outline (plain channels,
-``runs/core_plain_channels.rst``) and keeps the outline, pin script and lane
-placement of release_6, the first release run of 1.3. Sentences that name
-release_6 compare the two runs.
+The figures on this page come from the release run release_9, the
+clean-checkout build of commit 287b084, with the top's ECO as of commit
+d4bd85b. They describe the top as handed off, after its ECO, and the lane,
+whose layout is that of the lane's run lane_rc_3 of release 1.2 (the run
+table is ``runs/runs.csv``, the release record ``runs/release.rst``).
+Release_9 keeps the outline, pins, plain channels and lane placement of
+release_7 and changes only the placement inside the band
+(``runs/core_centre_units.rst``). During global placement the strips under
+``u_ram0`` and ``u_ram1`` are held to 28% and 41% cell density, and after it
+the cells of the scheduler, the crossbar and the reorder buffer are moved out
+of the pin strips. The ECO takes one root delay buffer out of the clock tree
+and splits two long ``tck`` nets with a buffer each ("Scan"). It has no pin
+buffer and no listed resize. Sentences that name release_6 give figures of
+that earlier run for comparison.
 
 Outline
 -------
@@ -62,8 +67,8 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-release_7, which is the top's layout after its ECO. The lanes' pin centres
-are those of the lane's DEF of release_7, moved to each instance.
+release_9, which is the top's layout after its ECO. The lanes' pin centres
+are those of the lane's DEF of release_9, moved to each instance.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +98,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_7, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of release_9, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +155,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_7.
+release_9.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +197,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_7
+.. list-table:: Supply columns in the DEF of release_9
    :header-rows: 1
 
    * - Net
@@ -222,7 +227,7 @@ themselves have no rows and hold no cells. The settings are
 The DEF repeats most columns with a shorter shape across the band, inside the
 column. It also holds two short VDD shapes across the band beside the west
 and east edges (x = 19.70 and 4424.66 um, y = 460.53 to 658.35 um), which
-stand on no column, and the abstract carries them too. The pins of release_7
+stand on no column, and the abstract carries them too. The pins of release_9
 therefore hold 122 TopMetal1 shapes of VDD and 124 of VSS, each 2.2 um wide
 and all within the outline. Connect the chip grid to the TopMetal1 columns
 only.
@@ -239,7 +244,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop in the sign-off of release_7 (top) and of the lane
+.. list-table:: Static IR drop in the sign-off of release_9 (top) and of the lane
    :header-rows: 1
 
    * - Level
@@ -248,11 +253,12 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.086% (1.03 mV), in the band at x = 1786 um
+     - 0.098% (1.18 mV), in the pin strip under ``u_ram2`` at x = 3073 um
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.075% (0.90 mV), beside ``u_ram1``'s early clock buffer
+     - 0.114% (1.37 mV), in the band at x = 1615 um, beside the east edge
+       of ``u_ram1``
      - 1.5%
    * - ``bbfb_lane``
      - VDD
@@ -266,7 +272,7 @@ activity of the sustained workload.
 Release_6, whose channels held rows fed by a Metal4 pair, read 0.37%
 (4.48 mV, at the host port registers) and 0.14% at the top.
 
-Added up, no cell of the block sits more than 0.17% (VDD) or 0.13% (VSS)
+Added up, no cell of the block sits more than 0.18% (VDD) or 0.17% (VSS)
 from its rail's value at the block's pins. The top's figure counts each lane
 as one load with the power of the lane's own sign-off, so it is an estimate
 where it reaches the lanes. The chip grid's own drop up to the block's pins is
@@ -317,7 +323,7 @@ and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
 extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.3 (lane_rc_3, release_7)
+.. list-table:: Clock trees of release_9 (the lane of lane_rc_3)
    :header-rows: 1
 
    * - Figure
@@ -331,32 +337,36 @@ extraction takes each via layer's resistance from the technology LEF.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.914 ns
-     - 1.226 ns
+     - 2.715 ns
+     - 1.134 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.556 ns
-     - 0.215 ns
+     - 0.494 ns
+     - 0.185 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.572 to 2.609 ns
-     - 1.056 to 1.087 ns
+     - 2.442 to 2.621 ns
+     - 1.022 to 1.094 ns
    * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.664 to -0.556 ns
-     - -0.268 to -0.216 ns
+     - -0.681 to -0.577 ns
+     - -0.276 to -0.233 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
      - -0.266 ns
 
-Every figure lies within its plan, with no clock edit in the top's ECO. In
-release_6, whose channels held cells, the tree step's global-route estimates
-left the port registers at 2.668 ns and ``u_ram0``'s early clock at
--0.415 ns at the slow corner, and its ECO corrected both on the extracted
-wires (``runs/core_eco.rst``, "Skew schedule on the extracted wires"). The
-skew outside the schedule is 0.556 ns at the slow corner, within the 0.7 ns
-of the specification.
+Every figure lies within its plan after the top's ECO. Before it, the routed
+top of release_9 read its port registers at 2.544 to 2.718 ns at the slow
+corner, late against the plan, while the fill-table SRAMs stood at -0.680 to
+-0.578 ns. The ECO takes one root delay buffer out of the tree, which moves
+the port registers to the figures above and leaves the SRAM offsets within
+the schedule. In release_6, whose channels held cells, the tree step's
+global-route estimates left the port registers at 2.668 ns and ``u_ram0``'s
+early clock at -0.415 ns at the slow corner, and its ECO corrected both on
+the extracted wires (``runs/core_eco.rst``, "Skew schedule on the extracted
+wires"). The skew outside the schedule is 0.494 ns at the slow corner,
+within the 0.7 ns of the specification.
 
 The "Skew schedule" lists the intentional offsets inside the block. The
 block's timing models count from the ``clk_s`` pin, so the setup and hold arcs
@@ -398,39 +408,40 @@ the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
 is inside both budgets, so you balance neither neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and the sign-off of release_7 meets them at both corners. The
+``clk_s`` pin, and the sign-off of release_9 meets them at both corners. The
 table gives the worst slack of the port paths in functional mode from the
 sign-off's table of endpoint slacks. That table keeps only the worst path
 into each register, so a port path into a register whose worst path starts
 inside the block is not listed: at the slow corner the path from
-``smp_valid`` into ``u_counter.group_eligible`` is such a path, and a timing
-run outside the project's checks on the sign-off's own database, parasitics
-and constraints read +2.589 ns for it, below the +2.618 ns of the table.
+``smp_valid`` into ``u_counter.skid_keep`` is such a path, and a timing run
+outside the project's checks on the sign-off's own database, parasitics and
+constraints read +2.085 ns for it, below the +2.639 ns of the table.
 
-.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_7
+.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_9
    :header-rows: 1
 
    * - Check
      - Slow
      - Fast
    * - Sample setup slack
-     - +2.618 ns
-     - +3.935 ns
+     - +2.639 ns
+     - +3.816 ns
    * - Sample hold slack
-     - +0.971 ns
-     - +0.442 ns
+     - +0.804 ns
+     - +0.353 ns
    * - Kick setup slack
-     - +1.094 ns
-     - +2.928 ns
+     - +1.011 ns
+     - +2.882 ns
    * - Kick hold slack
-     - +2.762 ns
-     - +1.118 ns
+     - +2.644 ns
+     - +1.068 ns
 
-The kicks therefore settle at the north pins no later than 3.189 ns after the
+The kicks therefore settle at the north pins no later than 3.272 ns after the
 edge at the slow corner. Each sample input has a chain of delay cells that
-covers the tree's insertion delay for hold. In release_7 these are 260 of the
-top's 309 hold buffers, which take 1.86% of its cell area. The lane's 37 hold
-buffers take 0.13% of its cell area.
+covers the tree's insertion delay for hold. In release_9, 277 of the top's
+291 hold buffers lie on the paths from the sample inputs, and all 291 take
+1.70% of its cell area. The lane's 37 hold buffers take 0.13% of its cell
+area.
 
 The other ports keep their own budgets. Every port is timed with a
 sg13g2_buf_4 as its driver and a load of 20 fF.
@@ -590,31 +601,38 @@ the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
 ``tck`` is built as a clock net from its pin on the east edge to the scan
-clock mux at the root, held against the data repair. In release_7 it has ten
-clock buffers (six sg13g2_buf_8 and four sg13g2_buf_16). One stands beside
-the pin, six along the pin strip under ``u_ram3`` and ``u_ram2``, and three in
-the centre of the band. ``make clock-targets-tck`` measured it in shift mode
-on the extracted wires of the ECO product of release_7, and holds every edge
-on the way to the tree's aim for clock pins (0.084 ns at the slow corner).
+clock mux at the root, held against the data repair. In release_9 it has
+13 clock buffers, all sg13g2_buf_8. One stands beside the pin, seven along
+the pin strip under ``u_ram3`` and ``u_ram2``, and five in the centre of the
+band. Two of them come from the top's ECO, which splits every ``tck`` net
+whose edge on the extracted wires exceeds 0.080 ns with a buffer halfway
+along it. In release_9 it split two nets, the 537 um net from the last buffer
+under ``u_ram3`` to the first under ``u_ram2`` (``tck_clock_buf19048``) and
+the net in the centre of the band from ``tck_clock_buf16596`` towards the mux
+(``tck_clock_buf19047``). ``make clock-targets-tck`` measured the net in
+shift mode on the extracted wires of the ECO product of release_9, and every
+edge on the way stays within the tree's aim for clock pins (0.084 ns at the
+slow corner). The largest, 0.078 ns, is at the input of
+``tck_clock_buf16596``.
 
-.. list-table:: TCK from the ``tck`` pin, release_7
+.. list-table:: TCK from the ``tck`` pin, release_9
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 1.455 ns, 0.040 ns edge
-     - 0.614 ns, 0.016 ns edge
+     - 1.917 ns, 0.029 ns edge
+     - 0.779 ns, 0.012 ns edge
    * - Largest edge at a buffer input on the way
      - 0.078 ns
-     - 0.036 ns
+     - 0.034 ns
    * - TCK insertion at the top's registers, mean
-     - 3.799 ns
-     - 1.596 ns
+     - 4.204 ns
+     - 1.734 ns
    * - TCK insertion at the top's registers, largest
-     - 4.056 ns
-     - 1.715 ns
+     - 4.345 ns
+     - 1.799 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
@@ -624,7 +642,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
 lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
 lane's own two chains need no latch, because the lane has one clock. The
 lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_7.
+loads a chain. They come from the chain reports of release_9.
 
 .. list-table::
    :header-rows: 1
@@ -675,11 +693,11 @@ loads a chain. They come from the chain reports of release_7.
      - 1
      - 1,251
 
-In release_7 the chains hold all 1,921 scan registers of the top and 2,021
+In release_9 the chains hold all 1,921 scan registers of the top and 2,021
 of each lane, with 10 lockup latches in all. At 25 MHz a full load takes
 1,251 cycles (about 50 us). The scan shift simulation
 (``make scan-shift-core``) passed 1,315 bits through each chain of the placed
-netlists of release_7, with none wrong.
+netlists of release_9, with none wrong.
 
 Antenna diodes
 --------------
@@ -687,13 +705,14 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-release_7 holds 947 of them after its ECO, and each lane 31, all on the
-lane's input nets. Of the top's, 881 are placed before the global route
-(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 637
-beside the gates that the lanes drive. The other 66 come from the repairs of
-the router (58) and of the ECO (8) on other nets, and 41 of them are on the
-block's own inputs (``rst_cfg_n``, ``scan_mode``, 30 bits of
-``s_axi_wdata``, three of ``s_axi_wstrb`` and six of ``scan_in``). The
+release_9 holds 907 of them after its ECO, and each lane 31, all on the
+lane's input nets. Of the top's, 853 are placed before the global route
+(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 609
+beside the gates that the lanes drive. The other 54 come from the repairs of
+the router (52) and of the ECO (2) on other nets, and 45 of them are on the
+block's own inputs (``s_axi_wvalid``, 30 bits of ``s_axi_wdata``, three of
+``s_axi_wstrb``, seven of ``scan_in``, three of ``smp_data`` and
+``smp_rev``). The
 chip's wire to each input pin must meet the antenna rule by itself, with the
 antenna areas that the block's abstract gives for that pin.
 
@@ -748,34 +767,35 @@ lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release 1.3.
+These points are open, or no check of the project covers them in release_9.
 
 * The tree step tunes the clock tree on global-route estimates, which still
   aim the root delay above plan and do not see the crowded pin strip under
-  the fill-table SRAMs. Release_7's routed top meets the skew schedule with
-  no clock edit, but release_6's needed two, made by its ECO on the extracted
-  wires (``runs/core_eco.rst``). A new layout of the top needs its clock
-  targets measured again after the ECO.
-* The band routes with little margin. In the global route of release_7 the
-  busiest strip cut, at the east edge of ``u_ram1``, carries 136 nets
-  against the router's capacity of 90, and the climb onto ``u_ram1`` 166
+  the fill-table SRAMs. Release_9's routed top read its port registers up
+  to 2.718 ns at the slow corner, so its ECO takes one root delay buffer out
+  on the extracted wires. Release_6's ECO made two such edits
+  (``runs/core_eco.rst``). A new layout of the top needs its clock targets
+  measured again after the ECO.
+* The band routes with little margin. In the global route of release_9 the
+  busiest strip cut, at the east edge of ``u_ram1``, carries 138 nets
+  against the router's capacity of 90, and the climb onto ``u_ram1`` 163
   against TopMetal1's 161, which the detailed router finishes with no
   violation. The channels have no rows and carry their 52 and 57 pin nets
-  against 96 tracks. Of the neighbouring runs, four, seven and eight threads
-  and placement density 0.80 route clean, and density 0.70 does not finish
-  its detailed route (``runs/core_plain_channels.rst``). A placement change
-  that routed 0.70 clean left 0.80 unrouted (``runs/core_centre_units.rst``).
-  A netlist change may need another try.
+  against 94 and 96 tracks. With the same settings, placement densities
+  0.70 and 0.80 also route clean at four and at seven threads, and four,
+  seven and eight threads give one layout (``runs/core_centre_units.rst``). Holding the strip under
+  ``u_ram0`` alone left 0.80 unrouted, so a netlist change may need another
+  try.
 * Timing across the lane boundaries rests on the project's own flat timing
-  script (``make flat-timing``). On release_7 it passes in both modes at both
-  corners, with functional setup +0.563 ns (slow) and hold +0.062 ns (fast),
-  and shift setup +2.358 ns (slow) and hold +0.100 ns (fast). The routed netlists that
+  script (``make flat-timing``). On release_9 it passes in both modes at both
+  corners, with functional setup +0.690 ns (slow) and hold +0.063 ns (fast),
+  and shift setup +2.370 ns (slow) and hold +0.096 ns (fast). The routed netlists that
   it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
-* ``make signoff`` does not build the hand-off views. ``make handoff`` and
-  ``make handoff-readback`` ran on the build of release_7 and passed; a
-  rebuilt layout needs both again before you use its views.
+* ``make signoff`` does not build the hand-off views. Run ``make handoff``
+  and ``make handoff-readback`` after it. In release_9 the read-back passed,
+  with the top on the lane's models within 0.011 ns of flat timing.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,

@@ -877,7 +877,7 @@ centre.
 The nets across the busiest section, between ``u_ram1`` and the centre, are
 estimated as follows. The measured figures count the nets across the cut at
 ``u_ram1``'s east edge, in the strip and over the SRAM together, at the
-global route of release_7 (``make strip-usage``), each net with its
+global route of release_9 (``make strip-usage``), each net with its
 repeaters counted once.
 
 .. list-table::
@@ -888,32 +888,33 @@ repeaters counted once.
      - Nets (measured)
    * - host bus (address 16, write data 32, strobes 4, read data 32, control 4)
      - 88
-     - 73
+     - 86
    * - table write bus to the west pair
      - 49
-     - 49 with the row below (write data 32; addresses, masks and enables 17)
+     - 69 with the row below (write data 32; addresses, masks, enables and
+       the read row 37)
    * - read row and enables
      - 12
      - counted in the row above
    * - west row word
      - 60
-     - 1
+     - 2
    * - west host word
      - 32
-     - 23
+     - 26
    * - read words of ``u_ram0`` and ``u_ram1`` ahead of the selects
      - 0
-     - 133 (70 and 63)
+     - 129 (65 and 64)
    * - clocks, resets and scan control
      - 10
-     - 13 (clocks 8, scan 5)
+     - 9 (clocks 5, scan 4)
    * - other nets, not traced to a bus
      - 0
-     - 54
+     - 23
    * - total
      - 251
-     - 346 (136 in the strip, 210 over ``u_ram1``); release_6 carried 344
-       (129 and 215)
+     - 344 (138 in the strip, 206 over ``u_ram1``); release_7 carried 346
+       (136 and 210)
 
 The west pair's selects stand 8 um east of this cut, in the centre's rows,
 so both SRAMs' read words still cross it and the row word hardly does.
@@ -969,17 +970,18 @@ pitch of 0.48 um, and 13 on TopMetal1. The south channel has 52 pins and the
 north channel 57. The channels are plain: they have no rows
 (``flow/bbfb_core/channels.tcl``), so no cell stands in them and each pin's
 net runs straight to the band. Without cell pins to reach, Metal2 keeps the
-reserve of Metal4 (0.15) there, and the router counts 96 of the 137 tracks
-(Metal2 41, Metal4 52, TopMetal1 3) at each channel's mid-height. At global
-route of release_7 the south channel carries 52 nets and the north channel
-57 (``runs/core_plain_channels.rst``). With rows in the channels, release_6
+reserve of Metal4 (0.15) there, and the router counts 94 to 96 of the 137
+tracks (Metal2 41, Metal4 50 to 52, TopMetal1 3) at each channel's
+mid-height. At global route of release_9 the south channel carries 52 nets
+against 94 and the north channel 57 against 96, as in release_7
+(``runs/core_centre_units.rst``). With rows in the channels, release_6
 placed 445 cells in the south channel (the sample inputs' hold delay cells,
 port buffers and sample registers) and 77 in the north one, and the south
 channel carried 83 nets against the router's 47 tracks.
 
 Each 10 um of channel adds about 27 tracks of router capacity and costs
 about two thirds of a row (11,000 um2 of core). With plain channels, 30 um
-leaves 44 tracks to spare in the south channel and 39 in the north one, so
+leaves 42 tracks to spare in the south channel and 39 in the north one, so
 the channels stay at 30 um.
 The west edge has 116 pins within the band's 223 um, one every 1.92 um on one
 layer.

@@ -237,9 +237,99 @@ All three densities route clean with these settings, where the cap under
 still over the router's capacity: the busiest cut at 0.75 carries 138 nets
 against 90, two more than release_7.
 
+The release run
+---------------
+
+The settings of ``band-holds`` came to ``main`` as 287b084, and the release
+run release_9 built that commit from a clean clone with an empty build folder
+at the committed seven threads (``runs/release.rst``). Its global-route
+estimates and final figures are those of core_band_18 at four threads, so
+four, seven and eight threads give one layout. The neighbours at densities
+0.70 and 0.80 were built again at seven threads from the same lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Settings
+     - Result
+   * - release_9
+     - 287b084, density 0.75, seven threads
+     - setup +0.488 ns and hold +0.108 ns estimated at global route, as
+       core_band_18; detailed route clean in 5 minutes; final report setup
+       +0.716 ns, hold +0.102 ns. ``make strip-usage``: busiest strip cut
+       138 / 90 at ``u_ram1``'s east end, Metal5 over it 206 / 194, the climb
+       onto ``u_ram1`` 163 / 161, 1,233 repeaters in the strips
+   * - core_band_21
+     - density 0.70, seven threads
+     - estimates equal to core_band_17's (setup +0.762 ns); detailed route
+       clean. The final report misses at ``u_ram3``'s address pins
+       (-0.623 ns), which the ECO repairs on such nets; no ECO was run
+   * - core_band_22
+     - density 0.80, seven threads
+     - estimates equal to core_band_19's (setup +0.908 ns); detailed route
+       clean; final report setup -0.047 ns, no ECO run
+
+The tck chain after the ECO
+---------------------------
+
+The first ECO of release_9 (core_eco_20), with one root delay buffer out as
+core_eco_19 chose, passed the whole sign-off with ``--record`` and with the
+release bars at both levels, but the project's TCK script failed at the slow
+corner:
+
+.. code-block:: text
+
+   tck: largest edge on the way (ns)                          0.100  at most 0.084      FAIL
+     edge 0.100 ns at tck_clock_buf16600/A
+     edge 0.089 ns at tck_clock_buf16596/A
+
+The tree step places the chain 233 um apart along the pin strip, but its
+legalization left ``tck_clock_buf16600`` and ``tck_clock_buf16601`` 537 um
+apart, pushed away from x = 3,250 to 3,650 um under ``u_ram2``'s east half,
+where the strip's lowest row is only 12% full (why the legalizer moved them
+that far was not traced). The ECO then gave the driver of each net with an
+edge over 0.080 ns an ``sg13g2_buf_16``. Against 537 um of wire that left
+0.100 ns, and the larger ``tck_clock_buf16596`` loaded its driver, whose own
+resize the legalizer moved 130 um into the band, so the net before it grew
+from 193 to 404 um.
+
+Commit d4bd85b makes the ECO split each such net instead, with an
+``sg13g2_buf_8``, the chain's cell, halfway between driver and load. On
+release_9 it splits two nets and resizes nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - tck chain
+     - Largest edge, slow / fast
+     - TCK to the mux, slow
+     - Flow setup / hold after the ECO
+   * - core_eco_20 (resize)
+     - 11 buffers, three ``sg13g2_buf_16``
+     - 0.100 / 0.052 ns
+     - 1.665 ns
+     - +0.786 / +0.102 ns
+   * - core_eco_22 (split)
+     - 13 ``sg13g2_buf_8``
+     - 0.078 / 0.034 ns
+     - 1.917 ns
+     - +0.783 / +0.102 ns
+
+The probe core_eco_21 tried the change on a copy of the final database, and
+the release's ECO (core_eco_22) gave the same figures. Every other clock
+target is unchanged: port registers 2.442 to 2.621 ns and 1.022 to 1.094 ns,
+SRAM offsets -0.681 to -0.577 ns and -0.276 to -0.233 ns, 291 hold buffers.
+The ECO probe with one more buffer on a table bus net (``u_ram1``
+A_DIN[25], core_eco_23) rerouted 287 nets and routed clean, setup +0.786 ns.
+
 What was not run
 ----------------
 
 The release trial of 55d6201 was not signed off, and no sign-off check ran on
-it or on its ECOs. The settings of ``band-holds`` have no release run: their
-layout was not built from a clean checkout, and it is not tagged.
+it or on its ECOs. The neighbours at 0.70 and 0.80 were not given an ECO or a
+sign-off, and their DEFs were compared with the four-thread runs by their
+figures only, since those builds were gone. The cause of the tck chain's
+displacement in the tree step was not found; the ECO mends its effect.

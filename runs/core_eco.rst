@@ -169,6 +169,19 @@ SPEF files, then passed at both corners::
 
 ``make signoff`` now runs this target with the project's other scripts.
 
+From d4bd85b the ECO no longer resizes these drivers. On release_9's layout
+the tree step's legalization had stretched one of the chain's nets to
+537 um, and an ``sg13g2_buf_16`` still left 0.100 ns at its end. Another
+resized driver was moved 130 um by the legalizer, which made the net before
+it longer still. The ECO now splits each net whose edge
+passes ``ECO_TCK_SLEW`` with an ``ECO_TCK_CELL`` (sg13g2_buf_8, the chain's
+cell) halfway between driver and load, and holds it with the chain
+(``runs/core_centre_units.rst``, "The tck chain after the ECO")::
+
+    eco: tck_clock_buf16596 drives a 0.084 ns edge, tck_clock_buf19047 goes at 2323.9 466.7
+    eco: tck_clock_buf16601 drives a 0.136 ns edge, tck_clock_buf19048 goes at 3442.7 444.0
+    eco: 2 tck nets split
+
 ECO of route 26: the 1.2 layout
 -------------------------------
 

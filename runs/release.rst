@@ -4,6 +4,73 @@ Releases
 Release 1.3
 -----------
 
+The release run release_9 took a clean clone of commit 287b084 with an empty
+``build/`` (a link to an empty folder) on a new machine and built both levels
+to the top's final stage at seven threads (``make lane-synth lane-final
+lane-views core-final``), then the top's ECO (``make core-eco``). After the
+lane's sign-off and the top's with ``--record`` (at 62a109b), the release
+sign-off passed at both levels but the project's TCK script failed at the slow
+corner: the largest edge on the tck chain read 0.100 ns against 0.084
+(``runs/core_centre_units.rst``, "The tck chain after the ECO"). The checkout
+was brought to d4bd85b, whose ECO splits such nets, and ``make core-eco``
+built the ECO again; no other stage was built again. The top's sign-off with
+``--record`` ran again and the checkout was brought to 4a15a2c, which adds
+that record, for ``make -k signoff SIGNOFF_FLAGS=--release``, the hand-off
+and its read-back.
+
+The lane's final DEF is byte for byte that of release_7 (sha256 243b008f...).
+The top's global-route estimates and final figures are those of core_band_18,
+the four-thread probe of the same settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8``, then
+       ``signoff run signoff/bbfb_core.toml -j 8 --record`` on the ECO of
+       287b084 (core_eco_20)
+     - SIGNOFF PASS at both levels: setup +0.758 ns, hold +0.101 ns, power
+       63.28 mW
+   * - ``make -k signoff SIGNOFF_FLAGS=--release`` at 62a109b
+     - SIGNOFF PASS at both levels (30 and 31 checks); every project script
+       passed but ``make clock-targets-tck`` (0.100 ns against 0.084 at
+       ``tck_clock_buf16600/A``)
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --record`` on the ECO of
+       d4bd85b (core_eco_22)
+     - SIGNOFF PASS, 30 checks and the record: setup +0.757 ns, hold
+       +0.102 ns, power 63.28 mW, static drop 0.098% (VDD) and 0.114% (VSS)
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release`` at 4a15a2c
+     - SIGNOFF PASS, 30 checks passed
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release`` at 4a15a2c
+     - SIGNOFF PASS, 31 checks passed, levels and record included
+   * - the project's own scripts (floorplan and scan checks, scan shift,
+       clock targets of each level, TCK, flat clock and flat timing, four-state
+       simulation)
+     - every script passed (``signoff: every level and script passed``,
+       ``make`` exit 0 after 1,036 s); starting utilization 50.56%, port
+       registers 2.442 to 2.621 ns (slow), fill-table SRAMs -0.681 to
+       -0.577 ns (slow), tck's largest edge 0.078 ns (slow), flat func setup
+       +0.690 ns (slow) and hold +0.063 ns (fast)
+   * - ``make handoff``
+     - every view written under ``build/handoff`` (GDS, LEF, netlist, SPEF of
+       each corner, Liberty of each mode and corner, SDC of each mode, the
+       skew schedule)
+   * - ``make handoff-readback``
+     - every view read back, every shape of both GDS files inside its outline
+       (4430.000 x 1099.980 um for the top), the top on the lane's models
+       within 0.011 ns of flat timing at every corner and mode
+   * - ``make handoff-readback-selftest``
+     - the shape past the outline, the bad abstract and the wrong-corner lane
+       model fail as they must
+   * - ``.ci/run`` in a fresh clone of 287b084 with an empty ``HOME``
+     - passed in 501 s
+   * - ``.ci/run`` in a fresh clone of 4a15a2c with an empty ``HOME``
+     - passed in 480 s
+
+``v1.3`` now stands on the commit that adds these records. 66d870d
+(release_7) keeps the tag ``v1.3-release_7``; release_7 is described next.
+
 The release run release_7 took a clean clone of commit a8f0ac5 with an empty
 ``build/`` (a link to an empty folder) and built both levels to the top's
 final stage at seven threads (``make lane-synth lane-final lane-views

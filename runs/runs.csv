@@ -141,3 +141,13 @@ core_band_19,2026-12-24,7451079,bbfb_core,detailed route,0.908,0.000,0.095,,0,,p
 core_eco_19,2026-12-24,7451079,bbfb_core,eco,0.786,0.000,0.102,,0,,probe: core_band_18's ECO with one root delay buffer out and no pin buffer or resize; 286 nets rerouted; detailed route clean; every clock target passes at both corners
 core_band_20,2026-12-24,7451079,bbfb_core,detailed route,,,,,0,,probe of band-holds at density 0.75 and eight threads (clean clone of the branch with the lane of release_7 copied in); placement and route DEFs equal to core_band_18's at four threads
 core_signoff_1,2026-12-24,7451079,bbfb_core,signoff,0.758,0.000,0.101,,0,,probe: whole sign-off of core_eco_19 (lane first: SIGNOFF PASS); top: 30 checks pass and record fails only on its figures against release_7's record (setup 0.758 against 0.577 within 0.167; 8 excepted endpoints against 12); power 63.28 mW; not a release
+release_9,2026-12-24,287b084,bbfb_lane,final,1.316,0.000,0.112,,0,287526,release 1.3: clean clone of 287b084 with an empty build; lane final DEF equal to release_7's (sha256 243b008f); setup and hold from the lane's sign-off
+release_9,2026-12-24,287b084,bbfb_core,final,0.716,0.000,0.102,,0,250026,release 1.3: clean clone of 287b084 with an empty build at seven threads; global-route estimates and final figures equal to core_band_18's at four threads; detailed route clean; busiest strip cut 138/90; starting utilization 50.56%
+core_eco_20,2026-12-24,287b084,bbfb_core,eco,0.786,0.000,0.102,,0,250208,release_9's first ECO: one root delay buffer out and three tck drivers given sg13g2_buf_16; 286 nets rerouted; detailed route clean; make clock-targets-tck failed at the slow corner (largest edge 0.100 ns against 0.084); replaced by core_eco_22
+core_signoff_2,2026-12-24,287b084,bbfb_core,signoff,0.758,0.000,0.101,,0,250208,whole sign-off of core_eco_20 with --record after the lane's run (SIGNOFF PASS at both levels; record at 62a109b); then make -k signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS at both levels and one project script failed (clock-targets-tck)
+core_band_21,2026-12-24,287b084,bbfb_core,final,-0.623,-1.023,0.111,,0,249346,neighbour of release_9 at density 0.70 and seven threads; global-route estimates equal to core_band_17's at four threads; detailed route clean; final report misses at u_ram3 address pins (no ECO run)
+core_band_22,2026-12-24,287b084,bbfb_core,final,-0.047,-0.047,0.100,,0,251717,neighbour of release_9 at density 0.80 and seven threads; global-route estimates equal to core_band_19's at four threads; detailed route clean; no ECO run
+core_eco_21,2026-12-24,d4bd85b,bbfb_core,eco,0.783,0.000,0.102,,0,250179,probe on a copy of release_9's final database: each tck net with an edge over 0.080 ns split by an sg13g2_buf_8 halfway (two nets); 285 nets rerouted; detailed route clean; largest tck edge 0.078 ns at the slow corner
+core_eco_22,2026-12-24,d4bd85b,bbfb_core,eco,0.783,0.000,0.102,,0,250179,release_9's ECO at d4bd85b (the ECO stage alone built again): figures equal to core_eco_21's; every clock target and tck passes
+core_eco_23,2026-12-24,d4bd85b,bbfb_core,eco,0.786,0.000,0.102,,0,250193,probe: core_eco_22 with one added buffer on the table write net at u_ram1 A_DIN[25]; 287 nets rerouted; detailed route clean
+core_signoff_3,2026-12-24,4a15a2c,bbfb_core,signoff,0.757,0.000,0.102,,0,250179,release_9: whole sign-off of core_eco_22 with --record (SIGNOFF PASS; record at 4a15a2c); then make -k signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS at both levels (30 and 31 checks) and every project script passed; hand-off written and read back

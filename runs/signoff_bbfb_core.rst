@@ -1,6 +1,63 @@
 Top sign-off, release run
 =========================
 
+Release 1.3 (release_9)
+------------------------
+
+Excerpt of ``signoff run signoff/bbfb_core.toml -j 8 --release`` in the
+release run release_9, which ``make -k signoff SIGNOFF_FLAGS=--release``
+started in the checkout of 4a15a2c (a clean clone of 287b084 with an empty
+``build/``, its top ECO built again at d4bd85b, and the record of the top).
+Notes are left out; the full report is
+build/signoff/bbfb_core/report.json of that run.
+
+::
+
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-rel18/signoff/bbfb_core
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 10 s
+  PASS  placement    3 of 3 items passed, 46 s
+  PASS  antenna      1 of 1 items passed, 47 s
+  PASS  grid         7 of 7 items passed, 55 s
+  PASS  crossings    4 of 4 items passed, 67 s
+  PASS  equiv        6 of 6 items passed, 76 s
+  PASS  parasitics   3 of 3 items passed, 94 s
+  PASS  corners      12 of 12 items passed, 97 s
+  PASS  electrical   19 of 19 items passed, 98 s
+  PASS  slack        42 of 42 items passed, 98 s
+  PASS  bench        16 of 16 items passed, 220 s
+  PASS  macros       11 of 11 items passed, 246 s
+  PASS  constrained  19 of 19 items passed, 248 s
+  PASS  clocks       13 of 13 items passed, 248 s
+  PASS  rtl          6 of 6 items passed, 248 s
+  PASS  exceptions   3 of 3 items passed, 250 s
+  PASS  sdc          21 of 21 items passed, 251 s
+  PASS  coverage     3 of 3 items passed, 328 s
+  PASS  routing      6 of 6 items passed, 355 s
+  PASS  power        3 of 3 items passed, 380 s
+  PASS  gatesim      24 of 24 items passed, 382 s
+  PASS  ir           2 of 2 items passed, 450 s
+  PASS  lvs          11 of 11 items passed, 461 s
+  PASS  drc          3 of 3 items passed, 478 s
+  PASS  mutants      2 of 2 items passed, 643 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11865
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5018e+05
+    wire_length_um=1.735e+06 power_mw=63.279 period_ns=8.333 setup_slack_ns=0.75711
+    hold_slack_ns=0.1019 timed_endpoints=9155 exceptions=8 excepted_endpoints=8
+    max_delays_ns=4
+  SIGNOFF PASS bbfb_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.0 (release_1)
+-----------------------
+
 Excerpt of ``signoff run signoff/bbfb_core.toml -j 8`` in the release run
 release_1, which ``make -k signoff`` started in a clean checkout of commit
 9574792 with an empty ``build/``. Notes are left out; the full report is

@@ -1,6 +1,62 @@
 Lane sign-off, release run
 ==========================
 
+Release 1.3 (release_9)
+------------------------
+
+Excerpt of ``signoff run signoff/bbfb_lane.toml -j 8 --release`` in the
+release run release_9, which ``make -k signoff SIGNOFF_FLAGS=--release``
+started in the checkout of 4a15a2c (a clean clone of 287b084 with an empty
+``build/``, its top ECO built again at d4bd85b, and the record of the top).
+Notes are left out; the full report is
+build/signoff/bbfb_lane/report.json of that run.
+
+::
+
+  signoff 1.6d: bbfb_lane (block, ihp-sg13g2); logs in /var/cache/bbfb-rel18/signoff/bbfb_lane
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 5 s
+  PASS  structure    6 of 6 items passed, 11 s
+  PASS  grid         7 of 7 items passed, 22 s
+  PASS  antenna      1 of 1 items passed, 30 s
+  PASS  equiv        6 of 6 items passed, 37 s
+  PASS  placement    3 of 3 items passed, 43 s
+  PASS  parasitics   3 of 3 items passed, 52 s
+  PASS  corners      12 of 12 items passed, 53 s
+  PASS  electrical   19 of 19 items passed, 59 s
+  PASS  slack        36 of 36 items passed, 59 s
+  PASS  bench        15 of 15 items passed, 63 s
+  PASS  crossings    2 of 2 items passed, 64 s
+  PASS  coverage     3 of 3 items passed, 84 s
+  PASS  constrained  19 of 19 items passed, 114 s
+  PASS  clocks       10 of 10 items passed, 114 s
+  PASS  exceptions   3 of 3 items passed, 114 s
+  PASS  sdc          20 of 20 items passed, 114 s
+  PASS  routing      6 of 6 items passed, 123 s
+  PASS  macros       7 of 7 items passed, 146 s
+  PASS  lvs          10 of 10 items passed, 213 s
+  PASS  rtl          7 of 7 items passed, 215 s
+  PASS  power        3 of 3 items passed, 235 s
+  PASS  gatesim      24 of 24 items passed, 267 s
+  PASS  drc          3 of 3 items passed, 273 s
+  PASS  ir           2 of 2 items passed, 296 s
+  PASS  mutants      2 of 2 items passed, 332 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=16306
+    die_area_um2=9.6466e+05 core_area_um2=9.4382e+05 cell_area_um2=2.8753e+05
+    wire_length_um=8.1754e+05 power_mw=11.302 period_ns=8.333 setup_slack_ns=1.3162
+    hold_slack_ns=0.11152 timed_endpoints=8996 exceptions=6 excepted_endpoints=0
+  SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.0 (release_1)
+-----------------------
+
 Excerpt of ``signoff run signoff/bbfb_lane.toml -j 8`` in the release run
 release_1, which ``make -k signoff`` started in a clean checkout of commit
 9574792 with an empty ``build/``. Notes are left out; the full report is
