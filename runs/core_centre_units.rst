@@ -175,9 +175,11 @@ Both western strips held
 After 55d6201 was taken back, its two halves were kept and the strip under
 ``u_ram1`` was held as well, at its load of 0.75 at the end of global
 placement (39.5%) plus about a point and a half: ``TOP_STRIP_MAX_DENSITY =
-u_ram0 28 u_ram1 41``. These settings stand on the branch ``band-holds``
-(commit 7451079), not on ``main``. The runs are probes, each a fresh build
-folder with the lane of release_7 copied in, at four threads.
+u_ram0 28 u_ram1 41``. The probes below ran at commit 7451079, which was
+later written again on top of ``main`` as b70b4d5, with the same flow,
+scripts, constraints and RTL; b70b4d5 is on ``main``'s history, 7451079 is
+not. The runs are probes, each a fresh build folder with the lane of
+release_7 copied in, at four threads.
 
 .. list-table::
    :header-rows: 1
