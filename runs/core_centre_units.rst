@@ -290,8 +290,14 @@ corner:
 The tree step places the chain 233 um apart along the pin strip, but its
 legalization left ``tck_clock_buf16600`` and ``tck_clock_buf16601`` 537 um
 apart, pushed away from x = 3,250 to 3,650 um under ``u_ram2``'s east half,
-where the strip's lowest row is only 12% full (why the legalizer moved them
-that far was not traced). The ECO then gave the driver of each net with an
+where the strip's lowest row is only 12% full. A probe of the tree step
+with the chain's places printed after each command (on a copy of the
+release build, not kept) showed where they move: the chain is inserted on
+the strip's middle row (y = 453.6 um), whose upper neighbours hold the
+table's output registers, and the repair that follows moves them before the
+step's own legalization runs, for example ``tck_clock_buf16599`` from x =
+3,099.5 um to 2,971.7 um and one row down. Later commands leave them in
+place. Why the repair's legalization goes that far was not found. The ECO then gave the driver of each net with an
 edge over 0.080 ns an ``sg13g2_buf_16``. Against 537 um of wire that left
 0.100 ns, and the larger ``tck_clock_buf16596`` loaded its driver, whose own
 resize the legalizer moved 130 um into the band, so the net before it grew
@@ -333,5 +339,5 @@ What was not run
 The release trial of 55d6201 was not signed off, and no sign-off check ran on
 it or on its ECOs. The neighbours at 0.70 and 0.80 were not given an ECO or a
 sign-off, and their DEFs were compared with the four-thread runs by their
-figures only, since those builds were gone. The cause of the tck chain's
-displacement in the tree step was not found; the ECO mends its effect.
+figures only, since those builds were gone. No change to where the tree
+step places the tck chain was tried; the ECO mends its effect.

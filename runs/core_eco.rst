@@ -170,7 +170,7 @@ SPEF files, then passed at both corners::
 ``make signoff`` now runs this target with the project's other scripts.
 
 From d4bd85b the ECO no longer resizes these drivers. On release_9's layout
-the tree step's legalization had stretched one of the chain's nets to
+the repair in the tree step had stretched one of the chain's nets to
 537 um, and an ``sg13g2_buf_16`` still left 0.100 ns at its end. Another
 resized driver was moved 130 um by the legalizer, which made the net before
 it longer still. The ECO now splits each net whose edge
