@@ -105,6 +105,31 @@ offsets of -0.684 and -0.292 ns and port registers at 2.743 ns when the root
 delay was tuned by the midpoint of the early and late edges. Tuning by the
 latest edge, as the targets measure, brought the port registers to plan.
 
+CLK_CFG with both corners loaded
+--------------------------------
+
+The flow's sessions load the slow and fast corners together, where sign-off
+times one corner a session. With both loaded, a generated clock can take the
+slow corner's latency at the fast one; the flow would then repair hold misses
+that sign-off does not see, or miss some that it does. CLK_CFG is generated
+from CLK_S by the configuration clock gate, and ``cfg_clk`` from it.
+
+``make corner-mix`` writes the fast corner's hold paths into and out of the
+221 registers and latches on CLK_CFG, with their clock paths expanded (100
+paths in four path groups), once in a session of the fast corner alone and
+once with both corners and each corner's SPEF read with ``-corner``, as the
+top's ECO session reads them, and compares the two reports line by line.
+
+On release_9's ECO product (core_eco_22, commit d4bd85b, run corner_mix_1)
+the two reports are the same, clock paths included: the worst of the paths
+is +0.096 ns (``s_axi_rvalid`` out of its register at the fast corner,
+captured by ``cfg_clk``) in both. Reading the slow SPEF once for both corners
+(``MIX_SPEF_ONCE=1``, ``make corner-mix-selftest``) makes the comparison
+fail, with 4,844 lines different, as it must.
+
+Only the func mode and the CLK_CFG paths were compared; setup at the slow
+corner and the shift mode's TCK paths were not.
+
 What was not checked
 --------------------
 

@@ -151,3 +151,4 @@ core_eco_21,2026-12-24,d4bd85b,bbfb_core,eco,0.783,0.000,0.102,,0,250179,probe o
 core_eco_22,2026-12-24,d4bd85b,bbfb_core,eco,0.783,0.000,0.102,,0,250179,release_9's ECO at d4bd85b (the ECO stage alone built again): figures equal to core_eco_21's; every clock target and tck passes
 core_eco_23,2026-12-24,d4bd85b,bbfb_core,eco,0.786,0.000,0.102,,0,250193,probe: core_eco_22 with one added buffer on the table write net at u_ram1 A_DIN[25]; 287 nets rerouted; detailed route clean
 core_signoff_3,2026-12-24,4a15a2c,bbfb_core,signoff,0.757,0.000,0.102,,0,250179,release_9: whole sign-off of core_eco_22 with --record (SIGNOFF PASS; record at 4a15a2c); then make -k signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS at both levels (30 and 31 checks) and every project script passed; hand-off written and read back
+corner_mix_1,2026-12-24,d4bd85b,bbfb_core,eco,,,0.096,,,,make corner-mix on core_eco_22: the fast corner's CLK_CFG hold paths (100) read the same with both corners loaded and with the fast corner alone; MIX_SPEF_ONCE=1 fails the comparison (4844 lines)

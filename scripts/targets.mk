@@ -122,3 +122,43 @@ targets: clock-targets-lane clock-targets-core clock-targets-tck clock-targets-f
 BLOCK_TARGETS += clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop targets
 .PHONY: clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop targets
 
+
+# Compare the fast corner's CLK_CFG hold paths of a session with both corners
+# loaded, as the flow's are, with those of a session of the fast corner alone,
+# as sign-off's are. MIX_SPEF_ONCE=1 reads the slow SPEF once for both corners,
+# a bad case that the comparison must fail.
+MIX_SPEF_ONCE ?= 0
+corner-mix:
+	@mkdir -p $(TARGETS_BUILD)
+	@for two in 0 1; do \
+	  MIX_CORNERS=$$two MIX_LIBS_slow="$(TARGET_LIBS_slow) $(BUILD)/bbfb_lane/bbfb_lane_slow.lib" \
+	  MIX_LIBS_fast="$(TARGET_LIBS_fast) $(BUILD)/bbfb_lane/bbfb_lane_fast.lib" MIX_DB=$(CORE_PRODUCT).odb \
+	  MIX_SPEF_slow=$(CORE_PRODUCT).slow.spef MIX_SPEF_fast=$(CORE_PRODUCT).fast.spef \
+	  MIX_SDC=$(ROOT)/constraints/bbfb_core.func.sdc MIX_SPEF_ONCE=$(MIX_SPEF_ONCE) \
+	  MIX_REPORT=$(TARGETS_BUILD)/corner_mix_$$two.rpt \
+	  $(call pnr_run,$(ROOT)/scripts/corner_mix.tcl) > $(TARGETS_BUILD)/corner_mix_$$two.log 2>&1 \
+	  || { tail -5 $(TARGETS_BUILD)/corner_mix_$$two.log; exit 1; }; \
+	  grep '^corner-mix:' $(TARGETS_BUILD)/corner_mix_$$two.log; \
+	done
+	@if diff $(TARGETS_BUILD)/corner_mix_0.rpt $(TARGETS_BUILD)/corner_mix_1.rpt > $(TARGETS_BUILD)/corner_mix.diff; then \
+	  echo "corner-mix: PASS the fast corner's CLK_CFG hold paths read the same with one corner loaded and with both"; \
+	else \
+	  echo "corner-mix: FAIL the reports differ in $$(grep -c '^<' $(TARGETS_BUILD)/corner_mix.diff) lines, see $(TARGETS_BUILD)/corner_mix.diff"; \
+	  exit 1; \
+	fi
+
+# The comparison must fail on the bad case
+corner-mix-selftest:
+	@mkdir -p $(TARGETS_BUILD)/corner_mix_bad
+	@if $(MAKE) --no-print-directory corner-mix MIX_SPEF_ONCE=1 TARGETS_BUILD=$(TARGETS_BUILD)/corner_mix_bad \
+	    > $(TARGETS_BUILD)/corner_mix_bad/make.log 2>&1; then \
+	  echo "corner-mix-selftest: FAIL the slow SPEF read once for both corners passed"; exit 1; \
+	elif grep -q '^corner-mix: FAIL the reports differ' $(TARGETS_BUILD)/corner_mix_bad/make.log; then \
+	  echo "corner-mix-selftest: PASS the slow SPEF read once for both corners failed the comparison"; \
+	else \
+	  tail -5 $(TARGETS_BUILD)/corner_mix_bad/make.log; \
+	  echo "corner-mix-selftest: FAIL the bad case stopped before the comparison"; exit 1; \
+	fi
+
+BLOCK_TARGETS += corner-mix corner-mix-selftest
+.PHONY: corner-mix corner-mix-selftest
