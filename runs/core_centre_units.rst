@@ -267,11 +267,12 @@ four, seven and eight threads give one layout. The neighbours at densities
      - density 0.70, seven threads
      - estimates equal to core_band_17's (setup +0.762 ns); detailed route
        clean. The final report misses at ``u_ram3``'s address pins
-       (-0.623 ns), which the ECO repairs on such nets; no ECO was run
+       (-0.623 ns); the ECO does not mend it (core_eco_24, below)
    * - core_band_22
      - density 0.80, seven threads
      - estimates equal to core_band_19's (setup +0.908 ns); detailed route
-       clean; final report setup -0.047 ns, no ECO run
+       clean; final report setup -0.047 ns; after the ECO +0.868 ns
+       (core_eco_25, below)
 
 The tck chain after the ECO
 ---------------------------
@@ -333,11 +334,55 @@ SRAM offsets -0.681 to -0.577 ns and -0.276 to -0.233 ns, 291 hold buffers.
 The ECO probe with one more buffer on a table bus net (``u_ram1``
 A_DIN[25], core_eco_23) rerouted 287 nets and routed clean, setup +0.786 ns.
 
+The neighbours' ECO
+-------------------
+
+The ECO stage of main at 19cdc3d (that of d4bd85b: one root delay buffer out,
+each tck net with an edge over 0.080 ns split) ran on the final databases of
+core_band_21 and core_band_22, with their densities kept, at six threads
+(``make core-eco``, then ``make clock-targets-core clock-targets-tck``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Neighbour
+     - Detailed route
+     - Flow setup / hold after the ECO
+     - Clock targets
+   * - core_eco_24
+     - core_band_21, density 0.70
+     - clean
+     - -0.549 / +0.084 ns (``u_ram3`` A_ADDR[5])
+     - port registers 2.317 ns at the slow corner against 2.50 +- 0.15
+       (FAIL); SRAM offsets, hold buffers (296) and tck pass
+   * - core_eco_25
+     - core_band_22, density 0.80
+     - clean
+     - +0.868 / +0.101 ns
+     - every clock target and tck passes (port register offsets within
+       0.054 ns, SRAM offsets -0.678 to -0.519 ns, largest tck edge 0.077 ns)
+
+Both ECOs route clean. At 0.80 the ECO closes the layout as it does the
+release's. At 0.70 it leaves two misses. The setup miss is on the address
+of ``u_ram3``, whose logic the placer left at the band's centre: from
+``u_table.issue_q[3]`` at x = 1,823 um the path runs through an
+``sg13g2_a22oi_1`` at x = 2,015 um and three ``sg13g2_inv_1`` repeaters to
+``u_ram3`` at x = 3,625 um, on wires of 654, 1,110, 523 and 349 um, with
+edges up to 2.0 ns at the slow corner (path read in a session of the slow
+corner alone: -0.649 ns). The 1,110 um wire joins cells 710 um apart. The
+ECO repairs edges and loads over their limits (the cells' edge limit is
+2.507 ns at the slow corner), which these are not, and does not repair
+setup. The port registers' miss comes from the ECO's root delay setting,
+which suits release_9's tree (2.718 ns before the ECO) and not this one:
+measured on core_band_21's final database, before the ECO, they read
+2.421 ns (slow) and 1.015 ns (fast), within the schedule.
+
 What was not run
 ----------------
 
 The release trial of 55d6201 was not signed off, and no sign-off check ran on
-it or on its ECOs. The neighbours at 0.70 and 0.80 were not given an ECO or a
+it or on its ECOs. The neighbours at 0.70 and 0.80 were given the ECO but no
 sign-off, and their DEFs were compared with the four-thread runs by their
 figures only, since those builds were gone. No change to where the tree
 step places the tck chain was tried; the ECO mends its effect.
