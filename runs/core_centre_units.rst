@@ -370,7 +370,10 @@ of ``u_ram3``, whose logic the placer left at the band's centre: from
 ``sg13g2_a22oi_1`` at x = 2,015 um and three ``sg13g2_inv_1`` repeaters to
 ``u_ram3`` at x = 3,625 um, on wires of 654, 1,110, 523 and 349 um, with
 edges up to 2.0 ns at the slow corner (path read in a session of the slow
-corner alone: -0.649 ns). The 1,110 um wire joins cells 710 um apart. The
+corner alone: -0.649 ns). The 1,110 um wire joins cells 710 um apart. On
+release_9's ECO product the same path reads +2.894 ns, through an
+``sg13g2_inv_2`` and ``sg13g2_buf_2`` repeaters whose longest wire loads
+0.257 pF. The
 ECO repairs edges and loads over their limits (the cells' edge limit is
 2.507 ns at the slow corner), which these are not, and does not repair
 setup. The port registers' miss comes from the ECO's root delay setting,
