@@ -68,7 +68,41 @@ the four-thread probe of the same settings.
    * - ``.ci/run`` in a fresh clone of 4a15a2c with an empty ``HOME``
      - passed in 480 s
 
-``v1.3`` now stands on the commit that adds these records. 66d870d
+The release run release_10 took a clean clone of the tagged commit cc41d35
+(``v1.3``) with an empty ``build/`` on the same machine and ran ``make -k
+signoff SIGNOFF_FLAGS=--release`` alone, which builds both levels from their
+sources through the top's ECO and then signs them off, followed by ``make
+handoff``, ``make handoff-readback`` and ``make handoff-readback-selftest``.
+The whole of ``make -k signoff`` took 37 minutes at the committed thread
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - lane final DEF, top final DEF, top ECO DEF
+     - byte for byte those of release_9 (sha256 243b008f..., a86144ff...,
+       59c9a881...)
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks passed, levels and record included: setup
+       +0.757 ns (``scan_in[0]`` into lane 0, func, slow), hold +0.102 ns
+       (``s_axi_rvalid``, fast), power 63.28 mW, static drop 0.114%
+   * - the project's own scripts
+     - every script passed (``signoff: every level and script passed``,
+       ``make`` exit 0); flat func setup +0.690 ns (slow) and hold
+       +0.063 ns (fast)
+   * - ``make handoff``, ``make handoff-readback``,
+       ``make handoff-readback-selftest``
+     - every view written and read back, widest gap between the lane model
+       and flat timing 0.011 ns; the wrong-corner lane model fails as it
+       must. Every view but the GDS files equals release_9's byte for byte;
+       the GDS files differ only in their date records.
+
+``v1.3`` stands on cc41d35, which adds the records of release_9 and which
+release_10 built again. 66d870d
 (release_7) keeps the tag ``v1.3-release_7``; release_7 is described next.
 
 The release run release_7 took a clean clone of commit a8f0ac5 with an empty

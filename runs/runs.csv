@@ -154,3 +154,5 @@ core_signoff_3,2026-12-24,4a15a2c,bbfb_core,signoff,0.757,0.000,0.102,,0,250179,
 corner_mix_1,2026-12-24,d4bd85b,bbfb_core,eco,,,0.096,,,,make corner-mix on core_eco_22: the fast corner's CLK_CFG hold paths (100) read the same with both corners loaded and with the fast corner alone; MIX_SPEF_ONCE=1 fails the comparison (4844 lines)
 core_eco_24,2026-12-24,19cdc3d,bbfb_core,eco,-0.549,-0.852,0.084,,0,249876,probe: the ECO on core_band_21's final database (density 0.70); detailed route clean; setup miss at u_ram3 A_ADDR[5] stays (address logic at the band's centre; inv_1 repeaters on wires up to 1110 um); port registers 2.317 ns at the slow corner against 2.50 +- 0.15 (2.421 before the ECO)
 core_eco_25,2026-12-24,19cdc3d,bbfb_core,eco,0.868,0.000,0.101,,0,251962,probe: the ECO on core_band_22's final database (density 0.80); detailed route clean; every clock target and tck passes
+release_10,2026-12-24,cc41d35,bbfb_lane,signoff,,,,,0,,release 1.3 at its tag: clean clone of cc41d35 with an empty build; make -k signoff SIGNOFF_FLAGS=--release builds and signs off both levels (SIGNOFF PASS lane 30 checks); lane final DEF equal to release_9's
+release_10,2026-12-24,cc41d35,bbfb_core,signoff,0.757,0.000,0.102,,0,250179,release 1.3 at its tag: clean clone of cc41d35 with an empty build; final and ECO DEFs equal to release_9's; SIGNOFF PASS (31 checks) and every project script passed; hand-off written and read back (widest gap 0.011 ns)
