@@ -100,6 +100,9 @@ counts.
        and flat timing 0.011 ns; the wrong-corner lane model fails as it
        must. Every view but the GDS files equals release_9's byte for byte;
        the GDS files differ only in their date records.
+   * - ``.ci/run`` in a fresh clone of a30a1c1, which adds these records,
+       with an empty ``HOME``
+     - passed in 511 s
 
 ``v1.3`` stands on cc41d35, which adds the records of release_9 and which
 release_10 built again. 66d870d
