@@ -4,6 +4,7 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 
+include flow/common/grades.mk
 include tools/tools.mk
 include flow/common/kit.mk
 include flow/common/block.mk

@@ -1,7 +1,22 @@
 # bbfb_core functional mode
 
+# Speed grade
+# CLK_S_PERIOD gives the grade's CLK_S period in ns: 8.333 for the 120 MHz grade
+# and 7.692 for the 130 MHz grade (specification, "Speed grades"). Each
+# sign-off configuration sets it for its modes, and the flow sets it for the
+# grade that it is driven at. Every budget of the block's own below follows it.
+if {![info exists ::env(CLK_S_PERIOD)]} {
+  error "constraints: CLK_S_PERIOD, the speed grade's CLK_S period in ns, is not set"
+}
+set clk_s_period $::env(CLK_S_PERIOD)
+
+# Half-period budget of the block's own ports: half the CLK_S period less
+# 0.15 ns for the far side's clock spread, to 0.1 ns (4.0 ns at 120 MHz,
+# 3.7 ns at 130 MHz)
+set half_budget [format %.1f [expr {$clk_s_period / 2.0 - 0.15}]]
+
 # CLK_S
-create_clock -name CLK_S -period 8.333 [get_ports clk_s]
+create_clock -name CLK_S -period $clk_s_period [get_ports clk_s]
 
 # CLK_CFG
 # The gate passes every other CLK_S pulse, so CLK_CFG rises on CLK_S edge 1, falls on edge 2 and rises again on edge 5.
@@ -53,9 +68,9 @@ set_output_delay -clock cfg_clk -min 0.0 $axi_outputs
 
 # Resets
 # Both reset inputs are asynchronous and enter a two-register synchronizer, so they have no clock to count from.
-# Bound the pin-to-synchronizer delay to half a CLK_S period so that the reset edges counted in the specification move by at most one cycle.
+# Bound the pin-to-synchronizer delay to the half-period budget so that the reset edges counted in the specification move by at most one cycle.
 set reset_ports [get_ports {rst_s_n rst_cfg_n}]
-set_max_delay -ignore_clock_latency 4.0 -from $reset_ports
+set_max_delay -ignore_clock_latency $half_budget -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Load the mean arrival helper
@@ -63,11 +78,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival CLK_S]
 
 # Scan inputs
-# In functional mode scan_in still reaches the scan data pin of the first register of each chain, so it is timed to CLK_S at half the period.
-set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
+# In functional mode scan_in still reaches the scan data pin of the first register of each chain, so it is timed to CLK_S at the half-period budget.
+set_input_delay {*}$outside -max $half_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.1 [get_ports {scan_in[*]}]
 
 # Scan outputs
-# In functional mode scan_out shows the last register of each chain, timed to CLK_S at half the period so that it needs no exception.
-set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
+# In functional mode scan_out shows the last register of each chain, timed to CLK_S at the half-period budget so that it needs no exception.
+set_output_delay {*}$outside -max $half_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
 # Both reset inputs are asynchronous and enter a two-register synchronizer; in shift mode scan_mode holds the synchronized resets inactive.
-# Bound the pin-to-synchronizer delay as in functional mode, in case a chain leaves a synchronizer's data pin timed.
+# Bound the pin-to-synchronizer delay to 4.0 ns, the functional bound of the 120 MHz grade (3.7 ns at 130 MHz), in case a chain leaves a synchronizer's data pin timed; TCK, not CLK_S, clocks this mode.
 set reset_ports [get_ports {rst_s_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 4.0 -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 # Function checks on both levels
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tests ci-unit ci-function ci-lane-flow ci-early signoff signoff-lane signoff-core signoff-scripts
+.PHONY: ci ci-tests ci-unit ci-function ci-lane-flow ci-early signoff signoff-120 signoff-130 signoff-lane signoff-lane-130 signoff-core signoff-core-130 signoff-scripts
 
 ci: ci-tests ci-unit ci-function ci-lane-flow ci-early
 	@echo "ci: every step passed"
@@ -45,18 +45,32 @@ ci-early: lane-place core-synth
 	signoff run signoff/bbfb_core.toml --early $(BUILD)/bbfb_core/synth.v -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early-core
 
 # Rebuild every level to GDS and run the whole sign-off and the project's own scripts
-# Run it as make -k signoff, so that one run lists every miss. SIGNOFF_FLAGS=--release
-# applies the release bars in the same run.
+# Both speed grades are signed off on the same build: bbfb_lane.toml and
+# bbfb_core.toml at 120 MHz, bbfb_lane_130.toml and bbfb_core_130.toml at
+# 130 MHz; each top run reads the lane's run of its grade. Run it as
+# make -k signoff, so that one run lists every miss. SIGNOFF_FLAGS=--release
+# applies the release bars in the same run. make -k signoff-120 or
+# signoff-130 signs off one grade alone, with the scripts.
 SIGNOFF_FLAGS ?=
-signoff: signoff-lane signoff-core signoff-scripts
-	@echo "signoff: every level and script passed"
+signoff_suffix_120 :=
+signoff_suffix_130 := _130
+signoff: signoff-lane signoff-lane-130 signoff-core signoff-core-130 signoff-scripts
+	@echo "signoff: both grades at every level and every script passed"
 
-signoff-lane: lane-synth lane-final lane-views
-	signoff run signoff/bbfb_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-120: signoff-lane signoff-core signoff-scripts
+	@echo "signoff: the 120 MHz grade at every level and every script passed"
 
-signoff-core: lane-synth lane-final lane-views core-final core-eco
-	signoff run signoff/bbfb_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-130: signoff-lane-130 signoff-core-130 signoff-scripts
+	@echo "signoff: the 130 MHz grade at every level and every script passed"
 
+signoff-lane signoff-lane-130: signoff-lane%: lane-synth lane-final lane-views
+	signoff run signoff/bbfb_lane$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-core signoff-core-130: signoff-core%: lane-synth lane-final lane-views core-final core-eco
+	signoff run signoff/bbfb_core$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The scripts time the flat block at both grades; the clock targets hold at any period.
 signoff-scripts: lane-final core-final core-eco
 	$(MAKE) --no-print-directory -k check-floorplan-lane check-floorplan-core scan-shift-lane scan-shift-core \
 	  clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop
+	$(MAKE) --no-print-directory flat-timing GRADE=120

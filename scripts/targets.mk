@@ -93,14 +93,14 @@ clock-targets-tck:
 flat-timing:
 	@mkdir -p $(TARGETS_BUILD)
 	@status=0; for mode in $(TARGET_MODES); do for corner in $(TARGET_CORNERS); do \
-	  echo "== bbfb_core flat: timing in mode $$mode at the $$corner corner"; \
+	  echo "== bbfb_core flat: timing at the $(GRADE) MHz grade in mode $$mode at the $$corner corner"; \
 	  if [ $$corner = slow ]; then libs="$(TARGET_LIBS_slow)"; spefs="$(call final_spefs,slow)"; \
 	  else libs="$(TARGET_LIBS_fast)"; spefs="$(call final_spefs,fast)"; fi; \
 	  TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_NETLISTS="$(FINAL_NETLISTS)" TARGET_LEFS="$(TARGET_LEFS)" \
 	  TARGET_LIBS="$$libs" TARGET_SPEFS="$$spefs" TARGET_SDC=$(ROOT)/constraints/bbfb_core.$$mode.sdc \
-	  TARGET_REPORT=$(TARGETS_BUILD)/flat_$${mode}_$$corner.rpt \
-	  $(call pnr_run,$(ROOT)/scripts/flat_timing.tcl) > $(TARGETS_BUILD)/flat_$${mode}_$$corner.log 2>&1; \
-	  rc=$$?; grep '^flat:' $(TARGETS_BUILD)/flat_$${mode}_$$corner.log || tail -5 $(TARGETS_BUILD)/flat_$${mode}_$$corner.log; \
+	  TARGET_REPORT=$(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.rpt \
+	  $(call pnr_run,$(ROOT)/scripts/flat_timing.tcl) > $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log 2>&1; \
+	  rc=$$?; grep '^flat:' $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log || tail -5 $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log; \
 	  [ $$rc -eq 0 ] || status=1; \
 	done; done; exit $$status
 

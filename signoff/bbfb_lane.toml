@@ -1,33 +1,17 @@
-# bbfb_lane sign-off
+# bbfb_lane sign-off at the 120 MHz speed grade
+# The implementation's part, the same at both grades, is in bbfb_lane.common.toml.
 
-include = "signoff/bbfb_lane.limits.toml"
-design = "designs/bbfb_lane.json"
+include = ["signoff/bbfb_lane.limits.toml", "signoff/bbfb_lane.common.toml"]
 
-# Build products of the lane's flow
-[files]
-synth = "build/bbfb_lane/synth.v"
-def = "build/bbfb_lane/final.def"
-gds = "build/bbfb_lane/final.gds"
-
-# Modes
+# Functional mode at the grade's CLK_S period, which the constraints read
 [[mode]]
 name = "func"
 sdc = ["constraints/bbfb_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bbfb_lane.shift.sdc"]
-
-# History SRAMs
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Fill-table SRAMs, which the top's bench around the lane needs
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+vars = { CLK_S_PERIOD = "8.333" }
 
 # Port budgets
-# The lane's share of each register-to-register path with the top, as the functional constraints derive it.
+# The lane's share of each register-to-register path with the top, as the functional constraints derive it:
+# the top takes 5.0 ns at both grades, and the lane keeps 3.083 ns of the period after setup uncertainty.
 [[timing.port]]
 name = ["in_*", "cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
@@ -43,6 +27,7 @@ name = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 input_ns = [0.1, 3.0]
 
+# Scan ports in functional mode, at the constraints' half-period budget: half the period less 0.15 ns, to 0.1 ns
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
@@ -52,39 +37,3 @@ output_ns = [0.0, 4.0]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.1, 4.0]
-
-# Shift budgets, half the TCK period each way on every timed port
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "in_*", "out_*", "cfg_*"]
-modes = ["shift"]
-input_ns = [0.1, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
-
-# Bench at the lane's own ports
-# The top never sends a bucket during the sweep or a register address above 36, so only this bench reaches them.
-[[extra_bench]]
-top = "bbfb_lane_tb"
-files = ["tb/bbfb_lane_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=sweep", "+test=config"]
-
-# Power from the top's workload run, as seen by lane 0
-[power]
-workload = "test=workload"
-
-# DRC rules
-# The lane is far over 10,000 cells, so its runs take the rules of a release.
-[decks]
-extra_rules = false

@@ -62,7 +62,7 @@ $(LANE_VIEW_SDC): $(LANE_FUNC_SDC)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
 # Write the views of one corner: $(call lane_view,corner,lef or nothing)
-lane_view = VIEW_CORNER=$(1) VIEW_NAME=$(LANE) VIEW_CLOCK=CLK_S PROJECT_ROOT=$(ROOT) \
+lane_view = CLK_S_PERIOD=$(call flow_period,$(LANE)) VIEW_CORNER=$(1) VIEW_NAME=$(LANE) VIEW_CLOCK=CLK_S PROJECT_ROOT=$(ROOT) \
   VIEW_LEFS="$(bbfb_lane_lefs)" VIEW_LIBS="$(lane_view_libs_$(1))" VIEW_DB=$(LANE_BUILD)/final.odb \
   VIEW_SDC=$(LANE_VIEW_SDC) VIEW_SPEF=$(lane_view_spef_$(1)) VIEW_LIB=$(LANE_BUILD)/$(LANE)_$(1).lib \
   VIEW_LEF=$(2) VIEW_OFFSETS=$(if $(filter typ,$(1)),,$(LANE_BUILD)/clock_offsets_$(1).rpt) \

@@ -18,20 +18,20 @@ FLOW_PLATFORM := ihp-sg13g2
 # Settings of the stock flow for a block
 block_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1)/flow BLOCK_BUILD=$(BUILD)/$(1) PROJECT_ROOT=$(ROOT) \
-  BLOCK_SDC=$(abspath $($(1)_sdc))
+  BLOCK_SDC=$(abspath $($(1)_sdc)) CLK_S_PERIOD=$(call flow_period,$(1))
 block_results = $(BUILD)/$(1)/flow/results/$(FLOW_PLATFORM)/$(1)/base
 
 # Record the synthesis inputs
 $(BUILD)/%/stamps/synth.hash: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ --text "$(call synth_run,$($*_synth_top),-,-,$($*_synth_libs),$($*_synth_lefs),-,$($*_blackboxes),$(KIT_DONT_USE))" \
+	@$(STAMP) $@ --text "CLK_S_PERIOD=$(call flow_period,$*) $(call synth_run,$($*_synth_top),-,-,$($*_synth_libs),$($*_synth_lefs),-,$($*_blackboxes),$(KIT_DONT_USE))" \
 	  $(SYNTH_SCRIPT) $($*_rtl) $($*_sdc)
 
 # Synthesize
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/stamps/synth.hash
 	@echo "== $*: synthesis"
 	@mkdir -p $(@D)
-	$(call synth_run,$($*_synth_top),$(@D),$($*_sdc),$($*_synth_libs),$($*_synth_lefs),$($*_rtl),$($*_blackboxes),$(KIT_DONT_USE)) \
+	CLK_S_PERIOD=$(call flow_period,$*) $(call synth_run,$($*_synth_top),$(@D),$($*_sdc),$($*_synth_libs),$($*_synth_lefs),$($*_rtl),$($*_blackboxes),$(KIT_DONT_USE)) \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040|^area|^wns" $(@D)/synth.log
 	@mv $(@D)/$($*_synth_top).v $@
