@@ -128,6 +128,16 @@ export TOP_CENTRE_UNITS = u_scheduler u_crossbar u_reorder
 # under u_ram1 and did not route (runs/core_centre_units.rst).
 export TOP_STRIP_MAX_DENSITY = u_ram0 28 u_ram1 41
 
+# The logic that serves one fill-table SRAM's address, enables, masks or data
+# alone moves to that SRAM once global placement ends, walking back up to
+# this many cells from its pins (flow/bbfb_core/table_inputs.tcl)
+export TOP_TABLE_INPUT_DEPTH = 3
+
+# A buffer or inverter that drives more than 200 um of wire gets at least
+# drive 4, and more than 600 um drive 8, after each repair of the tree and
+# global route steps (flow/bbfb_core/drives.tcl)
+export TOP_FIT_DRIVES = 200 4 600 8
+
 # The placer weights nets by timing but leaves the netlist alone, and the
 # repairs after it buffer instead. With the placer's own buffering the band of
 # 59 rows routed in two of five runs, without it in both runs at seven and
@@ -142,6 +152,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 # tree and skew schedule")
 export TOP_TCK_CELL = sg13g2_buf_8
 export TOP_TCK_SPACING = 250
+# Each buffer of the chain stands on the free legal site nearest its point,
+# within this many um, and is held there
+export TOP_TCK_REACH = 60
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the leaves, and the skew bound keeps the

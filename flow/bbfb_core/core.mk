@@ -52,11 +52,11 @@ core_flow := $(ROOT)/flow/bbfb_core
 bbfb_core_floorplan_inputs := $(addprefix $(core_flow)/,config.mk outline.tcl floorplan.tcl floorplan_scan.tcl \
   macros.tcl channels.tcl pins.tcl pdn.tcl pdn_columns.tcl columns.tcl tracks.tcl fastroute.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl outline.tcl) $(CORE_LANE_VIEWS)/bbfb_lane.lef
-bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl centre_units.tcl table_selects.tcl scan_chains.tcl) \
+bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl place.tcl centre_units.tcl table_selects.tcl table_inputs.tcl scan_chains.tcl) \
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
-bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl tck.tcl rc_vias.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
+bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl tck.tcl rc_vias.tcl drives.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
-bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl pre_drt.tcl rc_vias.tcl) \
+bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl pre_drt.tcl rc_vias.tcl drives.tcl) \
   $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl)
 bbfb_core_final_inputs := $(addprefix $(ROOT)/flow/common/,gds_check.py rc_corners.py) $(addprefix $(core_flow)/,pre_final.tcl rc_vias.tcl)
 
@@ -113,14 +113,21 @@ ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
 # the cell that goes halfway along a tck net with a slower edge
 ECO_TCK_SLEW ?= 0.080
 ECO_TCK_CELL ?= sg13g2_buf_8
-# Root delay buffers that the ECO takes out, and SRAM taps that it moves up
-# the tree, as instance:net, chosen from the clock targets on the extracted
-# wires of the routed top (runs/core_eco.rst, "Skew schedule on the extracted
-# wires"). The layout of the held strips reads its port registers 2.544 to
-# 2.718 ns at the slow corner against 2.50 +- 0.15 ns before the ECO; one root
-# delay buffer out gives 2.442 to 2.621 ns, and the SRAM offsets stay within
-# the schedule (runs/core_centre_units.rst, core_eco_19).
-ECO_ROOT_BUFFERS_OUT ?= 1
+# Root delay: the ECO stage measures the routed top's port registers and root
+# delay buffers one corner a session on the extracted wires, and takes out or
+# adds the count of buffers that brings the port registers nearest their plan
+# at both corners, so that no committed count fits one layout. Release 1.3
+# took out a fixed one, which suited its own layout (2.442 to 2.621 ns) but
+# took the density 0.70 neighbour to 2.317 ns against 2.50 +- 0.15 ns
+# (runs/core_centre_units.rst, "The neighbours' ECO").
+ECO_ROOT_BUFFER_CELL ?= sg13g2_buf_8
+eco_measure_libs_slow := $(KIT_CELL_SLOW) $(call kit_sram_slow,$(CORE_SRAM)) $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib
+eco_measure_libs_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(CORE_SRAM)) $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
+eco_measure = $(eco_flow) run RUN_SCRIPT=$(core_flow)/eco_measure.tcl RUN_LOG_NAME_STEM=6_0_measure_$(1) \
+  ECO_MEASURE_CORNER=$(1) ECO_MEASURE_LIBS="$(eco_measure_libs_$(1))" ECO_MEASURE_DB=$(CORE_BUILD)/final.odb \
+  ECO_MEASURE_SDC=$(CORE_FUNC_SDC) ECO_MEASURE_SPEF=$(CORE_BUILD)/final.$(1).spef \
+  ECO_MEASURE_OUT=$(ECO_BUILD)/clock_measure_$(1).txt
+# SRAM taps that the ECO moves up the tree, as instance:net; none is listed
 ECO_CLOCK_TAPS ?=
 eco_flow = $(call block_flow,$(CORE)) WORK_HOME=$(ECO_BUILD)/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
@@ -129,22 +136,28 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 # The final products are read as files, never as make targets, so that an
 # ECO run never starts an earlier stage.
 $(ECO_BUILD)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFERS_OUT=$(ECO_ROOT_BUFFERS_OUT) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS)" $(CORE_BUILD)/stamps/final.hash \
+	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS) $(eco_measure_libs_slow) $(eco_measure_libs_fast)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
-	  $(core_flow)/eco.tcl $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
+	  $(core_flow)/eco.tcl $(core_flow)/eco_measure.tcl $(core_flow)/eco_clock_choice.py $(core_flow)/clock.tcl \
+	  $(ROOT)/flow/common/clock.tcl $(ROOT)/constraints/skew_schedule.tcl $(CORE_FUNC_SDC) $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
 
 # Repair, route again, then report, extract and stream as the final stage does
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	@echo "== $(CORE): electrical ECO"
 	rm -rf $(eco_results)
 	mkdir -p $(eco_results)
+	$(call eco_measure,slow)
+	$(call eco_measure,fast)
+	python3 $(core_flow)/eco_clock_choice.py $(ECO_BUILD)/clock_measure_slow.txt $(ECO_BUILD)/clock_measure_fast.txt \
+	  $(ECO_BUILD)/clock_choice.txt
 	cp $(CORE_BUILD)/final.sdc $(eco_results)/5_route.sdc
 	cp $(CORE_BUILD)/final.sdc $(eco_results)/6_1_fill.sdc
 	$(eco_flow) run RUN_SCRIPT=$(core_flow)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DB=$(CORE_BUILD)/final.odb ECO_SOURCE_SDC=$(CORE_BUILD)/final.sdc \
 	  ECO_SPEF_SLOW=$(CORE_BUILD)/final.slow.spef ECO_SPEF_FAST=$(CORE_BUILD)/final.fast.spef \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
-	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFERS_OUT=$(ECO_ROOT_BUFFERS_OUT) ECO_CLOCK_TAPS="$(ECO_CLOCK_TAPS)"
+	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_CHOICE=$(ECO_BUILD)/clock_choice.txt \
+	  ECO_CLOCK_TAPS="$(ECO_CLOCK_TAPS)"
 	$(eco_flow) do-6_final.sdc do-6_report
 	$(eco_flow) do-gds
 	cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds

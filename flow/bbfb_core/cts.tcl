@@ -26,9 +26,11 @@ if {$::env(TOP_TCK_SPACING) ne ""} {
   tck_build_chain $::env(TOP_TCK_CELL) $::env(TOP_TCK_SPACING) [expr {($band_bottom + $table_bottom) / 2.0}]
 }
 
-# Repair setup and hold, then legalize
+# Repair setup and hold, fit the long wires' drives, then legalize
+source $::env(PROJECT_ROOT)/flow/bbfb_core/drives.tcl
 estimate_parasitics -placement
 repair_timing_helper
+fit_drives $::env(TOP_FIT_DRIVES)
 detailed_placement
 
 # Tune the taps and the root delay on the legal placement and repair hold again
@@ -39,8 +41,10 @@ clock_tune_taps CLK_S 1
 core_clock_delay_root sg13g2_buf_8 3
 estimate_parasitics -placement
 repair_timing_helper
+fit_drives $::env(TOP_FIT_DRIVES)
 detailed_placement
 check_placement -verbose
+tck_check_sites
 
 # Report the offsets, the lanes and the tree
 estimate_parasitics -placement

@@ -49,20 +49,38 @@ foreach inst [$block getInsts] {
 }
 
 # Bring the clock tree to the skew schedule on the extracted wires
-# The tree is tuned on global-route estimates. With the technology LEF's via
-# resistance in those estimates, the extracted port registers came out 0.01 to
-# 0.05 ns later than the tuning foresaw, where its aim still allows for their
-# coming out 0.085 ns earlier, and the tap wire of u_table.u_ram0, drawn along
-# the crowded pin strip under the SRAM row, came out 0.22 ns later
-# (runs/core_eco.rst, "Skew schedule on the extracted wires"). The edits are
-# chosen from the clock targets, which time one corner a session on the
-# extracted wires; this session, with both corners loaded, reads the port
-# registers 0.07 ns earlier at the slow corner, so it only applies them.
+# The tree is tuned on global-route estimates, and the extracted tree can
+# come out a few tens of picoseconds off them (runs/core_eco.rst, "Skew
+# schedule on the extracted wires"). The ECO stage measures this layout's
+# port registers and root delay buffers one corner a session on the extracted
+# wires, as the clock targets time them, and chooses the count of root delay
+# buffers to take out or add from those figures (eco_measure.tcl,
+# eco_clock_choice.py); this session, with both corners loaded, reads the port
+# registers 0.07 ns earlier at the slow corner, so it only applies the choice.
 source $::env(PROJECT_ROOT)/flow/common/clock.tcl
 source $::env(PROJECT_ROOT)/flow/bbfb_core/clock.tcl
 
-# Take out the listed count of root delay buffers, nearest the mux first
+# Take out the given count of root delay buffers, nearest the mux first, or
+# add buffers behind the mux for a negative count
 proc eco_clock_root {count} {
+  set cell $::env(ECO_ROOT_BUFFER_CELL)
+  for {set added 0} {$added < -$count} {incr added} {
+    # The tree step holds the root buffers; the root net's loads are let go
+    # for the insertion and held again
+    set root_net [[[[ord::get_db_block] findInst $::env(TOP_CLOCK_ROOT)] findITerm X] getNet]
+    set held {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setDoNotTouch 0
+        lappend held [$iterm getInst]
+      }
+    }
+    core_clock_add_root_buffer $cell
+    foreach inst [concat $held [core_clock_root_buffers]] {
+      $inst setDoNotTouch 1
+    }
+    puts "eco: added a root delay buffer of $cell"
+  }
   for {set removed 0} {$removed < $count} {incr removed} {
     set buffers [core_clock_root_buffers]
     if {[llength $buffers] == 0} {
@@ -110,7 +128,11 @@ proc eco_clock_taps {taps} {
   }
 }
 
-eco_clock_root $::env(ECO_ROOT_BUFFERS_OUT)
+set choice [string trim [read [open $::env(ECO_CLOCK_CHOICE)]]]
+if {![string is integer -strict $choice]} {
+  utl::error FLW 412 "eco: the clock choice $::env(ECO_CLOCK_CHOICE) holds no count"
+}
+eco_clock_root $choice
 eco_clock_taps $::env(ECO_CLOCK_TAPS)
 
 # Take out the fillers and open the global routes

@@ -36,7 +36,9 @@ repair_timing_helper
 # A margin of 10% still leaves 11 pins up to 3% over it, and 30% pushed
 # the table SRAM inputs past their setup (runs/core_electrical.rst).
 repair_design -slew_margin 10 -cap_margin 10
+source $::env(PROJECT_ROOT)/flow/bbfb_core/drives.tcl
 global_route -start_incremental
+fit_drives $::env(TOP_FIT_DRIVES)
 detailed_placement
 global_route -end_incremental
 

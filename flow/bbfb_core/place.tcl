@@ -29,6 +29,9 @@ source $::env(PROJECT_ROOT)/flow/bbfb_core/centre_units.tcl
 # Move the fill table's pair selects ahead of the scan stitching
 source $::env(PROJECT_ROOT)/flow/bbfb_core/table_selects.tcl
 
+# Move the logic that serves one fill-table SRAM's inputs alone to that SRAM
+source $::env(PROJECT_ROOT)/flow/bbfb_core/table_inputs.tcl
+
 # Stitch the scan chains by location
 # Chain c starts with lane chain c mod 2 of lane c div 2, as the RTL wires the
 # lanes' scan inputs, and goes on through a slice of columns 20 um wide on
