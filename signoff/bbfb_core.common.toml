@@ -1,7 +1,7 @@
 # bbfb_core sign-off: the implementation's part, the same at both speed grades
 # Each grade's configuration (bbfb_core.toml at 120 MHz, bbfb_core_130.toml at
-# 130 MHz) includes this file beside its locked limits, and adds the functional
-# mode with the grade's CLK_S period, the lane's run of the same grade and the
+# 130 MHz) includes this file beside its locked limits, and adds the modes
+# with the grade's CLK_S period, the lane's run of the same grade and the
 # block's own budgets that follow the period.
 
 design = "design.json"
@@ -14,11 +14,6 @@ patience = 2
 synth = "build/bbfb_core/synth.v"
 def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
-
-# Shift mode, which no grade changes: TCK clocks it
-[[mode]]
-name = "shift"
-sdc = ["constraints/bbfb_core.shift.sdc"]
 
 # Fill-table SRAMs
 [[macro]]

@@ -9,6 +9,11 @@ name = "func"
 sdc = ["constraints/bbfb_core.func.sdc"]
 vars = { CLK_S_PERIOD = "8.333" }
 
+# Shift mode, the same at both grades: TCK clocks it
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbfb_core.shift.sdc"]
+
 # Lane partition, hardened once and placed four times; the levels check reads its run at this grade
 [[macro]]
 name = "bbfb_lane"

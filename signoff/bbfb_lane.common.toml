@@ -1,7 +1,7 @@
 # bbfb_lane sign-off: the implementation's part, the same at both speed grades
 # Each grade's configuration (bbfb_lane.toml at 120 MHz, bbfb_lane_130.toml at
-# 130 MHz) includes this file beside its locked limits, and adds the functional
-# mode with the grade's CLK_S period and the lane's budgets that follow it.
+# 130 MHz) includes this file beside its locked limits, and adds the modes
+# with the grade's CLK_S period and the lane's budgets that follow it.
 
 design = "designs/bbfb_lane.json"
 
@@ -10,11 +10,6 @@ design = "designs/bbfb_lane.json"
 synth = "build/bbfb_lane/synth.v"
 def = "build/bbfb_lane/final.def"
 gds = "build/bbfb_lane/final.gds"
-
-# Shift mode, which no grade changes: TCK clocks it
-[[mode]]
-name = "shift"
-sdc = ["constraints/bbfb_lane.shift.sdc"]
 
 # History SRAMs
 [[macro]]

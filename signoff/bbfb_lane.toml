@@ -9,6 +9,11 @@ name = "func"
 sdc = ["constraints/bbfb_lane.func.sdc"]
 vars = { CLK_S_PERIOD = "8.333" }
 
+# Shift mode, the same at both grades: TCK clocks it
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbfb_lane.shift.sdc"]
+
 # Port budgets
 # The lane's share of each register-to-register path with the top, as the functional constraints derive it:
 # the top takes 5.0 ns at both grades, and the lane keeps 3.083 ns of the period after setup uncertainty.
