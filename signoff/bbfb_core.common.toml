@@ -68,10 +68,6 @@ what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch joins each chain where it passes between the CLK_S, CLK_CFG and lane clock branches"
 
-# Power of the sustained workload run
-[power]
-workload = "test=workload"
-
 # DRC rules
 # The top is far over 10,000 cells, so its runs take the rules of a release.
 [decks]

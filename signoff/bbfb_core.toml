@@ -33,3 +33,7 @@ output_ns = [0.0, 4.0]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.1, 4.0]
+
+# Power of the sustained workload run
+[power]
+workload = "test=workload"

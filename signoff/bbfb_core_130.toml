@@ -33,3 +33,7 @@ output_ns = [0.0, 3.7]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.1, 3.7]
+
+# Power of the sustained workload run, with CLK_S at the grade's period
+[power]
+workload = "test=workload +period_ns=7.692"

@@ -46,10 +46,6 @@ files = ["tb/bbfb_lane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=sweep", "+test=config"]
 
-# Power from the top's workload run, as seen by lane 0
-[power]
-workload = "test=workload"
-
 # DRC rules
 # The lane is far over 10,000 cells, so its runs take the rules of a release.
 [decks]

@@ -42,3 +42,7 @@ output_ns = [0.0, 4.0]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.1, 4.0]
+
+# Power from the top's workload run, as seen by lane 0
+[power]
+workload = "test=workload"

@@ -42,3 +42,7 @@ output_ns = [0.0, 3.7]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.1, 3.7]
+
+# Power from the top's workload run, as seen by lane 0, with CLK_S at the grade's period
+[power]
+workload = "test=workload +period_ns=7.692"
