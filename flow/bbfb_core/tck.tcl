@@ -45,7 +45,7 @@ proc tck_occupancy {} {
   # Every placed cell counts in each row that it overlaps, the tree's
   # buffers not yet legalized too
   foreach inst [$block getInsts] {
-    if {![[$inst getPlacementStatus] isPlaced]} {
+    if {![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
