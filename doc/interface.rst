@@ -45,7 +45,8 @@ port, which is timed by ``tck``.
      - in
      - 1
      -
-     - CLK_S, 120 MHz, RF/4 from the capture block
+     - CLK_S, RF/4 from the capture block, up to 120 or 130 MHz by speed
+       grade
    * - ``rst_s_n``
      - in
      - 1
@@ -129,7 +130,8 @@ The sample and kick budgets count from the CLK_S rising edge at the
 ``clk_s`` pin, because the capture block sends ``clk_s`` with the samples and
 the DAC driver is clocked by CLK_S. The block's clock insertion delay is
 inside these budgets, so you balance neither neighbour's clock to it. The
-host budgets count from the ``cfg_clk`` pin.
+host budgets count from the ``cfg_clk`` pin. The budgets are the same at both
+speed grades, and T below is the grade's CLK_S period (see "Speed grades").
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +145,96 @@ host budgets count from the ``cfg_clk`` pin.
        the next edge
    * - ``kick_*``
      - CLK_S edge at ``clk_s``
-     - kicks valid from 4.533 ns after the edge (8.333 - 3.8 ns) and held
-       until the next edge, so the DAC driver has 3.8 ns of setup and no
-       hold beyond 0 ns
+     - kicks valid from T - 3.8 ns after the edge (4.533 ns at 120 MHz,
+       3.892 ns at 130 MHz) and held until the next edge, so the DAC driver
+       has 3.8 ns of setup and no hold beyond 0 ns
    * - ``s_axi_*`` inputs and outputs
      - CLK_CFG edge at ``cfg_clk``
-     - 8.3 ns each way, half the CLK_CFG period
+     - 8.3 ns each way at both grades (half the 16.666 ns CLK_CFG period at
+       120 MHz)
+
+Speed grades
+------------
+
+The block is one design and one layout, signed off at two CLK_S periods. Its
+speed grade is the highest CLK_S at which you may run it. CLK_S is RF/4, so
+the grade also sets the highest ring RF that the block serves. The 120 MHz
+grade serves rings up to 480 MHz RF and the 130 MHz grade rings up to
+520 MHz RF. Many light-source rings run at 499.65 to 508.58 MHz RF. Their
+CLK_S is then 124.9 to 127.1 MHz, and you need the 130 MHz grade for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz grade
+     - 130 MHz grade
+     - Reason
+   * - CLK_S period
+     - 8.333 ns
+     - 7.692 ns
+     - RF/4 of the fastest ring served
+   * - ring RF
+     - up to 480 MHz
+     - up to 520 MHz
+     - four buckets per CLK_S cycle
+   * - CLK_CFG and ``cfg_clk`` period
+     - 16.666 ns (60 MHz)
+     - 15.384 ns (65 MHz)
+     - CLK_S divided by two on the block
+   * - TCK period
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - set by the chip test controller, not by the ring
+   * - throughput
+     - 480 Msample/s
+     - 520 Msample/s
+     - four filled bunches per CLK_S cycle
+   * - ``smp_*`` valid after the ``clk_s`` edge
+     - 3.3 ns
+     - 3.3 ns
+     - spent in the capture block and its wire to the block
+   * - ``kick_*`` setup before the next ``clk_s`` edge
+     - 3.8 ns
+     - 3.8 ns
+     - spent in the DAC driver and the wire from the block
+   * - ``s_axi_*`` outside the block, each way from ``cfg_clk``
+     - 8.3 ns
+     - 8.3 ns
+     - wire and logic across the die to the host
+   * - ``scan_in`` and ``scan_out`` in shift mode, each way
+     - 20 ns
+     - 20 ns
+     - half the TCK period
+   * - ``scan_in`` and ``scan_out`` in functional mode, and each reset
+       input to its synchronizer
+     - 4.0 ns
+     - 3.7 ns
+     - half the CLK_S period less 0.15 ns, rounded to 0.1 ns
+
+The neighbours' budgets and the host's budget stay in nanoseconds. The
+3.3 ns and the 3.8 ns are spent in the capture block and the DAC driver, in
+their own registers and in the wire to this block, and the host's 8.3 ns each
+way is wire and logic across the die. None of these gets faster when CLK_S
+does, so the block itself takes up the whole change of period. At 130 MHz a
+kick must be valid 3.892 ns after the ``clk_s`` edge rather than 4.533 ns, and
+a host input leaves the block 7.084 ns of the CLK_CFG period rather than
+8.366 ns.
+
+The block's own half-period budgets follow the period. In functional mode
+``scan_in`` and ``scan_out`` are timed to CLK_S, and the block and the logic
+beyond each port share one cycle. A reset input must reach its synchronizer
+within part of a cycle, so that the reset edges counted in "Clocks and resets"
+move by at most one cycle. Both budgets are therefore half the CLK_S period,
+less 0.15 ns for the clock spread at the far end.
+
+Every port behaves the same at both grades, cycle for cycle. The pipeline, the
+kick latency of L CLK_S cycles (the kicks of the group sampled at edge E
+appear after edge E+L), the reset lengths and reset edges, ``SWEEP_GUARD``, the
+register map and the AXI4-Lite handshakes do not depend on the grade. Only the
+cycle is shorter, so the reset value L = 16 is 133.3 ns at 120 MHz and
+123.1 ns at 130 MHz, and the minimum reset length of 8 cycles is 66.7 ns and
+61.5 ns.
 
 Clocks and resets
 -----------------
@@ -311,7 +397,8 @@ of a relocking group and in every cycle of an ineligible group while the
 counter is unlocked, nothing is granted, not even from the skid buffer.
 
 When the four buckets of every group name four different banks, the block
-processes four filled bunches per cycle (480 Msample/s at 120 MHz).
+processes four filled bunches per cycle (480 Msample/s at 120 MHz and
+520 Msample/s at 130 MHz).
 
 Lanes and arithmetic
 --------------------
