@@ -11,7 +11,8 @@ bunches and applies an 8-tap FIR with one of four coefficient sets, then gain
 and saturation. Four lanes of 512 bunches cover rings with harmonic numbers h
 from 64 to 2,048.
 
-The block is built on IHP SG13G2 at 120 MHz (8.333 ns) in two levels. The
+The block is built on IHP SG13G2 at 120 MHz (8.333 ns) in two levels, and the
+same layout serves a second speed grade at 130 MHz (7.692 ns). The
 lane partition ``bbfb_lane`` is hardened once and placed four times, and the
 top level ``bbfb_core`` holds everything else. What you see at the ports and
 in the registers is specified on the "Interface" page. This page gives the
@@ -204,11 +205,11 @@ Clocks
      - Domain
    * - CLK_S
      - port ``clk_s``
-     - 8.333 ns
+     - 8.333 ns (7.692 ns at 130 MHz)
      - datapath, SRAMs, lanes
    * - CLK_CFG
      - clock gate on CLK_S, enabled every other cycle
-     - 16.666 ns
+     - 16.666 ns (15.384 ns at 130 MHz)
      - AXI slave and register file
    * - TCK
      - port ``tck``
@@ -536,6 +537,224 @@ leaves two cycles for skid delay. A longer latency gives room for the longest
 skid wait of four cycles, which L = 18 covers. Every value above 16 exceeds the
 loop's 16 cycles, so use one only where the ring's loop tolerates the longer
 delay.
+
+Path budgets at 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Unlike the estimates above, the figures in this section are measured. They
+come from release 1.3's layout, timed at 7.692 ns. Each level's worst slacks
+are those of the sign-off of that layout at the 130 MHz grade (configurations
+``bbfb_core_130`` and ``bbfb_lane_130``). Each class was then timed with
+OpenROAD on the same netlists, extraction and Liberty, with the functional
+constraints at ``CLK_S_PERIOD`` = 7.692, and its worst path gives the row. The
+slow corner is used with the 5% late derate and the routed clock trees. The top
+is timed with the lanes' timing views, as sign-off times it.
+
+A path between two CLK_S edges has the period less the 0.25 ns setup
+uncertainty, 7.442 ns. The budget column adds or takes away what the
+constraints and the skew schedule give the class, as noted in each row. The
+delay is the budget less the margin. It holds the clock-to-output time, logic
+and wire, the capturing register's setup time, and the difference in clock
+arrival between the two ends as the routed trees have it. The margin is the
+slack that the timer reports. Sign-off and the flow read revision 0.1.3 of
+the standard-cell Liberty. The last column times the same layout and
+extraction with the kit's own Liberty, revision 0.1.4, which the project's
+timing scripts read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (worst path of the class)
+     - Budget (ns)
+     - Delay (ns)
+     - Margin (ns)
+     - Margin, Liberty 0.1.4 (ns)
+   * - fill-table SRAM read, ``A_CLK`` of ``u_ram0`` to ``output_q``
+     - 8.042 (A_CLK 0.60 early)
+     - 7.418
+     - 0.624
+     - 0.614
+   * - history SRAM read in the lane, ``A_CLK`` of ``u_hist0`` to
+       ``history_kept``
+     - 8.042 (A_CLK 0.60 early)
+     - 7.367
+     - 0.675
+     - 0.641
+   * - fill-table SRAM inputs, ``issue_write_q`` to ``A_WEN`` of ``u_ram3``
+     - 6.842 (A_CLK 0.60 early)
+     - 5.581
+     - 1.261
+     - 1.164
+   * - fill-table register to register, ``output_q`` of ``u_ram3`` through
+       the east host select to ``host_rdata``
+     - 7.442
+     - 6.366
+     - 1.076
+     - 0.985
+   * - scheduler, ``u_counter.skid_keep`` to ``slot_word``
+     - 7.442
+     - 6.213
+     - 1.229
+     - 0.929
+   * - crossbar, ``slot_word`` to ``in_coef_set`` of ``u_lane1``
+     - 7.442
+     - 5.685
+     - 1.757
+     - 1.561
+   * - reorder buffer from the lanes, ``out_tag`` of ``u_lane2`` to
+       ``entry_q``
+     - 7.442
+     - 7.210
+     - 0.232
+     - 0.022
+   * - reorder buffer inside, ``late_threshold_s`` to ``entry_q``
+     - 7.442
+     - 6.240
+     - 1.202
+     - 0.992
+   * - lane FIR products, ``history_kept`` to the partial products
+     - 7.442
+     - 6.408
+     - 1.034
+     - 0.733
+   * - lane adder tree, ``sum_high`` to ``accumulator``
+     - 7.442
+     - 6.509
+     - 0.933
+     - 0.655
+   * - lane gain, ``tap_gain`` to the gain's partial products
+     - 7.442
+     - 6.482
+     - 0.960
+     - 0.695
+   * - CLK_S to CLK_CFG, ``u_bridge.acknowledge`` to
+       ``u_regfile.host_rdata``
+     - 7.442 (one CLK_S period)
+     - 2.507
+     - 4.935
+     - 4.754
+   * - CLK_CFG to CLK_S, ``u_axi.host_address`` to ``u_bridge.cfg_we``
+     - 7.442 (one CLK_S period)
+     - 6.565
+     - 0.877
+     - 0.716
+   * - samples, ``smp_valid`` to ``u_counter.skid_keep``
+     - 6.444 (3.3 in, register clock at 2.302)
+     - 5.000
+     - 1.444
+     - 1.370
+   * - kicks, ``u_reorder.kick_data[40]`` to its pin
+     - 3.642 (3.8 out, from the ``clk_s`` edge)
+     - 3.272
+     - 0.370
+     - 0.314
+   * - host inputs, ``s_axi_wvalid`` to ``u_axi.write_data_q``
+     - 6.834 (15.384 less 0.25 and 8.3)
+     - 2.960
+     - 3.874
+     - 3.753
+   * - host outputs, ``u_axi.s_axi_rresp`` to its pin
+     - 6.834 (15.384 less 0.25 and 8.3)
+     - 1.673
+     - 5.161
+     - 5.098
+   * - ``scan_in`` in the functional mode, to ``u_lane0``
+     - 3.742 (3.7 in)
+     - 3.326
+     - 0.416
+     - 0.288
+   * - ``scan_out`` in the functional mode, from ``u_table.output_q``
+     - 3.742 (3.7 out)
+     - 2.758
+     - 0.984
+     - 0.911
+   * - reset inputs to their synchronizers
+     - 3.7 (maximum delay)
+     - 1.551
+     - 2.149
+     - 2.143
+   * - synchronized configuration reset to ``cfg_rst_n`` of ``u_lane2``
+     - 7.442
+     - 7.272
+     - 0.170
+     - 0.042
+   * - synchronized configuration reset to ``u_counter.skid_keep``
+     - 7.442
+     - 7.004
+     - 0.438
+     - 0.309
+   * - synchronized configuration reset to the CLK_CFG registers (recovery)
+     - 7.442 (one CLK_S period)
+     - 5.602
+     - 1.840
+     - 1.703
+
+The sign-off at 130 MHz passes every timing check of both levels at every
+corner. The top's worst setup slack is 0.170 ns and its worst hold slack
+0.102 ns (fast corner). The lane's are 0.675 ns and 0.112 ns. Hold does not
+depend on the period, so every hold figure is the same as at 120 MHz. On the
+same layout every path between two CLK_S edges has lost exactly 0.641 ns
+against 120 MHz. The scan ports in the functional mode have lost 0.341 ns,
+because their own budget falls by 0.3 ns. The reset inputs have lost 0.3 ns
+and the host ports 1.282 ns. Inside the lane the port paths keep 1.417 ns
+(inputs) and 0.887 ns (outputs) of the lane's share of 2.442 ns.
+
+The timer gives each crossing between CLK_S and CLK_CFG one CLK_S period. A
+CLK_S to CLK_CFG path is launched at the CLK_S edge at 7.692 ns and captured
+at the CLK_CFG edge at 15.384 ns, and a CLK_CFG to CLK_S path runs from 0 to
+7.692 ns. The scan lockup latches on CLK_S that feed CLK_CFG registers get
+half a period and keep 2.632 ns.
+
+Five classes have little margin at 130 MHz. They are the synchronized
+configuration reset into the lanes (0.170 ns), the reorder buffer's writes
+from the lanes (0.232 ns), the kicks (0.370 ns), ``scan_in`` in the
+functional mode (0.416 ns) and the configuration reset into the slot counter
+(0.438 ns). With Liberty 0.1.4 the first two keep only 0.042 ns and 0.022 ns.
+Timed flat, with the lanes' netlists and extraction in place of their timing
+views, the reorder path keeps 0.239 ns and the reset path 0.295 ns. With
+Liberty 0.1.4 the flat reorder path fails by 0.012 ns (``out_tag[3]`` of
+``u_lane2`` to ``entry_q[7][9]``). That path spends 0.92 ns in the lane's
+sg13g2_buf_1 output buffer and 1.80 ns in one sg13g2_nor3_1 of the tag
+decode, so it needs stronger drive rather than a change of clocks. The reset
+path passes about 30 cells on its way from the synchronizer at the clock root
+to a lane's coefficient registers. The SRAM reads keep 0.624 ns (table)
+and 0.675 ns (history), and the lane's arithmetic keeps 0.93 ns or more.
+
+The skew schedule still serves at 7.692 ns, and the plan keeps it as it is:
+the port registers at 2.50 ns (slow) and 1.10 ns (fast) from ``clk_s``, and
+the SRAM clocks 0.60 ns and 0.25 ns early. The achieved values on this layout
+are those of release 1.3 in the "Skew schedule".
+
+* The kick budget falls from 4.283 ns to 3.642 ns after the ``clk_s`` edge.
+  On the worst kick the register's clock arrives at 2.545 ns (late derate),
+  the register takes 0.411 ns and its output buffer and wire 0.316 ns. The kick
+  reaches its pin at 3.272 ns, 0.370 ns inside the budget (0.314 ns with
+  Liberty 0.1.4), so even a tree 150 ps later, the schedule's tolerance,
+  would leave 0.22 ns. The samples' hold does not depend on the period. It
+  keeps 0.353 ns at the fast corner and 0.804 ns at the slow one, with the 277
+  delay cells on the sample inputs (4,139 um2, 1.65% of the top's cell area)
+  that the planned insertion needs. A lower insertion would add to the kick
+  margin one for one, need fewer of these delay cells and take the same time
+  from the samples' setup margin of 1.444 ns. Kick setup and sample hold
+  therefore pull the same way, and at 0.370 ns neither asks for a new tree
+  and a new hold repair.
+* The early SRAM clock helps the read and the SRAM's input hold alike, and
+  the SRAM's input setup pays for it, so the read and the input hold do not
+  compete. At 7.692 ns the reads keep 0.624 ns and 0.675 ns. The input hold
+  keeps 0.113 ns (table, ``A_DIN`` from ``bus_data_q``) and 0.112 ns (history,
+  ``B_DIN`` from ``history_kept``) at the fast corner, 0.072 ns and 0.092 ns
+  with Liberty 0.1.4, as at 120 MHz. The input setup keeps 1.261 ns (table)
+  and 1.928 ns (history). A deeper offset would add to the reads and to the
+  input hold and take the same from the input setup (at -0.80 ns the table's
+  inputs would keep about 1.06 ns), but neither read needs it on this layout.
+
+The recommendation is to keep the schedule at 2.50 / 1.10 ns and
+-0.60 / -0.25 ns for the 130 MHz grade. The two classes that need work before
+the grade holds with Liberty 0.1.4 are the reorder buffer's tag decode and
+the configuration reset into the lanes, and neither is a matter for the
+clock schedule. The throughput of the grade (520 Msample/s in the sign-off)
+is the workload bench's figure scaled to 130 MHz, not a run of the bench at
+7.692 ns.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1035,7 +1254,9 @@ sized from that insertion:
   (about 0.7 ns at the slow corner) and must reach its pin 8.333 - 3.8 - 0.25
   = 4.28 ns after the edge. The output path therefore has about 1.1 ns for
   the wire from the band to the north channel. An upsized kick register
-  driving one strong output buffer next to the pin meets it.
+  driving one strong output buffer next to the pin meets it. At 130 MHz the
+  pin time is 3.642 ns, and "Path budgets at 130 MHz" gives what the routed
+  path keeps of it.
 * A sample may change 0.1 ns after the edge at the pin, and its register's
   clock arrives at the insertion. Each sample input therefore needs about
   2.3 ns of delay at the slow corner and 1.0 ns at the fast one, its own
