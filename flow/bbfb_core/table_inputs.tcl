@@ -17,6 +17,10 @@
 # TOP_TABLE_INPUT_DEPTH cells, registers included, and stops at a cell with a
 # load elsewhere.
 
+if {$::env(TOP_TABLE_INPUT_DEPTH) == 0} {
+  return
+}
+
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set input_pins {A_ADDR* A_MEN A_WEN A_REN A_BM* A_DIN*}
