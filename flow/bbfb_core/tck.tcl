@@ -29,7 +29,7 @@ proc tck_point {points s} {
 # after the tree step move none of them: in release 1.3 the legalizer moved
 # them up to 156 um off their points, which left a 537 um net for the ECO to
 # split. Returns {x y orient} in DBU, or an error with no site within reach.
-proc tck_occupancy {} {
+proc tck_occupancy {fixed_only} {
   set block [ord::get_db_block]
   set spans [dict create]
   set rows [$block getRows]
@@ -45,7 +45,7 @@ proc tck_occupancy {} {
   # Every placed cell counts in each row that it overlaps, the tree's
   # buffers not yet legalized too
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
+    if {![$inst isPlaced] || ($fixed_only && ![$inst isFixed])} {
       continue
     }
     set box [$inst getBBox]
@@ -107,7 +107,7 @@ proc tck_legal_site {spans_var master x y reach} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 321 "tck: no free site for $master within [ord::dbu_to_microns $reach] um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    return ""
   }
   set left [lindex $best 1]
   set row_y [lindex $best 2]
@@ -150,12 +150,24 @@ proc tck_build_chain {cell spacing strip_y} {
   set step [expr {($last - $first) / ($count - 1)}]
   # Each buffer stands on the free legal site nearest its point, held there
   set master [[ord::get_db] findMaster $cell]
-  set spans [tck_occupancy]
+  set spans [tck_occupancy 0]
+  set fixed_spans [tck_occupancy 1]
   set ::tck_sites {}
   set farthest 0.0
+  set displacing 0
   for {set k 0} {$k < $count} {incr k} {
     set location [tck_point $points [expr {$first + $k * $step}]]
-    lassign [tck_legal_site spans $master {*}$location $::env(TOP_TCK_REACH)] site_x site_y orient
+    # Where the rows are full, the buffer takes the nearest site clear of
+    # fixed cells, and the legalizer moves the placed cells from under it
+    set site [tck_legal_site spans $master {*}$location $::env(TOP_TCK_REACH)]
+    if {$site eq ""} {
+      set site [tck_legal_site fixed_spans $master {*}$location $::env(TOP_TCK_REACH)]
+      if {$site eq ""} {
+        utl::error FLW 321 "tck: no site clear of fixed cells within $::env(TOP_TCK_REACH) um of $location"
+      }
+      incr displacing
+    }
+    lassign $site site_x site_y orient
     set before [lmap inst [$block getInsts] {expr {[string match tck_clock_buf* [$inst getName]] ? [$inst getName] : [continue]}}]
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
       -buffer_name tck_clock_buf -net_name tck_clock -location $location
@@ -176,7 +188,8 @@ proc tck_build_chain {cell spacing strip_y} {
       abs([ord::dbu_to_microns $site_y] - [lindex $location 1])}]
     set farthest [expr {max($farthest, $off)}]
   }
-  puts [format "tck: the chain's buffers stand on legal sites at most %.1f um from their points" $farthest]
+  puts [format "tck: the chain's buffers stand on legal sites at most %.1f um from their points, %d of them over placed cells" \
+    $farthest $displacing]
 
   # Hold the chain against repair
   foreach inst [$block getInsts] {
