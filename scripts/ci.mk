@@ -43,6 +43,9 @@ ci-early: lane-place core-synth
 	signoff run signoff/bbfb_lane.toml --early $(BUILD)/bbfb_lane/place.def -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early-lane
 	@echo "== ci: early sign-off of bbfb_core on its synthesized netlist"
 	signoff run signoff/bbfb_core.toml --early $(BUILD)/bbfb_core/synth.v -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early-core
+	@echo "== ci: early sign-off of both levels at the 130 MHz grade"
+	signoff run signoff/bbfb_lane_130.toml --early $(BUILD)/bbfb_lane/place.def -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early-lane-130
+	signoff run signoff/bbfb_core_130.toml --early $(BUILD)/bbfb_core/synth.v -j $(SIGNOFF_JOBS) --out $(CI_BUILD)/early-core-130
 
 # Rebuild every level to GDS and run the whole sign-off and the project's own scripts
 # Both speed grades are signed off on the same build: bbfb_lane.toml and
