@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
-"""Hand-off constraints without the mean arrival helper."""
+"""Hand-off constraints without the mean arrival helper or the speed grade's environment."""
 
 import argparse
+import os
 import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
 HELPER_SOURCE = re.compile(r"^\s*source\s+(\S*/opt/signoff/sdc\.tcl)\s*$")
 AT_MEAN = re.compile(r"\[\s*at_mean_arrival\s+([A-Za-z_][\w]*)\s*\]")
 FORBIDDEN = re.compile(r"(^|[;\[{]\s*)source\s|/opt/|at_mean_arrival|mean_clock_arrival|clock_arrival::")
+GRADE_LABEL = re.compile(r"^#\s*Speed grade\s*$")
+GRADE_SET = re.compile(r"^set\s+([A-Za-z_]\w*)\s+(.+)$")
+PERIOD_VARIABLE = "CLK_S_PERIOD"
+ENVIRONMENT = re.compile(r"\benv\(|\bgetenv\b")
 
 
 def fail(message):
@@ -37,9 +44,140 @@ def drop_helper(lines):
     return kept, found
 
 
+def paragraphs(lines, start):
+    """Yield (first, end) line ranges of the blank-separated paragraphs from start."""
+    index = start
+    while index < len(lines):
+        end = index
+        while end < len(lines) and lines[end].strip():
+            end += 1
+        yield index, end
+        index = end
+        while index < len(lines) and not lines[index].strip():
+            index += 1
+
+
+def code_lines(lines):
+    return [line.strip() for line in lines if line.strip() and not line.strip().startswith("#")]
+
+
+def set_names(lines):
+    """Return the variables that the lines set, in order."""
+    names = []
+    for line in code_lines(lines):
+        match = GRADE_SET.match(line)
+        if match and match.group(1) not in names:
+            names.append(match.group(1))
+    return names
+
+
+def uses_variable(text, names):
+    return any(re.search(rf"\$\{{?{name}\b", text) for name in names)
+
+
+def grade_block_end(lines, start):
+    """Return the end of the speed grade block that begins at start.
+
+    The block is the paragraph under the "# Speed grade" label and the
+    paragraphs after it that only set variables from those that it has set.
+    """
+    ranges = paragraphs(lines, start)
+    _, end = next(ranges)
+    known = set(set_names(lines[start:end]))
+    for first, last in ranges:
+        statements = [GRADE_SET.match(line) for line in code_lines(lines[first:last])]
+        if not statements or not all(statements):
+            break
+        if not all(uses_variable(statement.group(2), known) for statement in statements):
+            break
+        known.update(statement.group(1) for statement in statements)
+        end = last
+    return end
+
+
+def evaluate_grade(block, period, path):
+    """Run the grade block in Tcl with the period set and return each variable that it sets."""
+    names = set_names(block)
+    if not names:
+        fail(f"{path}: the speed grade block sets no variable")
+    tclsh = shutil.which("tclsh")
+    if tclsh is None:
+        fail("no tclsh to evaluate the speed grade block")
+    script = "\n".join(block) + "\n" + "".join(f"puts [list {name} ${{{name}}}]\n" for name in names)
+    environment = dict(os.environ, **{PERIOD_VARIABLE: period})
+    result = subprocess.run([tclsh], input=script, text=True, capture_output=True, env=environment)
+    if result.returncode != 0:
+        fail(f"{path}: the speed grade block fails at {period} ns: {result.stderr.strip()}")
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(" ")
+        values[name] = value.strip("{}")
+    for name in names:
+        try:
+            float(values.get(name, ""))
+        except ValueError:
+            fail(f"{path}: {name} is not a number at {period} ns: '{values.get(name)}'")
+    return values
+
+
+def write_grade(lines, period, path):
+    """Return the lines with the speed grade block replaced by its values at the given period."""
+    start = next((number for number, line in enumerate(lines) if GRADE_LABEL.match(line)), None)
+    if period is None:
+        if start is not None or any(PERIOD_VARIABLE in line for line in lines):
+            fail(f"{path} depends on the speed grade, so give its period with --period")
+        return lines, {}
+    if start is None:
+        fail(f"--period {period} is given, but {path} has no '# Speed grade' block")
+    try:
+        if float(period) <= 0:
+            raise ValueError
+    except ValueError:
+        fail(f"--period {period} is not a period in ns")
+
+    end = grade_block_end(lines, start)
+    block = lines[start:end]
+    if not any(PERIOD_VARIABLE in line for line in block):
+        fail(f"{path}: the speed grade block does not read {PERIOD_VARIABLE}")
+    values = evaluate_grade(block, period, path)
+
+    # Write each value into the commands below
+    rest = lines[end:]
+    for name, value in values.items():
+        pattern = re.compile(rf"\$(\{{{name}\}}|{name}\b)")
+        rest = [line if line.lstrip().startswith("#") else pattern.sub(value, line) for line in rest]
+    grade = round(1000.0 / float(period))
+    figures = " and ".join(f"{name} ({values[name]} ns)" for name in values)
+    note = [
+        "# Speed grade",
+        f"# This copy holds the {grade} MHz grade. The constraints' {figures}",
+        "# are written into the commands below.",
+    ]
+    out = lines[:start] + note + rest
+    check_standalone(out, path, list(values))
+    return out, values
+
+
+def check_standalone(lines, path, names):
+    """Refuse a copy that still reads the environment or a grade variable."""
+    for number, line in enumerate(lines, 1):
+        if PERIOD_VARIABLE in line:
+            fail(f"{path}: line {number} of the copy still names {PERIOD_VARIABLE}: {line.strip()}")
+        code = line.split("#", 1)[0] if not line.lstrip().startswith("#") else ""
+        if ENVIRONMENT.search(code):
+            fail(f"{path}: line {number} of the copy still reads the environment: {line.strip()}")
+        if uses_variable(code, names):
+            fail(f"{path}: line {number} of the copy still uses a speed grade variable: {line.strip()}")
+
+
+def grade_title(period):
+    return f", {round(1000.0 / float(period))} MHz grade" if period is not None else ""
+
+
 def measurement_sdc(args):
     """Write a copy whose budgets count from the ideal clock, for measuring arrivals."""
     lines, _ = drop_helper(read_lines(args.sdc))
+    lines, _ = write_grade(lines, args.period, args.sdc)
     out = [AT_MEAN.sub(lambda match: f"[list -clock {match.group(1)}]", line) for line in lines]
     for number, line in enumerate(out, 1):
         if FORBIDDEN.search(line.split("#", 1)[0].strip()):
@@ -99,6 +237,7 @@ def write_sdc(args):
         fail("no arrivals given")
 
     body, helper = drop_helper(lines)
+    body, grade = write_grade(body, args.period, args.sdc)
     clocks = []
     for line in body:
         for clock in AT_MEAN.findall(line):
@@ -122,8 +261,9 @@ def write_sdc(args):
     # Replace the helper by the measured reference pins
     out = []
     title = body[0] if body and body[0].startswith("#") else "# Constraints"
-    out.append(f"{title}, hand-off copy")
-    out.append(f"# Generated by scripts/handoff_sdc.py from {args.origin}")
+    out.append(f"{title}{grade_title(args.period)}, hand-off copy")
+    source = f"{args.origin} at a CLK_S period of {args.period} ns" if grade else args.origin
+    out.append(f"# Generated by scripts/handoff_sdc.py from {source}")
     out.append(f"# and the clock arrivals measured on {args.layout}. Rebuild it with make handoff, never edit it.")
     rest = body[1:] if body and body[0].startswith("#") else body
     inserted = False
@@ -138,10 +278,11 @@ def write_sdc(args):
             lambda match: f"[list -clock {match.group(1)} -reference_pin [get_pins {sdc_pin(references[match.group(1)])}]]",
             line))
 
-    # Refuse anything that still needs an installed file
+    # Refuse anything that still needs an installed file or the environment
     for number, line in enumerate(out, 1):
         if FORBIDDEN.search(line.split("#", 1)[0].strip()):
             fail(f"{args.sdc}: line '{line.strip()}' still needs an installed file")
+    check_standalone(out, args.sdc, list(grade))
     Path(args.out).write_text("\n".join(out) + "\n")
     print(f"handoff_sdc: wrote {args.out}")
 
@@ -152,12 +293,14 @@ def main():
     measure = commands.add_parser("measure", help="write a copy for measuring the clock arrivals")
     measure.add_argument("--sdc", required=True)
     measure.add_argument("--out", required=True)
+    measure.add_argument("--period", help="the speed grade's CLK_S period in ns, for functional constraints")
     write = commands.add_parser("write", help="write the hand-off constraints")
     write.add_argument("--sdc", required=True)
     write.add_argument("--arrivals", nargs="+", required=True, metavar="CORNER=FILE")
     write.add_argument("--origin", required=True, help="the committed constraints, as named in the header")
     write.add_argument("--layout", required=True, help="the layout and parasitics, as named in the header")
     write.add_argument("--out", required=True)
+    write.add_argument("--period", help="the speed grade's CLK_S period in ns, for functional constraints")
     args = parser.parse_args()
     if args.command == "measure":
         measurement_sdc(args)

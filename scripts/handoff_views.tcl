@@ -47,7 +47,8 @@ set channel [open $::env(VIEW_LIB)]
 set model [read $channel]
 close $channel
 set channel [open $::env(VIEW_LIB) w]
-puts $channel "/* Timing model of $name in mode $mode at the $corner corner."
+set grade [expr {$::env(VIEW_PERIOD) ne "" ? " (CLK_S period $::env(VIEW_PERIOD) ns)" : ""}]
+puts $channel "/* Timing model of $name in mode $mode$grade at the $corner corner."
 puts $channel "   Written by scripts/handoff_views.tcl from $::env(VIEW_ORIGIN), its $corner SPEF"
 puts $channel "   and the hand-off constraints ${name}_${mode}.sdc. */"
 puts -nonewline $channel $model

@@ -45,9 +45,12 @@ foreach lib $::env(READBACK_LIBS) {
 
 # Check each hand-off model's library and cell names
 # A model's library is named for its level, mode and corner, as its file is.
+# A functional mode carries its grade (func_130).
 foreach lib $::env(READBACK_MODELS) {
   set library [file rootname [file tail $lib]]
-  regexp {^(.+)_([a-z]+)_([a-z]+)$} $library -> cell model_mode model_corner
+  if {![regexp {^(.+?)_([a-z]+(?:_[0-9]+)?)_([a-z]+)$} $library -> cell model_mode model_corner]} {
+    cannot_measure "[file tail $lib] is not named LEVEL_MODE_CORNER"
+  }
   set found [get_libs -quiet $library]
   set pass [expr {[llength $found] == 1 && [llength [get_lib_cells -quiet $library/$cell]] == 1 \
     && $model_corner eq $corner && $model_mode eq $mode}]
@@ -95,8 +98,10 @@ if {$step ne "flat"} {
   verdict [expr {[llength $ports] > 0 && [llength $missing] == 0 && [llength $extra] == 0}] $text
 }
 
-# Read the mode's constraints, then the extracted wires
+# Read the mode's constraints with CLK_S_PERIOD unset, then the extracted wires
 # A lane's wires are read at each of its instances.
+verdict [expr {![info exists ::env(CLK_S_PERIOD)]}] \
+  "[file tail $::env(READBACK_SDC)] is read with CLK_S_PERIOD unset"
 set ::clock_tree_built 1
 read_or_fail "reading $::env(READBACK_SDC)" [list read_sdc $::env(READBACK_SDC)]
 lassign $::env(READBACK_SPEFS) own_spef lane_spef
@@ -139,6 +144,14 @@ if {![regexp {Found (\d+) unannotated} $report]} {
 }
 verdict [expr {$unannotated == 0}] \
   "every net with a load is annotated by [file tail $own_spef] ($unannotated not, $loadless drive no load)"
+
+# Check the grade's CLK_S period
+if {$::env(READBACK_PERIOD) ne ""} {
+  set clock [get_clocks -quiet CLK_S]
+  set period [expr {[llength $clock] == 1 ? [get_property $clock period] : "none"}]
+  verdict [expr {[string is double -strict $period] && abs($period - $::env(READBACK_PERIOD)) < 0.0005}] \
+    "CLK_S period $period ns, the grade's is $::env(READBACK_PERIOD) ns"
+}
 
 # Check that each reference pin is a register's clock pin
 set text [read [set channel [open $::env(READBACK_SDC)]]]
