@@ -744,12 +744,14 @@ rules.
      - the flow's SPEF of each corner
    * - ``LEVEL_MODE_CORNER.lib``
      - timing model
-     - ``MODE`` is func or shift, ``CORNER`` slow or fast, and the library
-       name gives both
-   * - ``LEVEL_MODE.sdc``
-     - constraints
-     - written by ``scripts/handoff_sdc.py``, standing alone without any
-       installed helper
+     - ``MODE`` is func_120, func_130 or shift, ``CORNER`` slow or fast, and
+       the library name gives both
+   * - ``LEVEL_func_120.sdc``, ``LEVEL_func_130.sdc``
+     - functional constraints
+     - one file for each speed grade
+   * - ``LEVEL_shift.sdc``
+     - shift constraints
+     - the same for both grades
    * - ``bbfb_core/skew_schedule.rst``
      - skew schedule
      - the top only
@@ -758,11 +760,37 @@ The block's netlist instantiates ``bbfb_lane`` as a module, so simulation and
 flat timing need the lane's netlist and parasitics too. The block's abstract
 and timing models already contain the four lanes.
 
+Take the functional constraints of the grade that your chip runs CLK_S at.
+``scripts/handoff_sdc.py`` writes each file from the project's constraints
+with the grade's CLK_S period and the half-period budget that follows from it
+written in as numbers, so every hand-off constraint file reads alone, without
+an environment variable or an installed helper. The half-period budget is
+that of ``scan_in`` and ``scan_out`` at both levels and of ``rst_s_n`` and
+``rst_cfg_n`` at the top. Every other budget is the same in both files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - CLK_S period
+     - Half-period budget
+   * - ``LEVEL_func_120.sdc``
+     - 8.333 ns
+     - 4.0 ns
+   * - ``LEVEL_func_130.sdc``
+     - 7.692 ns
+     - 3.7 ns
+
+Each functional timing model is written from its own grade's constraints.
+A model holds no clock period, so the arcs of the two grades' models are
+the same.
+
 ``make handoff-readback`` reads the views back. It compares each abstract
 with its layout (outline, pin shapes and labels), reads every model,
-netlist, SPEF and constraint file in the timer, and times the top on the
-lane's models against the top timed flat. The two must agree across each
-lane's boundary within 0.02 ns.
+netlist, SPEF and constraint file in the timer with ``CLK_S_PERIOD`` unset,
+checks the CLK_S period of each functional file against its grade, and times
+the top on the lane's models against the top timed flat in each mode and
+grade. The two must agree across each lane's boundary within 0.02 ns.
 
 What was not checked
 --------------------
