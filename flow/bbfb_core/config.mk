@@ -128,15 +128,22 @@ export TOP_CENTRE_UNITS = u_scheduler u_crossbar u_reorder
 # under u_ram1 and did not route (runs/core_centre_units.rst).
 export TOP_STRIP_MAX_DENSITY = u_ram0 28 u_ram1 41
 
+# The pair selects stand beside the inner SRAMs, stacked over this many rows
+# from their registers' height up (flow/bbfb_core/table_selects.tcl)
+export TOP_SELECT_ROWS = 16
+
 # The logic that serves one fill-table SRAM's address, enables, masks or data
 # alone moves to that SRAM once global placement ends, walking back up to
 # this many cells from its pins (flow/bbfb_core/table_inputs.tcl)
 export TOP_TABLE_INPUT_DEPTH = 3
 
-# A buffer or inverter that drives more than 200 um of wire gets at least
-# drive 4, and more than 600 um drive 8, after each repair of the tree and
-# global route steps (flow/bbfb_core/drives.tcl)
-export TOP_FIT_DRIVES = 200 4 600 8
+# A buffer or inverter on a path with less than 0.5 ns of setup slack that
+# drives more than 400 um of wire gets at least drive 4, and more than 800 um
+# drive 8, after each repair of the tree and global route steps
+# (flow/bbfb_core/drives.tcl). Fitting every long wire (766 cells from 200 um)
+# crowded the pair selects and detailed routing did not close (runs/grades.rst).
+export TOP_FIT_DRIVES = 400 4 800 8
+export TOP_FIT_DRIVES_SLACK = 0.5
 
 # The placer weights nets by timing but leaves the netlist alone, and the
 # repairs after it buffer instead. With the placer's own buffering the band of

@@ -30,7 +30,7 @@ if {$::env(TOP_TCK_SPACING) ne ""} {
 source $::env(PROJECT_ROOT)/flow/bbfb_core/drives.tcl
 estimate_parasitics -placement
 repair_timing_helper
-fit_drives $::env(TOP_FIT_DRIVES)
+fit_drives $::env(TOP_FIT_DRIVES) $::env(TOP_FIT_DRIVES_SLACK)
 detailed_placement
 
 # Tune the taps and the root delay on the legal placement and repair hold again
@@ -41,7 +41,7 @@ clock_tune_taps CLK_S 1
 core_clock_delay_root sg13g2_buf_8 3
 estimate_parasitics -placement
 repair_timing_helper
-fit_drives $::env(TOP_FIT_DRIVES)
+fit_drives $::env(TOP_FIT_DRIVES) $::env(TOP_FIT_DRIVES_SLACK)
 detailed_placement
 check_placement -verbose
 tck_check_sites

@@ -6,13 +6,17 @@
 # (runs/core_centre_units.rst, "The neighbours' ECO"). Each buffer or
 # inverter of the kit that drives a net longer than a listed length gets at
 # least the listed drive: TOP_FIT_DRIVES holds pairs of length in um (half
-# perimeter of the net's pins) and drive strength, shortest first. Clock nets
-# and held cells stay as they are. The caller legalizes afterwards.
+# perimeter of the net's pins) and drive strength, shortest first. Only a
+# driver whose output has less setup slack than the limit is fitted, so that
+# the band's pin strips and select corners take no wider cells than timing
+# needs. Clock nets and held cells stay as they are. The caller legalizes
+# afterwards.
 
-proc fit_drives {pairs} {
+proc fit_drives {pairs {slack_limit ""}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
+  set unread 0
   set longest 0.0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
@@ -44,6 +48,16 @@ proc fit_drives {pairs} {
     if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size]} {
       continue
     }
+    if {$slack_limit ne ""} {
+      set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {[catch {get_property [get_pins "[$driver getName]/[[$output getMTerm] getName]"] slack_max} slack]} {
+        incr unread
+        continue
+      }
+      if {$slack eq "" || $slack eq "INF" || $slack >= $slack_limit} {
+        continue
+      }
+    }
     set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
     set fitted $size
@@ -62,6 +76,6 @@ proc fit_drives {pairs} {
       set longest [expr {max($longest, $length)}]
     }
   }
-  puts [format "drives: %d buffers and inverters on long wires given their fitted drive, the longest wire %.0f um" \
-    $swapped $longest]
+  puts [format "drives: %d buffers and inverters on long wires given their fitted drive, the longest wire %.0f um, %d drivers whose slack could not be read" \
+    $swapped $longest $unread]
 }

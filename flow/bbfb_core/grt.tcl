@@ -38,7 +38,7 @@ repair_timing_helper
 repair_design -slew_margin 10 -cap_margin 10
 source $::env(PROJECT_ROOT)/flow/bbfb_core/drives.tcl
 global_route -start_incremental
-fit_drives $::env(TOP_FIT_DRIVES)
+fit_drives $::env(TOP_FIT_DRIVES) $::env(TOP_FIT_DRIVES_SLACK)
 detailed_placement
 global_route -end_incremental
 

@@ -98,10 +98,32 @@ foreach name [dict keys $sources] {
   } else {
     set x [expr { $east_edge - [[$inst getMaster] getWidth] }]
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
   lappend moved [list $name [expr { [lindex $banks 0] < 2 ? "west" : "east" }] $x $y]
 }
+
+# Stack each side's gates over the rows above their registers
+# All of a side's gates at their registers' height filled the four rows at
+# the strip's corner beside the inner SRAM, where the pins outnumbered the
+# tracks and detailed routing did not close at 130 MHz (runs/grades.rst).
+# Gate k of a side, in the order of its registers' height and then its name,
+# goes TOP_SELECT_ROWS rows up at most, so that the pins spread over that many
+# rows at the SRAM's edge.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spread {}
+foreach side {west east} {
+  set gates [lsort -index 3 -integer [lsort -index 0 [lsearch -all -inline -index 1 $moved $side]]]
+  set k 0
+  foreach gate $gates {
+    lassign $gate name - x y
+    set y [expr { $y + ($k % $::env(TOP_SELECT_ROWS)) * $row_height }]
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend spread [list $name $side $x $y]
+    incr k
+  }
+}
+set moved $spread
 
 # Move each select copy and its decoding gates to the middle of its gates
 set copies 0
