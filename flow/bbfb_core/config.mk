@@ -154,11 +154,13 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
 # TCK from the east-edge pin to the scan clock mux, built as a clock net of
-# sg13g2_buf_8 at most 250 um apart, so that its edge at every buffer and at
+# sg13g2_buf_8 at most 180 um apart, so that its edge at every buffer and at
 # the mux stays within the tree's aim for clock pins (doc/plan.rst, "Clock
-# tree and skew schedule")
+# tree and skew schedule"). At 250 um the extracted edges reached 0.083 to
+# 0.128 ns against the aim of 0.080 ns, and the ECO split three of the nets
+# (runs/grades.rst).
 export TOP_TCK_CELL = sg13g2_buf_8
-export TOP_TCK_SPACING = 250
+export TOP_TCK_SPACING = 180
 # Each buffer of the chain stands on the free legal site nearest its point,
 # within this many um, and is held there
 export TOP_TCK_REACH = 60

@@ -14,11 +14,12 @@ set_propagated_clock [all_clocks]
 # taps by up to 0.11 ns (runs/core_route.rst).
 set ::clock_parasitics global_routing
 
-# Aim the root delay above plan by the estimate's lead over extraction
-# With the count chosen on plan, the extracted port registers came out 0.085 ns
-# (slow) and 0.05 ns (fast) earlier than the global routes foresaw, and the
-# earliest missed its window (runs/core_taps.rst).
-set ::core_clock_insertion_bias {0.085 0.05}
+# Aim the root delay on plan
+# The global routes' lead over extraction is the layout's own: 0.085 ns at
+# the slow corner on release 1.2's layout (runs/core_taps.rst), 0.02 to
+# 0.05 ns at 130 MHz (runs/grades.rst), so no fixed aim above plan fits
+# every layout. The ECO stage measures the extracted tree and moves the root
+# delay by whole buffers where that brings it nearer plan.
 core_clock_delay_root sg13g2_buf_8 2
 clock_restore_taps CLK_S bbfb_core {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tune_taps CLK_S 2
