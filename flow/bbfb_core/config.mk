@@ -128,6 +128,10 @@ export TOP_CENTRE_UNITS = u_scheduler u_crossbar u_reorder
 # under u_ram1 and did not route (runs/core_centre_units.rst).
 export TOP_STRIP_MAX_DENSITY = u_ram0 28 u_ram1 41
 
+# No cell stands within this many um of a fill-table SRAM's west or east edge
+# (flow/bbfb_core/global_place.tcl)
+export TOP_SIDE_GAP = 3.0
+
 # The pair selects stand beside the inner SRAMs, stacked over this many rows
 # from their registers' height up (flow/bbfb_core/table_selects.tcl)
 export TOP_SELECT_ROWS = 16

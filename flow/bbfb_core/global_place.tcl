@@ -54,3 +54,24 @@ foreach {sram percent} $::env(TOP_STRIP_MAX_DENSITY) {
     -max_density $percent
   puts "Fill table: the pin strip under $sram held to $percent% cell density during global placement"
 }
+
+# Keep the rows beside the fill-table SRAMs' side edges free
+# A cell whose NWell stops short of an SRAM's west or east edge by less than
+# 1.8 um leaves a PWell sliver between the two NWells (NW.b1). The ECO used to
+# clear these rows after routing, and at 130 MHz the pair selects stacked
+# beside the inner SRAMs put 110 cells there, whose move broke the routed
+# select corners (runs/grades.rst). A hard blockage of TOP_SIDE_GAP um beside
+# each side edge keeps every later step out of them.
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_1P_512x64*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  set west [ord::dbu_to_microns [$box xMin]]
+  set east [ord::dbu_to_microns [$box xMax]]
+  create_blockage -region [list [expr {$west - $::env(TOP_SIDE_GAP)}] $bottom $west $top]
+  create_blockage -region [list $east $bottom [expr {$east + $::env(TOP_SIDE_GAP)}] $top]
+}
+puts "Fill table: rows kept free $::env(TOP_SIDE_GAP) um beside each SRAM's side edges"
