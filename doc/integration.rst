@@ -10,11 +10,23 @@ simulate the block's netlist or to time the block flat. The "Design plan" page
 shows the floorplan, and the "Interface" page specifies every port and
 register.
 
-The figures on this page come from the release run release_9, the
-clean-checkout build of commit 287b084, with the top's ECO as of commit
-d4bd85b. They describe the top as handed off, after its ECO, and the lane,
-whose layout is that of the lane's run lane_rc_3 of release 1.2 (the run
-table is ``runs/runs.csv``, the release record ``runs/release.rst``).
+The block has two speed grades, 120 MHz and 130 MHz. A grade is the highest
+CLK_S at which you may run the block. One layout serves both grades, and only
+the constraints and timing models differ. CLK_S is RF/4, so the 120 MHz grade
+serves rings up to 480 MHz RF and the 130 MHz grade rings up to 520 MHz RF,
+for example the rings at 499.65 to 508.58 MHz RF. Every port behaves the same
+at both grades, cycle for cycle, and the kick latency in CLK_S cycles is the
+same too. Only the length of the cycle differs. The "Interface" page ("Speed
+grades") gives the reason for each budget.
+
+The measured figures on this page are release 1.3's. They come from its
+release run release_9, the clean-checkout build of commit 287b084, with the
+top's ECO as of commit d4bd85b. Release 1.3 was released at the 120 MHz grade
+alone, so every slack on this page is the 120 MHz grade's. The plan ("Path
+budgets at 130 MHz") times the same layout at 130 MHz. The figures describe
+the top as handed off, after its ECO, and the lane, whose layout is that of
+the lane's run lane_rc_3 of release 1.2 (the run table is ``runs/runs.csv``,
+the release record ``runs/release.rst``).
 Release_9 keeps the outline, pins, plain channels and lane placement of
 release_7 and changes only the placement inside the band
 (``runs/core_centre_units.rst``). During global placement the strips under
@@ -197,7 +209,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release_9
+.. list-table:: Supply columns in the DEF of release 1.3 (release_9)
    :header-rows: 1
 
    * - Net
@@ -244,7 +256,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop in the sign-off of release_9 (top) and of the lane
+.. list-table:: Static IR drop of release 1.3 (release_9 for the top)
    :header-rows: 1
 
    * - Level
@@ -286,19 +298,23 @@ Clocks
 
    * - Port
      - Direction
-     - Frequency
+     - 120 MHz grade
+     - 130 MHz grade
      - Source and use
    * - ``clk_s``
      - in
-     - 120 MHz
+     - 120 MHz (8.333 ns)
+     - 130 MHz (7.692 ns)
      - CLK_S from the capture block (RF/4), clocks the whole block
    * - ``cfg_clk``
      - out
-     - 60 MHz
+     - 60 MHz (16.666 ns)
+     - 65 MHz (15.384 ns)
      - CLK_CFG forwarded to the host, clocks the AXI master
    * - ``tck``
      - in
-     - 25 MHz
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
      - from the chip test controller, scan shift only
 
 CLK_S must run whenever either reset is asserted. The reset synchronizers have
@@ -312,6 +328,13 @@ ends. Its phase is set only while both are asserted, so a reset of one domain
 alone never stops ``cfg_clk`` or moves its phase. In shift mode ``cfg_clk``
 carries TCK, and the AXI budgets still count from it.
 
+The constraints take CLK_S with a 50% duty cycle. The clock gate passes whole
+CLK_S pulses, so the CLK_CFG high phase is the CLK_S high phase. The scan
+lockup latches on CLK_S that feed CLK_CFG registers also have half a CLK_S
+period. That half period is 4.167 ns at 120 MHz and 3.846 ns at 130 MHz.
+Deliver CLK_S to the ``clk_s`` pin with a 50% duty cycle. Sign-off times no
+other duty cycle, so any distortion of it comes out of these paths' margin.
+
 TCK is asynchronous to the other clocks. In functional mode ``tck`` is unused.
 
 The clock trees were measured on the extracted wires with
@@ -323,7 +346,7 @@ and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
 extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release_9 (the lane of lane_rc_3)
+.. list-table:: Clock trees of release 1.3, release_9 (the lane of lane_rc_3)
    :header-rows: 1
 
    * - Figure
@@ -368,10 +391,11 @@ the extracted wires (``runs/core_eco.rst``, "Skew schedule on the extracted
 wires"). The skew outside the schedule is 0.494 ns at the slow corner,
 within the 0.7 ns of the specification.
 
-The "Skew schedule" lists the intentional offsets inside the block. The
-block's timing models count from the ``clk_s`` pin, so the setup and hold arcs
-of ``smp_*`` and the clock-to-output arcs of ``kick_*`` already include the
-tree.
+The "Skew schedule" lists the intentional offsets inside the block. It is the
+same at both grades, with the sample and kick registers planned at 2.50 ns
+(slow) and 1.10 ns (fast) from ``clk_s``. The block's timing models count
+from the ``clk_s`` pin, so the setup and hold arcs of ``smp_*`` and the
+clock-to-output arcs of ``kick_*`` already include the tree.
 
 Sample and kick timing
 ----------------------
@@ -380,7 +404,8 @@ The capture block sends ``clk_s`` together with the samples, and the DAC
 driver is clocked by CLK_S, not by a clock of this block. Both budgets
 therefore count from the CLK_S edge at the block's ``clk_s`` pin, and the
 block has to absorb its own clock tree inside them. The specification's
-limits give the contract below, at both corners.
+limits give the contract below, at both corners and at both grades. T is the
+grade's CLK_S period.
 
 .. list-table::
    :header-rows: 1
@@ -396,28 +421,50 @@ limits give the contract below, at both corners.
        ``clk_s`` pin counts in both figures.
    * - ``kick_*``
      - output delay at least 0.0 ns and at most 3.8 ns
-     - The block settles each kick at its pins no later than
-       8.333 - 3.8 = 4.533 ns after the edge that launches it, and keeps it
-       until at least the next edge. The DAC driver's 3.8 ns must cover the
-       wire from the north pins, its setup time and any lead of its capture
-       clock over the ``clk_s`` pin. Its hold time and any lag of its clock
-       behind the ``clk_s`` pin must be covered by its own input wire.
+     - The block settles each kick at its pins no later than T - 3.8 ns
+       after the edge that launches it, and keeps it until at least the next
+       edge. The DAC driver's 3.8 ns must cover the wire from the north pins,
+       its setup time and any lead of its capture clock over the ``clk_s``
+       pin. Its hold time and any lag of its clock behind the ``clk_s`` pin
+       must be covered by its own input wire.
 
-The block checks the kicks against 4.533 - 0.25 = 4.283 ns, because it counts
-the 0.25 ns setup uncertainty against itself. Its own clock insertion delay
-is inside both budgets, so you balance neither neighbour's clock to it.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz grade
+     - 130 MHz grade
+   * - CLK_S period T
+     - 8.333 ns
+     - 7.692 ns
+   * - Samples valid at the pins, latest time after the edge
+     - 3.3 ns
+     - 3.3 ns
+   * - Kicks settled at the pins, latest time after the edge (T - 3.8 ns)
+     - 4.533 ns
+     - 3.892 ns
+   * - Kick path inside the block, after the 0.25 ns setup uncertainty
+     - 4.283 ns
+     - 3.642 ns
+
+The capture block's budget is the same at both grades, and so is the DAC
+driver's 3.8 ns. The block takes the whole change of period in its own kick
+path. It counts the 0.25 ns setup uncertainty against itself, and its own
+clock insertion delay is inside both budgets, so you balance neither
+neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and the sign-off of release_9 meets them at both corners. The
-table gives the worst slack of the port paths in functional mode from the
-sign-off's table of endpoint slacks. That table keeps only the worst path
-into each register, so a port path into a register whose worst path starts
-inside the block is not listed: at the slow corner the path from
-``smp_valid`` into ``u_counter.skid_keep`` is such a path, and a timing run
-outside the project's checks on the sign-off's own database, parasitics and
-constraints read +2.085 ns for it, below the +2.639 ns of the table.
+``clk_s`` pin, and release 1.3's sign-off at 120 MHz (release_9) meets them
+at both corners. The table gives the worst slack of the port paths in
+functional mode from the sign-off's table of endpoint slacks. That table
+keeps only the worst path into each register, so a port path into a register
+whose worst path starts inside the block is not listed: at the slow corner
+the path from ``smp_valid`` into ``u_counter.skid_keep`` is such a path, and
+a timing run outside the project's checks on the sign-off's own database,
+parasitics and constraints read +2.085 ns for it, below the +2.639 ns of the
+table.
 
-.. list-table:: Port timing from the ``clk_s`` pin, sign-off of release_9
+.. list-table:: Port timing from the ``clk_s`` pin, release 1.3 at 120 MHz
    :header-rows: 1
 
    * - Check
@@ -436,12 +483,15 @@ constraints read +2.085 ns for it, below the +2.639 ns of the table.
      - +2.644 ns
      - +1.068 ns
 
-The kicks therefore settle at the north pins no later than 3.272 ns after the
-edge at the slow corner. Each sample input has a chain of delay cells that
-covers the tree's insertion delay for hold. In release_9, 277 of the top's
-291 hold buffers lie on the paths from the sample inputs, and all 291 take
-1.70% of its cell area. The lane's 37 hold buffers take 0.13% of its cell
-area.
+On release 1.3's layout the kicks therefore settle at the north pins no later
+than 3.272 ns after the edge at the slow corner. That time does not depend on
+the period, so it lies within the 3.642 ns of the 130 MHz grade too. At
+130 MHz every setup slack in the table is 0.641 ns smaller on the same layout,
+and the hold slacks do not change. Each sample input has a chain of delay
+cells that covers the tree's insertion delay for hold. In release 1.3, 277 of
+the top's 291 hold buffers lie on the paths from the sample inputs, and all
+291 take 1.70% of its cell area. The lane's 37 hold buffers take 0.13% of its
+cell area.
 
 The other ports keep their own budgets. Every port is timed with a
 sg13g2_buf_4 as its driver and a load of 20 fF.
@@ -470,8 +520,8 @@ sg13g2_buf_4 as its driver and a load of 20 fF.
    * - ``scan_in``, ``scan_out``
      - func
      - CLK_S
-     - 0.1 to 4.0
-     - 0.0 to 4.0
+     - 0.1 to the half-period budget
+     - 0.0 to the half-period budget
      - mean arrival of CLK_S at the registers
    * - ``scan_in``, ``scan_out``, ``smp_*``, ``kick_*``
      - shift
@@ -480,11 +530,38 @@ sg13g2_buf_4 as its driver and a load of 20 fF.
      - 0.0 to 20
      - mean arrival of TCK at the registers
    * - ``rst_s_n``, ``rst_cfg_n``
-     - both
+     - func
+     - none
+     - at most the half-period budget to the first synchronizer register
+     -
+     - the pin
+   * - ``rst_s_n``, ``rst_cfg_n``
+     - shift
      - none
      - at most 4.0 to the first synchronizer register
      -
      - the pin
+
+The host's 8.3 ns each way and the shift budgets are the same at both
+grades. The half-period budget is half the CLK_S period less 0.15 ns,
+rounded to 0.1 ns. The table gives each grade's figures in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz grade
+     - 130 MHz grade
+   * - CLK_CFG period at ``cfg_clk``
+     - 16.666 ns
+     - 15.384 ns
+   * - Host path inside the block, each way (the CLK_CFG period less the
+       0.25 ns setup uncertainty and 8.3 ns)
+     - 8.116 ns
+     - 6.834 ns
+   * - Half-period budget of ``scan_in``, ``scan_out`` and the reset inputs
+     - 4.0 ns
+     - 3.7 ns
 
 In functional mode the scan ports are timed only so that they need no
 exception, and their values do not matter there. The hand-off constraints
@@ -535,11 +612,11 @@ Resets
      - Edge
    * - ``rst_s_n``
      - datapath
-     - 8 CLK_S cycles (66.7 ns)
+     - 8 CLK_S cycles (66.7 ns at 120 MHz, 61.5 ns at 130 MHz)
      - south, centre channel
    * - ``rst_cfg_n``
      - configuration and host port
-     - 8 CLK_S cycles (66.7 ns)
+     - 8 CLK_S cycles (66.7 ns at 120 MHz, 61.5 ns at 130 MHz)
      - west
 
 Both resets are active low and asynchronous. The block synchronizes their
@@ -560,10 +637,10 @@ Bring the block up in this order.
 Until ``HARMONIC`` has been written the slot counter stays unlocked, even for a
 ring of 2048 buckets, which is the reset value. After the write it locks on
 the second marker at the latest, because the first may relock it. That takes
-at most twice the marker interval, which is 4094 cycles (34 us) at h = 2047. A
-relock at start-up is therefore normal and shows in ``RELOCKS``. After a
-datapath reset the kicks also stay zero for 520 cycles while the lanes clear
-their histories.
+at most twice the marker interval, which is 4094 cycles at h = 2047 (34.1 us
+at 120 MHz, 31.5 us at 130 MHz). A relock at start-up is therefore normal and
+shows in ``RELOCKS``. After a datapath reset the kicks also stay zero for 520
+cycles while the lanes clear their histories.
 
 Your AXI master gets the response to a ``HARMONIC`` write two ``cfg_clk``
 cycles later than the response to a ``LATENCY`` or ``ID`` write, because
@@ -615,7 +692,7 @@ edge on the way stays within the tree's aim for clock pins (0.084 ns at the
 slow corner). The largest, 0.078 ns, is at the input of
 ``tck_clock_buf16596``.
 
-.. list-table:: TCK from the ``tck`` pin, release_9
+.. list-table:: TCK from the ``tck`` pin, release 1.3 (release_9)
    :header-rows: 1
 
    * - Figure
@@ -795,7 +872,8 @@ grade. The two must agree across each lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release_9.
+These points are open, or no check of the project covers them in release 1.3
+(release_9).
 
 * The tree step tunes the clock tree on global-route estimates, which still
   aim the root delay above plan and do not see the crowded pin strip under
@@ -816,9 +894,9 @@ These points are open, or no check of the project covers them in release_9.
   try.
 * Timing across the lane boundaries rests on the project's own flat timing
   script (``make flat-timing``). On release_9 it passes in both modes at both
-  corners, with functional setup +0.690 ns (slow) and hold +0.063 ns (fast),
-  and shift setup +2.370 ns (slow) and hold +0.096 ns (fast). The routed netlists that
-  it reads keep the antenna diodes.
+  corners at 120 MHz, with functional setup +0.690 ns (slow) and hold
+  +0.063 ns (fast), and shift setup +2.370 ns (slow) and hold +0.096 ns
+  (fast). The routed netlists that it reads keep the antenna diodes.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. Run ``make handoff``
