@@ -28,3 +28,17 @@ bbfb_lane,setup_slack_ns,1.31622
 bbfb_lane,synth_cells,16306
 bbfb_lane,timed_endpoints,8996
 bbfb_lane,wire_length_um,817544
+bbfb_lane_130,bench_cycles,74979
+bbfb_lane_130,bench_throughput_msps,480
+bbfb_lane_130,cell_area_um2,287526
+bbfb_lane_130,core_area_um2,943818
+bbfb_lane_130,die_area_um2,964656
+bbfb_lane_130,excepted_endpoints,0
+bbfb_lane_130,exceptions,6
+bbfb_lane_130,hold_slack_ns,0.11152
+bbfb_lane_130,period_ns,7.692
+bbfb_lane_130,power_mw,12.2452
+bbfb_lane_130,setup_slack_ns,0.675223
+bbfb_lane_130,synth_cells,16306
+bbfb_lane_130,timed_endpoints,8996
+bbfb_lane_130,wire_length_um,817544
