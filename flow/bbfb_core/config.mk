@@ -228,6 +228,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # filler step finds only what a later edit leaves.
 export TOP_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_drt.tcl
+
+# Detailed route goes on from its wires, up to three further calls, while
+# violations are left (flow/bbfb_core/post_drt.tcl)
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_drt.tcl
+export TOP_ROUTE_MORE_CALLS = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Final report: extract with the technology LEF's via resistance, as sign-off does

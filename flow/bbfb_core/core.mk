@@ -56,7 +56,7 @@ bbfb_core_place_inputs := $(addprefix $(core_flow)/,config.mk global_place.tcl p
   $(addprefix $(ROOT)/flow/common/,scan.tcl ties.tcl) $(CORE_LANE_VIEWS)/scan_chains.rpt
 bbfb_core_cts_inputs := $(addprefix $(core_flow)/,pre_cts.tcl cts.tcl clock.tcl tck.tcl rc_vias.tcl drives.tcl) $(addprefix $(ROOT)/flow/common/,clock.tcl rc_corners.tcl) \
   $(ROOT)/constraints/skew_schedule.tcl $(CORE_LANE_VIEWS)/bbfb_lane_slow.lib $(CORE_LANE_VIEWS)/bbfb_lane_fast.lib
-bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl pre_drt.tcl rc_vias.tcl drives.tcl) \
+bbfb_core_route_inputs := $(addprefix $(core_flow)/,pre_grt.tcl grt.tcl fastroute.tcl clock.tcl pre_drt.tcl post_drt.tcl rc_vias.tcl drives.tcl) \
   $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl)
 bbfb_core_final_inputs := $(addprefix $(ROOT)/flow/common/,gds_check.py rc_corners.py) $(addprefix $(core_flow)/,pre_final.tcl rc_vias.tcl)
 
