@@ -6,7 +6,10 @@ worked through step by step. Rows R1 to R8 were found before design work
 started. Rows S1 to S4 were found in the later changes to port timing, resets,
 locking and the history sweep. Rows T1 to T10 were found in the review of
 release 1.3's fill-table buses, which select the row and host words at each
-SRAM pair, and T11 in the first extracted layout of that change. The "Design plan" page carries every fix.
+SRAM pair, and T11 in the first extracted layout of that change. Rows G1 to
+G7 were found in the review of the 130 MHz speed grade, which was given the
+requirements, the changed plan, the constraints and sign-off configurations
+of both grades and release 1.3's layout timed at 7.692 ns. The "Design plan" page carries every fix.
 
 The last column says which of these tests and runs exist and pass. A test named ``+test=NAME`` is a run
 of the top-level testbench.
@@ -309,3 +312,93 @@ of the top-level testbench.
      - Run. After the change the flow's final report of release_5 gives
        +0.338 ns of setup, and sign-off's slack check passed on its ECO
        products and on that of release_6.
+   * - G1
+     - On release 1.3's layout at 7.692 ns, timed flat with sign-off's
+       extraction and the kit's standard-cell Liberty (revision 0.1.4), the
+       reorder buffer's write from ``out_tag`` of ``u_lane2`` to
+       ``u_reorder.entry_q[7][9]`` missed setup by 0.012 ns. The lane's
+       ``sg13g2_buf_1`` output buffer took 1.03 ns and one ``sg13g2_nor3_1``
+       of the tag decode 1.79 ns. Sign-off, which reads revision 0.1.3,
+       gave +0.239 ns, and a flow driven at 120 MHz never saw the path.
+     - medium
+     - The top's flow is driven at 7.692 ns, so its repairs see every
+       CLK_S path at the faster grade.
+     - sign-off timing of ``bbfb_core_130`` and ``make flat-timing`` at the
+       130 MHz grade, which reads revision 0.1.4
+     - Run. On release 1.4's layout sign-off at 130 MHz gives +0.446 ns of
+       setup, and ``make flat-timing`` at 130 MHz gives +0.176 ns, +0.518 ns
+       across the lane boundary (record_1, ``runs/grades.rst``). Timing
+       with sign-off's extraction and revision 0.1.4 together was not run.
+   * - G2
+     - The functional constraints stop with an error unless
+       ``CLK_S_PERIOD`` is set, and the hand-off copied that block, so the
+       hand-off SDC no longer stood alone at either grade.
+     - high
+     - The hand-off writes one functional SDC per grade, with the period and
+       the half-period budget as numbers, and its own timing models.
+     - ``make handoff-readback``, which reads every hand-off SDC with
+       ``CLK_S_PERIOD`` unset, and ``make handoff-grade-selftest``
+     - ``make handoff-readback`` passes for both grades with ``CLK_S_PERIOD``
+       unset, and its selftest fails on a copy that reads the variable and
+       on the 120 MHz file read as the 130 MHz one.
+   * - G3
+     - The layout to be signed off at both grades had not been built: the
+       plan's figures at 130 MHz are those of release 1.3's layout, and the
+       first flow driven at 7.692 ns ended its detailed route with 1,313
+       violations.
+     - high
+     - The band was changed until the flow at 7.692 ns routed clean
+       (``runs/grades.rst``), and the release run builds and signs off the
+       one layout at both grades.
+     - the release run of release 1.4, ``make -k signoff`` with the release
+       bars
+     - Run. The layout of core_grade_7 signs off at both levels of both
+       grades (record_1), and the release run builds it again from a clean
+       clone (``runs/release.rst``).
+   * - G4
+     - The lane's port budgets give the top 5.0 ns of each path to the lane
+       pins and 3.0 ns of the synchronized resets, but the top takes about
+       5.8 ns on ``out_tag`` to ``entry_q`` and about 3.8 ns on the
+       configuration reset into ``u_lane2``. A lane that used its whole
+       share would pass its own sign-off and fail the block by about 0.8 ns.
+     - medium
+     - Not changed in release 1.4: the lane keeps release 1.3's layout and
+       budgets. The whole path is held by the flat timing across the lane
+       boundary.
+     - ``make flat-timing`` at both grades, the figure "worst setup slack
+       across a lane boundary"
+     - Open, listed in the README. The flat figure across the lane boundary
+       passes at both grades on release 1.4's layout (+0.518 ns at 130 MHz,
+       +1.159 ns at 120 MHz).
+   * - G5
+     - The integration notes and the README gave the 120 MHz grade only: a
+       DAC driver designed to them at 130 MHz would take the kicks 4.533 ns
+       after the edge, where they settle by 3.892 ns at the latest.
+     - medium
+     - The integration notes give the clocks, the sample, kick, host, scan
+       and reset timing and the CLK_S duty cycle for each grade, and the
+       README has a column for each grade.
+     - reading of the integration notes against the specification's
+       "Speed grades"
+     - The integration notes and the README carry both grades.
+   * - G6
+     - CI judged only the 120 MHz configurations, so a fault in the 130 MHz
+       constraints or configurations showed only in a full sign-off.
+     - low
+     - CI runs the early sign-off of both levels at 130 MHz as well.
+     - ``make ci`` (``ci-early``)
+     - Written. ``make ci`` runs it on every commit; its result on the
+       release commit is in ``runs/release.rst``.
+   * - G7
+     - The 130 MHz evidence had gaps: the lane's power check ran the workload
+       at 8.334 ns and failed, so the top's power at 130 MHz (19.6 mW) left
+       out the four lanes and its IR drop was computed without them, and
+       ``runs/signoff.csv`` held no rows for the 130 MHz configurations, so
+       their record check could not pass.
+     - medium
+     - The 130 MHz configurations run the workload at 7.692 ns, and both
+       levels were signed off with ``--record`` on the release layout.
+     - sign-off of ``bbfb_lane_130`` and ``bbfb_core_130``
+     - Run. ``bbfb_lane_130`` and ``bbfb_core_130`` give SIGNOFF PASS on
+       the release layout with every check, power 12.245 mW and 68.642 mW at
+       the typical corner and IR drop 0.089% and 0.116% (record_1).

@@ -1,19 +1,35 @@
 name,figure,value
 bbfb_core,bench_cycles,74979
 bbfb_core,bench_throughput_msps,480
-bbfb_core,cell_area_um2,250179
+bbfb_core,cell_area_um2,252780
 bbfb_core,core_area_um2,987747
 bbfb_core,die_area_um2,4.87291e+06
-bbfb_core,excepted_endpoints,8
+bbfb_core,excepted_endpoints,12
 bbfb_core,exceptions,8
-bbfb_core,hold_slack_ns,0.101898
+bbfb_core,hold_slack_ns,0.116046
 bbfb_core,max_delays_ns,4
 bbfb_core,period_ns,8.333
-bbfb_core,power_mw,63.2788
-bbfb_core,setup_slack_ns,0.757107
-bbfb_core,synth_cells,11865
-bbfb_core,timed_endpoints,9155
-bbfb_core,wire_length_um,1.73497e+06
+bbfb_core,power_mw,63.3564
+bbfb_core,setup_slack_ns,1.00842
+bbfb_core,synth_cells,11951
+bbfb_core,timed_endpoints,9159
+bbfb_core,wire_length_um,1.77696e+06
+bbfb_core_130,bench_cycles,74979
+bbfb_core_130,bench_throughput_msps,480
+bbfb_core_130,cell_area_um2,252780
+bbfb_core_130,core_area_um2,987747
+bbfb_core_130,die_area_um2,4.87291e+06
+bbfb_core_130,excepted_endpoints,12
+bbfb_core_130,exceptions,8
+bbfb_core_130,hold_slack_ns,0.116046
+bbfb_core_130,max_delays_ns,7.7
+bbfb_core_130,period_ns,7.692
+bbfb_core_130,power_mw,68.6419
+bbfb_core_130,setup_slack_ns,0.445977
+bbfb_core_130,synth_cells,11951
+bbfb_core_130,throughput_130_msps,520
+bbfb_core_130,timed_endpoints,9159
+bbfb_core_130,wire_length_um,1.77696e+06
 bbfb_lane,bench_cycles,74979
 bbfb_lane,bench_throughput_msps,480
 bbfb_lane,cell_area_um2,287526
