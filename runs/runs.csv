@@ -156,3 +156,19 @@ core_eco_24,2026-12-24,19cdc3d,bbfb_core,eco,-0.549,-0.852,0.084,,0,249876,probe
 core_eco_25,2026-12-24,19cdc3d,bbfb_core,eco,0.868,0.000,0.101,,0,251962,probe: the ECO on core_band_22's final database (density 0.80); detailed route clean; every clock target and tck passes
 release_10,2026-12-24,cc41d35,bbfb_lane,signoff,,,,,0,,release 1.3 at its tag: clean clone of cc41d35 with an empty build; make -k signoff SIGNOFF_FLAGS=--release builds and signs off both levels (SIGNOFF PASS lane 30 checks); lane final DEF equal to release_9's
 release_10,2026-12-24,cc41d35,bbfb_core,signoff,0.757,0.000,0.102,,0,250179,release 1.3 at its tag: clean clone of cc41d35 with an empty build; final and ECO DEFs equal to release_9's; SIGNOFF PASS (31 checks) and every project script passed; hand-off written and read back (widest gap 0.011 ns)
+grade_probe_1,2026-12-25,9be1a34,bbfb_lane,signoff,0.675,0.000,0.112,,0,,probe: release 1.3's lane signed off at 130 MHz; every check passed but power (workload at 8.334 ns); a power-only run with +period_ns=7.692 passed (12.245 mW)
+grade_probe_2,2026-12-25,9be1a34,bbfb_core,signoff,0.170,0.000,0.102,,0,250179,probe: release 1.3's top signed off at 130 MHz; every timing check passed (worst setup: synchronized configuration reset into u_lane2); levels failed with the lane's power and record had no row
+grade_probe_3,2026-12-25,9be1a34,bbfb_core,flat,0.049,0.000,0.063,,,,probe: release 1.3's layout timed flat at 130 MHz (make flat-timing GRADE=130); worst setup on the configuration reset into u_lane2
+eco_measure_1,2026-12-24,283f7f6,bbfb_core,eco,,,,,0,,the ECO's measured root-delay choice on release_9's final database: port registers 2.544 to 2.718 / 1.066 to 1.136 ns; one buffer out chosen; ECO DEF byte for byte release 1.3's
+core_grade_1,2026-12-24,a4851a6,bbfb_core,detailed route,0.331,0.000,0.106,,1313,,flow at 7.692 ns: SRAM-input logic at its SRAM; drives fitted from 200 um (766 and 56 cells); tck on legal sites; detailed route left 1313 violations at the pair selects and over u_ram1; extraction refused
+core_grade_2,2026-12-24,ca70c77,bbfb_core,detailed route,0.319,0.000,0.106,,31,,probe at 7.692 ns: SRAM-input logic moved and no drive fitting; 31 to 41 violations over u_ram1 after two calls; stopped
+core_grade_3,2026-12-24,73f1ed2,bbfb_core,detailed route,0.268,0.000,0.098,,111,,probe at 7.692 ns: drives fitted from 200 um and SRAM-input logic left in place; 111 to 1012 violations; stopped
+core_grade_4,2026-12-24,790edc4,bbfb_core,detailed route,0.227,0.000,0.113,,880,,probe at 7.692 ns: release 1.3's settings; 880 to 1165 violations at the pair selects; stopped
+core_grade_5,2026-12-25,dea3c57,bbfb_core,final,0.273,0.000,0.102,,0,,pair selects stacked over 16 rows; drives fitted only under 0.5 ns of slack (4 cells); detailed route clean; its ECO (core_eco_26) split 3 tck nets and moved 110 cells beside the SRAM side edges and stopped at 702 violations
+core_grade_6,2026-12-25,dea3c57,bbfb_core,final,0.122,0.000,0.102,,0,,core_grade_5 without drive fitting; detailed route clean
+core_grade_7,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,layout of release 1.4: side-edge rows free from global placement; root delay aimed on plan; tck 180 um apart; detailed route clean; final +0.330/+0.112; ECO chose no root change and split no tck net
+core_grade_8,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,neighbour of core_grade_7 at eight threads; final and ECO DEFs byte for byte core_grade_7's
+core_grade_9,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,neighbour of core_grade_7 at four threads; final and ECO DEFs byte for byte core_grade_7's
+core_grade_10,2026-12-25,0242d18,bbfb_core,eco,0.491,0.000,0.113,,0,,neighbour at density 0.80; detailed route clean; final +0.491/+0.113; ECO chose no root change; every clock target and tck passes; flat +0.290 at 130 MHz
+record_1,2026-12-25,c204bcb,bbfb_lane,signoff,0.675,0.000,0.112,,0,,sign-off of the lane at 130 MHz with --record on release 1.3's lane (SIGNOFF PASS 29 checks); at 120 MHz SIGNOFF PASS 30 checks (+1.316)
+record_1,2026-12-25,c44b32f,bbfb_core,signoff,0.446,0.000,0.116,,0,252780,sign-off of core_grade_7's layout with --record: SIGNOFF PASS at 130 MHz (30 checks) and at 120 MHz (30 checks; +1.008 ns); power 68.64 and 63.36 mW

@@ -1,0 +1,281 @@
+The 130 MHz speed grade
+=======================
+
+Release 1.4 signs off one layout at two speed grades of CLK_S, 120 MHz
+(8.333 ns) and 130 MHz (7.692 ns). This record covers the lane at 130 MHz,
+release 1.3's layout timed at 130 MHz, the runs that drove the top's flow at
+7.692 ns until it routed clean, the neighbouring runs and the sign-off of the
+chosen layout. Every top run was built from the lane of release 1.3, whose
+final DEF the parameterized constraints rebuild byte for byte.
+
+The lane at 130 MHz
+-------------------
+
+The lane's flow stays at 8.333 ns and keeps release 1.3's layout. Its final
+DEF and timing views, rebuilt from the constraints that read
+``CLK_S_PERIOD``, are byte for byte those of release 1.3. Signed off at
+130 MHz (grade_probe_1, on release 1.3's build), every check passed but
+power, whose workload ran at 8.334 ns, as ``design.json`` states the clock.
+The 130 MHz configurations now pass ``+period_ns=7.692`` to the workload run.
+The lane's run with ``--record`` on the same layout (lane_130_1) gave SIGNOFF
+PASS with 29 checks:
+
+.. list-table:: The lane at both grades, the same layout
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz (release_10)
+     - 130 MHz (lane_130_1)
+   * - setup, slow corner
+     - +1.316 ns
+     - +0.675 ns
+   * - hold, fast corner
+     - +0.112 ns
+     - +0.112 ns
+   * - power, typical corner, workload
+     - 11.302 mW
+     - 12.245 mW
+
+The worst setup path at both grades is the history SRAM read from ``A_CLK``
+of ``u_hist0`` into the history register.
+
+Release 1.3's layout at 130 MHz
+-------------------------------
+
+The top of release 1.3, signed off at 130 MHz (grade_probe_2), passed every
+timing check: setup +0.170 ns at the slow corner (the synchronized
+configuration reset into ``u_lane2``), hold +0.102 ns at the fast corner. Its
+levels check failed with the lane's run, and its record check had no row.
+Timed flat with ``make flat-timing GRADE=130`` (grade_probe_3) it kept
++0.049 ns of setup on the same reset path and +0.063 ns of hold. The plan's
+"Path budgets at 130 MHz" gives each path class's margin on this layout.
+
+The ECO's choice of root delay, run on release_9's final database
+(eco_measure_1), read the port registers at 2.544 to 2.718 ns (slow) and
+1.066 to 1.136 ns (fast) against 2.50 and 1.10 ns, with five root delay
+buffers of 0.110 and 0.047 ns, and chose to take one out, as release 1.3's
+fixed setting did. The ECO product was byte for byte release 1.3's.
+
+The top's flow at 7.692 ns
+--------------------------
+
+Driven at 7.692 ns, the top's synthesis met the clock with 0.02 ns to spare
+by its estimate, and every run below met setup at global route. Detailed
+routing was the limit. Every run is at seven threads.
+
+.. list-table:: Runs of the top at 7.692 ns
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route setup / hold
+     - Detailed route
+   * - core_grade_1
+     - the SRAM inputs' logic moved to its SRAM, long-wire drives fitted
+       from 200 um (766 cells in the tree step, 56 at global route), tck on
+       legal sites
+     - +0.331 / +0.106 ns
+     - 1,313 violations left after five rounds at the pair selects beside
+       ``u_ram1`` and ``u_ram2`` and over ``u_ram1``; extraction refused
+       the layout
+   * - core_grade_2
+     - the SRAM inputs' logic moved, no drive fitting
+     - +0.319 / +0.106 ns
+     - 31 to 41 violations over ``u_ram1`` after two calls, stopped
+   * - core_grade_3
+     - drive fitting from 200 um, the SRAM inputs' logic left in place
+     - +0.268 / +0.098 ns
+     - 111 to 1,012 violations, stopped
+   * - core_grade_4
+     - release 1.3's settings
+     - +0.227 / +0.113 ns
+     - 880 to 1,165 violations at the pair selects, stopped
+   * - core_grade_5
+     - the SRAM inputs' logic moved, pair selects stacked over 16 rows,
+       drives fitted from 400 um only on paths under 0.5 ns of slack (4
+       cells)
+     - +0.321 / +0.107 ns
+     - clean; final +0.273 / +0.102 ns. The ECO split three tck nets
+       (edges 0.083 to 0.128 ns) and moved 110 cells out of the rows beside
+       the SRAMs' side edges, and its route stopped at 702 violations at
+       the east pair's selects
+   * - core_grade_6
+     - core_grade_5 without drive fitting
+     - +0.294 / +0.107 ns
+     - clean; final +0.122 / +0.102 ns
+   * - core_grade_7
+     - core_grade_5 with the side-edge rows kept free from global
+       placement, the root delay aimed on plan, tck buffers 180 um apart
+     - +0.414 / +0.120 ns
+     - clean; final +0.330 / +0.112 ns; after the ECO +0.449 / +0.118 ns
+
+Release 1.3's settings at 7.692 ns (core_grade_4) did not route. The timing
+repair at the faster clock added 33 mm of repeater wire against release 1.3
+(core_grade_1), and the pair selects, which stood in four rows at their
+registers' height beside the inner SRAMs, held more pins than the tracks
+above them: the router named 43 to 65 ``sg13g2_a22oi_1`` select gates under
+its worst places. Stacking each side's selects over 16 rows beside the inner
+SRAM (``flow/bbfb_core/table_selects.tcl``) spread those pins, and the first
+run with it routed clean. Moving the logic that serves one SRAM's inputs to
+that SRAM cut the violations of release 1.3's settings from about 1,000 to
+about 40, and fitting the drive of every long wire added them back, so the
+fitting now acts only on repeaters of paths with less than 0.5 ns of slack.
+
+The runs core_grade_2 to core_grade_4 were probes, each with one setting
+edited in a clone of its commit, and were stopped once the route's count had
+stopped falling. Two faults of the first runs were mended on the way: the
+tck chain found no free site within its reach where the centre's rows were
+full (core_grade_3's first start), and a buffer now takes the nearest site
+clear of fixed cells there, the legalizer moving the placed cells from under
+it.
+
+The ECO of core_grade_5 (core_eco_26) moved the 110 cells that the legalizer
+had put in the rows beside the SRAMs' side edges, which the ECO keeps free
+against the kit's NW.b1 rule, and the route of the east pair's select corner
+did not close again. Those rows are now kept free by a hard placement
+blockage of 3 um from global placement on, so the ECO finds no cell there.
+
+The three weaknesses of release 1.3
+-----------------------------------
+
+Root delay and taps. Release 1.3 aimed the root delay 0.085 ns (slow) and
+0.05 ns (fast) above plan at global route, a lead over extraction measured on
+release 1.2's layout, and its ECO took out one root delay buffer, a count
+fitted to its own layout. At 7.692 ns the global routes read the port
+registers only 0.01 to 0.05 ns later than extraction (core_grade_5: 2.585 to
+2.627 ns at global route, 2.534 to 2.620 ns extracted), so the aim is now on
+plan. The ECO stage measures the routed tree one corner a session on the
+extracted wires (``flow/bbfb_core/eco_measure.tcl``) and takes out or adds
+the count of root delay buffers that brings the port registers nearest plan
+at both corners (``flow/bbfb_core/eco_clock_choice.py``). On release_9's
+final database it chose one buffer out, as the fixed setting did, and the
+ECO product was byte for byte release 1.3's (eco_measure_1). On core_grade_7
+the tree step left the port registers at 2.492 to 2.557 ns and 1.041 to
+1.061 ns, and the ECO chose no change; on the density 0.80 neighbour it also
+chose none (2.462 to 2.543 ns). The SRAM taps are still tuned on global-route
+estimates, and the ECO does not move them: on core_grade_7 the table SRAMs
+came out at -0.747 to -0.521 ns against -0.60 +- 0.15 ns at the slow corner,
+the earliest 3 ps inside its window. This part stays open.
+
+The tck chain. Each buffer now stands on the free legal site nearest its
+point on the strip's centre line and is held there (FIRM), so the repair and
+the legalization after the tree step move none of them; the tree step checks
+this and stops otherwise. The buffers stand 180 um apart: at 250 um the
+extracted edges of core_grade_5 reached 0.083 to 0.128 ns against the aim of
+0.080 ns and its ECO split three nets. On core_grade_7 the ECO split none,
+and ``make clock-targets-tck`` reads 14 clock buffers and a largest edge of
+0.073 ns at the slow corner against 0.084 ns.
+
+The fill-table SRAMs' inputs. Once global placement ends, the cells that
+serve one SRAM's address, enables, masks or data alone, walked back up to
+three cells from its pins, move below those pins
+(``flow/bbfb_core/table_inputs.tcl``). There are 30 for each SRAM, and the
+placer had left them up to 1,598, 818, 1,372 and 2,157 um from ``u_ram0`` to
+``u_ram3`` (core_grade_7). Buffers and inverters that drive more than 400 um
+of wire on a path with less than 0.5 ns of setup slack get at least drive 4,
+and above 800 um drive 8 (``flow/bbfb_core/drives.tcl``). On core_grade_7 no
+such path was left, so the fitting changed no cell. Fitting every long wire
+from 200 um widened 766 cells and the route did not close (core_grade_1 and
+core_grade_3).
+
+Detailed route
+--------------
+
+The flow now goes on routing from its wires, up to three further calls,
+while the router's report lists violations (``flow/bbfb_core/post_drt.tcl``),
+as the router itself advises when it rests. The density 0.70 neighbour of
+core_grade_7 ended its route with four Metal5 shorts over ``u_ram1``, and one
+further call from its routed database closed them. A route that ends clean is
+left as it is, so core_grade_7's layout is unchanged.
+
+Neighbouring runs
+-----------------
+
+.. list-table:: Neighbours of core_grade_7, committed settings
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Detailed route
+     - Flow's final report after the ECO
+     - Clock and tck targets
+   * - core_grade_9
+     - four threads
+     - clean; final and ECO DEFs byte for byte core_grade_7's
+     - +0.449 / +0.118 ns
+     - as core_grade_7, every figure passes
+   * - core_grade_8
+     - eight threads
+     - clean; byte for byte core_grade_7's
+     - +0.449 / +0.118 ns
+     - as core_grade_7, every figure passes
+   * - core_grade_10
+     - density 0.80
+     - clean
+     - +0.491 / +0.113 ns
+     - every figure passes; port registers 2.543 / 1.037 ns, table SRAMs
+       -0.697 / -0.299 ns at worst, skew 0.257 / 0.121 ns, 278 hold
+       buffers (1.75%), tck edge 0.073 ns
+   * - core_grade_11
+     - density 0.70
+     - NEIGHBOUR_070_ROUTE
+     - NEIGHBOUR_070_ECO
+     - NEIGHBOUR_070_TARGETS
+
+Sign-off of the layout
+----------------------
+
+The layout of core_grade_7 was signed off at both grades with ``--record``
+(record_1), in the checkout where its lane had been signed off, with its top
+products copied in. Every run gave SIGNOFF PASS:
+
+.. list-table:: record_1
+   :header-rows: 1
+
+   * - Configuration
+     - Checks
+     - Setup, slow
+     - Hold, fast
+     - Power, typical
+     - IR drop
+   * - ``bbfb_lane``
+     - 30
+     - +1.316 ns
+     - +0.112 ns
+     - 11.302 mW
+     - 0.082%
+   * - ``bbfb_lane_130``
+     - 29
+     - +0.675 ns
+     - +0.112 ns
+     - 12.245 mW
+     - 0.089%
+   * - ``bbfb_core``
+     - 30
+     - +1.008 ns
+     - +0.116 ns
+     - 63.356 mW
+     - 0.107%
+   * - ``bbfb_core_130``
+     - 30
+     - +0.446 ns
+     - +0.116 ns
+     - 68.642 mW
+     - 0.116%
+
+The top's exceptions now reach 12 endpoints over both modes against 8 in
+release 1.3: the antenna repair put a diode on ``rst_cfg_n``, whose pin the
+reset exceptions now reach as well as the two synchronizers.
+
+``make flat-timing`` on the same layout gives +0.517 ns of functional setup at
+120 MHz and +0.176 ns at 130 MHz at the slow corner (+1.159 and +0.518 ns
+across a lane boundary), and +0.063 ns of hold at the fast corner. Every
+clock target, the tck targets, the floorplan checks, the scan shift and the
+four-state reset check pass.
+
+Not run
+-------
+
+Timing with sign-off's extraction and the kit's Liberty revision 0.1.4
+together (design review G1) was not run on the release 1.4 layout. The lane's
+port budgets were not changed to the top's real shares (design review G4).
