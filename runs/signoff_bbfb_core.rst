@@ -1,6 +1,109 @@
 Top sign-off, release run
 =========================
 
+Release 1.4 (record_1)
+----------------------
+
+Excerpts of ``signoff run signoff/bbfb_core.toml --record`` (120 MHz) and
+``signoff run signoff/bbfb_core_130.toml --record`` (130 MHz) in run
+record_1. Both sign off the layout of run core_grade_7, which the top's flow
+of commit 0242d18 built at seven threads, with its ECO and the lane's views
+of release 1.3 (``runs/signoff_bbfb_lane.rst``). The figures that they wrote
+are in commit e6ff8e3. With ``--record`` the record check writes the figures
+and compares none, so each grade counts 30 checks passed where release 1.3's
+release run counted 31. Notes are left out. The full reports are
+build/signoff/bbfb_core/report.json and build/signoff/bbfb_core_130/report.json
+of that run.
+
+The 120 MHz grade::
+
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-main/signoff/bbfb_core
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 9 s
+  PASS  antenna      1 of 1 items passed, 38 s
+  PASS  placement    3 of 3 items passed, 41 s
+  PASS  grid         7 of 7 items passed, 61 s
+  PASS  equiv        6 of 6 items passed, 123 s
+  PASS  crossings    4 of 4 items passed, 281 s
+  PASS  routing      6 of 6 items passed, 308 s
+  PASS  rtl          6 of 6 items passed, 308 s
+  PASS  coverage     3 of 3 items passed, 312 s
+  PASS  parasitics   3 of 3 items passed, 334 s
+  PASS  corners      12 of 12 items passed, 334 s
+  PASS  slack        42 of 42 items passed, 334 s
+  PASS  electrical   19 of 19 items passed, 334 s
+  PASS  macros       11 of 11 items passed, 338 s
+  PASS  lvs          11 of 11 items passed, 408 s
+  PASS  bench        16 of 16 items passed, 426 s
+  PASS  power        3 of 3 items passed, 487 s
+  PASS  drc          3 of 3 items passed, 494 s
+  PASS  clocks       13 of 13 items passed, 519 s
+  PASS  constrained  19 of 19 items passed, 519 s
+  PASS  exceptions   3 of 3 items passed, 519 s
+  PASS  sdc          21 of 21 items passed, 520 s
+  PASS  ir           2 of 2 items passed, 553 s
+  PASS  gatesim      24 of 24 items passed, 570 s
+  PASS  mutants      2 of 2 items passed, 788 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11951
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5278e+05
+    wire_length_um=1.777e+06 power_mw=63.356 period_ns=8.333 setup_slack_ns=1.0084
+    hold_slack_ns=0.11605 timed_endpoints=9159 exceptions=8 excepted_endpoints=12
+    max_delays_ns=4
+  SIGNOFF PASS bbfb_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The 130 MHz grade::
+
+  signoff 1.6d: bbfb_core_130 (block, ihp-sg13g2); logs in /var/cache/bbfb-main/signoff/bbfb_core_130
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  structure    7 of 7 items passed, 11 s
+  PASS  equiv        6 of 6 items passed, 78 s
+  PASS  crossings    4 of 4 items passed, 92 s
+  PASS  grid         7 of 7 items passed, 159 s
+  PASS  antenna      1 of 1 items passed, 162 s
+  PASS  placement    3 of 3 items passed, 232 s
+  PASS  power        3 of 3 items passed, 328 s
+  PASS  coverage     3 of 3 items passed, 352 s
+  PASS  parasitics   3 of 3 items passed, 364 s
+  PASS  electrical   19 of 19 items passed, 364 s
+  PASS  corners      12 of 12 items passed, 364 s
+  PASS  slack        42 of 42 items passed, 364 s
+  PASS  lvs          11 of 11 items passed, 451 s
+  PASS  rtl          6 of 6 items passed, 492 s
+  PASS  constrained  19 of 19 items passed, 493 s
+  PASS  clocks       13 of 13 items passed, 493 s
+  PASS  bench        16 of 16 items passed, 493 s
+  PASS  exceptions   3 of 3 items passed, 493 s
+  PASS  sdc          21 of 21 items passed, 493 s
+  PASS  macros       11 of 11 items passed, 542 s
+  PASS  drc          3 of 3 items passed, 593 s
+  PASS  routing      6 of 6 items passed, 608 s
+  PASS  ir           2 of 2 items passed, 643 s
+  PASS  gatesim      24 of 24 items passed, 671 s
+  PASS  mutants      2 of 2 items passed, 930 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11951
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5278e+05
+    wire_length_um=1.777e+06 power_mw=68.642 period_ns=7.692 setup_slack_ns=0.44598
+    hold_slack_ns=0.11605 timed_endpoints=9159 exceptions=8 excepted_endpoints=12
+    max_delays_ns=7.7 throughput_130_msps=520
+  SIGNOFF PASS bbfb_core_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+
 Release 1.3 (release_9)
 ------------------------
 

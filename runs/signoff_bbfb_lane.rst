@@ -1,6 +1,106 @@
 Lane sign-off, release run
 ==========================
 
+Release 1.4 (record_1)
+----------------------
+
+Excerpts of ``signoff run signoff/bbfb_lane.toml`` (120 MHz) and ``signoff
+run signoff/bbfb_lane_130.toml --record`` (130 MHz) in run record_1. Both
+sign off the lane's layout of release 1.3, built again from the constraints
+that take the period as a parameter. Its final DEF is byte for byte that of
+release 1.3 (sha256 243b008f...). The 120 MHz run compared its figures with
+those recorded for release 1.3, and its record check passed. The 130 MHz run
+wrote its figures, which are in commit c204bcb. Notes are left out. The full
+reports are build/signoff/bbfb_lane/report.json and
+build/signoff/bbfb_lane_130/report.json of that run.
+
+The 120 MHz grade::
+
+  signoff 1.6d: bbfb_lane (block, ihp-sg13g2); logs in /var/cache/bbfb-main/signoff/bbfb_lane
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  structure    6 of 6 items passed, 17 s
+  PASS  equiv        6 of 6 items passed, 85 s
+  PASS  crossings    2 of 2 items passed, 153 s
+  PASS  lvs          10 of 10 items passed, 241 s
+  PASS  antenna      1 of 1 items passed, 325 s
+  PASS  grid         7 of 7 items passed, 330 s
+  PASS  routing      6 of 6 items passed, 399 s
+  PASS  drc          3 of 3 items passed, 428 s
+  PASS  placement    3 of 3 items passed, 438 s
+  PASS  parasitics   3 of 3 items passed, 458 s
+  PASS  corners      12 of 12 items passed, 459 s
+  PASS  electrical   19 of 19 items passed, 459 s
+  PASS  slack        36 of 36 items passed, 459 s
+  PASS  rtl          7 of 7 items passed, 523 s
+  PASS  constrained  19 of 19 items passed, 568 s
+  PASS  clocks       10 of 10 items passed, 568 s
+  PASS  exceptions   3 of 3 items passed, 568 s
+  PASS  sdc          20 of 20 items passed, 568 s
+  PASS  macros       7 of 7 items passed, 629 s
+  PASS  coverage     3 of 3 items passed, 718 s
+  PASS  power        3 of 3 items passed, 751 s
+  PASS  bench        15 of 15 items passed, 785 s
+  PASS  ir           2 of 2 items passed, 870 s
+  PASS  gatesim      24 of 24 items passed, 1011 s
+  PASS  mutants      2 of 2 items passed, 1264 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=16306
+    die_area_um2=9.6466e+05 core_area_um2=9.4382e+05 cell_area_um2=2.8753e+05
+    wire_length_um=8.1754e+05 power_mw=11.302 period_ns=8.333 setup_slack_ns=1.3162
+    hold_slack_ns=0.11152 timed_endpoints=8996 exceptions=6 excepted_endpoints=0
+  SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 130 MHz grade::
+
+  signoff 1.6d: bbfb_lane_130 (block, ihp-sg13g2); logs in /var/cache/bbfb-main/signoff/bbfb_lane_130
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    6 of 6 items passed, 9 s
+  PASS  crossings    2 of 2 items passed, 68 s
+  PASS  lvs          10 of 10 items passed, 298 s
+  PASS  placement    3 of 3 items passed, 334 s
+  PASS  grid         7 of 7 items passed, 350 s
+  PASS  power        3 of 3 items passed, 381 s
+  PASS  antenna      1 of 1 items passed, 412 s
+  PASS  parasitics   3 of 3 items passed, 425 s
+  PASS  corners      12 of 12 items passed, 425 s
+  PASS  electrical   19 of 19 items passed, 425 s
+  PASS  slack        36 of 36 items passed, 425 s
+  PASS  drc          3 of 3 items passed, 452 s
+  PASS  equiv        6 of 6 items passed, 502 s
+  PASS  macros       7 of 7 items passed, 519 s
+  PASS  rtl          7 of 7 items passed, 546 s
+  PASS  clocks       10 of 10 items passed, 556 s
+  PASS  constrained  19 of 19 items passed, 556 s
+  PASS  exceptions   3 of 3 items passed, 556 s
+  PASS  sdc          20 of 20 items passed, 556 s
+  PASS  routing      6 of 6 items passed, 640 s
+  PASS  coverage     3 of 3 items passed, 648 s
+  PASS  bench        15 of 15 items passed, 661 s
+  PASS  ir           2 of 2 items passed, 764 s
+  PASS  gatesim      24 of 24 items passed, 921 s
+  PASS  mutants      2 of 2 items passed, 1133 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=16306
+    die_area_um2=9.6466e+05 core_area_um2=9.4382e+05 cell_area_um2=2.8753e+05
+    wire_length_um=8.1754e+05 power_mw=12.245 period_ns=7.692 setup_slack_ns=0.67522
+    hold_slack_ns=0.11152 timed_endpoints=8996 exceptions=6 excepted_endpoints=0
+  SIGNOFF PASS bbfb_lane_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+
 Release 1.3 (release_9)
 ------------------------
 
