@@ -33,8 +33,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Run
-# Seven threads: the layout repeats exactly only at a fixed count, and the
-# release layout (core_route_20) was made at seven
+# Seven threads, at which the release layout was made; four and eight
+# threads gave it byte for byte too (runs/grades.rst)
 export NUM_CORES = 7
 export SKIP_REPORT_METRICS = 1
 
