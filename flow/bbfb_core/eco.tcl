@@ -155,6 +155,15 @@ set margin $::env(ECO_SLEW_MARGIN)
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin $margin -cap_margin $margin -verbose
 
+# Repair setup on the extracted wires
+# The global routes can read a path through the crowded strip rows far
+# shorter than the router draws it. On the density 0.70 neighbour of release
+# 1.4 the reorder buffer's release path, an sg13g2_a22oi_1 and an
+# sg13g2_nand4_1 before 638 and 443 um of wire, read +0.103 ns at global route
+# and -1.115 ns extracted (runs/grades.rst). The repair acts only where setup
+# is missed, and takes neither of the smallest cells barred above.
+repair_timing -setup -verbose
+
 # Split each tck net whose edge passes the aim
 # The tck chain's buffers stand about 233 um apart, but the tree step's
 # legalization can stretch a net, to 537 um on the layout of the held strips
