@@ -98,6 +98,9 @@ core-place-picture: $(CORE_BUILD)/place_units.png
 # The stock flow's final step then reports, extracts and streams its result.
 ECO_BUILD := $(BUILD)/eco
 ECO_SLEW_MARGIN ?= 10
+# Setup margin of the ECO's timing repair, in ns, above the 0.16 ns by which
+# extraction read the repaired nets later than their global-route estimate
+ECO_SETUP_MARGIN ?= 0.2
 ECO_THREADS ?= 6
 
 # Inputs that get a buffer beside the pin, and its cell
@@ -136,7 +139,7 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 # The final products are read as files, never as make targets, so that an
 # ECO run never starts an earlier stage.
 $(ECO_BUILD)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS) $(eco_measure_libs_slow) $(eco_measure_libs_fast)" $(CORE_BUILD)/stamps/final.hash \
+	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS) $(eco_measure_libs_slow) $(eco_measure_libs_fast)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
 	  $(core_flow)/eco.tcl $(core_flow)/eco_measure.tcl $(core_flow)/eco_clock_choice.py $(core_flow)/clock.tcl \
 	  $(ROOT)/flow/common/clock.tcl $(ROOT)/constraints/skew_schedule.tcl $(CORE_FUNC_SDC) $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
@@ -155,7 +158,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	$(eco_flow) run RUN_SCRIPT=$(core_flow)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DB=$(CORE_BUILD)/final.odb ECO_SOURCE_SDC=$(CORE_BUILD)/final.sdc \
 	  ECO_SPEF_SLOW=$(CORE_BUILD)/final.slow.spef ECO_SPEF_FAST=$(CORE_BUILD)/final.fast.spef \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
 	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_CHOICE=$(ECO_BUILD)/clock_choice.txt \
 	  ECO_CLOCK_TAPS="$(ECO_CLOCK_TAPS)"
 	$(eco_flow) do-6_final.sdc do-6_report

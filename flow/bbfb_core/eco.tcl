@@ -160,9 +160,12 @@ repair_design -slew_margin $margin -cap_margin $margin -verbose
 # shorter than the router draws it. On the density 0.70 neighbour of release
 # 1.4 the reorder buffer's release path, an sg13g2_a22oi_1 and an
 # sg13g2_nand4_1 before 638 and 443 um of wire, read +0.103 ns at global route
-# and -1.115 ns extracted (runs/grades.rst). The repair acts only where setup
-# is missed, and takes neither of the smallest cells barred above.
-repair_timing -setup -verbose
+# and -1.115 ns extracted (runs/grades.rst). The repair acts only on paths
+# within ECO_SETUP_MARGIN of a miss, and takes neither of the smallest cells
+# barred above. Its new nets are priced on global routes, and on that layout
+# extraction read them 0.16 ns later (+0.012 ns repaired, -0.146 ns
+# extracted), so the margin covers that.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Split each tck net whose edge passes the aim
 # The tck chain's buffers stand about 233 um apart, but the tree step's
