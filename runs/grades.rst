@@ -216,11 +216,29 @@ Neighbouring runs
      - every figure passes; port registers 2.543 / 1.037 ns, table SRAMs
        -0.697 / -0.299 ns at worst, skew 0.257 / 0.121 ns, 278 hold
        buffers (1.75%), tck edge 0.073 ns
-   * - core_grade_11
+   * - core_grade_11, core_grade_12
      - density 0.70
-     - NEIGHBOUR_070_ROUTE
-     - NEIGHBOUR_070_ECO
-     - NEIGHBOUR_070_TARGETS
+     - four Metal5 shorts over ``u_ram1`` left at 0242d18 (core_grade_11);
+       clean at c44b32f with one further call (core_grade_12)
+     - final -1.115 / +0.103 ns; after the ECO without timing repair
+       -1.065 ns, with it and no margin -0.146 ns (core_eco_27), with the
+       0.2 ns margin +0.025 / +0.102 ns (core_eco_28)
+     - FAIL at the slow corner: a table SRAM at -0.433 ns (window -0.75 to
+       -0.45 ns), tck edge 0.090 ns (aim 0.084 ns) after the ECO split one
+       net. Port registers 2.396 / 0.997 ns, skew 0.215 / 0.111 ns, 299
+       hold buffers (1.67%) pass. Flat timing at 130 MHz -0.230 ns
+
+The density 0.70 neighbour's extracted timing fell far below its global
+route estimate: the reorder buffer's release path, an ``sg13g2_a22oi_1`` and
+an ``sg13g2_nand4_1`` before 638 and 443 um of wire through the strip rows
+in front of ``u_ram2``, read +0.103 ns at global route and -1.115 ns
+extracted. The ECO now repairs setup on the extracted wires, to a margin of
+0.2 ns (``flow/bbfb_core/eco.tcl``). Without the margin its new nets, priced
+on global routes, came out 0.16 ns slower and left -0.146 ns. On
+core_grade_7 the repair finds no path within the margin and the ECO product
+is byte for byte the same (core_eco_29). The neighbour still misses two
+clock targets, which the ECO does not adjust: a table SRAM tap and a tck
+net. These stay open.
 
 Sign-off of the layout
 ----------------------

@@ -172,3 +172,8 @@ core_grade_9,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,neighbour of
 core_grade_10,2026-12-25,0242d18,bbfb_core,eco,0.491,0.000,0.113,,0,,neighbour at density 0.80; detailed route clean; final +0.491/+0.113; ECO chose no root change; every clock target and tck passes; flat +0.290 at 130 MHz
 record_1,2026-12-25,c204bcb,bbfb_lane,signoff,0.675,0.000,0.112,,0,,sign-off of the lane at 130 MHz with --record on release 1.3's lane (SIGNOFF PASS 29 checks); at 120 MHz SIGNOFF PASS 30 checks (+1.316)
 record_1,2026-12-25,c44b32f,bbfb_core,signoff,0.446,0.000,0.116,,0,252780,sign-off of core_grade_7's layout with --record: SIGNOFF PASS at 130 MHz (30 checks) and at 120 MHz (30 checks; +1.008 ns); power 68.64 and 63.36 mW
+core_grade_11,2026-12-25,0242d18,bbfb_core,detailed route,0.103,0.000,0.111,,4,,neighbour of core_grade_7 at density 0.70; detailed route left 4 Metal5 shorts over u_ram1; extraction refused; one further detailed-route call on its routed database closed them (probe)
+core_grade_12,2026-12-25,c44b32f,bbfb_core,final,-1.115,-5.5,0.103,,0,,neighbour at density 0.70 with further route calls: detailed route clean after one further call; reorder release path -1.115 at final; ECO without timing repair -1.065
+core_eco_27,2026-12-25,ce0bd01,bbfb_core,eco,-0.146,-0.146,0.102,,0,,ECO with setup repair and no margin on core_grade_12: repair read +0.012; extracted -0.146
+core_eco_28,2026-12-25,6b0576a,bbfb_core,eco,0.025,0.000,0.102,,0,,ECO with setup repair at 0.2 ns margin on core_grade_12: setup and hold met; clock targets FAIL at slow (table SRAM -0.433 ns; tck edge 0.090 ns after 1 split); flat -0.230 at 130 MHz
+core_eco_29,2026-12-25,6b0576a,bbfb_core,eco,0.449,0.000,0.118,,0,,ECO with setup repair at 0.2 ns margin on core_grade_7: no path within the margin; ECO DEF byte for byte core_grade_7's
