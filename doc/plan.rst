@@ -243,10 +243,11 @@ In functional mode ``tck`` is not a clock, so a flow that repairs it as data
 takes small cells over the 2 mm from the east edge to the mux (release 1.0
 reached the mux through two sg13g2_inv_1, with a 1.6 ns edge at the slow
 corner). The layout therefore builds ``tck`` as a clock net: sg13g2_buf_8 at
-most 250 um apart along the pin strip under the fill-table SRAMs, from the pin
-to the mux, held against repair. Where a longer routed wire slows the edge at
-the next buffer past 0.080 ns, the top's ECO sizes that buffer's driver up to
-sg13g2_buf_16. Its edge at every buffer and at the mux input
+most 180 um apart along the pin strip under the fill-table SRAMs, from the pin
+to the mux, each on a legal site and held there, so that no later repair or
+legalization moves one. Where a longer routed wire still slows the edge at
+the next buffer past 0.080 ns, the top's ECO puts a buffer halfway along that
+net. Its edge at every buffer and at the mux input
 stays within the tree's aim for clock pins, 0.084 ns at the slow corner, which
 the tree builder takes from the libraries for register clock pins and which
 the CLK_S input of the mux also meets. ``make clock-targets-tck`` holds the
@@ -1033,8 +1034,11 @@ puts at the centre, and all four read words would run there again. Synthesis
 keeps every register as written, so the copies stay separate. Global
 placement holds each output register at its SRAM's output pin, and the
 placement step (``flow/bbfb_core/table_selects.tcl``) then moves each pair's
-select gates into the centre's rows just beyond the inner SRAM, and each copy
-to the middle of its gates. The SRAM outputs run along their pair as before,
+select gates into the centre's rows just beyond the inner SRAM, stacked
+over the 16 rows above their registers' height so that their pins spread
+over the corner where strip and centre meet, and each copy to the middle of
+its gates. At 130 MHz the selects in four rows held more pins than the
+tracks above them could serve (``runs/grades.rst``). The SRAM outputs run along their pair as before,
 and the two words of each pair start where the band has no SRAM above it.
 Left to the placer, the selects stood astride the inner SRAM's edge or in its
 strip, and selects placed bit by bit beside the inner SRAM's registers made
