@@ -19,23 +19,31 @@ at both grades, cycle for cycle, and the kick latency in CLK_S cycles is the
 same too. Only the length of the cycle differs. The "Interface" page ("Speed
 grades") gives the reason for each budget.
 
-The measured figures on this page are release 1.3's. They come from its
-release run release_9, the clean-checkout build of commit 287b084, with the
-top's ECO as of commit d4bd85b. Release 1.3 was released at the 120 MHz grade
-alone, so every slack on this page is the 120 MHz grade's. The plan ("Path
-budgets at 130 MHz") times the same layout at 130 MHz. The figures describe
-the top as handed off, after its ECO, and the lane, whose layout is that of
-the lane's run lane_rc_3 of release 1.2 (the run table is ``runs/runs.csv``,
-the release record ``runs/release.rst``).
-Release_9 keeps the outline, pins, plain channels and lane placement of
-release_7 and changes only the placement inside the band
-(``runs/core_centre_units.rst``). During global placement the strips under
-``u_ram0`` and ``u_ram1`` are held to 28% and 41% cell density, and after it
-the cells of the scheduler, the crossbar and the reorder buffer are moved out
-of the pin strips. The ECO takes one root delay buffer out of the clock tree
-and splits two long ``tck`` nets with a buffer each ("Scan"). It has no pin
-buffer and no listed resize. Sentences that name release_6 give figures of
-that earlier run for comparison.
+The measured figures on this page are release 1.4's. They come from the
+layout of run core_grade_7, which the top's flow of commit 0242d18 built, and
+from its sign-off at both grades in run record_1
+(``runs/signoff_bbfb_core.rst``, ``runs/signoff_bbfb_lane.rst``). The figures
+describe the top as handed off, after its ECO, and the lane, whose layout is
+still that of the lane's run lane_rc_3 of release 1.2. Setup slacks and IR
+drop are given at both grades, because they change with the period. Hold
+slacks, clock arrivals and the figures of the layout are the same at both
+grades, because one layout serves both. The run table is ``runs/runs.csv``,
+the record of the grade's runs ``runs/grades.rst`` and the release record
+``runs/release.rst``.
+
+The layout of core_grade_7 keeps the outline, pins, plain channels and lane
+placement of release 1.3 and changes the layout inside the band. Its flow is
+driven at 7.692 ns. The fill table's pair selects are stacked over 16 rows
+beside the inner SRAMs, the logic that serves one fill-table SRAM's inputs
+moves to that SRAM after global placement, and the ``tck`` buffers stand on
+held legal sites. The tree step aims the root delay on plan, and the ECO
+chooses the root delay change from the port registers that it measures on
+the extracted wires. In core_grade_7 the ECO made no clock change, split no
+``tck`` net and moved no cell. Its setup repair found no path within its
+0.2 ns margin. Its slew and capacitance repair resized 31 cells of the routed
+top and added 17 buffers on 15 nets, and its antenna repair added four
+diodes. Sentences that name release 1.3 (release_9) give its figures for
+comparison.
 
 Outline
 -------
@@ -64,9 +72,9 @@ Outline
 
 The lane's outline is unchanged since RTL freeze. Release 1.2 narrows the
 top's two channels from 50 um to 30 um and adds a row to its band, so the top
-is 20.00 um narrower and 3.78 um taller than in release 1.1. Release 1.3
-keeps that outline and every pin, and changes only the top's layout inside it
-(the plan, "Fill-table buses" and "Band"). The top's outline
+is 20.00 um narrower and 3.78 um taller than in release 1.1. Releases 1.3
+and 1.4 keep that outline and every pin, and change only the top's layout
+inside it (the plan, "Fill-table buses" and "Band"). The top's outline
 is stated in its flow settings (the plan, "Stated outline"), and its core is inset from
 the die by one site (0.48 um) at the west and east and one row (3.78 um) at
 the south and north, so that no shape of the layout reaches past the outline.
@@ -79,8 +87,8 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-release_9, which is the top's layout after its ECO. The lanes' pin centres
-are those of the lane's DEF of release_9, moved to each instance.
+core_grade_7 after the top's ECO. The lanes' pin centres are those of the
+lane's DEF, moved to each instance.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +118,8 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of release_9, and ``flow/bbfb_core/pins.tcl`` places them.
+in the DEF of core_grade_7 after the ECO, and ``flow/bbfb_core/pins.tcl``
+places them.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +176,7 @@ All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
 from west to east as in the table, which counts them in the lane's DEF of
-release_9.
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +218,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release 1.3 (release_9)
+.. list-table:: Supply columns in the DEF of release 1.4 (core_grade_7)
    :header-rows: 1
 
    * - Net
@@ -239,10 +248,10 @@ themselves have no rows and hold no cells. The settings are
 The DEF repeats most columns with a shorter shape across the band, inside the
 column. It also holds two short VDD shapes across the band beside the west
 and east edges (x = 19.70 and 4424.66 um, y = 460.53 to 658.35 um), which
-stand on no column, and the abstract carries them too. The pins of release_9
-therefore hold 122 TopMetal1 shapes of VDD and 124 of VSS, each 2.2 um wide
-and all within the outline. Connect the chip grid to the TopMetal1 columns
-only.
+stand on no column, and the abstract carries them too. The pins of
+core_grade_7 therefore hold 122 TopMetal1 shapes of VDD and 124 of VSS, each
+2.2 um wide and all within the outline. Connect the chip grid to the
+TopMetal1 columns only.
 
 Run the chip grid's TopMetal2 straps east to west across the block and place
 TopVia2 cuts wherever a strap crosses a column of its own net. A 2.2 um column
@@ -256,39 +265,47 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop of release 1.3 (release_9 for the top)
+.. list-table:: Static IR drop of release 1.4 (record_1), worst drop
    :header-rows: 1
 
    * - Level
      - Rail
-     - Worst drop
+     - 120 MHz grade
+     - 130 MHz grade
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.098% (1.18 mV), in the pin strip under ``u_ram2`` at x = 3073 um
+     - 0.107% (1.29 mV)
+     - 0.116% (1.40 mV)
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.114% (1.37 mV), in the band at x = 1615 um, beside the east edge
-       of ``u_ram1``
+     - 0.089% (1.07 mV)
+     - 0.097% (1.16 mV)
      - 1.5%
    * - ``bbfb_lane``
      - VDD
-     - 0.08% (0.99 mV)
+     - 0.082% (0.99 mV)
+     - 0.089% (1.07 mV)
      - 1.5%
    * - ``bbfb_lane``
      - VSS
-     - 0.05% (0.62 mV)
+     - 0.051% (0.62 mV)
+     - 0.056% (0.67 mV)
      - 1.5%
 
-Release_6, whose channels held rows fed by a Metal4 pair, read 0.37%
-(4.48 mV, at the host port registers) and 0.14% at the top.
+The drop grows with the grade because the workload draws more power at
+7.692 ns. At both grades the top's worst VDD drop lies in the pin strip under
+``u_ram2`` at x = 3448 um, and its worst VSS drop in the band at x = 2829 um,
+beside the west edge of ``u_ram2``. Release 1.3 (release_9, 120 MHz) read
+0.098% (VDD) and 0.114% (VSS) at the top.
 
-Added up, no cell of the block sits more than 0.18% (VDD) or 0.17% (VSS)
-from its rail's value at the block's pins. The top's figure counts each lane
-as one load with the power of the lane's own sign-off, so it is an estimate
-where it reaches the lanes. The chip grid's own drop up to the block's pins is
-outside the 3%, and you need to budget it at the chip level.
+Added up, no cell of the block sits more than 0.19% (VDD) or 0.14% (VSS)
+from its rail's value at the block's pins at 120 MHz, or 0.21% and 0.15% at
+130 MHz. The top's figure counts each lane as one load with the power of the
+lane's own sign-off, so it is an estimate where it reaches the lanes. The
+chip grid's own drop up to the block's pins is outside the 3%, and you need
+to budget it at the chip level.
 
 Clocks
 ------
@@ -346,7 +363,7 @@ and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
 extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.3, release_9 (the lane of lane_rc_3)
+.. list-table:: Clock trees of release 1.4, core_grade_7 (the lane of lane_rc_3)
    :header-rows: 1
 
    * - Figure
@@ -360,36 +377,37 @@ extraction takes each via layer's resistance from the technology LEF.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.715 ns
-     - 1.134 ns
+     - 2.722 ns
+     - 1.160 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.494 ns
-     - 0.185 ns
+     - 0.383 ns
+     - 0.175 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.442 to 2.621 ns
-     - 1.022 to 1.094 ns
+     - 2.492 to 2.558 ns
+     - 1.041 to 1.061 ns
    * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.681 to -0.577 ns
-     - -0.276 to -0.233 ns
+     - -0.747 to -0.521 ns
+     - -0.301 to -0.198 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
      - -0.266 ns
 
-Every figure lies within its plan after the top's ECO. Before it, the routed
-top of release_9 read its port registers at 2.544 to 2.718 ns at the slow
-corner, late against the plan, while the fill-table SRAMs stood at -0.680 to
--0.578 ns. The ECO takes one root delay buffer out of the tree, which moves
-the port registers to the figures above and leaves the SRAM offsets within
-the schedule. In release_6, whose channels held cells, the tree step's
-global-route estimates left the port registers at 2.668 ns and ``u_ram0``'s
-early clock at -0.415 ns at the slow corner, and its ECO corrected both on
-the extracted wires (``runs/core_eco.rst``, "Skew schedule on the extracted
-wires"). The skew outside the schedule is 0.494 ns at the slow corner,
-within the 0.7 ns of the specification.
+Every figure lies within its plan. The ECO measured the routed top's port
+registers at 2.492 to 2.557 ns at the slow corner and 1.041 to 1.061 ns at
+the fast corner, with four root delay buffers of 0.110 ns (slow) and
+0.047 ns (fast) each. It found the tree as built nearest plan at both
+corners and left it as it was. The ECO does not adjust the fill-table SRAM
+taps, which the tree step sets on global-route estimates. At the slow corner
+the earliest table SRAM stands at -0.747 ns, 3 ps inside its window. In
+release 1.3 the ECO took one root delay buffer out by a committed setting,
+and release_9 read its port registers at 2.442 to 2.621 ns and its table
+SRAMs at -0.681 to -0.577 ns at the slow corner. The skew outside the
+schedule is 0.383 ns at the slow corner, within the 0.7 ns of the
+specification, and 0.271 ns over the top's own registers.
 
 The "Skew schedule" lists the intentional offsets inside the block. It is the
 same at both grades, with the sample and kick registers planned at 2.50 ns
@@ -454,44 +472,54 @@ clock insertion delay is inside both budgets, so you balance neither
 neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and release 1.3's sign-off at 120 MHz (release_9) meets them
-at both corners. The table gives the worst slack of the port paths in
+``clk_s`` pin, and release 1.4's sign-off (record_1) meets them at both
+corners at both grades. The table gives the worst slack of the port paths in
 functional mode from the sign-off's table of endpoint slacks. That table
-keeps only the worst path into each register, so a port path into a register
-whose worst path starts inside the block is not listed: at the slow corner
-the path from ``smp_valid`` into ``u_counter.skid_keep`` is such a path, and
-a timing run outside the project's checks on the sign-off's own database,
-parasitics and constraints read +2.085 ns for it, below the +2.639 ns of the
-table.
+keeps only the worst path into each register. A timing run outside the
+project's checks, on the ECO product of core_grade_7 with the flow's
+libraries and parasitics, timed every path from and to each port class at
+both corners and grades. It found each class's worst slack within 0.08 ns of
+the table's, mostly at the same ports. The worst sample setup path runs from
+``smp_rev`` into ``u_counter.skid_keep``, and the worst kick setup path ends
+at ``kick_data[6]``.
 
-.. list-table:: Port timing from the ``clk_s`` pin, release 1.3 at 120 MHz
+.. list-table:: Port timing from the ``clk_s`` pin, release 1.4 (record_1)
    :header-rows: 1
 
    * - Check
-     - Slow
-     - Fast
+     - 120 MHz, slow
+     - 120 MHz, fast
+     - 130 MHz, slow
+     - 130 MHz, fast
    * - Sample setup slack
-     - +2.639 ns
-     - +3.816 ns
+     - +1.662 ns
+     - +3.503 ns
+     - +1.021 ns
+     - +2.862 ns
    * - Sample hold slack
-     - +0.804 ns
-     - +0.353 ns
+     - +0.957 ns
+     - +0.452 ns
+     - +0.957 ns
+     - +0.452 ns
    * - Kick setup slack
-     - +1.011 ns
-     - +2.882 ns
+     - +1.087 ns
+     - +2.959 ns
+     - +0.446 ns
+     - +2.318 ns
    * - Kick hold slack
-     - +2.644 ns
-     - +1.068 ns
+     - +2.735 ns
+     - +1.104 ns
+     - +2.735 ns
+     - +1.104 ns
 
-On release 1.3's layout the kicks therefore settle at the north pins no later
-than 3.272 ns after the edge at the slow corner. That time does not depend on
-the period, so it lies within the 3.642 ns of the 130 MHz grade too. At
-130 MHz every setup slack in the table is 0.641 ns smaller on the same layout,
-and the hold slacks do not change. Each sample input has a chain of delay
-cells that covers the tree's insertion delay for hold. In release 1.3, 277 of
-the top's 291 hold buffers lie on the paths from the sample inputs, and all
-291 take 1.70% of its cell area. The lane's 37 hold buffers take 0.13% of its
-cell area.
+Every setup slack is 0.641 ns smaller at 130 MHz, and the hold slacks do not
+change. On release 1.4's layout the kicks settle at the north pins no later
+than 3.196 ns after the edge at the slow corner. That time does not depend on
+the period, so the kick path keeps 0.446 ns of its 3.642 ns at 130 MHz. Each
+sample input has a chain of delay cells that covers the tree's insertion
+delay for hold. In release 1.4, 257 of the top's 302 hold buffers lie on the
+paths from the sample inputs, and all 302 take 1.73% of its cell area. The
+lane's 37 hold buffers take 0.13% of its cell area.
 
 The other ports keep their own budgets. Every port is timed with a
 sg13g2_buf_4 as its driver and a load of 20 fF.
@@ -562,6 +590,39 @@ rounded to 0.1 ns. The table gives each grade's figures in functional mode.
    * - Half-period budget of ``scan_in``, ``scan_out`` and the reset inputs
      - 4.0 ns
      - 3.7 ns
+
+Release 1.4's sign-off (record_1) meets each of these budgets. The table
+gives the worst slack of each class in functional mode from the sign-off's
+table of endpoint slacks. For the reset inputs it is the margin against the
+half-period budget, and they have no hold check.
+
+.. list-table:: Other port timing, release 1.4 (record_1)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow, 120 MHz
+     - Setup, slow, 130 MHz
+     - Hold, fast, both grades
+   * - ``s_axi_*`` inputs
+     - +3.701 ns
+     - +2.419 ns
+     - +0.318 ns
+   * - ``s_axi_*`` outputs
+     - +4.871 ns
+     - +3.589 ns
+     - +0.116 ns
+   * - ``scan_in``
+     - +1.026 ns
+     - +0.685 ns
+     - +0.570 ns
+   * - ``scan_out``
+     - +1.008 ns
+     - +0.667 ns
+     - +0.345 ns
+   * - ``rst_s_n``, ``rst_cfg_n``
+     - +2.279 ns
+     - +1.979 ns
+     -
 
 In functional mode the scan ports are timed only so that they need no
 exception, and their values do not matter there. The hand-off constraints
@@ -678,48 +739,49 @@ the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
 ``tck`` is built as a clock net from its pin on the east edge to the scan
-clock mux at the root, held against the data repair. In release_9 it has
-13 clock buffers, all sg13g2_buf_8. One stands beside the pin, seven along
-the pin strip under ``u_ram3`` and ``u_ram2``, and five in the centre of the
-band. Two of them come from the top's ECO, which splits every ``tck`` net
-whose edge on the extracted wires exceeds 0.080 ns with a buffer halfway
-along it. In release_9 it split two nets, the 537 um net from the last buffer
-under ``u_ram3`` to the first under ``u_ram2`` (``tck_clock_buf19048``) and
-the net in the centre of the band from ``tck_clock_buf16596`` towards the mux
-(``tck_clock_buf19047``). ``make clock-targets-tck`` measured the net in
-shift mode on the extracted wires of the ECO product of release_9, and every
-edge on the way stays within the tree's aim for clock pins (0.084 ns at the
-slow corner). The largest, 0.078 ns, is at the input of
-``tck_clock_buf16596``.
+clock mux at the root, held against the data repair. In release 1.4 it has
+14 clock buffers, all sg13g2_buf_8, on legal sites about 180 um apart and
+held there, so no later step moves them. One stands beside the pin, nine
+along the pin strip under ``u_ram3`` and ``u_ram2``, and four in the centre
+of the band. The top's ECO splits every ``tck`` net whose edge on the
+extracted wires exceeds 0.080 ns with a buffer halfway along it, and in
+core_grade_7 it split none. ``make clock-targets-tck`` measured the net in
+shift mode on the extracted wires of the ECO product of core_grade_7, and
+every edge on the way stays within the tree's aim for clock pins (0.084 ns
+at the slow corner). The largest, 0.073 ns, is at the inputs of
+``tck_clock_buf18159`` under ``u_ram2`` and of ``tck_clock_buf18156``, the
+first buffer in the centre of the band. In release 1.3 the chain had
+13 buffers, two of them from splits in the ECO, and its largest edge was
+0.078 ns.
 
-.. list-table:: TCK from the ``tck`` pin, release 1.3 (release_9)
+.. list-table:: TCK from the ``tck`` pin, release 1.4 (core_grade_7)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 1.917 ns, 0.029 ns edge
-     - 0.779 ns, 0.012 ns edge
+     - 2.077 ns, 0.027 ns edge
+     - 0.841 ns, 0.012 ns edge
    * - Largest edge at a buffer input on the way
-     - 0.078 ns
-     - 0.034 ns
+     - 0.073 ns
+     - 0.032 ns
    * - TCK insertion at the top's registers, mean
-     - 4.204 ns
-     - 1.734 ns
+     - 4.331 ns
+     - 1.785 ns
    * - TCK insertion at the top's registers, largest
-     - 4.345 ns
-     - 1.799 ns
+     - 4.487 ns
+     - 1.877 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
 The block has eight chains. Chain c enters at ``scan_in[c]``, runs through
 chain c mod 2 of lane c div 2, then through a lockup latch into a slice of the
-top's registers, and leaves at ``scan_out[c]``. Chains 0 and 1 have a second
-lockup latch where they pass from CLK_S registers to CLK_CFG registers. The
-lane's own two chains need no latch, because the lane has one clock. The
-lengths below count scan registers, which is the number of TCK cycles that
-loads a chain. They come from the chain reports of release_9.
+top's registers, and leaves at ``scan_out[c]``. Chains 0, 1 and 4 have a
+second lockup latch where they pass from CLK_S registers to CLK_CFG
+registers. The lane's own two chains need no latch, because the lane has one
+clock. The lengths below count scan registers, which is the number of TCK
+cycles that loads a chain. They come from the chain report of core_grade_7.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +814,7 @@ loads a chain. They come from the chain reports of release_9.
    * - 4
      - ``u_lane2`` chain 0 (1,010)
      - 240
-     - 1
+     - 2
      - 1,250
    * - 5
      - ``u_lane2`` chain 1 (1,011)
@@ -770,11 +832,11 @@ loads a chain. They come from the chain reports of release_9.
      - 1
      - 1,251
 
-In release_9 the chains hold all 1,921 scan registers of the top and 2,021
-of each lane, with 10 lockup latches in all. At 25 MHz a full load takes
-1,251 cycles (about 50 us). The scan shift simulation
+In core_grade_7 the chains hold all 1,921 scan registers of the top and
+2,021 of each lane, with 11 lockup latches in all. At 25 MHz a full load
+takes 1,251 cycles (about 50 us). The scan shift simulation
 (``make scan-shift-core``) passed 1,315 bits through each chain of the placed
-netlists of release_9, with none wrong.
+netlists of core_grade_7, with none wrong.
 
 Antenna diodes
 --------------
@@ -782,16 +844,16 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-release_9 holds 907 of them after its ECO, and each lane 31, all on the
-lane's input nets. Of the top's, 853 are placed before the global route
-(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 609
-beside the gates that the lanes drive. The other 54 come from the repairs of
-the router (52) and of the ECO (2) on other nets, and 45 of them are on the
-block's own inputs (``s_axi_wvalid``, 30 bits of ``s_axi_wdata``, three of
-``s_axi_wstrb``, seven of ``scan_in``, three of ``smp_data`` and
-``smp_rev``). The
-chip's wire to each input pin must meet the antenna rule by itself, with the
-antenna areas that the block's abstract gives for that pin.
+core_grade_7 holds 867 of them after its ECO, and each lane 31, all on the
+lane's input nets. Of the top's, 794 are placed before the global route
+(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 550
+beside the gates that the lanes drive. The other 73 come from the repairs of
+the router (69) and of the ECO (4) on other nets, and 42 of them are on the
+block's own inputs (``s_axi_wvalid``, 27 bits of ``s_axi_wdata``, four of
+``s_axi_wstrb``, four of ``scan_in``, ``scan_en``, four of ``smp_data`` and
+``rst_cfg_n``). The chip's wire to each input pin must meet the antenna rule
+by itself, with the antenna areas that the block's abstract gives for that
+pin.
 
 Hand-off views
 --------------
@@ -872,36 +934,55 @@ grade. The two must agree across each lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release 1.3
-(release_9).
+These points are open, or no check of the project covers them in release 1.4
+(core_grade_7, record_1).
 
-* The tree step tunes the clock tree on global-route estimates, which still
-  aim the root delay above plan and do not see the crowded pin strip under
-  the fill-table SRAMs. Release_9's routed top read its port registers up
-  to 2.718 ns at the slow corner, so its ECO takes one root delay buffer out
-  on the extracted wires. Release_6's ECO made two such edits
-  (``runs/core_eco.rst``). A new layout of the top needs its clock targets
-  measured again after the ECO.
-* The band routes with little margin. In the global route of release_9 the
-  busiest strip cut, at the east edge of ``u_ram1``, carries 138 nets
-  against the router's capacity of 90, and the climb onto ``u_ram1`` 163
-  against TopMetal1's 161, which the detailed router finishes with no
-  violation. The channels have no rows and carry their 52 and 57 pin nets
-  against 94 and 96 tracks. With the same settings, placement densities
-  0.70 and 0.80 also route clean at four and at seven threads, and four,
-  seven and eight threads give one layout (``runs/core_centre_units.rst``). Holding the strip under
-  ``u_ram0`` alone left 0.80 unrouted, so a netlist change may need another
-  try.
+* The tree step still sets the fill-table SRAM taps on global-route
+  estimates, and the ECO chooses only the root delay from measurement, not
+  the taps. At the slow corner one table SRAM lands at -0.747 ns, 3 ps inside
+  its window of -0.75 to -0.45 ns. A new layout of the top needs its clock
+  targets measured again after the ECO.
+* The neighbouring run at placement density 0.70 (core_grade_12, with its
+  ECO core_eco_28) routes clean and meets setup and hold after the ECO, but
+  misses two clock targets at the slow corner. One table SRAM's offset reads
+  -0.433 ns, 17 ps outside its window, because the ECO does not adjust the
+  taps. The ``tck`` chain's largest edge reads 0.090 ns against 0.084 ns,
+  after the ECO split one net. Its flat timing at 130 MHz reads -0.230 ns of
+  setup. The neighbours at four and eight threads give the layout of
+  core_grade_7 byte for byte, and density 0.80 routes clean and meets every
+  clock target (``runs/grades.rst``). A netlist or settings change may
+  therefore need another try.
+* The band routes with little margin. In the global route of core_grade_7
+  the busiest strip cut, at the east edge of ``u_ram1``, carries 118 nets
+  against the router's capacity of 90 (138 in release 1.3). Over the same
+  edge Metal5 carries 216 nets against 194. The climb onto ``u_ram1``
+  carries 166 against 161, 158 of them on TopMetal1 and 8 on Metal4, and the
+  climb onto ``u_ram2`` 164 against 165. The detailed router finishes with
+  no violation. The channels have no rows and carry their 52 and 57 pin nets
+  against 94 and 96 tracks (``make strip-usage``).
+* The design review's row G4 stays open. The lane's port budgets give the
+  top 5.0 ns of each path to the lane pins and 3.0 ns of the synchronized
+  resets, while the top takes about 5.8 ns and 3.8 ns. A lane that used its
+  whole share would pass its own sign-off and fail the block. The lane keeps
+  its budgets, and only the flat timing across the lane boundary holds these
+  paths (+1.159 ns at 120 MHz, +0.518 ns at 130 MHz).
 * Timing across the lane boundaries rests on the project's own flat timing
-  script (``make flat-timing``). On release_9 it passes in both modes at both
-  corners at 120 MHz, with functional setup +0.690 ns (slow) and hold
-  +0.063 ns (fast), and shift setup +2.370 ns (slow) and hold +0.096 ns
-  (fast). The routed netlists that it reads keep the antenna diodes.
+  script (``make flat-timing``). On core_grade_7 it passes in both modes at
+  both corners at both grades. Functional setup at the slow corner is
+  +0.517 ns at 120 MHz and +0.176 ns at 130 MHz, and functional hold at the
+  fast corner +0.063 ns. Shift setup is +2.198 ns (slow) and hold +0.099 ns
+  (fast) at both grades. The routed netlists that it reads keep the antenna
+  diodes.
+* Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. Timing
+  with sign-off's extraction and revision 0.1.4 was not run on this layout.
+  On release 1.3's layout that combination failed the reorder buffer's tag
+  decode by 0.012 ns at 130 MHz (the design review, row G1). The flat timing
+  reads revision 0.1.4 with the flow's extraction and passes at both grades.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. Run ``make handoff``
-  and ``make handoff-readback`` after it. In release_9 the read-back passed,
-  with the top on the lane's models within 0.011 ns of flat timing.
+  and ``make handoff-readback`` after it. The hand-off views of
+  core_grade_7 were not read back in record_1.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,
