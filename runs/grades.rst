@@ -107,7 +107,7 @@ routing was the limit. Every run is at seven threads.
      - core_grade_5 with the side-edge rows kept free from global
        placement, the root delay aimed on plan, tck buffers 180 um apart
      - +0.414 / +0.120 ns
-     - clean; final +0.330 / +0.112 ns; after the ECO +0.449 / +0.118 ns
+     - clean; final +0.449 / +0.118 ns, the same after the ECO
 
 Release 1.3's settings at 7.692 ns (core_grade_4) did not route. The timing
 repair at the faster clock added 33 mm of repeater wire against release 1.3

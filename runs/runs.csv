@@ -166,7 +166,7 @@ core_grade_3,2026-12-24,73f1ed2,bbfb_core,detailed route,0.268,0.000,0.098,,111,
 core_grade_4,2026-12-24,790edc4,bbfb_core,detailed route,0.227,0.000,0.113,,880,,probe at 7.692 ns: release 1.3's settings; 880 to 1165 violations at the pair selects; stopped
 core_grade_5,2026-12-25,dea3c57,bbfb_core,final,0.273,0.000,0.102,,0,,pair selects stacked over 16 rows; drives fitted only under 0.5 ns of slack (4 cells); detailed route clean; its ECO (core_eco_26) split 3 tck nets and moved 110 cells beside the SRAM side edges and stopped at 702 violations
 core_grade_6,2026-12-25,dea3c57,bbfb_core,final,0.122,0.000,0.102,,0,,core_grade_5 without drive fitting; detailed route clean
-core_grade_7,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,layout of release 1.4: side-edge rows free from global placement; root delay aimed on plan; tck 180 um apart; detailed route clean; final +0.330/+0.112; ECO chose no root change and split no tck net
+core_grade_7,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,layout of release 1.4: side-edge rows free from global placement; root delay aimed on plan; tck 180 um apart; detailed route clean; final +0.449/+0.118; ECO chose no root change and split no tck net
 core_grade_8,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,neighbour of core_grade_7 at eight threads; final and ECO DEFs byte for byte core_grade_7's
 core_grade_9,2026-12-25,0242d18,bbfb_core,eco,0.449,0.000,0.118,,0,,neighbour of core_grade_7 at four threads; final and ECO DEFs byte for byte core_grade_7's
 core_grade_10,2026-12-25,0242d18,bbfb_core,eco,0.491,0.000,0.113,,0,,neighbour at density 0.80; detailed route clean; final +0.491/+0.113; ECO chose no root change; every clock target and tck passes; flat +0.290 at 130 MHz
