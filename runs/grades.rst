@@ -240,6 +240,14 @@ is byte for byte the same (core_eco_29). The neighbour still misses two
 clock targets, which the ECO does not adjust: a table SRAM tap and a tck
 net. These stay open.
 
+Signed off at 130 MHz as a probe (grade_probe_4, ``bbfb_core_130`` with the
+lane's 130 MHz run of record_1), the density 0.70 neighbour passes 29
+checks and fails two: slack, where one endpoint misses setup by 0.014 ns at
+the slow corner (``u_counter.group_sequence[1]`` to
+``u_reorder.release_q[31]``, the path that the ECO repaired), and record,
+since ``runs/signoff.csv`` holds the release layout's figures. Hold is
++0.100 ns, power 69.04 mW at the typical corner and IR drop 0.103%.
+
 Sign-off of the layout
 ----------------------
 

@@ -177,3 +177,4 @@ core_grade_12,2026-12-25,c44b32f,bbfb_core,final,-1.115,-5.5,0.103,,0,,neighbour
 core_eco_27,2026-12-25,ce0bd01,bbfb_core,eco,-0.146,-0.146,0.102,,0,,ECO with setup repair and no margin on core_grade_12: repair read +0.012; extracted -0.146
 core_eco_28,2026-12-25,6b0576a,bbfb_core,eco,0.025,0.000,0.102,,0,,ECO with setup repair at 0.2 ns margin on core_grade_12: setup and hold met; clock targets FAIL at slow (table SRAM -0.433 ns; tck edge 0.090 ns after 1 split); flat -0.230 at 130 MHz
 core_eco_29,2026-12-25,6b0576a,bbfb_core,eco,0.449,0.000,0.118,,0,,ECO with setup repair at 0.2 ns margin on core_grade_7: no path within the margin; ECO DEF byte for byte core_grade_7's
+grade_probe_4,2026-12-25,6b0576a,bbfb_core,signoff,-0.014,-0.014,0.100,,0,,probe: sign-off at 130 MHz of the density 0.70 neighbour (core_grade_12 with core_eco_28): 29 checks pass; slack fails at u_reorder.release_q[31] by 0.014 ns; record fails (the release layout's rows)
