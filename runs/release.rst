@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+The release run release_11 took a clean clone of commit 23e19b6 with an
+empty ``build/`` and ran ``make -k signoff SIGNOFF_FLAGS=--release`` alone,
+then ``make handoff``, ``make handoff-readback`` and ``make
+handoff-readback-selftest``. The sign-off took 51 minutes (02:26 to 03:17)
+and built both levels from synthesis at seven threads. The commit is tagged
+``v1.4``.
+
+The lane's final DEF is byte for byte that of release 1.3 (sha256
+243b008f...), and the top's final and ECO DEFs are byte for byte those of
+core_grade_7 and of its neighbours at four and eight threads (md5 96d3f513
+and 46941ead). The ECO chose no root delay change (0.059 ns from plan at
+worst), as in core_grade_7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks, setup +1.316 ns, hold +0.112 ns
+   * - ``signoff run signoff/bbfb_lane_130.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks, setup +0.675 ns, hold +0.112 ns
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks, setup +1.008 ns, hold +0.116 ns, power
+       63.356 mW, IR drop 0.107%
+   * - ``signoff run signoff/bbfb_core_130.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks, setup +0.446 ns, hold +0.116 ns, power
+       68.642 mW, IR drop 0.116%
+   * - the project's scripts (``signoff-scripts``)
+     - every figure PASS: both floorplan checks, both scan shift benches,
+       the clock targets of the lane, the top and the flat block, tck,
+       flat timing at 130 MHz (+0.176 ns func setup) and at 120 MHz
+       (+0.517 ns), the four-state reset check
+   * - ``make handoff``, ``make handoff-readback``
+     - every view written and read back with ``CLK_S_PERIOD`` unset, widest
+       gap between the lane model and flat timing 0.014 ns
+   * - ``make handoff-readback-selftest``
+     - each bad case fails as it must
+
+The figures equal those of record_1, which signed off the same layout without
+the release bars. CI passed on commit 23e19b6 in a clean clone with an empty
+``HOME``.
+
 Release 1.3
 -----------
 

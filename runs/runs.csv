@@ -178,3 +178,5 @@ core_eco_27,2026-12-25,ce0bd01,bbfb_core,eco,-0.146,-0.146,0.102,,0,,ECO with se
 core_eco_28,2026-12-25,6b0576a,bbfb_core,eco,0.025,0.000,0.102,,0,,ECO with setup repair at 0.2 ns margin on core_grade_12: setup and hold met; clock targets FAIL at slow (table SRAM -0.433 ns; tck edge 0.090 ns after 1 split); flat -0.230 at 130 MHz
 core_eco_29,2026-12-25,6b0576a,bbfb_core,eco,0.449,0.000,0.118,,0,,ECO with setup repair at 0.2 ns margin on core_grade_7: no path within the margin; ECO DEF byte for byte core_grade_7's
 grade_probe_4,2026-12-25,6b0576a,bbfb_core,signoff,-0.014,-0.014,0.100,,0,,probe: sign-off at 130 MHz of the density 0.70 neighbour (core_grade_12 with core_eco_28): 29 checks pass; slack fails at u_reorder.release_q[31] by 0.014 ns; record fails (the release layout's rows)
+release_11,2026-12-25,23e19b6,bbfb_lane,signoff,0.675,0.000,0.112,,0,,release 1.4: clean clone of 23e19b6 with an empty build; make -k signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS bbfb_lane (30 checks, +1.316) and bbfb_lane_130 (30 checks, +0.675); final DEF equal to release 1.3's
+release_11,2026-12-25,23e19b6,bbfb_core,signoff,0.446,0.000,0.116,,0,252780,release 1.4: final and ECO DEFs equal to core_grade_7's; SIGNOFF PASS bbfb_core (31 checks, +1.008) and bbfb_core_130 (31 checks, +0.446); every project script passed; hand-off written and read back (widest gap 0.014 ns); tagged v1.4
