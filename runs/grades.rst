@@ -299,6 +299,10 @@ across a lane boundary), and +0.063 ns of hold at the fast corner. Every
 clock target, the tck targets, the floorplan checks, the scan shift and the
 four-state reset check pass.
 
+The release run release_11 built commit 23e19b6 from a clean clone and
+reproduced this layout byte for byte, with the same sign-off figures under
+the release bars (``runs/release.rst``).
+
 Not run
 -------
 
