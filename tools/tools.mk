@@ -21,6 +21,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$
 # Run one OpenROAD script on the router: $(call pnr_run,script)
 pnr_run = $(PNR_EXE) -exit -no_splash $(1)
 
+# The router's own settings for the top ECO's setup repair, sourced by
+# flow/bbfb_core/eco.tcl before it repairs
+PNR_ECO_TCL := $(ROOT)/tools/pnr_eco.tcl
+
 # Draw pictures with OpenROAD, which reads DEF
 VIEW_EXE := openroad
 view_run = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash $(1)
