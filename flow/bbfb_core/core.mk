@@ -101,6 +101,10 @@ ECO_SLEW_MARGIN ?= 10
 # Setup margin of the ECO's timing repair, in ns, above the 0.16 ns by which
 # extraction read the repaired nets later than their global-route estimate
 ECO_SETUP_MARGIN ?= 0.2
+# Setup that the ECO's extracted wires must show before it stops, in ns, and
+# its largest count of repair and route rounds (eco.tcl)
+ECO_EXTRACTED_SETUP ?= 0.05
+ECO_ROUNDS ?= 3
 ECO_THREADS ?= 6
 
 # Inputs that get a buffer beside the pin, and its cell
@@ -129,7 +133,16 @@ eco_measure_libs_fast := $(KIT_CELL_FAST) $(call kit_sram_fast,$(CORE_SRAM)) $(C
 eco_measure = $(eco_flow) run RUN_SCRIPT=$(core_flow)/eco_measure.tcl RUN_LOG_NAME_STEM=6_0_measure_$(1) \
   ECO_MEASURE_CORNER=$(1) ECO_MEASURE_LIBS="$(eco_measure_libs_$(1))" ECO_MEASURE_DB=$(CORE_BUILD)/final.odb \
   ECO_MEASURE_SDC=$(CORE_FUNC_SDC) ECO_MEASURE_SPEF=$(CORE_BUILD)/final.$(1).spef \
-  ECO_MEASURE_OUT=$(ECO_BUILD)/clock_measure_$(1).txt
+  ECO_MEASURE_OUT=$(ECO_BUILD)/clock_measure_$(1).txt ECO_MEASURE_TAPS=$(ECO_BUILD)/clock_taps_$(1).txt
+# Scheduled SRAM taps: the ECO edits the tap of an SRAM whose measured offset
+# lies further than ECO_TAP_WINDOW ns from plan at either corner, two thirds
+# of the schedule's 0.15 ns tolerance, choosing among tree nets with a pin
+# within ECO_TAP_REACH um of the tap buffer's input and the tap buffers'
+# sizes, and keeps the edit if it comes ECO_TAP_GAIN ns nearer plan
+# (eco_taps.tcl)
+ECO_TAP_WINDOW ?= 0.10
+ECO_TAP_REACH ?= 30
+ECO_TAP_GAIN ?= 0.02
 # SRAM taps that the ECO moves up the tree, as instance:net; none is listed
 ECO_CLOCK_TAPS ?=
 eco_flow = $(call block_flow,$(CORE)) WORK_HOME=$(ECO_BUILD)/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
@@ -139,43 +152,71 @@ eco_results = $(ECO_BUILD)/flow/results/$(FLOW_PLATFORM)/$(CORE)/eco
 # The final products are read as files, never as make targets, so that an
 # ECO run never starts an earlier stage.
 $(ECO_BUILD)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS) $(eco_measure_libs_slow) $(eco_measure_libs_fast)" $(CORE_BUILD)/stamps/final.hash \
+	@$(STAMP) $@ --text "$(eco_flow) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRACTED_SETUP=$(ECO_EXTRACTED_SETUP) ECO_ROUNDS=$(ECO_ROUNDS) ECO_PIN_BUFFERS=$(ECO_PIN_BUFFERS) ECO_RESIZE=$(ECO_RESIZE) ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_TAPS=$(ECO_CLOCK_TAPS) ECO_TAP_WINDOW=$(ECO_TAP_WINDOW) ECO_TAP_REACH=$(ECO_TAP_REACH) ECO_TAP_GAIN=$(ECO_TAP_GAIN) $(eco_measure_libs_slow) $(eco_measure_libs_fast)" $(CORE_BUILD)/stamps/final.hash \
 	  $(CORE_BUILD)/final.odb $(CORE_BUILD)/final.slow.spef $(CORE_BUILD)/final.fast.spef \
 	  $(core_flow)/eco.tcl $(core_flow)/eco_measure.tcl $(core_flow)/eco_clock_choice.py $(core_flow)/clock.tcl \
-	  $(ROOT)/flow/common/clock.tcl $(ROOT)/constraints/skew_schedule.tcl $(CORE_FUNC_SDC) $(addprefix $(ROOT)/flow/common/,rc_corners.tcl unloaded.tcl) $(bbfb_core_final_inputs)
+	  $(core_flow)/eco_taps.tcl $(core_flow)/eco_rounds.py $(core_flow)/tck.tcl $(PNR_ECO_TCL) \
+	  $(ROOT)/flow/common/clock.tcl $(ROOT)/constraints/skew_schedule.tcl $(CORE_FUNC_SDC) $(addprefix $(ROOT)/flow/common/,rc_corners.tcl rc_corners.py unloaded.tcl) $(bbfb_core_final_inputs)
 
-# Repair, route again, then report, extract and stream as the final stage does
+# One ECO round from a routed database, its constraints and its extracted
+# wires at each corner: repair, route again, then report, extract and stream
+# as the final stage does, and keep the round's logs
+# $(call eco_round,round,db,sdc,slow spef,fast spef)
+eco_round = rm -rf $(eco_results) && mkdir -p $(eco_results) \
+  && cp $(3) $(eco_results)/5_route.sdc && cp $(3) $(eco_results)/6_1_fill.sdc \
+  && $(eco_flow) run RUN_SCRIPT=$(core_flow)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_ROUND=$(1) \
+  ECO_SOURCE_DB=$(2) ECO_SOURCE_SDC=$(3) ECO_SPEF_SLOW=$(4) ECO_SPEF_FAST=$(5) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
+  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_CHOICE=$(ECO_BUILD)/clock_choice.txt \
+  ECO_CLOCK_TAPS="$(ECO_CLOCK_TAPS)" ECO_TAPS_SLOW=$(ECO_BUILD)/clock_taps_slow.txt ECO_TAPS_FAST=$(ECO_BUILD)/clock_taps_fast.txt \
+  ECO_TAP_WINDOW=$(ECO_TAP_WINDOW) ECO_TAP_REACH=$(ECO_TAP_REACH) ECO_TAP_GAIN=$(ECO_TAP_GAIN) ECO_TOOL_TCL=$(PNR_ECO_TCL) \
+  && $(eco_flow) do-6_final.sdc do-6_report \
+  && $(eco_flow) do-gds \
+  && cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds \
+  && cp $(eco_results)/6_final.sdc $(ECO_BUILD)/eco.sdc \
+  && $(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=6_6_netlist \
+  STAGE_DB=$(eco_results)/6_final.odb STAGE_NETLIST=$(ECO_BUILD)/eco.v \
+  && cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.typ.spef \
+  && $(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.slow.spef,slow) \
+  && $(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.fast.spef,fast) \
+  && $(PYTHON_EXE) $(ROOT)/flow/common/gds_check.py $(ECO_BUILD)/eco.gds $(CORE) \
+  && $(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_stage.tcl RUN_LOG_NAME_STEM=6_5_write \
+  STAGE_DB=$(eco_results)/6_final.odb STAGE_SDC=$(ECO_BUILD)/eco.sdc STAGE_DEF=$(ECO_BUILD)/eco.def \
+  STAGE_REPORT=$(ECO_BUILD)/eco.rpt STAGE_TIMING=1 STAGE_PARASITICS=extracted \
+  STAGE_SPEF_SLOW=$(ECO_BUILD)/eco.slow.spef STAGE_SPEF_FAST=$(ECO_BUILD)/eco.fast.spef \
+  && cp $(eco_results)/6_final.odb $(ECO_BUILD)/eco.odb.round \
+  && rm -rf $(ECO_BUILD)/logs_round$(1) && cp -r $(ECO_BUILD)/flow/logs $(ECO_BUILD)/logs_round$(1)
+
+# Measure the tree, choose its edits, and run ECO rounds
+# The repair prices its new nets on global routes, and the router can draw
+# them much longer through the crowded strip rows: on the density 0.70
+# neighbour of release 1.4, after the first round's tap edits, a repair that
+# read +0.201 ns at its margin came out -0.126 ns extracted (runs/grades.rst).
+# While the flow's final report of a round, on its extracted wires, shows
+# setup below ECO_EXTRACTED_SETUP or a hold miss, a further round starts from
+# that round's products, up to ECO_ROUNDS rounds (eco_rounds.py). A round's
+# own session cannot judge its result: with the repair's estimates loaded,
+# the same extracted wires read +0.071 ns there.
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/eco.hash
 	@echo "== $(CORE): electrical ECO"
-	rm -rf $(eco_results)
+	rm -f $@ $(ECO_BUILD)/eco.odb.round
+	rm -rf $(eco_results) $(ECO_BUILD)/round* $(ECO_BUILD)/logs_round*
 	mkdir -p $(eco_results)
 	$(call eco_measure,slow)
 	$(call eco_measure,fast)
 	python3 $(core_flow)/eco_clock_choice.py $(ECO_BUILD)/clock_measure_slow.txt $(ECO_BUILD)/clock_measure_fast.txt \
 	  $(ECO_BUILD)/clock_choice.txt
-	cp $(CORE_BUILD)/final.sdc $(eco_results)/5_route.sdc
-	cp $(CORE_BUILD)/final.sdc $(eco_results)/6_1_fill.sdc
-	$(eco_flow) run RUN_SCRIPT=$(core_flow)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DB=$(CORE_BUILD)/final.odb ECO_SOURCE_SDC=$(CORE_BUILD)/final.sdc \
-	  ECO_SPEF_SLOW=$(CORE_BUILD)/final.slow.spef ECO_SPEF_FAST=$(CORE_BUILD)/final.fast.spef \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFERS="$(ECO_PIN_BUFFERS)" ECO_RESIZE="$(ECO_RESIZE)" ECO_PIN_BUFFER_CELL=$(ECO_PIN_BUFFER_CELL) \
-	  ECO_TCK_SLEW=$(ECO_TCK_SLEW) ECO_TCK_CELL=$(ECO_TCK_CELL) ECO_ROOT_BUFFER_CELL=$(ECO_ROOT_BUFFER_CELL) ECO_CLOCK_CHOICE=$(ECO_BUILD)/clock_choice.txt \
-	  ECO_CLOCK_TAPS="$(ECO_CLOCK_TAPS)"
-	$(eco_flow) do-6_final.sdc do-6_report
-	$(eco_flow) do-gds
-	cp $(eco_results)/6_final.gds $(ECO_BUILD)/eco.gds
-	cp $(eco_results)/6_final.sdc $(ECO_BUILD)/eco.sdc
-	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=6_6_netlist \
-	  STAGE_DB=$(eco_results)/6_final.odb STAGE_NETLIST=$(ECO_BUILD)/eco.v
-	cp $(eco_results)/6_final.spef $(ECO_BUILD)/eco.typ.spef
-	$(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.slow.spef,slow)
-	$(call rc_corner_spef,$(eco_results)/6_final.spef,$(ECO_BUILD)/eco.fast.spef,fast)
-	$(PYTHON_EXE) $(ROOT)/flow/common/gds_check.py $(ECO_BUILD)/eco.gds $(CORE)
-	$(eco_flow) run RUN_SCRIPT=$(ROOT)/flow/common/write_stage.tcl RUN_LOG_NAME_STEM=6_5_write \
-	  STAGE_DB=$(eco_results)/6_final.odb STAGE_SDC=$(ECO_BUILD)/eco.sdc STAGE_DEF=$(ECO_BUILD)/eco.def \
-	  STAGE_REPORT=$(ECO_BUILD)/eco.rpt STAGE_TIMING=1 STAGE_PARASITICS=extracted \
-	  STAGE_SPEF_SLOW=$(ECO_BUILD)/eco.slow.spef STAGE_SPEF_FAST=$(ECO_BUILD)/eco.fast.spef
-	cp $(eco_results)/6_final.odb $@
+	$(call eco_round,1,$(CORE_BUILD)/final.odb,$(CORE_BUILD)/final.sdc,$(CORE_BUILD)/final.slow.spef,$(CORE_BUILD)/final.fast.spef)
+	round=1; while :; do \
+	  python3 $(core_flow)/eco_rounds.py $(ECO_BUILD)/eco.rpt $$round $(ECO_ROUNDS) $(ECO_EXTRACTED_SETUP); rc=$$?; \
+	  if [ $$rc -eq 1 ]; then break; elif [ $$rc -ne 0 ]; then exit 1; fi; \
+	  previous=$(ECO_BUILD)/round$$round; mkdir -p $$previous; \
+	  cp $(ECO_BUILD)/eco.odb.round $$previous/eco.odb && cp $(ECO_BUILD)/eco.sdc $(ECO_BUILD)/eco.rpt \
+	    $(ECO_BUILD)/eco.slow.spef $(ECO_BUILD)/eco.fast.spef $$previous/ || exit 1; \
+	  round=$$((round + 1)); \
+	  $(call eco_round,$$round,$$previous/eco.odb,$$previous/eco.sdc,$$previous/eco.slow.spef,$$previous/eco.fast.spef) || exit 1; \
+	done
+	mv $(ECO_BUILD)/eco.odb.round $@
 
 BLOCK_TARGETS += core-eco
 .PHONY: core-eco

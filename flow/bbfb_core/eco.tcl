@@ -128,12 +128,25 @@ proc eco_clock_taps {taps} {
   }
 }
 
-set choice [string trim [read [open $::env(ECO_CLOCK_CHOICE)]]]
-if {![string is integer -strict $choice]} {
-  utl::error FLW 412 "eco: the clock choice $::env(ECO_CLOCK_CHOICE) holds no count"
+# The first round edits the tree from the measurements of the routed top;
+# a further round, which starts from the first round's extracted product
+# (core.mk), leaves the tree as it is
+if {$::env(ECO_ROUND) == 1} {
+  set choice [string trim [read [open $::env(ECO_CLOCK_CHOICE)]]]
+  if {![string is integer -strict $choice]} {
+    utl::error FLW 412 "eco: the clock choice $::env(ECO_CLOCK_CHOICE) holds no count"
+  }
+  eco_clock_root $choice
+  eco_clock_taps $::env(ECO_CLOCK_TAPS)
+
+  # Bring each scheduled SRAM whose measured offset strays from plan back
+  # towards it, by its tap net and its tap buffers' size (eco_taps.tcl)
+  source $::env(PROJECT_ROOT)/flow/bbfb_core/eco_taps.tcl
+  eco_tune_taps $::env(ECO_TAPS_SLOW) $::env(ECO_TAPS_FAST) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    $::env(ECO_TAP_WINDOW) $::env(ECO_TAP_REACH) $::env(ECO_TAP_GAIN)
+} else {
+  puts "eco: round $::env(ECO_ROUND) leaves the clock tree as the first round set it"
 }
-eco_clock_root $choice
-eco_clock_taps $::env(ECO_CLOCK_TAPS)
 
 # Take out the fillers and open the global routes
 remove_fillers
@@ -165,6 +178,12 @@ repair_design -slew_margin $margin -cap_margin $margin -verbose
 # barred above. Its new nets are priced on global routes, and on that layout
 # extraction read them 0.16 ns later (+0.012 ns repaired, -0.146 ns
 # extracted), so the margin covers that.
+# The router's own settings for this repair come from the tool folder
+# (ECO_TOOL_TCL): there area weighs little against period, since the ECO
+# repairs only the paths within its margin on a core with room left.
+if {$::env(ECO_TOOL_TCL) ne ""} {
+  source $::env(ECO_TOOL_TCL)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Split each tck net whose edge passes the aim
@@ -173,9 +192,17 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 # (runs/core_centre_units.rst). A larger driver helps little against that
 # much wire, and the legalizer moved one resized driver 130 um away, so a
 # buffer of the chain's cell goes halfway along the net instead. The tree step
-# holds the chain, and the new buffer is held with it.
+# holds the chain, and the new buffer is held with it. The new buffer stands
+# on the free legal site nearest the middle, held there: on the density 0.70
+# neighbour of release 1.4 the legalizer moved one 101 um off the middle, and
+# its net read a 0.090 ns edge against the 0.084 ns target (runs/grades.rst).
+source $::env(PROJECT_ROOT)/flow/bbfb_core/tck.tcl
 set tck_limit $::env(ECO_TCK_SLEW)
 set tck_split 0
+set tck_spans [tck_occupancy 0]
+set tck_fixed_spans [tck_occupancy 1]
+set tck_displaced {}
+set tck_master [[ord::get_db] findMaster $::env(ECO_TCK_CELL)]
 foreach inst [$block getInsts] {
   if {![string match tck_clock_buf* [$inst getName]]} {
     continue
@@ -207,6 +234,30 @@ foreach inst [$block getInsts] {
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     set new [$iterm getInst]
     if {[$iterm isInputSignal]} {
+      # Where the rows are full, as along the pin strip, the buffer takes the
+      # nearest site clear of fixed cells, and the cells under it are
+      # legalized out, as in the tree step
+      set site [tck_legal_site tck_spans $tck_master {*}$middle $::env(TOP_TCK_REACH)]
+      if {$site eq ""} {
+        set site [tck_legal_site tck_fixed_spans $tck_master {*}$middle $::env(TOP_TCK_REACH)]
+        if {$site eq ""} {
+          utl::error FLW 413 "eco: no site clear of fixed cells within $::env(TOP_TCK_REACH) um of $middle for [$new getName]"
+        }
+      }
+      lassign $site site_x site_y orient
+      $new setOrient $orient
+      $new setLocation $site_x $site_y
+      $new setPlacementStatus FIRM
+      set box [$new getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $new && ![$other isFixed] && ![[$other getMaster] isBlock] && [$other isPlaced]
+            && [$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]
+            && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+          lappend tck_displaced [$other getName]
+        }
+      }
+      set middle [list [ord::dbu_to_microns $site_x] [ord::dbu_to_microns $site_y]]
       set_dont_touch [get_cells [$new getName]]
       set_dont_touch [get_nets [list [[[$inst findITerm X] getNet] getName] [[[$new findITerm X] getNet] getName]]]
       puts [format "eco: %s drives a %.3f ns edge, %s goes at %.1f %.1f" [$inst getName] $edge [$new getName] {*}$middle]
@@ -214,7 +265,7 @@ foreach inst [$block getInsts] {
   }
   incr tck_split
 }
-puts "eco: $tck_split tck nets split"
+puts "eco: $tck_split tck nets split, [llength $tck_displaced] cells to move from under the new buffers"
 
 # Drive each listed SRAM input from a buffer right below its pin
 # Sign-off's extraction reads a slower edge at the end of a long wire along
@@ -292,65 +343,96 @@ foreach sram [$block getInsts] {
 }
 puts "eco: [llength $side_cells] cells beside the fill-table SRAMs' side edges move out"
 
-# Hold every cell that the repair left alone
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && $name ni $side_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set added [expr {[llength [$block getInsts]] - [llength $held]}]
-puts "eco: held [llength $held] cells; the repair added or resized the rest of the movable ones"
-
-# Legalize the new and resized cells
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off each net whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Hold every cell that the repair left alone, legalize the new and resized
+# ones, and take the wires off each net whose pins changed or moved
+proc eco_legalize {masters signatures free} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED" && $name ni $free} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
-    incr touched
-    puts "eco: reroute $name"
   }
+  puts "eco: held [llength $held] cells; the repair added or resized the rest of the movable ones"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+      puts "eco: reroute $name"
+    }
+  }
+  puts "eco: $touched nets to route again"
+
+  # Fill the rows with decap ahead of the router, as the route stage does
+  filler_placement -prefix DECAP_ $::env(TOP_DECAP_CELLS)
+  global_connect
 }
-puts "eco: $touched nets to route again"
 
-# Fill the rows with decap ahead of the router, as the route stage does
-filler_placement -prefix DECAP_ $::env(TOP_DECAP_CELLS)
-global_connect
-
-# Close the global routes and route in detail
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-
-# Repair antennas on the new wires and route again
-# Each round keeps 30% below the ratio, as the global-route hook does.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+# Close the global routes, route in detail, and repair antennas on the new
+# wires, each round keeping 30% below the ratio as the global-route hook does
+proc eco_route {} {
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # Route again from the routed wires while violations are left, as the
+  # route stage does (post_drt.tcl)
+  for {set call 1} {$call <= $::env(TOP_ROUTE_MORE_CALLS)} {incr call} {
+    set count [eco_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    if {$count == 0} {
+      break
+    }
+    puts "eco: $count route violations left, further call $call of $::env(TOP_ROUTE_MORE_CALLS)"
+    detailed_route {*}$route_args
+  }
+  puts "eco: [eco_route_violations $::env(REPORTS_DIR)/eco_route_drc.rpt] route violations left"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Count the violations in the router's report
+proc eco_route_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 414 "eco: no violation report $report"
+  }
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+eco_legalize $masters $signatures [concat $side_cells $tck_displaced]
+eco_route
 
 # Fill the rows again and join every cell to the supplies
 filler_placement $::env(FILL_CELLS)

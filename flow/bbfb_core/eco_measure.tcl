@@ -71,3 +71,65 @@ puts $out [format "%s %.4f %.4f %.4f %d %.4f" $corner $plan $low $high [llength 
 close $out
 puts [format "eco: %s corner, port registers %.3f to %.3f ns against %.2f, %d root delay buffers of %.3f ns each" \
   $corner $low $high $plan [llength $buffers] $delay]
+
+# The scheduled SRAMs' offsets, for the ECO's choice of their taps
+# Each offset counts from the mean latest edge of the top's registers that the
+# schedule leaves free, as the clock targets count it; the lanes, seen as
+# timing views, are left out. Writes one line a scheduled pin:
+#   pin offset plan
+source $::env(PROJECT_ROOT)/constraints/skew_schedule.tcl
+set corner_index [expr {$corner eq "slow" ? 0 : 1}]
+set patterns {}
+set offset_entries {}
+foreach {name owner endpoints kind plans} $skew_schedule {
+  if {$owner ne "bbfb_core"} {
+    continue
+  }
+  lappend patterns {*}$endpoints
+  if {$kind eq "offset"} {
+    lappend offset_entries [list $endpoints [lindex $plans $corner_index]]
+  }
+}
+proc eco_scheduled {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "bbfb_lane"} {
+    continue
+  }
+  if {![eco_scheduled [get_full_name $pin] $patterns]} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      utl::error FLW 436 "eco: no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 434 "eco: no unscheduled register clock pins"
+}
+set mean [expr {$sum / $count}]
+set out [open $::env(ECO_MEASURE_TAPS) w]
+set measured 0
+foreach entry $offset_entries {
+  lassign $entry endpoints plan
+  foreach iterm [clock_endpoint_pins $endpoints] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set offset [expr {[eco_late $name] - $mean}]
+    puts $out [format "%s %.4f %.4f" $name $offset $plan]
+    puts [format "eco: %s corner, %s offset %.3f ns against %.2f" $corner $name $offset $plan]
+    incr measured
+  }
+}
+close $out
+if {$measured == 0} {
+  utl::error FLW 435 "eco: no scheduled offset endpoint in the top"
+}
