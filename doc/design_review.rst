@@ -325,9 +325,9 @@ of the top-level testbench.
        CLK_S path at the faster grade.
      - sign-off timing of ``bbfb_core_130`` and ``make flat-timing`` at the
        130 MHz grade, which reads revision 0.1.4
-     - Run. On release 1.4's layout sign-off at 130 MHz gives +0.446 ns of
-       setup, and ``make flat-timing`` at 130 MHz gives +0.176 ns, +0.518 ns
-       across the lane boundary (record_1, ``runs/grades.rst``). Timing
+     - Run. On release 1.4's layout sign-off at 130 MHz gives +0.436 ns of
+       setup, and ``make flat-timing`` at 130 MHz gives +0.194 ns, +0.518 ns
+       across the lane boundary (release_12, ``runs/release.rst``). Timing
        with sign-off's extraction and revision 0.1.4 together was not run.
    * - G2
      - The functional constraints stop with an error unless
@@ -353,8 +353,9 @@ of the top-level testbench.
      - the release run of release 1.4, ``make -k signoff`` with the release
        bars
      - Run. The layout of core_grade_7 signs off at both levels of both
-       grades (record_1), and the release run builds it again from a clean
-       clone (``runs/release.rst``).
+       grades (record_1), and with the ECO of commit b95de20 the release run
+       release_12 builds it again from a clean clone and signs it off at
+       both levels of both grades (``runs/release.rst``).
    * - G4
      - The lane's port budgets give the top 5.0 ns of each path to the lane
        pins and 3.0 ns of the synchronized resets, but the top takes about
@@ -401,4 +402,6 @@ of the top-level testbench.
      - sign-off of ``bbfb_lane_130`` and ``bbfb_core_130``
      - Run. ``bbfb_lane_130`` and ``bbfb_core_130`` give SIGNOFF PASS on
        the release layout with every check, power 12.245 mW and 68.642 mW at
-       the typical corner and IR drop 0.089% and 0.116% (record_1).
+       the typical corner and IR drop 0.089% and 0.116% (record_1); in the
+       release run release_12, with the record check comparing, 12.245 mW
+       and 68.608 mW, IR drop 0.089% and 0.097%.

@@ -20,9 +20,10 @@ same too. Only the length of the cycle differs. The "Interface" page ("Speed
 grades") gives the reason for each budget.
 
 The measured figures on this page are release 1.4's. They come from the
-layout of run core_grade_7, which the top's flow of commit 0242d18 built, and
-from its sign-off at both grades in run record_1
-(``runs/signoff_bbfb_core.rst``, ``runs/signoff_bbfb_lane.rst``). The figures
+layout of run core_grade_7, which the top's flow of commit 0242d18 built,
+with the ECO of commit b95de20 (core_eco_30), and from its sign-off at both
+grades in the release run release_12 (``runs/signoff_bbfb_core.rst``,
+``runs/signoff_bbfb_lane.rst``). The figures
 describe the top as handed off, after its ECO, and the lane, whose layout is
 still that of the lane's run lane_rc_3 of release 1.2. Setup slacks and IR
 drop are given at both grades, because they change with the period. Hold
@@ -38,11 +39,13 @@ beside the inner SRAMs, the logic that serves one fill-table SRAM's inputs
 moves to that SRAM after global placement, and the ``tck`` buffers stand on
 held legal sites. The tree step aims the root delay on plan, and the ECO
 chooses the root delay change from the port registers that it measures on
-the extracted wires. In core_grade_7 the ECO made no clock change, split no
-``tck`` net and moved no cell. Its setup repair found no path within its
-0.2 ns margin. Its slew and capacitance repair resized 31 cells of the routed
-top and added 17 buffers on 15 nets, and its antenna repair added four
-diodes. Sentences that name release 1.3 (release_9) give its figures for
+the extracted wires, and edits the taps of SRAMs whose measured offsets
+stray. On core_grade_7 the ECO made no root delay change, gave the taps of
+``u_ram2`` and ``u_ram3`` an ``sg13g2_buf_4``, split no ``tck`` net and moved
+no cell. Its setup repair found no path within its 0.2 ns margin, so one
+round served. Its slew and capacitance repair resized 33 cells of the routed
+top and added 17 buffers on 15 nets, and its antenna repair added two diodes
+and led the other nets that broke the rule up a layer (jumpers). Sentences that name release 1.3 (release_9) give its figures for
 comparison.
 
 Outline
@@ -265,7 +268,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop of release 1.4 (record_1), worst drop
+.. list-table:: Static IR drop of release 1.4 (release_12), worst drop
    :header-rows: 1
 
    * - Level
@@ -275,8 +278,8 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.107% (1.29 mV)
-     - 0.116% (1.40 mV)
+     - 0.076% (0.91 mV)
+     - 0.082% (0.98 mV)
      - 1.5%
    * - ``bbfb_core``
      - VSS
@@ -295,13 +298,17 @@ activity of the sustained workload.
      - 1.5%
 
 The drop grows with the grade because the workload draws more power at
-7.692 ns. At both grades the top's worst VDD drop lies in the pin strip under
-``u_ram2`` at x = 3448 um, and its worst VSS drop in the band at x = 2829 um,
-beside the west edge of ``u_ram2``. Release 1.3 (release_9, 120 MHz) read
-0.098% (VDD) and 0.114% (VSS) at the top.
+7.692 ns. The top's worst VDD drop lies in the pin strip at the centre of the
+band, at the scheduler's sample registers (x = 2388 um at 120 MHz and
+2321 um at 130 MHz), and its worst VSS drop in the band at x = 2829 um,
+beside the west edge of ``u_ram2``. Before the ECO gave the taps of
+``u_ram2`` and ``u_ram3`` an ``sg13g2_buf_4`` in place of an
+``sg13g2_buf_16`` (record_1), the worst VDD drop was 0.107% and 0.116%, in
+the pin strip under ``u_ram2`` at x = 3448 um. Release 1.3 (release_9,
+120 MHz) read 0.098% (VDD) and 0.114% (VSS) at the top.
 
-Added up, no cell of the block sits more than 0.19% (VDD) or 0.14% (VSS)
-from its rail's value at the block's pins at 120 MHz, or 0.21% and 0.15% at
+Added up, no cell of the block sits more than 0.16% (VDD) or 0.14% (VSS)
+from its rail's value at the block's pins at 120 MHz, or 0.17% and 0.15% at
 130 MHz. The top's figure counts each lane as one load with the power of the
 lane's own sign-off, so it is an estimate where it reaches the lanes. The
 chip grid's own drop up to the block's pins is outside the 3%, and you need
@@ -363,7 +370,7 @@ and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
 corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
 extraction takes each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.4, core_grade_7 (the lane of lane_rc_3)
+.. list-table:: Clock trees of release 1.4, core_grade_7 with the ECO core_eco_30 (the lane of lane_rc_3), release_12
    :header-rows: 1
 
    * - Figure
@@ -377,20 +384,20 @@ extraction takes each via layer's resistance from the technology LEF.
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.722 ns
+     - 2.725 ns
      - 1.160 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.383 ns
-     - 0.175 ns
+     - 0.386 ns
+     - 0.176 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.492 to 2.558 ns
+     - 2.491 to 2.558 ns
      - 1.041 to 1.061 ns
    * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.747 to -0.521 ns
-     - -0.301 to -0.198 ns
+     - -0.705 to -0.511 ns
+     - -0.289 to -0.193 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
      - -0.630 ns
@@ -400,14 +407,16 @@ Every figure lies within its plan. The ECO measured the routed top's port
 registers at 2.492 to 2.557 ns at the slow corner and 1.041 to 1.061 ns at
 the fast corner, with four root delay buffers of 0.110 ns (slow) and
 0.047 ns (fast) each. It found the tree as built nearest plan at both
-corners and left it as it was. The ECO does not adjust the fill-table SRAM
-taps, which the tree step sets on global-route estimates. At the slow corner
-the earliest table SRAM stands at -0.747 ns, 3 ps inside its window. In
+corners and left it as it was. It also measured the fill-table SRAMs, whose
+taps the tree step sets on global-route estimates, at -0.749 to -0.520 ns
+(slow) and -0.302 to -0.198 ns (fast), and gave the taps of ``u_ram2`` and
+``u_ram3``, 0.149 and 0.114 ns from plan, an ``sg13g2_buf_4`` in place of
+their ``sg13g2_buf_16``. The earliest table SRAM now stands at -0.705 ns. In
 release 1.3 the ECO took one root delay buffer out by a committed setting,
 and release_9 read its port registers at 2.442 to 2.621 ns and its table
 SRAMs at -0.681 to -0.577 ns at the slow corner. The skew outside the
-schedule is 0.383 ns at the slow corner, within the 0.7 ns of the
-specification, and 0.271 ns over the top's own registers.
+schedule is 0.386 ns at the slow corner, within the 0.7 ns of the
+specification, and 0.274 ns over the top's own registers.
 
 The "Skew schedule" lists the intentional offsets inside the block. It is the
 same at both grades, with the sample and kick registers planned at 2.50 ns
@@ -472,18 +481,19 @@ clock insertion delay is inside both budgets, so you balance neither
 neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and release 1.4's sign-off (record_1) meets them at both
+``clk_s`` pin, and release 1.4's sign-off (release_12) meets them at both
 corners at both grades. The table gives the worst slack of the port paths in
 functional mode from the sign-off's table of endpoint slacks. That table
 keeps only the worst path into each register. A timing run outside the
-project's checks, on the ECO product of core_grade_7 with the flow's
-libraries and parasitics, timed every path from and to each port class at
-both corners and grades. It found each class's worst slack within 0.08 ns of
-the table's, mostly at the same ports. The worst sample setup path runs from
-``smp_rev`` into ``u_counter.skid_keep``, and the worst kick setup path ends
-at ``kick_data[6]``.
+project's checks, on the first ECO product of core_grade_7 (record_1) with
+the flow's libraries and parasitics, timed every path from and to each port
+class at both corners and grades. It found each class's worst slack within
+0.08 ns of the table's, mostly at the same ports; it was not run again on
+core_eco_30. The worst sample setup path runs from ``smp_rev`` into
+``u_counter.skid_keep``, and the worst kick setup path ends at
+``kick_data[12]``.
 
-.. list-table:: Port timing from the ``clk_s`` pin, release 1.4 (record_1)
+.. list-table:: Port timing from the ``clk_s`` pin, release 1.4 (release_12)
    :header-rows: 1
 
    * - Check
@@ -497,14 +507,14 @@ at ``kick_data[6]``.
      - +1.021 ns
      - +2.862 ns
    * - Sample hold slack
-     - +0.957 ns
+     - +0.958 ns
      - +0.452 ns
-     - +0.957 ns
+     - +0.958 ns
      - +0.452 ns
    * - Kick setup slack
-     - +1.087 ns
+     - +1.077 ns
      - +2.959 ns
-     - +0.446 ns
+     - +0.436 ns
      - +2.318 ns
    * - Kick hold slack
      - +2.735 ns
@@ -514,8 +524,8 @@ at ``kick_data[6]``.
 
 Every setup slack is 0.641 ns smaller at 130 MHz, and the hold slacks do not
 change. On release 1.4's layout the kicks settle at the north pins no later
-than 3.196 ns after the edge at the slow corner. That time does not depend on
-the period, so the kick path keeps 0.446 ns of its 3.642 ns at 130 MHz. Each
+than 3.206 ns after the edge at the slow corner. That time does not depend on
+the period, so the kick path keeps 0.436 ns of its 3.642 ns at 130 MHz. Each
 sample input has a chain of delay cells that covers the tree's insertion
 delay for hold. In release 1.4, 257 of the top's 302 hold buffers lie on the
 paths from the sample inputs, and all 302 take 1.73% of its cell area. The
@@ -591,12 +601,12 @@ rounded to 0.1 ns. The table gives each grade's figures in functional mode.
      - 4.0 ns
      - 3.7 ns
 
-Release 1.4's sign-off (record_1) meets each of these budgets. The table
+Release 1.4's sign-off (release_12) meets each of these budgets. The table
 gives the worst slack of each class in functional mode from the sign-off's
 table of endpoint slacks. For the reset inputs it is the margin against the
 half-period budget, and they have no hold check.
 
-.. list-table:: Other port timing, release 1.4 (record_1)
+.. list-table:: Other port timing, release 1.4 (release_12)
    :header-rows: 1
 
    * - Ports
@@ -604,24 +614,24 @@ half-period budget, and they have no hold check.
      - Setup, slow, 130 MHz
      - Hold, fast, both grades
    * - ``s_axi_*`` inputs
-     - +3.701 ns
-     - +2.419 ns
+     - +3.625 ns
+     - +2.343 ns
      - +0.318 ns
    * - ``s_axi_*`` outputs
-     - +4.871 ns
-     - +3.589 ns
+     - +4.872 ns
+     - +3.590 ns
      - +0.116 ns
    * - ``scan_in``
-     - +1.026 ns
-     - +0.685 ns
-     - +0.570 ns
+     - +1.049 ns
+     - +0.708 ns
+     - +0.571 ns
    * - ``scan_out``
-     - +1.008 ns
-     - +0.667 ns
-     - +0.345 ns
+     - +0.995 ns
+     - +0.654 ns
+     - +0.331 ns
    * - ``rst_s_n``, ``rst_cfg_n``
-     - +2.279 ns
-     - +1.979 ns
+     - +2.215 ns
+     - +1.915 ns
      -
 
 In functional mode the scan ports are timed only so that they need no
@@ -748,13 +758,13 @@ extracted wires exceeds 0.080 ns with a buffer halfway along it, and in
 core_grade_7 it split none. ``make clock-targets-tck`` measured the net in
 shift mode on the extracted wires of the ECO product of core_grade_7, and
 every edge on the way stays within the tree's aim for clock pins (0.084 ns
-at the slow corner). The largest, 0.073 ns, is at the inputs of
-``tck_clock_buf18159`` under ``u_ram2`` and of ``tck_clock_buf18156``, the
-first buffer in the centre of the band. In release 1.3 the chain had
+at the slow corner). The largest, 0.074 ns, is at the input of
+``tck_clock_buf18159`` under ``u_ram2``, and the next, 0.073 ns, at that of
+``tck_clock_buf18156``, the first buffer in the centre of the band. In release 1.3 the chain had
 13 buffers, two of them from splits in the ECO, and its largest edge was
 0.078 ns.
 
-.. list-table:: TCK from the ``tck`` pin, release 1.4 (core_grade_7)
+.. list-table:: TCK from the ``tck`` pin, release 1.4 (core_eco_30, release_12)
    :header-rows: 1
 
    * - Figure
@@ -764,13 +774,13 @@ first buffer in the centre of the band. In release 1.3 the chain had
      - 2.077 ns, 0.027 ns edge
      - 0.841 ns, 0.012 ns edge
    * - Largest edge at a buffer input on the way
-     - 0.073 ns
+     - 0.074 ns
      - 0.032 ns
    * - TCK insertion at the top's registers, mean
-     - 4.331 ns
-     - 1.785 ns
+     - 4.329 ns
+     - 1.784 ns
    * - TCK insertion at the top's registers, largest
-     - 4.487 ns
+     - 4.490 ns
      - 1.877 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
@@ -935,23 +945,25 @@ What was not checked
 --------------------
 
 These points are open, or no check of the project covers them in release 1.4
-(core_grade_7, record_1).
+(core_grade_7 with the ECO core_eco_30, release_12).
 
-* The tree step still sets the fill-table SRAM taps on global-route
-  estimates, and the ECO chooses only the root delay from measurement, not
-  the taps. At the slow corner one table SRAM lands at -0.747 ns, 3 ps inside
-  its window of -0.75 to -0.45 ns. A new layout of the top needs its clock
-  targets measured again after the ECO.
-* The neighbouring run at placement density 0.70 (core_grade_12, with its
-  ECO core_eco_28) routes clean and meets setup and hold after the ECO, but
-  misses two clock targets at the slow corner. One table SRAM's offset reads
-  -0.433 ns, 17 ps outside its window, because the ECO does not adjust the
-  taps. The ``tck`` chain's largest edge reads 0.090 ns against 0.084 ns,
-  after the ECO split one net. Its flat timing at 130 MHz reads -0.230 ns of
-  setup. The neighbours at four and eight threads give the layout of
-  core_grade_7 byte for byte, and density 0.80 routes clean and meets every
-  clock target (``runs/grades.rst``). A netlist or settings change may
-  therefore need another try.
+* The tree step sets the fill-table SRAM taps on global-route estimates, and
+  the ECO edits a tap whose offset, measured on the extracted wires, lies
+  more than 0.10 ns from plan. On core_grade_7 it gave two taps a smaller
+  buffer (core_eco_30), and the table SRAMs lie from -0.705 to -0.511 ns at
+  the slow corner. Neither step weighs the SRAM's clock edge against its
+  slew limit: on the density 0.70 neighbour ``u_table.u_ram3``'s edge reads
+  0.641 ns in sign-off against 0.595 ns (grade_probe_5), behind an
+  ``sg13g2_buf_8`` tap and repeater on 1,926 um of wire. A new layout of the
+  top needs its clock targets and sign-off run again after the ECO.
+* Every neighbouring run of core_grade_7 (four and eight threads, placement
+  density 0.70 and 0.80) routes clean, meets setup and hold in the flow's
+  final report after the ECO, and passes every clock and tck target with the
+  committed settings (``runs/grades.rst``). The density 0.70 neighbour needed
+  two ECO rounds (+0.135 ns), reads -0.363 ns of functional setup in the
+  project's flat timing at 130 MHz (to ``scan_out[0]``), and fails sign-off's
+  electrical check on the SRAM clock edge above. A netlist or settings
+  change may therefore need another try.
 * The band routes with little margin. In the global route of core_grade_7
   the busiest strip cut, at the east edge of ``u_ram1``, carries 118 nets
   against the router's capacity of 90 (138 in release 1.3). Over the same
@@ -967,11 +979,11 @@ These points are open, or no check of the project covers them in release 1.4
   its budgets, and only the flat timing across the lane boundary holds these
   paths (+1.159 ns at 120 MHz, +0.518 ns at 130 MHz).
 * Timing across the lane boundaries rests on the project's own flat timing
-  script (``make flat-timing``). On core_grade_7 it passes in both modes at
-  both corners at both grades. Functional setup at the slow corner is
-  +0.517 ns at 120 MHz and +0.176 ns at 130 MHz, and functional hold at the
-  fast corner +0.063 ns. Shift setup is +2.198 ns (slow) and hold +0.099 ns
-  (fast) at both grades. The routed netlists that it reads keep the antenna
+  script (``make flat-timing``). On release 1.4's layout it passes in both
+  modes at both corners at both grades. Functional setup at the slow corner
+  is +0.535 ns at 120 MHz and +0.194 ns at 130 MHz, and functional hold at
+  the fast corner +0.063 ns. Shift setup is +2.125 ns (slow) and hold
+  +0.100 ns (fast) at both grades. The routed netlists that it reads keep the antenna
   diodes.
 * Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. Timing
   with sign-off's extraction and revision 0.1.4 was not run on this layout.
@@ -981,8 +993,8 @@ These points are open, or no check of the project covers them in release 1.4
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. Run ``make handoff``
-  and ``make handoff-readback`` after it. The hand-off views of
-  core_grade_7 were not read back in record_1.
+  and ``make handoff-readback`` after it. The release run release_12 did,
+  and the views read back with a widest gap of 0.014 ns.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,

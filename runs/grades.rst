@@ -153,9 +153,10 @@ ECO product was byte for byte release 1.3's (eco_measure_1). On core_grade_7
 the tree step left the port registers at 2.492 to 2.557 ns and 1.041 to
 1.061 ns, and the ECO chose no change; on the density 0.80 neighbour it also
 chose none (2.462 to 2.543 ns). The SRAM taps are still tuned on global-route
-estimates, and the ECO does not move them: on core_grade_7 the table SRAMs
-came out at -0.747 to -0.521 ns against -0.60 +- 0.15 ns at the slow corner,
-the earliest 3 ps inside its window. This part stays open.
+estimates: on core_grade_7 the table SRAMs came out at -0.747 to -0.521 ns
+against -0.60 +- 0.15 ns at the slow corner, the earliest 3 ps inside its
+window. The ECO now measures each table SRAM's offset on the extracted wires
+and edits the taps that stray (core_eco_30 and the next section).
 
 The tck chain. Each buffer now stands on the free legal site nearest its
 point on the strip's centre line and is held there (FIRM), so the repair and
@@ -222,11 +223,15 @@ Neighbouring runs
        clean at c44b32f with one further call (core_grade_12)
      - final -1.115 / +0.103 ns; after the ECO without timing repair
        -1.065 ns, with it and no margin -0.146 ns (core_eco_27), with the
-       0.2 ns margin +0.025 / +0.102 ns (core_eco_28)
-     - FAIL at the slow corner: a table SRAM at -0.433 ns (window -0.75 to
-       -0.45 ns), tck edge 0.090 ns (aim 0.084 ns) after the ECO split one
-       net. Port registers 2.396 / 0.997 ns, skew 0.215 / 0.111 ns, 299
-       hold buffers (1.67%) pass. Flat timing at 130 MHz -0.230 ns
+       0.2 ns margin +0.025 / +0.102 ns (core_eco_28); with the ECO of
+       commit b95de20 +0.135 / +0.102 ns after two rounds (core_eco_34)
+     - after core_eco_28, FAIL at the slow corner: a table SRAM at
+       -0.433 ns (window -0.75 to -0.45 ns), tck edge 0.090 ns (aim
+       0.084 ns) after the ECO split one net. After core_eco_34 every
+       figure passes: table SRAMs -0.684 to -0.609 / -0.270 to -0.228 ns,
+       port registers 2.424 / 1.009 ns at worst, skew 0.238 / 0.106 ns, 299
+       hold buffers (1.61%), tck edge 0.080 ns. Flat timing at 130 MHz
+       -0.230 ns after core_eco_28 and -0.363 ns after core_eco_34
 
 The density 0.70 neighbour's extracted timing fell far below its global
 route estimate: the reorder buffer's release path, an ``sg13g2_a22oi_1`` and
@@ -247,6 +252,131 @@ the slow corner (``u_counter.group_sequence[1]`` to
 ``u_reorder.release_q[31]``, the path that the ECO repaired), and record,
 since ``runs/signoff.csv`` holds the release layout's figures. Hold is
 +0.100 ns, power 69.04 mW at the typical corner and IR drop 0.103%.
+
+Signed off again at 130 MHz after core_eco_34 (grade_probe_5), the density
+0.70 neighbour meets setup (+0.177 ns) and hold (+0.100 ns) in every mode and
+corner, and passes 29 checks. It fails two. Electrical: ``u_table.u_ram3``'s
+clock pin sees a 0.641 ns edge at the slow corner against its limit of
+0.595 ns (0.517 against 0.476 ns typical, 0.425 against 0.380 ns fast). Its
+tap, chosen in the tree step, is an ``sg13g2_buf_8`` and a repeater of the
+same cell on 1,926 um of wire, and the tap choice does not weigh the SRAM's
+clock edge. The flow's own extraction already reads that edge at 0.681 ns on
+the final database, where sign-off passed it before the ECO, and at 0.776 ns
+after the ECO, whose route moved the wire (0.245 to 0.255 pF behind the
+repeater). A draft of the ECO that also weighed the edge found no tap edit,
+of move or size, that brings it within its limit on the flow's extraction
+and keeps the offsets within 0.15 ns, and it was not kept. Record: the layout
+differs from the release's (cell area 262,653 um2, wire 2.014 m, setup
++0.177 ns). Power is 69.33 mW and IR drop 0.095%.
+
+The ECO's SRAM taps, tck split and rounds
+-----------------------------------------
+
+The density 0.70 neighbour missed two clock targets because the ECO
+adjusted only the root delay, and the tck buffer that it added was moved
+101 um off its point by the legalizer. Three changes to the ECO stage, in
+commit b95de20, follow from what each run below showed.
+
+SRAM taps from measurement. ``eco_measure.tcl`` also writes each table
+SRAM's offset, counted as the clock targets count it, one corner a session
+on the extracted wires. For an SRAM further than 0.10 ns from plan at either
+corner (two thirds of the schedule's tolerance), ``eco_taps.tcl`` reads in
+the ECO session the change of arrival that each edit makes: the tap buffer's
+input moved to a tree net with a pin within 30 um of it, and the tap
+buffers' size (``sg13g2_buf_4``, ``_8``, ``_16``). It adds each change to the
+measured offsets and keeps the edit that comes nearest plan at both corners,
+if it gains 0.02 ns. Among edits that land within the window, one that keeps
+the size goes first, since a new size moves the buffer's pins and the router
+then draws the long tap wire anew.
+
+The tck split. The ECO's new tck buffer takes the free legal site nearest the
+middle of its net, or the nearest site clear of fixed cells with the cells
+under it moved out, and is held there. On the density 0.70 neighbour the
+strip's rows had no free site within 60 um of the middle, and the fallback
+placed it about 5 um from the middle.
+
+Rounds. The setup repair prices its new nets on global routes, and the
+router can draw them much longer through the crowded strip rows. While the
+flow's final report of a round reads setup below 0.05 ns or a hold miss, a
+further round repairs setup from that round's extracted products, up to three
+rounds (``eco_rounds.py``). The aim of 0.05 ns covers sign-off's extraction,
+which read 0.039 ns less than the flow's on this neighbour (grade_probe_4
+against core_eco_28). Each round's detailed route takes up to three further
+calls while violations are left, as the route stage does. The router's own
+setting for the repair (``tools/pnr_eco.tcl``) prices area low, since the
+ECO repairs only paths within its margin on a core with a third of its cell
+area free.
+
+.. list-table:: ECO runs on the density 0.70 neighbour (core_grade_12) and on core_grade_7
+   :header-rows: 1
+
+   * - Run
+     - Change tried
+     - Result
+   * - core_eco_30
+     - taps from measurement and the held tck site, on core_grade_7
+     - ``u_ram2`` (-0.749 / -0.302 ns) and ``u_ram3`` (-0.714 / -0.286 ns)
+       get an ``sg13g2_buf_4`` tap buffer, foreseen at -0.691 and -0.593 ns
+       at the slow corner. The table SRAMs then read -0.705 to -0.511 /
+       -0.289 to -0.193 ns, every other clock and tck figure as before.
+       Final report +0.439 / +0.118 ns. Sign-off at 130 MHz SIGNOFF PASS,
+       +0.436 / +0.116 ns
+   * - core_eco_31
+     - the same on core_grade_12, in one round
+     - the first try stopped: no free site for the tck buffer (the fallback
+       over placed cells was then added). Then ``u_ram0`` (-0.458 / -0.177
+       ns) moved its tap one level up the tree with a smaller buffer, the
+       table SRAMs read -0.665 to -0.606 ns and the tck edge 0.076 ns, every
+       clock target passing, but the final report read -0.126 ns of setup
+       (``u_reorder.entry_q[5][23]``) after a repair that read +0.201 ns at
+       its margin
+   * - (not recorded as a run)
+     - extraction inside the ECO session to judge the round
+     - the same extracted wires read +0.071 ns there, with the repair's
+       estimates still loaded. A round is therefore judged by the flow's
+       final report in a session of its own
+   * - core_eco_32
+     - rounds, the router's default price of area
+     - round 2's repair stopped at -0.091 ns after ten resizes, as further
+       steps gained less than they cost; its route then cycled at 25 to 27
+       Metal5 violations and was stopped
+   * - core_eco_33
+     - area priced low in the repair
+     - round 1's repair made 42 resizes, and the router drew ``u_ram0``'s
+       1,060 um tap wire anew with its clock spacing through the crowded
+       Metal5 over the band: 14 shorts, which three further calls left at 13.
+       Extraction refused the layout
+   * - core_eco_34
+     - an edit that keeps the size goes first (commit b95de20)
+     - ``u_ram0`` moves its tap one level up the tree and keeps its
+       ``sg13g2_buf_16``, foreseen at -0.654 / -0.253 ns. Round 1 routes
+       clean at +0.003 ns, round 2 repairs and routes clean at +0.135 /
+       +0.102 ns. Table SRAMs -0.684 to -0.609 / -0.270 to -0.228 ns, port
+       registers 2.424 to 2.515 / 1.009 to 1.059 ns, skew 0.238 / 0.106 ns,
+       299 hold buffers (1.61%), tck edge 0.080 ns: every clock and tck
+       target passes
+
+The repair's first round is not stable in what it does: on the same layout
+it inserted 699 buffers in one run (core_eco_31), made 42 resizes with the
+low area price (core_eco_33), and inserted 780 buffers once the tap edit
+differed (core_eco_34). The rounds judge what it leaves on extracted wires,
+whatever it did.
+
+With commit b95de20 the ECO was run again on every neighbour of
+core_grade_7. At four and eight threads (core_eco_35 and core_eco_37) its
+DEF is byte for byte core_eco_30's. At density 0.80 (core_eco_36) it edits
+no tap and repairs nothing, +0.491 / +0.113 ns, table SRAMs -0.697 to -0.634
+/ -0.299 to -0.256 ns, tck edge 0.073 ns. Each neighbour now routes clean,
+meets setup and hold in the flow's final report after the ECO, and passes
+every clock and tck target, with the committed settings and nothing chosen by
+hand. Timed flat at 130 MHz with the kit's Liberty 0.1.4 (``make
+flat-timing``), the density 0.70 neighbour reads -0.363 ns of setup from
+``u_table.output_q[0][1]`` to the ``scan_out[0]`` output in the functional
+mode (the project's own half-period budget on scan ports, 3.7 ns), and
+-0.115 ns across a lane boundary, from ``out_tag`` of ``u_lane1`` into
+``u_reorder.entry_q[5][23]``, the reorder buffer's decode through the strip
+rows that the ECO repaired. The neighbour condition asks for the flow's final
+report, which meets it; the probe sign-off is below.
 
 Sign-off of the layout
 ----------------------
@@ -302,6 +432,27 @@ four-state reset check pass.
 The release run release_11 built commit 23e19b6 from a clean clone and
 reproduced this layout byte for byte, with the same sign-off figures under
 the release bars (``runs/release.rst``).
+
+The release run release_12 built commit b95de20 from a clean clone. Its final
+DEF is core_grade_7's and its ECO DEF core_eco_30's, byte for byte, and it
+gave SIGNOFF PASS at both levels of both grades under the release bars, the
+record check comparing with record_1: the top at +0.995 ns (120 MHz) and
++0.436 ns (130 MHz) of setup, +0.116 ns of hold, 63.33 and 68.61 mW. The
+project's flat timing reads +0.535 and +0.194 ns of functional setup, and
+every clock target, tck figure and script passes (``runs/release.rst``).
+
+Antenna probe
+-------------
+
+Sign-off's antenna check and the kit's antenna deck count a diode on a net
+even where only a higher metal joins it to the gate, so a wire into a lane's
+pin can pass them while it breaks the rule on the lower layers during
+manufacture. A copy of the kit's deck, made at run time outside the
+repository, counts at each layer only a diode that the wires up to that layer
+reach, and holds every other net to the ratio of 200. Run with
+KLayout on the top's GDS of core_eco_30, lanes included (antenna_probe_1, 9
+minutes), it reported no antenna violation on any layer. The probe is not a
+project check and does not run in ``make signoff``.
 
 Not run
 -------

@@ -4,12 +4,64 @@ Releases
 Release 1.4
 -----------
 
+The release run release_12 took a clean clone of commit b95de20 with an
+empty ``build/`` and ran ``make -k signoff SIGNOFF_FLAGS=--release`` alone,
+then ``make handoff``, ``make handoff-readback`` and ``make
+handoff-readback-selftest``. The sign-off took 50 minutes (04:56 to 05:46)
+and built both levels from synthesis at seven threads. The commit is tagged
+``v1.4``.
+
+The lane's final DEF is byte for byte that of release 1.3 (sha256
+243b008f...). The top's final DEF is byte for byte core_grade_7's (md5
+96d3f513), and its ECO DEF that of core_eco_30 and of the ECO on the
+neighbours at four and eight threads (md5 951e4066). The ECO chose no root
+delay change, gave the taps of ``u_ram2`` and ``u_ram3`` an ``sg13g2_buf_4``,
+found no path within its setup margin and stopped after one round (+0.439 /
++0.118 ns in the flow's final report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks, setup +1.316 ns, hold +0.112 ns
+   * - ``signoff run signoff/bbfb_lane_130.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks, setup +0.675 ns, hold +0.112 ns
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks, setup +0.995 ns, hold +0.116 ns, power
+       63.325 mW, IR drop 0.089%
+   * - ``signoff run signoff/bbfb_core_130.toml -j 8 --release``
+     - SIGNOFF PASS, 31 checks, setup +0.436 ns, hold +0.116 ns, power
+       68.608 mW, IR drop 0.097%
+   * - the project's scripts (``signoff-scripts``)
+     - every figure PASS: both floorplan checks, both scan shift benches,
+       the clock targets of the lane, the top and the flat block (table
+       SRAMs -0.705 to -0.511 / -0.289 to -0.193 ns), tck (largest edge
+       0.074 ns), flat timing at 130 MHz (+0.194 ns func setup) and at
+       120 MHz (+0.535 ns), the four-state reset check
+   * - ``make handoff``, ``make handoff-readback``
+     - every view written and read back with ``CLK_S_PERIOD`` unset, widest
+       gap between the lane model and flat timing 0.014 ns
+   * - ``make handoff-readback-selftest``
+     - each bad case fails as it must
+
+The record check compared the top's figures with record_1's, written before
+the ECO edited two SRAM taps, and passed at both grades. CI passed on commit
+b95de20 in a clean clone with an empty ``HOME``.
+
+Release 1.4 as first tagged
+---------------------------
+
+The tag ``v1.4`` first named commit 23e19b6, whose ECO did not choose the
+SRAM taps from measurement and whose density 0.70 neighbour missed two clock
+targets. That commit is now tagged ``v1.4-release_11``.
+
 The release run release_11 took a clean clone of commit 23e19b6 with an
 empty ``build/`` and ran ``make -k signoff SIGNOFF_FLAGS=--release`` alone,
 then ``make handoff``, ``make handoff-readback`` and ``make
 handoff-readback-selftest``. The sign-off took 51 minutes (02:26 to 03:17)
-and built both levels from synthesis at seven threads. The commit is tagged
-``v1.4``.
+and built both levels from synthesis at seven threads.
 
 The lane's final DEF is byte for byte that of release 1.3 (sha256
 243b008f...), and the top's final and ECO DEFs are byte for byte those of

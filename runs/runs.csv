@@ -180,3 +180,15 @@ core_eco_29,2026-12-25,6b0576a,bbfb_core,eco,0.449,0.000,0.118,,0,,ECO with setu
 grade_probe_4,2026-12-25,6b0576a,bbfb_core,signoff,-0.014,-0.014,0.100,,0,,probe: sign-off at 130 MHz of the density 0.70 neighbour (core_grade_12 with core_eco_28): 29 checks pass; slack fails at u_reorder.release_q[31] by 0.014 ns; record fails (the release layout's rows)
 release_11,2026-12-25,23e19b6,bbfb_lane,signoff,0.675,0.000,0.112,,0,,release 1.4: clean clone of 23e19b6 with an empty build; make -k signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS bbfb_lane (30 checks, +1.316) and bbfb_lane_130 (30 checks, +0.675); final DEF equal to release 1.3's
 release_11,2026-12-25,23e19b6,bbfb_core,signoff,0.446,0.000,0.116,,0,252780,release 1.4: final and ECO DEFs equal to core_grade_7's; SIGNOFF PASS bbfb_core (31 checks, +1.008) and bbfb_core_130 (31 checks, +0.446); every project script passed; hand-off written and read back (widest gap 0.014 ns); tagged v1.4
+core_eco_30,2026-12-25,b95de20,bbfb_core,eco,0.439,0.000,0.118,,0,,ECO with SRAM taps from measured offsets on core_grade_7: u_ram2 and u_ram3 tap buffers to sg13g2_buf_4; table SRAMs -0.705 to -0.511 / -0.289 to -0.193 ns; one round; sign-off at 130 MHz SIGNOFF PASS +0.436 / +0.116 (run by hand on the same ECO DEF before the commit)
+core_eco_31,2026-12-25,1ae993e,bbfb_core,eco,-0.126,-0.179,0.102,,0,,draft of b95de20 on core_grade_12 (taps and held tck site; one round): u_ram0 tap up one level with sg13g2_buf_8; every clock and tck target passes; final report -0.126 at u_reorder.entry_q[5][23]
+core_eco_32,2026-12-25,1ae993e,bbfb_core,eco,,,,,,,draft of b95de20 on core_grade_12 with rounds and the default price of area: round 2 repair stopped at -0.091 ns; its detailed route cycled at 25 to 27 Metal5 violations and was stopped
+core_eco_33,2026-12-25,1ae993e,bbfb_core,eco,,,,,13,,draft of b95de20 on core_grade_12 with area priced low: u_ram0 tap wire redrawn after its buffer's resize; 14 Metal5 shorts; 13 after three further calls; extraction refused
+core_eco_34,2026-12-25,b95de20,bbfb_core,eco,0.135,0.000,0.102,,0,,ECO of b95de20 on core_grade_12 (density 0.70): u_ram0 tap up one level keeping sg13g2_buf_16; round 1 +0.003; round 2 +0.135 / +0.102; every clock and tck target passes; flat 130 MHz -0.363
+core_eco_35,2026-12-25,b95de20,bbfb_core,eco,0.439,0.000,0.118,,0,,ECO of b95de20 on core_grade_9 (four threads): ECO DEF byte for byte core_eco_30's
+core_eco_36,2026-12-25,b95de20,bbfb_core,eco,0.491,0.000,0.113,,0,,ECO of b95de20 on core_grade_10 (density 0.80): no tap edited; one round; every clock and tck target passes
+core_eco_37,2026-12-25,b95de20,bbfb_core,eco,0.439,0.000,0.118,,0,,ECO of b95de20 on core_grade_8 (eight threads): ECO DEF byte for byte core_eco_30's
+antenna_probe_1,2026-12-25,b95de20,bbfb_core,antenna probe,,,,,0,,stricter copy of the kit's antenna deck (a diode counts at a layer only where the wires up to that layer reach it) on the top GDS of core_eco_30 with the lanes: no violation
+grade_probe_5,2026-12-25,b95de20,bbfb_core,signoff,0.177,0.000,0.100,,0,262653,probe: sign-off at 130 MHz of the density 0.70 neighbour after core_eco_34: 29 checks pass; electrical fails (u_ram3 A_CLK edge 0.641 ns against 0.595 ns at slow); record fails (the release layout's rows); power 69.33 mW
+release_12,2026-12-25,b95de20,bbfb_lane,signoff,0.675,0.000,0.112,,0,,release 1.4: clean clone of b95de20 with an empty build; make -k signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS bbfb_lane (30 checks; +1.316) and bbfb_lane_130 (30 checks; +0.675); final DEF equal to release 1.3's
+release_12,2026-12-25,b95de20,bbfb_core,signoff,0.436,0.000,0.116,,0,252708,release 1.4: final DEF equal to core_grade_7's and ECO DEF to core_eco_30's; SIGNOFF PASS bbfb_core (31 checks; +0.995) and bbfb_core_130 (31 checks; +0.436); every project script passed; hand-off written and read back (widest gap 0.014 ns); tagged v1.4

@@ -1,19 +1,122 @@
 Top sign-off, release run
 =========================
 
-Release 1.4 (record_1)
-----------------------
+Release 1.4 (release_12)
+------------------------
+
+Excerpts of ``signoff run signoff/bbfb_core.toml -j 8 --release`` (120 MHz)
+and ``signoff run signoff/bbfb_core_130.toml -j 8 --release`` (130 MHz) in
+the release run release_12, which built commit b95de20 from a clean clone
+(``runs/release.rst``). Both sign off the top's final DEF of core_grade_7,
+byte for byte, with the ECO of that commit (core_eco_30) and the lane of
+release 1.3 (``runs/signoff_bbfb_lane.rst``). The record check compares the
+figures with those of record_1, written before the ECO edited two SRAM taps.
+Notes are left out. The full reports are build/signoff/bbfb_core/report.json
+and build/signoff/bbfb_core_130/report.json of that run.
+
+The 120 MHz grade::
+
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in /var/cache/bbfb-rel21/signoff/bbfb_core
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 2 s
+  PASS  structure    7 of 7 items passed, 9 s
+  PASS  grid         7 of 7 items passed, 43 s
+  PASS  placement    3 of 3 items passed, 44 s
+  PASS  antenna      1 of 1 items passed, 53 s
+  PASS  crossings    4 of 4 items passed, 56 s
+  PASS  equiv        6 of 6 items passed, 68 s
+  PASS  bench        16 of 16 items passed, 73 s
+  PASS  parasitics   3 of 3 items passed, 90 s
+  PASS  electrical   19 of 19 items passed, 90 s
+  PASS  corners      12 of 12 items passed, 91 s
+  PASS  slack        42 of 42 items passed, 91 s
+  PASS  coverage     3 of 3 items passed, 140 s
+  PASS  rtl          6 of 6 items passed, 150 s
+  PASS  constrained  19 of 19 items passed, 206 s
+  PASS  clocks       13 of 13 items passed, 207 s
+  PASS  exceptions   3 of 3 items passed, 212 s
+  PASS  sdc          21 of 21 items passed, 213 s
+  PASS  power        3 of 3 items passed, 268 s
+  PASS  routing      6 of 6 items passed, 280 s
+  PASS  gatesim      24 of 24 items passed, 282 s
+  PASS  macros       11 of 11 items passed, 284 s
+  PASS  ir           2 of 2 items passed, 315 s
+  PASS  lvs          11 of 11 items passed, 352 s
+  PASS  drc          3 of 3 items passed, 407 s
+  PASS  mutants      2 of 2 items passed, 534 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11951
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5271e+05
+    wire_length_um=1.7769e+06 power_mw=63.325 period_ns=8.333
+    setup_slack_ns=0.99495 hold_slack_ns=0.11605 timed_endpoints=9159
+    exceptions=8 excepted_endpoints=12 max_delays_ns=4
+  SIGNOFF PASS bbfb_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+The 130 MHz grade::
+
+  signoff 1.6d: bbfb_core_130 (block, ihp-sg13g2); logs in /var/cache/bbfb-rel21/signoff/bbfb_core_130
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 10 s
+  PASS  placement    3 of 3 items passed, 28 s
+  PASS  grid         7 of 7 items passed, 45 s
+  PASS  antenna      1 of 1 items passed, 52 s
+  PASS  crossings    4 of 4 items passed, 54 s
+  PASS  bench        16 of 16 items passed, 62 s
+  PASS  equiv        6 of 6 items passed, 74 s
+  PASS  parasitics   3 of 3 items passed, 86 s
+  PASS  corners      12 of 12 items passed, 88 s
+  PASS  electrical   19 of 19 items passed, 88 s
+  PASS  slack        42 of 42 items passed, 88 s
+  PASS  macros       11 of 11 items passed, 148 s
+  PASS  coverage     3 of 3 items passed, 151 s
+  PASS  clocks       13 of 13 items passed, 200 s
+  PASS  constrained  19 of 19 items passed, 203 s
+  PASS  rtl          6 of 6 items passed, 204 s
+  PASS  exceptions   3 of 3 items passed, 206 s
+  PASS  sdc          21 of 21 items passed, 249 s
+  PASS  power        3 of 3 items passed, 304 s
+  PASS  routing      6 of 6 items passed, 322 s
+  PASS  gatesim      24 of 24 items passed, 325 s
+  PASS  ir           2 of 2 items passed, 385 s
+  PASS  lvs          11 of 11 items passed, 396 s
+  PASS  drc          3 of 3 items passed, 447 s
+  PASS  mutants      2 of 2 items passed, 573 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11951
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5271e+05
+    wire_length_um=1.7769e+06 power_mw=68.608 period_ns=7.692
+    setup_slack_ns=0.43643 hold_slack_ns=0.11605 timed_endpoints=9159
+    exceptions=8 excepted_endpoints=12 max_delays_ns=7.7 throughput_130_msps=520
+  SIGNOFF PASS bbfb_core_130: 31 passed; not applicable: frozen, rebuilt, faults
+
+
+Release 1.4 as first tagged (record_1)
+--------------------------------------
 
 Excerpts of ``signoff run signoff/bbfb_core.toml --record`` (120 MHz) and
-``signoff run signoff/bbfb_core_130.toml --record`` (130 MHz) in run
-record_1. Both sign off the layout of run core_grade_7, which the top's flow
-of commit 0242d18 built at seven threads, with its ECO and the lane's views
-of release 1.3 (``runs/signoff_bbfb_lane.rst``). The figures that they wrote
-are in commit e6ff8e3. With ``--record`` the record check writes the figures
-and compares none, so each grade counts 30 checks passed where release 1.3's
-release run counted 31. Notes are left out. The full reports are
-build/signoff/bbfb_core/report.json and build/signoff/bbfb_core_130/report.json
-of that run.
+``signoff run signoff/bbfb_core_130.toml --record`` (130 MHz) in run record_1,
+before the ECO chose the SRAM taps from measurement. Both sign off the layout
+of run core_grade_7, which the top's flow of commit 0242d18 built at seven
+threads, with its ECO and the lane's views of release 1.3
+(``runs/signoff_bbfb_lane.rst``). The figures that they wrote are in commit
+e6ff8e3. With ``--record`` the record check writes the figures and compares
+none, so each grade counts 30 checks passed where release 1.3's release run
+counted 31. Notes are left out. The full reports are
+build/signoff/bbfb_core/report.json and
+build/signoff/bbfb_core_130/report.json of that run.
 
 The 120 MHz grade::
 

@@ -1,8 +1,15 @@
 Lane sign-off, release run
 ==========================
 
-Release 1.4 (record_1)
-----------------------
+Release 1.4 (record_1, release_12)
+----------------------------------
+
+The release run release_12 (commit b95de20, ``runs/release.rst``) built the
+lane again from a clean clone, with its final DEF byte for byte the same, and
+signed it off with ``--release``: SIGNOFF PASS at both grades with 30 checks
+each, the record check passing, and the figures of the excerpts below (setup
++1.316 and +0.675 ns, hold +0.112 ns, power 11.302 and 12.245 mW).
+
 
 Excerpts of ``signoff run signoff/bbfb_lane.toml`` (120 MHz) and ``signoff
 run signoff/bbfb_lane_130.toml --record`` (130 MHz) in run record_1. Both
