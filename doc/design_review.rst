@@ -327,8 +327,11 @@ of the top-level testbench.
        130 MHz grade, which reads revision 0.1.4
      - Run. On release 1.4's layout sign-off at 130 MHz gives +0.436 ns of
        setup, and ``make flat-timing`` at 130 MHz gives +0.194 ns, +0.518 ns
-       across the lane boundary (release_12, ``runs/release.rst``). Timing
-       with sign-off's extraction and revision 0.1.4 together was not run.
+       across the lane boundary (release_12, ``runs/release.rst``). With
+       sign-off's extraction and revision 0.1.4 together, run by hand with
+       the flat timing script in the functional mode, it gives +0.259 ns,
+       +0.500 ns on the reorder buffer's write from a lane (grade_probe_6,
+       ``runs/grades.rst``).
    * - G2
      - The functional constraints stop with an error unless
        ``CLK_S_PERIOD`` is set, and the hand-off copied that block, so the

@@ -985,11 +985,15 @@ These points are open, or no check of the project covers them in release 1.4
   the fast corner +0.063 ns. Shift setup is +2.125 ns (slow) and hold
   +0.100 ns (fast) at both grades. The routed netlists that it reads keep the antenna
   diodes.
-* Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. Timing
-  with sign-off's extraction and revision 0.1.4 was not run on this layout.
-  On release 1.3's layout that combination failed the reorder buffer's tag
-  decode by 0.012 ns at 130 MHz (the design review, row G1). The flat timing
-  reads revision 0.1.4 with the flow's extraction and passes at both grades.
+* Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. On
+  release 1.3's layout sign-off's extraction with revision 0.1.4 failed the
+  reorder buffer's tag decode by 0.012 ns at 130 MHz (the design review, row
+  G1). On release 1.4's layout that combination, run by hand with the flat
+  timing script in the functional mode, gives +0.259 ns of setup at 130 MHz
+  (+0.500 ns across a lane boundary) and +0.092 ns of hold (grade_probe_6,
+  ``runs/grades.rst``); no check of the project runs it, and the shift mode
+  was not run that way. The flat timing reads revision 0.1.4 with the flow's
+  extraction and passes at both grades.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. Run ``make handoff``

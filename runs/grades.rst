@@ -454,9 +454,41 @@ KLayout on the top's GDS of core_eco_30, lanes included (antenna_probe_1, 9
 minutes), it reported no antenna violation on any layer. The probe is not a
 project check and does not run in ``make signoff``.
 
+Sign-off's extraction with the kit's Liberty 0.1.4
+--------------------------------------------------
+
+Design review G1 found that on release 1.3's layout sign-off's extraction
+and the kit's Liberty revision 0.1.4 together missed setup by 0.012 ns at
+130 MHz. The project's flat timing script (``scripts/flat_timing.tcl``, which
+reads revision 0.1.4) was run by hand on release_12's netlists with the
+SPEF files that sign-off extracted in that run, for the top and for the lane
+at each lane instance, in the functional mode (grade_probe_6). It passes:
+
+.. list-table:: grade_probe_6, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 130 MHz
+   * - setup, slow corner
+     - +0.600 ns
+     - +0.259 ns
+   * - setup across a lane boundary, slow corner
+     - +1.141 ns
+     - +0.500 ns
+   * - hold, fast corner
+     - +0.092 ns
+     - +0.092 ns
+
+The worst setup path is ``u_table.output_q[0][1]`` to ``scan_out[0]`` on the
+project's half-period budget, and across a lane boundary ``out_tag`` of
+``u_lane0`` into ``u_reorder.entry_q[6][17]``, the class of G1's miss, now
+with 0.500 ns to spare. The worst hold path is a history SRAM's input in a
+lane. The flow's own extraction reads less setup on the same paths (+0.194
+and +0.518 ns at 130 MHz). The shift mode was not run this way.
+
 Not run
 -------
 
-Timing with sign-off's extraction and the kit's Liberty revision 0.1.4
-together (design review G1) was not run on the release 1.4 layout. The lane's
-port budgets were not changed to the top's real shares (design review G4).
+The lane's port budgets were not changed to the top's real shares (design
+review G4).
