@@ -165,7 +165,8 @@ this and stops otherwise. The buffers stand 180 um apart: at 250 um the
 extracted edges of core_grade_5 reached 0.083 to 0.128 ns against the aim of
 0.080 ns and its ECO split three nets. On core_grade_7 the ECO split none,
 and ``make clock-targets-tck`` reads 14 clock buffers and a largest edge of
-0.073 ns at the slow corner against 0.084 ns.
+0.073 ns at the slow corner against 0.084 ns (0.074 ns after the ECO of
+commit b95de20, core_eco_30).
 
 The fill-table SRAMs' inputs. Once global placement ends, the cells that
 serve one SRAM's address, enables, masks or data alone, walked back up to
