@@ -266,7 +266,13 @@ the final database, where sign-off passed it before the ECO, and at 0.776 ns
 after the ECO, whose route moved the wire (0.245 to 0.255 pF behind the
 repeater). A draft of the ECO that also weighed the edge found no tap edit,
 of move or size, that brings it within its limit on the flow's extraction
-and keeps the offsets within 0.15 ns, and it was not kept. Record: the layout
+and keeps the offsets within 0.15 ns, and it was not kept. A second draft put
+an ``sg13g2_buf_8`` of its own below the SRAM's clock pin, held on the
+nearest legal site (core_eco_38): the buffer took 0.271 ns at the slow
+corner behind the slow edge, so the ECO also gave the tap buffer and repeater
+an ``sg13g2_buf_16`` to bring the offset back (foreseen -0.503 ns), and after
+three rounds setup stayed at -0.142 ns in the flow's final report. It was not
+kept either; the release layout's ECO DEF was the same with it. Record: the layout
 differs from the release's (cell area 262,653 um2, wire 2.014 m, setup
 +0.177 ns). Power is 69.33 mW and IR drop 0.095%.
 

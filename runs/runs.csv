@@ -193,3 +193,4 @@ grade_probe_5,2026-12-25,b95de20,bbfb_core,signoff,0.177,0.000,0.100,,0,262653,p
 release_12,2026-12-25,b95de20,bbfb_lane,signoff,0.675,0.000,0.112,,0,,release 1.4: clean clone of b95de20 with an empty build; make -k signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS bbfb_lane (30 checks; +1.316) and bbfb_lane_130 (30 checks; +0.675); final DEF equal to release 1.3's
 release_12,2026-12-25,b95de20,bbfb_core,signoff,0.436,0.000,0.116,,0,252708,release 1.4: final DEF equal to core_grade_7's and ECO DEF to core_eco_30's; SIGNOFF PASS bbfb_core (31 checks; +0.995) and bbfb_core_130 (31 checks; +0.436); every project script passed; hand-off written and read back (widest gap 0.014 ns); tagged v1.4
 grade_probe_6,2026-12-25,b95de20,bbfb_core,flat timing,0.259,0.000,0.092,,,,probe: scripts/flat_timing.tcl by hand on release_12's netlists with sign-off's own SPEF files and the kit's Liberty 0.1.4; func mode; 130 MHz setup +0.259 (+0.500 across a lane boundary); 120 MHz +0.600 (+1.141); hold +0.092
+core_eco_38,2026-12-25,ab8b1ed,bbfb_core,eco,-0.142,,0.102,,0,,draft after b95de20 on core_grade_12: a buffer of its own below u_ram3's clock pin (edge over its limit) and its tap resized to sg13g2_buf_16; three rounds at -0.173 / -0.114 / -0.142; not kept (core_eco_30's DEF unchanged with it)
