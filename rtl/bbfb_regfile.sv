@@ -65,7 +65,7 @@ module bbfb_regfile #(
 
   // Run the transfer
   // A CLK_S target gets a request level that stays up until its completion has been taken.
-  // A HARMONIC write answers two cycles after the new h is written, so that the table rows read ahead under the old h have been used by then.
+  // A HARMONIC write answers two cycles after the new h is written, at the CLK_S edge that samples the first group under the new h.
   // The clear is asynchronous because CLK_CFG stops while both resets are asserted.
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin

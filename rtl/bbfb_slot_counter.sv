@@ -31,12 +31,18 @@ module bbfb_slot_counter (
 
   localparam int SWEEP_GUARD = 520;
 
-  logic [11:0] harmonic_s;
+  logic [11:0] ahead_harmonic;
+  logic [10:0] ahead_last_row;
+  logic [11:0] harmonic_delay [3];
   logic [10:0] last_row_s;
+  logic [11:0] harmonic_s;
   logic [12:0] double_s;
   logic [12:0] triple_s;
+  logic [11:0] fill_limit_s;
+  logic [4:0]  write_delay;
+  logic [4:0]  programmed_delay;
   logic        programmed_s;
-  logic        harmonic_change;
+  logic        harmonic_switch;
 
   logic        group_rev_q;
   logic [10:0] next_row_q;
@@ -51,14 +57,8 @@ module bbfb_slot_counter (
   logic        unlock;
   logic [10:0] advanced_row;
   logic [10:0] row_next;
-  logic [11:0] ahead_next_sum;
-  logic [10:0] ahead_next_wrapped;
   logic [10:0] ahead_advanced;
-  logic [10:0] ahead_start;
-  logic [10:0] ahead_restart;
-  logic        ahead_first;
-  logic [10:0] ahead_programmed;
-  logic [10:0] ahead_default;
+  logic [10:0] ahead_reset;
   logic [10:0] ahead_next;
   logic [10:0] ahead_row_q;
   logic [12:0] next_row_times4;
@@ -69,53 +69,68 @@ module bbfb_slot_counter (
   logic        guard_next;
   logic        relock_next;
 
-  // Follow the harmonic number on CLK_S
-  // The copies follow every cycle, so all CLK_S users switch to a new h at the same edge.
-  assign harmonic_change = (harmonic != harmonic_s);
-
+  // Carry a HARMONIC write on CLK_S to the group that it acts from
+  // HARMONIC and its strobe change at CLK_CFG edge A+4, A being the edge that accepts the
+  // write, and every effect starts with the group sampled at A+10, where the response is
+  // launched. The read-ahead count runs three groups ahead of the row count, so it takes the
+  // new h three cycles earlier, and a group's marker check follows one cycle after the step
+  // that gives its row. The configuration reset selects the reset values as data, so that
+  // no CLK_S register here sees the clear of a CLK_CFG register.
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
-      harmonic_s <= 12'd2048;
+      ahead_harmonic <= 12'd2048;
+      ahead_last_row <= 11'd2047;
+      harmonic_delay <= '{default: 12'd2048};
       last_row_s <= 11'd2047;
+      harmonic_s <= 12'd2048;
       double_s <= 13'd4096;
       triple_s <= 13'd6144;
-      programmed_s <= 1'b0;
+      fill_limit_s <= 12'd2048;
+      write_delay <= 5'd0;
+      programmed_delay <= 5'd0;
     end else begin
-      harmonic_s <= harmonic;
-      last_row_s <= 11'(harmonic - 12'd1);
-      double_s <= {harmonic, 1'b0};
-      triple_s <= {harmonic, 1'b0} + {1'b0, harmonic};
-      programmed_s <= harmonic_programmed;
+      ahead_harmonic <= harmonic;
+      ahead_last_row <= 11'(harmonic - 12'd1);
+      harmonic_delay[0] <= ahead_harmonic;
+      harmonic_delay[1] <= harmonic_delay[0];
+      harmonic_delay[2] <= harmonic_delay[1];
+      last_row_s <= 11'(harmonic_delay[1] - 12'd1);
+      harmonic_s <= harmonic_delay[2];
+      double_s <= {harmonic_delay[2], 1'b0};
+      triple_s <= {harmonic_delay[2], 1'b0} + {1'b0, harmonic_delay[2]};
+      fill_limit_s <= {harmonic_s[11:2], 2'b00};
+      write_delay <= {write_delay[3:0], harmonic_write};
+      programmed_delay <= {programmed_delay[3:0], harmonic_programmed};
     end
   end
+
+  always_ff @(posedge clk) begin
+    programmed_s <= programmed_next;
+  end
+
+  assign harmonic_switch = write_delay[4];
 
   // Decide the marker of the current group
   assign marker = group_valid & group_rev_q;
   assign consistent_marker = marker & programmed_s & row_consistent_q;
   assign relock_now = marker & ~(programmed_s & row_consistent_q);
-  assign unlock = harmonic_write | ~programmed_s;
+  assign unlock = harmonic_switch | ~programmed_s;
 
   // Advance the row modulo h
-  // A row at or above a newly written h wraps to 0 here as well.
+  // A row at or above a newly written h wraps to 0 here as well, in the group that the write acts from.
   assign advanced_row = (next_row_q >= last_row_s) ? 11'd0 : next_row_q + 11'd1;
 
   // Find the row of the next cycle
   assign row_next = !rst_n ? 11'd0 : (relock_now ? 11'd2 : advanced_row);
 
-  // Look three rows ahead for the table read, one cycle early
-  // The register holds (next_row_q + 3) mod h for the current next_row_q, so the SRAM idle check starts from a register.
-  // The advancing row is added to in parallel with the wrap check, and rows 0 and 2 give fixed sums.
-  // h is read from the CLK_CFG register itself, as harmonic_s is, so the lookahead follows a new h at the same edge.
-  // The configuration reset selects the sums for h = 2048 only at the end, to keep the reset tree off the adder.
-  assign ahead_next_sum = {1'b0, next_row_q} + 12'd4;
-  assign ahead_next_wrapped = 11'(ahead_next_sum - harmonic);
-  assign ahead_advanced = (ahead_next_sum >= harmonic) ? ahead_next_wrapped : ahead_next_sum[10:0];
-  assign ahead_start = (12'd3 >= harmonic) ? 11'(12'd3 - harmonic) : 11'd3;
-  assign ahead_restart = (12'd5 >= harmonic) ? 11'(12'd5 - harmonic) : 11'd5;
-  assign ahead_first = !rst_n || (!relock_now && (next_row_q >= last_row_s));
-  assign ahead_programmed = ahead_first ? ahead_start : (relock_now ? ahead_restart : ahead_advanced);
-  assign ahead_default = ahead_first ? 11'd3 : (relock_now ? 11'd5 : ahead_next_sum[10:0]);
-  assign ahead_next = cfg_rst_n ? ahead_programmed : ahead_default;
+  // Count the rows three groups ahead for the table read
+  // The register holds the row of the group sampled four edges later, so the SRAM idle check
+  // starts from a register. It steps on its own under the read-ahead h, so that the rows read
+  // across a HARMONIC write are those that the row count then reaches. While the configuration
+  // reset is asserted every stage holds h = 2048, and the count is taken from the row count.
+  assign ahead_advanced = (ahead_row_q >= ahead_last_row) ? 11'd0 : ahead_row_q + 11'd1;
+  assign ahead_reset = (next_row_q >= last_row_s) ? 11'd3 : next_row_q + 11'd4;
+  assign ahead_next = !rst_n ? 11'd3 : (relock_now ? 11'd5 : (cfg_rst_n ? ahead_advanced : ahead_reset));
 
   always_ff @(posedge clk) begin
     ahead_row_q <= ahead_next;
@@ -170,7 +185,7 @@ module bbfb_slot_counter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_q <= 3'd7;
-    end else if (harmonic_change) begin
+    end else if (harmonic_switch || !cfg_rst_n) begin
       settle_q <= 3'd0;
     end else if (settle_q != 3'd7) begin
       settle_q <= settle_q + 3'd1;
@@ -179,7 +194,7 @@ module bbfb_slot_counter (
 
   // Qualify the next group from the next lock state and marker
   // The scheduler gets eligibility straight from registers, so its grant decision starts at the clock edge.
-  assign programmed_next = cfg_rst_n & harmonic_programmed;
+  assign programmed_next = cfg_rst_n & programmed_delay[4];
   assign consistent_next = ~relock_now & next_row_consistent;
   assign locked_next = ~unlock & ~relock_now & (locked | consistent_marker);
   assign guard_next = (guard_count_q == 10'(SWEEP_GUARD));
@@ -206,8 +221,9 @@ module bbfb_slot_counter (
 
   // Mark the passes for the fill check
   // A pass counts only from a row 0 that was read with a settled h and no relock in its read-ahead.
-  assign pass_abort = relock_now | harmonic_write | harmonic_change;
+  // A HARMONIC write and the configuration reset end the pass in progress.
+  assign pass_abort = relock_now | harmonic_switch | ~cfg_rst_n;
   assign pass_start_ok = (settle_q == 3'd7);
-  assign fill_limit = {harmonic_s[11:2], 2'b00};
+  assign fill_limit = fill_limit_s;
 
 endmodule
