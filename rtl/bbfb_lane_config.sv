@@ -17,6 +17,7 @@ module bbfb_lane_config #(
 
   localparam logic [5:0] SHIFT_ADDRESS = 6'd36;
 
+  logic             config_reset_q;
   logic             write_strobe;
   logic [5:0]       address;
   logic [15:0]      write_data;
@@ -25,13 +26,17 @@ module bbfb_lane_config #(
   logic             shift_write_enable;
   logic             shift_gated_clock;
 
+  // Register the configuration reset
+  // The registers below take it as a synchronous clear, a full cycle after this register,
+  // so that no register of the datapath sees a clear in its capture window.
+  always_ff @(posedge clk) begin
+    config_reset_q <= ~cfg_rst_n;
+  end
+
   // Register the access
-  always_ff @(posedge clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      write_strobe <= 1'b0;
-    end else begin
-      write_strobe <= cfg_we;
-    end
+  // A write offered while the reset input is low is dropped, and one in the first cycle after it is taken.
+  always_ff @(posedge clk) begin
+    write_strobe <= cfg_rst_n & cfg_we;
   end
 
   always_ff @(posedge clk) begin
@@ -47,7 +52,7 @@ module bbfb_lane_config #(
         logic        gated_clock;
         logic [15:0] value;
 
-        assign write_enable = write_strobe & (address == 6'(8 * set + tap));
+        assign write_enable = config_reset_q | (write_strobe & (address == 6'(8 * set + tap)));
 
         bbfb_clock_gate u_gate (
           .clk(clk),
@@ -56,8 +61,8 @@ module bbfb_lane_config #(
           .gclk(gated_clock)
         );
 
-        always_ff @(posedge gated_clock or negedge cfg_rst_n) begin
-          if (!cfg_rst_n) begin
+        always_ff @(posedge gated_clock) begin
+          if (config_reset_q) begin
             value <= '0;
           end else begin
             value <= write_data;
@@ -78,7 +83,7 @@ module bbfb_lane_config #(
     logic        gated_clock;
     logic [15:0] value;
 
-    assign write_enable = write_strobe & (address == 6'(32 + set));
+    assign write_enable = config_reset_q | (write_strobe & (address == 6'(32 + set)));
 
     bbfb_clock_gate u_gate (
       .clk(clk),
@@ -87,8 +92,8 @@ module bbfb_lane_config #(
       .gclk(gated_clock)
     );
 
-    always_ff @(posedge gated_clock or negedge cfg_rst_n) begin
-      if (!cfg_rst_n) begin
+    always_ff @(posedge gated_clock) begin
+      if (config_reset_q) begin
         value <= '0;
       end else begin
         value <= write_data;
@@ -99,7 +104,7 @@ module bbfb_lane_config #(
   end
 
   // Shift, one gated register
-  assign shift_write_enable = write_strobe & (address == SHIFT_ADDRESS);
+  assign shift_write_enable = config_reset_q | (write_strobe & (address == SHIFT_ADDRESS));
 
   bbfb_clock_gate u_shift_gate (
     .clk(clk),
@@ -108,8 +113,8 @@ module bbfb_lane_config #(
     .gclk(shift_gated_clock)
   );
 
-  always_ff @(posedge shift_gated_clock or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge shift_gated_clock) begin
+    if (config_reset_q) begin
       shift <= '0;
     end else begin
       shift <= write_data[4:0];
@@ -129,8 +134,8 @@ module bbfb_lane_config #(
   end
 
   // Register the read data
-  always_ff @(posedge clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (config_reset_q) begin
       cfg_rdata <= '0;
     end else begin
       cfg_rdata <= read_value;
