@@ -78,7 +78,9 @@ figure = "throughput_130_msps"
 value = "bench_throughput_msps * 130.0 / 120.0"
 min = 520.0
 
-# Outline fixed at RTL freeze: 4450.00 x 1096.20 um, the 4:1 strip that the starting utilization of 52% gives
+# Outline fixed at RTL freeze: 4450.00 x 1096.20 um (4,878,090 um2), the 4:1 strip that the starting utilization of 52% gives.
+# The area is held to that outline's from both sides; the project's floorplan check holds each side
 [[goal]]
 figure = "die_area_um2"
+min = 4878000.0
 max = 4878100.0
