@@ -313,6 +313,58 @@ def oriented_side(side, orientation):
 
 
 # Checks
+def read_frozen(path):
+    text = read_text(path, "frozen outline")
+    frozen = {"outline": None, "area": None, "pins": {}}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "outline" and len(words) == 3:
+            frozen["outline"] = (float(words[1]), float(words[2]))
+        elif words[0] == "area" and len(words) == 3:
+            frozen["area"] = (float(words[1]), float(words[2]))
+        elif words[0] == "pin" and len(words) == 5:
+            frozen["pins"][words[1]] = (words[2], float(words[3]), float(words[4]))
+        else:
+            raise InputError(f"{path}:{number}: line not understood: {line[:80]}")
+    if frozen["outline"] is None or frozen["area"] is None or not frozen["pins"]:
+        raise InputError(f"{path}: no outline, area or pins")
+    return frozen
+
+
+def check_frozen_outline(layout, frozen):
+    die = layout["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    area = width * height
+    frozen_width, frozen_height = frozen["outline"]
+    least, largest = frozen["area"]
+    same = abs(width - frozen_width) <= 0.005 and abs(height - frozen_height) <= 0.005
+    report("frozen outline", same and least <= area <= largest,
+           f"die {width:.2f} x {height:.2f} um ({area:.0f} um2), frozen {frozen_width:.2f} x "
+           f"{frozen_height:.2f} um, area allowed {least:.0f} to {largest:.0f} um2")
+
+
+def check_frozen_pins(layout, frozen):
+    wrong = []
+    placed = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, (layer, x, y) in sorted(frozen["pins"].items()):
+        pin = placed.get(name)
+        if pin is None:
+            wrong.append(f"{name} missing")
+            continue
+        shape_layer, box = pin["shapes"][0]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if shape_layer != layer or abs(centre[0] - x) > 0.005 or abs(centre[1] - y) > 0.005:
+            wrong.append(f"{name} on {shape_layer} at {centre[0]:.3f} {centre[1]:.3f}, frozen on {layer} at {x:.3f} {y:.3f}")
+    extra = sorted(set(placed) - set(frozen["pins"]))
+    wrong += [f"{name} not frozen" for name in extra]
+    report("frozen pins", not wrong,
+           f"{len(frozen['pins'])} frozen signal pins, {len(placed)} in the layout"
+           + (f"; {len(wrong)} differ, first: {'; '.join(wrong[:3])}" if wrong else ", every one in place"))
+
+
 def check_utilization(level, layout, macros, core, label):
     target = LEVELS[level]["utilization"]
     cell_area = 0.0
@@ -742,6 +794,8 @@ def main():
     parser.add_argument("--outline", help="the outline settings the flow wrote, where the level's "
                         "settings do not state the outline")
     parser.add_argument("--chains", required=True, help="scan chain report")
+    parser.add_argument("--frozen", required=True, help="the level's frozen outline and pins "
+                        "(scripts/freeze_outline.py)")
     args = parser.parse_args()
     print(f"floorplan check of {args.level}: {args.def_path}", flush=True)
 
@@ -766,6 +820,8 @@ def main():
             report("outline", True, f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
                    f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
         steps = [
+            ("frozen outline", lambda: check_frozen_outline(layout, read_frozen(args.frozen))),
+            ("frozen pins", lambda: check_frozen_pins(layout, read_frozen(args.frozen))),
             ("utilization", lambda: check_utilization(args.level, layout, macros, core, "placed")),
             ("keep-outs", lambda: check_keepouts(args.level, layout, macros, settings)),
             ("pin sides", lambda: check_pins(args.level, layout, macros)),

@@ -8,7 +8,7 @@ CHECKS_BUILD := $(BUILD)/checks
 check_floorplan = python3 $(ROOT)/scripts/check_floorplan.py --level $(1) \
 	--def $(BUILD)/$(1)/place.def --floorplan-def $(BUILD)/$(1)/floorplan.def \
 	--lef $($(1)_lefs) --config $(ROOT)/flow/$(1)/config.mk $(CHECK_OUTLINE_$(1)) \
-	--chains $(BUILD)/$(1)/scan_chains.rpt
+	--chains $(BUILD)/$(1)/scan_chains.rpt --frozen $(ROOT)/flow/$(1)/frozen.txt
 
 check-floorplan-lane check-floorplan-core: check-floorplan-%:
 	@mkdir -p $(CHECKS_BUILD)/$(CHECK_LEVEL_$*)

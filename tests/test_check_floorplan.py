@@ -19,6 +19,7 @@ def run_check(**changes):
         "config": CASES / "config.mk",
         "outline": CASES / "outline.mk",
         "chains": CASES / "scan_chains.rpt",
+        "frozen": CASES / "frozen.txt",
     }
     inputs.update({name.replace("_", "-"): CASES / value for name, value in changes.items()})
     command = [sys.executable, str(SCRIPT), "--level", "bbfb_lane"]
@@ -48,6 +49,10 @@ def test_good_case_passes():
         ({"chains": "bad_unparsed.rpt"}, "FAIL chains"),
         ({"chains": "missing.rpt"}, "FAIL chains"),
         ({"config": "bad_layers.mk"}, "FAIL routing layers"),
+        ({"frozen": "bad_frozen_outline.txt"}, "FAIL frozen outline"),
+        ({"frozen": "bad_frozen_area.txt"}, "FAIL frozen outline"),
+        ({"frozen": "bad_frozen_pin.txt"}, "FAIL frozen pins"),
+        ({"frozen": "missing.txt"}, "FAIL frozen pins"),
     ],
 )
 def test_bad_case_fails(changes, failing):

@@ -25,7 +25,10 @@ export NUM_CORES = 6
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-# The outline comes from the measured cell area, written by outline.tcl.
+# Outline fixed at RTL freeze (doc/plan.rst, "Measured outline at RTL freeze");
+# outline.tcl writes the core from it and reports the utilization.
+export LANE_DIE_WIDTH = 2200.00
+export LANE_DIE_HEIGHT = 438.48
 -include $(BLOCK_BUILD)/outline.mk
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/layers.tcl

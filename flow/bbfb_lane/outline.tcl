@@ -5,12 +5,11 @@ load_design 1_synth.odb 1_synth.sdc
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 source $::env(PROJECT_ROOT)/flow/common/outline.tcl
 
-# Set the targets
-# The lane keeps the plan's width of 2200 um when its height stays within the
-# plan's 440 um; the height follows from the measured area at 54%.
-set utilization 0.54
-set die_width 2200.0
-set die_height_limit 440.0
+# Set the outline
+# The outline was fixed at RTL freeze, so a later netlist leaves it as it is and
+# only its utilization moves.
+set die_width $::env(LANE_DIE_WIDTH)
+set die_height $::env(LANE_DIE_HEIGHT)
 set site_width 0.48
 set row_height 3.78
 
@@ -29,12 +28,10 @@ set macro_area [outline_macro_area]
 
 # Derive the core
 set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set rows [expr {int(round($core_area / $core_width / $row_height))}]
+set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-if {$die_height > $die_height_limit} {
-  utl::warn FLW 210 "lane: height [format %.2f $die_height] um exceeds $die_height_limit um at the width of $die_width um"
+if {abs($core_height + 2 * $margin_y - $die_height) > 0.005} {
+  utl::error FLW 211 "lane: the die height of $die_height um is no whole number of rows"
 }
 set actual [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 
