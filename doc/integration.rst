@@ -346,11 +346,14 @@ no asynchronous path, so a reset asserted without CLK_S does nothing.
 
 CLK_CFG is CLK_S divided by two on the block, and every ``cfg_clk`` rising
 edge is a CLK_S rising edge. Clock your AXI master from ``cfg_clk``, because
-the AXI port budgets count from that pin. ``cfg_clk`` is held low while both
-resets are asserted and starts a few CLK_S cycles after the first of them
-ends. Its phase is set only while both are asserted, so a reset of one domain
-alone never stops ``cfg_clk`` or moves its phase. In shift mode ``cfg_clk``
-carries TCK, and the AXI budgets still count from it.
+the AXI port budgets count from that pin. ``cfg_clk`` stops while both resets
+are asserted. Let F be the first CLK_S rising edge after the later of the two
+reset inputs falls, and R the first CLK_S rising edge after either input
+rises. ``cfg_clk`` has no rising edge from edge F+3 until the first of the
+two resets ends, and its first rising edge after that is edge R+3. Its phase
+is set only while both resets are asserted, so a reset of one domain alone
+never stops ``cfg_clk`` or moves its phase. In shift mode ``cfg_clk`` carries
+TCK, and the AXI budgets still count from it.
 
 The constraints take CLK_S with a 50% duty cycle. The clock gate passes whole
 CLK_S pulses, so the CLK_CFG high phase is the CLK_S high phase. The scan
@@ -699,9 +702,9 @@ Bring the block up in this order.
 
 #. Start CLK_S.
 #. Assert both resets together for at least 8 CLK_S cycles. This sets the
-   phase of ``cfg_clk``, which is held low meanwhile.
-#. Release the resets, in either order. ``cfg_clk`` starts when the first one
-   ends.
+   phase of ``cfg_clk``, which stops meanwhile.
+#. Release the resets, in either order. ``cfg_clk`` starts again when the
+   first one ends (see "Clocks").
 #. Write ``HARMONIC``, then ``LATENCY``, the fill table and the coefficients,
    gains and shift of each lane.
 
@@ -713,10 +716,12 @@ at 120 MHz, 31.5 us at 130 MHz). A relock at start-up is therefore normal and
 shows in ``RELOCKS``. After a datapath reset the kicks also stay zero for 520
 cycles while the lanes clear their histories.
 
-Your AXI master gets the response to a ``HARMONIC`` write two ``cfg_clk``
-cycles later than the response to a ``LATENCY`` or ``ID`` write, because
-every group after the response must read its table rows under the new h.
-Leave its response timeout long enough for that.
+Outside a datapath reset, a transfer that finds the host port idle is
+answered within 7 ``cfg_clk`` cycles plus three CLK_S cycles of the edge that
+accepts it, and one that waits behind another within twice that. Set your AXI
+master's response timeout to at least that. A transfer to a CLK_S target also
+waits for a datapath reset to end. The "Interface" page ("AXI4-Lite behaviour")
+gives the time of each kind of transfer.
 
 ``LATENCY`` runs from 14 to 20 cycles with a reset value of 16. Values above
 16 exceed the loop budget of 16 cycles from sample to kick, so use them only

@@ -243,12 +243,20 @@ CLK_S must run whenever either reset is asserted. CLK_CFG is made on the
 block by a clock gate that passes every other CLK_S pulse, so every
 ``cfg_clk`` rising edge is a CLK_S rising edge. Its phase is set only while
 both resets are asserted together, and neither reset alone moves it.
-While both resets are asserted, ``cfg_clk`` is held low.
 
 Each reset input is synchronized to CLK_S by two registers, for assertion and
-for release alike. Let R be the first CLK_S rising edge after the reset input
-rises. The logic behind the reset leaves reset after edge R+1 and acts first
-at edge R+2. Assertion takes effect likewise two edges after the input falls.
+for release alike. Let F be the first CLK_S rising edge after the reset input
+falls, and R the first after it rises. The logic behind the reset is in reset
+after edge F+1, and registers with a synchronous clear, the kick outputs among
+them, are cleared at edge F+2. The logic leaves reset after edge R+1 and acts
+first at edge R+2. Each lane registers its configuration reset once more
+before its configuration registers take it as a synchronous clear, so the
+lanes' coefficients, gains and shift are cleared at edge F+3 of
+``rst_cfg_n``.
+
+When both resets are asserted, take F for the later of the two inputs to
+fall. ``cfg_clk`` has no rising edge from edge F+3 until the first of the two
+resets ends, and its first rising edge after that is edge R+3 of that reset.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +330,9 @@ relocking marker, ``smp_valid`` is high, and it was sampled at or after edge
 R+2+``SWEEP_GUARD`` of the last datapath reset. Only buckets of eligible
 groups are scheduled. Every other group is released as four zero kicks and
 writes no history. A datapath reset, a configuration reset and every accepted
-write to ``HARMONIC`` unlock the counter. A write to ``HARMONIC`` leaves the
-row count alone unless the row is then h or more, in which case the next row
-is 0.
+write to ``HARMONIC`` unlock the counter. The group from which a ``HARMONIC``
+write acts (see "Register map") takes the previous row plus one as its row,
+or 0 if that is the new h or more.
 
 Fill table
 ----------
@@ -389,7 +397,9 @@ A bucket that waits d cycles in the skid buffer reaches its lane d cycles
 later than one granted at once. With the latency L programmed in ``LATENCY``
 its kick is on time when d <= L-14. A late kick is dropped: ``LATE_KICKS``
 counts it, ``STATUS.late_kick`` is set, its history is still written, and the
-group's kick for that bucket is zero.
+group's kick for that bucket is zero. When L changes, ``LATE_KICKS`` and
+``STATUS.late_kick`` may or may not count the late buckets of the groups in
+flight.
 
 While the counter is unlocked the skid buffer is emptied, and its entries are
 dropped without being counted. A relocking marker empties it too. In the cycle
@@ -420,7 +430,10 @@ Coefficients c[s][k], gains g[s] and the shift belong to each lane, are set by
 the host, and reset to zero. A bucket uses the coefficients as they stand when
 it is processed. When you write a coefficient, gain or shift of a set while
 buckets of that set are in flight, each of the buckets that reach their lane
-within 8 cycles of the write's completion may use the old or the new value.
+between the write's acceptance and 8 cycles after its response may use the old
+or the new value. A bucket inside a lane when a configuration reset takes
+effect may use the old or the cleared value of each coefficient, gain and
+shift.
 
 Latency and release
 -------------------
@@ -438,7 +451,8 @@ late, or its drive enable is 0. Otherwise it is the lane's result.
 When you change ``LATENCY`` while groups are in flight, the outputs of the next
 20 cycles are undefined (a group may be released twice or not at all).
 Change it only while ``smp_valid`` is low or during a datapath reset if that
-matters.
+matters. A configuration reset that finds L other than 16 changes it as a
+``LATENCY`` write does, with the same 20 undefined cycles.
 
 Register map
 ------------
@@ -525,17 +539,22 @@ read of it returns 0. Bits outside a register's fields are ignored on
 writes and read as 0, so a 16-bit coefficient reads back as written in bits
 [15:0] with bits [31:16] zero, and a ``HARMONIC`` value is taken from bits
 [11:0] alone. A write to ``ID`` or to the read-only bits of
-``STATUS`` returns OKAY and changes nothing. A write to ``HARMONIC`` acts on
-the groups sampled after its response has been given, and perhaps on up to four
-groups before. Flags and counters show an event within 20 cycles of the group
-that caused it. ``LATENCY`` and
-``ID`` respond within a few ``cfg_clk`` cycles. A write to ``HARMONIC`` is
-answered two ``cfg_clk`` cycles later than that, because the table is read
-three rows ahead and the rows read under the old h must have been used before
-the response. The status
-flags and the ``locked``, ``h_programmed`` and ``sweep_busy`` bits reach the
-host as levels. ``STATUS.h_programmed`` follows ``HARMONIC``; it is shown in
-the CLK_S register because the counter uses it.
+``STATUS`` returns OKAY and changes nothing.
+
+A write to ``HARMONIC`` acts from one group on. That group is sampled no
+earlier than three CLK_S edges before the edge that launches the write's
+response (BVALID), and no later than the edge after it. From that group the
+counter is unlocked, and rows, marker checks and table entries follow the new
+h, that group's own row step included (see "Groups, rows and the slot
+counter"). Every group before it is counted, checked for a marker and read
+from the table under the old h with the old lock state.
+
+Flags and counters show an event within 20 cycles of the group that caused
+it, and no event of a group sampled before a datapath reset is flagged or
+counted after that reset. The status flags and the ``locked``,
+``h_programmed`` and ``sweep_busy`` bits reach the host as levels.
+``STATUS.h_programmed`` follows ``HARMONIC`` and is shown in the CLK_S
+register because the counter uses it.
 
 AXI4-Lite behaviour
 -------------------
@@ -548,6 +567,33 @@ says, and the ready outputs rise again after it. When a read and a write are
 offered together the order is free, and each completes as if alone. Every
 write acts exactly once, and a write-1-to-clear or counter clear clears only
 what was set before it.
+
+The table gives the time of a transfer that finds the slave idle, outside a
+datapath reset. It counts ``cfg_clk`` cycles from the edge that accepts the
+transfer (for a write, address and data together) to the edge that launches
+BVALID or RVALID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``cfg_clk`` cycles
+   * - ``ID``, ``LATENCY``, a ``HARMONIC`` read, a refused write, an address
+       outside the map
+     - 3
+   * - a ``HARMONIC`` write, ``STATUS``, ``RELOCKS``, ``SKID_DROPS``,
+       ``LATE_KICKS``, a lane write
+     - 5
+   * - a lane read, a table write
+     - 6
+   * - a table read
+     - 7
+
+A table access may wait up to three CLK_S cycles more for its SRAM, and a
+transfer accepted while another is in progress also waits for that one. Your
+AXI master should therefore allow 7 ``cfg_clk`` cycles plus three CLK_S cycles
+for a response, twice that if it issues a read and a write together, and
+longer for a CLK_S target during a datapath reset.
 
 Requests that meet
 ------------------
@@ -564,23 +610,32 @@ Requests that meet
    * - more than four buckets left over
      - the four oldest stay, the newest are dropped and counted
    * - host table write against the datapath read
-     - the write waits for its SRAM to be idle (at most three cycles) and the
-       reads are never disturbed; a group whose row is written within 8 cycles
-       of its sampling may use the old or the new entry
+     - the write waits for its SRAM to be idle (see "AXI4-Lite behaviour")
+       and the reads are never disturbed. A group whose row is written within
+       8 cycles of its sampling may use the old or the new entry.
    * - one bunch named by two buckets
      - that bunch's history and kicks are undefined
    * - coefficient write while its set is in use
-     - buckets reaching the lane within 8 cycles use the old or the new value
+     - buckets reaching the lane between the write's acceptance and 8 cycles
+       after its response use the old or the new value
+   * - configuration reset while buckets are in a lane
+     - each bucket uses the old or the cleared value of each coefficient,
+       gain and shift
    * - read and write offered together on AXI
      - order free, both complete
    * - host access during a datapath reset
-     - CLK_CFG registers respond at once; CLK_S targets wait for the reset to
-       end
+     - CLK_CFG registers and addresses outside the map respond without
+       waiting for the reset, after any transfer already in progress. CLK_S
+       targets wait for the reset to end. A read of ``STATUS`` or a counter
+       that the reset overtakes returns the values from before the reset or
+       from after it.
    * - host access during a configuration reset
-     - not accepted; a transfer in progress gets no response
-   * - table write cut by either reset
+     - not accepted, and a transfer in progress gets no response
+   * - table write cut by the configuration reset
      - the addressed 32-bit word is written whole under its strobes or not at
        all
+   * - table write overtaken by the datapath reset
+     - the write waits and is written
    * - event in a CLK_S cycle that is not a ``cfg_clk`` edge
      - counted and flagged exactly once
 
@@ -629,7 +684,10 @@ and every output comes straight from one, all on ``clk``.
    * - ``in_index``
      - in
      - 9
-     - its state index
+     - its state index. Two buckets with the same index must reach the lane
+       at least 3 cycles apart, because the lane reads the history word at
+       its input and writes it back two edges later. The top sends one bunch
+       again no sooner than 12 cycles later.
    * - ``in_coef_set``
      - in
      - 2
@@ -669,8 +727,8 @@ and every output comes straight from one, all on ``clk``.
    * - ``cfg_rdata``
      - out
      - 16
-     - the register that ``cfg_addr`` named, two cycles after it was
-       sampled (address and read data are both registered)
+     - the register that ``cfg_addr`` named at one edge, from the next edge
+       on (address and read data are both registered)
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1
