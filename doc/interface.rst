@@ -380,7 +380,9 @@ block counts the filled entries of each bank over every complete pass (from row
 often. The count covers every entry read, eligible or not. A pass starts at the
 first group after a datapath reset or at a row 0 reached by wrapping. A
 relocking marker, a ``HARMONIC`` write and a configuration reset end the pass
-in progress without a verdict, and the next pass starts at the next wrap.
+in progress without a verdict, and the next pass starts at the next wrap. A
+row 0 that a ``HARMONIC`` write gives the group from which it acts starts no
+pass.
 
 Scheduling
 ----------
