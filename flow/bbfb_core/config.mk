@@ -38,22 +38,26 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export NUM_CORES = 7
 export SKIP_REPORT_METRICS = 1
 
-# Outline fixed at RTL freeze (doc/plan.rst, "Measured outline at RTL freeze"), stated
-# here so that no netlist change moves it; the floorplan check holds it and every pin to
-# flow/bbfb_core/frozen.txt. The die is two 2200 um lanes and the 50 um channel wide, and
-# two 438.48 um lanes and a band of 58 rows of 3.78 um tall. The core is inset by one site
-# and one row on every side, so that the wells of the edge rows and the grid lie inside
-# the die; the lanes stand at the die's edges, outside the rows.
-export TOP_CHANNEL_WIDTH = 50
-export TOP_BAND_ROWS = 58
-export DIE_AREA = 0 0 4450.00 1096.20
-export CORE_AREA = 0.48 3.78 4449.52 1092.42
+# Outline
+# The outline fixed at RTL freeze is 4450.00 x 1096.20 um, two 50 um channels and a band of
+# 58 rows with seven-row strips under the fill-table SRAMs (flow/bbfb_core/frozen.txt, which
+# the floorplan check holds). Its first global route failed in every attempt, the strips
+# under the west pair being over their tracks (runs/core_frozen_outline.rst), so the layout
+# keeps release 1.2's outline: 30 um channels and a band of 59 rows, 20.00 um narrower and
+# 3.78 um taller. The core is inset by one site and one row on every side, so that the wells
+# of the edge rows and the grid lie inside the die; the lanes stand at the die's edges.
+export TOP_CHANNEL_WIDTH = 30
+export TOP_BAND_ROWS = 59
+export DIE_AREA = 0 0 4430.00 1099.98
+export CORE_AREA = 0.48 3.78 4429.52 1096.20
 
 # Starting utilization of the specification
 export TOP_UTILIZATION = 52
 
-# Rows of the strip under the fill-table SRAMs, which the band of 58 rows leaves
-export TOP_STRIP_ROWS = 7
+# Rows of the strip under the fill-table SRAMs, which the band leaves; with
+# seven rows the detailed route did not converge beside the west pair's
+# selects, in release 1.3 as in release 1.1 (runs/core_buses.rst)
+export TOP_STRIP_ROWS = 8
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
