@@ -61,6 +61,7 @@
       "+test=workload",
       "+test=conflicts",
       "+test=harmonics",
+      "+test=harmonic_write",
       "+test=lock",
       "+test=resets",
       "+test=crossings",
@@ -68,8 +69,7 @@
       "+test=host",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,6 +57,7 @@
       "+test=workload",
       "+test=conflicts",
       "+test=harmonics",
+      "+test=harmonic_write",
       "+test=lock",
       "+test=resets",
       "+test=crossings",
@@ -64,8 +65,7 @@
       "+test=host",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -208,6 +208,7 @@ module bbfb_tb;
     bit prog;
     bit applied;
     bit start;
+    bit wrapped;
   } cand_t;
   cand_t cands [$];
   bit pend_on = 1'b0;
@@ -216,6 +217,9 @@ module bbfb_tb;
   int pend_hi;
   int pend_lo;
   int pend_id;
+
+  // Group from which a pending harmonic change acts, or -1 to fork over its window
+  int pend_at = -1;
 
   // Skid buffer
   typedef struct {
@@ -311,6 +315,20 @@ module bbfb_tb;
   logic [47:0] sample_log [int];
   logic [55:0] kick_log [int];
 
+  // Groups held back from the model after a HARMONIC write until the group it acts from is known
+  typedef struct {
+    bit valid;
+    bit rev;
+    int x [4];
+  } group_t;
+  bit hold_armed = 1'b0;
+  bit hold_on = 1'b0;
+  int hold_from = INF;
+  int hold_response = -1;
+  group_t held [int];
+  logic [55:0] held_kick [int];
+  logic held_kick_valid [int];
+
   // Statistics
   int meas_lo = INF;
   int meas_hi = INF;
@@ -362,6 +380,16 @@ module bbfb_tb;
   int offer_id = 0;
   bit offer_read = 1'b0;
   int idle_from = INF;
+
+  // Reads completed while groups are held, judged after the replay
+  typedef struct {
+    req_t rq;
+    int ar;
+    int rr;
+    logic [31:0] data;
+    logic [1:0] resp;
+  } read_t;
+  read_t held_reads [$];
 
   // Inputs and outputs as they stood before the last edge
   logic p_awvalid, p_awready, p_wvalid, p_wready, p_bvalid, p_bready;
@@ -664,15 +692,20 @@ module bbfb_tb;
   // Slot counter, scheduler and release for one group
   // ---------------------------------------------------------------
 
+  // Give the group from which the change acts the previous row plus one, or 0 if that is the new h or more,
+  // and start no fill pass there
   function automatic cand_t apply_pending(cand_t c);
+    if (c.wrapped)
+      c.row = c.h;
+    if (c.wrapped || c.row >= pend_h)
+      c.start = 1'b0;
+    if (c.row >= pend_h)
+      c.row = 0;
+    c.wrapped = 1'b0;
     c.h = pend_h;
     c.prog = pend_prog;
     c.locked = 1'b0;
     c.applied = 1'b1;
-    if (c.row >= c.h) begin
-      c.row = 0;
-      c.start = 1'b0;
-    end
     return c;
   endfunction
 
@@ -753,9 +786,9 @@ module bbfb_tb;
       return;
     expect_q[out] = ex;
 
-    // Apply or fork a pending harmonic change
+    // Apply or fork a pending harmonic change, or apply it at its chosen group
     if (pend_on) begin
-      if (e > pend_hi) begin
+      if (pend_at >= 0 ? e >= pend_at : e > pend_hi) begin
         foreach (cands[i])
           if (!cands[i].applied)
             cands[i] = apply_pending(cands[i]);
@@ -766,7 +799,8 @@ module bbfb_tb;
           pass_on = 1'b0;
         else if (pass_on)
           pass_unknown = 1'b1;
-      end else begin
+        pend_at = -1;
+      end else if (pend_at < 0) begin
         int n;
         n = cands.size();
         for (int i = 0; i < n; i++)
@@ -805,6 +839,7 @@ module bbfb_tb;
         cands[i].locked = 1'b0;
       cands[i].row = (r + 1) % cands[i].h;
       cands[i].start = r + 1 == cands[i].h;
+      cands[i].wrapped = r + 1 == cands[i].h;
     end
 
     // Record status levels
@@ -943,6 +978,122 @@ module bbfb_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Replay of held groups
+  // ---------------------------------------------------------------
+
+  cand_t saved_cands [$];
+  bit saved_pend_on;
+  bucket_t saved_skid [$];
+  bit saved_skid_unsure;
+  int saved_skid_quiet;
+  int saved_hist [4][512][8];
+  int saved_hist_mask [4][512];
+  expect_t saved_expect [int];
+  event_t saved_evq [$];
+  longint saved_fold [4][7];
+  bit saved_pass_on;
+  bit saved_pass_unknown;
+  int saved_pass_start;
+  int saved_pass_count [4];
+  int saved_uncertain;
+  int saved_grants;
+
+  // Keep the model as it stood at the accepted write
+  function automatic void save_model();
+    saved_cands = cands;
+    saved_pend_on = pend_on;
+    saved_skid = skid;
+    saved_skid_unsure = skid_unsure;
+    saved_skid_quiet = skid_quiet;
+    saved_hist = hist;
+    saved_hist_mask = hist_mask;
+    saved_expect = expect_q;
+    saved_evq = evq;
+    for (int c = 0; c < 3; c++) begin
+      saved_fold[0][c] = fold_cnt_min[c];
+      saved_fold[1][c] = fold_cnt_max[c];
+    end
+    for (int f = 0; f < 7; f++) begin
+      saved_fold[2][f] = fold_flg_min[f];
+      saved_fold[3][f] = fold_flg_max[f];
+    end
+    saved_pass_on = pass_on;
+    saved_pass_unknown = pass_unknown;
+    saved_pass_start = pass_start;
+    saved_pass_count = pass_count;
+    saved_uncertain = groups_uncertain;
+    saved_grants = total_grants;
+  endfunction
+
+  function automatic void restore_model();
+    cands = saved_cands;
+    pend_on = saved_pend_on;
+    skid = saved_skid;
+    skid_unsure = saved_skid_unsure;
+    skid_quiet = saved_skid_quiet;
+    hist = saved_hist;
+    hist_mask = saved_hist_mask;
+    expect_q = saved_expect;
+    evq = saved_evq;
+    for (int c = 0; c < 3; c++) begin
+      fold_cnt_min[c] = saved_fold[0][c];
+      fold_cnt_max[c] = saved_fold[1][c];
+    end
+    for (int f = 0; f < 7; f++) begin
+      fold_flg_min[f] = saved_fold[2][f];
+      fold_flg_max[f] = saved_fold[3][f];
+    end
+    pass_on = saved_pass_on;
+    pass_unknown = saved_pass_unknown;
+    pass_start = saved_pass_start;
+    pass_count = saved_pass_count;
+    groups_uncertain = saved_uncertain;
+    total_grants = saved_grants;
+  endfunction
+
+  // Replay the held groups with the write acting from group g, and count the cycles whose kicks differ
+  function automatic int replay_held(int g, int last_out, output string first, output int checked,
+                                     output int nonzero);
+    int misses;
+    restore_model();
+    pend_at = g;
+    for (int e = hold_from; held.exists(e); e++)
+      model_group(e, held[e].valid, held[e].rev, held[e].x);
+    misses = 0;
+    first = "";
+    checked = 0;
+    nonzero = 0;
+    for (int n = hold_from + cur_lat; n <= last_out; n++) begin
+      string msg;
+      msg = judge_kicks(expect_q[n], held_kick_valid[n], held_kick[n], checked, nonzero);
+      if (msg != "") begin
+        if (misses == 0)
+          first = msg;
+        misses++;
+      end
+    end
+    return misses;
+  endfunction
+
+  // Resume the model from the last replay, and judge the reads held back meanwhile
+  function automatic void release_hold(int last_out);
+    int keys [$];
+    foreach (expect_q[n])
+      if (n <= last_out)
+        keys.push_back(n);
+    foreach (keys[i])
+      expect_q.delete(keys[i]);
+    held.delete();
+    held_kick.delete();
+    held_kick_valid.delete();
+    hold_on = 1'b0;
+    hold_from = INF;
+    foreach (held_reads[i])
+      check_read(held_reads[i].rq, held_reads[i].ar, held_reads[i].rr, held_reads[i].data, held_reads[i].resp);
+    held_reads.delete();
+  endfunction
+
+  // ---------------------------------------------------------------
   // Resets in the model
   // ---------------------------------------------------------------
 
@@ -968,6 +1119,7 @@ module bbfb_tb;
     cands.delete();
     c.row = 0;
     c.start = 1'b1;
+    c.wrapped = 1'b0;
     c.locked = 1'b0;
     c.h = cur_h;
     c.prog = cur_prog;
@@ -1306,6 +1458,15 @@ module bbfb_tb;
       w_acc = n;
       tr_acc[w_cur.id] = n;
       write_accepted(w_cur, n);
+
+      // Hold the groups after a HARMONIC write when a run asks
+      if (hold_armed && w_cur.addr == A_HARMONIC && tr_exp[w_cur.id] == 2'b00) begin
+        hold_armed = 1'b0;
+        hold_on = 1'b1;
+        hold_from = n + 1;
+        hold_response = -1;
+        save_model();
+      end
       if (w_cur.id == offer_id && n > offer_deadline)
         fail($sformatf("transfer after the configuration reset accepted at edge %0d, after R+5 = %0d", n, offer_deadline));
     end
@@ -1337,7 +1498,16 @@ module bbfb_tb;
     if (p_rvalid && p_rready) begin
       if (!r_wait)
         fail("RVALID without an accepted read");
-      check_read(r_cur, r_acc, n, p_rdata, p_rresp);
+      if (hold_on) begin
+        read_t hr;
+        hr.rq = r_cur;
+        hr.ar = r_acc;
+        hr.rr = n;
+        hr.data = p_rdata;
+        hr.resp = p_rresp;
+        held_reads.push_back(hr);
+      end else
+        check_read(r_cur, r_acc, n, p_rdata, p_rresp);
       tr_rdata[r_cur.id] = p_rdata;
       tr_resp[r_cur.id] = p_rresp;
       tr_end[r_cur.id] = n;
@@ -1438,7 +1608,6 @@ module bbfb_tb;
   endfunction
 
   function automatic void check_kicks(int n);
-    logic signed [13:0] got;
     if (n == skip_edge || n <= 2 || in_window(W_LATENCY, 0, n))
       return;
     if (n >= zero_lo && n <= zero_hi) begin
@@ -1448,35 +1617,53 @@ module bbfb_tb;
       void'(expect_q.delete(n));
       return;
     end
+
+    // Keep the kicks of held groups for their replay
+    if (hold_on && n - cur_lat >= hold_from) begin
+      held_kick[n] = kick_data;
+      held_kick_valid[n] = kick_valid;
+      return;
+    end
     if (!expect_q.exists(n)) begin
       if (kick_valid !== 1'b0 || kick_data !== 56'd0)
         fail($sformatf("kicks with no group: valid %b data 0x%014h", kick_valid, kick_data));
       return;
     end
     begin
-      expect_t ex;
-      ex = expect_q[n];
-      if (kick_valid !== ex.valid)
-        fail($sformatf("kick_valid %b, expected %b (group sampled at edge %0d)", kick_valid, ex.valid, ex.e));
-      for (int k = 0; k < 4; k++) begin
-        got = kick_data[14 * k +: 14];
-        if ($isunknown(kick_data[14 * k +: 14]))
-          fail($sformatf("kick %0d unknown (group sampled at edge %0d)", k, ex.e));
-        if (!ex.chk[k])
-          continue;
-        if (ex.grant[k] >= 0 && in_window(W_COEF, ex.lane[k], ex.grant[k]))
-          continue;
-        if (ex.row >= 0 && in_window(W_TABLE, ex.row, ex.e))
-          continue;
-        kicks_checked++;
-        if (ex.kick[k] != 0)
-          kicks_nonzero++;
-        if (int'(got) != ex.kick[k])
-          fail($sformatf("kick %0d of the group sampled at edge %0d (row %0d): got %0d, expected %0d", k, ex.e,
-                         ex.row, got, ex.kick[k]));
-      end
+      string msg;
+      msg = judge_kicks(expect_q[n], kick_valid, kick_data, kicks_checked, kicks_nonzero);
+      if (msg != "")
+        fail(msg);
       expect_q.delete(n);
     end
+  endfunction
+
+  // Compare one cycle's kicks with its group, count what was judged, and give the first difference
+  function automatic string judge_kicks(expect_t ex, logic valid, logic [55:0] data, inout int checked,
+                                        inout int nonzero);
+    logic signed [13:0] got;
+    string msg;
+    msg = "";
+    if (valid !== ex.valid)
+      msg = $sformatf("kick_valid %b, expected %b (group sampled at edge %0d)", valid, ex.valid, ex.e);
+    for (int k = 0; k < 4; k++) begin
+      got = data[14 * k +: 14];
+      if ($isunknown(data[14 * k +: 14]) && msg == "")
+        msg = $sformatf("kick %0d unknown (group sampled at edge %0d)", k, ex.e);
+      if (!ex.chk[k])
+        continue;
+      if (ex.grant[k] >= 0 && in_window(W_COEF, ex.lane[k], ex.grant[k]))
+        continue;
+      if (ex.row >= 0 && in_window(W_TABLE, ex.row, ex.e))
+        continue;
+      checked++;
+      if (ex.kick[k] != 0)
+        nonzero++;
+      if (int'(got) != ex.kick[k] && msg == "")
+        msg = $sformatf("kick %0d of the group sampled at edge %0d (row %0d): got %0d, expected %0d", k, ex.e,
+                        ex.row, got, ex.kick[k]);
+    end
+    return msg;
   endfunction
 
   function automatic void check_cfg_clock(int n, bit cfg_edge);
@@ -1538,7 +1725,12 @@ module bbfb_tb;
     smp_data = data;
     ring_pos = (ring_pos + 4) % gen_h;
     record_sweep(e);
-    model_group(e, valid, rev, x);
+    if (hold_on) begin
+      held[e].valid = valid;
+      held[e].rev = rev;
+      held[e].x = x;
+    end else
+      model_group(e, valid, rev, x);
   endfunction
 
   function automatic void tick();
@@ -1602,6 +1794,8 @@ module bbfb_tb;
       response_edge = n;
       mark_edge = n + mark_after_response;
     end
+    if (hold_on && hold_response < 0 && s_axi_bvalid && !p_bvalid)
+      hold_response = n;
     if (wrap_log_on)
       kick_log[n] = kick_data;
     generate_group(n + 1);
@@ -2153,6 +2347,227 @@ module bbfb_tb;
       mark_edge = -1;
     endtask
 
+    // Write every coefficient and gain nonzero, with a shift that keeps most kicks below saturation
+    task automatic program_steady_lanes();
+      int last;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int k = 0; k < 8; k++)
+            void'(submit_write(lane_addr(lane, 8 * s + k), 16'(signed_nonzero(256, 4095))));
+          void'(submit_write(lane_addr(lane, 32 + s), 16'(signed_nonzero(64, 1023))));
+        end
+        last = submit_write(lane_addr(lane, 36), 22);
+        lane_unsure[lane] = 1'b0;
+      end
+      wait_done(last);
+    endtask
+
+    function automatic int signed_nonzero(int lo, int hi);
+      int value;
+      value = rnd_range(lo, hi);
+      return rnd() % 2 == 0 ? value : -value;
+    endfunction
+
+    // Fill and drive every bucket of a ring of h that the fill rule allows, one bank per bucket of a group
+    function automatic void build_driven_ring(int h, int index_base);
+      for (int b = 0; b < h; b++)
+        pat[b] = make_entry(b < 4 * (h / 4), b % 4, index_base + b / 4, rnd() % 4, 1'b1);
+    endfunction
+
+    // Give rows 65 to 129 the buckets of rows 0 to 64 with other bunches, 256 indices further on
+    task automatic program_other_rows();
+      int last;
+      for (int r = 65; r < 130; r++) begin
+        int e [4];
+        for (int k = 0; k < 4; k++)
+          e[k] = pat[(4 * r + k) % 65] ^ (1 << 8);
+        void'(submit_write(16'h8000 + 16'(8 * r), {e[1][15:0], e[0][15:0]}));
+        last = submit_write(16'h8000 + 16'(8 * r + 4), {e[3][15:0], e[2][15:0]});
+      end
+      wait_done(last);
+    endtask
+
+    // Move the ring one group earlier while its next marker would fall on row 0, so that the relock puts every
+    // later marker on the other CLK_CFG phase
+    task automatic move_ring();
+      int ahead;
+      do begin
+        step();
+        ahead = 0;
+        while ((ring_pos + 4 * ahead) % gen_h != 0)
+          ahead++;
+      end while (ahead == 0 || (cands[0].row + ahead) % cands[0].h != 0);
+      ring_pos = (ring_pos + 4) % gen_h;
+      cycles(ahead + 2);
+      wait_lock();
+      dedupe_cands();
+    endtask
+
+    // Step until a write offered now is accepted at an edge A whose group A+d carries the ring's marker, on
+    // the given row unless it is negative
+    task automatic wait_for_phase(int d, int row, output int planned);
+      for (int tries = 0; tries < 2; tries++) begin
+        for (int i = 0; i < 2 * (cur_h + gen_h) + 8; i++) begin
+          int a, ahead;
+          a = edge_n + 2;
+          if (a % 2 != cfg_parity)
+            a++;
+          ahead = a + d - (edge_n + 2);
+          if ((ring_pos + 4 * ahead) % gen_h == 0 && (row < 0 || (cands[0].row + ahead) % cands[0].h == row)) begin
+            planned = a;
+            return;
+          end
+          step();
+        end
+        progress("moving the ring's markers by one group to reach the other phase");
+        move_ring();
+      end
+      fail($sformatf("no phase of the write puts the marker at A+%0d", d));
+    endtask
+
+    // Write HARMONIC, with the ring's marker on the group sampled d edges after the write is accepted at edge
+    // A unless d is negative. Hold the groups from A+1 on for span groups, then replay them with the write
+    // acting from each group G from three edges before the one that launches BVALID to the edge after it, and
+    // keep the first G that explains every kick.
+    task automatic write_trial(int h_new, int d, int row, int span, bit check_unlocked);
+      int planned, id, a, last_out, g_lo, g_hi, found;
+      int checked, nonzero, misses;
+      string first, fitting, marker;
+      string missed [$];
+      cand_t ends [$];
+      logic [31:0] data;
+      drain_host();
+      dedupe_cands();
+      planned = -1;
+      if (d >= 0) begin
+        wait_for_phase(d, row, planned);
+        if (!model_locked())
+          fail("the counter is not locked before the HARMONIC write");
+      end
+      if (cands.size() != 1 || skid_unsure)
+        fail("the model has no single counter with a known skid buffer before the HARMONIC write");
+      hold_armed = 1'b1;
+      id = submit_write(A_HARMONIC, h_new);
+      wait_done(id);
+      a = tr_acc[id];
+      if (planned >= 0 && a != planned)
+        fail($sformatf("HARMONIC write accepted at edge %0d, planned for edge %0d", a, planned));
+
+      // Read the lock bit once the response is in
+      if (check_unlocked) begin
+        rd(A_STATUS, data);
+        if (data[1:0] != 2'b10)
+          fail($sformatf("STATUS 0x%08h read after the HARMONIC = %0d response, expected locked 0, h_programmed 1",
+                         data, h_new));
+      end
+
+      // Hold the groups and collect their kicks
+      while (edge_n < a + span + cur_lat)
+        step();
+      last_out = edge_n;
+      if (d >= 0 && !held[a + d].rev)
+        fail($sformatf("no marker on the group sampled at A+%0d", d));
+      marker = d >= 0 ? $sformatf("marker at A+%0d", d) : "no marker placed";
+      g_lo = hold_response - 3 < hold_from ? hold_from : hold_response - 3;
+      g_hi = hold_response + 1;
+
+      // Replay with each group G in turn
+      found = -1;
+      fitting = "";
+      for (int g = g_lo; g <= g_hi; g++) begin
+        misses = replay_held(g, last_out, first, checked, nonzero);
+        if (misses == 0) begin
+          if (found < 0)
+            found = g;
+          fitting = {fitting, $sformatf(" A+%0d", g - a)};
+          ends.push_back(cands[0]);
+        end else
+          missed.push_back($sformatf("acting from A+%0d: %0d cycles differ, first %s", g - a, misses, first));
+      end
+      if (found < 0) begin
+        foreach (missed[i])
+          progress(missed[i]);
+        fail($sformatf("HARMONIC = %0d accepted at edge A = %0d, BVALID at A+%0d, %s: no single group from A+%0d to A+%0d explains the kicks",
+                       h_new, a, hold_response - a, marker, g_lo - a, g_hi - a));
+        found = g_hi;
+      end
+
+      // Require the groups that fit to leave one counter state, so that the next trial starts from it
+      foreach (ends[i])
+        if (ends[i] != ends[0])
+          fail($sformatf("HARMONIC = %0d at edge A = %0d: the groups that fit (%s) leave different counter states",
+                         h_new, a, fitting.substr(1, fitting.len() - 1)));
+
+      // Resume the model from the first group that fits, and require every held kick to have been judged
+      misses = replay_held(found, last_out, first, checked, nonzero);
+      kicks_checked += checked;
+      kicks_nonzero += nonzero;
+      release_hold(last_out);
+      if (checked < 4 * (last_out - cur_lat - a))
+        fail($sformatf("only %0d of the %0d held kicks were judged", checked, 4 * (last_out - cur_lat - a)));
+      progress($sformatf("HARMONIC = %0d at edge A = %0d, BVALID at A+%0d, %s: acts from A+%0d (fits%s), %0d kicks judged",
+                         h_new, a, hold_response - a, marker, found - a, fitting, checked));
+      if (check_unlocked) begin
+        rd(A_STATUS, data);
+        if (data[0])
+          fail($sformatf("STATUS 0x%08h at the end of the trial, expected locked 0 under HARMONIC = %0d", data, h_new));
+      end
+    endtask
+
+    // Write HARMONIC with the samples invalid, reset the datapath and relock. The reset leaves the model one
+    // counter and an empty skid buffer, where the window of the write would leave several.
+    task automatic restore_harmonic(int h);
+      gen_on = 1'b0;
+      cycles(20);
+      wr(A_HARMONIC, h);
+      cycles(20);
+      pulse_reset(1'b1, 1'b0, 8);
+      gen_on = 1'b1;
+      wait_lock();
+      cycles(20);
+    endtask
+
+    task automatic test_harmonic_write();
+      int phases_a [10];
+      int phases_b [6];
+      int phases_c [4];
+      phases_a = '{6, 8, 10, 12, 4, 5, 7, 9, 11, 13};
+      phases_b = '{5, 3, 7, 9, 11, 8};
+      phases_c = '{7, 5, 7, 5};
+      power_on();
+      program_steady_lanes();
+      gen_pvalid = 100;
+      build_driven_ring(64, 0);
+      progress("writing the fill table for a ring of 64 buckets");
+      program_table(64);
+      gen_h = 64;
+      ring_pos = 0;
+      restore_harmonic(64);
+      progress("HARMONIC = 64 written again while locked under 64");
+      foreach (phases_a[i])
+        write_trial(64, phases_a[i], -1, 64, 1'b0);
+      progress("HARMONIC = 1293 written while locked under 64, then 64 while unlocked");
+      foreach (phases_b[i]) begin
+        write_trial(1293, phases_b[i], -1, 80, 1'b1);
+        write_trial(64, -1, -1, 80, 1'b0);
+      end
+      progress("ring of 65 buckets under HARMONIC = 130, rows 65 to 129 naming other bunches");
+      gen_on = 1'b0;
+      cycles(20);
+      build_driven_ring(65, 16);
+      program_table(65);
+      program_other_rows();
+      gen_h = 65;
+      ring_pos = 0;
+      restore_harmonic(130);
+      progress("HARMONIC = 65 written with the marker on row 65, then 130 while locked under 65");
+      foreach (phases_c[i]) begin
+        write_trial(65, phases_c[i], 65, 200, 1'b0);
+        write_trial(130, -1, -1, 200, 1'b0);
+      end
+      require_checks(3000);
+    endtask
+
     task automatic test_resets();
       logic [31:0] data;
       power_on();
@@ -2605,6 +3020,7 @@ module bbfb_tb;
       "sweep": run.test_sweep();
       "host": run.test_host();
       "random": run.test_random();
+      "harmonic_write": run.test_harmonic_write();
       default: fail({"unknown test ", test_name});
     endcase
     run.drain_host();
