@@ -10,9 +10,9 @@ KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 TB_FILES := tb/bbfb_tb.sv
 TB_BUILD := build/tb
-TB_RUNS := "+test=workload" "+test=conflicts" "+test=harmonics" "+test=lock" "+test=resets" \
-	"+test=crossings" "+test=sweep" "+test=host" "+test=random +seed=1" "+test=random +seed=2" \
-	"+test=random +seed=3" "+test=random +seed=4"
+TB_RUNS := "+test=workload" "+test=conflicts" "+test=harmonics" "+test=harmonic_write" "+test=lock" \
+	"+test=resets" "+test=crossings" "+test=sweep" "+test=host" "+test=random +seed=1" \
+	"+test=random +seed=2" "+test=random +seed=3" "+test=random +seed=4"
 PERIOD_NS := 8.333
 
 # Build the bench in Verilator
