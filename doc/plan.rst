@@ -228,7 +228,10 @@ asserted together. CLK_CFG is then held low, and it starts with a fixed
 phase when the first of the two resets ends. Neither reset alone stops CLK_CFG
 or moves its phase. Because CLK_CFG does not run during a reset of both
 domains, every register on CLK_CFG takes its synchronized reset on its clear
-pin rather than as a synchronous clear.
+pin rather than as a synchronous clear. Every CLK_S register that reads one
+of them takes the synchronized configuration reset as a synchronous clear, so
+that the clear of a CLK_CFG register never reaches a running register through
+a clear-to-output arc, which the timer does not check.
 
 Crossings between CLK_CFG and CLK_S are timed both ways and need no
 synchronizer. An event must still act exactly once. A CLK_CFG strobe into
@@ -297,8 +300,12 @@ four cycles, and the minimum of eight is twice that.
 
 The lane has two reset ports, ``rst_n`` for its datapath and ``cfg_rst_n`` for
 its coefficients, gains and shift. Both are driven from the synchronized
-resets at the top, so the lane's configuration leaves reset no later than the
-AXI slave does. No port accepts a transfer while the logic behind it is in
+resets at the top. The lane registers ``cfg_rst_n`` once, and its
+configuration registers take that register as a synchronous clear, because
+their outputs feed datapath registers that no reset clears. A clear on their
+clear pins would change those outputs inside the datapath's capture window.
+The lane's configuration therefore leaves reset one CLK_S edge after the AXI
+slave does, long before a host write can reach it. No port accepts a transfer while the logic behind it is in
 reset. The AXI slave accepts nothing during a configuration reset, and a
 transfer to a CLK_S target waits while the datapath reset is in effect.
 
@@ -314,7 +321,14 @@ the "Interface" page ("Groups, rows and the slot counter").
 
 The counter is also unlocked by a datapath reset, by a configuration reset and
 by every accepted write to ``HARMONIC``. It stays unlocked until ``HARMONIC``
-has been programmed (``STATUS.h_programmed``). A counter that stayed locked
+has been programmed (``STATUS.h_programmed``). A write acts from the group
+sampled at the CLK_S edge that launches its response, ten CLK_S edges after
+the CLK_CFG edge that accepts it. HARMONIC, its write strobe and the
+programmed flag reach the slot counter through a pipeline of CLK_S registers.
+The table's read-ahead count steps three groups ahead of the row count, so it
+takes the new h three cycles before the row count does, and the marker check,
+the unlock and the fill check follow in the cycles that make all of them act
+from that one group. A counter that stayed locked
 across a change of h would keep assigning samples to bunches by the old row
 count. While the counter is unlocked the scheduler grants nothing, no history
 is written, and each group is released as zero kicks.
