@@ -25,6 +25,12 @@ pnr_run = $(PNR_EXE) -exit -no_splash $(1)
 # flow/bbfb_core/eco.tcl before it repairs
 PNR_ECO_TCL := $(ROOT)/tools/pnr_eco.tcl
 
+# Time the flat block with OpenROAD's timer
+# The router's timer has no switch for the arcs through registers' clear pins,
+# which the flat timing turns on, so OpenROAD stands in for this step alone.
+TIMER_EXE := openroad
+timer_run = $(TIMER_EXE) -exit -no_splash $(1)
+
 # Draw pictures with OpenROAD, which reads DEF
 VIEW_EXE := openroad
 view_run = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash $(1)
