@@ -99,7 +99,7 @@ flat-timing:
 	  TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_NETLISTS="$(FINAL_NETLISTS)" TARGET_LEFS="$(TARGET_LEFS)" \
 	  TARGET_LIBS="$$libs" TARGET_SPEFS="$$spefs" TARGET_SDC=$(ROOT)/constraints/bbfb_core.$$mode.sdc \
 	  TARGET_REPORT=$(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.rpt \
-	  $(call pnr_run,$(ROOT)/scripts/flat_timing.tcl) > $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log 2>&1; \
+	  $(call timer_run,$(ROOT)/scripts/flat_timing.tcl) > $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log 2>&1; \
 	  rc=$$?; grep '^flat:' $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log || tail -5 $(TARGETS_BUILD)/flat_$(GRADE)_$${mode}_$$corner.log; \
 	  [ $$rc -eq 0 ] || status=1; \
 	done; done; exit $$status
