@@ -73,11 +73,20 @@ Outline
      - Metal1 rails, Metal4, Metal5 and TopMetal1
      - Metal1 rails, Metal5 and TopMetal1
 
-The lane's outline is unchanged since RTL freeze. Release 1.2 narrows the
-top's two channels from 50 um to 30 um and adds a row to its band, so the top
-is 20.00 um narrower and 3.78 um taller than in release 1.1. Releases 1.3
-and 1.4 keep that outline and every pin, and change only the top's layout
-inside it (the plan, "Fill-table buses" and "Band"). The top's outline
+The lane's outline is that fixed at RTL freeze. The top's is not. The outline
+fixed at RTL freeze, and the slot reserved for the block, is 4450.00 x
+1096.20 um (4,878,090 um2), with two 50 um channels and a band of 58 rows, and
+the frozen pin positions are those of release 1.1. The top's layout does not
+fit it: in that outline the band's first global route fails
+(``runs/core_frozen_outline.rst``), so the block is still laid out in release
+1.2's outline, 4430.00 x 1099.98 um with 30 um channels and a band of 59 rows.
+It is 20.00 um narrower and 3.78 um taller than the slot. The sample and kick
+pins stand one pair every two tracks instead of three, about a channel centre
+10.08 um further west, and the host and scan pins 1.68 um further north, with
+the band. Plan for this outline and
+these pins until a release states otherwise. The floorplan check holds the
+layout to the frozen outline and pins (``flow/bbfb_core/frozen.txt``) and fails
+on this release, which ``signoff/pending`` lists. The top's outline
 is stated in its flow settings (the plan, "Stated outline"), and its core is inset from
 the die by one site (0.48 um) at the west and east and one row (3.78 um) at
 the south and north, so that no shape of the layout reaches past the outline.
@@ -694,7 +703,11 @@ Resets
      - west
 
 Both resets are active low and asynchronous. The block synchronizes their
-assertion and release to CLK_S itself, so you can drive them from any source.
+assertion and release to CLK_S itself, so you can drive them from any source. Reset
+your AXI master with ``rst_cfg_n``, which is the AXI port's interface reset:
+the slave's outputs take their reset values at a CLK_S edge that need not be
+a ``cfg_clk`` edge, so a master that runs on meanwhile could sample them
+inside its setup window.
 The "Interface" page ("Clocks and resets") says what each one clears and
 keeps, and what a transfer in flight sees.
 

@@ -254,6 +254,11 @@ before its configuration registers take it as a synchronous clear, so the
 lanes' coefficients, gains and shift are cleared at edge F+3 of
 ``rst_cfg_n``.
 
+``rst_cfg_n`` is also the AXI port's interface reset, as ARESETn is in AXI.
+The AXI outputs take their reset values after edge F+1, which need not be a
+``cfg_clk`` edge, so the master must be in reset whenever ``rst_cfg_n`` is
+low.
+
 When both resets are asserted, take F for the later of the two inputs to
 fall. ``cfg_clk`` has no rising edge from edge F+3 until the first of the two
 resets ends, and its first rising edge after that is edge R+3 of that reset.
