@@ -9,7 +9,8 @@ release 1.3's fill-table buses, which select the row and host words at each
 SRAM pair, and T11 in the first extracted layout of that change. Rows G1 to
 G7 were found in the review of the 130 MHz speed grade, which was given the
 requirements, the changed plan, the constraints and sign-off configurations
-of both grades and release 1.3's layout timed at 7.692 ns. The "Design plan" page carries every fix.
+of both grades and release 1.3's layout timed at 7.692 ns. Rows H1 to H3 were
+found on release 1.4's design. The "Design plan" page carries every fix.
 
 The last column says which of these tests and runs exist and pass. A test named ``+test=NAME`` is a run
 of the top-level testbench.
@@ -408,3 +409,39 @@ of the top-level testbench.
        the typical corner and IR drop 0.089% and 0.116% (record_1); in the
        release run release_12, with the record check comparing, 12.245 mW
        and 68.608 mW, IR drop 0.089% and 0.097%.
+   * - H1
+     - A ``HARMONIC`` write unlocked the counter at edge A+5, while the marker
+       check still used the old h, so a marker consistent under the old h
+       locked it again, and the rows read three ahead took the new h four
+       cycles before the row count did. The write acted at several groups.
+     - high
+     - The slot counter carries h, the write strobe and the programmed flag
+       through CLK_S registers, so that every effect starts with the group
+       sampled at the edge that launches the response (the plan, "Lock and
+       sweep").
+     - ``+test=harmonic_write``
+     - The run fails on release 1.4's RTL and passes on this release's, in
+       both simulators (``runs/harmonic_write.rst``).
+   * - H2
+     - The lane's coefficient, gain and shift registers and the top's
+       ``harmonic`` and its strobe took the configuration reset on clear
+       pins and fed running registers that the reset does not clear, through
+       clear-to-output arcs that no timing run checked.
+     - high
+     - The lane takes the configuration reset as a synchronous clear from a
+       register of its own, and every CLK_S reader of a CLK_CFG register
+       takes it as a synchronous clear (the plan, "Resets"). The project's
+       flat timing times the clear arcs.
+     - ``make flat-timing``, paths through a clear pin
+     - Run. Before the fix the lane's paths through its clear pins failed
+       by up to 3.938 ns at 130 MHz (``runs/config_reset_clears.rst``).
+   * - H3
+     - Release 1.2 left the outline fixed at RTL freeze (4450.00 x
+       1096.20 um) for one 3.78 um taller, and nothing failed.
+     - medium
+     - The floorplan check holds the die and every signal pin to the frozen
+       outline and pins. The layout in the frozen outline was tried again.
+     - ``make check-floorplan-core`` and ``check-floorplan-lane``
+     - Open. The lane passes. The top fails, because its band does not route
+       in the frozen outline (``runs/core_frozen_outline.rst``), and
+       ``signoff/pending`` lists it.

@@ -859,14 +859,22 @@ Stated outline
 The top's die and core are stated figures in the flow settings
 (``DIE_AREA``, ``CORE_AREA``, ``TOP_CHANNEL_WIDTH`` and ``TOP_BAND_ROWS`` in
 ``flow/bbfb_core/config.mk``) rather than sized from the netlist on every run,
-so that a later netlist change cannot move the outline. The floorplan's
-outline step checks them against the lanes' and SRAMs' abstracts and stops
-when they no longer fit. Release 1.2 narrows the channels to 30 um and gives
-the band a 59th row. Release 1.3 keeps that outline. With the pair selects, a
-band of 58 rows and 40 um channels started at 52.89% and its global route was
-accepted, but its detailed route stopped at 1,231 violations beside the west
-pair's selects. With the selects spread up the band, the detailed route still
-had 85 violations when it was stopped (``runs/core_buses.rst``).
+so that a later netlist change cannot move the outline, and the lane's
+outline is stated in the same way (``LANE_DIE_WIDTH`` and
+``LANE_DIE_HEIGHT``). The floorplan check holds each level's die and signal
+pins to the outline and pins fixed at RTL freeze (``flow/bbfb_core/frozen.txt``
+and ``flow/bbfb_lane/frozen.txt``). The floorplan's outline step checks the
+stated figures against the lanes' and SRAMs' abstracts and stops when they no
+longer fit.
+
+The top's layout does not yet fit the frozen outline. Release 1.2 narrowed the
+channels to 30 um and gave the band a 59th row, and the layout keeps that
+outline. With the pair selects, a band of 58 rows and 40 um channels started
+at 52.89% and its global route was accepted, but its detailed route stopped
+at 1,231 violations beside the west pair's selects. With the selects spread
+up the band, the detailed route still had 85 violations when it was stopped
+(``runs/core_buses.rst``). In the frozen outline itself the first global
+route failed in four runs (``runs/core_frozen_outline.rst``).
 
 .. list-table::
    :header-rows: 1

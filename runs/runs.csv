@@ -194,3 +194,7 @@ release_12,2026-12-25,b95de20,bbfb_lane,signoff,0.675,0.000,0.112,,0,,release 1.
 release_12,2026-12-25,b95de20,bbfb_core,signoff,0.436,0.000,0.116,,0,252708,release 1.4: final DEF equal to core_grade_7's and ECO DEF to core_eco_30's; SIGNOFF PASS bbfb_core (31 checks; +0.995) and bbfb_core_130 (31 checks; +0.436); every project script passed; hand-off written and read back (widest gap 0.014 ns); tagged v1.4
 grade_probe_6,2026-12-25,b95de20,bbfb_core,flat timing,0.259,0.000,0.092,,,,probe: scripts/flat_timing.tcl by hand on release_12's netlists with sign-off's own SPEF files and the kit's Liberty 0.1.4; func mode; 130 MHz setup +0.259 (+0.500 across a lane boundary); 120 MHz +0.600 (+1.141); hold +0.092
 core_eco_38,2026-12-25,ab8b1ed,bbfb_core,eco,-0.142,,0.102,,0,,draft after b95de20 on core_grade_12: a buffer of its own below u_ram3's clock pin (edge over its limit) and its tap resized to sg13g2_buf_16; three rounds at -0.173 / -0.114 / -0.142; not kept (core_eco_30's DEF unchanged with it)
+core_frozen_1,2026-12-25,91d91c0,bbfb_core,global route,,,,7490,,,frozen outline 4450.00 x 1096.20 um (50 um channels; 58 band rows; seven strip rows) with release 1.4's settings and RTL; first global route failed (GRT-0116): 410 nets against 296 tracks under the west half of u_ram1; tightest gcell 202%; with the congestion allowance the repairs stayed at about 3;600 and the run was stopped
+core_frozen_2,2026-12-25,6d805a6,bbfb_core,global route,,,,6447,,,core_frozen_1 on this release's RTL with the flow at 120 MHz; first global route failed; tightest gcell 174% under u_ram0; stopped in the repair loop at an overflow of about 520
+core_frozen_3,2026-12-25,6d805a6,bbfb_core,route,,,,4045,55,,core_frozen_2 with a Metal3 reserve of 0.35; first global route failed (tightest gcell 169% under u_ram1); with the congestion allowance it reached detailed routing: 70 violations after the first call; 49 to 55 in the third further call (Metal5 over u_ram1); stopped
+core_frozen_4,2026-12-25,d0ea8de,bbfb_core,global route,,,,4496,,,frozen outline with the flow at 130 MHz and a Metal3 reserve of 0.35; first global route failed (tightest gcell 155% under u_ram0); stopped
