@@ -113,7 +113,10 @@ export TOP_TABLE_STRAP_OFFSET = 31
 # Placement
 # A high density keeps the centre's logic in the centre. At 0.60 it spread
 # along the strips under the SRAMs, and the band's long nets overflowed them.
-export PLACE_DENSITY = 0.75
+# With this release's RTL, 0.75 missed setup by 0.293 ns in the final report
+# and its ECO's reroute left 16 violations over u_ram1, while 0.80 met timing
+# and routed clean after the ECO (runs/grades.rst, "Layout of release 1.5").
+export PLACE_DENSITY = 0.80
 
 # The strips under the SRAMs keep the load of the committed density when the
 # target density is lower (runs/core_centre_units.rst). At 0.70 the end of
