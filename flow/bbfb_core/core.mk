@@ -111,8 +111,10 @@ ECO_THREADS ?= 6
 # Release 1.2 needed three SRAM pins, release_6 one and release_7 one
 # (runs/core_eco.rst, runs/core_plain_channels.rst). The layout of the held
 # strips passed sign-off's antenna and electrical checks with none
-# (runs/core_centre_units.rst, core_signoff_1).
-ECO_PIN_BUFFERS ?=
+# (runs/core_centre_units.rst, core_signoff_1). Release 1.5's layout needs
+# u_ram0's read enable, whose one driver the repair left at 0.633 ns against
+# the SRAM's 0.595 ns (runs/grades.rst, "Layout of release 1.5").
+ECO_PIN_BUFFERS ?= u_table.u_ram0.u_macro/A_REN
 # Cells, or the drivers of nets, that the ECO gives a stronger master, as name:master
 ECO_RESIZE ?=
 ECO_PIN_BUFFER_CELL ?= sg13g2_buf_4
