@@ -73,7 +73,10 @@ signoff-core signoff-core-130: signoff-core%: lane-synth lane-final lane-views c
 	signoff run signoff/bbfb_core$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The scripts time the flat block at both grades; the clock targets hold at any period.
+# The 120 MHz flat timing runs even where another script fails, so that one miss hides no figure.
 signoff-scripts: lane-final core-final core-eco
+	@status=0; \
 	$(MAKE) --no-print-directory -k check-floorplan-lane check-floorplan-core scan-shift-lane scan-shift-core \
-	  clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop
-	$(MAKE) --no-print-directory flat-timing GRADE=120
+	  clock-targets-lane clock-targets-core clock-targets-tck clock-targets-flat flat-timing xprop || status=1; \
+	$(MAKE) --no-print-directory flat-timing GRADE=120 || status=1; \
+	exit $$status
