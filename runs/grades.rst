@@ -494,6 +494,56 @@ with 0.500 ns to spare. The worst hold path is a history SRAM's input in a
 lane. The flow's own extraction reads less setup on the same paths (+0.194
 and +0.518 ns at 130 MHz). The shift mode was not run this way.
 
+Layout of release 1.5
+---------------------
+
+Release 1.5 changes the RTL of the slot counter and of the lane's
+configuration registers (``runs/harmonic_write.rst``,
+``runs/config_reset_clears.rst``), so both levels were laid out again with the
+flow of release 1.4 at seven threads.
+
+The lane (lane_reset_1) keeps its outline, now stated at 2200.00 x 438.48 um,
+since sized from the netlist it would have taken a 115th row for the
+synchronous clears and their tie cells (269,052 um2 of cells against 267,622).
+It starts at 54.7% and its final report reads +1.155 ns of setup and
++0.060 ns of hold at 8.333 ns.
+
+.. list-table:: Top runs on this release's RTL, outline of release 1.2
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Run
+     - Setting
+     - Result
+   * - core_reset_1, core_eco_39
+     - the committed settings of release 1.4 (placement density 0.75)
+     - Detailed route clean in its first call. Final report
+       -0.293 ns of setup at 7.692 ns (``u_table.host_rdata[0]``, TNS
+       -1.163 ns) and +0.065 ns of hold. The ECO added a root delay buffer
+       (port registers 2.271 to 2.439 ns against 2.50), split two tck nets
+       and repaired setup, and its reroute of 155 nets left 16 violations on
+       Metal5 over ``u_ram1`` after its further calls, so its final report
+       stopped (RCX-0577)
+   * - core_reset_2, core_eco_40
+     - placement density 0.80, release 1.4's neighbour that routed clean
+     - Detailed route clean. Final report +0.112 ns of setup at 7.692 ns and
+       +0.109 ns of hold. The ECO kept the root delay (port registers 2.494
+       to 2.541 ns), edited no tap, split no tck net, rerouted 98 nets clean
+       and ended its first round at +0.186 / +0.109 ns on the extracted wires
+
+   * - core_eco_41
+     - core_reset_2's ECO with a buffer beside ``u_ram0``'s ``A_REN``
+       (commit addf2a3)
+     - Sign-off of core_eco_40 read the pin's edge at 0.645 ns against the
+       SRAM's 0.595 ns, in both modes, the one electrical miss; the ECO's
+       slew repair had left its one driver at 0.633 ns. With the pin buffer
+       the ECO ends its first round at +0.208 / +0.109 ns, and the pin passes
+
+The committed density is therefore 0.80 (commit fcdcc7d), and core_reset_2
+with core_eco_41 is the layout of release 1.5. Its final DEF came out byte
+for byte the same in a second clean build (release_13). Its sign-off is in
+``runs/release.rst``.
+
 Not run
 -------
 

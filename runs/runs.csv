@@ -198,3 +198,9 @@ core_frozen_1,2026-12-25,91d91c0,bbfb_core,global route,,,,7490,,,frozen outline
 core_frozen_2,2026-12-25,6d805a6,bbfb_core,global route,,,,6447,,,core_frozen_1 on this release's RTL with the flow at 120 MHz; first global route failed; tightest gcell 174% under u_ram0; stopped in the repair loop at an overflow of about 520
 core_frozen_3,2026-12-25,6d805a6,bbfb_core,route,,,,4045,55,,core_frozen_2 with a Metal3 reserve of 0.35; first global route failed (tightest gcell 169% under u_ram1); with the congestion allowance it reached detailed routing: 70 violations after the first call; 49 to 55 in the third further call (Metal5 over u_ram1); stopped
 core_frozen_4,2026-12-25,d0ea8de,bbfb_core,global route,,,,4496,,,frozen outline with the flow at 130 MHz and a Metal3 reserve of 0.35; first global route failed (tightest gcell 155% under u_ram0); stopped
+lane_reset_1,2026-12-25,989497e,bbfb_lane,final,1.155,0.000,0.060,,0,285993,lane of release 1.5: configuration registers with a synchronous clear; stated outline 2200.00 x 438.48 um (sized from the netlist it took a 115th row); starting utilization 54.7%; final report at 8.333 ns; identical in every later build
+core_reset_1,2026-12-25,707381c,bbfb_core,final,-0.293,-1.163,0.065,,0,,release 1.5 RTL with release 1.4's settings (density 0.75); detailed route clean in its first call; final report at 7.692 ns misses setup on u_table.host_rdata[0]
+core_eco_39,2026-12-25,707381c,bbfb_core,eco,,,,,16,,ECO on core_reset_1: one root delay buffer added; two tck nets split; setup repair; the reroute of 155 nets left 16 violations on Metal5 over u_ram1 after the further calls; final report stopped (RCX-0577)
+core_reset_2,2026-12-25,d0ea8de,bbfb_core,final,0.112,0.000,0.109,,0,,core_reset_1 with placement density 0.80; detailed route clean; final DEF md5 688ce165; release_13 built it again byte for byte
+core_eco_40,2026-12-25,d0ea8de,bbfb_core,eco,0.186,0.000,0.109,,0,,ECO on core_reset_2: root delay kept; no tap edited; no tck split; 98 nets rerouted clean; one round; sign-off then read u_ram0 A_REN at 0.645 ns against 0.595 ns (electrical)
+core_eco_41,2026-12-25,addf2a3,bbfb_core,eco,0.208,0.000,0.109,,0,,core_eco_40 with a pin buffer at u_ram0 A_REN; one round; ECO DEF md5 4c39ad3c; layout of release 1.5
