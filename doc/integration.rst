@@ -19,34 +19,39 @@ at both grades, cycle for cycle, and the kick latency in CLK_S cycles is the
 same too. Only the length of the cycle differs. The "Interface" page ("Speed
 grades") gives the reason for each budget.
 
-The measured figures on this page are release 1.4's. They come from the
-layout of run core_grade_7, which the top's flow of commit 0242d18 built,
-with the ECO of commit b95de20 (core_eco_30), and from its sign-off at both
-grades in the release run release_12 (``runs/signoff_bbfb_core.rst``,
-``runs/signoff_bbfb_lane.rst``). The figures
-describe the top as handed off, after its ECO, and the lane, whose layout is
-still that of the lane's run lane_rc_3 of release 1.2. Setup slacks and IR
-drop are given at both grades, because they change with the period. Hold
-slacks, clock arrivals and the figures of the layout are the same at both
-grades, because one layout serves both. The run table is ``runs/runs.csv``,
-the record of the grade's runs ``runs/grades.rst`` and the release record
-``runs/release.rst``.
+The measured figures on this page are release 1.5's. They come from the
+top's layout of run core_reset_2, which the top's flow of commit fcdcc7d
+built, with the ECO of commit addf2a3 (core_eco_41), from the lane's layout
+of run lane_reset_1, and from their sign-off at both grades in run record_2,
+which built commit 999a212 from a clean clone. The figures describe the top
+after its ECO, which is the database that the hand-off views are written
+from. Setup slacks and IR drop are given at both grades, because they change
+with the period. Hold slacks, clock arrivals and the figures of the layout
+are the same at both grades, because one layout serves both. The run table
+is ``runs/runs.csv``.
 
-The layout of core_grade_7 keeps the outline, pins, plain channels and lane
-placement of release 1.3 and changes the layout inside the band. Its flow is
-driven at 7.692 ns. The fill table's pair selects are stacked over 16 rows
-beside the inner SRAMs, the logic that serves one fill-table SRAM's inputs
-moves to that SRAM after global placement, and the ``tck`` buffers stand on
-held legal sites. The tree step aims the root delay on plan, and the ECO
-chooses the root delay change from the port registers that it measures on
-the extracted wires, and edits the taps of SRAMs whose measured offsets
-stray. On core_grade_7 the ECO made no root delay change, gave the taps of
-``u_ram2`` and ``u_ram3`` an ``sg13g2_buf_4``, split no ``tck`` net and moved
-no cell. Its setup repair found no path within its 0.2 ns margin, so one
-round served. Its slew and capacitance repair resized 33 cells of the routed
-top and added 17 buffers on 15 nets, and its antenna repair added two diodes
-and led the other nets that broke the rule up a layer (jumpers). Sentences that name release 1.3 (release_9) give its figures for
-comparison.
+In record_2 the lane passes every check of sign-off at both grades. The top
+passes every check but its die-area goal, because its outline is not the one
+fixed at RTL freeze (see "Outline"), so its verdict at both grades is open
+and the block is not signed off.
+
+The top's flow is driven at 7.692 ns with a placement density of 0.80. The
+fill table's pair selects are stacked over 16 rows beside the inner SRAMs,
+the logic that serves one fill-table SRAM's inputs moves to that SRAM after
+global placement, and the ``tck`` buffers stand on held legal sites. The
+tree step aims the root delay on plan, and the ECO chooses the root delay
+change from the port registers that it measures on the extracted wires, and
+edits the taps of SRAMs whose measured offsets stray. On core_reset_2 the
+ECO made no root delay change, edited no SRAM tap and split no ``tck`` net.
+It placed an ``sg13g2_buf_4`` beside the read enable (``A_REN``) of
+``u_table.u_ram0``, the one SRAM pin that the flow settings list for a
+buffer of its own. Its slew and capacitance repair resized 45 cells of the
+routed top and added 9 buffers on 9 nets, and its setup repair resized one
+cell on the one path within its 0.2 ns margin (to ``scan_out[0]``). It
+routed 100 nets again with no violation left, and its antenna repair added
+two jumpers and the diodes that "Antenna diodes" counts. One round served,
+because it ended at +0.208 ns of setup and +0.109 ns of hold on the
+extracted wires.
 
 Outline
 -------
@@ -99,8 +104,8 @@ TopMetal1 over its whole outline.
 The lanes sit in two rows of two, with the top's band between the rows
 (y = 438.48 to 661.50 um) and a 30 um channel between the lanes of each row
 (x = 2200 to 2230 um). The instances are placed as follows in the DEF of
-core_grade_7 after the top's ECO. The lanes' pin centres are those of the
-lane's DEF, moved to each instance.
+core_eco_41. The lanes' pin centres are those of the lane's DEF, moved to
+each instance.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +135,7 @@ Pins of bbfb_core
 -----------------
 
 The block has 244 signal pins and its two supply nets. The table counts them
-in the DEF of core_grade_7 after the ECO, and ``flow/bbfb_core/pins.tcl``
-places them.
+in the DEF of core_eco_41, and ``flow/bbfb_core/pins.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +191,8 @@ Pins of bbfb_lane
 All 100 signal pins of the lane lie in one cluster on Metal2 on its south
 edge (R0), one every 1.92 um from x = 1989.60 to 2179.68 um, so the last pin
 stands 20.32 um from the east edge. ``flow/bbfb_lane/pins.tcl`` orders them
-from west to east as in the table, which counts them in the lane's DEF of
-release 1.4.
+from west to east as in the table, which counts them in the DEF of
+lane_reset_1.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +234,7 @@ Power
 The block's supply pins are full-height columns on TopMetal1, 2.2 um wide,
 from the south edge to the north edge.
 
-.. list-table:: Supply columns in the DEF of release 1.4 (core_grade_7)
+.. list-table:: Supply columns in the DEF of release 1.5 (core_eco_41)
    :header-rows: 1
 
    * - Net
@@ -261,7 +265,7 @@ The DEF repeats most columns with a shorter shape across the band, inside the
 column. It also holds two short VDD shapes across the band beside the west
 and east edges (x = 19.70 and 4424.66 um, y = 460.53 to 658.35 um), which
 stand on no column, and the abstract carries them too. The pins of
-core_grade_7 therefore hold 122 TopMetal1 shapes of VDD and 124 of VSS, each
+core_eco_41 therefore hold 122 TopMetal1 shapes of VDD and 124 of VSS, each
 2.2 um wide and all within the outline. Connect the chip grid to the
 TopMetal1 columns only.
 
@@ -277,7 +281,7 @@ the top's grid and 1.5% inside each lane. Sign-off measures each level with
 ideal supplies at its own TopMetal1 pins, at the typical corner and with the
 activity of the sustained workload.
 
-.. list-table:: Static IR drop of release 1.4 (release_12), worst drop
+.. list-table:: Static IR drop of release 1.5 (record_2), worst drop
    :header-rows: 1
 
    * - Level
@@ -287,41 +291,37 @@ activity of the sustained workload.
      - Limit
    * - ``bbfb_core``
      - VDD
-     - 0.076% (0.91 mV)
-     - 0.082% (0.98 mV)
+     - 0.087% (1.05 mV)
+     - 0.095% (1.14 mV)
      - 1.5%
    * - ``bbfb_core``
      - VSS
-     - 0.089% (1.07 mV)
-     - 0.097% (1.16 mV)
+     - 0.099% (1.18 mV)
+     - 0.107% (1.28 mV)
      - 1.5%
    * - ``bbfb_lane``
      - VDD
-     - 0.082% (0.99 mV)
-     - 0.089% (1.07 mV)
+     - 0.066% (0.80 mV)
+     - 0.072% (0.86 mV)
      - 1.5%
    * - ``bbfb_lane``
      - VSS
-     - 0.051% (0.62 mV)
-     - 0.056% (0.67 mV)
+     - 0.049% (0.59 mV)
+     - 0.053% (0.64 mV)
      - 1.5%
 
 The drop grows with the grade because the workload draws more power at
-7.692 ns. The top's worst VDD drop lies in the pin strip at the centre of the
-band, at the scheduler's sample registers (x = 2388 um at 120 MHz and
-2321 um at 130 MHz), and its worst VSS drop in the band at x = 2829 um,
-beside the west edge of ``u_ram2``. Before the ECO gave the taps of
-``u_ram2`` and ``u_ram3`` an ``sg13g2_buf_4`` in place of an
-``sg13g2_buf_16`` (record_1), the worst VDD drop was 0.107% and 0.116%, in
-the pin strip under ``u_ram2`` at x = 3448 um. Release 1.3 (release_9,
-120 MHz) read 0.098% (VDD) and 0.114% (VSS) at the top.
+7.692 ns. The top's worst VDD drop lies in the pin strip under ``u_ram1``,
+at that SRAM's clock tap buffer (x = 940 um) at 120 MHz and at a fill-table
+output register (x = 935 um) at 130 MHz. Its worst VSS drop lies in the band
+at x = 2811 um, beside the west edge of ``u_ram2``.
 
-Added up, no cell of the block sits more than 0.16% (VDD) or 0.14% (VSS)
-from its rail's value at the block's pins at 120 MHz, or 0.17% and 0.15% at
-130 MHz. The top's figure counts each lane as one load with the power of the
-lane's own sign-off, so it is an estimate where it reaches the lanes. The
-chip grid's own drop up to the block's pins is outside the 3%, and you need
-to budget it at the chip level.
+Added up, no cell of the block sits more than 0.15% from its rail's value at
+the block's pins at 120 MHz, on either rail, or more than 0.17% (VDD) and
+0.16% (VSS) at 130 MHz. The top's figure counts each lane as one load with
+the power of the lane's own sign-off, so it is an estimate where it reaches
+the lanes. The chip grid's own drop up to the block's pins is outside the
+3%, and you need to budget it at the chip level.
 
 Clocks
 ------
@@ -379,10 +379,10 @@ The clock trees were measured on the extracted wires with
 corner 1.32 V and -40 C, both with 5% on-chip variation. The flow's SPEF of
 each corner scales one nominal extraction by factors from the kit's minimum
 and maximum rules, with resistance x1.193 and capacitance x1.092 at the slow
-corner and x0.807 and x0.910 at the fast one. From release 1.3 the top's
-extraction takes each via layer's resistance from the technology LEF.
+corner and x0.807 and x0.910 at the fast one. The top's extraction takes
+each via layer's resistance from the technology LEF.
 
-.. list-table:: Clock trees of release 1.4, core_grade_7 with the ECO core_eco_30 (the lane of lane_rc_3), release_12
+.. list-table:: Clock trees of release 1.5, core_reset_2 with the ECO core_eco_41 and the lane of lane_reset_1, record_2
    :header-rows: 1
 
    * - Figure
@@ -391,44 +391,39 @@ extraction takes each via layer's resistance from the technology LEF.
      - Fast
    * - Insertion delay from the lane's ``clk`` pin, largest
      - at most 3.0 ns
-     - 1.151 ns
-     - 0.488 ns
+     - 1.184 ns
+     - 0.500 ns
    * - Insertion delay from ``clk_s`` to every register of the block, largest
        (flat)
      - at most 5.1 ns
-     - 2.725 ns
-     - 1.160 ns
+     - 2.711 ns
+     - 1.158 ns
    * - Skew outside the scheduled offsets (flat)
      - at most 0.7 ns
-     - 0.386 ns
-     - 0.176 ns
+     - 0.397 ns
+     - 0.190 ns
    * - Insertion delay of the sample and kick registers from ``clk_s`` (flat)
      - 2.50 / 1.10 ns, within 0.15 ns
-     - 2.491 to 2.558 ns
-     - 1.041 to 1.061 ns
+     - 2.494 to 2.541 ns
+     - 1.036 to 1.059 ns
    * - Offset of the fill-table SRAMs (flat)
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.705 to -0.511 ns
-     - -0.289 to -0.193 ns
+     - -0.653 to -0.564 ns
+     - -0.272 to -0.254 ns
    * - Offset of the history SRAMs in the lanes
      - -0.60 / -0.25 ns, within 0.15 ns
-     - -0.630 ns
-     - -0.266 ns
+     - -0.668 to -0.597 ns
+     - -0.272 to -0.258 ns
 
-Every figure lies within its plan. The ECO measured the routed top's port
-registers at 2.492 to 2.557 ns at the slow corner and 1.041 to 1.061 ns at
-the fast corner, with four root delay buffers of 0.110 ns (slow) and
-0.047 ns (fast) each. It found the tree as built nearest plan at both
-corners and left it as it was. It also measured the fill-table SRAMs, whose
-taps the tree step sets on global-route estimates, at -0.749 to -0.520 ns
-(slow) and -0.302 to -0.198 ns (fast), and gave the taps of ``u_ram2`` and
-``u_ram3``, 0.149 and 0.114 ns from plan, an ``sg13g2_buf_4`` in place of
-their ``sg13g2_buf_16``. The earliest table SRAM now stands at -0.705 ns. In
-release 1.3 the ECO took one root delay buffer out by a committed setting,
-and release_9 read its port registers at 2.442 to 2.621 ns and its table
-SRAMs at -0.681 to -0.577 ns at the slow corner. The skew outside the
-schedule is 0.386 ns at the slow corner, within the 0.7 ns of the
-specification, and 0.274 ns over the top's own registers.
+Every figure lies within its plan. Before its edits the ECO measured the
+same port register arrivals on the extracted wires, within 1 ps, with four
+root delay buffers of 0.112 ns (slow) and 0.049 ns (fast) each. It found the
+tree as built nearest plan at both corners, 0.065 ns from plan at worst, and
+left it as it was. It also measured the fill-table SRAMs, whose taps the
+tree step sets on global-route estimates, found each within 0.10 ns of plan
+(0.055 ns at worst, ``u_ram0`` at the slow corner) and edited no tap. Over
+the top's own registers the skew outside the schedule is 0.245 ns (slow) and
+0.139 ns (fast).
 
 The "Skew schedule" lists the intentional offsets inside the block. It is the
 same at both grades, with the sample and kick registers planned at 2.50 ns
@@ -493,19 +488,15 @@ clock insertion delay is inside both budgets, so you balance neither
 neighbour's clock to it.
 
 The constraints of the block and its sign-off count both budgets from the
-``clk_s`` pin, and release 1.4's sign-off (release_12) meets them at both
-corners at both grades. The table gives the worst slack of the port paths in
-functional mode from the sign-off's table of endpoint slacks. That table
-keeps only the worst path into each register. A timing run outside the
-project's checks, on the first ECO product of core_grade_7 (record_1) with
-the flow's libraries and parasitics, timed every path from and to each port
-class at both corners and grades. It found each class's worst slack within
-0.08 ns of the table's, mostly at the same ports; it was not run again on
-core_eco_30. The worst sample setup path runs from ``smp_rev`` into
-``u_counter.skid_keep``, and the worst kick setup path ends at
-``kick_data[12]``.
+``clk_s`` pin, and the sign-off of record_2 meets them at both corners at
+both grades. The table gives the worst slack of the port paths in
+functional mode from the sign-off's table of endpoint slacks. The worst
+sample setup path there runs from ``smp_data[21]`` into
+``u_scheduler.sample_q`` at the slow corner and from ``smp_valid`` into
+``u_counter.skid_keep`` at the fast corner, and the worst kick setup path
+ends at ``kick_data[26]``.
 
-.. list-table:: Port timing from the ``clk_s`` pin, release 1.4 (release_12)
+.. list-table:: Port timing from the ``clk_s`` pin, release 1.5 (record_2)
    :header-rows: 1
 
    * - Check
@@ -514,34 +505,43 @@ core_eco_30. The worst sample setup path runs from ``smp_rev`` into
      - 130 MHz, slow
      - 130 MHz, fast
    * - Sample setup slack
-     - +1.662 ns
-     - +3.503 ns
-     - +1.021 ns
-     - +2.862 ns
+     - +2.657 ns
+     - +3.888 ns
+     - +2.016 ns
+     - +3.247 ns
    * - Sample hold slack
-     - +0.958 ns
-     - +0.452 ns
-     - +0.958 ns
-     - +0.452 ns
+     - +0.984 ns
+     - +0.451 ns
+     - +0.984 ns
+     - +0.451 ns
    * - Kick setup slack
-     - +1.077 ns
-     - +2.959 ns
-     - +0.436 ns
-     - +2.318 ns
+     - +1.066 ns
+     - +2.945 ns
+     - +0.425 ns
+     - +2.304 ns
    * - Kick hold slack
-     - +2.735 ns
-     - +1.104 ns
-     - +2.735 ns
-     - +1.104 ns
+     - +2.689 ns
+     - +1.089 ns
+     - +2.689 ns
+     - +1.089 ns
 
-Every setup slack is 0.641 ns smaller at 130 MHz, and the hold slacks do not
-change. On release 1.4's layout the kicks settle at the north pins no later
-than 3.206 ns after the edge at the slow corner. That time does not depend on
-the period, so the kick path keeps 0.436 ns of its 3.642 ns at 130 MHz. Each
-sample input has a chain of delay cells that covers the tree's insertion
-delay for hold. In release 1.4, 257 of the top's 302 hold buffers lie on the
-paths from the sample inputs, and all 302 take 1.73% of its cell area. The
-lane's 37 hold buffers take 0.13% of its cell area.
+The sign-off's table keeps only the worst path into each register. At the
+slow corner it lists ``u_counter.group_eligible`` and
+``u_counter.skid_keep`` with paths from the reset synchronizers, so their
+sample paths do not appear in it. Those listed slacks bound the sample paths
+into the two registers from below, and with them the sample setup slack at
+the slow corner is at least +1.862 ns at 120 MHz and +1.221 ns at 130 MHz.
+No timing run of every path from and to each port class was made on this
+layout.
+
+Every setup slack is 0.641 ns smaller at 130 MHz, the change of period, and
+the hold slacks do not change. On this layout the kicks settle at the north
+pins no later than 3.217 ns after the edge at the slow corner, at either
+grade. Each sample input has a chain of delay cells that covers the tree's
+insertion delay for hold. In the netlist of core_eco_41, 256 of the top's
+318 hold buffers lie on the paths from the sample inputs, and all 318 take
+1.89% of its cell area. The lane's 42 hold buffers take 0.13% of its cell
+area.
 
 The other ports keep their own budgets. Every port is timed with a
 sg13g2_buf_4 as its driver and a load of 20 fF.
@@ -613,12 +613,12 @@ rounded to 0.1 ns. The table gives each grade's figures in functional mode.
      - 4.0 ns
      - 3.7 ns
 
-Release 1.4's sign-off (release_12) meets each of these budgets. The table
-gives the worst slack of each class in functional mode from the sign-off's
-table of endpoint slacks. For the reset inputs it is the margin against the
+The sign-off of record_2 meets each of these budgets. The table gives the
+worst slack of each class in functional mode from the sign-off's table of
+endpoint slacks. For the reset inputs it is the margin against the
 half-period budget, and they have no hold check.
 
-.. list-table:: Other port timing, release 1.4 (release_12)
+.. list-table:: Other port timing, release 1.5 (record_2)
    :header-rows: 1
 
    * - Ports
@@ -626,24 +626,24 @@ half-period budget, and they have no hold check.
      - Setup, slow, 130 MHz
      - Hold, fast, both grades
    * - ``s_axi_*`` inputs
-     - +3.625 ns
-     - +2.343 ns
-     - +0.318 ns
+     - +5.347 ns
+     - +4.065 ns
+     - +0.315 ns
    * - ``s_axi_*`` outputs
-     - +4.872 ns
-     - +3.590 ns
-     - +0.116 ns
+     - +6.395 ns
+     - +5.113 ns
+     - +0.107 ns
    * - ``scan_in``
-     - +1.049 ns
-     - +0.708 ns
-     - +0.571 ns
+     - +1.079 ns
+     - +0.738 ns
+     - +0.604 ns
    * - ``scan_out``
-     - +0.995 ns
-     - +0.654 ns
-     - +0.331 ns
+     - +0.761 ns
+     - +0.420 ns
+     - +0.337 ns
    * - ``rst_s_n``, ``rst_cfg_n``
-     - +2.215 ns
-     - +1.915 ns
+     - +2.524 ns
+     - +2.224 ns
      -
 
 In functional mode the scan ports are timed only so that they need no
@@ -767,39 +767,36 @@ the sample and kick ports are timed to TCK with the scan ports' budgets, and
 the host port to ``cfg_clk``, which then carries TCK.
 
 ``tck`` is built as a clock net from its pin on the east edge to the scan
-clock mux at the root, held against the data repair. In release 1.4 it has
-14 clock buffers, all sg13g2_buf_8, on legal sites about 180 um apart and
-held there, so no later step moves them. One stands beside the pin, nine
-along the pin strip under ``u_ram3`` and ``u_ram2``, and four in the centre
-of the band. The top's ECO splits every ``tck`` net whose edge on the
-extracted wires exceeds 0.080 ns with a buffer halfway along it, and in
-core_grade_7 it split none. ``make clock-targets-tck`` measured the net in
-shift mode on the extracted wires of the ECO product of core_grade_7, and
-every edge on the way stays within the tree's aim for clock pins (0.084 ns
-at the slow corner). The largest, 0.074 ns, is at the input of
-``tck_clock_buf18159`` under ``u_ram2``, and the next, 0.073 ns, at that of
-``tck_clock_buf18156``, the first buffer in the centre of the band. In release 1.3 the chain had
-13 buffers, two of them from splits in the ECO, and its largest edge was
-0.078 ns.
+clock mux at the root, held against the data repair. It has 14 clock
+buffers, all sg13g2_buf_8, on legal sites about 170 um apart and held there,
+so no later step moves them. One stands beside the pin, nine along the pin
+strip under ``u_ram3`` and ``u_ram2``, and four in the centre of the band.
+The top's ECO splits every ``tck`` net whose edge on the extracted wires
+exceeds 0.080 ns with a buffer halfway along it, and in core_eco_41 it split
+none. ``make clock-targets-tck`` measured the net in shift mode on the
+extracted wires of core_eco_41, and every edge on the way stays within the
+tree's aim for clock pins (0.084 ns at the slow corner). The largest is at
+the input of ``tck_clock_buf16004``, the second buffer in the centre of the
+band, and the next, 0.065 ns, at that of ``tck_clock_buf16005``, the first.
 
-.. list-table:: TCK from the ``tck`` pin, release 1.4 (core_eco_30, release_12)
+.. list-table:: TCK from the ``tck`` pin, release 1.5 (core_eco_41, record_2)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - TCK at the mux input
-     - 2.077 ns, 0.027 ns edge
-     - 0.841 ns, 0.012 ns edge
+     - 2.040 ns, 0.029 ns edge
+     - 0.825 ns, 0.013 ns edge
    * - Largest edge at a buffer input on the way
-     - 0.074 ns
-     - 0.032 ns
+     - 0.076 ns
+     - 0.031 ns
    * - TCK insertion at the top's registers, mean
-     - 4.329 ns
-     - 1.784 ns
+     - 4.341 ns
+     - 1.790 ns
    * - TCK insertion at the top's registers, largest
-     - 4.490 ns
-     - 1.877 ns
+     - 4.510 ns
+     - 1.891 ns
 
 The scan port budgets count from the mean TCK arrival at the registers.
 
@@ -809,7 +806,7 @@ top's registers, and leaves at ``scan_out[c]``. Chains 0, 1 and 4 have a
 second lockup latch where they pass from CLK_S registers to CLK_CFG
 registers. The lane's own two chains need no latch, because the lane has one
 clock. The lengths below count scan registers, which is the number of TCK
-cycles that loads a chain. They come from the chain report of core_grade_7.
+cycles that loads a chain. They come from the chain report of core_reset_2.
 
 .. list-table::
    :header-rows: 1
@@ -820,51 +817,51 @@ cycles that loads a chain. They come from the chain report of core_grade_7.
      - Lockup latches
      - Length
    * - 0
-     - ``u_lane0`` chain 0 (1,010)
-     - 240
+     - ``u_lane0`` chain 0 (1,011)
+     - 250
      - 2
-     - 1,250
+     - 1,261
    * - 1
      - ``u_lane0`` chain 1 (1,011)
-     - 239
+     - 250
      - 2
-     - 1,250
+     - 1,261
    * - 2
-     - ``u_lane1`` chain 0 (1,010)
-     - 241
+     - ``u_lane1`` chain 0 (1,011)
+     - 250
      - 1
-     - 1,251
+     - 1,261
    * - 3
      - ``u_lane1`` chain 1 (1,011)
-     - 240
+     - 250
      - 1
-     - 1,251
+     - 1,261
    * - 4
-     - ``u_lane2`` chain 0 (1,010)
-     - 240
+     - ``u_lane2`` chain 0 (1,011)
+     - 250
      - 2
-     - 1,250
+     - 1,261
    * - 5
      - ``u_lane2`` chain 1 (1,011)
-     - 240
+     - 250
      - 1
-     - 1,251
+     - 1,261
    * - 6
-     - ``u_lane3`` chain 0 (1,010)
-     - 241
+     - ``u_lane3`` chain 0 (1,011)
+     - 251
      - 1
-     - 1,251
+     - 1,262
    * - 7
      - ``u_lane3`` chain 1 (1,011)
-     - 240
+     - 251
      - 1
-     - 1,251
+     - 1,262
 
-In core_grade_7 the chains hold all 1,921 scan registers of the top and
-2,021 of each lane, with 11 lockup latches in all. At 25 MHz a full load
-takes 1,251 cycles (about 50 us). The scan shift simulation
-(``make scan-shift-core``) passed 1,315 bits through each chain of the placed
-netlists of core_grade_7, with none wrong.
+In core_reset_2 the chains hold all 2,002 scan registers of the top and
+2,022 of each lane, with 11 lockup latches in all. At 25 MHz a full load
+takes 1,262 cycles (about 50 us). The scan shift simulation
+(``make scan-shift-core``) passed 1,326 bits through each chain of the placed
+netlists of this layout, with none wrong.
 
 Antenna diodes
 --------------
@@ -872,13 +869,13 @@ Antenna diodes
 The router of each level adds antenna diodes (sg13g2_antennanp) with a margin
 of 30% below each of the kit's ratios, so that the detailed router's longer
 wires stay within the rule (``flow/bbfb_core/grt.tcl``). The top of
-core_grade_7 holds 867 of them after its ECO, and each lane 31, all on the
-lane's input nets. Of the top's, 794 are placed before the global route
-(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 550
-beside the gates that the lanes drive. The other 73 come from the repairs of
-the router (69) and of the ECO (4) on other nets, and 42 of them are on the
-block's own inputs (``s_axi_wvalid``, 27 bits of ``s_axi_wdata``, four of
-``s_axi_wstrb``, four of ``scan_in``, ``scan_en``, four of ``smp_data`` and
+core_reset_2 holds 856 of them after its ECO, and each lane 33, all on the
+lane's input nets. Of the top's, 807 are placed before the global route
+(``flow/bbfb_core/pre_grt.tcl``), 244 beside the lanes' input pins and 563
+beside the gates that the lanes drive. The other 49 come from the repairs of
+the router (46) and of the ECO (3) on other nets, and 40 of them are on the
+block's own inputs (30 bits of ``s_axi_wdata``, all four of
+``s_axi_wstrb``, four of ``scan_in``, one of ``smp_data`` and
 ``rst_cfg_n``). The chip's wire to each input pin must meet the antenna rule
 by itself, with the antenna areas that the block's abstract gives for that
 pin.
@@ -962,61 +959,53 @@ grade. The two must agree across each lane's boundary within 0.02 ns.
 What was not checked
 --------------------
 
-These points are open, or no check of the project covers them in release 1.4
-(core_grade_7 with the ECO core_eco_30, release_12).
+These points are open, or no check of the project covers them in release 1.5
+(core_reset_2 with the ECO core_eco_41 and the lane of lane_reset_1,
+record_2).
 
 * The tree step sets the fill-table SRAM taps on global-route estimates, and
   the ECO edits a tap whose offset, measured on the extracted wires, lies
-  more than 0.10 ns from plan. On core_grade_7 it gave two taps a smaller
-  buffer (core_eco_30), and the table SRAMs lie from -0.705 to -0.511 ns at
-  the slow corner. Neither step weighs the SRAM's clock edge against its
-  slew limit: on the density 0.70 neighbour ``u_table.u_ram3``'s edge reads
-  0.641 ns in sign-off against 0.595 ns (grade_probe_5), behind an
-  ``sg13g2_buf_8`` tap and repeater on 1,926 um of wire. A new layout of the
-  top needs its clock targets and sign-off run again after the ECO.
-* Every neighbouring run of core_grade_7 (four and eight threads, placement
-  density 0.70 and 0.80) routes clean, meets setup and hold in the flow's
-  final report after the ECO, and passes every clock and tck target with the
-  committed settings (``runs/grades.rst``). The density 0.70 neighbour needed
-  two ECO rounds (+0.135 ns), reads -0.363 ns of functional setup in the
-  project's flat timing at 130 MHz (to ``scan_out[0]``), and fails sign-off's
-  electrical check on the SRAM clock edge above. A netlist or settings
-  change may therefore need another try.
-* The band routes with little margin. In the global route of core_grade_7
-  the busiest strip cut, at the east edge of ``u_ram1``, carries 118 nets
-  against the router's capacity of 90 (138 in release 1.3). Over the same
-  edge Metal5 carries 216 nets against 194. The climb onto ``u_ram1``
-  carries 166 against 161, 158 of them on TopMetal1 and 8 on Metal4, and the
-  climb onto ``u_ram2`` 164 against 165. The detailed router finishes with
-  no violation. The channels have no rows and carry their 52 and 57 pin nets
-  against 94 and 96 tracks (``make strip-usage``).
+  more than 0.10 ns from plan. Neither step weighs the SRAM's clock edge
+  against its slew limit. On this layout no pin exceeds its slew limit in
+  sign-off, the worst being 0.460 ns at ``u_table.u_ram0``'s ``A_WEN``
+  against 0.595 ns. A new layout of the top needs its clock targets and
+  sign-off run again after the ECO.
+* No neighbouring run of core_reset_2 at other thread counts or densities
+  was measured for these figures. At density 0.75 the same RTL
+  (core_reset_1) missed setup in the flow's final report, and its ECO's
+  reroute left violations over ``u_ram1``, so a netlist or settings change
+  may need another try.
+* The band routes with little margin. ``make strip-usage`` was not run on
+  this layout, so the net counts of the busiest strip cuts and of the
+  channels were not measured. The detailed router finishes with no
+  violation, and so does the ECO's reroute.
 * The design review's row G4 stays open. The lane's port budgets give the
   top 5.0 ns of each path to the lane pins and 3.0 ns of the synchronized
-  resets, while the top takes about 5.8 ns and 3.8 ns. A lane that used its
-  whole share would pass its own sign-off and fail the block. The lane keeps
-  its budgets, and only the flat timing across the lane boundary holds these
-  paths (+1.159 ns at 120 MHz, +0.518 ns at 130 MHz).
+  resets, which is less than the top takes on the paths that the row names.
+  A lane that used its whole share would pass its own sign-off and fail the
+  block. The lane keeps its budgets, and only the flat timing across the
+  lane boundary holds these paths.
 * Timing across the lane boundaries rests on the project's own flat timing
-  script (``make flat-timing``). On release 1.4's layout it passes in both
-  modes at both corners at both grades. Functional setup at the slow corner
-  is +0.535 ns at 120 MHz and +0.194 ns at 130 MHz, and functional hold at
-  the fast corner +0.063 ns. Shift setup is +2.125 ns (slow) and hold
-  +0.100 ns (fast) at both grades. The routed netlists that it reads keep the antenna
+  script (``make flat-timing``). On this layout it passes in both modes at
+  both corners at 130 MHz. Functional setup at the slow corner is +0.137 ns,
+  on a path inside ``u_lane0``, and +2.018 ns across a lane boundary.
+  Functional hold at the fast corner is +0.043 ns. Shift setup is +2.453 ns
+  (slow) and hold +0.080 ns (fast), and the shift constraints are the same
+  at both grades. The 120 MHz grade was not timed flat on this layout,
+  because ``make signoff`` runs that timing only after its other scripts
+  pass, and the top's floorplan check fails on the frozen outline. The
+  routed netlists that the script reads keep the antenna
   diodes.
-* Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. On
-  release 1.3's layout sign-off's extraction with revision 0.1.4 failed the
-  reorder buffer's tag decode by 0.012 ns at 130 MHz (the design review, row
-  G1). On release 1.4's layout that combination, run by hand with the flat
-  timing script in the functional mode, gives +0.259 ns of setup at 130 MHz
-  (+0.500 ns across a lane boundary) and +0.092 ns of hold (grade_probe_6,
-  ``runs/grades.rst``); no check of the project runs it, and the shift mode
-  was not run that way. The flat timing reads revision 0.1.4 with the flow's
-  extraction and passes at both grades.
+* Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. Sign-off's
+  extraction with revision 0.1.4 has failed the reorder buffer's tag decode
+  on an earlier layout at 130 MHz (the design review, row G1), and that
+  combination was not run on this layout. The flat timing reads revision
+  0.1.4 with the flow's extraction.
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. Run ``make handoff``
-  and ``make handoff-readback`` after it. The release run release_12 did,
-  and the views read back with a widest gap of 0.014 ns.
+  and ``make handoff-readback`` after it. Neither was run on this layout, so
+  the gap between the lane model and flat timing was not measured on it.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,
