@@ -975,10 +975,11 @@ record_2).
   (core_reset_1) missed setup in the flow's final report, and its ECO's
   reroute left violations over ``u_ram1``, so a netlist or settings change
   may need another try.
-* The band routes with little margin. ``make strip-usage`` was not run on
-  this layout, so the net counts of the busiest strip cuts and of the
-  channels were not measured. The detailed router finishes with no
-  violation, and so does the ECO's reroute.
+* The band routes with little margin. At global route the busiest strip
+  cut, in the middle of ``u_ram1``, carries 109 nets against the router's
+  77 tracks, and Metal5 over ``u_ram1``'s east edge 203 against 194
+  (``make strip-usage`` on core_reset_2). The detailed router finishes with
+  no violation, and so does the ECO's reroute.
 * The design review's row G4 stays open. The lane's port budgets give the
   top 5.0 ns of each path to the lane pins and 3.0 ns of the synchronized
   resets, which is less than the top takes on the paths that the row names.
@@ -989,13 +990,11 @@ record_2).
   script (``make flat-timing``). On this layout it passes in both modes at
   both corners at 130 MHz. Functional setup at the slow corner is +0.137 ns,
   on a path inside ``u_lane0``, and +2.018 ns across a lane boundary.
-  Functional hold at the fast corner is +0.043 ns. Shift setup is +2.453 ns
-  (slow) and hold +0.080 ns (fast), and the shift constraints are the same
-  at both grades. The 120 MHz grade was not timed flat on this layout,
-  because ``make signoff`` runs that timing only after its other scripts
-  pass, and the top's floorplan check fails on the frozen outline. The
-  routed netlists that the script reads keep the antenna
-  diodes.
+  Functional hold at the fast corner is +0.043 ns. At 120 MHz functional
+  setup is +0.531 ns, and +2.659 ns across a lane boundary. Shift setup is
+  +2.453 ns (slow) and hold +0.080 ns (fast), and the shift constraints are
+  the same at both grades (release_13). The routed netlists that the script
+  reads keep the antenna diodes.
 * Sign-off reads revision 0.1.3 of the kit's standard-cell Liberty. Sign-off's
   extraction with revision 0.1.4 has failed the reorder buffer's tag decode
   on an earlier layout at 130 MHz (the design review, row G1), and that
@@ -1004,8 +1003,11 @@ record_2).
 * The flow's SPEF of each corner, which the flat timing and the hand-off
   views use, scales one nominal extraction. Sign-off extracts its own.
 * ``make signoff`` does not build the hand-off views. Run ``make handoff``
-  and ``make handoff-readback`` after it. Neither was run on this layout, so
-  the gap between the lane model and flat timing was not measured on it.
+  and ``make handoff-readback`` after it. On this layout (release_13) the
+  lane's timing model reads 0.022 ns less setup than flat timing into
+  ``u_lane2`` on ``scan_in[4]`` at the slow corner, over the read-back's
+  margin of 0.020 ns, and agrees within 0.009 ns everywhere else. Time the
+  block flat on the lanes' netlists where that margin matters.
 * The block's GDS holds no metal fill, and no density rule was run. The DRC
   of both levels ran without the kit's extra rules.
 * No DRC ran across the block's edge. The layout lies inside the outline,

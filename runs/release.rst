@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+The release run release_13 took a clean clone of commit fcdcc7d with an
+empty ``build/`` and built both levels from synthesis at seven threads
+through the top's final database. It took commit addf2a3 (a buffer beside
+``u_ram0``'s ``A_REN``) before the ECO, signed off with ``--record`` at
+commit 999a212 (record_2, written to ``runs/signoff.csv`` in commit
+e3d4e25), and then, at commit e3d4e25, ran ``make -k signoff
+SIGNOFF_FLAGS=--release`` alone, ``make handoff``, ``make handoff-readback``
+and ``make handoff-readback-selftest``. No layout input changed between those
+commits, and every stage of the sign-off run found its stamp unchanged. The
+top's final DEF is byte for byte that of core_reset_2, built in another
+clone (md5 688ce165), and the lane's that of lane_reset_1 (md5 7e681d7c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/bbfb_lane.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks, setup +1.235 ns, hold +0.086 ns, power
+       11.295 mW, IR drop 0.066%
+   * - ``signoff run signoff/bbfb_lane_130.toml -j 8 --release``
+     - SIGNOFF PASS, 30 checks, setup +0.594 ns, hold +0.086 ns, power
+       12.237 mW, IR drop 0.072%
+   * - ``signoff run signoff/bbfb_core.toml -j 8 --release``
+     - SIGNOFF FAIL, 30 checks passed, the die-area goal failed (4,872,911
+       um2 against at least 4,878,000 um2, an open item of
+       ``signoff/pending``, which ``--release`` fails). Setup +0.761 ns, hold
+       +0.107 ns, power 63.66 mW, IR drop 0.099%
+   * - ``signoff run signoff/bbfb_core_130.toml -j 8 --release``
+     - SIGNOFF FAIL, the same goal alone. Setup +0.401 ns, hold +0.107 ns,
+       power 68.97 mW, IR drop 0.107%
+   * - the project's scripts (``signoff-scripts``)
+     - The top's floorplan check fails on the frozen outline and pins, an
+       item of ``signoff/pending``. Every other figure passes: the lane's
+       floorplan check with its frozen outline and pins, both scan shift
+       benches, the clock targets of the lane, the top and the flat block
+       (table SRAMs -0.653 to -0.564 / -0.272 to -0.254 ns), tck (largest
+       edge 0.076 ns), flat timing at 130 MHz (+0.137 ns func setup, no path
+       through a clear pin left but one into a scan lockup latch, which
+       borrows to 0.000 ns) and at 120 MHz (+0.531 ns), and the four-state
+       reset check
+   * - ``make handoff``
+     - every view written
+   * - ``make handoff-readback``
+     - the layout and Liberty checks pass. At the slow corner the setup
+       into ``u_lane2`` on ``scan_in[4]`` reads 0.022 ns less on the lane
+       model than flat, over the margin of 0.020 ns, in the modes func_120,
+       func_130 and shift, an item of ``signoff/pending``. Every other
+       figure agrees within 0.009 ns
+   * - ``make handoff-readback-selftest``
+     - each bad case fails as it must
+
+With the outline and the read-back margin listed as misses, release 1.5 is
+not signed off. CI passed on commit 999a212 in a clean clone with an empty
+``HOME``.
+
 Release 1.4
 -----------
 

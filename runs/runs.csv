@@ -204,3 +204,6 @@ core_eco_39,2026-12-25,707381c,bbfb_core,eco,,,,,16,,ECO on core_reset_1: one ro
 core_reset_2,2026-12-25,d0ea8de,bbfb_core,final,0.112,0.000,0.109,,0,,core_reset_1 with placement density 0.80; detailed route clean; final DEF md5 688ce165; release_13 built it again byte for byte
 core_eco_40,2026-12-25,d0ea8de,bbfb_core,eco,0.186,0.000,0.109,,0,,ECO on core_reset_2: root delay kept; no tap edited; no tck split; 98 nets rerouted clean; one round; sign-off then read u_ram0 A_REN at 0.645 ns against 0.595 ns (electrical)
 core_eco_41,2026-12-25,addf2a3,bbfb_core,eco,0.208,0.000,0.109,,0,,core_eco_40 with a pin buffer at u_ram0 A_REN; one round; ECO DEF md5 4c39ad3c; layout of release 1.5
+record_2,2026-12-25,999a212,bbfb_core,signoff,0.401,0.000,0.107,,0,255241,sign-off with --record of core_reset_2 + core_eco_41 and lane_reset_1 in a clean clone: SIGNOFF PASS bbfb_lane and bbfb_lane_130 (29 checks; +1.235/+0.594); SIGNOFF OPEN bbfb_core and bbfb_core_130 (29 checks; +0.761/+0.401; only the pending die-area goal open); 120 MHz flat timing skipped after the failing floorplan check (fixed in 6a83f6c)
+release_13,2026-12-25,e3d4e25,bbfb_lane,signoff,0.594,0.000,0.086,,0,285993,release 1.5: clean clone of fcdcc7d; ECO at addf2a3; make -k signoff SIGNOFF_FLAGS=--release at e3d4e25: SIGNOFF PASS bbfb_lane (30 checks; +1.235) and bbfb_lane_130 (30 checks; +0.594); record check against record_2 passed
+release_13,2026-12-25,e3d4e25,bbfb_core,signoff,0.401,0.000,0.107,,0,255241,release 1.5: final DEF equal to core_reset_2's (md5 688ce165); SIGNOFF FAIL bbfb_core and bbfb_core_130 on the pending die-area goal alone (30 checks passed each; +0.761/+0.401); floorplan check fails the frozen outline and pins (pending); flat timing +0.531/+0.137; hand-off read-back 0.022 ns gap into u_lane2 over its 0.020 margin (pending); read-back selftest passed

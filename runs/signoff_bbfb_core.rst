@@ -1,6 +1,111 @@
 Top sign-off, release run
 =========================
 
+Release 1.5 (release_13)
+------------------------
+
+Excerpts of ``signoff run signoff/bbfb_core.toml -j 8 --release`` (120 MHz)
+and ``signoff run signoff/bbfb_core_130.toml -j 8 --release`` (130 MHz) in
+the release run release_13 (``runs/release.rst``). Both sign off the top of
+core_reset_2 with its ECO core_eco_41 and the lane of lane_reset_1
+(``runs/signoff_bbfb_lane.rst``). The record check compares the figures
+with those of record_2. The one failure is the die-area goal, which
+``signoff/pending`` lists, and ``--release`` fails an open item. Notes are
+left out, the pending reason is shortened, and the log folder is shown as
+``build``. The full reports are build/signoff/bbfb_core/report.json and
+build/signoff/bbfb_core_130/report.json of that run.
+
+The 120 MHz grade::
+
+  signoff 1.6d: bbfb_core (block, ihp-sg13g2); logs in build/signoff/bbfb_core
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 12 s
+  PASS  placement    3 of 3 items passed, 54 s
+  PASS  grid         7 of 7 items passed, 54 s
+  PASS  antenna      1 of 1 items passed, 57 s
+  PASS  crossings    4 of 4 items passed, 62 s
+  PASS  parasitics   3 of 3 items passed, 82 s
+  PASS  equiv        6 of 6 items passed, 82 s
+  PASS  slack        42 of 42 items passed, 84 s
+  PASS  electrical   19 of 19 items passed, 85 s
+  PASS  corners      12 of 12 items passed, 85 s
+  PASS  clocks       13 of 13 items passed, 150 s
+  PASS  constrained  19 of 19 items passed, 151 s
+  PASS  exceptions   3 of 3 items passed, 152 s
+  PASS  sdc          21 of 21 items passed, 153 s
+  PASS  bench        16 of 16 items passed, 337 s
+  PASS  macros       11 of 11 items passed, 341 s
+  PASS  coverage     3 of 3 items passed, 344 s
+  PASS  routing      6 of 6 items passed, 346 s
+  PASS  power        3 of 3 items passed, 359 s
+  PASS  gatesim      24 of 24 items passed, 444 s
+  PASS  rtl          6 of 6 items passed, 450 s
+  PASS  lvs          11 of 11 items passed, 452 s
+  PASS  drc          3 of 3 items passed, 496 s
+  PASS  ir           2 of 2 items passed, 513 s
+  PASS  mutants      2 of 2 items passed, 561 s
+  PASS  levels       1 of 1 items passed, 0 s
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail die_area_um2/min: 4.8729e+06 (at least 4.878e+06) [open: the row of signoff/pending]
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11925
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5524e+05
+    wire_length_um=1.7291e+06 power_mw=63.66 period_ns=8.333
+    setup_slack_ns=0.7614 hold_slack_ns=0.10707 timed_endpoints=9479
+    exceptions=8 excepted_endpoints=12 max_delays_ns=4
+  SIGNOFF FAIL bbfb_core (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The 130 MHz grade::
+
+  signoff 1.6d: bbfb_core_130 (block, ihp-sg13g2); logs in build/signoff/bbfb_core_130
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  structure    7 of 7 items passed, 14 s
+  PASS  antenna      1 of 1 items passed, 58 s
+  PASS  grid         7 of 7 items passed, 59 s
+  PASS  placement    3 of 3 items passed, 59 s
+  PASS  crossings    4 of 4 items passed, 68 s
+  PASS  bench        16 of 16 items passed, 75 s
+  PASS  equiv        6 of 6 items passed, 85 s
+  PASS  parasitics   3 of 3 items passed, 91 s
+  PASS  corners      12 of 12 items passed, 93 s
+  PASS  electrical   19 of 19 items passed, 93 s
+  PASS  slack        42 of 42 items passed, 94 s
+  PASS  macros       11 of 11 items passed, 155 s
+  PASS  clocks       13 of 13 items passed, 156 s
+  PASS  constrained  19 of 19 items passed, 156 s
+  PASS  exceptions   3 of 3 items passed, 156 s
+  PASS  sdc          21 of 21 items passed, 159 s
+  PASS  coverage     3 of 3 items passed, 161 s
+  PASS  routing      6 of 6 items passed, 349 s
+  PASS  power        3 of 3 items passed, 362 s
+  PASS  gatesim      24 of 24 items passed, 362 s
+  PASS  rtl          6 of 6 items passed, 365 s
+  PASS  ir           2 of 2 items passed, 436 s
+  PASS  lvs          11 of 11 items passed, 456 s
+  PASS  drc          3 of 3 items passed, 492 s
+  PASS  mutants      2 of 2 items passed, 538 s
+  PASS  levels       1 of 1 items passed, 0 s
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail die_area_um2/min: 4.8729e+06 (at least 4.878e+06) [open: the row of signoff/pending]
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=11925
+    die_area_um2=4.8729e+06 core_area_um2=9.8775e+05 cell_area_um2=2.5524e+05
+    wire_length_um=1.7291e+06 power_mw=68.971 period_ns=7.692
+    setup_slack_ns=0.40063 hold_slack_ns=0.10707 timed_endpoints=9479
+    exceptions=8 excepted_endpoints=12 max_delays_ns=7.7
+    throughput_130_msps=520
+  SIGNOFF FAIL bbfb_core_130 (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
 Release 1.4 (release_12)
 ------------------------
 

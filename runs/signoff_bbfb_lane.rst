@@ -1,6 +1,105 @@
 Lane sign-off, release run
 ==========================
 
+Release 1.5 (release_13)
+------------------------
+
+Excerpts of ``signoff run signoff/bbfb_lane.toml -j 8 --release`` (120 MHz)
+and ``signoff run signoff/bbfb_lane_130.toml -j 8 --release`` (130 MHz) in
+the release run release_13 (``runs/release.rst``), on the lane of
+lane_reset_1. The record check compares the figures with those of record_2.
+Notes are left out and the log folder is shown as ``build``. The full
+reports are build/signoff/bbfb_lane/report.json and
+build/signoff/bbfb_lane_130/report.json of that run.
+
+The 120 MHz grade::
+
+  signoff 1.6d: bbfb_lane (block, ihp-sg13g2); logs in build/signoff/bbfb_lane
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  structure    6 of 6 items passed, 13 s
+  PASS  placement    3 of 3 items passed, 30 s
+  PASS  grid         7 of 7 items passed, 46 s
+  PASS  antenna      1 of 1 items passed, 47 s
+  PASS  equiv        6 of 6 items passed, 71 s
+  PASS  crossings    2 of 2 items passed, 81 s
+  PASS  macros       7 of 7 items passed, 103 s
+  PASS  coverage     3 of 3 items passed, 108 s
+  PASS  bench        15 of 15 items passed, 134 s
+  PASS  rtl          7 of 7 items passed, 158 s
+  PASS  routing      6 of 6 items passed, 181 s
+  PASS  parasitics   3 of 3 items passed, 226 s
+  PASS  corners      12 of 12 items passed, 226 s
+  PASS  slack        30 of 30 items passed, 226 s
+  PASS  electrical   19 of 19 items passed, 226 s
+  PASS  lvs          10 of 10 items passed, 236 s
+  PASS  constrained  19 of 19 items passed, 291 s
+  PASS  clocks       10 of 10 items passed, 291 s
+  PASS  exceptions   3 of 3 items passed, 291 s
+  PASS  sdc          20 of 20 items passed, 291 s
+  PASS  gatesim      24 of 24 items passed, 331 s
+  PASS  power        3 of 3 items passed, 332 s
+  PASS  ir           2 of 2 items passed, 384 s
+  PASS  drc          3 of 3 items passed, 393 s
+  PASS  mutants      2 of 2 items passed, 415 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=16412
+    die_area_um2=9.6466e+05 core_area_um2=9.4382e+05 cell_area_um2=2.8599e+05
+    wire_length_um=8.3137e+05 power_mw=11.295 period_ns=8.333
+    setup_slack_ns=1.235 hold_slack_ns=0.086075 timed_endpoints=8401
+    exceptions=6 excepted_endpoints=0
+  SIGNOFF PASS bbfb_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 130 MHz grade::
+
+  signoff 1.6d: bbfb_lane_130 (block, ihp-sg13g2); logs in build/signoff/bbfb_lane_130
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  structure    6 of 6 items passed, 21 s
+  PASS  grid         7 of 7 items passed, 35 s
+  PASS  crossings    2 of 2 items passed, 41 s
+  PASS  antenna      1 of 1 items passed, 42 s
+  PASS  placement    3 of 3 items passed, 109 s
+  PASS  bench        15 of 15 items passed, 112 s
+  PASS  equiv        6 of 6 items passed, 114 s
+  PASS  parasitics   3 of 3 items passed, 136 s
+  PASS  corners      12 of 12 items passed, 136 s
+  PASS  slack        30 of 30 items passed, 136 s
+  PASS  electrical   19 of 19 items passed, 136 s
+  PASS  routing      6 of 6 items passed, 152 s
+  PASS  coverage     3 of 3 items passed, 154 s
+  PASS  macros       7 of 7 items passed, 162 s
+  PASS  rtl          7 of 7 items passed, 206 s
+  PASS  drc          3 of 3 items passed, 258 s
+  PASS  lvs          10 of 10 items passed, 266 s
+  PASS  constrained  19 of 19 items passed, 272 s
+  PASS  clocks       10 of 10 items passed, 272 s
+  PASS  exceptions   3 of 3 items passed, 272 s
+  PASS  sdc          20 of 20 items passed, 272 s
+  PASS  gatesim      24 of 24 items passed, 303 s
+  PASS  power        3 of 3 items passed, 310 s
+  PASS  ir           2 of 2 items passed, 360 s
+  PASS  mutants      2 of 2 items passed, 374 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_throughput_msps=480 bench_cycles=74979 synth_cells=16412
+    die_area_um2=9.6466e+05 core_area_um2=9.4382e+05 cell_area_um2=2.8599e+05
+    wire_length_um=8.3137e+05 power_mw=12.237 period_ns=7.692
+    setup_slack_ns=0.59396 hold_slack_ns=0.086075 timed_endpoints=8401
+    exceptions=6 excepted_endpoints=0
+  SIGNOFF PASS bbfb_lane_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Release 1.4 (record_1, release_12)
 ----------------------------------
 
