@@ -434,7 +434,9 @@ of the top-level testbench.
        flat timing times the clear arcs.
      - ``make flat-timing``, paths through a clear pin
      - Run. Before the fix the lane's paths through its clear pins failed
-       by up to 3.938 ns at 130 MHz (``runs/config_reset_clears.rst``).
+       by up to 3.938 ns at 130 MHz (``runs/config_reset_clears.rst``). In
+       release_13 the flat timing finds one such path at both grades, into a
+       scan lockup latch, which meets setup by borrowing.
    * - H3
      - Release 1.2 left the outline fixed at RTL freeze (4450.00 x
        1096.20 um) for one 3.78 um taller, and nothing failed.
