@@ -57,7 +57,7 @@ clone (md5 688ce165), and the lane's that of lane_reset_1 (md5 7e681d7c).
      - each bad case fails as it must
 
 With the outline and the read-back margin listed as misses, release 1.5 is
-not signed off. CI passed on commit 999a212 in a clean clone with an empty
+not signed off. CI passed on commits 999a212 and 9616d8e in clean clones with an empty
 ``HOME``.
 
 Release 1.4
