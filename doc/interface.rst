@@ -385,9 +385,12 @@ block counts the filled entries of each bank over every complete pass (from row
 often. The count covers every entry read, eligible or not. A pass starts at the
 first group after a datapath reset or at a row 0 reached by wrapping. A
 relocking marker, a ``HARMONIC`` write and a configuration reset end the pass
-in progress without a verdict, and the next pass starts at the next wrap. A
-row 0 that a ``HARMONIC`` write gives the group from which it acts starts no
-pass.
+in progress without a verdict. A row 0 in the group from which a ``HARMONIC``
+write acts or in the six groups after it, or in a group sampled before edge
+R+8 of ``rst_cfg_n``, starts no pass. The first group after a datapath reset
+still starts one if that reset ignores the group from which the write acts, or
+if its edge R is no earlier than that of ``rst_cfg_n``, as when both resets
+are released together.
 
 Scheduling
 ----------
