@@ -2131,6 +2131,7 @@ module bbfb_tb;
     endtask
 
     task automatic test_conflicts();
+      logic [31:0] data;
       power_on();
       program_lanes();
       set_harmonic(64);
@@ -2169,6 +2170,18 @@ module bbfb_tb;
       set_latency(16);
       cycles(300);
       quiet_read_counters();
+      progress("the table word whose address bits 14 to 2 are those of STATUS");
+
+      // A write to 0x800C is a table write alone: the sticky STATUS bits keep their values, so some must
+      // be set beforehand for the read to show a clear
+      gen_on = 1'b0;
+      cycles(40);
+      rd(A_STATUS, data);
+      if (data[9:8] == 2'b00)
+        fail($sformatf("STATUS 0x%08h before the table write: neither skid_overflow nor late_kick set", data));
+      wr(16'h800C, 32'h0000_FF00);
+      rd_check(A_STATUS);
+      rd_check(16'h800C);
       require_checks(500);
     endtask
 
